@@ -219,6 +219,62 @@ covered by a rate: a header field that holds 7A5C1E01 by construction, such as
 the IPv4 address 122.92.30.1, matches in every frame of its flow, and the fit
 test then decides the class of every such frame.
 
+Second signature version
+------------------------
+
+Version 2 (specification, section Signature) changes the design in five places.
+Every other unit is untouched, and no pin, clock or register offset moves.
+
+Magic compare
+   Each of the 16 lanes compares the first three magic bytes, 7A5C1E, as
+   before. The fourth byte is accepted when it is 01 or 02, which costs the
+   same LUTs as the single compare it replaces, because bits 7 to 2 must be zero
+   and bits 1 and 0 must differ. The acceptance test of a lane (even fill,
+   inside the frame, fits ahead of the FCS) reads only bytes 14 and 15 and the
+   lane's room, which both versions share, so it is unchanged.
+
+Crossbar
+   The crossbar gathers the selected lane's fields as before, and one more bit,
+   bit 1 of magic byte 3, which is the version. The merge stage then splits
+   bytes 4 and 5: for version 2 the stream ID is bits 11 to 0 and bits 15 to 12
+   become transmit-time bits 35 to 32, and for version 1 those four bits are
+   zero. That adds two 4-bit multiplexers after the selection, not one per lane.
+   The fill seed is taken from the split stream ID.
+
+Core latency
+   ``core_port`` subtracts a 36-bit transmit time from ``rx_time[35:0]`` and
+   sets latency_bad by the version's rule. The 36-bit subtract and the compare
+   against 2^32 − 1 are split over the two existing cycles between the checked
+   fields and the event write.
+
+Event and tracker
+   The track event gains the latency_bad bit, one more bit in the event FIFO.
+   The tracker takes latency_ok
+   from that bit instead of latency bit 31, and widens the transit difference of
+   the jitter update to 33 bits before its saturation at 2^28 − 1.
+
+Registers and captures
+   SIGNATURES at 0x000C reads 3. Capture header flag bit 3 marks a version 2
+   signature.
+
+The locator may grow by at most a tenth of its size per port. Per port the
+change adds about 40 LUTs (the fourth-byte compare's second term in 16 lanes is
+absorbed, the version gather is 2 LUTs, the split and the seed multiplexers
+about 12, the pipeline carries five more bits through six stages) and about 35
+flip-flops, against the baseline of section Locator baseline.
+
+Timing of the compare is unchanged, because the fourth-byte test is still one
+LUT level ahead of the four-input AND of the byte results. The split follows the
+merge in the same cycle, one LUT level after the OR of the two halves, and the
+out-of-context run of the core decides whether it needs a stage of its own. The
+36-bit subtract is a carry chain 4 bits longer than the 32-bit one it replaces.
+
+With two magics a random header matches at each candidate position with
+probability 2 × 2^-32, and 7A5C1E01 and 7A5C1E02 overlap neither themselves nor
+each other, so the chance match rates of the table in section Chance signature
+matches double. The worst case, 9,600-byte frames, gives one chance match every
+0.8 hours across both ports.
+
 Tracker throughput
 ------------------
 

@@ -118,6 +118,10 @@ Register map
 ------------
 
 All offsets are byte offsets. Undefined offsets read as zero and ignore writes.
+Release 1.1 adds only SIGNATURES, at an offset that reads as zero in release
+1.0, and every other register reads as in release 1.0, VERSION included. Host
+software written for release 1.0 therefore runs unchanged, and software that
+needs version 2 signatures checks bit 1 of SIGNATURES.
 Counters of 64 bits are two words, the low word at the lower offset.
 
 General
@@ -130,8 +134,10 @@ General
    ======== ============ ====== ===============================================
    0x0000   ID           R      0x54504131
    0x0004   FEATURES     R      bit 0: latency histogram (upgrade image)
-   0x0008   VERSION      R      major in bits 15 to 8, minor in bits 7 to 0,
-                                0x0100 in this release
+   0x0008   VERSION      R      register layout, major in bits 15 to 8, minor
+                                in bits 7 to 0, 0x0100
+   0x000C   SIGNATURES   R      signature versions accepted: bit 0 version 1,
+                                bit 1 version 2; 0x00000003
    0x0010   CONTROL      RW     bit 0 core reset, bit 1 tracker reset, bit 2
                                 SDRAM reset, bits 3 and 4 retrain link A and B
                                 (self-clearing), bit 5 register-bus reset

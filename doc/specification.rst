@@ -254,8 +254,46 @@ The signature is 16 bytes and may start at any byte offset of the frame.
 
 The F fill bytes follow the signature, then the two-byte checksum. Bytes between
 the checksum and the FCS are padding that the device under test may add, and are
-ignored. The second signature version will use the magic 7A5C1E02 and is not
-accepted by this release.
+ignored.
+
+Version 2 carries a 36-bit transmit time, so that latencies up to the record's
+32-bit range can be measured. It keeps the length of version 1, because the
+16 signature bytes and the checksum exactly fill a 64-byte Ethernet, IPv4 and
+UDP frame.
+
+.. table:: Signature, version 2
+
+   ======== ================================================
+   Bytes    Field
+   ======== ================================================
+   0 to 3   magic, 7A5C1E02
+   4, 5     bits 15 to 12: transmit time bits 35 to 32,
+            bits 11 to 0: stream ID
+   6 to 9   sequence number
+   10 to 13 transmit time bits 31 to 0, nanoseconds
+   14, 15   fill length F in bytes, even
+   ======== ================================================
+
+The differences from version 1 have these reasons:
+
+* The magic differs only in its last byte, so the locator matches the first
+  three bytes once for both versions.
+* The four high transmit-time bits take the top of the stream ID field. A port
+  keeps 2,048 records, so 12 bits of stream ID still tell a known stream from an
+  unknown one, and no other field has spare bits.
+* The sequence number, the low transmit time and the fill length stay at their
+  version 1 positions, so the acceptance test of every candidate, the fill seed
+  and the checksum are the same for both versions and only the selected
+  signature's fields are read differently.
+
+A transmit time of 36 bits wraps after 68.7 s, so the latency of a version 2
+frame is valid from 0 to 2^32 − 2 ns (4.29 s), the range of the record's latency
+fields, where version 1 is valid up to 2^31 − 1 ns (2.15 s).
+
+Both versions are accepted in both images, in any mix. The fill, the checksum,
+the acceptance rule and the frame classes are the same for both. The stream ID
+of a version 2 signature is its 12-bit field, so IDs from 2,048 to 4,095 are
+unknown streams, and the high transmit-time bits never enter the fill seed.
 
 Fill
 ~~~~
@@ -281,14 +319,20 @@ FFFF for a good frame.
 Locating the signature
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A candidate is any frame offset *p* at which the four magic bytes match. It is
-accepted when its fill length F is even and
+A candidate is any frame offset *p* at which the four bytes match the magic of
+either version. It is accepted when its fill length F is even and
 ``p + 16 + F + 2 <= length − 4``, so that signature, fill and checksum lie ahead of
-the FCS. The locator takes the lowest accepted candidate. Candidates at higher
+the FCS. The locator takes the lowest accepted candidate, whatever its version,
+so a version 1 candidate ahead of a version 2 signature wins when it is
+accepted, and one that is rejected is passed over. Candidates at higher
 offsets, including any inside the fill, are not examined. A frame with no accepted
 candidate has no signature.
 
-A chance match needs 32 random bits to equal the magic and then a fill length that
+A stream's record does not depend on the version. Frames of both versions with
+one stream ID update one record, in one sequence space, and each frame's
+latency follows the rule of its own version.
+
+A chance match needs 32 random bits to equal one of the two magics and then a fill length that
 fits, so it is rare in practice. Its rate is derived in the design notes, and a
 chance match ahead of the true signature is then reported as a checksum or fill
 error, not as a good frame.
@@ -333,9 +377,10 @@ Frame result
 At the end of every frame the core path gives one frame result
 (``tpa_pkg::frame_result_t``) to the port counters and the capture engine, in
 frame order: class, whether a signature was found and at which frame offset,
-stream ID, sequence, transmit time, and the frame metadata. Its fields are
-those of the table above and of the signature. With no signature, the offset,
-stream ID, sequence and transmit time are zero.
+stream ID, sequence, transmit time, signature version, and the frame metadata.
+Its fields are those of the table above and of the signature, with the transmit
+time widened to 36 bits. With no signature, the offset, stream ID, sequence,
+transmit time and version are zero.
 
 The result is valid exactly 21 core cycles after the cycle that presents the
 frame's last word. A start word that arrives while a frame is still open ends
@@ -356,10 +401,27 @@ One event per good frame crosses from the core clock to the tracker clock.
    ========= ====== ==============================================
    stream    11     stream ID
    seq       32     sequence number
-   latency   32     ``rx_time[31:0] − tx_time``, modulo 2^32
+   latency   32     latency in ns, valid when latency_bad is clear
+   bad       1      latency_bad: negative or out of range
    length    14     frame length
    epoch     16     link epoch of the frame
    ========= ====== ==============================================
+
+The core computes the latency from the receive timestamp by the frame's version.
+
+.. table:: Latency of the two versions
+
+   ======= ================================== ==================================
+   Version Difference                         latency_bad set when
+   ======= ================================== ==================================
+   1       ``D = rx_time[31:0] − tx_time``,   bit 31 of D is set
+           modulo 2^32
+   2       ``D = rx_time[35:0] − tx_time``,   bit 35 of D is set (negative), or
+           modulo 2^36                        ``D >= 2^32 − 1`` (beyond the record)
+   ======= ================================== ==================================
+
+The latency field is ``D[31:0]``. For version 1 this is the event of release 1.0,
+in which a latency of 2^31 or above counted as negative.
 
 Stream records
 --------------
@@ -407,11 +469,11 @@ Every good frame adds one to frames and its length to bytes. The other fields
 change as follows, in order.
 
 Latency
-   Latency is the event's latency field. A value of 2^31 or above is negative,
-   adds one to latency_error, and changes no other latency field. Otherwise it
+   Latency is the event's latency field. An event with latency_bad set adds one
+   to latency_error and changes no other latency field. Otherwise it
    updates latency_min, latency_max and latency_sum. When the record already has a
    last_transit (latency_min is not FFFFFFFF), the transit difference ``D = latency − last_transit`` (signed,
-   32 bits) updates the jitter by
+   33 bits, since both may reach 2^32 − 2 with version 2) updates the jitter by
    ``jitter += min(|D|, 2^28 − 1) − (jitter >> 4)``, so jitter holds 16 times
    the RFC 3550 estimate. The latency then becomes last_transit.
 
@@ -529,7 +591,7 @@ frame, zero-filled after the frame's end.
    1         port, 0 for A and 1 for B
    2         frame class code
    3         flags: bit 0 FCS error, bit 1 front-end error,
-             bit 2 signature found
+             bit 2 signature found, bit 3 signature version 2
    4, 5      frame length
    6, 7      link epoch
    8 to 15   receive timestamp
