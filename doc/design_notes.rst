@@ -222,8 +222,12 @@ test then decides the class of every such frame.
 Second signature version
 ------------------------
 
-Version 2 (specification, section Signature) changes the design in five places.
-Every other unit is untouched, and no pin, clock or register offset moves.
+Version 2 (specification, section Signature) changes the locator, the
+verifier's carried fields, the frame result, the core's latency, the track
+event, the tracker's latency rule, the capture header and one register. No pin,
+clock or register offset moves, and the result still leaves the core path
+exactly 21 cycles after the frame's last word, because the change adds no
+pipeline stage.
 
 Magic compare
    Each of the 16 lanes compares the first three magic bytes, 7A5C1E, as
@@ -235,20 +239,27 @@ Magic compare
 
 Crossbar
    The crossbar gathers the selected lane's fields as before, and one more bit,
-   bit 1 of magic byte 3, which is the version. The merge stage then splits
-   bytes 4 and 5: for version 2 the stream ID is bits 11 to 0 and bits 15 to 12
-   become transmit-time bits 35 to 32, and for version 1 those four bits are
-   zero. That adds two 4-bit multiplexers after the selection, not one per lane.
-   The fill seed is taken from the split stream ID.
+   bit 1 of magic byte 3, which is the version, through the same one-hot select
+   as the fields, so that a word with candidates of both versions gives the
+   winner's version. The merge stage then splits bytes 4 and 5: for version 2
+   the stream ID is bits 11 to 0 and bits 15 to 12 become transmit-time bits 35
+   to 32, and for version 1 those four bits are zero. Each split bit depends on
+   the two half results of the bit and the two half version bits, so it fits the
+   LUT that forms the merge OR. The fill seed takes bytes 4 and 5 as sent, so it
+   needs no multiplexer.
 
 Core latency
    ``core_port`` subtracts a 36-bit transmit time from ``rx_time[35:0]`` and
    sets latency_bad by the version's rule. The 36-bit subtract and the compare
    against 2^32 − 1 are split over the two existing cycles between the checked
-   fields and the event write.
+   fields and the event write. The histogram of the upgrade image bins exactly
+   the events without latency_bad, so valid version 2 latencies from 2^31 to
+   2^32 − 2 reach bins for the first time.
 
 Event and tracker
-   The track event gains the latency_bad bit, one more bit in the event FIFO.
+   The verifier carries the version and the four high transmit-time bits with
+   the other signature fields, five more bits through its eight stages. The
+   track event gains the latency_bad bit, one more bit in the event FIFO.
    The tracker takes latency_ok
    from that bit instead of latency bit 31, and widens the transit difference of
    the jitter update to 33 bits before its saturation at 2^28 − 1.
@@ -258,10 +269,15 @@ Registers and captures
    signature.
 
 The locator may grow by at most a tenth of its size per port. Per port the
-change adds about 40 LUTs (the fourth-byte compare's second term in 16 lanes is
-absorbed, the version gather is 2 LUTs, the split and the seed multiplexers
-about 12, the pipeline carries five more bits through six stages) and about 35
-flip-flops, against the baseline of section Locator baseline.
+change is estimated at 50 to 70 LUTs (the fourth-byte compare in 16 lanes, the
+version gather through the one-hot select, about 11, the split, and the five
+extra bits through the later locator stages) and about 35 flip-flops, against
+the baseline of section Locator baseline.
+
+The latency sum of a record wraps modulo 2^56, as every counter does. At the
+largest version 2 latency, 2^32 − 2 ns, it holds 2^24 frames, 1.13 s of one
+stream at 14.88 Mpps, against 2.26 s at the version 1 limit, so a host that
+expects such latencies must read and clear the record within that time.
 
 Timing of the compare is unchanged, because the fourth-byte test is still one
 LUT level ahead of the four-input AND of the byte results. The split follows the
@@ -274,6 +290,13 @@ probability 2 × 2^-32, and 7A5C1E01 and 7A5C1E02 overlap neither themselves nor
 each other, so the chance match rates of the table in section Chance signature
 matches double. The worst case, 9,600-byte frames, gives one chance match every
 0.8 hours across both ports.
+
+The magic 7A5C1E02 is the one value whose last two bytes, read as a fill length
+by a candidate 12 bytes ahead, are even. Such a candidate is not random when a
+header field holds a magic by construction, and then it is accepted in every
+frame that fits its fill of 7,682 bytes (specification, section Signature).
+A magic ending in an odd byte pair, such as 7A5C1E03, would avoid it. The
+specification keeps 7A5C1E02, the value reserved for version 2 in release 1.0.
 
 Tracker throughput
 ------------------

@@ -282,9 +282,12 @@ The differences from version 1 have these reasons:
   keeps 2,048 records, so 12 bits of stream ID still tell a known stream from an
   unknown one, and no other field has spare bits.
 * The sequence number, the low transmit time and the fill length stay at their
-  version 1 positions, so the acceptance test of every candidate, the fill seed
-  and the checksum are the same for both versions and only the selected
-  signature's fields are read differently.
+  version 1 positions, so the acceptance test of every candidate and the
+  checksum are the same for both versions and only the selected signature's
+  fields are read differently.
+* The fill seed is formed from bytes 4 and 5 as sent, whatever the version, so
+  for version 2 seed bits 29 and 28 take transmit-time bits 33 and 32. This
+  keeps one seed rule and no version multiplexer in front of the PRBS rewind.
 
 A transmit time of 36 bits wraps after 68.7 s, so the latency of a version 2
 frame is valid from 0 to 2^32 − 2 ns (4.29 s), the range of the record's latency
@@ -293,7 +296,15 @@ fields, where version 1 is valid up to 2^31 − 1 ns (2.15 s).
 Both versions are accepted in both images, in any mix. The fill, the checksum,
 the acceptance rule and the frame classes are the same for both. The stream ID
 of a version 2 signature is its 12-bit field, so IDs from 2,048 to 4,095 are
-unknown streams, and the high transmit-time bits never enter the fill seed.
+unknown streams.
+
+Note that the magic 7A5C1E02 ends in an even pair of bytes. A candidate 12 bytes
+ahead of a version 2 signature reads 1E02 (7,682) as its fill length, which is
+even, so when a header field at that place holds either magic, the candidate is
+accepted in every frame long enough to fit it. With Ethernet, IPv4 and UDP this
+is the IPv4 destination address 122.92.30.1 or 122.92.30.2 with frames of 7,734
+bytes or more, which are then fill errors. Version 1 signatures are not
+affected, because 1E01 is odd.
 
 Fill
 ~~~~
@@ -333,9 +344,10 @@ one stream ID update one record, in one sequence space, and each frame's
 latency follows the rule of its own version.
 
 A chance match needs 32 random bits to equal one of the two magics and then a fill length that
-fits, so it is rare in practice. Its rate is derived in the design notes, and a
-chance match ahead of the true signature is then reported as a checksum or fill
-error, not as a good frame.
+fits, so it is rare in practice. Its rate is derived in the design notes. A
+chance match ahead of the true signature is almost always reported as a
+checksum or fill error. With no fill, its checksum test passes by chance once in
+65,535, and the frame then counts as good for a false stream.
 
 Minimum frames
 ~~~~~~~~~~~~~~
@@ -380,7 +392,9 @@ frame order: class, whether a signature was found and at which frame offset,
 stream ID, sequence, transmit time, signature version, and the frame metadata.
 Its fields are those of the table above and of the signature, with the transmit
 time widened to 36 bits. With no signature, the offset, stream ID, sequence,
-transmit time and version are zero.
+transmit time and version are zero. The version is one bit, set for version 2
+and valid only with a found signature, and the transmit time's bits 35 to 32
+are bits 7 to 4 of signature byte 4 for version 2 and zero for version 1.
 
 The result is valid exactly 21 core cycles after the cycle that presents the
 frame's last word. A start word that arrives while a frame is still open ends
@@ -663,8 +677,9 @@ Upgrade: latency histogram
 --------------------------
 
 The upgrade image keeps eight latency bins per stream. Seven edges per port,
-E1 to E7, are set by registers. A frame with valid latency *t* adds one to bin
-*k*, where *k* is the number of edges at or below *t*. With increasing edges
+E1 to E7, are set by registers. A frame with valid latency *t* (an event
+without latency_bad) adds one to bin *k*, where *k* is the number of edges at or
+below *t*, edges and latency compared as unsigned 32-bit numbers. With increasing edges
 (E1 < E2 < ... < E7) this is bin 0 below E1, bin *k* from Ek up to Ek+1, and
 bin 7 from E7 up. Edges in any other order still give a bin from 0 to 7. Each bin is a 27-bit counter, so the eight bins take 24 block RAMs of
 2,048 × 9 bits per port. Bins follow the record's clear generation and are
