@@ -122,3 +122,76 @@ Second review
      - high
      - Idle bytes are 00 and every frame header starts with the non-zero marker A5, so the unpacker skips 00 bytes to the next header.
      - link unit test, top-level case ``mixed_sizes``
+
+Second signature version
+------------------------
+
+The plan of the second signature version (specification, section Signature, and
+design notes, section Second signature version) was worked through with concrete
+cases before its RTL was written, with only the requirements and the plan as
+input. Each row gives the case, the decision and the test.
+
+.. list-table:: Findings on the second signature version
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A candidate 12 bytes ahead of a version 2 signature reads the magic's bytes 1E02 as an even fill length of 7,682, so an IPv4 destination of 122.92.30.1 or .2 makes every version 2 frame of 7,734 bytes or more a fill error.
+     - high
+     - Not fixed. The magic stays 7A5C1E02, the value reserved in release 1.0, and the behaviour is specified. A magic ending in an odd byte pair would avoid it.
+     - top-level case ``v2_chance_matches``
+   * - V2
+     - A release 1.0 frame with 7A5C1E02 ahead of its version 1 signature and a fill length that fits becomes a checksum error in release 1.1.
+     - medium
+     - The specification says such frames classify differently. The compatibility test runs cases without the second magic, and the affected frames move to a version 2 case.
+     - ``tb/top/compat.sh``, top-level case ``v2_chance_matches``
+   * - V3
+     - The plan said the fill seed is the same for both versions but also that the transmit-time nibble never enters it. Minimum frames, nibbles 0, 4, 8 and C and short runs hide the difference.
+     - medium
+     - The seed takes bytes 4 and 5 as sent for both versions, so no multiplexer sits in front of the PRBS rewind.
+     - top-level case ``v2_fill_seed``
+   * - V4
+     - An added stage for the field split would move the result to 22 cycles and break the capture engine's pairing.
+     - high
+     - No stage is added. The split is one LUT level after the merge register.
+     - core unit test, result timing with version 2 at every start lane; core out of context
+   * - V5
+     - The version and transmit-time bits 35 to 32 cross the verifier, the frame result and the capture header, which the plan called untouched.
+     - low
+     - Every changed unit is listed. The version is one bit, valid only with a found signature.
+     - core unit test, fields at start lanes 11 and 13 to 15
+   * - V6
+     - Valid version 2 latencies from 2^31 to 2^32 − 2 reach the histogram for the first time, and the bin rule did not say how they compare.
+     - medium
+     - The histogram bins exactly the events without latency_bad, and edges compare as unsigned 32-bit numbers.
+     - top-level case ``v2_histogram``
+   * - V7
+     - Taking the version as the OR of bit 1 over matching lanes gives the wrong version when one word holds a version 2 candidate at lane 2 and a version 1 candidate at lane 8.
+     - medium
+     - The version goes through the same one-hot select as the fields.
+     - core unit test, mixed versions in one word
+   * - V8
+     - The plan named no tests.
+     - medium
+     - The cases of this table, the reference-model tests and the compatibility test.
+     - ``model/tests``, top-level cases ``v2_*``
+   * - V9
+     - A FEATURES bit or a new VERSION would change a release 1.0 register.
+     - medium
+     - VERSION and FEATURES keep their values. SIGNATURES at 0x000C, which reads zero in release 1.0, reads 3.
+     - ``tb/top/compat.sh``
+   * - V10
+     - At version 2 latencies near 2^32 the 56-bit latency sum holds 2^24 frames, half the version 1 headroom.
+     - low
+     - The sum wraps modulo 2^56, and the design notes give the read interval.
+     - tracker unit test
+   * - V11
+     - A chance candidate with no fill passes its checksum once in 65,535, and the frame then counts as good for a false stream.
+     - low
+     - The specification says so instead of claiming that a chance match is never good.
+     - top-level case ``v2_chance_matches``

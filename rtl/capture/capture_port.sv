@@ -207,7 +207,7 @@ module capture_port #(
   // jobs: the one being copied and up to 8 queued behind it
   typedef struct packed {
     logic [3:0]  cls;
-    logic [2:0]  flags;
+    logic [3:0]  flags;
     logic [13:0] length;
     logic [15:0] epoch;
     logic [63:0] rx_time;
@@ -248,7 +248,7 @@ module capture_port #(
 
   always_comb begin
     incoming.cls         = res.cls;
-    incoming.flags       = {res.sig_found, res.fe_error, res.fcs_error};
+    incoming.flags       = {res.sig_version, res.sig_found, res.fe_error, res.fcs_error};
     incoming.length      = res.length;
     incoming.epoch       = res.epoch;
     incoming.rx_time     = res.rx_time;
@@ -327,7 +327,7 @@ module capture_port #(
 
   always_comb begin
     case (step[2:0])
-      3'd0:    header_word = {8'hCA, 7'd0, PORT, 4'd0, job.cls, 5'd0, job.flags};
+      3'd0:    header_word = {8'hCA, 7'd0, PORT, 4'd0, job.cls, 4'd0, job.flags};
       3'd1:    header_word = {2'b00, job.length, job.epoch};
       3'd2:    header_word = job.rx_time[63:32];
       3'd3:    header_word = job.rx_time[31:0];

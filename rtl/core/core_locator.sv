@@ -21,9 +21,10 @@ module core_locator (
   output logic [15:0]  out_pos,
   output logic         out_hit,
   output logic [13:0]  out_offset,
+  output logic         out_version,
   output logic [15:0]  out_stream_id,
   output logic [31:0]  out_seq,
-  output logic [31:0]  out_tx_time,
+  output logic [35:0]  out_tx_time,
   output logic [15:0]  out_fill_end,
   output logic [15:0]  out_sum_end,
   output logic [30:0]  out_state
@@ -40,6 +41,7 @@ module core_locator (
 
   // signature fields after the crossbar
   typedef struct packed {
+    logic        version;
     logic [15:0] stream_id;
     logic [31:0] seq;
     logic [31:0] tx_time;
@@ -47,9 +49,10 @@ module core_locator (
   } fields_t;
 
   typedef struct packed {
+    logic        version;
     logic [15:0] stream_id;
     logic [31:0] seq;
-    logic [31:0] tx_time;
+    logic [35:0] tx_time;
   } signature_t;
 
   // PRBS31 rewind by a number of bits, row i gives the bits that form state bit i
@@ -185,7 +188,9 @@ module core_locator (
     s2_window <= window;
     for (int lane = 0; lane < 16; lane++) begin
       s2_magic[lane] <= {window_byte(window, lane, 0), window_byte(window, lane, 1),
-                         window_byte(window, lane, 2), window_byte(window, lane, 3)} == tpa_pkg::MAGIC_V1;
+                         window_byte(window, lane, 2)} == tpa_pkg::MAGIC_V1[31:8] &&
+                        window_byte(window, lane, 3)[7:2] == 6'd0 &&
+                        window_byte(window, lane, 3)[1] != window_byte(window, lane, 3)[0];
       s2_even[lane]  <= !window_byte(window, lane, 15)[0];
       s2_inside[lane] <= s1_byte_valid[lane] && (lane == 0 ? s1_byte_valid[15] : !s1.eof && next_covers[lane]);
       s2_room[lane]  <= s1_room - 16'(lane);
@@ -256,6 +261,7 @@ module core_locator (
   // gather the fields of the selected lane, eight lanes per half
   function automatic fields_t lane_fields(logic [31:0][7:0] bytes, int lane);
     fields_t f;
+    f.version     = bytes[lane+3][1];
     f.stream_id   = {bytes[lane+4], bytes[lane+5]};
     f.seq         = {bytes[lane+6], bytes[lane+7], bytes[lane+8], bytes[lane+9]};
     f.tx_time     = {bytes[lane+10], bytes[lane+11], bytes[lane+12], bytes[lane+13]};
@@ -310,6 +316,18 @@ module core_locator (
     s6_seed   <= {1'b1, merged.stream_id[13:0] ^ merged.seq[29:16], merged.seq[15:0]};
   end
 
+  // split bytes 4 and 5 of version 2 into stream ID and transmit time 35:32
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic signature_t split_fields(fields_t f);
+    signature_t split;
+    split.version   = f.version;
+    split.stream_id = f.version ? {4'd0, f.stream_id[11:0]} : f.stream_id;
+    split.seq       = f.seq;
+    split.tx_time   = {f.version ? f.stream_id[15:12] : 4'd0, f.tx_time};
+    return split;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // find the fill ends and rewind the seed to the word's lane 0
   //
   // The verifier compares a whole word at once, so it starts from the PRBS state
@@ -331,7 +349,7 @@ module core_locator (
     s7          <= s6;
     s7_hit      <= s6_hit;
     s7_lane     <= s6_lane[2:0];
-    s7_fields   <= {s6_fields.stream_id, s6_fields.seq, s6_fields.tx_time};
+    s7_fields   <= split_fields(s6_fields);
     s7_offset   <= s6_offset[13:0];
     s7_fill_end <= s6_offset + 16'd16 + s6_fields.fill_length;
     s7_sum_end  <= s6_offset + 16'd18 + s6_fields.fill_length;
@@ -398,6 +416,7 @@ module core_locator (
     out_pos        <= s9.pos;
     out_hit        <= s9_hit;
     out_offset     <= s9_offset;
+    out_version    <= s9_fields.version;
     out_stream_id  <= s9_fields.stream_id;
     out_seq        <= s9_fields.seq;
     out_tx_time    <= s9_fields.tx_time;

@@ -47,7 +47,9 @@ module core_port (
   logic [127:0] located_data;
   logic [15:0]  located_pos, located_stream_id, located_fill_end, located_sum_end;
   logic [13:0]  located_offset;
-  logic [31:0]  located_seq, located_tx_time;
+  logic         located_version;
+  logic [31:0]  located_seq;
+  logic [35:0]  located_tx_time;
   logic [30:0]  located_state;
 
   core_locator locator (
@@ -69,6 +71,7 @@ module core_port (
     .out_pos        (located_pos),
     .out_hit        (located_hit),
     .out_offset     (located_offset),
+    .out_version    (located_version),
     .out_stream_id  (located_stream_id),
     .out_seq        (located_seq),
     .out_tx_time    (located_tx_time),
@@ -81,7 +84,9 @@ module core_port (
   logic         checked_done, checked_link_error, checked_found, checked_fill_ok, checked_sum_ok;
   logic [13:0]  checked_offset;
   logic [15:0]  checked_stream_id;
-  logic [31:0]  checked_seq, checked_tx_time;
+  logic         checked_version;
+  logic [31:0]  checked_seq;
+  logic [35:0]  checked_tx_time;
 
   core_verifier verifier (
     .clk            (clk_core),
@@ -94,6 +99,7 @@ module core_port (
     .in_pos         (located_pos),
     .in_hit         (located_hit),
     .in_offset      (located_offset),
+    .in_version     (located_version),
     .in_stream_id   (located_stream_id),
     .in_seq         (located_seq),
     .in_tx_time     (located_tx_time),
@@ -106,6 +112,7 @@ module core_port (
     .out_fill_ok    (checked_fill_ok),
     .out_sum_ok     (checked_sum_ok),
     .out_offset     (checked_offset),
+    .out_version    (checked_version),
     .out_stream_id  (checked_stream_id),
     .out_seq        (checked_seq),
     .out_tx_time    (checked_tx_time)
@@ -155,7 +162,13 @@ module core_port (
     else                                          frame_class = CLASS_GOOD;
   end
 
-  logic [31:0] latency;
+  // latency by version, the range test follows in the event cycle
+  logic [35:0] difference;
+  logic        difference_v2;
+  logic        latency_bad;
+
+  assign latency_bad = difference_v2 ? difference[35] || |difference[34:32] || &difference[31:0]
+                                     : difference[31];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) result_valid <= 1'b0;
@@ -167,14 +180,16 @@ module core_port (
     result.sig_offset <= checked_found ? checked_offset : 14'd0;
     result.stream_id  <= checked_found ? checked_stream_id : 16'd0;
     result.seq        <= checked_found ? checked_seq : 32'd0;
-    result.tx_time    <= checked_found ? checked_tx_time : 32'd0;
+    result.sig_version <= checked_found && checked_version;
+    result.tx_time    <= checked_found ? checked_tx_time : 36'd0;
     result.length     <= meta.length;
     result.fcs_error  <= meta.fcs_error;
     result.fe_error   <= meta.fe_error;
     result.epoch      <= meta.epoch;
     result.rx_time    <= meta.rx_time;
     result.link_seq   <= meta.link_seq;
-    latency           <= meta.rx_time[31:0] - checked_tx_time;
+    difference        <= meta.rx_time[35:0] - checked_tx_time;
+    difference_v2     <= checked_version;
   end
 
   // send good frames to the tracker, dropping them while it cannot take them
@@ -183,7 +198,8 @@ module core_port (
 
   assign track_event = '{stream:  result.stream_id[STREAM_BITS-1:0],
                          seq:     result.seq,
-                         latency: latency,
+                         latency: difference[31:0],
+                         latency_bad: latency_bad,
                          length:  result.length,
                          epoch:   result.epoch};
   assign event_write = result_valid && result.cls == CLASS_GOOD;

@@ -12,9 +12,10 @@ module core_verifier (
   input  logic [15:0]  in_pos,
   input  logic         in_hit,
   input  logic [13:0]  in_offset,
+  input  logic         in_version,
   input  logic [15:0]  in_stream_id,
   input  logic [31:0]  in_seq,
-  input  logic [31:0]  in_tx_time,
+  input  logic [35:0]  in_tx_time,
   input  logic [15:0]  in_fill_end,
   input  logic [15:0]  in_sum_end,
   input  logic [30:0]  in_state,
@@ -25,16 +26,18 @@ module core_verifier (
   output logic         out_fill_ok,
   output logic         out_sum_ok,
   output logic [13:0]  out_offset,
+  output logic         out_version,
   output logic [15:0]  out_stream_id,
   output logic [31:0]  out_seq,
-  output logic [31:0]  out_tx_time
+  output logic [35:0]  out_tx_time
 );
 
   typedef struct packed {
     logic [13:0] offset;
+    logic        version;
     logic [15:0] stream_id;
     logic [31:0] seq;
-    logic [31:0] tx_time;
+    logic [35:0] tx_time;
   } signature_t;
 
   // flags that travel with every word
@@ -94,7 +97,7 @@ module core_verifier (
 
   assign found_now     = in_hit || (found && !in_sof);
   assign prbs_word     = found && !in_sof && !in_hit;
-  assign signature_now = in_hit ? {in_offset, in_stream_id, in_seq, in_tx_time} : frame_signature;
+  assign signature_now = in_hit ? {in_offset, in_version, in_stream_id, in_seq, in_tx_time} : frame_signature;
   assign offset_now    = {2'b00, in_hit ? in_offset : frame_offset};
   assign fill_end_now  = in_hit ? in_fill_end : frame_fill_end;
   assign sum_end_now   = in_hit ? in_sum_end : frame_sum_end;
@@ -105,7 +108,7 @@ module core_verifier (
 
   always_ff @(posedge clk)
     if (in_valid && in_hit) begin
-      frame_signature <= {in_offset, in_stream_id, in_seq, in_tx_time};
+      frame_signature <= {in_offset, in_version, in_stream_id, in_seq, in_tx_time};
       frame_offset    <= in_offset;
       frame_fill_end  <= in_fill_end;
       frame_sum_end   <= in_sum_end;
@@ -286,6 +289,7 @@ module core_verifier (
     out_fill_ok    <= !v7_fill_bad;
     out_sum_ok     <= v7_folded == 17'h0FFFF || v7_folded == 17'h1FFFE;
     out_offset     <= v7_tag.signature.offset;
+    out_version    <= v7_tag.signature.version;
     out_stream_id  <= v7_tag.signature.stream_id;
     out_seq        <= v7_tag.signature.seq;
     out_tx_time    <= v7_tag.signature.tx_time;

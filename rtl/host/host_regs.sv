@@ -44,7 +44,8 @@ module host_regs #(
   output logic [6:0][31:0] hist_edges_b
 );
 
-  localparam logic [31:0] VERSION = 32'h0000_0100;
+  localparam logic [31:0] VERSION    = 32'h0000_0100;
+  localparam logic [31:0] SIGNATURES = 32'h0000_0003;
 
   // status synchronizers
   logic [9:0] status_seen;
@@ -191,6 +192,7 @@ module host_regs #(
           8'h00: bus_rdata <= tpa_pkg::ID_VALUE;
           8'h04: bus_rdata <= {31'h0, UPGRADE};
           8'h08: bus_rdata <= VERSION;
+          8'h0C: bus_rdata <= SIGNATURES;
           8'h10: bus_rdata <= {29'h0, control};
           8'h14: bus_rdata <= status;
           8'h18: bus_rdata <= {29'h0, irq_status};

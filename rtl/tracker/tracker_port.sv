@@ -379,7 +379,8 @@ module tracker_port
   logic                          c1_empty, c1_late;
   logic [3:0]                    c1_generation;
   logic [2:0]                    c1_bin;
-  logic [31:0]                   c1_distance, c1_transit;
+  logic [31:0]                   c1_distance;
+  logic [32:0]                   c1_transit;
   logic                          c1_epoch_match, c1_candidate_match;
   logic                          c1_same_seq, c1_in_run;
   logic [4:0]                    c1_back;
@@ -419,7 +420,7 @@ module tracker_port
     c1_back_bit <= back_bit;
     c1_in_run <= {1'b0, back} < window_fields.depth;
     c1_leaving <= leaving;
-    c1_transit <= m.event_data.latency - transit_fields.last_transit;
+    c1_transit <= {1'b0, m.event_data.latency} - {1'b0, transit_fields.last_transit};
     c1_epoch_match <= epoch_match;
     c1_candidate_match <= candidate_match;
 

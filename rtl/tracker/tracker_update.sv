@@ -24,7 +24,7 @@ module tracker_update
   input  logic [31:0]                   in_back_bit,
   input  logic                          in_in_run,
   input  logic [31:0]                   in_leaving,
-  input  logic [31:0]                   in_transit,
+  input  logic [32:0]                   in_transit,
   input  logic                          in_epoch_match,
   input  logic                          in_candidate_match,
 
@@ -80,7 +80,7 @@ module tracker_update
   always_comb begin
     stream_record_t counters;
     logic [31:0]    distance;
-    logic [31:0]    transit_abs;
+    logic [32:0]    transit_abs;
     logic           event_op;
     logic           sequenced;
     logic           ahead;
@@ -108,10 +108,10 @@ module tracker_update
     event_op = in_op == OP_EVENT;
 
     // latency and jitter
-    a.latency_ok = !in_event.latency[31];
+    a.latency_ok = !in_event.latency_bad;
     a.had_transit = a.base.latency_min != 32'hFFFF_FFFF;
     transit_abs = in_transit[31] ? -in_transit : in_transit;
-    a.transit_step = (|transit_abs[31:28]) ? 28'hFFF_FFFF : transit_abs[27:0];
+    a.transit_step = (|transit_abs[32:28]) ? 28'hFFF_FFFF : transit_abs[27:0];
 
     // classify the sequence, d = seq - highest, from the record before the
     // empty substitution, which only the run start uses

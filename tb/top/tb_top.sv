@@ -359,6 +359,46 @@ module tb_top;
              per_port[1].size(), ring_count);
   endtask
 
+  // Register dump. The list file holds one burst a line, "address words" in
+  // hex and decimal, and each word read goes to registers.txt as "address value".
+  task automatic dump_registers(input string list_path);
+    int list;
+    int dump;
+    string line;
+    logic [31:0] address;
+    int count;
+    int bursts;
+    logic [31:0] data [$];
+    logic [7:0] status;
+    int saved_underruns;
+    int saved_errors;
+    saved_underruns = underruns;
+    saved_errors = access_errors;
+    list = $fopen(list_path, "r");
+    dump = $fopen({out_directory, "/registers.txt"}, "w");
+    if (list == 0 || dump == 0) begin
+      $display("%%Error: tb_top: cannot dump the registers of %s into %s", list_path, out_directory);
+      return;
+    end
+    read_status(status);
+    bursts = 0;
+    while ($fgets(line, list)) begin
+      if ($sscanf(line, "%h %d", address, count) != 2) continue;
+      read_words(address, count, data);
+      foreach (data[i]) $fdisplay(dump, "%08h %08h", address + 32'(4 * i), data[i]);
+      bursts++;
+    end
+
+    // Record the sticky bits, so that a refused or late word fails the dump
+    read_status(status);
+    $fdisplay(dump, "status %02h", status);
+    $fclose(dump);
+    $fclose(list);
+    underruns = saved_underruns;
+    access_errors = saved_errors;
+    $display("tb_top: dumped %0d register bursts, status %02h", bursts, status);
+  endtask
+
   string reset_entries [$];
   logic [31:0] capture_config [3];
 
@@ -752,6 +792,7 @@ module tb_top;
         in_step = 0;
         read_status(status);
         $display("tb_top: finished at %0t, %0d underruns, %0d access errors", $time, underruns, access_errors);
+        if ($value$plusargs("dump_registers=%s", line)) dump_registers(line);
         $display("tb_top: SDRAM model saw %0d activates, %0d writes, %0d reads, %0d refreshes, %0d errors",
                  sdram.activates, sdram.writes, sdram.reads, sdram.refreshes, sdram.errors);
         write_observed("finished");

@@ -175,6 +175,7 @@ module tracker_tb;
           event_data.stream = 11'(stream);
           event_data.seq = seq;
           event_data.latency = latency;
+          event_data.latency_bad = event_data.latency[31];
           event_data.length = 14'(length);
           event_data.epoch = 16'(epoch);
           wait_handshake(1'b0);
