@@ -40,6 +40,7 @@ def test_tracker_cases_present():
 @pytest.mark.parametrize("path", TRACKER_CASES, ids=[os.path.basename(p) for p in TRACKER_CASES])
 def test_tracker_case(path):
     assert run_tracker_case(path) == []
+    assert run_tracker_case(path, upgrade=True) == []
 
 
 def test_min_frames():

@@ -88,9 +88,10 @@ def test_locator_acceptance_boundary():
     assert payload.find_signature(sample(100, 10, 70)) is None
 
 
-def test_locator_rejects_odd_fill_and_second_version():
+def test_locator_rejects_odd_fill_and_release_1_0_rejects_second_version():
     assert payload.find_signature(sample(100, 10, 3)) is None
-    assert payload.find_signature(sample(100, 10, 4, payload.MAGIC_V2)) is None
+    assert payload.find_signature(sample(100, 10, 4, payload.MAGIC_V2)) == 10
+    assert payload.find_signature(sample(100, 10, 4, payload.MAGIC_V2), magics=(payload.MAGIC,)) is None
 
 
 def test_locator_takes_lowest_accepted_candidate():

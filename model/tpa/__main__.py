@@ -114,6 +114,8 @@ def main(argv=None):
     gen = commands.add_parser("gen", help="write link files and expected results of a case")
     gen.add_argument("case")
     gen.add_argument("outdir")
+    gen.add_argument("--versions", default="1,2",
+                     help="signature versions accepted, 1 for the analyzer of release 1.0")
     cmp = commands.add_parser("compare", help="compare observed results with expected ones")
     cmp.add_argument("expected")
     cmp.add_argument("observed")
@@ -122,9 +124,14 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     if arguments.command == "gen":
-        print("tpa: generating %s into %s" % (arguments.case, arguments.outdir))
+        versions = tuple(sorted({int(part) for part in arguments.versions.split(",")}))
+        if versions not in ((1,), (1, 2)):
+            print("tpa: --versions must be 1 or 1,2")
+            return 2
+        print("tpa: generating %s into %s, signature versions %s" % (
+            arguments.case, arguments.outdir, ",".join(map(str, versions))))
         try:
-            expected = cases.generate(arguments.case, arguments.outdir)
+            expected = cases.generate(arguments.case, arguments.outdir, versions)
         except cases.CaseError as error:
             print("tpa: %s" % error)
             return 2

@@ -23,6 +23,8 @@ RING_SLOTS = 4 * 4096 * 12
 BUCKET_DEPTH = 8
 RATE_TOTAL = 1_000_000
 PORT_NAMES = ("A", "B")
+ID_VALUE = 0x54504131
+VERSION_VALUE = 0x0100
 
 # Timing the model cannot know to better than this: when a register write takes
 # effect, and when the capture engine sees a frame after its last block.
@@ -45,20 +47,25 @@ class ReceivedFrame:
     time_ps: int = 0
 
 
-def frame_result(frame):
-    """Class and signature fields of one frame (Frame classes)."""
+def frame_result(frame, versions=(1, 2)):
+    """Class and signature fields of one frame (Frame classes).
+
+    versions lists the signature versions the locator accepts, (1,) for the
+    analyzer of release 1.0.
+    """
     data = bytes(frame.data)
-    offset = payload.find_signature(data, frame.length)
+    magics = [payload.MAGIC if version == 1 else payload.MAGIC_V2 for version in versions]
+    offset = payload.find_signature(data, frame.length, magics)
     result = {"found": offset is not None, "offset": offset, "stream_id": 0,
-              "seq": 0, "tx_time": 0}
+              "seq": 0, "tx_time": 0, "version": 0}
     fill_good = checksum_good = False
     if offset is not None:
-        fields = payload.parse_signature(data[offset:offset + 16])
+        fields = payload.signature_fields(data[offset:offset + 16])
         result.update(stream_id=fields["stream_id"], seq=fields["seq"],
-                      tx_time=fields["tx_time"])
+                      tx_time=fields["tx_time"], version=fields["version"])
         fill_length = fields["fill_length"]
         fill = data[offset + 16: offset + 16 + fill_length]
-        fill_good = fill == payload.fill_bytes(fields["stream_id"], fields["seq"], fill_length)
+        fill_good = fill == payload.fill_bytes(fields["id_field"], fields["seq"], fill_length)
         covered = data[offset: offset + 16 + fill_length + 2]
         checksum_good = len(covered) == 18 + fill_length and payload.ones_sum(covered) == 0xFFFF
 
@@ -84,8 +91,20 @@ def frame_result(frame):
     return result
 
 
+def latency(version, rx_time, tx_time):
+    """Latency field and latency_bad of a track event (Track event)."""
+    if version == 2:
+        difference = ((rx_time & (2**36 - 1)) - tx_time) & (2**36 - 1)
+        bad = bool(difference >> 35) or difference >= 2**32 - 1
+    else:
+        difference = ((rx_time & 0xFFFFFFFF) - tx_time) & 0xFFFFFFFF
+        bad = bool(difference >> 31)
+    return difference & 0xFFFFFFFF, bad
+
+
 def capture_record(port, frame, result, capture_seq):
-    flags = int(frame.fcs_error) | int(frame.fe_error) << 1 | int(result["found"]) << 2
+    flags = (int(frame.fcs_error) | int(frame.fe_error) << 1 | int(result["found"]) << 2
+             | int(result.get("version") == 2) << 3)
     header = struct.pack(
         ">BBBBHHQIHHII", 0xCA, port, CLASS_CODE[result["class"]], flags,
         frame.length, frame.epoch & 0xFFFF, frame.rx_time & (2**64 - 1),
@@ -199,8 +218,9 @@ class Port:
 
 
 class Analyzer:
-    def __init__(self, upgrade=False, ring_slots=RING_SLOTS):
+    def __init__(self, upgrade=False, ring_slots=RING_SLOTS, versions=(1, 2)):
         self.upgrade = upgrade
+        self.versions = tuple(versions)
         self.ports = [Port(0, upgrade), Port(1, upgrade)]
         self.ring = Ring(ring_slots)
         self.irq_capture = 0
@@ -210,7 +230,7 @@ class Analyzer:
     # Frame path
     def frame(self, port_index, frame):
         port = self.ports[port_index]
-        result = frame_result(frame)
+        result = frame_result(frame, self.versions)
         port.results.append(result)
         port.count("link_lost_frames", frame.link_gap)
         port.count("frames")
@@ -221,9 +241,9 @@ class Analyzer:
             if port.tracker_in_reset:
                 port.count("event_drops")
             else:
-                latency = (frame.rx_time - result["tx_time"]) & 0xFFFFFFFF
-                port.tracker.event(result["stream_id"], result["seq"], latency,
-                                   frame.length, frame.epoch)
+                value, bad = latency(result["version"], frame.rx_time, result["tx_time"])
+                port.tracker.event(result["stream_id"], result["seq"], value,
+                                   frame.length, frame.epoch, bad)
 
         if port.mask >> CLASS_CODE[result["class"]] & 1:
             sequence = port.capture_seq
@@ -253,6 +273,15 @@ class Analyzer:
         self.write_control(masks[0] | masks[1] << 16 | int(bool(overwrite)) << 31)
         for index, rate in enumerate(rates):
             self.write_rate(index, rate, time_ps)
+
+    def register(self, address):
+        """Value of a constant register of the general group."""
+        # SIGNATURES is an undefined offset, read as zero, in release 1.0
+        values = {0x0000: ID_VALUE, 0x0004: int(self.upgrade), 0x0008: VERSION_VALUE,
+                  0x000C: 3 if 2 in self.versions else 0}
+        if address not in values:
+            raise KeyError("no constant register at 0x%04x" % address)
+        return values[address]
 
     def capture_config(self):
         return [self.control, self.ports[0].limiter.rate, self.ports[1].limiter.rate]

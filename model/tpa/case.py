@@ -2,6 +2,7 @@
 
 import json
 import random
+import struct
 
 import yaml
 
@@ -12,13 +13,14 @@ from .tracker import STREAMS
 LINE_NS_PER_BYTE = 0.8
 LINE_OVERHEAD = 20
 ORIGIN_NS = 1_000_000_000
-ID_VALUE = 0x54504131
 
 TOP_KEYS = {"description", "image", "seed", "train_us", "drift_ppm", "skew_bits",
-            "link_seq", "capture", "edges", "steps", "sub_bit_skew_ps"}
+            "link_seq", "capture", "edges", "steps", "sub_bit_skew_ps", "rx_origin_ns"}
 GROUP_KEYS = {"frames", "size", "stream", "streams", "seq", "order", "skip", "encap",
               "offset", "padding", "corrupt", "fcs_error", "fe_error", "latency", "rate",
-              "gap"}
+              "gap", "version", "tx_time", "ipv4_dst", "plant"}
+CORRUPTIONS = {"magic", "magic_00", "magic_03", "magic_81", "magic_v2", "stream", "tx_time_35",
+               "tx_time_32", "seq", "tx_time", "fill_odd", "fill_long", "fill", "checksum"}
 EVENT_KEYS = {"idle_us", "bad_blocks", "at", "framing_error", "clock_stop", "retrain"}
 DOMAINS = ("core", "tracker", "sdram", "regbus")
 OPERATIONS = {"snapshot", "read_clear", "clear_all", "counters", "links", "captures", "read",
@@ -34,7 +36,6 @@ OPERATION_US = {"snapshot": 8, "read_clear": 8, "clear_all": 45, "counters": 14,
 CONFIG_US = 40
 CONFIG_WRITE_US = 1.0
 RESET_WRITE_US = 1.5
-VERSION_VALUE = 0x0100
 
 
 class CaseError(Exception):
@@ -64,8 +65,9 @@ def cycle(value, index):
 class PortBuilder:
     """Writes one port's traffic and remembers what the receiver must be told."""
 
-    def __init__(self, index, first_link_seq, rng):
+    def __init__(self, index, first_link_seq, rng, origin_ns=ORIGIN_NS):
         self.index = index
+        self.origin_ns = origin_ns
         self.writer = link.LinkWriter()
         self.link_seq = first_link_seq
         self.next_seq = {}
@@ -108,8 +110,23 @@ class PortBuilder:
             offset = cycle(offset, number)
 
         corrupt = list(group.get("corrupt", []))
+        unknown = set(corrupt) - CORRUPTIONS
+        if unknown:
+            raise CaseError("unknown corruptions %s" % sorted(unknown))
         if group.get("fcs_error"):
             corrupt.append("fcs")
+
+        version = cycle(group.get("version", 1), number)
+        if version not in (1, 2):
+            raise CaseError("signature version must be 1 or 2, not %r" % (version,))
+        destination = group.get("ipv4_dst", "10.0.0.2")
+        try:
+            destination = [int(part) for part in str(destination).split(".")]
+            if len(destination) != 4 or not all(0 <= part <= 255 for part in destination):
+                raise ValueError
+        except ValueError:
+            raise CaseError("ipv4_dst must be a dotted address, not %r" % group["ipv4_dst"])
+        plant = [plant_item(item) for item in group.get("plant", [])]
 
         # Place the frame no earlier than the line delivers it
         length = size
@@ -117,11 +134,16 @@ class PortBuilder:
             start = max(self.writer.position, int(line_position))
         else:
             start = self.writer.position + group.get("gap", 0)
-        rx_ns = ORIGIN_NS + int(self.position_ns(start + link.HEADER_BYTES + length))
-        tx_time = (rx_ns - latency) & 0xFFFFFFFF
-        data, _ = payload.build_frame(length, stream, seq, tx_time,
-                                      group.get("encap", "ipv4"), offset,
-                                      group.get("padding", 0), corrupt)
+        rx_ns = self.origin_ns + int(self.position_ns(start + link.HEADER_BYTES + length))
+        tx_time = cycle(group["tx_time"], number) if "tx_time" in group else rx_ns - latency
+        tx_time &= (1 << payload.TX_BITS[version]) - 1
+        try:
+            data, _ = payload.build_frame(length, stream, seq, tx_time,
+                                          group.get("encap", "ipv4"), offset,
+                                          group.get("padding", 0), corrupt, version,
+                                          destination, plant)
+        except ValueError as error:
+            raise CaseError(str(error))
         link_seq = self.link_seq
         self.link_seq = (self.link_seq + 1) & 0xFFFFFFFF
         if self.drop:
@@ -237,6 +259,23 @@ class PortBuilder:
         return cycle(group.get("stream", 0), number)
 
 
+def plant_item(item):
+    """(frame offset, bytes) of a plant entry: raw bytes in hex, or a signature's fields."""
+    if not isinstance(item, dict) or "at" not in item or ("bytes" in item) == ("signature" in item):
+        raise CaseError("plant entries need at, and bytes or signature: %r" % (item,))
+    if "bytes" in item:
+        try:
+            return item["at"], bytes.fromhex(str(item["bytes"]))
+        except ValueError:
+            raise CaseError("plant bytes must be hex: %r" % (item["bytes"],))
+    fields = item["signature"]
+    unknown = set(fields) - {"magic", "id", "seq", "tx", "fill"}
+    if unknown:
+        raise CaseError("unknown planted signature fields %s" % sorted(unknown))
+    return item["at"], struct.pack(">IHIIH", fields.get("magic", payload.MAGIC), fields.get("id", 0),
+                                   fields.get("seq", 0), fields.get("tx", 0), fields.get("fill", 0))
+
+
 def load(path):
     with open(path) as handle:
         case = yaml.safe_load(handle)
@@ -267,7 +306,8 @@ def build(case):
     rng = random.Random(case.get("seed", 1))
     upgrade = case.get("image", "shipping") == "upgrade"
     first_seq = case.get("link_seq", {})
-    ports = [PortBuilder(k, first_seq.get(name, 0), rng) for k, name in enumerate(PORT_NAMES)]
+    origin = case.get("rx_origin_ns", ORIGIN_NS)
+    ports = [PortBuilder(k, first_seq.get(name, 0), rng, origin) for k, name in enumerate(PORT_NAMES)]
 
     # Training prefix
     train = us_to_blocks(case.get("train_us", 400))
@@ -359,9 +399,10 @@ def reset_release_ps(reset):
     return blocks_to_ps(reset["block"]) + int((SETTLE_US / 4 + RESET_WRITE_US + reset["hold_us"]) * 1e6)
 
 
-def run(built):
+def run(built, versions=(1, 2)):
+    """Expected results. versions (1,) predicts the analyzer of release 1.0."""
     case = built["case"]
-    analyzer = Analyzer(upgrade=built["upgrade"])
+    analyzer = Analyzer(upgrade=built["upgrade"], versions=versions)
     capture = case.get("capture", {}) or {}
     masks = [class_mask((capture.get("mask") or {}).get(name)) for name in PORT_NAMES]
     rates = [int((capture.get("rate") or {}).get(name, 0)) for name in PORT_NAMES]
@@ -392,8 +433,8 @@ def run(built):
                 "host": {"underruns": 0, "errors": 0},
                 "steps": {step["label"]: "ok" for step in built["host_steps"] if step["label"] != "end"},
                 "counters": {}, "links": {}, "records": {}, "captures": {}, "ring": {}, "config": {},
-                "reads": {"first_status": 0xA, "id": ID_VALUE, "version": VERSION_VALUE,
-                          "features": int(built["upgrade"])}}
+                "reads": {"first_status": 0xA, "id": analyzer.register(0x0000),
+                          "version": analyzer.register(0x0008), "features": analyzer.register(0x0004)}}
     expected["steps"]["config"] = "ok"
     unsure = [set(), set()]
     counter_times = []
@@ -471,7 +512,7 @@ def run(built):
             elif kind_name == "config":
                 expected["config"][label] = analyzer.capture_config()
             elif kind_name == "read":
-                expected["reads"][label] = {"address": operation["address"], "value": operation["expect"]}
+                expected["reads"][label] = {"address": operation["address"], "value": read_value(analyzer, operation)}
 
     uncertain = analyzer.uncertain_captures()
     if uncertain:
@@ -504,6 +545,20 @@ def run(built):
     return expected, analyzer, receivers
 
 
+def read_value(analyzer, operation):
+    # Constant registers come from the model, any other read from the case
+    try:
+        value = analyzer.register(operation["address"])
+    except KeyError:
+        if "expect" not in operation:
+            raise CaseError("read of 0x%04x needs expect" % operation["address"])
+        return operation["expect"]
+    if "expect" in operation and operation["expect"] != value:
+        raise CaseError("read of 0x%04x expects %#x, the model reads %#x" % (
+            operation["address"], operation["expect"], value))
+    return value
+
+
 def script(built, masks, rates, overwrite):
     """Plain command list for the testbench."""
     lines = ["config %d %08x %d %d" % (built["config_block"] * link.BLOCK_WORDS,
@@ -529,7 +584,7 @@ def script(built, masks, rates, overwrite):
             elif kind == "clear_all":
                 lines.append("clear_all %d" % port_index(operation["port"]))
             elif kind == "read":
-                lines.append("read %s %08x %08x" % (label, operation["address"], operation["expect"]))
+                lines.append("read %s %08x %08x" % (label, operation["address"], operation.get("expect", 0)))
             elif kind == "rate":
                 lines.append("rate %d %d" % (port_index(operation["port"]), operation["value"]))
             elif kind == "irq_enable":
@@ -542,11 +597,11 @@ def script(built, masks, rates, overwrite):
     return "\n".join(lines) + "\n"
 
 
-def generate(path, outdir):
+def generate(path, outdir, versions=(1, 2)):
     import os
     case = load(path)
     built = build(case)
-    expected, _, _ = run(built)
+    expected, _, _ = run(built, versions)
     os.makedirs(outdir, exist_ok=True)
 
     # Records the testbench must read at the end

@@ -73,9 +73,13 @@ class PortTracker:
         return None if self.is_empty(record) else record
 
     # Apply one track event
-    def event(self, stream, seq, latency, length, epoch):
+    def event(self, stream, seq, latency, length, epoch, bad=None):
+        """bad is the event's latency_bad bit. Without it the event is taken as
+        one of version 1, whose latency is bad from 2^31 up."""
         seq &= MASK32
         latency &= MASK32
+        if bad is None:
+            bad = latency >= 1 << 31
         record = self.record(stream)
         first = record is None
         if first:
@@ -86,12 +90,12 @@ class PortTracker:
         add(record, "frames")
         add(record, "bytes", length)
 
-        # Latency
-        if latency >= 1 << 31:
+        # Latency, with a 33-bit transit difference
+        if bad:
             add(record, "latency_error")
         else:
             if record["latency_min"] != ALL_ONES:
-                difference = signed32(latency - record["last_transit"])
+                difference = latency - record["last_transit"]
                 step = min(abs(difference), (1 << 28) - 1)
                 record["jitter"] = (record["jitter"] + step - (record["jitter"] >> 4)) & MASK32
             record["latency_min"] = min(record["latency_min"], latency)

@@ -1,13 +1,7 @@
 #!/bin/bash
-# Register compatibility check between two RTL versions
+# Register compatibility of two RTL versions
 #
 # usage: tb/top/compat.sh [-c CASE.yaml] OLD [NEW]
-#
-# OLD and NEW are a commit, "." for the working tree, or a folder that holds a
-# whole checkout. NEW is the working tree unless given. Both sides run the same
-# case, dump every register of the register map in OLD's interface document,
-# and must read the same values, except SIGNATURES (0x000C), which must read
-# what each side's own interface document gives, or zero where it has none.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -20,10 +14,13 @@ if [ "${1:-}" = -c ]; then
 fi
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   echo "usage: tb/top/compat.sh [-c CASE.yaml] OLD [NEW]"
+  echo "OLD and NEW are a commit, . for the working tree, or a folder that holds a checkout"
   exit 2
 fi
 old=$1
 new=${2:-.}
+[ "$old" != . ] && [ -d "$old" ] && old=$(cd "$old" && pwd)
+[ "$new" != . ] && [ -d "$new" ] && new=$(cd "$new" && pwd)
 out=$(mkdir -p "${OUT:-build/compat}" && cd "${OUT:-build/compat}" && pwd)
 name=$(basename "$case_file" .yaml)
 [ -f "$case_file" ] || { echo "compat: no case file $case_file"; exit 2; }
