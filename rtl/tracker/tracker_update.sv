@@ -110,7 +110,7 @@ module tracker_update
     // latency and jitter
     a.latency_ok = !in_event.latency_bad;
     a.had_transit = a.base.latency_min != 32'hFFFF_FFFF;
-    transit_abs = in_transit[31] ? -in_transit : in_transit;
+    transit_abs = in_transit[32] ? -in_transit : in_transit;
     a.transit_step = (|transit_abs[32:28]) ? 28'hFFF_FFFF : transit_abs[27:0];
 
     // classify the sequence, d = seq - highest, from the record before the

@@ -161,15 +161,25 @@ module capture_tb #(
   longint        core_cycle = 0;
   int            result_delay = 12;
 
+  // signature found in two frames of three, of version 2 in half of those
+  function automatic bit found_of(int id);
+    return (id % 3) != 0;
+  endfunction
+
+  function automatic bit version2_of(int id);
+    return found_of(id) && (id % 4) >= 2;
+  endfunction
+
   function automatic frame_result_t make_result(int port, int id, int length, int cls);
     frame_result_t r;
     r = '0;
     r.cls        = frame_class_t'(cls);
-    r.sig_found  = (id % 3) != 0;
+    r.sig_found  = found_of(id);
     r.sig_offset = 14'(id % 50);
+    r.sig_version = version2_of(id);
     r.stream_id  = 16'(id & 16'h0FFF);
     r.seq        = 32'(id * 3);
-    r.tx_time    = 32'h1234_5678;
+    r.tx_time    = version2_of(id) ? 36'hF_1234_5678 : 36'h0_1234_5678;
     r.length     = 14'(length);
     r.fcs_error  = cls == 4;
     r.fe_error   = (id % 5) == 0;
@@ -413,13 +423,13 @@ module capture_tb #(
     length = frame_length[port][id];
     sent   = frame_sent[port][id];
     case (k)
-      0: value = {8'hCA, 7'd0, 1'(port), 4'd0, 4'(cls), 5'd0, (id % 3) != 0, (id % 5) == 0, cls == 4};
+      0: value = {8'hCA, 7'd0, 1'(port), 4'd0, 4'(cls), 4'd0, version2_of(id), found_of(id), (id % 5) == 0, cls == 4};
       1: value = {2'b00, 14'(length), 16'(16'h0100 + port)};
       2: value = 32'hABCD_0000;
       3: value = 32'(id);
       4: value = 32'(id);
-      5: value = (id % 3) != 0 ? {16'(id & 16'h0FFF), 16'(id % 50)} : 32'hFFFF_FFFF;
-      6: value = (id % 3) != 0 ? 32'(id * 3) : 32'd0;
+      5: value = found_of(id) ? {16'(id & 16'h0FFF), 16'(id % 50)} : 32'hFFFF_FFFF;
+      6: value = found_of(id) ? 32'(id * 3) : 32'd0;
       7: value = 32'd0;
       default: begin
         for (int i = 0; i < 4; i++) begin
@@ -446,6 +456,7 @@ module capture_tb #(
   // check one whole record, and the capture sequence of its port
   int  last_seq [2];
   int  records_seen [2];
+  int  version2_records = 0;
   bit  sequence_restart [2];
   bit  seen [2][8192];
 
@@ -459,6 +470,7 @@ module capture_tb #(
       return;
     end
     check_words(port, id, 40);
+    if (record_words[0][3]) version2_records++;
     check(!seen[port][id], $sformatf("port %0d frame %0d read twice", port, id));
     seen[port][id] = 1;
     seq = int'(record_words[7]);
@@ -1125,6 +1137,7 @@ module capture_tb #(
       failures++;
       $display("FAIL %s: %0d SDRAM protocol errors, %0d expected", test, memory.errors, model_errors_expected);
     end
+    $display("capture_tb: %0d records read with signature version 2", version2_records);
     if (failures == 0) $display("PASS %s", test);
     else               $display("FAIL %s: %0d checks failed", test, failures);
     $finish;

@@ -3,7 +3,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/capture/sim
+out=${BUILD_DIR:-$root/build}/capture/sim
 mkdir -p "$out"
 
 rtl=("$root/rtl/pkg/tpa_pkg.sv" "$root/rtl/lib/sync_bit.sv" "$root"/rtl/capture/*.sv

@@ -7,6 +7,12 @@ module core_tb;
   import tpa_pkg::*;
 
   localparam int RESULT_LATENCY = 21;
+  localparam int CLOSED_LATENCY = 20;
+
+  // A planted fault in the expectations (+plant=NAME), which the named test
+  // must then fail: late_result, late_closed, v1_only, no_high_time,
+  // version_or, split_seed, v1_latency_rule.
+  string plant = "";
 
   // clocks, 93.75 MHz core and 75 MHz tracker
   logic clk_core = 1'b0, clk_track = 1'b0;
@@ -93,8 +99,8 @@ module core_tb;
 
   logic [31:0] next_link_seq = 32'd1000;
 
-  function automatic void put_magic(ref byte unsigned bytes[], input int at);
-    {bytes[at], bytes[at + 1], bytes[at + 2], bytes[at + 3]} = MAGIC_V1;
+  function automatic void put_magic(ref byte unsigned bytes[], input int at, input int version = 1);
+    {bytes[at], bytes[at + 1], bytes[at + 2], bytes[at + 3]} = version == 2 ? MAGIC_V2 : MAGIC_V1;
   endfunction
 
   // Ethernet, IPv4 and UDP headers, 42 bytes
@@ -113,15 +119,36 @@ module core_tb;
     for (int i = 0; i < 42 && i < bytes.size(); i++) bytes[i] = head[i];
   endfunction
 
-  // Build a frame of the given length with the signature at offset and the fill
-  // taking what is left ahead of the padding. offset < 0 gives no signature.
-  function automatic tb_frame make_frame(int length, int offset, int padding,
-                                         logic [15:0] stream_id, logic [31:0] seq,
-                                         bit headers = 1'b1);
-    tb_frame f = new;
-    int fill_length;
+  // Write a signature at offset with the fill taking what is left ahead of the
+  // padding. Version 2 puts transmit-time bits 35 to 32 above a 12-bit stream ID.
+  function automatic void put_signature(tb_frame f, int offset, int padding, int version,
+                                        logic [15:0] stream_id, logic [31:0] seq, logic [35:0] tx_time);
+    int fill_length = f.length - 4 - padding - offset - 18;
+    logic [15:0] id_field = version == 2 ? {tx_time[35:32], stream_id[11:0]} : stream_id;
     byte unsigned fill[];
     logic [15:0] sum;
+    if (offset < 0 || fill_length < 0) return;
+    fill_length = fill_length & ~1;
+    put_magic(f.bytes, offset, version);
+    {f.bytes[offset + 4], f.bytes[offset + 5]} = id_field;
+    {f.bytes[offset + 6], f.bytes[offset + 7], f.bytes[offset + 8], f.bytes[offset + 9]} = seq;
+    {f.bytes[offset + 10], f.bytes[offset + 11], f.bytes[offset + 12], f.bytes[offset + 13]} = tx_time[31:0];
+    f.bytes[offset + 14]     = 8'(fill_length >> 8);
+    f.bytes[offset + 15]     = 8'(fill_length);
+    prbs_fill(prbs_seed(id_field, seq), fill_length, fill);
+    for (int i = 0; i < fill_length; i++) f.bytes[offset + 16 + i] = fill[i];
+    sum = ~ones_sum(f.bytes, offset, 16 + fill_length);
+    f.bytes[offset + 16 + fill_length] = sum[15:8];
+    f.bytes[offset + 17 + fill_length] = sum[7:0];
+  endfunction
+
+  // Build a frame of the given length with the signature at offset, sent 1 to
+  // 51 us before the receive time. offset < 0 gives no signature.
+  function automatic tb_frame make_frame(int length, int offset, int padding,
+                                         logic [15:0] stream_id, logic [31:0] seq,
+                                         bit headers = 1'b1, int version = 1);
+    tb_frame f = new;
+    logic [35:0] tx_time;
     f.length   = length;
     f.deliver  = length;
     f.bytes    = new[length];
@@ -131,22 +158,19 @@ module core_tb;
     f.idle     = 0;
     for (int i = 0; i < length; i++) f.bytes[i] = 8'($urandom);
     if (headers) put_headers(f.bytes, length);
-    fill_length = length - 4 - padding - offset - 18;
-    if (offset < 0 || fill_length < 0) return f;
-    fill_length = fill_length & ~1;
-    put_magic(f.bytes, offset);
-    f.bytes[offset + 4]      = stream_id[15:8];
-    f.bytes[offset + 5]      = stream_id[7:0];
-    {f.bytes[offset + 6], f.bytes[offset + 7], f.bytes[offset + 8], f.bytes[offset + 9]} = seq;
-    {f.bytes[offset + 10], f.bytes[offset + 11], f.bytes[offset + 12], f.bytes[offset + 13]} =
-      f.rx_time[31:0] - 32'(1000 + $urandom_range(0, 50000));
-    f.bytes[offset + 14]     = 8'(fill_length >> 8);
-    f.bytes[offset + 15]     = 8'(fill_length);
-    prbs_fill(prbs_seed(stream_id, seq), fill_length, fill);
-    for (int i = 0; i < fill_length; i++) f.bytes[offset + 16 + i] = fill[i];
-    sum = ~ones_sum(f.bytes, offset, 16 + fill_length);
-    f.bytes[offset + 16 + fill_length] = sum[15:8];
-    f.bytes[offset + 17 + fill_length] = sum[7:0];
+    if (offset < 0 || length - 4 - padding - offset - 18 < 0) return f;
+    tx_time = f.rx_time[35:0] - 36'(1000 + $urandom_range(0, 50000));
+    put_signature(f, offset, padding, version, stream_id, seq, tx_time);
+    return f;
+  endfunction
+
+  // A frame whose transmit time lies a given difference (modulo 2^36) before
+  // its receive time.
+  function automatic tb_frame timed_frame(int length, int offset, int version, logic [15:0] stream_id,
+                                          logic [31:0] seq, logic [63:0] rx_time, logic [35:0] difference);
+    tb_frame f = make_frame(length, offset, 0, stream_id, seq, 1'b1, version);
+    f.rx_time = rx_time;
+    put_signature(f, offset, 0, version, stream_id, seq, rx_time[35:0] - difference);
     return f;
   endfunction
 
@@ -161,9 +185,14 @@ module core_tb;
     byte unsigned fill[];
     int unsigned total = 0;
 
-    // lowest accepted candidate among received bytes
+    logic [31:0] magic;
+    logic [15:0] id_field;
+    bit version2;
+
+    // lowest accepted candidate of either version among received bytes
     for (int at = 0; at + 16 <= received; at++) begin
-      if ({f.bytes[at], f.bytes[at+1], f.bytes[at+2], f.bytes[at+3]} != MAGIC_V1) continue;
+      magic = {f.bytes[at], f.bytes[at+1], f.bytes[at+2], f.bytes[at+3]};
+      if (magic != MAGIC_V1 && (magic != MAGIC_V2 || plant == "v1_only")) continue;
       fill_length = {f.bytes[at + 14], f.bytes[at + 15]};
       if (fill_length % 2 == 0 && at + 16 + fill_length + 2 <= f.length - 4) begin
         p = at;
@@ -178,12 +207,20 @@ module core_tb;
     r.rx_time   = f.rx_time;
     r.link_seq  = f.link_seq;
     if (p >= 0) begin
+      version2     = f.bytes[p + 3] == MAGIC_V2[7:0];
+      id_field     = {f.bytes[p + 4], f.bytes[p + 5]};
       r.sig_found  = 1'b1;
       r.sig_offset = 14'(p);
-      r.stream_id  = {f.bytes[p + 4], f.bytes[p + 5]};
+      r.sig_version = version2;
+      r.stream_id  = version2 ? {4'd0, id_field[11:0]} : id_field;
       r.seq        = {f.bytes[p + 6], f.bytes[p + 7], f.bytes[p + 8], f.bytes[p + 9]};
       r.tx_time    = {f.bytes[p + 10], f.bytes[p + 11], f.bytes[p + 12], f.bytes[p + 13]};
-      prbs_fill(prbs_seed(r.stream_id, r.seq), fill_length, fill);
+      if (version2 && plant != "no_high_time") r.tx_time[35:32] = id_field[15:12];
+      if (plant == "version_or")
+        for (int at = p + 1; at < p + 16 && at + 4 <= received; at++)
+          if ({f.bytes[at], f.bytes[at+1], f.bytes[at+2], f.bytes[at+3]} == MAGIC_V2)
+            r.sig_version = 1'b1;
+      prbs_fill(prbs_seed(plant == "split_seed" ? r.stream_id : id_field, r.seq), fill_length, fill);
       for (int i = 0; i < fill_length && p + 16 + i < received; i++)
         if (f.bytes[p + 16 + i] != fill[i]) fill_ok = 1'b0;
       for (int i = 0; i < 18 + fill_length && p + i < received; i++)
@@ -203,13 +240,34 @@ module core_tb;
     return r;
   endfunction
 
+  // track event of a good frame, latency by the frame's version
+  function automatic track_event_t expected_event(frame_result_t r);
+    track_event_t ev;
+    logic [35:0]  difference;
+    if (r.sig_version && plant != "v1_latency_rule") begin
+      difference     = r.rx_time[35:0] - r.tx_time;
+      ev.latency_bad = difference[35] || difference >= 36'hFFFF_FFFF;
+    end else begin
+      difference     = {4'd0, r.rx_time[31:0] - r.tx_time[31:0]};
+      ev.latency_bad = difference[31];
+    end
+    ev.stream  = r.stream_id[10:0];
+    ev.seq     = r.seq;
+    ev.latency = difference[31:0];
+    ev.length  = r.length;
+    ev.epoch   = r.epoch;
+    return ev;
+  endfunction
+
   // ------------------------------------------------------------------
   // core stream driver
 
+  // A result is due a fixed number of edges after the word that ends its
+  // frame, which is the next start for a frame left open.
   typedef struct {
     frame_result_t result;
-    longint        eof_edge;
-    bit            timed;
+    longint        end_edge;
+    int            due;
   } expect_t;
 
   expect_t     expected_results[$];
@@ -243,11 +301,11 @@ module core_tb;
   endfunction
 
   // queue the frame that ends with this word
-  task automatic close_waiting(longint end_edge, bit timed);
+  task automatic close_waiting(longint end_edge, int due);
     if (!frame_waiting) return;
-    frame_waiting  = 1'b0;
-    waiting.eof_edge = end_edge;
-    waiting.timed  = timed;
+    frame_waiting    = 1'b0;
+    waiting.end_edge = end_edge;
+    waiting.due      = plant == "late_result" || (plant == "late_closed" && due == CLOSED_LATENCY) ? due + 1 : due;
     if (waiting_sof_edge > core_release_edge && !rst_core) expected_results.push_back(waiting);
   endtask
 
@@ -283,12 +341,12 @@ module core_tb;
                         sample_edge, w.valid, w.sof, w.sof_lane, w.eof, w.eof_lane, w.byte_valid, w.link_error);
     if (w.valid && w.sof) begin
       // a start while a frame is open closes that frame
-      close_waiting(sample_edge - 1, 1'b0);
+      close_waiting(sample_edge, CLOSED_LATENCY);
       frame_waiting    = 1'b1;
       waiting.result   = next_result;
       waiting_sof_edge = sample_edge;
     end
-    if (w.valid && w.eof) close_waiting(sample_edge, 1'b1);
+    if (w.valid && w.eof) close_waiting(sample_edge, RESULT_LATENCY);
   endtask
 
   task automatic flush_word();
@@ -373,8 +431,8 @@ module core_tb;
   longint        track_quiet_until = 0;
 
   function automatic string show_result(frame_result_t r);
-    return $sformatf("class %0d found %0d offset %0d stream %0d seq %h tx %h length %0d",
-                     r.cls, r.sig_found, r.sig_offset, r.stream_id, r.seq, r.tx_time, r.length);
+    return $sformatf("class %0d found %0d offset %0d v2 %0d stream %0d seq %h tx %h length %0d",
+                     r.cls, r.sig_found, r.sig_offset, r.sig_version, r.stream_id, r.seq, r.tx_time, r.length);
   endfunction
 
   // The edge counter advances after this block reads it, so this edge is one more.
@@ -389,29 +447,29 @@ module core_tb;
         shadow_known    = 1'b1;
       end
       if (result_valid) begin
+        automatic frame_result_t basis = result;
         results_seen++;
         if (expected_results.size() == 0) fail($sformatf("unexpected result: %s", show_result(result)));
         else begin
           automatic expect_t e = expected_results.pop_front();
+          basis = e.result;
           if (result !== e.result)
             fail($sformatf("result, last word at edge %0d\n      got      %s\n      expected %s",
-                           e.eof_edge, show_result(result), show_result(e.result)));
-          if (e.timed && this_edge - e.eof_edge != RESULT_LATENCY)
-            fail($sformatf("result %0d edges after the last word, expected %0d", this_edge - e.eof_edge, RESULT_LATENCY));
+                           e.end_edge, show_result(result), show_result(e.result)));
+          if (this_edge - e.end_edge != e.due)
+            fail($sformatf("result %0d edges after the word that ends its frame, expected %0d",
+                           this_edge - e.end_edge, e.due));
           class_seen[e.result.cls]++;
         end
         model_counts[0] += 1;
         model_counts[1] += 64'(result.length);
         model_counts[2 + int'(result.cls)] += 1;
-        if (result.cls == CLASS_GOOD) begin
+
+        // the event follows the expected result, so a wrong field shows twice
+        if (basis.cls == CLASS_GOOD) begin
           automatic event_expect_t ev;
-          ev.data.stream  = result.stream_id[10:0];
-          ev.data.seq     = result.seq;
-          ev.data.latency = result.rx_time[31:0] - result.tx_time[31:0];
-          ev.data.latency_bad = ev.data.latency[31];
-          ev.data.length  = result.length;
-          ev.data.epoch   = result.epoch;
-          ev.optional     = rst_track || this_edge < track_quiet_until;
+          ev.data     = expected_event(basis);
+          ev.optional = rst_track || this_edge < track_quiet_until;
           expected_events.push_back(ev);
         end
       end
@@ -435,8 +493,9 @@ module core_tb;
         if (ev.data == event_data) matched = 1'b1;
         else if (ev.optional) events_skipped++;
         else begin
-          fail($sformatf("event stream %0d seq %h, expected stream %0d seq %h",
-                         event_data.stream, event_data.seq, ev.data.stream, ev.data.seq));
+          fail($sformatf("event stream %0d seq %h latency %h bad %0d, expected stream %0d seq %h latency %h bad %0d",
+                         event_data.stream, event_data.seq, event_data.latency, event_data.latency_bad,
+                         ev.data.stream, ev.data.seq, ev.data.latency, ev.data.latency_bad));
           matched = 1'b1;
         end
       end
@@ -602,29 +661,63 @@ module core_tb;
     end_test();
   endtask
 
-  // chance matches of the magic ahead of the true signature
+  // The model must give the class and version that a test states for a frame,
+  // so that a fault in the model cannot pass unnoticed.
+  task automatic expect_class(tb_frame f, frame_class_t cls, bit version2);
+    frame_result_t r = expected_result(f);
+    if (r.cls != cls || r.sig_version != version2)
+      fail($sformatf("the model gives class %0d version 2 %0d, the test states class %0d version 2 %0d",
+                     r.cls, r.sig_version, cls, version2));
+  endtask
+
+  // chance matches of a magic ahead of the true signature
+  //
+  // Version 1 frames keep their release 1.0 results. A 7A5C1E02 ahead of a
+  // version 1 signature is a candidate since release 1.1: passed over when it
+  // is rejected, and when it fits it wins and fails, as a fill error with fill
+  // or a checksum error without.
   task automatic test_chance_matches();
     begin_test("chance_matches");
     gap_percent = 10; gap_max = 2;
-    for (int i = 0; i < 200; i++) begin
-      tb_frame f = good_frame(100 + (i % 60), 60);
-      int at = i % 40;
-      put_magic(f.bytes, at);
-      case (i % 4)
-        0: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'h03; end   // odd fill length
-        1: begin f.bytes[at + 14] = 8'h40; f.bytes[at + 15] = 8'h00; end   // does not fit
-        2: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'(f.length - at - 20); end // one byte too long
-        3: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'h04; end   // fits, so it wins and fails
-      endcase
-      send_frame(f);
-    end
-    // second version magic and a candidate inside the fill
+    for (int version = 1; version <= 2; version++)
+      for (int i = 0; i < 200; i++) begin
+        tb_frame f = good_frame(100 + (i % 60), 60);
+        int at = i % 40;
+        put_magic(f.bytes, at, version);
+        case (i % 5)
+          0: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'h03; end   // odd fill length
+          1: begin f.bytes[at + 14] = 8'h40; f.bytes[at + 15] = 8'h00; end   // does not fit
+          2: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'(f.length - at - 20); end // one byte too long
+          3: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'h04; end   // fits, so it wins and fails
+          4: begin f.bytes[at + 14] = 8'h00; f.bytes[at + 15] = 8'h00; end   // fits with no fill
+        endcase
+        case (i % 5)
+          3:       expect_class(f, CLASS_FILL_ERROR, version == 2);
+          4:       expect_class(f, CLASS_CHECKSUM_ERROR, version == 2);
+          default: expect_class(f, CLASS_GOOD, 1'b0);
+        endcase
+        send_frame(f);
+      end
+
+    // A version 1 signature whose magic is changed to 7A5C1E02 was no signature
+    // in release 1.0. It is now a version 2 signature whose checksum fails.
     for (int i = 0; i < 20; i++) begin
       tb_frame f = good_frame(200, 42 + i);
       f.bytes[42 + i + 3] = 8'h02;
+      expect_class(f, CLASS_CHECKSUM_ERROR, 1'b1);
       send_frame(f);
-      f = good_frame(300, 42 + i);
-      put_magic(f.bytes, 42 + i + 40);
+    end
+
+    // a magic of either version inside the fill is not examined, and it is
+    // a fill error of the true signature
+    for (int i = 0; i < 20; i++) begin
+      tb_frame f = good_frame(300, 42 + i);
+      put_magic(f.bytes, 42 + i + 40, 1 + i % 2);
+      expect_class(f, CLASS_FILL_ERROR, 1'b0);
+      send_frame(f);
+      f = make_frame(300, 42 + i, 0, 16'($urandom_range(0, 4095)), $urandom, 1'b1, 2);
+      put_magic(f.bytes, 42 + i + 40, 2 - i % 2);
+      expect_class(f, CLASS_FILL_ERROR, 1'b1);
       send_frame(f);
     end
     end_test();
@@ -894,11 +987,205 @@ module core_tb;
     end_test(1'b1);
   endtask
 
+  // idle bytes that start the next frame on a given lane
+  function automatic int idle_for_lane(int lane);
+    return (lane - int'(link_pos % 16) + 16) % 16;
+  endfunction
+
+  // version 2 on every signature offset and start lane, with the result timing
+  task automatic test_v2_offsets();
+    int closed = 0;
+    begin_test("v2_offsets");
+    gap_percent = 20; gap_max = 3;
+    for (int offset = 0; offset < 64; offset++)
+      for (int lane = 0; lane < 16; lane++) begin
+        tb_frame f = make_frame(64 + offset + 2 * (lane % 5), offset, 0, 16'($urandom_range(0, 2600)),
+                                $urandom, 1'b1, 2);
+        f.idle = idle_for_lane(lane);
+        // leave every seventh frame open, so that the next start closes it
+        if ((16 * offset + lane) % 7 == 3) begin
+          f.cut     = 1'b1;
+          f.no_end  = 1'b1;
+          f.deliver = $urandom_range(offset + 16, f.length - 1);
+          closed++;
+        end
+        send_frame(f);
+      end
+    $display("    %0d frames closed by the next start", closed);
+    end_test();
+  endtask
+
+  // Version 2 fields at signature lanes 11 and 13 to 15, where the version
+  // byte or the stream ID field crosses into the next word, from every frame
+  // start lane. Transmit-time nibble F sits above stream IDs 7FF and FFF.
+  task automatic test_v2_high_lanes();
+    int sig_lanes[4] = '{11, 13, 14, 15};
+    begin_test("v2_high_lanes");
+    gap_percent = 10; gap_max = 2;
+    foreach (sig_lanes[k])
+      for (int lane = 0; lane < 16; lane++)
+        for (int kind = 0; kind < 6; kind++) begin
+          int          offset = 42 + (sig_lanes[k] - lane - 42 + 64) % 16;
+          int          length = offset + 22 + 2 * $urandom_range(0, 30);
+          int          version = kind < 4 ? 2 : 1;
+          logic [15:0] stream_id;
+          logic [31:0] seq = kind == 1 ? 32'hFFFF_FFFF : $urandom;
+          logic [35:0] tx_time = {4'hF, kind == 1 ? 32'hFFFF_FFF0 : 32'($urandom)};
+          logic [35:0] difference = 36'(1000 + $urandom_range(0, 50000));
+          tb_frame     f;
+          case (kind)
+            2:       stream_id = 16'h0FFF;
+            3:       stream_id = 16'h0000;
+            5:       stream_id = 16'hFFFF;
+            default: stream_id = 16'h07FF;
+          endcase
+          f = timed_frame(length, offset, version, stream_id, seq,
+                          {28'($urandom), tx_time + difference}, difference);
+          f.idle = idle_for_lane(lane);
+          expect_class(f, stream_id[11:0] == 12'hFFF || stream_id == 16'hFFFF ? CLASS_UNKNOWN_STREAM : CLASS_GOOD,
+                       version == 2);
+          send_frame(f);
+        end
+    end_test();
+  endtask
+
+  // One word with an accepted version 2 candidate at lane 2 and an accepted
+  // version 1 candidate at lane 8, and the reverse. The lane 2 candidate
+  // wins and gives the version. It is either the true signature, whose
+  // sequence number holds the other magic and whose padding the other fill
+  // length, or a chance match ahead of the true signature.
+  task automatic test_mixed_versions_in_word();
+    begin_test("mixed_versions_in_word");
+    gap_percent = 10; gap_max = 2;
+    for (int lane = 0; lane < 16; lane++)
+      for (int round = 0; round < 8; round++) begin
+        int      first_version = round % 2 == 0 ? 2 : 1;
+        int      second_version = 3 - first_version;
+        int      first = 42 + (2 - lane - 42 + 64) % 16;
+        int      second = first + 6;
+        tb_frame f;
+        if (round < 4) begin
+          int length = first + 18 + 4 + 16;
+          f = make_frame(length, first, length - 4 - first - 18, 16'($urandom_range(0, 2047)),
+                         second_version == 2 ? MAGIC_V2 : MAGIC_V1, 1'b1, first_version);
+          {f.bytes[second + 14], f.bytes[second + 15]} = 16'd4;
+          expect_class(f, CLASS_GOOD, first_version == 2);
+        end else begin
+          f = make_frame(600, 200, 0, 16'($urandom_range(0, 2047)), $urandom, 1'b1, 1 + round % 3 % 2);
+          put_magic(f.bytes, second, second_version);
+          {f.bytes[second + 14], f.bytes[second + 15]} = 16'd20;
+          put_magic(f.bytes, first, first_version);
+          {f.bytes[first + 14], f.bytes[first + 15]} = 16'd30;
+          expect_class(f, CLASS_FILL_ERROR, first_version == 2);
+        end
+        f.idle = idle_for_lane(lane);
+        send_frame(f);
+      end
+    end_test();
+  endtask
+
+  // 64-byte frames back to back from every start lane, the versions alternating
+  task automatic test_back_to_back_versions();
+    begin_test("back_to_back_versions");
+    gap_percent = 0;
+    for (int lane = 0; lane < 16; lane++)
+      for (int i = 0; i < 120; i++) begin
+        tb_frame f = make_frame(64, 42, 0, 16'($urandom_range(0, 2047)), $urandom, 1'b1, 1 + i % 2);
+        if (i == 0) f.idle = idle_for_lane(lane);
+        send_frame(f);
+      end
+    end_test();
+  endtask
+
+  // latency_bad of both versions at the edges of their ranges, seen in the
+  // track events
+  typedef struct {
+    logic [35:0] difference;
+    bit          bad_v1;
+    bit          bad_v2;
+    bit          wrap;
+  } latency_case_t;
+
+  task automatic test_latency_edges();
+    latency_case_t cases[13] = '{
+      '{36'h0_0000_0000, 1'b0, 1'b0, 1'b0},
+      '{36'h0_7FFF_FFFF, 1'b0, 1'b0, 1'b0},
+      '{36'h0_8000_0000, 1'b1, 1'b0, 1'b0},
+      '{36'h0_FFFF_FFFE, 1'b1, 1'b0, 1'b0},
+      '{36'h0_FFFF_FFFF, 1'b1, 1'b1, 1'b0},
+      '{36'h1_0000_0000, 1'b0, 1'b1, 1'b0},
+      '{36'h1_0000_0005, 1'b0, 1'b1, 1'b0},
+      '{36'h7_FFFF_FFFF, 1'b1, 1'b1, 1'b0},
+      '{36'h8_0000_0000, 1'b0, 1'b1, 1'b0},
+      '{36'hF_FFFF_FFFF, 1'b1, 1'b1, 1'b0},
+      '{36'hF_FFFF_EC78, 1'b1, 1'b1, 1'b0},
+      '{36'h0_0000_03E8, 1'b0, 1'b0, 1'b1},
+      '{36'h0_FFFF_FFFE, 1'b1, 1'b0, 1'b1}
+    };
+    begin_test("latency_edges");
+    gap_percent = 10; gap_max = 2;
+    foreach (cases[c])
+      for (int version = 1; version <= 2; version++)
+        for (int lane = 0; lane < 16; lane++) begin
+          // a wrap case receives shortly after the 2^36 wrap of the receive time
+          logic [63:0]  rx_time = cases[c].wrap ? {28'($urandom), 36'(300 + lane)} : {$urandom, $urandom};
+          tb_frame      f = timed_frame(64 + $urandom_range(0, 40), 42, version, 16'(c * 100 + lane),
+                                        $urandom, rx_time, cases[c].difference);
+          track_event_t ev = expected_event(expected_result(f));
+          bit           bad = version == 2 ? cases[c].bad_v2 : cases[c].bad_v1;
+          if (ev.latency_bad != bad || ev.latency != cases[c].difference[31:0])
+            fail($sformatf("the model gives latency %h bad %0d for version %0d, difference %h", ev.latency,
+                           ev.latency_bad, version, cases[c].difference));
+          f.idle = idle_for_lane(lane);
+          send_frame(f);
+        end
+    end_test();
+  endtask
+
+  // a mixed stream of both versions with gaps, stalls and latencies of any size
+  task automatic test_mixed_versions();
+    begin_test("mixed_versions");
+    gap_percent = 30; gap_max = 6;
+    ready_percent = 60;
+    pulse_inputs = 1'b1;
+    for (int i = 0; i < 1500; i++) begin
+      int          length = $urandom_range(0, 9) == 0 ? $urandom_range(1, 9700) : $urandom_range(40, 300);
+      int          offset = $urandom_range(0, 80);
+      int          padding = $urandom_range(0, 5);
+      int          version = 1 + $urandom_range(0, 1);
+      logic [15:0] stream_id = 16'($urandom_range(0, 2300));
+      logic [31:0] seq = $urandom;
+      tb_frame     f = make_frame(length, offset, padding, stream_id, seq, $urandom_range(0, 1) == 1, version);
+      int          r = $urandom_range(0, 99);
+      if ($urandom_range(0, 2) == 0)
+        put_signature(f, offset, padding, version, stream_id, seq, f.rx_time[35:0] - 36'({$urandom, $urandom}));
+      if (r < 5) begin
+        f.cut = 1'b1;
+        f.deliver = $urandom_range(1, length);
+        f.empty_end = r < 2;
+      end else if (r < 8) f.fcs_error = 1'b1;
+      else if (r < 12) f.bytes[$urandom_range(0, length - 1)] ^= 8'h20;
+      f.idle = $urandom_range(0, 3) == 0 ? $urandom_range(0, 40) : 0;
+      send_frame(f);
+    end
+    pulse_inputs = 1'b0;
+    ready_percent = 100;
+    end_test();
+  endtask
+
   int seed_value;
+  string only = "";
+
+  function automatic bit selected(string name);
+    return only == "" || only == name;
+  endfunction
 
   initial begin
     if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
     trace = $test$plusargs("trace");
+    void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("only=%s", only));
+    if (plant != "") $display("core_tb: planted fault %s", plant);
     void'($urandom(seed_value));
     $display("core_tb: seed %0d", seed_value);
 
@@ -908,19 +1195,25 @@ module core_tb;
     core_release_edge = core_edge;
     repeat (20) @(negedge clk_core);
 
-    test_offsets();
-    test_minimum_frames();
-    test_jumbo();
-    test_padding();
-    test_chance_matches();
-    test_same_word_candidates();
-    test_errors();
-    test_link_errors();
-    test_tiny_frames();
-    test_snapshot();
-    test_core_reset();
-    test_tracker_reset();
-    test_mixed();
+    if (selected("offsets"))                test_offsets();
+    if (selected("minimum_frames"))         test_minimum_frames();
+    if (selected("jumbo"))                  test_jumbo();
+    if (selected("padding"))                test_padding();
+    if (selected("chance_matches"))         test_chance_matches();
+    if (selected("same_word_candidates"))   test_same_word_candidates();
+    if (selected("errors"))                 test_errors();
+    if (selected("link_errors"))            test_link_errors();
+    if (selected("tiny_frames"))            test_tiny_frames();
+    if (selected("snapshot"))               test_snapshot();
+    if (selected("core_reset"))             test_core_reset();
+    if (selected("tracker_reset"))          test_tracker_reset();
+    if (selected("mixed"))                  test_mixed();
+    if (selected("v2_offsets"))             test_v2_offsets();
+    if (selected("v2_high_lanes"))          test_v2_high_lanes();
+    if (selected("mixed_versions_in_word")) test_mixed_versions_in_word();
+    if (selected("back_to_back_versions"))  test_back_to_back_versions();
+    if (selected("latency_edges"))          test_latency_edges();
+    if (selected("mixed_versions"))         test_mixed_versions();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -3,7 +3,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/core/unit
+out=${BUILD_DIR:-$root/build}/core/unit
 mkdir -p "$out"
 
 sources=(rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv
@@ -60,6 +60,23 @@ else
   passed=$((passed + $(echo "$tally" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$tally" | cut -d' ' -f3)))
 fi
+
+# each planted fault in the expectations must fail the test named with it
+plants="late_result:v2_offsets late_closed:v2_offsets v1_only:chance_matches
+  no_high_time:v2_high_lanes version_or:mixed_versions_in_word v1_only:back_to_back_versions
+  v1_latency_rule:latency_edges split_seed:mixed_versions"
+for pair in $plants; do
+  plant=${pair%%:*}
+  test=${pair#*:}
+  log=$out/plant_${plant}_$test.log
+  timeout 300 "$out/obj/core_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 \
+    +plant="$plant" +only="$test" > "$log" 2>&1
+  if grep -qE '^0 passed, 1 failed$' "$log"; then
+    passed=$((passed + 1)); echo "core: planted $plant fails $test"
+  else
+    failed=$((failed + 1)); echo "core: planted $plant does not fail $test, see $log"
+  fi
+done
 
 # With NETLIST=1, run the same testbench on the Yosys netlist (about five minutes)
 if [ "${NETLIST:-0}" = 1 ]; then

@@ -447,6 +447,9 @@ module host_tb #(
     check(value == {31'h0, UPGRADE}, $sformatf("FEATURES %08h", value));
     read1(32'h0008, value);
     check(value == 32'h0000_0100, $sformatf("VERSION %08h", value));
+    write1(32'h000C, 32'h0000_0000);
+    read1(32'h000C, value);
+    check(value == 32'h0000_0003, $sformatf("SIGNATURES %08h after a write", value));
     read1(32'h0FF0, value);
     check(value == 32'h0, "undefined offset reads zero");
     read1(32'h8000_0000, value);
@@ -455,7 +458,9 @@ module host_tb #(
 
     begin_test("retrain pulses and register-bus controls");
     write1(32'h0010, 32'h0000_0018);
-    #40;
+    // The pulses start 35 or 43 ns after the write ends, by the phase of SCK
+    // to the register-bus clock, so wait up to 100 ns for them.
+    for (int waited = 0; waited < 100 && !(ctrl_retrain_a && ctrl_retrain_b); waited++) #1;
     check(ctrl_retrain_a && ctrl_retrain_b, "retrain pulses high");
     #400;
     check(!ctrl_retrain_a && !ctrl_retrain_b, "retrain pulses self-clear");
@@ -469,8 +474,10 @@ module host_tb #(
     check(data[0] == ID, "ID");
     check(data[1] == {31'h0, UPGRADE}, "FEATURES");
     check(data[2] == 32'h100, "VERSION");
-    check(data[3] == 32'h0, "reserved 0x0C");
+    check(data[3] == 32'h3, $sformatf("SIGNATURES %08h", data[3]));
+    check(data[4] == 32'h0, $sformatf("CONTROL %08h", data[4]));
     check(data[5][2] && data[5][3], $sformatf("STATUS %08h", data[5]));
+    check(data[7] == 32'h0, $sformatf("IRQ_ENABLE %08h", data[7]));
     check(underruns_seen == underruns_before, "underrun in a local burst");
     end_test();
 

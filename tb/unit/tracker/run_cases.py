@@ -9,16 +9,16 @@ import sys
 
 import yaml
 
-from tracker_ref import (DEFAULT_EDGES, FIELDS, M32, RECORD_BITS, Tracker,
-                         unpack_bins, unpack_record)
+from tracker_ref import (DEFAULT_EDGES, FIELDS, M32, PLANTS, RECORD_BITS, Tracker,
+                         pack_record, unpack_bins, unpack_record)
 
 HOST_OPS = ("snapshot", "read_clear", "clear_all")
 
 
-def build(case, upgrade):
+def build(case, upgrade, plant=None):
     """Turn a case into stimulus lines and the replies the reference expects."""
     edges = case.get("edges", DEFAULT_EDGES)
-    tracker = Tracker(edges)
+    tracker = Tracker(edges, plant)
     lines = ["edges " + " ".join(str(edge) for edge in edges)]
     replies = []
     problems = []
@@ -35,14 +35,24 @@ def build(case, upgrade):
             length = int(step["length"])
             epoch = int(step["epoch"])
             count = int(step.get("repeat", 1))
+            # without a bad key the event follows the version 1 rule
+            bad = int(step["bad"]) if "bad" in step else latency >> 31
+            if bad not in (0, 1):
+                raise ValueError(f"{label}: bad must be 0 or 1")
             for index in range(count):
-                tracker.event(stream, (seq + index) & M32, latency, length, epoch)
-                lines.append(f"event {gap if index == 0 else 0} {stream} {(seq + index) & M32} {latency} {length} {epoch}")
+                tracker.event(stream, (seq + index) & M32, latency, length, epoch, bad)
+                lines.append(f"event {gap if index == 0 else 0} {stream} {(seq + index) & M32} {latency} {bad} "
+                             f"{length} {epoch}")
+            touched.add(stream)
+            continue
+        if op == "preload":
+            tracker.preload(stream, step["record"])
+            lines.append(f"preload {gap} {stream} {pack_record(tracker.records[stream]):x}")
             touched.add(stream)
             continue
         if op == "reset":
             tracker.reset()
-            lines.append(f"reset {gap} 0 0 0 0 0")
+            lines.append(f"reset {gap} 0 0 0 0 0 0")
             continue
         if op not in HOST_OPS:
             raise ValueError(f"{label}: unknown op {op}")
@@ -53,7 +63,7 @@ def build(case, upgrade):
         else:
             tracker.clear_all()
             reply = None
-        lines.append(f"{op} {gap} {stream} 0 0 0 0")
+        lines.append(f"{op} {gap} {stream} 0 0 0 0 0")
         replies.append((label, reply))
         if reply is not None and "expect" in step:
             problems += check_expect(f"reference {label}", reply, step["expect"])
@@ -62,7 +72,7 @@ def build(case, upgrade):
     final = sorted(touched | {int(stream) for stream in case.get("expect", {})})
     for stream in final:
         reply = tracker.read(stream)
-        lines.append(f"snapshot 0 {stream} 0 0 0 0")
+        lines.append(f"snapshot 0 {stream} 0 0 0 0 0")
         replies.append((f"final read of stream {stream}", reply))
         if stream in case.get("expect", {}):
             problems += check_expect(f"reference final stream {stream}", reply, case["expect"][stream])
@@ -70,11 +80,14 @@ def build(case, upgrade):
 
 
 def check_expect(label, reply, expect):
-    record, pending, empty, _ = reply
+    record, pending, empty, bins = reply
     seen = dict(record, pending=pending, empty=empty)
     problems = []
     for name, value in expect.items():
-        if name not in seen:
+        if name == "bins":
+            if bins != [int(value) for value in expect["bins"]]:
+                problems.append(f"{label}: bins are {bins}, case expects {expect['bins']}")
+        elif name not in seen:
             problems.append(f"{label}: no field {name}")
         elif seen[name] != int(value):
             problems.append(f"{label}: {name} is {seen[name]}, case expects {value}")
@@ -129,9 +142,25 @@ def compare(out_lines, replies, upgrade, case):
     return problems
 
 
-def random_case(seed):
-    """Streams that collide in the pipeline, with every sequence case."""
+def version2_latency(rng):
+    """A version 2 difference near an edge of its range, as latency and latency_bad."""
+    difference = rng.choice([
+        rng.randrange(0, 5000),
+        rng.randrange((1 << 31) - 50, (1 << 31) + 50),
+        rng.randrange((1 << 32) - 50, (1 << 32) + 50),
+        rng.randrange(1 << 36),
+    ])
+    bad = int(difference >> 35 == 1 or difference >= M32)
+    return difference & M32, bad
+
+
+def random_case(seed, versions=False):
+    """Streams that collide in the pipeline, with every sequence case.
+
+    With versions, half the events take a version 2 latency from a second
+    generator, so the version 1 draws stay those of the plain case."""
     rng = random.Random(seed)
+    version_rng = random.Random(seed + 1000)
     streams = [0, 1, 2, 2047]
     highest = {stream: rng.randrange(1 << 32) for stream in streams}
     epoch = {stream: 0 for stream in streams}
@@ -165,15 +194,21 @@ def random_case(seed):
         if ((seq - highest[stream]) & M32) < (1 << 31):
             highest[stream] = seq
         latency = rng.choice([rng.randrange(0, 5000), rng.randrange(1 << 32), rng.randrange(0, 200)])
-        steps.append({"op": "event", "stream": stream, "seq": seq, "epoch": epoch[stream],
-                      "latency": latency, "length": rng.randrange(64, 9601), "gap": gap})
-    return {"description": f"random traffic, seed {seed}", "steps": steps,
-            "edges": sorted(rng.sample(range(0, 5000), 7))}
+        event = {"op": "event", "stream": stream, "seq": seq, "epoch": epoch[stream],
+                 "latency": latency, "length": rng.randrange(64, 9601), "gap": gap}
+        if versions and version_rng.random() < 0.5:
+            event["latency"], event["bad"] = version2_latency(version_rng)
+        steps.append(event)
+    edges = sorted(rng.sample(range(0, 5000), 7))
+    if versions:
+        edges = sorted(version_rng.sample(range(0, 5000), 3) +
+                       version_rng.sample(range((1 << 31) - 50, 1 << 32), 4))
+    return {"description": f"random traffic, seed {seed}", "steps": steps, "edges": edges}
 
 
-def run_case(name, case, simulator, work, upgrade):
+def run_case(name, case, simulator, work, upgrade, plant=None):
     os.makedirs(work, exist_ok=True)
-    lines, replies, problems = build(case, upgrade)
+    lines, replies, problems = build(case, upgrade, plant)
     stim = os.path.join(work, f"{name}.stim")
     out = os.path.join(work, f"{name}.out")
     with open(stim, "w") as handle:
@@ -202,20 +237,24 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--label", default="")
     parser.add_argument("--random", type=int, default=0, help="number of random cases")
+    parser.add_argument("--random-versions", type=int, default=0,
+                        help="number of random cases with version 2 latencies")
+    parser.add_argument("--plant", choices=PLANTS, help="plant a fault in the reference rules")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
     passed = failed = 0
     jobs = [(os.path.splitext(os.path.basename(path))[0], path) for path in args.cases]
-    jobs += [(f"random_{seed}", seed) for seed in range(1, args.random + 1)]
+    jobs += [(f"random_{seed}", (seed, False)) for seed in range(1, args.random + 1)]
+    jobs += [(f"random_versions_{seed}", (seed, True)) for seed in range(1, args.random_versions + 1)]
     for name, source in jobs:
         try:
-            if isinstance(source, int):
-                case = random_case(source)
+            if isinstance(source, tuple):
+                case = random_case(*source)
             else:
                 with open(source) as handle:
                     case = yaml.safe_load(handle)
-            problems = run_case(name, case, args.simulator, args.work, args.upgrade)
+            problems = run_case(name, case, args.simulator, args.work, args.upgrade, args.plant)
         except Exception as error:  # a case that cannot be built is a failure
             problems = [f"{type(error).__name__}: {error}"]
         if problems:

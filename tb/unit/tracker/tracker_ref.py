@@ -43,11 +43,17 @@ def start_run(record, seq, epoch, depth):
     record["epoch"] = epoch
 
 
+# Faults that run.sh plants in the rules; each must fail the cases that
+# cover it.
+PLANTS = ("latency_bit31", "transit32", "sum_unwrapped")
+
+
 class Tracker:
     """One port's records, with every operation applied in order."""
 
-    def __init__(self, edges=None):
+    def __init__(self, edges=None, plant=None):
         self.edges = list(edges or DEFAULT_EDGES)
+        self.plant = plant
         self.generation = 0
         self.records = {}
         self.bins = {}
@@ -59,9 +65,25 @@ class Tracker:
             return empty_record(), 0, 1, [0] * 8
         return dict(record), zeros(record["window"]), 0, list(self.bins[stream])
 
-    def event(self, stream, seq, latency, length, epoch):
+    def preload(self, stream, fields):
+        """Set a record as if earlier events had built it."""
+        record = empty_record()
+        unknown = set(fields) - set(record)
+        if unknown:
+            raise ValueError(f"no record field {', '.join(sorted(unknown))}")
+        record.update({name: int(value) for name, value in fields.items()})
+        record["generation"] = self.generation
+        if record["frames"] == 0:
+            raise ValueError("a preloaded record needs frames above zero")
+        self.records[stream] = record
+        self.bins.setdefault(stream, [0] * 8)
+
+    def event(self, stream, seq, latency, length, epoch, bad=None):
+        """Apply one event. bad is latency_bad; None takes the version 1 rule."""
         seq &= M32
         latency &= M32
+        if bad is None or self.plant == "latency_bit31":
+            bad = latency >> 31
         record = self.records.get(stream)
         first = record is None
         if first:
@@ -73,16 +95,21 @@ class Tracker:
         record["frames"] = (record["frames"] + 1) % (1 << 40)
         record["bytes"] = (record["bytes"] + length) % (1 << 48)
 
-        # latency
-        if latency >= 1 << 31:
+        # latency, the transit difference of two 32-bit values taken whole
+        if bad:
             record["latency_error"] = saturate16(record["latency_error"])
         else:
             had_transit = record["latency_min"] != M32
             record["latency_min"] = min(record["latency_min"], latency)
             record["latency_max"] = max(record["latency_max"], latency)
-            record["latency_sum"] = (record["latency_sum"] + latency) % (1 << 56)
+            record["latency_sum"] += latency
+            if self.plant != "sum_unwrapped":
+                record["latency_sum"] %= 1 << 56
             if had_transit:
-                step = min(abs(signed32(latency - record["last_transit"])), (1 << 28) - 1)
+                transit = latency - record["last_transit"]
+                if self.plant == "transit32":
+                    transit = signed32(transit)
+                step = min(abs(transit), (1 << 28) - 1)
                 record["jitter"] = (record["jitter"] + step - (record["jitter"] >> 4)) & M32
             record["last_transit"] = latency
             bin_index = 0

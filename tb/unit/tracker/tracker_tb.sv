@@ -132,9 +132,10 @@ module tracker_tb;
   initial begin
     string       stim_name, out_name, kind;
     int          stim_file, fields;
-    int unsigned gap, stream, seq, latency, length, epoch;
+    int unsigned gap, stream, seq, latency, bad, length, epoch;
     int unsigned host_ops;
     int unsigned edges [7];
+    logic [$bits(tpa_pkg::stream_record_t)-1:0] preload_record;
 
     if (!$value$plusargs("stim=%s", stim_name) || !$value$plusargs("out=%s", out_name)) begin
       $display("tracker_tb: +stim= and +out= are required");
@@ -161,10 +162,12 @@ module tracker_tb;
     host_ops = 0;
 
     while (!$feof(stim_file)) begin
-      fields = $fscanf(stim_file, "%s %d %d %d %d %d %d\n", kind, gap, stream, seq, latency, length, epoch);
+      fields = $fscanf(stim_file, "%s", kind);
       if (fields <= 0) break;
+      if (kind == "preload") fields = $fscanf(stim_file, "%d %d %h\n", gap, stream, preload_record) + 4;
+      else fields = $fscanf(stim_file, "%d %d %d %d %d %d %d\n", gap, stream, seq, latency, bad, length, epoch);
       if (fields != 7) begin
-        $display("tracker_tb: unparsed stimulus line (%0d fields)", fields);
+        $display("tracker_tb: unparsed stimulus line after %s (%0d fields)", kind, fields);
         $fatal(1);
       end
       if (gap > 0) wait_cycles(gap);
@@ -175,7 +178,7 @@ module tracker_tb;
           event_data.stream = 11'(stream);
           event_data.seq = seq;
           event_data.latency = latency;
-          event_data.latency_bad = event_data.latency[31];
+          event_data.latency_bad = bad[0];
           event_data.length = 14'(length);
           event_data.epoch = 16'(epoch);
           wait_handshake(1'b0);
@@ -188,6 +191,15 @@ module tracker_tb;
           wait_handshake(1'b1);
           op_valid = 1'b0;
           host_ops++;
+        end
+        "preload": begin
+          // Write the record straight into its RAM once the sweep has ended
+          // and the pipeline and its history registers are empty, so that no
+          // stage forwards an older copy. This stands in for the 2^24 events
+          // that would build such a record.
+          while (sweep_busy || replies != host_ops) @(negedge clk);
+          wait_cycles(12);
+          dut.record_mem[stream] = {1'b0, preload_record};
         end
         "reset": begin
           // let the replies in flight arrive first
