@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 root=$(pwd)
-out=$root/build/host/tb
+out=${HOST_TB_OUT:-$root/build/host/tb}
 mkdir -p "$out"
 
 passed=0
@@ -33,6 +33,47 @@ for upgrade in 0 1; do
   fi
   passed=$((passed + $(echo "$summary" | sed -E 's/.*: ([0-9]+) passed.*/\1/')))
   failed=$((failed + $(echo "$summary" | sed -E 's/.* ([0-9]+) failed$/\1/')))
+done
+
+# stream-bridge cases on host_stream and two tracker_ports
+bridge_cases="register_bus_reset_mid_request request_after_reset_seen_late
+  request_not_replayed_after_reset stale_ack_after_reset"
+bridge_sources="rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/host/host_stream.sv
+  rtl/tracker/tracker_pkg.sv rtl/tracker/tracker_update.sv rtl/tracker/tracker_port.sv tb/unit/host/bridge_tb.sv"
+files=()
+for name in $bridge_cases; do
+  files+=("tests/cases/tracker/$name.yaml")
+done
+
+for upgrade in 0 1; do
+  echo "host: building the stream-bridge harness with UPGRADE=$upgrade"
+  build=$out/bridge$upgrade
+  if ! verilator --binary --timing --timescale-override 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-ZERODLY --top-module bridge_tb -GUPGRADE=$upgrade -Mdir "$build" -o bridge_tb $bridge_sources \
+      > "$build.build.log" 2>&1; then
+    echo "host: harness build failed with UPGRADE=$upgrade, see $build.build.log"
+    tail -n 20 "$build.build.log"
+    failed=$((failed + 2 * ${#files[@]}))
+    continue
+  fi
+
+  # run the cases, then check that a wrong expectation fails
+  echo "host: running ${#files[@]} stream-bridge cases with UPGRADE=$upgrade"
+  for mode in cases planted; do
+    flags=""
+    [ "$mode" = planted ] && flags="--plant --first"
+    python3 tb/unit/host/bridge_cases.py --simulator "$build/bridge_tb" --upgrade $upgrade --jobs 2 \
+      --work "$build/$mode" --label "u$upgrade/" $flags "${files[@]}" | tee "$build.$mode.txt"
+    counts=$(grep '^counts ' "$build.$mode.txt")
+    if [ -z "$counts" ]; then
+      echo "host: the bridge case runner ended without its counts, counted as a failure"
+      failed=$((failed + ${#files[@]}))
+      continue
+    fi
+    read -r _ p f <<< "$counts"
+    passed=$((passed + p))
+    failed=$((failed + f))
+  done
 done
 
 echo "$passed passed, $failed failed"
