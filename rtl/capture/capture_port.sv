@@ -90,11 +90,20 @@ module capture_port #(
     tap_eof        <= in_word.eof;
   end
 
-  // Frame store: 32 slots of 16 entries, entries 0 to 8 hold the frame's
-  // first nine core words unrotated. Slot = frame number modulo 32.
-  logic [127:0] store [512];
+  // Frame store: a ring of 512 core words, holding the first nine words of
+  // every frame unrotated. A frame takes only the words it fills, so the ring
+  // turns over no faster than one word a core cycle, however short the frames.
+  localparam int STORE_WORDS = 512;
+
+  // Let a read that meets a write at the same address return anything, to
+  // keep Yosys from adding an address compare and a 128-bit bypass register
+  // to the read path. Such a read is either past the frame's last stored
+  // word, where the copy masks every byte, or of a stale job, which is
+  // dropped.
+  (* no_rw_check *) logic [127:0] store [STORE_WORDS];
   logic [127:0] store_q;
   logic [8:0]   store_read_addr;
+  logic [9:0]   store_next;
 
   logic       frame_open;
   logic [5:0] frame_count;
@@ -102,28 +111,31 @@ module capture_port #(
   logic [3:0] word_index;
   logic [7:0] received;
   logic       store_write;
-  logic [3:0] store_entry;
   logic [8:0] received_sum;
+  logic [7:0] received_kept;
 
-
-  assign store_write  = tap_valid && (tap_sof || frame_open) && (tap_sof || word_index <= 4'd8);
-  assign store_entry  = tap_sof ? 4'd0 : word_index;
-  assign received_sum = (tap_sof ? 9'd0 : {1'b0, received}) + 9'(tap_bytes);
+  assign store_write   = tap_valid && (tap_sof || (frame_open && word_index <= 4'd8));
+  assign received_sum  = (tap_sof ? 9'd0 : {1'b0, received}) + 9'(tap_bytes);
+  assign received_kept = received_sum > 9'd128 ? 8'd128 : received_sum[7:0];
 
   always_ff @(posedge clk_core) begin
-    if (store_write) store[{tap_sof ? frame_count[4:0] : frame_slot, store_entry}] <= tap_data;
+    if (store_write) store[store_next[8:0]] <= tap_data;
     store_q <= store[store_read_addr];
   end
 
-  // slot metadata written at the frame's end
+  // Slot metadata, 32 frames deep, rewritten with every word of the frame so
+  // that a frame cut without an end word still has its start and byte count.
+  logic [9:0] meta_start    [32];
   logic [3:0] meta_lane     [32];
   logic [7:0] meta_received [32];
+  logic [9:0] slot_start;
   logic [3:0] slot_lane;
 
   always_ff @(posedge clk_core) begin
-    if (tap_valid && tap_eof && (tap_sof || frame_open)) begin
+    if (tap_valid && (tap_sof || frame_open)) begin
+      meta_start[tap_sof ? frame_count[4:0] : frame_slot]    <= tap_sof ? store_next : slot_start;
       meta_lane[tap_sof ? frame_count[4:0] : frame_slot]     <= tap_sof ? tap_sof_lane : slot_lane;
-      meta_received[tap_sof ? frame_count[4:0] : frame_slot] <= received_sum > 9'd128 ? 8'd128 : received_sum[7:0];
+      meta_received[tap_sof ? frame_count[4:0] : frame_slot] <= received_kept;
     end
   end
 
@@ -134,15 +146,21 @@ module capture_port #(
       frame_slot  <= '0;
       word_index  <= '0;
       received    <= '0;
+      slot_start  <= '0;
       slot_lane   <= '0;
-    end else if (tap_valid && (tap_sof || frame_open)) begin
-      frame_open <= !tap_eof;
-      received   <= received_sum > 9'd128 ? 8'd128 : received_sum[7:0];
-      if (word_index != 4'hF || tap_sof) word_index <= tap_sof ? 4'd1 : word_index + 1'b1;
-      if (tap_sof) begin
-        frame_count <= frame_count + 1'b1;
-        frame_slot  <= frame_count[4:0];
-        slot_lane   <= tap_sof_lane;
+      store_next  <= '0;
+    end else begin
+      if (store_write) store_next <= store_next + 1'b1;
+      if (tap_valid && (tap_sof || frame_open)) begin
+        frame_open <= !tap_eof;
+        received   <= received_kept;
+        if (word_index != 4'hF || tap_sof) word_index <= tap_sof ? 4'd1 : word_index + 1'b1;
+        if (tap_sof) begin
+          frame_count <= frame_count + 1'b1;
+          frame_slot  <= frame_count[4:0];
+          slot_start  <= store_next;
+          slot_lane   <= tap_sof_lane;
+        end
       end
     end
   end
@@ -216,7 +234,9 @@ module capture_port #(
     logic [15:0] offset;
     logic [31:0] sig_seq;
     logic [31:0] capture_seq;
-    logic [5:0]  frame;
+    logic [9:0]  start;
+    logic [3:0]  lane;
+    logic [7:0]  kept;
   } job_t;
 
   localparam int QUEUE_BITS = 3;
@@ -257,7 +277,9 @@ module capture_port #(
     incoming.offset      = res.sig_found ? {2'b00, res.sig_offset} : 16'hFFFF;
     incoming.sig_seq     = res.sig_found ? res.seq : 32'd0;
     incoming.capture_seq = capture_seq;
-    incoming.frame       = result_count;
+    incoming.start       = meta_start[result_count[4:0]];
+    incoming.lane        = meta_lane[result_count[4:0]];
+    incoming.kept        = meta_received[result_count[4:0]];
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -294,35 +316,50 @@ module capture_port #(
     if (job_load) job <= queue[queue_read[QUEUE_BITS-1:0]];
   end
 
-  // copy engine: 8 header words, then 32 data words from the slot
+  // copy engine: 8 header words, then 32 data words from the store
   logic        copying;
   logic [5:0]  step;
-  logic [3:0]  lane;
-  logic [7:0]  length_kept;
-  logic [7:0]  position;
+  logic [3:0]  position;
   logic [4:0]  data_step;
+  logic [3:0]  entry;
   logic [127:0] window_low, window_high;
   logic [255:0] window;
   logic [31:0] header_word, data_word;
-  logic [5:0]  job_age;
+  logic [9:0]  job_age;
   logic        job_stale, crossing;
   logic        fifo_write;
   logic [5:0]  fifo_index;
   logic [31:0] fifo_data;
   logic        fifo_commit;
 
-  assign job_age       = frame_count - job.frame;
-  assign job_stale     = job_age >= 6'd32;
+  // A job is stale once the store has taken 512 words since its frame began,
+  // because the next write lands on its first entry. The age of the job at
+  // the head grows by at most one a cycle and it is dropped at 512, so the
+  // 10-bit difference cannot wrap.
+  assign job_age       = store_next - job.start;
+  assign job_stale     = job_age >= 10'(STORE_WORDS);
   assign copy_abort    = job_valid && (job_stale || !fifo_ready);
   assign copy_done     = copying && !copy_abort && step == 6'd39;
   assign data_step     = step[4:0] - 5'd8;
-  assign position      = {4'd0, lane} + {1'b0, data_step, 2'b00};
+  assign position      = job.lane + {data_step[1:0], 2'b00};
   assign crossing      = position[3:2] == 2'b11;
   assign window        = {window_high, window_low};
 
+  // Register the store address, a step ahead of the copy. Entries 0 and 1
+  // fill the window, entry 2 is read ahead through the header words, and the
+  // read moves on by one entry after each step whose bytes end a core word.
+  logic [3:0] entry_next;
+
   always_comb begin
-    if (!copying || step < 6'd8) store_read_addr = {job.frame[4:0], step < 6'd2 ? step[3:0] : 4'd2};
-    else                         store_read_addr = {job.frame[4:0], position[7:4] + 4'd2};
+    if (!copying)           entry_next = 4'd0;
+    else if (step == 6'd0)  entry_next = 4'd1;
+    else if (step < 6'd8)   entry_next = 4'd2;
+    else                    entry_next = entry + 4'(crossing);
+  end
+
+  always_ff @(posedge clk_core) begin
+    entry           <= entry_next;
+    store_read_addr <= job.start[8:0] + 9'(entry_next);
   end
 
   always_comb begin
@@ -343,7 +380,7 @@ module capture_port #(
     for (int i = 0; i < 4; i++) begin
       logic [7:0] value;
       value = window[8 * (int'(position[3:0]) + i) +: 8];
-      data_word[31 - 8 * i -: 8] = ({1'b0, data_step, 2'(i)} < length_kept) ? value : 8'h00;
+      data_word[31 - 8 * i -: 8] = ({1'b0, data_step, 2'(i)} < job.kept) ? value : 8'h00;
     end
   end
 
@@ -373,10 +410,6 @@ module capture_port #(
   always_ff @(posedge clk_core) begin
     fifo_index <= step;
     fifo_data  <= step < 6'd8 ? header_word : data_word;
-    if (!copying) begin
-      lane        <= meta_lane[job.frame[4:0]];
-      length_kept <= meta_received[job.frame[4:0]];
-    end
     if (copying && step == 6'd1) window_low  <= store_q;
     if (copying && step == 6'd2) window_high <= store_q;
     if (copying && step >= 6'd8 && crossing) begin

@@ -871,10 +871,9 @@ module capture_tb #(
     check(value == 0, $sformatf("RING_COUNT %0d after the drain", value));
   endtask
 
-  // One-byte frames, one a core word. At that rate the frame store reuses a
-  // frame's slot before its 40-cycle copy ends, so every record that passes
-  // the limiter is dropped and counted as a FIFO drop. At one frame in six
-  // words the first records of the burst are copied.
+  // One-byte frames, one a core word, and then one in six words. Each frame
+  // takes one word of the frame store, so the 8 records that a full bucket
+  // passes are all copied.
   task automatic test_tiny_frames();
     int first;
     $display("tiny_frames: 64 one-byte frames back to back on both ports");
@@ -893,7 +892,7 @@ module capture_tb #(
              requests[0], rate_drops[0], fifo_drops[0], drained[0]);
     check(requests[0] == 64 && requests[1] == 0, $sformatf("%0d and %0d capture requests", requests[0], requests[1]));
     check(requests[0] - rate_drops[0] == 8, $sformatf("%0d records passed a full bucket of 8", requests[0] - rate_drops[0]));
-    check(fifo_drops[0] == 8 && drained[0] == 0, $sformatf("%0d FIFO drops and %0d records", fifo_drops[0], drained[0]));
+    check(fifo_drops[0] == 0 && drained[0] == 8, $sformatf("%0d FIFO drops and %0d records", fifo_drops[0], drained[0]));
     check_conservation();
 
     $display("tiny_frames: 64 one-byte frames, one in six words");
@@ -908,34 +907,71 @@ module capture_tb #(
     drain();
     $display("tiny_frames: requests %0d, rate drops %0d, FIFO drops %0d, records %0d",
              requests[0], rate_drops[0], fifo_drops[0], drained[0]);
-    check(seen[0][first] && seen[0][first + 1], "the first two frames, the job and the waiting one, were not captured");
+    check(fifo_drops[0] == 0, $sformatf("%0d FIFO drops", fifo_drops[0]));
+    for (int f = 0; f < 8; f++) check(seen[0][first + f], $sformatf("no record of frame %0d", f));
     check_conservation();
   endtask
 
-  // Eight errored frames at line rate, followed by frames of a class that is
-  // not captured, so the frame store keeps turning over behind the copies.
-  // The last records of the burst are dropped when their frames leave it.
-  task automatic test_burst(int length, int lost);
-    int first;
-    $display("burst_%0d: 8 captures of %0d-byte frames at line rate, then 56 frames not captured",
-             length, length);
-    csr_write(8'h00, 32'h0000_0008);
+  // Errored frames at line rate on both ports at once, followed by frames of
+  // a class that is not captured, so the frame store keeps turning over
+  // behind the copies. Each bucket is full at the start and every record
+  // that it passes must reach the ring.
+  task automatic test_burst(int length, int errored);
+    int first [2], passed [2];
+    $display("burst: %0d captures of %0d-byte frames at line rate on both ports, then %0d frames not captured",
+             errored, length, 64 - errored);
+    csr_write(8'h00, 32'h0008_0008);
+    csr_write(8'h04, 500_000);
+    csr_write(8'h08, 500_000);
+    repeat (2) fill_buckets();
+    clear_tallies();
+    for (int p = 0; p < 2; p++) first[p] = next_id[p];
+    for (int f = 0; f < 64; f++) begin
+      queue_line_rate(0, length, f < errored ? 3 : 2);
+      queue_line_rate(1, length, f < errored ? 3 : 2);
+    end
+    wait_stream_idle();
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      passed[p] = requests[p] - rate_drops[p];
+      $display("burst: port %0d requests %0d, rate drops %0d, FIFO drops %0d, records %0d",
+               p, requests[p], rate_drops[p], fifo_drops[p], drained[p]);
+      check(requests[p] == errored, $sformatf("port %0d made %0d requests, expected %0d", p, requests[p], errored));
+      check(passed[p] >= 8, $sformatf("port %0d: the full bucket passed %0d records", p, passed[p]));
+      check(fifo_drops[p] == 0, $sformatf("port %0d: %0d FIFO drops", p, fifo_drops[p]));
+      check(drained[p] == passed[p], $sformatf("port %0d: %0d records of %0d passed", p, drained[p], passed[p]));
+      for (int f = 0; f < 8; f++)
+        check(seen[p][first[p] + f], $sformatf("port %0d: no record of burst frame %0d", p, f));
+    end
+    check_conservation();
+  endtask
+
+  // Jobs held behind a full record FIFO while the frame store turns over.
+  // Frames of 160 bytes fill nine store words each, so 64 of them overwrite
+  // every waiting job's frame. Those jobs are dropped, and the eight records
+  // in the FIFO must come out whole.
+  task automatic test_store_overrun();
+    $display("store_overrun: 17 jobs behind a stalled ring manager, then 64 frames of 160 bytes");
+    clear_tallies();
+    csr_write(8'h00, 32'h0000_0040);
     csr_write(8'h08, 0);
     csr_write(8'h04, 1_000_000);
     fill_buckets();
-    clear_tallies();
-    first = next_id[0];
-    for (int f = 0; f < 64; f++) queue_line_rate(0, length, f < 8 ? 3 : 2);
+    stall_a = 1;
+    repeat (2000) @(posedge clk_core);
+    for (int f = 0; f < 17; f++) begin
+      queue_frame(0, 100, 6);
+      repeat (150) @(posedge clk_core);
+    end
     wait_stream_idle();
+    check(fifo_drops[0] == 0, $sformatf("%0d FIFO drops before the store turned over", fifo_drops[0]));
+    for (int f = 0; f < 64; f++) queue_frame(0, 160, 2);
+    wait_stream_idle();
+    $display("store_overrun: requests %0d, FIFO drops %0d", requests[0], fifo_drops[0]);
+    check(fifo_drops[0] == 9, $sformatf("%0d FIFO drops, expected the 9 waiting jobs", fifo_drops[0]));
+    stall_a = 0;
     drain();
-    $display("burst_%0d: requests %0d, rate drops %0d, FIFO drops %0d, records %0d",
-             length, requests[0], rate_drops[0], fifo_drops[0], drained[0]);
-    check(requests[0] == 8 && rate_drops[0] == 0,
-          $sformatf("%0d requests and %0d rate drops, expected 8 and 0", requests[0], rate_drops[0]));
-    check(fifo_drops[0] == lost, $sformatf("%0d FIFO drops, expected %0d", fifo_drops[0], lost));
-    check(drained[0] == 8 - lost, $sformatf("%0d records, expected %0d", drained[0], 8 - lost));
-    for (int f = 0; f < 8 - lost; f++)
-      check(seen[0][first + f], $sformatf("no record of burst frame %0d", f));
+    check(drained[0] == 8, $sformatf("%0d records after the stall, expected 8", drained[0]));
     check_conservation();
   endtask
 
@@ -1111,8 +1147,10 @@ module capture_tb #(
         "reset_sdram":    test_reset_sdram();
         "reset_core":     test_reset_core();
         "tiny_frames":    test_tiny_frames();
-        "burst_128":      test_burst(128, 0);
-        "burst_64":       test_burst(64, 3);
+        "burst_128":      test_burst(128, 8);
+        "burst_64":       test_burst(64, 8);
+        "burst_64_long":  test_burst(64, 64);
+        "store_overrun":  test_store_overrun();
         "refresh_reset":  test_refresh_reset();
         "refresh_lost":   test_refresh_lost();
         default: begin

@@ -3,13 +3,14 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/capture/sim
+out=${CAPTURE_TB_OUT:-$root/build/capture/sim}
 mkdir -p "$out"
 
 rtl=("$root/rtl/pkg/tpa_pkg.sv" "$root/rtl/lib/sync_bit.sv" "$root"/rtl/capture/*.sv
      "$root/sim/ecp5/ODDRX1F.v" "$root/sim/ecp5/IDDRX1F.v")
 tests="masks limiter fifo_full ring_stop ring_overwrite partial refresh_load contend
-  reset_sdram reset_core tiny_frames burst_128 burst_64 refresh_reset refresh_lost"
+  reset_sdram reset_core tiny_frames burst_128 burst_64 burst_64_long store_overrun refresh_reset
+  refresh_lost"
 cases=("$root"/tests/cases/capture/*.yaml)
 
 passed=0
