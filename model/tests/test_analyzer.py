@@ -2,6 +2,8 @@
 
 import struct
 
+import pytest
+
 from tpa import payload
 from tpa.analyzer import (Analyzer, Limiter, ReceivedFrame, Ring, capture_record,
                           frame_result, BUCKET_DEPTH)
@@ -179,16 +181,43 @@ def test_capture_path_counts_rate_drops():
 
 
 def test_ring_stop_and_overwrite():
+    # The two oldest records sit in the prefetch buffers, outside the slots
     ring = Ring(slots=3)
-    for number in range(5):
+    for number in range(7):
         ring.write(bytes([number]) * 160)
-    assert ring.drops == 2 and [r[0] for r in ring.records] == [0, 1, 2]
+    assert ring.drops == 2 and [r[0] for r in ring.records] == [0, 1, 2, 3, 4]
     ring = Ring(slots=3)
     ring.overwrite = True
-    for number in range(5):
+    for number in range(7):
         ring.write(bytes([number]) * 160)
-    assert ring.overwrites == 2 and [ring.read()[0] for _ in range(3)] == [2, 3, 4]
+    assert ring.overwrites == 2 and [ring.read()[0] for _ in range(5)] == [0, 1, 4, 5, 6]
     assert ring.read() == bytes(160)
+
+
+def test_ring_deposit_fills_and_skips():
+    ring = Ring(slots=6)
+    ring.overwrite = True
+    for number in range(2):
+        ring.write(bytes([number]) * 160)
+    ring.load(4)
+    for number in range(2, 6):
+        ring.write(bytes([number]) * 160)
+    assert ring.overwrites == 2 and len(ring.records) == 8
+    assert ring.skip() == 2
+    assert [ring.read()[0] for _ in range(6)] == [0, 1, 2, 3, 4, 5]
+
+
+def test_ring_deposit_refuses_a_stale_read():
+    ring = Ring(slots=6)
+    with pytest.raises(ValueError):
+        ring.load(3)
+    for number in range(2):
+        ring.write(bytes([number]) * 160)
+    ring.load(3)
+    ring.read()
+    ring.read()
+    with pytest.raises(ValueError):
+        ring.read()
 
 
 def test_shared_ring_keeps_ports_apart():

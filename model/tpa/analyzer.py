@@ -20,6 +20,7 @@ MIN_FRAME = 64
 RECORD_BYTES = 160
 CAPTURE_DATA = 128
 RING_SLOTS = 4 * 4096 * 12
+PREFETCH_BUFFERS = 2
 BUCKET_DEPTH = 8
 RATE_TOTAL = 1_000_000
 PORT_NAMES = ("A", "B")
@@ -152,6 +153,15 @@ class Limiter:
 
 
 class Ring:
+    """Records oldest first, the first two of them in the prefetch buffers.
+
+    The SDRAM side fetches the oldest records into its two buffers as soon as
+    they are free, so between captures that are spaced apart the buffers hold
+    the two oldest records. The slots count only records still in the SDRAM.
+    A stale entry (None) stands for a slot that a testbench deposit of the
+    ring pointers declared full without a record written to it.
+    """
+
     def __init__(self, slots=RING_SLOTS):
         self.slots = slots
         self.records = []
@@ -159,22 +169,41 @@ class Ring:
         self.drops = 0
         self.overwrites = 0
 
+    def buffered(self):
+        return min(PREFETCH_BUFFERS, len(self.records))
+
     def write(self, record):
-        if len(self.records) >= self.slots:
+        if len(self.records) - self.buffered() >= self.slots:
             if not self.overwrite:
                 self.drops = (self.drops + 1) & 0xFFFFFFFF
                 return
-            self.records.pop(0)
+            self.records.pop(self.buffered())
             self.overwrites = (self.overwrites + 1) & 0xFFFFFFFF
         self.records.append(record)
 
     def read(self):
+        if self.records and self.records[0] is None:
+            raise ValueError("a stale slot of a ring deposit reached the host")
         return self.records.pop(0) if self.records else bytes(RECORD_BYTES)
 
     def reset(self):
         self.records = []
         self.drops = 0
         self.overwrites = 0
+
+    def load(self, stale):
+        # The deposit is made with both buffers full and no record in the SDRAM
+        if len(self.records) != PREFETCH_BUFFERS:
+            raise ValueError("ring deposit needs exactly %d records, both in the buffers, found %d"
+                             % (PREFETCH_BUFFERS, len(self.records)))
+        if not 0 <= stale <= self.slots:
+            raise ValueError("ring deposit of %d stale slots" % stale)
+        self.records += [None] * stale
+
+    def skip(self):
+        stale = sum(1 for record in self.records if record is None)
+        self.records = [record for record in self.records if record is not None]
+        return stale
 
 
 class Port:

@@ -15,19 +15,27 @@ ORIGIN_NS = 1_000_000_000
 ID_VALUE = 0x54504131
 
 TOP_KEYS = {"description", "image", "seed", "train_us", "drift_ppm", "skew_bits",
-            "link_seq", "capture", "edges", "steps", "sub_bit_skew_ps"}
+            "link_seq", "capture", "edges", "steps", "sub_bit_skew_ps", "clock_ppm",
+            "line_ppm", "link_down"}
 GROUP_KEYS = {"frames", "size", "stream", "streams", "seq", "order", "skip", "encap",
               "offset", "padding", "corrupt", "fcs_error", "fe_error", "latency", "rate",
               "gap"}
 EVENT_KEYS = {"idle_us", "bad_blocks", "at", "framing_error", "clock_stop", "retrain"}
 DOMAINS = ("core", "tracker", "sdram", "regbus")
+
+# The receiver comes up with word 3 of a block in its deskew register, and a
+# header at payload byte 47 begins in that word
+FIRST_WORD_POINTER = 47
+FIRST_CYCLE_DOMAINS = ("core", "tracker", "sdram")
 OPERATIONS = {"snapshot", "read_clear", "clear_all", "counters", "links", "captures", "read",
-              "rate", "config", "ring", "release", "irq", "irq_enable", "irq_clear"}
+              "rate", "config", "ring", "release", "irq", "irq_enable", "irq_clear",
+              "link_state", "link_retrains", "ring_load", "ring_skip"}
 
 SETTLE_US = 5.0
 OPERATION_US = {"snapshot": 8, "read_clear": 8, "clear_all": 45, "counters": 14,
                 "links": 6, "captures": 7, "read": 1, "rate": 1, "config": 3,
-                "ring": 2, "release": 5, "irq": 2, "irq_enable": 1, "irq_clear": 1}
+                "ring": 2, "release": 5, "irq": 2, "irq_enable": 1, "irq_clear": 1,
+                "link_state": 1, "link_retrains": 1, "ring_load": 2, "ring_skip": 2}
 
 # The capture configuration is written at a fixed time during training, and
 # takes effect about a microsecond after the testbench starts the writes.
@@ -35,6 +43,13 @@ CONFIG_US = 40
 CONFIG_WRITE_US = 1.0
 RESET_WRITE_US = 1.5
 VERSION_VALUE = 0x0100
+
+LINK_BASE = (0x0100, 0x0140)
+LINK_RETRAINS = 0x08
+LINK_UP_STATE = 5
+UI_PS = 1e6 / 600.0
+MAX_SKEW_BITS = 111
+DOWN_STOP_US = 10
 
 
 class CaseError(Exception):
@@ -64,8 +79,10 @@ def cycle(value, index):
 class PortBuilder:
     """Writes one port's traffic and remembers what the receiver must be told."""
 
-    def __init__(self, index, first_link_seq, rng):
+    def __init__(self, index, first_link_seq, rng, clock_ppm=0, line_ppm=0):
         self.index = index
+        self.clock_scale = 1.0 + clock_ppm * 1e-6
+        self.line_scale = 1.0 + line_ppm * 1e-6
         self.writer = link.LinkWriter()
         self.link_seq = first_link_seq
         self.next_seq = {}
@@ -75,6 +92,7 @@ class PortBuilder:
         self.stops = []
         self.down = []
         self.retrains = []
+        self.first_words = []
         self.rates = []
 
     def position_ns(self, position):
@@ -155,10 +173,11 @@ class PortBuilder:
             self.drop = stop.get("dropped", 0)
         return line_position + (length + LINE_OVERHEAD) * self.bytes_per_line_byte()
 
-    @staticmethod
-    def bytes_per_line_byte():
-        # Link payload bytes that pass while the line carries one byte
-        return LINE_NS_PER_BYTE * 1000.0 * link.BLOCK_BYTES / link.BLOCK_PS
+    def bytes_per_line_byte(self):
+        # Link payload bytes that pass while the line carries one byte, with
+        # both clocks off nominal by their constant offsets
+        return (LINE_NS_PER_BYTE * 1000.0 * link.BLOCK_BYTES / link.BLOCK_PS
+                * self.clock_scale / self.line_scale)
 
     def run(self, items):
         line_position = float(self.writer.position)
@@ -211,20 +230,37 @@ class PortBuilder:
                 # The host retrains the link while the line is idle, so that no frame is lost
                 start = self.writer.block_end() // link.BLOCK_BYTES
                 end = start + us_to_blocks(item["retrain"].get("idle_us", 1100))
+                if item["retrain"].get("first_word") is not None:
+                    self.first_word_frames(item["retrain"]["first_word"], start + 1, end)
                 self.writer.idle_to(end * link.BLOCK_BYTES)
                 self.down.append((start + 1, end))
                 self.retrains.append(start)
                 line_position = float(self.writer.position)
 
+    def first_word_frames(self, stream, first, end):
+        # One frame header in every block, at the same pointer, while the link
+        # retrains, so that a header begins in the first word the receiver takes
+        # whichever block it comes up in
+        if not isinstance(stream, int) or not 0 <= stream < STREAMS:
+            raise CaseError("retrain first_word takes a stream ID")
+        group = {"size": link.BLOCK_BYTES - link.HEADER_BYTES, "stream": stream, "rate": "link"}
+        self.next_seq.setdefault(stream, 0)
+        self.first_words.append({"block": first, "link_seq": self.link_seq, "count": end - first,
+                                 "pointer": FIRST_WORD_POINTER})
+        self.writer.idle_to(first * link.BLOCK_BYTES + FIRST_WORD_POINTER)
+        for number in range(end - first):
+            self.add_frame(group, number, self.writer.position)
+        self.next_seq[stream] = (self.next_seq[stream] + end - first) & 0xFFFFFFFF
+
     def note_rate(self, group, headers):
         # Frame rate of a long group, from its first to its last header on the link
         if len(headers) < 50:
             return
-        seconds = (headers[-1] - headers[0]) * link.BLOCK_PS / link.BLOCK_BYTES * 1e-12
+        seconds = (headers[-1] - headers[0]) * link.BLOCK_PS / link.BLOCK_BYTES * 1e-12 / self.clock_scale
         frames = len(headers) - 1
         data = self.writer.stream
         size = sum(int.from_bytes(data[start + 2:start + 4], "big") for start in headers[:-1])
-        self.rates.append("port %s: %d frames in %.1f us, %.2f Mpps, %.1f MB/s of frames" % (
+        self.rates.append("port %s: %d frames in %.1f us, %.4f Mpps, %.1f MB/s of frames" % (
             "AB"[self.index], len(headers), seconds * 1e6, frames / seconds / 1e6, size / seconds / 1e6))
 
     def count_before(self, group, number, stream):
@@ -253,6 +289,27 @@ def load(path):
     return case
 
 
+def per_port(case, key, default=0):
+    """A top-level value given once for both ports or as a mapping per port."""
+    value = case.get(key, default)
+    if value is None:
+        value = default
+    if isinstance(value, dict):
+        unknown = set(value) - set(PORT_NAMES)
+        if unknown:
+            raise CaseError("%s: unknown ports %s" % (key, sorted(unknown)))
+        return [value.get(name, default) for name in PORT_NAMES]
+    return [value for _ in PORT_NAMES]
+
+
+def down_ports(case):
+    """Ports whose link must fail to train."""
+    names = case.get("link_down") or []
+    if not isinstance(names, list) or set(names) - set(PORT_NAMES):
+        raise CaseError("link_down must be a list of ports")
+    return {PORT_NAMES.index(name) for name in names}
+
+
 def class_mask(names):
     mask = 0
     for name in names or []:
@@ -267,7 +324,16 @@ def build(case):
     rng = random.Random(case.get("seed", 1))
     upgrade = case.get("image", "shipping") == "upgrade"
     first_seq = case.get("link_seq", {})
-    ports = [PortBuilder(k, first_seq.get(name, 0), rng) for k, name in enumerate(PORT_NAMES)]
+    clock_ppm = per_port(case, "clock_ppm")
+    line_ppm = per_port(case, "line_ppm")
+    for value in clock_ppm + line_ppm:
+        if not isinstance(value, int) or abs(value) > 1000:
+            raise CaseError("clock_ppm and line_ppm take whole values from -1000 to 1000")
+    # Block times stay nominal, which the token buckets would feel
+    if any(clock_ppm) and any(((case.get("capture") or {}).get("rate") or {}).values()):
+        raise CaseError("clock_ppm with a capture rate limit is not modelled")
+    ports = [PortBuilder(k, first_seq.get(name, 0), rng, clock_ppm[k], line_ppm[k])
+             for k, name in enumerate(PORT_NAMES)]
 
     # Training prefix
     train = us_to_blocks(case.get("train_us", 400))
@@ -287,7 +353,8 @@ def build(case):
                     raise CaseError("step %d: unknown reset domain %r" % (number, reset.get("domain")))
                 resets.append({"domain": reset["domain"],
                                "block": step_start + us_to_blocks(reset.get("after_us", 10)),
-                               "hold_us": reset.get("hold_us", 2)})
+                               "hold_us": reset.get("hold_us", 2),
+                               "first_cycle": bool(reset.get("first_cycle"))})
                 reset_steps.add(number)
             traffic = step["traffic"] or {}
             for name, items in traffic.items():
@@ -319,21 +386,35 @@ def build(case):
     end = start + us_to_blocks(SETTLE_US + 10 + OPERATION_US["links"] + OPERATION_US["counters"])
     for port in ports:
         port.writer.idle_to(end * link.BLOCK_BYTES)
-    host_steps.append({"label": "end", "start": start, "end": end,
-                       "ops": [{"op": "links", "label": "end"}, {"op": "counters", "label": "end"},
-                               {"op": "records", "label": "end"},
-                               {"op": "captures", "label": "end"}]})
+    final_ops = [{"op": "links", "label": "end"}, {"op": "counters", "label": "end"},
+                 {"op": "records", "label": "end"}, {"op": "captures", "label": "end"}]
+
+    # Read LINK_STATE of both links at the end when one must fail to train,
+    # and RETRAINS of the failing link
+    if down_ports(case):
+        final_ops[1:1] = [{"op": "link_state", "port": name, "label": "end_link_state_" + name.lower()}
+                          for name in PORT_NAMES]
+        final_ops[1:1] = [{"op": "link_retrains", "port": PORT_NAMES[index],
+                           "label": "end_retrains_" + PORT_NAMES[index].lower()}
+                          for index in sorted(down_ports(case))]
+    for index in down_ports(case):
+        if ports[index].writer.headers:
+            raise CaseError("port %s must fail to train and cannot carry frames" % PORT_NAMES[index])
+    host_steps.append({"label": "end", "start": start, "end": end, "ops": final_ops})
     for index, port in enumerate(ports):
         for block in port.retrains:
             resets.append({"domain": "retrain_" + PORT_NAMES[index].lower(), "block": block, "hold_us": 0})
     return {"case": case, "ports": ports, "train": train, "host_steps": host_steps,
-            "config_block": us_to_blocks(CONFIG_US),
+            "config_block": us_to_blocks(CONFIG_US), "down": down_ports(case),
+            "clock_ppm": clock_ppm,
             "upgrade": upgrade, "resets": resets, "reset_steps": reset_steps, "uncertain": uncertain}
 
 
-def receive(port, train):
+def receive(port, train, trains=True):
     """Run the receiver model over one port's blocks."""
     receiver = link.Receiver()
+    if not trains:
+        return receiver, []
     blocks = port.writer.blocks()
     down_at = {start: end for start, end in port.down}
     up_at = {end for _, end in port.down}
@@ -374,7 +455,7 @@ def run(built):
     receivers = []
     timeline = []
     for index, port in enumerate(built["ports"]):
-        receiver, frames = receive(port, built["train"])
+        receiver, frames = receive(port, built["train"], index not in built["down"])
         receivers.append(receiver)
         timeline += [(frame.time_ps, 0, index, frame) for frame in frames]
     config_ps = blocks_to_ps(built["config_block"]) + int(CONFIG_WRITE_US * 1e6)
@@ -395,10 +476,21 @@ def run(built):
                 "reads": {"first_status": 0xA, "id": ID_VALUE, "version": VERSION_VALUE,
                           "features": int(built["upgrade"])}}
     expected["steps"]["config"] = "ok"
+
+    for index in built["down"]:
+        expected["training"][PORT_NAMES[index]] = "down"
     unsure = [set(), set()]
     counter_times = []
     domain_resets = [r for r in built["resets"] if r["domain"] in DOMAINS]
     first_reset = min((blocks_to_ps(r["block"]) for r in domain_resets), default=None)
+
+    # Frames sent while a link retrains are received from a block that only the
+    # run knows, so such a case is judged like one with a reset
+    for index, port in enumerate(built["ports"]):
+        for region in port.first_words:
+            start = blocks_to_ps(region["block"] - 1)
+            first_reset = start if first_reset is None else min(first_reset, start)
+            expected.setdefault("first_word", {})[PORT_NAMES[index]] = "ok"
     for time_ps, kind, index, item in timeline:
         if kind == 0:
             result = analyzer.frame(index, item)
@@ -453,6 +545,16 @@ def run(built):
                 ring = analyzer.ring
                 expected["ring"][label] = {"count": len(ring.records), "drops": ring.drops,
                                            "overwrites": ring.overwrites}
+            elif kind_name == "ring_load":
+                try:
+                    analyzer.ring.load(operation["stale"])
+                except (KeyError, ValueError) as error:
+                    raise CaseError("ring_load: %s" % error)
+                if not 0 <= operation.get("write", -1) < analyzer.ring.slots:
+                    raise CaseError("ring_load: write slot from 0 to %d needed" % (analyzer.ring.slots - 1))
+                expected.setdefault("deposits", {})[label] = "ok"
+            elif kind_name == "ring_skip":
+                expected.setdefault("deposits", {})[label] = "ok, %d stale" % analyzer.ring.skip()
             elif kind_name == "release":
                 analyzer.release_capture()
             elif kind_name == "irq":
@@ -472,6 +574,21 @@ def run(built):
                 expected["config"][label] = analyzer.capture_config()
             elif kind_name == "read":
                 expected["reads"][label] = {"address": operation["address"], "value": operation["expect"]}
+            elif kind_name == "link_state":
+                # A link that never trained has epoch 0 in any state but up
+                port = port_index(operation["port"])
+                if port in built["down"]:
+                    value = {"min": 0, "max": LINK_UP_STATE - 1}
+                else:
+                    value = receivers[port].epoch << 16 | LINK_UP_STATE
+                expected["reads"][label] = {"address": LINK_BASE[port], "value": value}
+            elif kind_name == "link_retrains":
+                # Only a link that must fail to train has a known count, at least one refusal
+                port = port_index(operation["port"])
+                if port not in built["down"]:
+                    raise CaseError("link_retrains is known only for a link in link_down")
+                expected["reads"][label] = {"address": LINK_BASE[port] + LINK_RETRAINS,
+                                            "value": {"min": 1, "max": 2**32 - 1}}
 
     uncertain = analyzer.uncertain_captures()
     if uncertain:
@@ -499,8 +616,27 @@ def run(built):
         for ports in expected["links"].values():
             for values in ports.values():
                 values["core_drops"] = {"min": 0, "max": 2**32 - 1}
+
+        # The frames of a first-word retrain before the link came up are lost
+        for index, port in enumerate(built["ports"]):
+            sent = sum(region["count"] for region in port.first_words)
+            if sent:
+                for ports in expected["links"].values():
+                    values = ports[PORT_NAMES[index]]
+                    values["lost_frames"] = {"min": values["lost_frames"] - sent, "max": values["lost_frames"]}
     elif built["resets"]:
         expected["resets"] = {r["domain"]: "ok" for r in built["resets"]}
+
+    # A reset marked first_cycle must meet a transfer on the first edge of its
+    # domain after the release. Keys count the resets of each domain.
+    made = {}
+    for reset in sorted(built["resets"], key=lambda r: r["block"]):
+        made[reset["domain"]] = made.get(reset["domain"], 0) + 1
+        if reset.get("first_cycle"):
+            if reset["domain"] not in FIRST_CYCLE_DOMAINS:
+                raise CaseError("first_cycle is judged for %s resets only" % ", ".join(FIRST_CYCLE_DOMAINS))
+            key = reset["domain"] if made[reset["domain"]] == 1 else "%s %d" % (reset["domain"], made[reset["domain"]])
+            expected.setdefault("first_cycle", {})[key] = "offered"
     return expected, analyzer, receivers
 
 
@@ -511,6 +647,10 @@ def script(built, masks, rates, overwrite):
                                        rates[0], rates[1])]
     for name, edges in (built["case"].get("edges") or {}).items():
         lines.append("edges %d %s" % (port_index(name), " ".join(str(e) for e in edges)))
+    for index, port in enumerate(built["ports"]):
+        for region in port.first_words:
+            lines.append("first_word %d %d %d %d %d" % (index, region["block"], region["link_seq"],
+                                                          region["count"], region["pointer"]))
     lines.append("traffic %d" % (built["train"] * link.BLOCK_WORDS))
     settle = int(SETTLE_US * 1e6 / link.WORD_PS)
     resets = sorted(built["resets"], key=lambda r: r["block"])
@@ -530,6 +670,13 @@ def script(built, masks, rates, overwrite):
                 lines.append("clear_all %d" % port_index(operation["port"]))
             elif kind == "read":
                 lines.append("read %s %08x %08x" % (label, operation["address"], operation["expect"]))
+            elif kind == "ring_load":
+                lines.append("ring_load %s %d %d" % (label, operation["write"], operation["stale"]))
+            elif kind == "link_state":
+                lines.append("read %s %08x 00000000" % (label, LINK_BASE[port_index(operation["port"])]))
+            elif kind == "link_retrains":
+                lines.append("read %s %08x 00000000" % (label, LINK_BASE[port_index(operation["port"])]
+                                                        + LINK_RETRAINS))
             elif kind == "rate":
                 lines.append("rate %d %d" % (port_index(operation["port"]), operation["value"]))
             elif kind == "irq_enable":
@@ -568,19 +715,35 @@ def generate(path, outdir):
     skews = case.get("skew_bits", {}) or {}
     rng = random.Random(case.get("seed", 1) + 7)
     drift = case.get("drift_ppm", {}) or {}
-    sub_bit = case.get("sub_bit_skew_ps", 300)
+    sub_bits = per_port(case, "sub_bit_skew_ps", 300)
     for index, port in enumerate(built["ports"]):
         name = PORT_NAMES[index]
         skew = skews.get(name, "random")
         if skew == "random":
             skew = [rng.randint(0, 20) for _ in range(link.LANES)]
-        if len(skew) != link.LANES or max(skew) > 20 or min(skew) < 0:
-            raise CaseError("skew_bits of port %s: 18 values from 0 to 20 needed" % name)
-        words = link.encode_blocks(port.writer.blocks(), skew)
+        if len(skew) != link.LANES or max(skew) > MAX_SKEW_BITS or min(skew) < 0:
+            raise CaseError("skew_bits of port %s: 18 values from 0 to %d needed" % (name, MAX_SKEW_BITS))
+        # The front end of a link that must fail to train stops before the
+        # first frame, because the testbench judges training when the first
+        # link file ends and must find the other link up by then.
+        blocks = port.writer.blocks()
+        if index in built["down"]:
+            blocks = blocks[:built["train"] - us_to_blocks(DOWN_STOP_US)]
+        words = link.encode_blocks(blocks, skew)
         link.write_lane_file(os.path.join(outdir, "link_%s.txt" % name.lower()), words)
+
+        # A number is the largest random extra delay of a lane, a list gives every lane's
+        sub_bit = sub_bits[index]
+        if isinstance(sub_bit, list):
+            if len(sub_bit) != link.LANES or min(sub_bit) < 0 or max(sub_bit) >= UI_PS:
+                raise CaseError("sub_bit_skew_ps of port %s: 18 values below one bit needed" % name)
+            lane_ps = [int(value) for value in sub_bit]
+        else:
+            lane_ps = [rng.randint(0, sub_bit) for _ in range(link.LANES)]
+        print("tpa: port %s lane skew %.4f UI at the pins" % (name, pin_skew_ui(skew, lane_ps)))
         events = {"port": name, "words": int(words.shape[0]), "skew_bits": skew,
-                  "drift_ppm": drift.get(name, 0),
-                  "sub_bit_skew_ps": [rng.randint(0, sub_bit) for _ in range(link.LANES)],
+                  "drift_ppm": drift.get(name, 0), "clock_ppm": built["clock_ppm"][index],
+                  "sub_bit_skew_ps": lane_ps,
                   "clock_stops": [{"word": stop["block"] * link.BLOCK_WORDS + 8, "words": stop["words"]}
                                   for stop in port.stops]}
         with open(os.path.join(outdir, "link_%s.json" % name.lower()), "w") as handle:
@@ -596,12 +759,18 @@ def generate(path, outdir):
     return expected
 
 
+def pin_skew_ui(skew_bits, lane_ps):
+    delays = [bits * UI_PS + extra for bits, extra in zip(skew_bits, lane_ps)]
+    return (max(delays) - min(delays)) / UI_PS
+
+
 def events_json(events):
     # One value per line, so that the testbench can read it with $fgets and $sscanf
     lines = ["{"]
     lines.append(' "port": "%s",' % events["port"])
     lines.append(' "words": %d,' % events["words"])
     lines.append(' "drift_ppm": %d,' % events["drift_ppm"])
+    lines.append(' "clock_ppm": %d,' % events["clock_ppm"])
     lines.append(' "skew_bits": [%s],' % ", ".join(str(v) for v in events["skew_bits"]))
     lines.append(' "sub_bit_skew_ps": [%s],' % ", ".join(str(v) for v in events["sub_bit_skew_ps"]))
     stops = ['  {"word": %d, "words": %d}' % (s["word"], s["words"]) for s in events["clock_stops"]]

@@ -2,10 +2,12 @@
 
 // D is sampled on both edges of ECLK. A bit whose edge is closer than SETUP
 // before or HOLD after the sampling edge reads as a random value, which gives
-// the data eye its edges. SETUP and HOLD are assumed figures in the including
-// scope's time unit (1 ns). Every rising edge of SCLK presents the last seven
-// bits, Q0 the earliest. A rising edge of ALIGNWD, taken on SCLK, moves the
-// word boundary one bit earlier, and seven moves return to the first boundary.
+// the data eye its edges. SETUP and HOLD are in the including scope's time
+// unit (1 ns). They are the Trellis speed-7 figures for DI against ECLK in
+// IDDRX2F mode (365 ps and 55 ps), because the database has no IDDR71B entry.
+// Every rising edge of SCLK presents the last seven bits, Q0 the earliest. A
+// rising edge of ALIGNWD, taken on SCLK, moves the word boundary one bit
+// earlier, and seven moves return to the first boundary.
 module IDDR71B #(
   parameter GSR = "ENABLED"
 ) (
@@ -32,8 +34,8 @@ module IDDR71B #(
   realtime    last_change;
 
   initial begin
-    SETUP       = 0.1;
-    HOLD        = 0.1;
+    SETUP       = 0.365;
+    HOLD        = 0.055;
     history     = 14'd0;
     offset      = 0;
     align_last  = 1'b0;

@@ -33,7 +33,7 @@ done
 
 mkdir -p "$out"
 collect_sources "$out/source" || { fail "cannot collect the sources"; finish; }
-sources=("${packages[@]}" "${others[@]}" "${models[@]}" "${sdram[@]}" tb/top/tb_link.sv tb/top/tb_top.sv)
+sources=("${packages[@]}" "${others[@]}" "${models[@]}" "${sdram[@]}" tb/top/tb_link.sv tb/top/tb_monitors.sv tb/top/tb_top.sv)
 echo "coverage: ${#packages[@]} packages, ${#others[@]} RTL files, ${#models[@]} models, ${#cases[@]} cases, $jobs at a time"
 
 # Build the testbench of each image that a case needs, as tb/top/run.sh does,

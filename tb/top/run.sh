@@ -64,7 +64,7 @@ for file in $(find "$tree/rtl" -name '*.sv' | sort); do
 done
 models=($(find "$tree/sim" -name '*.v' -path '*ecp5*' -not -path '*/tests/*' | sort))
 [ -f "$tree/sim/sdram_model.sv" ] && models+=("$tree/sim/sdram_model.sv")
-sources=("${packages[@]}" "${others[@]}" "${models[@]}" tb/top/tb_link.sv tb/top/tb_top.sv)
+sources=("${packages[@]}" "${others[@]}" "${models[@]}" tb/top/tb_link.sv tb/top/tb_monitors.sv tb/top/tb_top.sv)
 echo "tb: ${#packages[@]} packages, ${#others[@]} RTL files, ${#models[@]} models"
 
 # Build an image unless its sources and options are unchanged since the last build

@@ -20,6 +20,8 @@ module tb_link #(
   logic [125:0] words [];
   int           word_count;
   int           drift_ppm;
+  int           clock_ppm;
+  real          bit_ns;
   real          lane_skew [18];
   int           stop_word [$];
   int           stop_words [$];
@@ -59,11 +61,12 @@ module tb_link #(
     return "";
   endfunction
 
-  // Per-bit period with a triangular drift between -drift_ppm and +drift_ppm
+  // Per-bit period with a triangular drift between -drift_ppm and +drift_ppm,
+  // around a bit time that clock_ppm holds off nominal
   function automatic real period(input int word);
     real phase;
     phase = real'(word % DRIFT_WORDS) / DRIFT_WORDS;
-    return BIT_NS * (1.0 + drift_ppm * 1.0e-6 * (4.0 * (phase < 0.5 ? phase : 1.0 - phase) - 1.0));
+    return bit_ns * (1.0 + drift_ppm * 1.0e-6 * (4.0 * (phase < 0.5 ? phase : 1.0 - phase) - 1.0));
   endfunction
 
   function automatic int stop_length(input int word);
@@ -94,6 +97,7 @@ module tb_link #(
       integers(line, values);
       if (key == "words" && values.size() == 1) word_count = values[0];
       else if (key == "drift_ppm" && values.size() == 1) drift_ppm = values[0];
+      else if (key == "clock_ppm" && values.size() == 1) clock_ppm = values[0];
       else if (key == "sub_bit_skew_ps" && values.size() == 18)
         foreach (values[i]) lane_skew[i] = values[i] / 1000.0;
       else if (key == "word" && values.size() == 2) begin
@@ -102,6 +106,7 @@ module tb_link #(
       end
     end
     $fclose(handle);
+    bit_ns = BIT_NS / (1.0 + clock_ppm * 1.0e-6);
     if (word_count < 0) begin
       $display("tb_link %s: no word count in the events file", NAME);
       return;
@@ -125,8 +130,8 @@ module tb_link #(
     end
     $fclose(handle);
     loaded = 1;
-    $display("tb_link %s: %0d words, drift %0d ppm, %0d clock stops", NAME, word_count, drift_ppm,
-             stop_word.size());
+    $display("tb_link %s: %0d words, drift %0d ppm, clock %0d ppm, bit %0.6f ns, %0d clock stops", NAME,
+             word_count, drift_ppm, clock_ppm, bit_ns, stop_word.size());
   endtask
 
   // Serialize one lane, bit 0 first, with random bits around each transition
@@ -181,6 +186,8 @@ module tb_link #(
     loaded = 0;
     done = 0;
     drift_ppm = 0;
+    clock_ppm = 0;
+    bit_ns = BIT_NS;
     foreach (lane_skew[i]) lane_skew[i] = 0.0;
     if (!$value$plusargs("case_dir=%s", directory)) directory = ".";
     load(directory);

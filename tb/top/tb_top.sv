@@ -226,6 +226,8 @@ module tb_top;
   string ring_entries [$];
   string irq_entries [$];
   string first_cycle_entries [$];
+  int    first_cycle_resets [string];
+  bit    first_cycle_armed [string];
   string training_entry;
   string out_directory;
 
@@ -259,6 +261,8 @@ module tb_top;
     $fdisplay(handle, " \"irq\": {%s},", join_text(irq_entries, ", "));
     $fdisplay(handle, " \"first_cycle\": {%s},", join_text(first_cycle_entries, ", "));
     $fdisplay(handle, " \"first_access\": {%s},", join_text(access_entries, ", "));
+    $fdisplay(handle, " \"deposits\": {%s},", join_text(deposit_entries, ", "));
+    $fdisplay(handle, " \"first_word\": {%s},", join_text(first_word_entries, ", "));
     $fdisplay(handle, " \"counters\": {\n%s},", join_text(counter_entries, ",\n"));
     $fdisplay(handle, " \"links\": {\n%s},", join_text(link_entries, ",\n"));
     $fdisplay(handle, " \"records\": {\n%s},", join_text(record_entries, ",\n"));
@@ -362,6 +366,182 @@ module tb_top;
   string reset_entries [$];
   logic [31:0] capture_config [3];
 
+  // First word after a retrain
+  //
+  // While a first-word retrain runs, the front end sends one frame header in
+  // every block at the same pointer. The block and word that the receiver takes
+  // first when it enters the up state tell which frame it was offered, and
+  // that frame must be the next to reach the core, whole.
+  int          first_word_block [2];
+  int          first_word_seq [2];
+  int          first_word_count [2];
+  int          first_word_pointer [2];
+  bit          first_word_armed [2];
+  logic [15:0] block_seen [2];
+  logic [2:0]  state_seen [2];
+  string       first_word_entries [$];
+
+  function automatic int payload_word(input int pointer);
+    int bit_index;
+    bit_index = 28 + 8 * pointer;
+    return bit_index < 90 ? 0 : 1 + (bit_index - 90) / 126;
+  endfunction
+
+  task automatic judge_first_word(input int port, input logic [15:0] block, input logic [3:0] word);
+    string   outcome;
+    string   name;
+    int      offset;
+    longint  wanted;
+    bit      started;
+    bit      ended;
+    logic [31:0] link_seq;
+    name = port ? "B" : "A";
+    offset = int'(16'(block - 16'(first_word_block[port])));
+    wanted = (longint'(first_word_seq[port]) + offset) & 64'hFFFF_FFFF;
+    $display("tb_top: link %s receiver up at %0t, first word %0d of block %0d, frame %0d offered", name, $time,
+             word, block, wanted);
+    if (int'(word) != payload_word(first_word_pointer[port]) || offset >= first_word_count[port]) begin
+      outcome = $sformatf("no header offered: up at word %0d of block %0d, headers in word %0d of blocks %0d to %0d",
+                          word, block, payload_word(first_word_pointer[port]), first_word_block[port],
+                          first_word_block[port] + first_word_count[port] - 1);
+    end else begin
+      // Follow the next frame to reach the core from its start to its end
+      started = 0;
+      ended = 0;
+      outcome = "no frame reached the core within 1 ms of the retrain";
+      for (int cycles = 0; cycles < 93_750 && !ended; cycles++) begin
+        tpa_pkg::core_word_t core_word;
+        @(posedge dut.clk_core);
+        core_word = port ? dut.core_word_b : dut.core_word_a;
+        if (core_word.valid && core_word.sof && !started) begin
+          started = 1;
+          link_seq = core_word.meta.link_seq;
+          if (link_seq != wanted) begin
+            outcome = $sformatf("frame %0d offered in the first word, frame %0d reached the core first", wanted, link_seq);
+            ended = 1;
+          end
+        end
+        if (started && !ended && core_word.valid && core_word.eof) begin
+          outcome = core_word.link_error ? $sformatf("frame %0d reached the core cut by a link error", wanted) : "ok";
+          ended = 1;
+        end
+      end
+    end
+    $display("tb_top: first word after the link %s retrain: %s", name, outcome);
+    first_word_entries.push_back($sformatf("\"%s\": \"%s\"", name, outcome));
+  endtask
+
+  // Sample the descrambled block number at every block start and the entry to the up state
+  task automatic watch_first_word(input int port, input logic [3:0] plain_index, input logic [125:0] plain,
+                                  input logic [2:0] state, input logic [3:0] deskew_index);
+    logic [15:0] block;
+    if (plain_index == 4'd0)
+      for (int j = 0; j < 16; j++) block_seen[port][15 - j] = plain[8 + j];
+    if (state == 3'd5 && state_seen[port] != 3'd5 && first_word_armed[port]) begin
+      first_word_armed[port] = 0;
+      block = deskew_index == 4'd0 ? block_seen[port] + 16'd1 : block_seen[port];
+      fork
+        judge_first_word(port, block, deskew_index);
+      join_none
+    end
+    state_seen[port] = state;
+  endtask
+
+  always @(posedge dut.link_a.clk_link)
+    watch_first_word(0, dut.link_a.core.rx.plain_index, dut.link_a.core.rx.plain, dut.link_a.core.rx.state,
+                     dut.link_a.core.rx.global_index);
+  always @(posedge dut.link_b.clk_link)
+    watch_first_word(1, dut.link_b.core.rx.plain_index, dut.link_b.core.rx.plain, dut.link_b.core.rx.state,
+                     dut.link_b.core.rx.global_index);
+
+  // Capture ring deposits
+  //
+  // A test of the ring's end loads the ring pointers of the SDRAM side near the
+  // last slot instead of writing 196,608 records. The load is made while the
+  // SDRAM side is idle with both prefetch buffers full and no record in the
+  // SDRAM, so no fetch or write can meet it. The slots it declares full hold no
+  // record, and a later skip moves the read pointer past those still in the
+  // ring, so the host reads only records that were written. The model makes the
+  // same load and skip.
+  localparam int RING_SLOTS = 196_608;
+  localparam int RING_ROW_SLOTS = 12;
+
+  string deposit_entries [$];
+  int    deposit_write_slot;
+
+  function automatic int write_slot_now();
+    return int'(dut.capture_sdram.memctl.write_row) * RING_ROW_SLOTS + int'(dut.capture_sdram.memctl.write_pos);
+  endfunction
+
+  function automatic int read_slot_now();
+    return int'(dut.capture_sdram.memctl.read_row) * RING_ROW_SLOTS + int'(dut.capture_sdram.memctl.read_pos);
+  endfunction
+
+  // Wait for an SDRAM cycle with the sequencer idle, no fetch, both buffers full and no record offered
+  task automatic wait_ring_quiet(output string outcome);
+    bit quiet;
+    quiet = 0;
+    for (int cycles = 0; cycles < 5000 && !quiet; cycles++) begin
+      @(negedge dut.clk_sdram);
+      quiet = int'(dut.capture_sdram.memctl.state) == 2 && !dut.capture_sdram.memctl.filling
+              && dut.capture_sdram.memctl.buffer_valid == 2'b11 && !dut.rec_ready_a && !dut.rec_ready_b;
+    end
+    outcome = quiet ? "ok" : $sformatf("SDRAM side not quiet for 50 us: state %0d, buffers %b, filling %0d",
+                                       int'(dut.capture_sdram.memctl.state), dut.capture_sdram.memctl.buffer_valid,
+                                       dut.capture_sdram.memctl.filling);
+  endtask
+
+  task automatic set_ring(input int read_slot, input int write_slot, input int count);
+    dut.capture_sdram.memctl.read_row   = 14'(read_slot / RING_ROW_SLOTS);
+    dut.capture_sdram.memctl.read_pos   = 4'(read_slot % RING_ROW_SLOTS);
+    dut.capture_sdram.memctl.write_row  = 14'(write_slot / RING_ROW_SLOTS);
+    dut.capture_sdram.memctl.write_pos  = 4'(write_slot % RING_ROW_SLOTS);
+    dut.capture_sdram.memctl.count      = 18'(count);
+    dut.capture_sdram.memctl.ring_full  = count == RING_SLOTS;
+    dut.capture_sdram.memctl.ring_empty = count == 0;
+  endtask
+
+  // Declare the slots before write_slot full, with no record in them
+  task automatic ring_load(input string label, input int write_slot, input int stale);
+    string outcome;
+    int read_slot;
+    wait_ring_quiet(outcome);
+    if (outcome == "ok" && dut.capture_sdram.memctl.count != 0)
+      outcome = $sformatf("%0d records in the SDRAM before the load", dut.capture_sdram.memctl.count);
+    read_slot = (write_slot - stale % RING_SLOTS + RING_SLOTS) % RING_SLOTS;
+    if (outcome == "ok") begin
+      $display("tb_top: ring load %s: write slot %0d to %0d, read slot %0d to %0d, %0d stale slots, at %0t",
+               label, write_slot_now(), write_slot, read_slot_now(), read_slot, stale, $time);
+      set_ring(read_slot, write_slot, stale);
+      deposit_write_slot = write_slot;
+    end else begin
+      $display("tb_top: ring load %s not made: %s", label, outcome);
+    end
+    deposit_entries.push_back($sformatf("\"%s\": \"%s\"", label, outcome));
+  endtask
+
+  // Move the read pointer to the first slot written after the load
+  task automatic ring_skip(input string label);
+    string outcome;
+    int stale;
+    int count;
+    wait_ring_quiet(outcome);
+    stale = (deposit_write_slot - read_slot_now() + RING_SLOTS) % RING_SLOTS;
+    count = int'(dut.capture_sdram.memctl.count);
+    if (outcome == "ok" && stale > count)
+      outcome = $sformatf("%0d stale slots from the read slot %0d, but only %0d records in the SDRAM",
+                          stale, read_slot_now(), count);
+    if (outcome == "ok") begin
+      $display("tb_top: ring skip %s: read slot %0d to %0d, past %0d stale slots, %0d records left, write slot %0d, at %0t",
+               label, read_slot_now(), deposit_write_slot, stale, count - stale, write_slot_now(), $time);
+      set_ring(deposit_write_slot, write_slot_now(), count - stale);
+      outcome = $sformatf("ok, %0d stale", stale);
+    end else begin
+      $display("tb_top: ring skip %s not made: %s", label, outcome);
+    end
+    deposit_entries.push_back($sformatf("\"%s\": \"%s\"", label, outcome));
+  endtask
+
   task automatic write_config();
     write_register(ADDR_CAPTURE_CTRL, capture_config[0]);
     write_register(ADDR_RATE_A, capture_config[1]);
@@ -441,6 +621,8 @@ module tb_top;
         if (!value[2]) outcome = $sformatf("stream access in reset ended with status %08h", value);
       end
       #(real'(hold_ns));
+      first_cycle_resets[domain] = first_cycle_resets.exists(domain) ? first_cycle_resets[domain] + 1 : 1;
+      first_cycle_armed[domain] = 1;
       write_register(ADDR_CONTROL, 32'd0);
 
       // Read STATUS until the domain's bit is clear
@@ -534,6 +716,7 @@ module tb_top;
       int port;
       port = domain == "retrain_a" ? 0 : 1;
       period_ns = 1000.0 / 85.714;
+      first_word_armed[port] = first_word_count[port] > 0;
       write_register(ADDR_CONTROL, port ? 32'h10 : 32'h08);
       polls = 0;
       do begin
@@ -724,6 +907,23 @@ module tb_top;
                                          label, data[0], data[1], data[2]));
         $display("tb_top: ring %s: RING_COUNT %0d, RING_DROPS %0d, RING_OVERWRITES %0d", label, data[0], data[1],
                  data[2]);
+      end else if (command == "first_word") begin
+        int port;
+        int block;
+        int link_seq;
+        int count;
+        int pointer;
+        void'($sscanf(line, "%s %d %d %d %d %d", command, port, block, link_seq, count, pointer));
+        first_word_block[port] = block;
+        first_word_seq[port] = link_seq;
+        first_word_count[port] = count;
+        first_word_pointer[port] = pointer;
+      end else if (command == "ring_load") begin
+        void'($sscanf(line, "%s %s %d %d", command, label, first, second));
+        ring_load(label, first, second);
+      end else if (command == "ring_skip") begin
+        void'($sscanf(line, "%s %s", command, label));
+        ring_skip(label);
       end else if (command == "release") begin
         // Wait for the SCK side to show a record, as a host would, then release it.
         // With no record the release is written after the polls run out.
@@ -771,28 +971,72 @@ module tb_top;
     $finish;
   end
 
-  // Transfers offered to a domain on the first clock edge after its reset ends.
-  // These are read from the top level's unit wiring and only logged, because the
-  // specification does not require a transfer in that cycle.
+  // Transfers offered to a domain on the first clock edge after its reset ends
+  //
+  // Every reset that the testbench makes is judged, by the count of resets of
+  // its domain, and the power-up release only logged. The edge is the first
+  // with the reset low before it, so a transfer counts when its valid is high
+  // as that edge samples it.
   task automatic note_first_cycle(input string domain, input logic offered_a, input logic offered_b);
-    first_cycle_entries.push_back($sformatf("\"%s at %0t\": [%0d, %0d]", domain, $time, offered_a, offered_b));
+    string key;
+    string verdict;
     $display("tb_top: first %s cycle after its reset at %0t: port A %0s, port B %0s", domain, $time,
              offered_a ? "offered" : "idle", offered_b ? "offered" : "idle");
+    if (!first_cycle_armed.exists(domain) || !first_cycle_armed[domain]) return;
+    first_cycle_armed[domain] = 0;
+    key = first_cycle_resets[domain] == 1 ? domain : $sformatf("%s %0d", domain, first_cycle_resets[domain]);
+    if (offered_a || offered_b) verdict = "offered";
+    else verdict = "idle";
+    first_cycle_entries.push_back($sformatf("\"%s\": \"%s\"", key, verdict));
+  endtask
+
+  // Log the first edge after the release that carries a transfer, to show how far it is from the first
+  task automatic note_first_offer(input string domain, input int edges, input string carried);
+    $display("tb_top: first transfer after the %s reset offered on edge %0d after the release: %s",
+             domain, edges, carried);
   endtask
 
   always @(negedge dut.rst_core) begin
     @(posedge dut.clk_core);
     note_first_cycle("core", dut.core_word_a.valid, dut.core_word_b.valid);
+    for (int edges = 1; edges < 200_000 && !dut.rst_core; edges++) begin
+      if (dut.core_word_a.valid || dut.core_word_b.valid) begin
+        note_first_offer("core", edges, $sformatf("port %s core word, start %0d, link sequence %0d",
+                         dut.core_word_a.valid ? "A" : "B",
+                         dut.core_word_a.valid ? dut.core_word_a.sof : dut.core_word_b.sof,
+                         dut.core_word_a.valid ? dut.core_word_a.meta.link_seq : dut.core_word_b.meta.link_seq));
+        break;
+      end
+      @(posedge dut.clk_core);
+    end
   end
 
   always @(negedge dut.rst_track) begin
     @(posedge dut.clk_track);
     note_first_cycle("tracker", dut.event_valid_a, dut.event_valid_b);
+    for (int edges = 1; edges < 200_000 && !dut.rst_track; edges++) begin
+      if (dut.event_valid_a || dut.event_valid_b) begin
+        note_first_offer("tracker", edges, $sformatf("port %s event, stream %0d, sequence %0d, tracker ready %0d",
+                         dut.event_valid_a ? "A" : "B",
+                         dut.event_valid_a ? dut.event_data_a.stream : dut.event_data_b.stream,
+                         dut.event_valid_a ? dut.event_data_a.seq : dut.event_data_b.seq,
+                         dut.event_valid_a ? dut.event_ready_a : dut.event_ready_b));
+        break;
+      end
+      @(posedge dut.clk_track);
+    end
   end
 
   always @(negedge dut.rst_sdram) begin
     @(posedge dut.clk_sdram);
     note_first_cycle("sdram", dut.rec_ready_a, dut.rec_ready_b);
+    for (int edges = 1; edges < 200_000 && !dut.rst_sdram; edges++) begin
+      if (dut.rec_ready_a || dut.rec_ready_b) begin
+        note_first_offer("sdram", edges, $sformatf("port %s capture record", dut.rec_ready_a ? "A" : "B"));
+        break;
+      end
+      @(posedge dut.clk_sdram);
+    end
   end
 
   // SDRAM command trace, on request

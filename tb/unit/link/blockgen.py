@@ -13,6 +13,11 @@ LANES = 18
 POLY = 0x04C11DB7
 PAYLOAD_BYTES = 240
 
+# The receiver enters the up state with word 3 of a block in its deskew
+# register. Word 3 holds payload bytes 40 to 54, so a header at byte 47 begins
+# in the first word after the link comes up.
+FIRST_WORD_POINTER = 47
+
 
 def crc32_bits(bits):
     crc = 0xFFFFFFFF
@@ -123,10 +128,15 @@ def build(seed):
     while len(stream.bytes) < (events["lock_block"] + 1300) * PAYLOAD_BYTES:
         stream.frame(rng.randrange(40, 1500), tag="lock")
         stream.idle(rng.randrange(0, 30))
+
+    # Through the requested retrain every block carries one frame header, at the
+    # same pointer, so that whichever block the receiver comes up in, a header
+    # begins in the first word that it takes.
     events["request_block"] = len(stream.bytes) // PAYLOAD_BYTES + 5
-    while len(stream.bytes) < (events["request_block"] + 1300) * PAYLOAD_BYTES:
-        stream.frame(rng.randrange(40, 1500), tag="request")
-        stream.idle(rng.randrange(0, 30))
+    stream.pad_to_block(len(stream.bytes) // PAYLOAD_BYTES + 1)
+    stream.idle(FIRST_WORD_POINTER)
+    while len(stream.bytes) < (events["request_block"] + 3000) * PAYLOAD_BYTES:
+        stream.frame(PAYLOAD_BYTES - 16, tag="request")
 
     # final traffic
     for _ in range(100):

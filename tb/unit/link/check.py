@@ -3,6 +3,8 @@
 import json
 import sys
 
+PAYLOAD_BYTES = 240
+
 
 def main(directory):
     expected = json.load(open(f"{directory}/expected.json"))
@@ -112,6 +114,28 @@ def main(directory):
     check("a retrain request from the register bus drops the link and retrains within 1 ms",
           down is not None and down - request < 5.0 and again is not None and again - down < 1000.0,
           f"down after {down - request:.2f} us, up after {again - down:.1f} us" if again else "no retrain")
+
+    # The first word that the receiver takes after the requested retrain must
+    # hold the start of a frame header, and that frame must arrive whole.
+    def word_of(pointer):
+        bit = 28 + 8 * pointer
+        return 0 if bit < 90 else 1 + (bit - 90) // 126
+
+    ups = [(int(f[1]) / 1e6, int(f[2]), int(f[3])) for f in log if f[0] == "rx_up"]
+    first = [u for u in ups if request is not None and u[0] > request][:1]
+    offered = []
+    if first:
+        _, block, word = first[0]
+        offered = [f for f in expected["frames"] if f["tag"] == "request"
+                   and ((f["start"] - 16) // PAYLOAD_BYTES) & 0xFFFF == block
+                   and word_of((f["start"] - 16) % PAYLOAD_BYTES) == word]
+    check("a frame header begins in the first word that the receiver takes after the requested retrain",
+          offered, f"block {first[0][1]}, word {first[0][2]}" if first else "no entry to the up state logged")
+    whole_seqs = {r["seq"] for r in received if not r["error"]}
+    check("the frame offered in that first word arrives whole",
+          offered and offered[0]["seq"] in whole_seqs,
+          f"link sequence {offered[0]['seq']}, first whole frame from it on "
+          f"{min((s for s in whole_seqs if s >= offered[0]['seq']), default=None)}" if offered else "no frame offered")
 
     # counters
     final = {name: value for (label, name), (value, _) in registers.items() if label == "end"}

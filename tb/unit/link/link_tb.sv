@@ -220,6 +220,24 @@ module link_tb;
     $finish;
   end
 
+  // Block and word that the receiver takes first each time it enters the up
+  // state. The block is the sequence number of the last block start that the
+  // descrambler passed, or the next one when the first word is a block start.
+  logic [15:0] block_seen;
+  logic [2:0]  state_seen = 3'd0;
+
+  always @(posedge dut.clk_link) begin
+    if (dut.core.rx.plain_index == 4'd0)
+      for (int j = 0; j < 16; j++) block_seen[15 - j] = dut.core.rx.plain[8 + j];
+    if (dut.core.rx.state == 3'd5 && state_seen != 3'd5) begin
+      $fdisplay(event_file, "rx_up %0t %0d %0d", $time,
+                dut.core.rx.global_index == 4'd0 ? block_seen + 16'd1 : block_seen, dut.core.rx.global_index);
+      $display("link_tb: receiver up at %0t, first word %0d of block %0d", $time, dut.core.rx.global_index,
+               dut.core.rx.global_index == 4'd0 ? block_seen + 16'd1 : block_seen);
+    end
+    state_seen = dut.core.rx.state;
+  end
+
   // eye scan results
   always @(posedge dut.core.rx.centering) begin
     #100 $display("link_tb: eye scan done, lanes with a wide eye %b", dut.core.rx.eye_ok);

@@ -92,15 +92,18 @@ word, because the model starts the token buckets from that write.
 | `counters` | the 16 port counters of both ports, from one snapshot |
 | `records` | the 32 record buffer words of every stream that a frame or operation touched |
 | `ring`, `captures` | RING_COUNT, RING_DROPS and RING_OVERWRITES, then every capture record, oldest first |
+| `deposits` | `ok` for every `ring_load`, and `ok` with the number of stale slots passed for every `ring_skip` (see Ring deposits) |
+| `first_cycle` | `offered` for every reset marked `first_cycle` (see Resets) |
+| `first_word` | `ok` for every port with a first-word retrain (see Resets) |
 | `config` | CAPTURE_CTRL, RATE_A and RATE_B after a `config` operation and after each reset |
 | `resets` | `ok` for every reset and for `regbus_read`, or what went wrong |
 | `irq` | IRQ_STATUS bit 0 and the IRQ_N pin at each `irq` operation |
 | `host` | underrun and error bits of the status byte, outside resets |
 
 The testbench also logs, for the core, tracker and SDRAM domains, whether a
-transfer was offered on the first clock edge after each reset of the domain
-(`first_cycle` in `observed.json`). This is read from the top level's unit
-wiring and is not compared.
+transfer was offered on the first clock edge after every release of the
+domain's reset, and on which edge the first transfer came. Only resets marked
+`first_cycle` are compared.
 
 The SDRAM model sits behind a board model with the pad and trace delays that
 the SDRAM interface timing document assumes (5 ns from the FPGA's output cells
@@ -157,12 +160,14 @@ Link events are port items that act on the next frame.
 | `{framing_error: marker}` or `length` | the next frame header gets marker 5A or length 0 |
 | `{clock_stop: {at: K, words: M, retrain_us: R, dropped: D}}` | the clock stops for M words in the block that holds byte K of the next frame, the line stays idle for R µs after it, and the front end drops the next D frames |
 | `{retrain: {idle_us: T}}` | the host retrains the link (CONTROL bit 3 or 4) while the line is idle for T µs |
+| `{retrain: {idle_us: T, first_word: S}}` | the same, but for T µs the front end sends one 224-byte frame of stream S in every block, its header at payload byte 47 |
 
 Host operations are `snapshot` and `read_clear` (with `port` and `stream`),
 `clear_all` (with `port`), `counters`, `links`, `captures`, `config` (reads
 CAPTURE_CTRL, RATE_A and RATE_B), `rate` (with `port` and `value`, writes RATE_A
 or RATE_B), `read` (with `address` and `expect`), `ring` (reads RING_COUNT,
-RING_DROPS and RING_OVERWRITES), `release` (reads the status byte until a record
+RING_DROPS and RING_OVERWRITES), `ring_load` (with `write` and `stale`) and
+`ring_skip` (see Ring deposits), `release` (reads the status byte until a record
 is available, at most 20 times, then writes CAPTURE_RELEASE), `irq` (reads
 IRQ_STATUS bit 0 and samples IRQ_N), `irq_enable` (with `value`) and `irq_clear`
 (writes 1 to IRQ_STATUS bit 0), each with an optional `label`. Rate writes must
@@ -171,12 +176,14 @@ start. The model refuses an `irq_clear` while the ring holds a record, because
 the next record's fetch can set the bit again at a time it does not know.
 
 A traffic step may carry `resets`, each with `domain` (`core`, `tracker`,
-`sdram` or `regbus`), `after_us` from the step's start and `hold_us`. Because the
+`sdram` or `regbus`), `after_us` from the step's start, `hold_us` and, for the
+core, tracker and SDRAM domains, `first_cycle: true`. Because the
 frames around a reset are not counted exactly, such a case compares counters
 only as differences between later `counters` operations, leaves out the records
 of streams that had frames during the reset step, and accepts any CORE_DROPS
 value. The link retrains of `retrain` and `clock_stop` are handled the same way
-by the testbench.
+by the testbench, and so is a case with a first-word retrain, whose link gets a
+range for LOST_FRAMES that ends at the model's count.
 
 ## Resets
 
@@ -213,13 +220,91 @@ data phase begins while the domain is in reset (00000000) cannot be placed from
 the pins, because the 16-cycle reset (320 ns) is shorter than the 34 clocks
 (544 ns) from a read's first clock to its data phase.
 
-An access in the very first cycle after a reset ends rests on the unit
+An access in the very first cycle after a reset ends is made from the pins
+only as the transfers below. Register accesses in that cycle rest on the unit
 testbenches: `tb/unit/core/core_tb.sv` (a register access and a frame start in
 the first core cycle, the tracker's event port ready in the first tracker cycle),
 `tb/unit/capture/capture_tb.sv` (a register read in the first SDRAM cycle) and
 `tb/unit/host/host_tb.sv` (a read in the first transaction after a register-bus
-reset and after the CONTROL self-reset). No unit testbench was found that makes
-an access in the first cycle after a link retrain.
+reset and after the CONTROL self-reset).
+
+### First cycle after a reset
+
+A reset marked `first_cycle` is judged by what its domain is offered on the
+first clock edge after the release, the first edge with the reset low before it.
+The testbench samples the valid of the domain's data input as that edge sees it
+and writes `offered` or `idle`.
+
+| Domain | Transfer | Valid |
+| --- | --- | --- |
+| core | a core word from either link's core-clock FIFO | `core_word_a.valid`, `core_word_b.valid` |
+| tracker | a track event from either port's event FIFO | `event_valid_a`, `event_valid_b` |
+| SDRAM | a capture record from either port's capture FIFO | `rec_ready_a`, `rec_ready_b` |
+
+It also prints the edge that carried the first transfer after the release, and
+what it carried, as `first transfer after the ... reset`. The `first_access`
+case resets each of the three domains alone under 64-byte frames at line rate on
+both ports.
+
+None of these transfers can be offered on that edge in the current design, so
+the case fails and is kept as a listed miss. Each valid comes from a register
+that the same reset clears: the core side of the core-clock FIFO and its output
+register in `link_core`, the output slots of the event FIFO in `core_port`, and
+the read side of `capture_fifo`, which holds `rd_clear` while its two-sided
+clear runs. The clocks and resets document asks for that clear. In the run of
+`runs/tb-first-access.md` the first core word came on edge 18 and the first
+event on edge 14, while the tracker was still wiping its records. No capture was
+in flight at the SDRAM reset, because records that meet an SDRAM reset are not
+modelled.
+
+### First word after a retrain
+
+A retrain with `first_word` is judged by the frame that the receiver is offered
+in the first word it takes when it comes up. While the link retrains, the front
+end sends one 224-byte frame in every block with its header at payload byte 47,
+which lies in word 3. On every link word clock the testbench keeps the block
+number that the descrambler passes at each block start. When the receiver enters
+the up state (`link_rx` state 5) it reads the block and the word in the deskew
+register, which is the first word passed on, and works out the frame whose
+header begins there. That frame must be the next to reach the core, and it must
+end without a link error. The check reports `no header offered` when the word
+does not hold byte 47, so a change in the receiver's timing fails it instead of
+testing some other frame. The link unit testbench makes the same check on its
+requested retrain.
+
+The `retrain_first_word` case fails and is kept as a listed miss. The receiver
+comes up with word 3 of a block in its deskew register, but it passes words on
+only from the next block start (`stream_on` in `link_rx` is set only where
+`plain_index` is 0), so a frame whose header lies in words 3 to 15 of that block
+is lost and counted in LOST_FRAMES. In the run the receiver came up at word 3 of
+block 3163 with frame 1026 offered, and frame 1027 reached the core first.
+
+### Ring deposits
+
+The capture ring has 196,608 slots, more than a case can fill and read back. The
+`ring_end_stop` and `ring_end_overwrite` cases reach its end by a testbench
+deposit into the ring registers of `capture_memctl` (`write_row`, `write_pos`,
+`read_row`, `read_pos`, `count`, `ring_full` and `ring_empty`), and the model
+makes the same change.
+
+| Operation | Testbench | Model |
+| --- | --- | --- |
+| `ring_load` with `write` W and `stale` N | waits for an SDRAM cycle with the sequencer idle, no fetch, both prefetch buffers full and no record offered, requires no record in the SDRAM, then sets the write slot to W, the read slot to W − N and the count to N | requires exactly two records, both in the buffers, and puts N stale entries behind them |
+| `ring_skip` | waits for the same quiet cycle, sets the read slot back to W and takes the stale slots still ahead of it off the count | removes the stale entries still in the ring |
+
+A stale slot holds no record, and the model refuses a case in which a stale
+entry would reach the host. The model keeps the two oldest records in the
+prefetch buffers, outside the 196,608 slots, so RING_COUNT reads 196,610 at a
+full ring, and an overwrite replaces the oldest record still in the SDRAM, as
+the specification gives. This holds while captures are spaced so that the SDRAM
+side refills its buffers between them, which the cases do (one capture every
+4 µs).
+
+Both cases load the write slot 196,603 with 196,598 stale slots, so that ten
+slots are free, five before the last slot and five after the wrap, then capture
+14 records. In stop mode 10 are written and 4 dropped, and in overwrite mode 4
+stale slots are overwritten. After the skip the host reads 12 or 16 records
+across the wrap from slot 196,607 (bank 3, row 4,095) to slot 0.
 
 The model refuses a case in which a capture decision lies so close to a token of
 the rate limiter that its outcome depends on timing the model does not know
@@ -260,6 +345,20 @@ passed 25 of 25.
 | smoke |  | passed | 97 |
 | stalls | passed | passed | 174 |
 | swaps |  | passed | 166 |
+
+Four cases were added later and run on the RTL and `sim/` of commit 4072fed
+(`RTL_FROM=HEAD`) with the testbench and model of the working tree. None is in
+the `--ci` set. Two fail on the design and are kept as listed misses
+(`runs/tb-first-access.md`), and the ring cases pass (`runs/tb-ring-end.md`).
+With the same testbench the `--ci` run (`JOBS=2`, RTL of commit f3f2b66, whose
+`rtl/` and `sim/` equal those of 4072fed) passed 6 of 6.
+
+| Case | Result | Time (s) |
+| --- | --- | --- |
+| first_access | failed: no transfer on the first core, tracker or SDRAM edge after the release | 257 |
+| retrain_first_word | failed: frame 1026 offered in the first word after up, frame 1027 reached the core first | 421 |
+| ring_end_overwrite | passed | 170 |
+| ring_end_stop | passed | 183 |
 
 The register-bus reset passed once the quad-SPI target held the status byte's
 ready bit clear after a CONTROL write that resets the register bus, until the
