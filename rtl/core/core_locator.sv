@@ -72,10 +72,10 @@ module core_locator (
     return mapped;
   endfunction
 
-  localparam lfsr_map_t REWIND_64 = rewind_map(64);
-  localparam lfsr_map_t REWIND_32 = rewind_map(32);
-  localparam lfsr_map_t REWIND_16 = rewind_map(16);
-  localparam lfsr_map_t REWIND_8  = rewind_map(8);
+  localparam logic [960:0] REWIND_64 = rewind_map(64);
+  localparam logic [960:0] REWIND_32 = rewind_map(32);
+  localparam logic [960:0] REWIND_16 = rewind_map(16);
+  localparam logic [960:0] REWIND_8  = rewind_map(8);
 
   // register the input
   logic         s0_valid;
@@ -186,7 +186,7 @@ module core_locator (
     for (int lane = 0; lane < 16; lane++) begin
       s2_magic[lane] <= {window_byte(window, lane, 0), window_byte(window, lane, 1),
                          window_byte(window, lane, 2), window_byte(window, lane, 3)} == tpa_pkg::MAGIC_V1;
-      s2_even[lane]  <= !window_byte(window, lane, 15)[0];
+      s2_even[lane]  <= !1'(window_byte(window, lane, 15));
       s2_inside[lane] <= s1_byte_valid[lane] && (lane == 0 ? s1_byte_valid[15] : !s1.eof && next_covers[lane]);
       s2_room[lane]  <= s1_room - 16'(lane);
       s2_fill_length[lane] <= {window_byte(window, lane, 14), window_byte(window, lane, 15)};
@@ -203,12 +203,16 @@ module core_locator (
     if (rst) s3_valid <= 1'b0;
     else     s3_valid <= s2_valid;
 
+  function automatic logic fits(input logic [15:0] room, input logic [15:0] fill_length);
+    return $signed({room[15], room}) >= $signed({1'b0, fill_length});
+  endfunction
+
   always_ff @(posedge clk) begin
     s3        <= s2;
     s3_window <= s2_window;
     for (int lane = 0; lane < 16; lane++) begin
       s3_accept[lane] <= s2_magic[lane] && s2_even[lane] && s2_inside[lane] &&
-                         $signed({s2_room[lane][15], s2_room[lane]}) >= $signed({1'b0, s2_fill_length[lane]});
+                         fits(s2_room[lane], s2_fill_length[lane]);
     end
   end
 

@@ -181,11 +181,11 @@ module core_port (
   track_event_t track_event;
   logic         event_write, event_full, event_drop;
 
-  assign track_event = '{stream:  result.stream_id[STREAM_BITS-1:0],
-                         seq:     result.seq,
-                         latency: latency,
-                         length:  result.length,
-                         epoch:   result.epoch};
+  assign track_event.stream  = result.stream_id[STREAM_BITS-1:0];
+  assign track_event.seq     = result.seq;
+  assign track_event.latency = latency;
+  assign track_event.length  = result.length;
+  assign track_event.epoch   = result.epoch;
   assign event_write = result_valid && result.cls == CLASS_GOOD;
   assign event_drop  = event_write && event_full;
 

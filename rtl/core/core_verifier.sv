@@ -79,8 +79,10 @@ module core_verifier (
     return bits;
   endfunction
 
-  localparam lfsr_map_t   ADVANCE_128 = advance_map(128);
-  localparam output_map_t WORD_BITS   = word_map();
+  // Icarus builds no packed two-dimensional parameter, so the maps are kept
+  // flat, 31 bits a row.
+  localparam logic [960:0]  ADVANCE_128 = advance_map(128);
+  localparam logic [3967:0] WORD_BITS   = word_map();
 
   // keep the signature of the open frame
   logic         found;
@@ -118,7 +120,7 @@ module core_verifier (
     if (in_valid && in_hit)
       state <= in_state;
     else if (in_valid && prbs_word)
-      for (int i = 0; i < 31; i++) state[i] <= ^(ADVANCE_128[i] & state);
+      for (int i = 0; i < 31; i++) state[i] <= ^(ADVANCE_128[31*i +: 31] & state);
 
   // expand the word and place the region bounds relative to lane 0
   logic         v1_valid;
@@ -133,7 +135,7 @@ module core_verifier (
   always_ff @(posedge clk) begin
     v1_tag        <= {in_sof, in_eof, in_link_error, found_now, signature_now};
     v1_data       <= in_data;
-    for (int i = 0; i < 128; i++) v1_expected[i] <= ^(WORD_BITS[i] & state);
+    for (int i = 0; i < 128; i++) v1_expected[i] <= ^(WORD_BITS[31*i +: 31] & state);
     v1_sum_first  <= offset_now - in_pos;
     v1_sum_last   <= sum_end_now - in_pos;
     v1_fill_first <= offset_now + 16'd16 - in_pos;

@@ -82,13 +82,18 @@ module host_master (
   logic [3:0] clear_gen    = 4'h0;
   /* verilator lint_on PROCASSINIT */
 
-  logic primed;
-  logic busy;
-  logic busy_read;
-  logic busy_bridged;
-  logic discard;
-  logic burst;
-  logic [31:0] burst_addr;
+  // The sequencer has a reset, but it also starts at its reset values. Its
+  // reset rises at time 0, which a simulation sees as no edge, and the state
+  // above would sample unknowns at the first clock.
+  /* verilator lint_off PROCASSINIT */
+  logic        primed       = 1'b0;
+  logic        busy         = 1'b0;
+  logic        busy_read    = 1'b0;
+  logic        busy_bridged = 1'b0;
+  logic        discard      = 1'b0;
+  logic        burst        = 1'b0;
+  logic [31:0] burst_addr   = '0;
+  /* verilator lint_on PROCASSINIT */
 
   logic queued, new_request, new_report;
   logic [4:0] ahead;
@@ -192,7 +197,9 @@ module host_master (
   // Write a read result to the ring as it arrives and publish it with the
   // count one cycle later. A new request restarts the count and drops a
   // result arriving in the same cycle.
-  logic ring_written;
+  /* verilator lint_off PROCASSINIT */
+  logic ring_written = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign ring_we    = busy && busy_read && bus_ack && !discard && !new_request;
   assign ring_waddr = count_bin[3:0];

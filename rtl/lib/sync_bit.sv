@@ -13,6 +13,11 @@ module sync_bit #(
 
   (* async_reg = "true" *) logic [WIDTH-1:0] chain [STAGES];
 
+  // Start every stage at its reset value, as the flip-flops are loaded when
+  // the device configures. A chain whose rst is tied low relies on this, and
+  // would otherwise carry an unknown into state that has no reset either.
+  initial for (int i = 0; i < STAGES; i++) chain[i] = RESET_VALUE;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) chain[i] <= RESET_VALUE;

@@ -428,14 +428,16 @@ module link_rx (
 
   // Build the update as one XOR mask per result bit, which synthesis turns
   // into balanced trees instead of the 126-step chain of the serial form.
-  typedef logic [31:0][157:0] crc_mask_t;
+  // The masks are one flat vector, 158 bits per result bit, because Icarus
+  // cannot build a packed two-dimensional parameter.
+  typedef logic [32*158-1:0] crc_mask_t;
 
   function automatic crc_mask_t crc_masks();
     crc_mask_t   masks;
     logic [31:0] column;
     for (int i = 0; i < 158; i++) begin
       column = (i < 32) ? crc_serial(32'd1 << i, '0) : crc_serial('0, 126'd1 << (i - 32));
-      for (int j = 0; j < 32; j++) masks[j][i] = column[j];
+      for (int j = 0; j < 32; j++) masks[158*j + i] = column[j];
     end
     return masks;
   endfunction
@@ -446,13 +448,13 @@ module link_rx (
   // ahead and only the term of the running CRC stays in the loop.
   function automatic logic [31:0] crc_feed(input logic [125:0] bits);
     logic [31:0] value;
-    for (int j = 0; j < 32; j++) value[j] = ^(CRC_MASKS[j][157:32] & bits);
+    for (int j = 0; j < 32; j++) value[j] = ^(CRC_MASKS[158*j + 32 +: 126] & bits);
     return value;
   endfunction
 
   function automatic logic [31:0] crc_step(input logic [31:0] crc);
     logic [31:0] value;
-    for (int j = 0; j < 32; j++) value[j] = ^(CRC_MASKS[j][31:0] & crc);
+    for (int j = 0; j < 32; j++) value[j] = ^(CRC_MASKS[158*j +: 32] & crc);
     return value;
   endfunction
 

@@ -70,14 +70,18 @@ module link_unpack (
 
   // Comparisons against small constants are written as tables, so that
   // synthesis makes single LUTs of them instead of carry chains.
-  function automatic logic [15:0][15:0] at_most_table();
-    logic [15:0][15:0] table_bits;
+  function automatic logic [255:0] at_most_table();
+    logic [255:0] table_bits;
     for (int d = 0; d < 16; d++)
-      for (int v = 0; v < 16; v++) table_bits[d][v] = v <= d;
+      for (int v = 0; v < 16; v++) table_bits[16*d + v] = v <= d;
     return table_bits;
   endfunction
 
-  localparam logic [15:0][15:0] AT_MOST = at_most_table();
+  localparam logic [255:0] AT_MOST = at_most_table();
+
+  function automatic logic at_most(input logic [3:0] limit, input logic [3:0] value);
+    return AT_MOST[{limit, value}];
+  endfunction
 
   // Find the lowest set lane in groups of four, which keeps the search two
   // or three LUTs deep where a lane-by-lane chain would take eight.
@@ -120,7 +124,14 @@ module link_unpack (
   // lanes at or after a lane
   function automatic logic [15:0] from_lane(input logic [3:0] lane);
     logic [15:0] mask;
-    for (int j = 0; j < 16; j++) mask[j] = AT_MOST[j][lane];
+    for (int j = 0; j < 16; j++) mask[j] = at_most(4'(j), lane);
+    return mask;
+  endfunction
+
+  // lanes past the end of a frame that started at a header lane
+  function automatic logic [15:0] lanes_beyond(input logic [3:0] lane, input logic [3:0] low_length);
+    logic [15:0] mask;
+    for (int j = 0; j < 16; j++) mask[j] = j >= lane && at_most(4'(j - lane), low_length);
     return mask;
   endfunction
 
@@ -165,15 +176,14 @@ module link_unpack (
   always_comb begin
     for (int h = 0; h < 16; h++) begin
       length[h]     = {window[8*(h+2) +: 6], window[8*(h+3) +: 8]};
-      low[h]        = length[h][3:0];
-      high[h]       = length[h][13:4];
+      low[h]        = 4'(length[h]);
+      high[h]       = 10'(length[h] >> 4);
       length_ok[h]  = window[8*(h+2) + 6 +: 2] == 2'b00 && length[h] != 14'd0;
-      carry_up[h]   = h != 0 && !AT_MOST[(16 - h) & 15][low[h]];
+      carry_up[h]   = h != 0 && !at_most(4'(16 - h), low[h]);
       carry_down[h] = h == 0 && low[h] == 4'd0;
 
       // lanes after the frame's end, where the next header is searched
-      for (int j = 0; j < 16; j++)
-        beyond[h][j] = j >= h && high[h] == 10'd0 && AT_MOST[(j - h) & 15][low[h]];
+      beyond[h] = high[h] == 10'd0 ? lanes_beyond(4'(h), low[h]) : '0;
     end
   end
 
@@ -335,8 +345,7 @@ module link_unpack (
         a_skip[h]        <= (word_bad_length[h] || word_bad_marker[h]) && !resume[h] ||
                             (resume[h] && word_point && !point_go);
 
-        for (int j = 0; j < 16; j++)
-          a_mask[h][j] <= word_good[h] && j >= h && !word_beyond[h][j];
+        a_mask[h] <= word_good[h] ? from_lane(4'(h)) & ~word_beyond[h] : '0;
       end
     end
   end
@@ -426,7 +435,11 @@ module link_unpack (
   end
 
   // header fields, wherever the header started
+  //
+  // The marker byte and the spare bits of the header are not read here.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] header_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0]  length_field;
   logic [9:0]   words_field;
 
@@ -475,7 +488,7 @@ module link_unpack (
         carry       <= take_carry;
         length_high <= length_field[13:4];
         eof_lane    <= take_eof;
-        for (int j = 0; j < 16; j++) after[j] <= j != 0 && AT_MOST[(j - 1) & 15][take_eof];
+        for (int j = 0; j < 16; j++) after[j] <= j != 0 && at_most(4'(j - 1), take_eof);
       end else if (open) begin
         // Load the word count one word late, to keep the header length's
         // select and the adder in separate cycles.
@@ -513,8 +526,9 @@ module link_unpack (
     meta.length    = length_field[13:0];
     meta.fcs_error = header_bytes[8];
     meta.fe_error  = header_bytes[9];
-    for (int i = 0; i < 4; i++) meta.link_seq[8*i +: 8] = header_bytes[8*(7 - i) +: 8];
-    for (int i = 0; i < 8; i++) meta.rx_time[8*i +: 8] = header_bytes[8*(15 - i) +: 8];
+    meta.link_seq  = {header_bytes[39:32], header_bytes[47:40], header_bytes[55:48], header_bytes[63:56]};
+    meta.rx_time   = {header_bytes[71:64], header_bytes[79:72], header_bytes[87:80], header_bytes[95:88],
+                      header_bytes[103:96], header_bytes[111:104], header_bytes[119:112], header_bytes[127:120]};
     // Framing errors advance the epoch as dropped blocks do. Those still in
     // error_count have not reached framing_errors yet.
     meta.epoch     = a_epoch + framing_errors[15:0] + {14'd0, error_count};

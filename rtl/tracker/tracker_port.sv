@@ -28,7 +28,7 @@ module tracker_port
   output logic                    reply_empty,
   output logic [7:0][26:0]        reply_bins,
 
-  // histogram edges E1 to E7, static
+  // histogram edges E1 to E7, in the tracker clock
   input  logic [6:0][31:0]        hist_edges
 );
 
@@ -110,7 +110,7 @@ module tracker_port
     choice = '0;
     if (take_sweep) begin
       choice.valid = 1'b1;
-      choice.op = wipe ? OP_WIPE : OP_SWEEP;
+      choice.op = track_op_t'(wipe ? OP_WIPE : OP_SWEEP);
       choice.stream = sweep_next[10:0];
     end else if (take_host) begin
       choice.valid = 1'b1;
@@ -214,7 +214,7 @@ module tracker_port
 
   always_comb begin
     entering_valid = stall ? m.valid : r.valid;
-    entering_op = stall ? m.op : r.op;
+    entering_op = track_op_t'(stall ? m.op : r.op);
     entering_stream = stall ? m.stream : r.stream;
     source_next.late = same_stream(entering_valid, entering_op, entering_stream, c1.valid, c1.op, c1.stream);
     source_next.write = !source_next.late &&
@@ -266,11 +266,15 @@ module tracker_port
     end
   end
 
-  assign issue.valid = issue_valid;
-  assign r.valid = r_valid;
-  assign m.valid = m_valid;
-  assign c1.valid = c1_valid;
-  assign c2.valid = c2_valid;
+  // Copy the valid flags into the slots in a process, because Icarus
+  // refuses a slot that is driven partly by assign and partly by always_ff.
+  always_comb begin
+    issue.valid = issue_valid;
+    r.valid = r_valid;
+    m.valid = m_valid;
+    c1.valid = c1_valid;
+    c2.valid = c2_valid;
+  end
 
   always_ff @(posedge clk_track) begin
     if (!stall) begin
@@ -346,16 +350,20 @@ module tracker_port
     // the wide compares do not wait for the select
     begin
       sequence_t  fields [5];
+      /* verilator lint_off UNUSEDSIGNAL */
+      sequence_t  source_fields;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [4:0] select, empty_hits, seq_hits, epoch_hits, candidate_hits;
 
       fields = '{late_sequence, write_fields, history1_fields, history2_fields, ram_fields};
       select = {compare_source.late, compare_source.write, compare_source.history1, compare_source.history2,
                 compare_source == '0};
       for (int i = 0; i < 5; i++) begin
-        empty_hits[4-i] = fields[i].zero || fields[i].generation != generation;
-        seq_hits[4-i] = m.event_data.seq == fields[i].highest;
-        epoch_hits[4-i] = m.event_data.epoch == fields[i].epoch;
-        candidate_hits[4-i] = m.event_data.seq == fields[i].candidate;
+        source_fields = fields[i];
+        empty_hits[4-i] = source_fields.zero || source_fields.generation != generation;
+        seq_hits[4-i] = m.event_data.seq == source_fields.highest;
+        epoch_hits[4-i] = m.event_data.epoch == source_fields.epoch;
+        candidate_hits[4-i] = m.event_data.seq == source_fields.candidate;
       end
       merged_empty = |(empty_hits & select) || m.op == OP_CLEAR_ALL;
       same_seq = |(seq_hits & select);

@@ -76,6 +76,13 @@ module tracker_update
     fresh.generation = in_generation;
   end
 
+  // window positions from the run's depth up to a frame's position
+  function automatic logic [31:0] positions_between(input logic [5:0] depth, input logic [4:0] back);
+    logic [31:0] mask;
+    for (int i = 0; i < 32; i++) mask[i] = 6'(i) >= depth && 5'(i) < back;
+    return mask;
+  endfunction
+
   // analyse the event against the record
   always_comb begin
     stream_record_t counters;
@@ -149,9 +156,7 @@ module tracker_update
       end else if (sequenced && near) begin
         // a frame ahead of the run's first frame clears the positions between
         if (!in_in_run) begin
-          for (int i = 0; i < 32; i++) begin
-            if (6'(i) >= in_sequence.depth && 5'(i) < in_back) a.next.window[i] = 1'b0;
-          end
+          a.next.window = a.next.window & ~positions_between(in_sequence.depth, in_back);
           a.next.depth = {1'b0, in_back} + 6'd1;
         end
         a.next.window = a.next.window | in_back_bit;
@@ -201,7 +206,7 @@ module tracker_update
             result.jitter = add3(b.base.jitter, ~(b.base.jitter >> 4), 32'(b.transit_step), 1'b1);
           if (UPGRADE) begin
             for (int k = 0; k < BINS; k++) begin
-              if (b.bin == 3'(k)) result_bins[k] = b.histogram[k] + 27'd1;
+              if (b.bin == 3'(k)) result_bins[k] = result_bins[k] + 27'd1;
             end
           end
         end else if (b.base.latency_error != 16'hFFFF) begin

@@ -2,6 +2,7 @@
 # Four-state run of the top level in Icarus
 #
 # usage: tb/release/four_state.sh
+# IMAGES picks the images to run (shipping and upgrade unless set).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -29,9 +30,9 @@ collect_sources "$out/source" || { fail "cannot collect the sources"; finish; }
 
 # Run a compiled testbench and take over its verdicts
 run_testbench() {
-  local label=$1 image=$2 log=$3 status
+  local label=$1 program=$2 log=$3 status
   echo "four_state: running $label for $after_us us after the resets"
-  timeout "$run_timeout" vvp -n "$image" +after_us="$after_us" > "$log" 2>&1
+  timeout "$run_timeout" vvp -n "$program" +after_us="$after_us" +image="$image" > "$log" 2>&1
   status=$?
   grep -E '^four_state: ' "$log" | grep -vE ': (PASS|FAIL) ' | sed 's/^/    /'
   if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
@@ -44,43 +45,55 @@ run_testbench() {
   done < <(sed -nE 's/^four_state: (PASS|FAIL) (.*)/\1 \2/p' "$log")
 }
 
-# Compile the RTL as written. The testbench goes first, because its
-# timescale must stand ahead of the PLL model.
-echo "four_state: compiling ${#packages[@]} packages, ${#others[@]} RTL files and ${#models[@]} models with iverilog -g2012"
-if iverilog -g2012 -o "$out/rtl.vvp" -s four_state_tb tb/release/four_state_tb.sv "${packages[@]}" \
-     "${others[@]}" "${models[@]}" > "$out/rtl_build.log" 2>&1; then
-  pass "Icarus compiles the RTL"
-  run_testbench "RTL" "$out/rtl.vvp" "$out/rtl.log"
-else
-  grep -E 'error|sorry' "$out/rtl_build.log" | grep -v 'sorry: constant selects' | sort -u | head -20 | sed 's/^/    /'
-  fail "Icarus compiles the RTL, see $out/rtl_build.log"
-fi
-
-# Run the RTL once more as Yosys elaborates it. read_slang turns every if into
-# a multiplexer, so an unknown condition gives an unknown result where the
-# source would take the else branch. An unknown found here and not in the
-# run above can be an effect of that alone.
-echo "four_state: elaborating the RTL with yosys read_slang and proc"
 blackboxes=""
 for model in "${models[@]}"; do blackboxes+=" --blackboxed-module $(basename "$model" .v)"; done
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
-if yosys -q -l "$out/elaborate.log" -p "
-     read_slang $blackboxes -I $tree/rtl/pkg -G UPGRADE=0 --top tpa_top ${packages[*]} ${others[*]} $cells;
-     hierarchy -check -top tpa_top;
-     proc; flatten; simplemap t:\$bwmux;
-     setparam -unset GSR t:ODDRX1F t:IDDRX1F;
-     write_verilog -noattr $out/elaborated.v" > /dev/null 2>&1 && [ -s "$out/elaborated.v" ]; then
-  pass "yosys elaborates the RTL"
-  if iverilog -g2012 -o "$out/elaborated.vvp" -s four_state_tb tb/release/four_state_tb.sv \
-       "$out/elaborated.v" "${models[@]}" > "$out/elaborated_build.log" 2>&1; then
-    pass "Icarus compiles the elaborated RTL"
-    run_testbench "elaborated RTL" "$out/elaborated.vvp" "$out/elaborated.log"
+
+for image in ${IMAGES:-shipping upgrade}; do
+  case $image in
+    shipping) upgrade=0; define=() ;;
+    upgrade)  upgrade=1; define=(-DUPGRADE_IMAGE) ;;
+    *) fail "unknown image $image"; continue ;;
+  esac
+  dir=$out/$image
+  mkdir -p "$dir"
+
+  # Compile the RTL as written. The testbench goes first, because its
+  # timescale must stand ahead of the PLL model.
+  echo "four_state: $image image, compiling ${#packages[@]} packages, ${#others[@]} RTL files and ${#models[@]} models with iverilog -g2012"
+  if iverilog -g2012 "${define[@]}" -o "$dir/rtl.vvp" -s four_state_tb tb/release/four_state_tb.sv "${packages[@]}" \
+       "${others[@]}" "${models[@]}" > "$dir/rtl_build.log" 2>&1; then
+    pass "$image: Icarus compiles the RTL"
+    run_testbench "$image RTL" "$dir/rtl.vvp" "$dir/rtl.log"
   else
-    grep -E 'error' "$out/elaborated_build.log" | head -10 | sed 's/^/    /'
-    fail "Icarus compiles the elaborated RTL, see $out/elaborated_build.log"
+    grep -E 'error|sorry' "$dir/rtl_build.log" | grep -v 'sorry: constant selects' | sort -u | head -20 | sed 's/^/    /'
+    fail "$image: Icarus compiles the RTL, see $dir/rtl_build.log"
   fi
-else
-  grep -m 5 -E 'ERROR|error' "$out/elaborate.log" | sed 's/^/    /'
-  fail "yosys elaborates the RTL, see $out/elaborate.log"
-fi
+
+  # Run the RTL once more as Yosys elaborates it. read_slang turns every if into
+  # a multiplexer, so an unknown condition gives an unknown result where the
+  # source would take the else branch. An unknown found here and not in the
+  # run above can be an effect of that alone.
+  echo "four_state: $image image, elaborating the RTL with yosys read_slang and proc, UPGRADE=$upgrade"
+  if yosys -q -l "$dir/elaborate.log" -p "
+       read_slang $blackboxes -I $tree/rtl/pkg -G UPGRADE=$upgrade --top tpa_top ${packages[*]} ${others[*]} $cells;
+       hierarchy -check -top tpa_top;
+       proc; flatten; simplemap t:\$bwmux;
+       setparam -unset GSR t:ODDRX1F t:IDDRX1F;
+       write_verilog -noattr $dir/elaborated.v" > /dev/null 2>&1 && [ -s "$dir/elaborated.v" ]; then
+    pass "$image: yosys elaborates the RTL"
+    echo "four_state: $image image, compiling the elaborated RTL with iverilog -g2012"
+    if iverilog -g2012 -o "$dir/elaborated.vvp" -s four_state_tb tb/release/four_state_tb.sv \
+         "$dir/elaborated.v" "${models[@]}" > "$dir/elaborated_build.log" 2>&1; then
+      pass "$image: Icarus compiles the elaborated RTL"
+      run_testbench "$image elaborated RTL" "$dir/elaborated.vvp" "$dir/elaborated.log"
+    else
+      grep -E 'error' "$dir/elaborated_build.log" | head -10 | sed 's/^/    /'
+      fail "$image: Icarus compiles the elaborated RTL, see $dir/elaborated_build.log"
+    fi
+  else
+    grep -m 5 -E 'ERROR|error' "$dir/elaborate.log" | sed 's/^/    /'
+    fail "$image: yosys elaborates the RTL, see $dir/elaborate.log"
+  fi
+done
 finish

@@ -35,6 +35,11 @@ module four_state_tb;
     .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io(qspi_io), .qspi_irq_n(qspi_irq_n)
   );
 
+  // The elaborated netlist has its image built in and takes no parameter.
+`ifdef UPGRADE_IMAGE
+  defparam dut.UPGRADE = 1'b1;
+`endif
+
   // Oscillator, link A's clock running at 300 MHz and link B's stopped. Every
   // lane, the SDRAM data bus and the quad-SPI data lines are left as the board
   // leaves them with nobody driving.
@@ -58,33 +63,39 @@ module four_state_tb;
   end
 
   // Control outputs must be 0 or 1. The data buses may float, but a driven
-  // bit or an unknown output enable shows as X on the pin.
-  wire [24:0] control = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                         sdram_ba, sdram_a, sdram_dqm, qspi_irq_n};
-  wire [35:0] buses   = {qspi_io, sdram_dq};
+  // bit or an unknown output enable shows as X on the pin. The quad-SPI
+  // output enable is read inside the top level as well, so that an unknown
+  // enable is named as the cause and not only seen on the data lines.
+  localparam int CONTROLS = 26;
 
-  string control_names [25] = '{"sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n",
-                                "sdram_we_n", "sdram_ba[1]", "sdram_ba[0]", "sdram_a[11]", "sdram_a[10]",
-                                "sdram_a[9]", "sdram_a[8]", "sdram_a[7]", "sdram_a[6]", "sdram_a[5]",
-                                "sdram_a[4]", "sdram_a[3]", "sdram_a[2]", "sdram_a[1]", "sdram_a[0]",
-                                "sdram_dqm[3]", "sdram_dqm[2]", "sdram_dqm[1]", "sdram_dqm[0]", "qspi_irq_n"};
+  wire [CONTROLS-1:0] control = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                                 sdram_ba, sdram_a, sdram_dqm, qspi_irq_n, dut.qspi_io_oe};
+  wire [35:0]         buses   = {qspi_io, sdram_dq};
+
+  string control_names [CONTROLS] = '{"sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n",
+                                      "sdram_we_n", "sdram_ba[1]", "sdram_ba[0]", "sdram_a[11]", "sdram_a[10]",
+                                      "sdram_a[9]", "sdram_a[8]", "sdram_a[7]", "sdram_a[6]", "sdram_a[5]",
+                                      "sdram_a[4]", "sdram_a[3]", "sdram_a[2]", "sdram_a[1]", "sdram_a[0]",
+                                      "sdram_dqm[3]", "sdram_dqm[2]", "sdram_dqm[1]", "sdram_dqm[0]",
+                                      "qspi_irq_n", "qspi_io_oe"};
 
   // Resets of the top level's domains
   wire resets = dut.rst_ref | dut.rst_core | dut.rst_track | dut.rst_reg | dut.rst_sdram;
 
+  string     image;
   real       after_us;
   real       limit_us;
   real       released_ns;
   bit        checking;
-  bit [24:0] control_seen;
+  bit [CONTROLS-1:0] control_seen;
   bit [35:0] bus_seen;
 
   // Note the first time each pin shows an unknown after the resets
   task automatic look(input string when);
-    for (int i = 0; i < 25; i++)
-      if (control[24 - i] !== 1'b0 && control[24 - i] !== 1'b1 && !control_seen[24 - i]) begin
-        control_seen[24 - i] = 1'b1;
-        $display("four_state: %s is %b %s, at %0.3f us", control_names[i], control[24 - i], when,
+    for (int i = 0; i < CONTROLS; i++)
+      if (control[CONTROLS-1 - i] !== 1'b0 && control[CONTROLS-1 - i] !== 1'b1 && !control_seen[CONTROLS-1 - i]) begin
+        control_seen[CONTROLS-1 - i] = 1'b1;
+        $display("four_state: %s is %b %s, at %0.3f us", control_names[i], control[CONTROLS-1 - i], when,
                  $realtime / 1000.0);
       end
     for (int i = 0; i < 36; i++)
@@ -102,6 +113,8 @@ module four_state_tb;
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 200.0;
     checking = 1'b0;
     control_seen = '0;
+    if (!$value$plusargs("image=%s", image)) image = "shipping";
+    $display("four_state: %s image", image);
     bus_seen = '0;
 
     // Wait for every domain to leave reset
@@ -132,8 +145,8 @@ module four_state_tb;
     else $display("four_state: FAIL %0d control outputs unknown after the resets", $countones(control_seen));
     if (bus_seen == '0) $display("four_state: PASS no data bus bit driven unknown for %0.1f us", after_us);
     else $display("four_state: FAIL %0d data bus bits driven unknown after the resets", $countones(bus_seen));
-    $display("%0d passed, %0d failed", (control_seen == '0) + (bus_seen == '0),
-             (control_seen != '0) + (bus_seen != '0));
+    $display("%0d passed, %0d failed", int'(control_seen == '0) + int'(bus_seen == '0),
+             int'(control_seen != '0) + int'(bus_seen != '0));
     $finish;
   end
 

@@ -84,20 +84,32 @@ that log stays empty. The model comparison does not read it.
 
 ## Four-state run
 
-`four_state.sh` drives `tpa_top` from `four_state_tb.sv` with the 25 MHz
-oscillator, link A's clock running, link B's clock stopped, every lane low,
-CS_N high and SCK low. The SDRAM data bus and the quad-SPI data lines are not
+`four_state.sh` runs the shipping and the upgrade image in turn (set `IMAGES`
+to run one of them), each in `<OUT>/<image>/`. It drives `tpa_top` from
+`four_state_tb.sv` with the 25 MHz oscillator, link A's clock running, link
+B's clock stopped, every lane low, CS_N high and SCK low. The SDRAM data bus and the quad-SPI data lines are not
 driven by the testbench. After the domain resets (`rst_ref`, `rst_core`,
 `rst_track`, `rst_reg`, `rst_sdram`) have all been released, every change of
 an output pin is checked for `AFTER_US` microseconds (5 unless set). A control
 output (`sdram_clk`, `sdram_cke`, `sdram_cs_n`, `sdram_ras_n`, `sdram_cas_n`,
 `sdram_we_n`, `sdram_ba`, `sdram_a`, `sdram_dqm`, `qspi_irq_n`) must be 0 or
-1. A data bus bit may float, but it must never be X, which is what an unknown
-output enable or unknown driven data shows on the pin.
+1, and so must the quad-SPI output enable `qspi_io_oe`, which the testbench
+reads inside `tpa_top`. A data bus bit may float, but it must never be X, which
+is what an unknown output enable or unknown driven data shows on the pin.
 
 The script first compiles the RTL as written with `iverilog -g2012`. It then
 runs the same testbench on the RTL as `read_slang` and `proc` elaborate it,
 written out with `write_verilog`. That form turns every `if` into a
 multiplexer, so it is more pessimistic than the source: an unknown condition
 gives an unknown result where the source takes the `else` branch. An unknown
-seen only in the elaborated run may come from that alone.
+seen only in the elaborated run may come from that alone. The upgrade image is
+built with `+define+UPGRADE_IMAGE` in Icarus and `-G UPGRADE=1` in Yosys.
+
+A flip-flop without a reset starts unknown in both runs unless the RTL gives it
+its power-up value, as every `sync_bit` stage and the host's state without
+reset have (`doc/clocks_resets.rst`, Power-up values). A flip-flop with an
+asynchronous reset is also unknown until its first clock edge, because its
+reset is already high at time 0 and gives no edge. Icarus needs about 25
+minutes to compile each elaborated netlist, so run the two images side by side
+(`IMAGES=shipping` and `IMAGES=upgrade` with separate `OUT` folders) if you can
+spare two jobs.
