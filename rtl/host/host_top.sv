@@ -108,7 +108,7 @@ module host_top #(
   input  logic [7:0][26:0]                stream_b_reply_bins,
   input  logic                            stream_b_sweep_busy,
 
-  // histogram edges E1 to E7, static
+  // histogram edges E1 to E7, in the tracker clock
   output logic [6:0][31:0]                hist_edges_a,
   output logic [6:0][31:0]                hist_edges_b
 );
@@ -224,6 +224,7 @@ module host_top #(
 
   // general registers
   logic snapshot_toggle;
+  logic [6:0][31:0] bus_edges_a, bus_edges_b;
 
   host_regs #(.UPGRADE(UPGRADE)) regs (
     .clk_reg(clk_reg), .rst_reg(rst_bus),
@@ -237,7 +238,32 @@ module host_top #(
     .ctrl_sdram_reset(ctrl_sdram_reset), .ctrl_retrain_a(ctrl_retrain_a),
     .ctrl_retrain_b(ctrl_retrain_b), .bus_reset_request(bus_reset_request),
     .snapshot_toggle(snapshot_toggle), .irq_n(qspi_irq_n),
-    .hist_edges_a(hist_edges_a), .hist_edges_b(hist_edges_b));
+    .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b));
+
+  // Copy the histogram edges into the tracker clock as one word per port, and
+  // copy them again as soon as each transfer ends. A copy lost to a reset of
+  // either side is then replaced within a few register-bus cycles, while the
+  // tracker still wipes its records.
+  generate
+    if (UPGRADE) begin : g_edge_copy
+      /* verilator lint_off PINCONNECTEMPTY */
+      handshake_sync #(.WIDTH(224)) edge_copy_a (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(),
+        .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_a));
+
+      handshake_sync #(.WIDTH(224)) edge_copy_b (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(),
+        .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_b));
+      /* verilator lint_on PINCONNECTEMPTY */
+    end else begin : g_no_edge_copy
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_edges;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign unused_edges = ^{bus_edges_a, bus_edges_b};
+      assign hist_edges_a = '0;
+      assign hist_edges_b = '0;
+    end
+  endgenerate
 
   // stream access
   host_stream #(.UPGRADE(UPGRADE)) stream (

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 passed=0
 failed=0
-sources="rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv $(ls rtl/host/*.sv) tb/unit/host/host_units.sv tb/unit/host/host_tb.sv"
+sources="rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/handshake_sync.sv $(ls rtl/host/*.sv) tb/unit/host/host_units.sv tb/unit/host/host_tb.sv"
 
 for upgrade in 0 1; do
   # build
