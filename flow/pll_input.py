@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# System PLL input from a routed configuration
+# System PLL input and global clocks of a routed design
 
 import json
 import os
@@ -25,10 +25,27 @@ def tile_arcs(config, tile):
     return dict(line.split()[1:3] for line in match.group(1).splitlines() if line.startswith("arc: "))
 
 
+def check_globals(log_path):
+    """Every placed DCCA must have been routed onto a global."""
+    try:
+        log = open(log_path).read()
+    except OSError as error:
+        fail(f"cannot read the nextpnr log ({error})")
+    placed = re.findall(r"^Info:\s+DCCA:\s+(\d+)/", log, re.M)
+    routed = re.findall(r"^Info:\s+routing clock net (\S+) using global (\d+)$", log, re.M)
+    if not placed:
+        fail(f"no DCCA count in {log_path}")
+    if int(placed[-1]) != len(routed):
+        fail(f"{placed[-1]} DCCA placed, {len(routed)} routed onto a global"
+             f" ({', '.join(name for name, _ in routed) or 'none'}), so a clock is left unrouted")
+    print(f"pll: {len(routed)} global clocks routed, one for every DCCA")
+
+
 def main():
-    if len(sys.argv) != 2:
-        print("usage: flow/pll_input.py tpa_top.config")
+    if len(sys.argv) not in (2, 3):
+        print("usage: flow/pll_input.py tpa_top.config [nextpnr.log]")
         return 1
+    check_globals(sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(sys.argv[1]), "nextpnr.log"))
     try:
         config = open(sys.argv[1]).read()
         tiledata = open(f"{TRELLIS}/ECP5/tiledata/PLL0_UL/bits.db").read()
@@ -36,31 +53,38 @@ def main():
     except OSError as error:
         fail(f"cannot read the inputs ({error})")
 
-    # the REFCLK0 input that the ball's pad drives, by its offset from the PLL tile
+    # The PLL takes CLKI from a two-way reference select in its routing tile,
+    # and each side of the select has its own input mux in the PLL tile.
+    select = tile_arcs(config, CIB_TILE).get("PLLCSOUT_PLLREFCS")
+    side = re.fullmatch(r"CLK([01])_PLLREFCS", select or "")
+    if side is None:
+        fail(f"no reference select arc (PLLCSOUT_PLLREFCS) in {CIB_TILE}")
+    side = side.group(1)
+
+    # the input that the ball's pad drives on that side, by its offset from the PLL tile
     site = iodb["packages"]["CABGA554"][BALL]
     pad = f"85K_N{4 - site['row']}E{site['col']}_JPADDI{site['pio']}_PIO"
-    dedicated = re.findall(r"^\.fixed_conn E1_(JREFCLK0_\d) " + pad + "$", tiledata, re.M)
+    dedicated = re.findall(rf"^\.fixed_conn E1_(JREFCLK{side}_\d) {pad}$", tiledata, re.M)
     if len(dedicated) != 1:
-        fail(f"no REFCLK0 input for {BALL} ({pad}) in the Trellis tile data")
+        fail(f"no REFCLK{side} input for {BALL} ({pad}) in the Trellis tile data")
     dedicated = dedicated[0]
 
-    # the input that the routed REFCLK0 mux selects
-    chosen = tile_arcs(config, PLL_TILE).get("E1_REFCLK0")
+    # the input that the routed REFCLK mux of that side selects
+    chosen = tile_arcs(config, PLL_TILE).get(f"E1_REFCLK{side}")
     if chosen is None:
-        fail(f"no REFCLK0 arc in {PLL_TILE}")
+        fail(f"no REFCLK{side} arc in {PLL_TILE}")
     chosen = chosen.removeprefix("E1_")
     if chosen == dedicated:
-        print(f"pll: system PLL takes {BALL} through its dedicated input ({chosen})")
+        print(f"pll: system PLL takes {BALL} through its dedicated input (REFCLK{side}, {chosen})")
         return 0
 
     # any other input comes from the PLL's routing tile
-    source = tile_arcs(config, CIB_TILE).get("JCLK0") if chosen == "JREFCLK0_0" else None
+    source = tile_arcs(config, CIB_TILE).get(f"JCLK{side}") if chosen == f"JREFCLK{side}_0" else None
     if source is None:
-        fail(f"REFCLK0 takes {chosen}, whose source is not decoded here")
+        fail(f"REFCLK{side} takes {chosen}, whose source is not decoded here, not {BALL}'s dedicated input")
     network = "the primary clock network" if source.startswith("G_HPBX") else "fabric routing"
-    print(f"pll: system PLL takes its input from {network} ({chosen} <- JCLK0 <- {source}),"
-          f" not from {BALL}'s dedicated input ({dedicated})")
-    return 0
+    fail(f"system PLL takes its input from {network} ({chosen} <- JCLK{side} <- {source}),"
+         f" not from {BALL}'s dedicated input ({dedicated})")
 
 
 if __name__ == "__main__":

@@ -20,6 +20,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants", "table.tsv")
+RETIRED = os.path.join(ROOT, "tests", "mutants", "retired.tsv")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
 
 # checks by area
@@ -30,6 +31,9 @@ CHECKS = {
     "rtl/host/": "bash tb/unit/host/run.sh",
     "rtl/capture/": "bash tb/unit/capture/run.sh",
     "constraints/": "python3 flow/pinplan.py --check constraints/tpa.lpf",
+    # Regenerate first, so that the LPF and the document match the planted
+    # generator and only the rules can catch the fault.
+    "flow/pinplan.py": "python3 flow/pinplan.py && python3 flow/pinplan.py --check constraints/tpa.lpf",
 }
 
 # fixed operator list: name, pattern, replacement
@@ -52,6 +56,15 @@ LPF_OPERATORS = [
     ("halve-frequency", r"FREQUENCY (PORT|NET) (\"?[\w\[\]]+\"?) ([0-9.]+) MHZ",
      None),
 ]
+# pin-plan settings and pin choices of the generator
+FLOW_OPERATORS = [
+    ("lvcmos33-to-25", r'\("IO_TYPE", "LVCMOS33"\)', '("IO_TYPE", "LVCMOS25")'),
+    ("lvds-to-lvcmos25", r'\("IO_TYPE", "LVDS"\)', '("IO_TYPE", "LVCMOS25")'),
+    ("drop-termination", r'\("DIFFRESISTOR", "100"\)', '("DIFFRESISTOR", "OFF")'),
+    ("pclk-pin-0-to-1", r'f"PCLKT\{bank\}_0"', 'f"PCLKT{bank}_1"'),
+    ("pll-input-ulc-to-urc", r'"ULC_GPLL1T_IN"', '"URC_GPLL1T_IN"'),
+    ("bank0-vccio-to-25", r'\b0: "3\.3"', '0: "2.5"'),
+]
 
 
 def area_of(path):
@@ -61,24 +74,33 @@ def area_of(path):
     return None
 
 
+def operators_of(path):
+    if path.endswith(".lpf"):
+        return LPF_OPERATORS, "//"
+    if path.endswith(".py"):
+        return FLOW_OPERATORS, "  #"
+    return RTL_OPERATORS, "//"
+
+
 def candidate_lines(path):
     lines = open(os.path.join(ROOT, path)).read().split("\n")
-    operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+    operators, marker = operators_of(path)
     for number, text in enumerate(lines, 1):
         stripped = text.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
             continue
-        code = text.split("//")[0]
+        code = text.split(marker)[0]
         for name, pattern, _ in operators:
             if re.search(pattern, code):
                 yield number, text, name
 
 
-def mutate(text, operator):
-    for name, pattern, replacement in RTL_OPERATORS + LPF_OPERATORS:
+def mutate(text, operator, path):
+    operators, marker = operators_of(path)
+    for name, pattern, replacement in operators:
         if name != operator:
             continue
-        code, sep, comment = text.partition("//")
+        code, sep, comment = text.partition(marker)
         if name == "halve-frequency":
             def halve(match):
                 value = float(match.group(3)) / 2
@@ -104,6 +126,22 @@ def read_table():
     return rows
 
 
+def read_retired():
+    # A row whose line was rewritten is retired with its reason, never deleted
+    if not os.path.exists(RETIRED):
+        return {}
+    retired = {}
+    with open(RETIRED) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            ident, _, reason = line.rstrip("\n").partition("\t")
+            if not reason:
+                raise SystemExit(f"mutants: retired row {ident} gives no reason")
+            retired[ident] = reason
+    return retired
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
@@ -111,8 +149,9 @@ def draw(args):
     for area in args.areas:
         for folder, _, names in os.walk(os.path.join(ROOT, area)):
             for name in sorted(names):
-                if name.endswith((".sv", ".lpf")):
-                    files.append(os.path.relpath(os.path.join(folder, name), ROOT))
+                path = os.path.relpath(os.path.join(folder, name), ROOT)
+                if name.endswith((".sv", ".lpf", ".py")) and area_of(path):
+                    files.append(path)
     files.sort()
     if not files:
         raise SystemExit("mutants: no files to draw from")
@@ -134,7 +173,7 @@ def draw(args):
         drawn.append({
             "id": str(next_id), "file": path, "line": str(number),
             "operator": operator, "original": text.strip(),
-            "mutated": mutate(text, operator).strip(), "check": area_of(path),
+            "mutated": mutate(text, operator, path).strip(), "check": area_of(path),
         })
         next_id += 1
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
@@ -171,7 +210,12 @@ def run(args):
         print("mutants: no row plants a fault in the constraints")
         return 1
     work = os.path.join(ROOT, "build", "mutants")
-    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+    retired = read_retired()
+    for row in rows:
+        if row["id"] in retired:
+            print(f"mutants: {row['id']} retired: {retired[row['id']]}")
+    chosen = [row for row in rows if row["id"] not in retired
+              and (not args.only or row["id"] in args.only)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         verdicts = list(pool.map(lambda row: run_one(row, work, args), chosen))
     caught = verdicts.count(True)
@@ -192,7 +236,7 @@ def run_one(row, work, args):
     # plant the fault in a copy of the tree
     destination = os.path.join(work, row["id"])
     copy_tree(destination)
-    lines[number - 1] = mutate(lines[number - 1], row["operator"])
+    lines[number - 1] = mutate(lines[number - 1], row["operator"], row["file"])
     with open(os.path.join(destination, row["file"]), "w") as handle:
         handle.write("\n".join(lines))
     print(f"mutants: {row['id']} {row['file']}:{number} {row['operator']}: "

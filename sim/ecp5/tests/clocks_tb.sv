@@ -10,7 +10,7 @@ module clocks_tb;
   logic ctrl_track_reset = 1'b0;
   logic ctrl_sdram_reset = 1'b0;
   logic clk_ref, rst_ref, clk_core, rst_core, clk_track, rst_track, clk_reg, rst_reg;
-  logic clk_sdram, clk_sdram_rd, rst_sdram, sys_pll_lock, mem_pll_lock;
+  logic clk_sdram, rst_sdram, sys_pll_lock, mem_pll_lock;
   int passes = 0;
   int failures = 0;
 

@@ -29,6 +29,7 @@ run() {
 
 for simulator in icarus verilator; do
   run $simulator ddr_tb
+  run $simulator pin_tb
   run $simulator pll_tb
   run $simulator clocks_tb "$root/rtl/lib/reset_sync.sv" "$root/rtl/top/clocks.sv"
 done
