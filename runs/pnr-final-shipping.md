@@ -47,3 +47,11 @@ primary clock network, not from A2's dedicated input:
 Not checked: hold is read from the log, where nextpnr prints only violations,
 so "0 violations" is the absence of a line. The picture is
 runs/pnr-final-shipping.png (seed 1, cells coloured by unit).
+
+## Core clock never routed
+
+These bitstreams do not work. nextpnr placed nine DCCAs and routed eight global
+networks, leaving clk_core without a clock network, and printed no warning, so
+the clk_core figures above are estimates of a clock that the bitstream does not
+carry. The cause and its fix are in pll-reference; `flow/pll_input.py` now
+fails such a run.

@@ -41,3 +41,11 @@ The shipping image was not rerun with this smaller band, so the two images'
 figures come from floorplans that differ in the band. Hold is read from the log,
 where nextpnr prints only violations. The picture is runs/pnr-final-upgrade.png
 (seed 1, cells coloured by unit).
+
+## Core clock never routed
+
+These bitstreams do not work. nextpnr placed nine DCCAs and routed eight global
+networks, leaving clk_core without a clock network, and printed no warning, so
+the clk_core figures above are estimates of a clock that the bitstream does not
+carry. The cause and its fix are in pll-reference; `flow/pll_input.py` now
+fails such a run.

@@ -9,7 +9,7 @@ four runs side by side, from a clean export:
     git archive 4072fed | tar -x -C /var/cache/tpa-pre
     FULL_JOBS=4 FULL_IMAGES=shipping bash flow/full.sh 1 2 3 4
 
-Every clock met its target on all four seeds, no hold violation was printed,
+nextpnr reported every clock met on all four seeds, no hold violation was printed,
 and every crossing stayed within the bound that flow/crossings.py then applied
 (the destination period). nextpnr took 2754 s, 2831 s, 2937 s and 2892 s on a
 machine loaded with other work, and ecppack packed all four bitstreams.
@@ -38,3 +38,17 @@ the primary clock network:
 
 Not checked: hold is read from the log, where nextpnr prints only violations.
 The picture is runs/pnr-shipping-committed-floorplan.png (seed 1).
+
+## Core clock never routed
+
+These four bitstreams do not work. nextpnr placed nine DCCAs and routed eight
+global networks in every run, and clk_core was the one left out:
+
+    Info: 	                DCCA:       9/     56    16%
+    (8 "routing clock net" lines, none for $glbnet$clk_core)
+
+The clk_core figures above are nextpnr's estimate of a clock that the
+bitstream does not carry, and nextpnr printed no warning. The cause and its fix
+are in pll-reference, and `flow/pll_input.py` now fails a run in which a placed
+global is not routed. The same holds for the runs of pnr-final-shipping and
+pnr-final-upgrade.
