@@ -27,11 +27,19 @@ The balls, banks and sites are in the pin plan.
 Quad-SPI protocol
 -----------------
 
-The port works in SPI mode 0. The host drives IO0 to IO3 on the falling edge of
-SCK and the target samples them on the rising edge. When the target drives, it
-changes IO on the falling edge and you sample on the rising edge. Every field is
-four bits a clock, most significant nibble first, on IO3 (bit 3) to IO0 (bit 0).
-SCK may run up to 62.5 MHz.
+The port works in SPI mode 0 for everything you send. You drive IO0 to IO3 on
+the falling edge of SCK and the target samples them on the rising edge. When the
+target drives, it changes IO on the falling edge, and you must sample each
+nibble on the next falling edge, one whole period after it changed, not on the
+rising edge in between. Host controllers call this a delayed or half-clock
+shifted sample point. It adds no clock, so every count below holds, and you
+sample the last nibble of a read on the falling edge that ends its clock, before
+CS_N rises. Every field is four bits a clock, most significant nibble first, on
+IO3 (bit 3) to IO0 (bit 0). SCK may run up to 62.5 MHz.
+
+The target starts to drive IO on the falling edge one clock before its first
+nibble, which is the start of the second turnaround clock of a status read and
+of the last wait clock of a read. You must have let go of IO by then.
 
 A transaction begins when CS_N falls. The first two clocks carry the command
 byte. CS_N high ends a transaction at any point and resets the target's command
@@ -102,6 +110,72 @@ between transactions, so that the register-bus side sees the end of each one.
 A STREAM_CMD written while STREAM_STATUS is busy is discarded. Bridges read up
 to four words ahead within a unit's window, which is safe because no unit
 register has a read side effect.
+
+Pin timing
+~~~~~~~~~~
+
+The target's paths to and from the pins are routed in the fabric, so their
+delays come from the routed design. ``flow/io_budget.py`` prints the budget of
+every full-device run, and ``flow/pnr.sh`` fails a run whose budget misses. The
+figures below come from the shipping image of commit f74aea4, seed 1
+(``runs/io-budget.md``). That netlist drives the output enable together with the
+first nibble, and the figures are taken with ``--enable-lead 0``, so they also
+cover the enable, a clock later than the current RTL needs it.
+
+.. table:: What the host must do, at its own pins
+
+   ===================================== =========================================
+   Rule                                  Value
+   ===================================== =========================================
+   SCK frequency                         at most 62.5 MHz, high time 45% to 55%
+   IO0 to IO3, when you drive them       change within 1.0 ns before to 2.0 ns
+                                         after your falling edge of SCK
+   CS_N falling                          at least 8 ns before the first rising
+                                         edge of SCK
+   Read sample point                     the falling edge after the one that
+                                         launched the nibble
+   Read window at that falling edge      valid from 4.35 ns before it to 7.45 ns
+                                         after it
+   CS_N rising                           after the last falling edge of SCK and
+                                         your own hold time
+   ===================================== =========================================
+
+The read window assumes 1.0 ns of board trace in each direction and a primary
+clock network of 0.5 ns to 3.0 ns from the SCK input buffer to the target's
+flip-flops, for which neither nextpnr nor the Trellis database has a figure.
+With a host that needs 3.0 ns of setup and 1.0 ns of hold (assumed), the window
+leaves 1.35 ns and 6.45 ns of margin, and the setup holds for a clock network of
+up to 4.35 ns.
+
+.. table:: Quad-SPI budget, shipping seed 1 of f74aea4, slow corner for setup
+   and fast corner for hold
+
+   ================================================ ======= ======== ========
+   Check                                            Slack   Needed   Margin
+   ================================================ ======= ======== ========
+   read setup at the next falling edge (ns)         4.352   3.000    1.352
+   read hold at the next falling edge (ns)          7.452   1.000    6.452
+   IO setup at the target's rising edge (ns)        1.083   0.000    1.083
+   IO hold at the target's rising edge (ns)         4.524   0.320    4.204
+   CS_N lead before the first rising edge (ns)      8.000   4.093    3.907
+   ================================================ ======= ======== ========
+
+The read path is the SCK input buffer (1.055 ns, Trellis LVCMOS33), the clock
+network (3.0 ns, assumed), the routed path from the falling-edge register to the
+pin's buffer (2.810 ns for the enable of IO1, 2.474 ns for the data of IO3), the
+output buffer (2.783 ns enabling, 2.433 ns driving) and 2.0 ns of board, 11.65 ns
+in all. That leaves no room at the rising edge, which comes at most 8.8 ns after
+the falling edge. Sampling on the rising edge would hold only up to an SCK of
+30.7 MHz, where a capture read gives 13.9 MB/s against the 25 MB/s that the
+host must be able to read. Sampling on the next falling edge keeps 62.5 MHz and
+the 28.2 MB/s of a capture read.
+
+On the input side the longest path runs from IO0 through four LUTs to a clock
+enable of the SCK logic (4.617 ns, setup included), against the 7.2 ns low time
+of SCK less the host's 2.0 ns launch, plus the 0.5 ns least clock network. On
+seed 2 of the same commit that path is 5.829 ns and the IO setup misses by
+0.129 ns, which is open. The interrupt output IRQ_N is a level from the
+register-bus clock and has no budget.
 
 Capture reads
 ~~~~~~~~~~~~~

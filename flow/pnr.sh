@@ -42,6 +42,9 @@ grep -E "^ERROR" "$out/nextpnr.log" | head -5
 python3 flow/timing.py "$out/report.json" "$out/nextpnr.log"
 timing=$?
 
+# quad-SPI and SDRAM pin budgets, judged with the clocks
+python3 flow/io_budget.py "$out" --netlist "$netlist" || timing=1
+
 # crossings between the asynchronous clocks
 python3 flow/crossings.py "$out/report.json" --netlist "$netlist" --out "$out/crossings.txt"
 crossings=$?

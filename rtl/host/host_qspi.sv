@@ -108,12 +108,14 @@ module host_qspi (
 
   // Edges are numbered from 0 at the first rising edge after CS_N falls.
   // Status bytes are loaded at edge 3 and then every second edge, read
-  // words at edge 33 and then every eighth edge. A load edge after the
-  // first is also the edge at which you sample the last nibble before it.
+  // words at edge 33 and then every eighth edge. You sample the last nibble
+  // before a load on the falling edge just after the load edge.
   logic nibble_run;
+  logic turn_around;
   logic load_status, load_word, commit_status, commit_write;
   assign nibble_run    = (is_status && count >= 6'd4) || (is_write && count >= 6'd10) ||
                          ((is_read || is_cread) && count == 6'd34);
+  assign turn_around   = (is_status && count == 6'd2) || ((is_read || is_cread) && count == 6'd32);
   assign load_status   = is_status && (count == 6'd3 || (count >= 6'd4 && nibble[0]));
   assign commit_status = is_status && count >= 6'd4 && nibble[0];
   assign load_word     = (is_read || is_cread) && (count == 6'd33 || (count == 6'd34 && nibble == 3'd7));
@@ -228,9 +230,10 @@ module host_qspi (
       if (count == 6'd1) cmd[3:0] <= io_in;
       if (nibble_run) nibble <= nibble + 1'b1;
 
-      // A loaded word counts as taken once you sample its first nibble, at
-      // the next edge, so a word loaded at the last edge of a transaction
-      // neither sets a flag nor counts.
+      // A loaded word counts as taken at the next edge, which is always
+      // followed by the falling edge at which you sample its first nibble, so
+      // a word loaded at the last edge of a transaction neither sets a flag
+      // nor counts.
       loaded           <= load_word;
       loaded_unwritten <= load_word && is_read && ready_seen && !written;
       loaded_failed    <= load_word && is_read && ready_seen && written && ring_q[32];
@@ -238,6 +241,10 @@ module host_qspi (
 
       if (is_write && count == 6'd9) waddr <= shift_in[31:2];
       if (commit_write) waddr <= waddr + 1'b1;
+
+      // Turn the pins around one clock before the first nibble, while the
+      // host has let go of them, so the enable has a period more than the data.
+      if (turn_around) out_enable <= 1'b1;
 
       // load or shift the outgoing nibbles
       if (load_status) begin
@@ -347,8 +354,8 @@ module host_qspi (
 
   always_ff @(posedge sck) ring_q <= ring[word[3:0]];
 
-  // Drive on the falling edge. The path from out_shift is a plain wire, so
-  // the half period at 62.5 MHz holds only routing.
+  // Drive on the falling edge. The host samples each nibble on the next
+  // falling edge, so the path to the pads has a whole period.
   always_ff @(negedge sck or posedge cs_n) begin
     if (cs_n) begin
       io_out <= 4'h0;
