@@ -4,7 +4,7 @@ Clocks and resets
 Every clock of the analyzer comes from the 25 MHz oscillator, from a link's own
 clock pair or from the host's SCK. Two PLLs are used. The system PLL at the upper
 left makes the core, tracker and register-bus clocks, and the memory PLL at the
-upper right makes the SDRAM clock and its phase-shifted copy. The links use no
+upper right makes the SDRAM clock. The links use no
 PLL, so a link that loses its clock never waits for a relock. Every pair of
 clocks is treated as asynchronous, and every domain has its own active-high
 reset, asserted asynchronously and released on its own clock.
@@ -17,12 +17,11 @@ Clocks
    ============ ============ =============================================== ==========
    Net          Domain       Source                                          MHz
    ============ ============ =============================================== ==========
-   clk_ref      reference    oscillator on A2, primary clock network         25
+   clk_ref      reference    oscillator on A2 through a DCCA                 25
    clk_core     core         system PLL CLKOP                                93.75
    clk_track    tracker      system PLL CLKOS                                75
    clk_reg      register bus system PLL CLKOS2                               50
    clk_sdram    SDRAM        memory PLL CLKOP                                100
-   clk_sdram_rd SDRAM read   memory PLL CLKOS, delayed by the read phase     100
    link ECLK    link A, B    PCLKT pin through ECLKSYNCB, in the link's bank 300
    clk_link     link A, B    CLKDIVF of the ECLK, divided by 3.5             85.714
    qspi_sck     quad-SPI     host SCK on A12 (PCLKT0_0)                      up to 62.5
@@ -48,47 +47,59 @@ is the smallest ratio that gives 93.75 MHz. The phase detector then runs at
    ============== ============ ============
    Setting        System PLL   Memory PLL
    ============== ============ ============
-   CLKI source    clk_ref      clk_ref
+   CLKI source    A2 pad       A2 pad
    CLKI_DIV       4            1
    CLKFB_DIV      15           4
    FEEDBK_PATH    CLKOP        CLKOP
    PFD            6.25 MHz     25 MHz
    VCO            750 MHz      600 MHz
    CLKOP_DIV      8            6
-   CLKOS_DIV      10           6
+   CLKOS_DIV      10           unused
    CLKOS2_DIV     15           unused
    Placement      X1/Y4 (UL)   X125/Y4 (UR)
    ============== ============ ============
 
-The oscillator is on A2, the upper left PLL's dedicated input, but the routed
-design takes the system PLL's reference from the primary clock network instead.
-nextpnr promotes clk25 to a global buffer because the reference domain is
-clocked from it, and it moves every load of a promoted net to the buffer's
-output, the PLL's CLKI included. ``flow/pll_input.py`` decodes the PLL's
-REFCLK0 selection from the routed configuration, and every run so far selects
-input 0 (JCLK0 from G_HPBX0000) and not input 4 (the A2 pad). The reference
-still travels on dedicated clock routing only. To use the pin path, clk_ref
-would need its own DCCA in ``clocks``, so that clk25 keeps the PLL as its only
-load, and that needs a DCCA simulation model first.
+The oscillator is on A2, the upper left PLL's dedicated input, and the system
+PLL takes it from there. The pin net clk25 has three loads only, the CLKI of
+both PLLs and the DCCA ``reference_buffer`` in ``clocks``, whose output clk_ref
+clocks the reference domain and nothing else. Keep it that way. nextpnr
+promotes a net that clocks flip-flops to a global, and it then moves all of the
+net's loads to the global buffer's output, a PLL's CLKI included. While the
+reference domain was clocked from clk25 directly, the system PLL therefore took
+its reference from the primary clock network.
+
+The design has eight global clocks. nextpnr gives every global the lowest free
+of its 16 networks, but only networks 0 to 7 can serve a load that is not a
+flip-flop, LUT RAM or I/O register clock, such as a PLL input or a block RAM
+clock. A global that needs one of those and finds them taken is left unrouted,
+and nextpnr prints no warning and reports its timing as met. The DCCA of
+clk_ref, the only one instantiated in the RTL, was routed last in the runs of
+``runs/pll-reference.md``, so clk_ref must clock flip-flops only.
+``flow/pll_input.py`` fails when nextpnr routed fewer globals than it placed
+DCCAs.
+
+Each PLL has two reference inputs, REFCLK0 and REFCLK1, joined by a select in
+the PLL's routing tile, and A2's pad reaches input 4 of either. The router
+picks the side, and the bitstream sets the select to match.
+``flow/pll_input.py`` decodes the select and the input mux from the routed
+configuration and fails unless the PLL takes the A2 pad. The run record
+``runs/pll-reference.md`` has the route before and after the buffer was added.
 
 Memory PLL
 ~~~~~~~~~~
 
-The memory PLL takes its 25 MHz reference from clk_ref on the primary clock
-network, because the upper right PLL's dedicated input balls stay free. Its VCO
-runs at 600 MHz, the middle of the range, which gives a fine phase step of one
-eighth of the VCO period, 208.3 ps (7.5 degrees of the 100 MHz clock).
+The memory PLL takes its 25 MHz reference from the A2 pin net over general
+routing, across the top of the die. The upper right PLL's dedicated input balls
+stay free, and clk_ref cannot carry a PLL input (see `System PLL`_). The jitter
+that this route adds has not been estimated. Its VCO runs at 600 MHz, the
+middle of the range, which gives a fine phase step of one eighth of the VCO
+period, 208.3 ps (7.5 degrees of the 100 MHz clock).
 
-clk_sdram_rd is delayed behind clk_sdram by ``SDRAM_READ_PHASE`` fine steps, a
-parameter of ``clocks``. The module sets ``CLKOS_CPHASE`` to
-``CLKOS_DIV − 1 + SDRAM_READ_PHASE / 8`` and ``CLKOS_FPHASE`` to the remainder,
-and a CPHASE of ``DIV − 1`` with FPHASE 0 is taken as no shift. The value is 0,
-so clk_sdram_rd is in phase with clk_sdram, because the SDRAM interface timing
-budget centres the CAS latency 3 read window 0.05 ns before a clk_sdram edge.
-That budget rests on assumed SDRAM and pin figures, and when the routed pin
-delays move the window you must change the phase there first. The nextpnr
-timing model does not use the phase, so the crossing from clk_sdram_rd into
-clk_sdram is bounded by hand (see `Crossings`_).
+Only CLKOP is used. The SDRAM pin cells capture read data on clk_sdram
+itself, because the SDRAM interface timing budget centres the CAS latency 3
+read window 0.014 ns before a clk_sdram edge, and because an I/O cell has one
+clock for its input and output registers, which keeps write data and enables in
+the same cells. The read data therefore cross no clock.
 
 Link clocks
 ~~~~~~~~~~~
@@ -142,8 +153,7 @@ request always falls before the chain does, so the release stays on the clock.
 
 CONTROL bit 5 resets the host's register-bus logic for 16 cycles. The host unit
 does that inside itself from rst_reg and its own counter, so rst_reg and the
-link ports' register interfaces, which also run on clk_reg, do not see it. The SDRAM read clock has no reset of its own,
-because it clocks only the input registers of the DQ pins.
+link ports' register interfaces, which also run on clk_reg, do not see it.
 
 One domain in reset
 ~~~~~~~~~~~~~~~~~~~
@@ -183,48 +193,252 @@ reverse. Every register bridge ends an access to a domain in reset with its
 timeout error, and the quad-SPI target reports the register-bus domain's reset
 in the ready bit.
 
+Power-up values
+~~~~~~~~~~~~~~~
+
+33,301 flip-flops of the shipping image and 37,217 of the upgrade image have
+no reset. They take their value from configuration instead. Yosys maps a
+flip-flop's initial value to the REGSET setting of its TRELLIS_FF (SET for 1,
+RESET otherwise), and the cell starts from that value when the bitstream
+loads. The design instantiates no GSR or SGSR primitive, so Yosys sets GSR to
+DISABLED on every flip-flop and nothing resets them after configuration. A
+flip-flop without an initial value in the RTL therefore starts at 0 on the
+device but unknown in simulation. Every flip-flop whose power-up value matters
+is given it in the RTL, at its declaration or in an ``initial`` statement, so
+that simulation and the device agree. This rests on the TRELLIS_FF model and
+flip-flop mapping of the Yosys ECP5 library, and it has not been checked
+against a Lattice document or on a board.
+
+The counts below come from elaborating ``tpa_top`` with ``read_slang`` and
+``proc``, removing resets that are tied inactive with ``opt_dff``, and
+counting the bits of the ``$dff`` cells that remain, by the instance they
+belong to (``runs/release-four-state.md``).
+
+.. table:: Flip-flops without reset
+
+   ============== ========= ========= ==========================================================
+   Unit           Shipping  Upgrade   Contents
+   ============== ========= ========= ==========================================================
+   link A, B      2,903     2,903     lane and deskew words, unpacker lane flags and header
+                  each      each      fields, core-clock FIFO read word, held status and lost
+                                      count words
+   core A, B      5,941     5,941     locator stage words and windows, verifier PRBS state and
+                  each      each      words, result and metadata words, counter read word
+   tracker A, B   4,899     6,417     pipeline slots, RAM read words, merge, forwarding and
+                  each      each      history records, analysis register, histogram words
+   capture A, B   1,309     1,309     tap, window, store and job words, capture FIFO data,
+                  each      each      token-bucket levels derived from the rate
+   SDRAM side     220       220       DQ output data and enables, DQ input registers, capture
+                                      configuration
+   host           2,972     3,852     synchronizer stages (155), quad-SPI and bridge crossing
+                                      state, stream-operation buffer and replies, histogram
+                                      edges of the upgrade image (448)
+   clocks         5         5         power-up counter of rst_ref
+   ============== ========= ========= ==========================================================
+
+The groups are safe for the following reasons:
+
+* Data-path words (link, core, tracker and capture) sit beside a valid flag or
+  state register that has a reset, and are read only while that flag is set.
+  After any reset a word is loaded before its flag is set, so its power-up
+  value is never used.
+* The token-bucket levels are computed from the rate register on every core
+  clock, so they are correct one cycle after the clock starts.
+* Synchronizer stages whose ``rst`` is tied low (155 flip-flops, all in the
+  host unit) and the state that they feed on the other side of a crossing have
+  no reset on purpose, so that a reset of one domain never moves a toggle, a
+  Gray count or a sticky flag while the other domain samples it. Each one is
+  declared with its power-up value (``sync_bit`` starts every stage at
+  ``RESET_VALUE``, and ``host_master``, ``host_qspi``, ``host_bridge``,
+  ``host_top``, ``host_regs`` and ``capture_memctl`` declare theirs). The
+  two sides therefore agree from configuration. The capture configuration in
+  ``capture_memctl`` has no reset for the same reason, so that the capture
+  engines keep capturing while the SDRAM domain is in reset.
+* The sequencer of ``host_master`` has a reset but also starts at its reset
+  values. Its reset is already high when a simulation starts and so gives no
+  edge, and the state without reset next to it would otherwise sample
+  unknowns at the first clock. On the device the two are the same.
+* The DQ tristate registers in ``capture_phy`` have no reset and reload on
+  every clk_sdram edge from ``phy_dq_oe``, which rst_sdram clears. Before the
+  memory PLL runs there is no edge, and the registers keep their configuration
+  value 1, which releases the SDRAM data pins.
+* The reference reset counter in ``clocks`` starts at 0 from configuration,
+  because no reset exists before it.
+* The histogram edges of the upgrade image in the register-bus domain have
+  neither a reset nor a declared power-up value. They are 0 on the device
+  until the host writes them, and unknown in simulation until then. Their copy
+  in the tracker domain is cleared by the tracker's reset and reloaded by the
+  edge handshake. They drive no output and only select a bin.
+
+The four-state run (``tb/release/four_state.sh``) shows for both images that no
+control output and no output enable is unknown after the resets, with link A
+running and link B stopped. It does not show every register above to be
+loaded before use, and the groups were read in the RTL by name only, not
+register by register.
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No domain takes a transfer on the first edge after its reset ends, because
+every input FIFO is cleared on both sides by the reset and its reader must
+first finish the clear handshake. The table gives the edge on which each
+domain takes its first transfer when traffic is waiting. Edge 1 is the first
+rising edge of the domain's clock after the edge that releases the reset, and a
+transfer is taken on the edge that samples its valid high (and its ready, where
+there is one).
+
+.. table:: First transfer after a reset of one domain
+
+   ======== ======================= ================== ============================================
+   Domain   Transfer                Edge               Set by
+   ======== ======================= ================== ============================================
+   core     core word from the      12 or 13, when a   core-clock FIFO clear, then the FIFO's read
+            core-clock FIFO         frame start waits  latency
+   tracker  track event             2,049, or 2,050    the wipe of 2,048 records, and a waiting
+                                    behind a host      host operation ahead of the event
+                                    operation
+   SDRAM    capture record          20,071 exactly     the 20,000-cycle power-up wait and 69
+                                                       cycles of initialization
+   ======== ======================= ================== ============================================
+
+Core. The read side of the core-clock FIFO holds its clear request until it
+sees the link side's acknowledge through two flip-flops, so the request falls
+on core edge 3. The link side sees the fall two link edges later (L1 is the
+first link edge after core edge 3, the fall is seen after L2) and drops its
+acknowledge on L3, so the FIFO accepts its first word on L4. The link side
+writes no word of a frame whose start it dropped, so the first word written is
+the first frame start that the unpacker offers on L4 or later. Its write
+pointer reaches the read side through three flip-flops, on the first three core
+edges after the write (b, b + 1 and b + 2), the word is read on b + 3 and
+registered as the core word on b + 4, and the core port takes it on b + 5.
+With the word clock at 85.714 MHz L4 falls 35.0 to 46.7 ns after core edge 3,
+so b is core edge 7 or 8 and a start that waits at L4 is taken on core edge 12
+or 13. Any later start moves the edge by its own delay. The two clocks are
+unrelated, so no single edge can be given, and the testbench checks every step
+of this chain from the edges it sees instead.
+
+Tracker. The event FIFO's clear ends long before the wipe does (an event was
+offered on edge 14 in the run of ``runs/tb-first-access.md``), and events that
+arrive after it queue in the FIFO (16 events) and its two output slots, while
+the writer drops the rest and counts them. The tracker issues its
+2,048 wipe operations on edges 1 to 2,048 and takes the first waiting event on
+edge 2,049. A host stream operation that waits at the same time goes first, and
+the event is then taken on edge 2,050.
+
+SDRAM. The sequencer counts 20,000 cycles of power-up wait, enters
+initialization on edge 20,001, finishes it on edge 20,070 and takes the first
+waiting capture record on edge 20,071. A record that was in the capture FIFO
+when the reset began is cleared with the FIFO and is not written. A record that
+the limiter passes after the clear waits in the FIFO (8 records a port) until
+the sequencer is ready.
+
+The host can access the core, tracker or SDRAM domain in the first quad-SPI
+transaction after its reset ends, and the access is served, not refused. The
+quad-SPI target's own state is reset while CS_N is high, so the first command
+after power-up and after every reset is decoded from its first SCK edge. After
+a register-bus reset you must read the status byte until the ready bit is set,
+and the next transaction is then served.
+
 Crossings
 ---------
 
 Every signal that leaves one clock domain for another goes through one of the
-synchronizers in ``rtl/lib`` or through the quad-SPI handshakes in the host
-unit. nextpnr ignores ``set_false_path`` and treats every pair of clocks as
+synchronizers in ``rtl/lib`` or through the toggles, pointers and handshakes
+of the host unit. nextpnr ignores ``set_false_path`` and treats every pair of clocks as
 unrelated, so ``flow/crossings.py`` bounds the crossings from the routed report
-instead. For every pair of clocks it takes the longest routed path from a
-register of one clock to a register of the other, and for every bundle of
-registers that crosses (a Gray pointer, a handshake word or a reset chain) the
-spread of arrival times. Each must be below one period of the destination
-clock. The transfer from clk_sdram_rd into clk_sdram has a fixed phase instead,
-so its bound is the SDRAM clock period less the read phase (10 ns at the
-committed phase of 0).
+instead. It gives every crossing register a kind from the RTL file and
+instance it comes from, and the longest routed path into it must be below the
+bound of that kind. A crossing that fits no kind fails the check.
+
+.. table:: Bounds by kind
+
+   ====== ============================================ =====================================
+   Kind   Crossing                                     Bound on the longest path
+   ====== ============================================ =====================================
+   reset  asynchronous reset assertion                 one period of the destination
+   bit    single bit or independent levels             one period of the destination
+          into ``sync_bit``
+   gray   Gray-coded count into ``sync_bit``           the smaller of the two periods
+   word   word loaded after its request has crossed    two periods of the destination
+          a two-stage ``sync_bit``
+   phase  SDRAM read data into clk_sdram from a        SDRAM period less the read phase
+          phase-shifted copy (none in the current
+          RTL, which captures on clk_sdram)
+   ====== ============================================ =====================================
+
+A Gray code is safe only while its bits arrive in the order they left.
+Consecutive codes leave at least one source period apart, so every bit must
+arrive within one source period, and within one destination period to keep
+the copy at most one code stale. The bound is the smaller period, which is
+tighter than the destination period for the event FIFO's write pointer into
+the tracker (10.67 against 13.33 ns) and for every pointer into the register
+bus.
+
+A word (``handshake_sync``'s held word, a bridge request, a queue entry, a
+configuration) leaves on the same source edge as its request, toggle or write
+pointer. The first stage of the request's ``sync_bit`` can take it at a
+destination edge e1 at the earliest, the second stage at e1 + T, and the word
+is loaded at the edge after that, e1 + 2T. Because e1 can fall just after the
+request arrives, the word has two destination periods from its own launch. The
+request's clock to output (at least 0.4 ns) covers the setup time of the first
+stage. The word stays unchanged until the answer returns, so it has no lower
+bound. A reset request must reach every flip-flop of its domain within one
+period, before ``reset_sync`` releases the chain two edges later.
 
 The path lengths are net delays from the report plus 0.52 ns of clock to
 output and 0.45 ns for every LUT or carry cell on the way, the largest such
-figures in the nextpnr timing log for this speed grade.
+figures in the nextpnr timing log for this speed grade. The periods are 10.67
+ns (core), 13.33 ns (tracker), 20 ns (register bus), 10 ns (SDRAM), 16 ns
+(SCK), 11.67 ns (link word) and 40 ns (reference).
 
-.. table:: Crossings by kind
+.. table:: Crossings and their bounds
 
-   ============================== =============================== ==============================
-   Crossing                       Synchronizer                    Clocks
-   ============================== =============================== ==============================
-   core-clock FIFO, per link      ``async_fifo``, Gray pointers   link word clock to core
-   event FIFO, per port           ``async_fifo``, Gray pointers   core to tracker
-   capture record FIFO, per port  ``capture_fifo``, Gray pointers core to SDRAM
-   SDRAM read data                I/O registers, fixed phase      SDRAM read to SDRAM
-   register-bus bridges           ``sync_bit`` on request and     register bus to core,
-                                  done toggles, timeout           tracker, SDRAM and back
-   quad-SPI target                ``sync_bit`` on toggles and     quad-SPI to register bus
-                                  queue pointers                  and back
-   capture head record            ``sync_bit`` on publish and     SDRAM to quad-SPI and back
-                                  consume
-   capture configuration          ``sync_bit`` on a toggle        SDRAM to core
-   link epoch and status          ``handshake_sync``              link word clock to core and
-                                                                  register bus
-   link clock monitor             ``sync_bit`` on a heartbeat     link word clock to reference
-   domain resets                  ``reset_sync``                  reference and register bus
-                                                                  to every domain
-   PLL lock and STATUS bits       ``sync_bit``                    reference and other domains
-                                                                  to register bus
-   ============================== =============================== ==============================
+   ============================================== ======================================================================= ==================================================== ========= =======================================
+   Crossing                                       Registers                                                               Clocks                                               Kind      Bound (ns)
+   ============================================== ======================================================================= ==================================================== ========= =======================================
+   Core-clock FIFO pointers                       ``link_*.core.fifo.*_gray_sync``                                        link word and core, both ways                        gray      10.67
+   Core-clock FIFO clear flags                    ``link_*.core.fifo.*_req_sync``, ``*_ack_sync``                         link word and core, both ways                        bit       10.67 into core, 11.67 into link
+   Event FIFO pointers                            ``core_*.event_queue.*_gray_sync``                                      core and tracker, both ways                          gray      10.67
+   Event FIFO clear flags                         ``core_*.event_queue.*_req_sync``, ``*_ack_sync``                       core and tracker, both ways                          bit       13.33 into tracker, 10.67 into core
+   Capture record FIFO pointers                   ``capture_*.fifo.*_gray_sync``                                          core and SDRAM, both ways                            gray      10
+   Capture record FIFO clear flags                ``capture_*.fifo.*_req_sync``, ``*_ack_sync``                           core and SDRAM, both ways                            bit       10 into SDRAM, 10.67 into core
+   Capture configuration toggle                   ``capture_*.cfg_sync``                                                  SDRAM to core                                        bit       10.67
+   Capture mask and rate                          ``capture_*`` configuration load                                        SDRAM to core                                        word      21.33
+   Register bridge request toggle                 ``host.*_bridge.req_sync``                                              register bus to core and SDRAM                       bit       10.67, 10
+   Register bridge request word                   ``host.*_bridge`` unit side                                             register bus to core and SDRAM                       word      21.33, 20
+   Register bridge ring counts                    ``host.*_bridge.write_sync``, ``read_sync``                             core and SDRAM to register bus and back              gray      10.67, 10
+   Stream operation request                       ``host.stream.req_sync``                                                register bus to tracker                              bit       13.33
+   Stream operation word                          ``host.stream`` tracker side                                            register bus to tracker                              word      26.67
+   Stream operation answer                        ``host.stream.ack_sync_*``, ``ready_sync``                              tracker to register bus                              bit       20
+   Quad-SPI write queue pointer                   ``host.master.wptr_sync``                                               SCK to register bus                                  gray      16
+   Quad-SPI write queue entry                     ``host.master`` access sequencer                                        SCK to register bus                                  word      40
+   Quad-SPI read request and report               ``host.master.rd_sync``, ``report_sync``                                SCK to register bus                                  bit       20
+   Quad-SPI read address and report word          ``host.master``                                                         SCK to register bus                                  word      40
+   Quad-SPI taken count                           ``host.master.taken_sync``                                              SCK to register bus                                  gray      16
+   Quad-SPI ring count, read pointer, error count ``host.qspi.count_sync``, ``rptr_sync``, ``gen_sync``                   register bus to SCK                                  gray      16
+   Quad-SPI ready, epoch and error levels         ``host.qspi.ready_sync``, ``epoch_sync``, ``werr_sync``, ``avail_sync`` register bus to SCK                                  bit       16
+   Capture head record                            ``capture_sdram.memctl.publish_sync``, ``consume_sync``                 SDRAM to SCK and back                                bit       16, 10
+   Link epoch and lost count                      ``link_*.core.epoch_sync``, ``lost_count_sync``                         link word to core                                    word, bit 21.33 word, 10.67 request, 11.67 answer
+   Link status                                    ``link_*.core.status_sync``                                             link word to register bus                            word, bit 40 word, 20 request, 11.67 answer
+   Link retrain request                           ``link_*.core.retrain_sync``                                            register bus to link word                            bit       11.67 request, 20 answer
+   Link up                                        ``link_*.core.up_sync``                                                 link word to core                                    bit       10.67
+   Link clock lost                                ``link_*.core.lost_sync``                                               reference to register bus                            bit       20
+   Link clock monitor                             ``link_*.core.beat_sync``                                               link word to reference                               bit       40
+   STATUS bits                                    ``host.regs.status_sync``                                               reference, core, tracker, SDRAM, SCK to register bus bit       20
+   Counter snapshot                               ``host.snapshot_sync``                                                  register bus to core                                 bit       10.67
+   Domain resets                                  ``reset_sync`` and every flip-flop's asynchronous reset                 reference and register bus to every domain           reset     period of the domain
+   Histogram bin edges (upgrade)                  ``host.edge_copy_*``                                                    register bus to tracker                              word      26.67
+   ============================================== ======================================================================= ==================================================== ========= =======================================
 
-The routed bounds of each run are in its record under ``runs/``.
+The bin edges of the latency histogram are written in the register-bus domain
+(``host.regs``) and reach the tracker through one word handshake per port
+(``host.edge_copy_a`` and ``edge_copy_b``), which carries all seven edges at
+once and starts again as soon as each transfer ends. An event is therefore
+binned by the old or the new set of edges, never by a mix, and a new edge is
+in use within about ten register-bus cycles of its write. A copy lost to a
+reset of either side is replaced by the next transfer. Before this, the edges
+crossed with no synchronizer, and ``flow/crossings.py`` failed on the four
+routed upgrade runs of 1555578 (``runs/crossing-bounds.md``).
+
+Run ``python3 flow/crossings.py --self-check`` to see the check fail on planted
+reports. The routed bounds of each run are in its record under ``runs/``.

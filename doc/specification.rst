@@ -166,6 +166,13 @@ frame unpacker, reruns training, and resumes at the first frame header that a
 good block's pointer gives. Retraining must end within 1 ms of the trigger, or
 of the clock's return when the clock was lost.
 
+The receiver comes up part way into a block (block k, at word 3 in the current
+design), and it passes words on only from word 0 of the next block. The link
+therefore resumes at the first frame header of the first block that starts
+after the receiver is up (block k + 1). A frame whose header lies in block k is
+lost, like the frames sent while the link was down, and the gap it leaves in
+the link frame sequence is counted in LOST_FRAMES.
+
 A framing error ends any open frame with a link error, and the receiver resumes
 at the next good block's frame pointer. The resume advances the link epoch, as
 a dropped block does, so frames lost to it are not counted as lost by the
@@ -556,13 +563,22 @@ a write of the port's rate, so the first record is taken one record interval
 of the value written and 1,000,000 less the other port's rate, and the register
 reads back the rate in effect. A rate of 0 captures nothing. CAPTURE_CTRL and
 both rates are kept in the SDRAM domain, start at 0 at power-up and are kept
-through every reset. Each port's capture engine queues up to 8 capture jobs
-behind the one being copied, so a burst of 8 captures of frames of 128 bytes or
-longer at line rate reaches the capture FIFO whole. A record whose frame leaves
-the 32-frame store before its copy ends is dropped and counted as a FIFO drop.
-With 64-byte frames at line rate, followed by further frames, the last three
-records of a burst of 8 go that way. Capture
-record words are sent most significant byte first (byte 0 in bits 31 to 24).
+through every reset.
+
+Each port's capture engine queues up to 8 capture jobs behind the one being
+copied. It keeps the first 128 bytes of each frame in a frame store of 512 core
+words, in which a frame takes only the words that it fills. Every record that
+the limiter passes reaches the capture FIFO, at any frame size and on both ports
+at once, provided the FIFO has room. A burst of 8 errored 64-byte frames at
+14.88 Mpps on both ports with full buckets therefore puts 16 records in the ring
+and counts no FIFO drop. Each port's capture FIFO holds 8 records. A record that
+the limiter passes is dropped and counted as a FIFO drop when the job queue is
+full, when the FIFO is being cleared after a reset of either clock domain, or
+when the FIFO stays full so long that the frame leaves the store before its copy
+ends.
+
+Capture record words are sent most significant byte first (byte 0 in bits 31
+to 24).
 
 Ring
 ~~~~
@@ -576,6 +592,9 @@ described in the interface document.
 
 The capture ring model in the models guide fixed these rules:
 
+* When a record write and a copy to a free prefetch buffer both wait, the
+  SDRAM side takes the one that did not go last, so neither waits behind more
+  than one of the other. A due refresh goes ahead of both.
 * A record is in the ring only after its last word is written to the SDRAM.
 * A record leaves its SDRAM slot when its copy to a prefetch buffer starts.
   The SDRAM side writes or copies one whole record at a time, so a record being

@@ -24,9 +24,18 @@ EVENT_KEYS = {"idle_us", "bad_blocks", "at", "framing_error", "clock_stop", "ret
 DOMAINS = ("core", "tracker", "sdram", "regbus")
 
 # The receiver comes up with word 3 of a block in its deskew register, and a
-# header at payload byte 47 begins in that word
+# header at payload byte 47 begins in that word. A retrain with first_word
+# sends two frames in every block, one from byte 0 and one from byte 47, so
+# the block it comes up in loses the second and the next block's first is the
+# first to pass.
+FIRST_WORD_UP = 3
 FIRST_WORD_POINTER = 47
 FIRST_CYCLE_DOMAINS = ("core", "tracker", "sdram")
+
+# Earliest edges of the first transfer after a reset, from the clocks and
+# resets document: the tracker wipes 2,048 records first, the SDRAM side waits
+# 20,000 cycles and runs 69 cycles of initialization.
+FIRST_EDGE = {"tracker": 2049, "sdram": 20071}
 OPERATIONS = {"snapshot", "read_clear", "clear_all", "counters", "links", "captures", "read",
               "rate", "config", "ring", "release", "irq", "irq_enable", "irq_clear",
               "link_state", "link_retrains", "ring_load", "ring_skip"}
@@ -54,6 +63,12 @@ DOWN_STOP_US = 10
 
 class CaseError(Exception):
     pass
+
+
+def word_of_pointer(pointer):
+    # Deskewed word that holds the first byte of a frame header at this pointer
+    bit = 28 + 8 * pointer
+    return 0 if bit < 90 else 1 + (bit - 90) // 126
 
 
 def us_to_blocks(us):
@@ -93,6 +108,7 @@ class PortBuilder:
         self.down = []
         self.retrains = []
         self.first_words = []
+        self.header_streams = {}
         self.rates = []
 
     def position_ns(self, position):
@@ -157,6 +173,7 @@ class PortBuilder:
                                    rx_time=rx_ns, fcs_error=bool(group.get("fcs_error")),
                                    fe_error=bool(group.get("fe_error")), marker=marker)
         frame_start = header + link.HEADER_BYTES
+        self.header_streams[header] = stream
 
         # Apply link events tied to this frame
         bad = self.pending.pop("bad_blocks", None)
@@ -238,19 +255,24 @@ class PortBuilder:
                 line_position = float(self.writer.position)
 
     def first_word_frames(self, stream, first, end):
-        # One frame header in every block, at the same pointer, while the link
-        # retrains, so that a header begins in the first word the receiver takes
-        # whichever block it comes up in
+        # Two frames in every block while the link retrains, one from word 0 and
+        # one from the word that the receiver takes first, so that whichever
+        # block it comes up in, a header lies in that word and the next block
+        # starts with one
         if not isinstance(stream, int) or not 0 <= stream < STREAMS:
             raise CaseError("retrain first_word takes a stream ID")
-        group = {"size": link.BLOCK_BYTES - link.HEADER_BYTES, "stream": stream, "rate": "link"}
+        sizes = [FIRST_WORD_POINTER - link.HEADER_BYTES,
+                 link.BLOCK_BYTES - FIRST_WORD_POINTER - link.HEADER_BYTES]
+        group = {"size": sizes, "stream": stream, "rate": "link"}
         self.next_seq.setdefault(stream, 0)
+        count = 2 * (end - first)
+        partial = sum(1 for pointer in (0, FIRST_WORD_POINTER) if word_of_pointer(pointer) >= FIRST_WORD_UP)
         self.first_words.append({"block": first, "link_seq": self.link_seq, "count": end - first,
-                                 "pointer": FIRST_WORD_POINTER})
-        self.writer.idle_to(first * link.BLOCK_BYTES + FIRST_WORD_POINTER)
-        for number in range(end - first):
+                                 "pointer": FIRST_WORD_POINTER, "per_block": 2, "partial": partial})
+        self.writer.idle_to(first * link.BLOCK_BYTES)
+        for number in range(count):
             self.add_frame(group, number, self.writer.position)
-        self.next_seq[stream] = (self.next_seq[stream] + end - first) & 0xFFFFFFFF
+        self.next_seq[stream] = (self.next_seq[stream] + count) & 0xFFFFFFFF
 
     def note_rate(self, group, headers):
         # Frame rate of a long group, from its first to its last header on the link
@@ -490,7 +512,7 @@ def run(built):
         for region in port.first_words:
             start = blocks_to_ps(region["block"] - 1)
             first_reset = start if first_reset is None else min(first_reset, start)
-            expected.setdefault("first_word", {})[PORT_NAMES[index]] = "ok"
+            expected.setdefault("first_word", {})[PORT_NAMES[index]] = "ok, %d lost in the partial block" % region["partial"]
     for time_ps, kind, index, item in timeline:
         if kind == 0:
             result = analyzer.frame(index, item)
@@ -619,7 +641,7 @@ def run(built):
 
         # The frames of a first-word retrain before the link came up are lost
         for index, port in enumerate(built["ports"]):
-            sent = sum(region["count"] for region in port.first_words)
+            sent = sum(region["count"] * region["per_block"] for region in port.first_words)
             if sent:
                 for ports in expected["links"].values():
                     values = ports[PORT_NAMES[index]]
@@ -627,8 +649,12 @@ def run(built):
     elif built["resets"]:
         expected["resets"] = {r["domain"]: "ok" for r in built["resets"]}
 
-    # A reset marked first_cycle must meet a transfer on the first edge of its
-    # domain after the release. Keys count the resets of each domain.
+    # A reset marked first_cycle must meet its first transfer on the earliest
+    # edge that the clocks and resets document gives. The core side has no fixed
+    # edge, because the link writes no word before the next frame start, so it
+    # is judged from the edge on which that start was written. An event is from
+    # the stream that the port carries at the release. Keys count the resets of
+    # each domain.
     made = {}
     for reset in sorted(built["resets"], key=lambda r: r["block"]):
         made[reset["domain"]] = made.get(reset["domain"], 0) + 1
@@ -636,8 +662,27 @@ def run(built):
             if reset["domain"] not in FIRST_CYCLE_DOMAINS:
                 raise CaseError("first_cycle is judged for %s resets only" % ", ".join(FIRST_CYCLE_DOMAINS))
             key = reset["domain"] if made[reset["domain"]] == 1 else "%s %d" % (reset["domain"], made[reset["domain"]])
-            expected.setdefault("first_cycle", {})[key] = "offered"
+            if reset["domain"] == "core":
+                verdict = {name: "ok" for name in PORT_NAMES}
+            elif reset["domain"] == "tracker":
+                verdict = {name: "ok, edge %d, stream %d" % (FIRST_EDGE["tracker"],
+                                                             stream_at(built["ports"][k], reset_release_ps(reset)))
+                           for k, name in enumerate(PORT_NAMES)}
+            else:
+                verdict = "ok, edge %d" % FIRST_EDGE["sdram"]
+            expected.setdefault("first_cycle", {})[key] = verdict
     return expected, analyzer, receivers
+
+
+def stream_at(port, time_ps):
+    # Stream of the last frame that the port's link carries before a time
+    best = None
+    for start, stream in sorted(port.header_streams.items()):
+        if blocks_to_ps(start // link.BLOCK_BYTES) <= time_ps:
+            best = stream
+    if best is None:
+        raise CaseError("first_cycle: no frame on port %s before the release" % "AB"[port.index])
+    return best
 
 
 def script(built, masks, rates, overwrite):
@@ -649,8 +694,8 @@ def script(built, masks, rates, overwrite):
         lines.append("edges %d %s" % (port_index(name), " ".join(str(e) for e in edges)))
     for index, port in enumerate(built["ports"]):
         for region in port.first_words:
-            lines.append("first_word %d %d %d %d %d" % (index, region["block"], region["link_seq"],
-                                                          region["count"], region["pointer"]))
+            lines.append("first_word %d %d %d %d %d %d" % (index, region["block"], region["link_seq"],
+                                                             region["count"], region["pointer"], region["per_block"]))
     lines.append("traffic %d" % (built["train"] * link.BLOCK_WORDS))
     settle = int(SETTLE_US * 1e6 / link.WORD_PS)
     resets = sorted(built["resets"], key=lambda r: r["block"])

@@ -125,8 +125,8 @@ module tb_top;
   task automatic nibble_in(output logic [3:0] value);
     host_drive = 0;
     #(SCK_HALF_NS) qspi_sck = 1;
-    value = qspi_io;
-    #(SCK_HALF_NS) qspi_sck = 0;
+    #(SCK_HALF_NS) value = qspi_io;
+    qspi_sck = 0;
   endtask
 
   task automatic send(input logic [31:0] value, input int nibbles);
@@ -366,17 +366,23 @@ module tb_top;
   string reset_entries [$];
   logic [31:0] capture_config [3];
 
-  // First word after a retrain
+  // First frame after a retrain
   //
-  // While a first-word retrain runs, the front end sends one frame header in
-  // every block at the same pointer. The block and word that the receiver takes
-  // first when it enters the up state tell which frame it was offered, and
-  // that frame must be the next to reach the core, whole.
+  // While a first-word retrain runs, the front end sends per_block frames in
+  // every block, the first from payload byte 0 and the next from the pointer
+  // that the receiver's first word holds. The link resumes at word 0 of the
+  // block after the one it comes up in, so that block's first frame must be the
+  // next to reach the core, whole. The frames whose header lies in the partial
+  // block are lost, and LOST_FRAMES must grow by them and by those sent while
+  // the link was down.
   int          first_word_block [2];
   int          first_word_seq [2];
   int          first_word_count [2];
   int          first_word_pointer [2];
+  int          first_word_per_block [2];
   bit          first_word_armed [2];
+  logic [31:0] lost_before [2];
+  logic [31:0] seq_before [2];
   logic [15:0] block_seen [2];
   logic [2:0]  state_seen [2];
   string       first_word_entries [$];
@@ -387,20 +393,26 @@ module tb_top;
     return bit_index < 90 ? 0 : 1 + (bit_index - 90) / 126;
   endfunction
 
+  function automatic logic [31:0] lost_now(input int port);
+    return port ? dut.link_b.core.lost_frames : dut.link_a.core.lost_frames;
+  endfunction
+
   task automatic judge_first_word(input int port, input logic [15:0] block, input logic [3:0] word);
     string   outcome;
     string   name;
     int      offset;
+    int      before_up;
+    int      partial;
     longint  wanted;
     bit      started;
     bit      ended;
     logic [31:0] link_seq;
     name = port ? "B" : "A";
     offset = int'(16'(block - 16'(first_word_block[port])));
-    wanted = (longint'(first_word_seq[port]) + offset) & 64'hFFFF_FFFF;
-    $display("tb_top: link %s receiver up at %0t, first word %0d of block %0d, frame %0d offered", name, $time,
-             word, block, wanted);
-    if (int'(word) != payload_word(first_word_pointer[port]) || offset >= first_word_count[port]) begin
+    wanted = (longint'(first_word_seq[port]) + longint'(offset + 1) * first_word_per_block[port]) & 64'hFFFF_FFFF;
+    $display("tb_top: link %s receiver up at %0t, first word %0d of block %0d, frame %0d from word 0 of block %0d",
+             name, $time, word, block, wanted, block + 16'd1);
+    if (int'(word) != payload_word(first_word_pointer[port]) || offset + 1 >= first_word_count[port]) begin
       outcome = $sformatf("no header offered: up at word %0d of block %0d, headers in word %0d of blocks %0d to %0d",
                           word, block, payload_word(first_word_pointer[port]), first_word_block[port],
                           first_word_block[port] + first_word_count[port] - 1);
@@ -417,7 +429,8 @@ module tb_top;
           started = 1;
           link_seq = core_word.meta.link_seq;
           if (link_seq != wanted) begin
-            outcome = $sformatf("frame %0d offered in the first word, frame %0d reached the core first", wanted, link_seq);
+            outcome = $sformatf("frame %0d from word 0 of block %0d expected first, frame %0d reached the core first",
+                                wanted, block + 16'd1, link_seq);
             ended = 1;
           end
         end
@@ -426,17 +439,37 @@ module tb_top;
           ended = 1;
         end
       end
+
+      // Count the partial block's frames from LOST_FRAMES, less those whose
+      // header came after the last frame that the link passed before going
+      // down and before the receiver was up (earlier blocks, and the one from
+      // word 0 of this block)
+      if (outcome == "ok") begin
+        before_up = int'(longint'(first_word_seq[port]) + offset * first_word_per_block[port]
+                         + (payload_word(0) < int'(word) ? 1 : 0) - 1 - longint'(seq_before[port]));
+        partial = int'(lost_now(port) - lost_before[port]) - before_up;
+        $display("tb_top: link %s LOST_FRAMES %0d before the retrain, %0d after it, last frame before it %0d, %0d frames sent after it before the receiver was up",
+                 name, lost_before[port], lost_now(port), seq_before[port], before_up);
+        outcome = $sformatf("ok, %0d lost in the partial block", partial);
+      end
     end
-    $display("tb_top: first word after the link %s retrain: %s", name, outcome);
+    $display("tb_top: first frame after the link %s retrain: %s", name, outcome);
     first_word_entries.push_back($sformatf("\"%s\": \"%s\"", name, outcome));
   endtask
 
-  // Sample the descrambled block number at every block start and the entry to the up state
+  // Sample the descrambled block number at every block start, the last frame
+  // start and LOST_FRAMES as the link goes down, and the entry to the up state
   task automatic watch_first_word(input int port, input logic [3:0] plain_index, input logic [125:0] plain,
                                   input logic [2:0] state, input logic [3:0] deskew_index);
     logic [15:0] block;
     if (plain_index == 4'd0)
       for (int j = 0; j < 16; j++) block_seen[port][15 - j] = plain[8 + j];
+    if (state != 3'd5 && state_seen[port] == 3'd5 && first_word_armed[port]) lost_before[port] = lost_now(port);
+    if (state == 3'd5 && first_word_armed[port]) begin
+      tpa_pkg::core_word_t unpacked;
+      unpacked = port ? dut.link_b.core.unpacked : dut.link_a.core.unpacked;
+      if (unpacked.valid && unpacked.sof) seq_before[port] = unpacked.meta.link_seq;
+    end
     if (state == 3'd5 && state_seen[port] != 3'd5 && first_word_armed[port]) begin
       first_word_armed[port] = 0;
       block = deskew_index == 4'd0 ? block_seen[port] + 16'd1 : block_seen[port];
@@ -624,17 +657,15 @@ module tb_top;
       first_cycle_resets[domain] = first_cycle_resets.exists(domain) ? first_cycle_resets[domain] + 1 : 1;
       first_cycle_armed[domain] = 1;
       write_register(ADDR_CONTROL, 32'd0);
+      write_time = request_time;
 
-      // Read STATUS until the domain's bit is clear
-      polls = 0;
-      do begin
-        read_register(ADDR_STATUS, value);
-        polls++;
-      end while (value[6 - bit_index] && polls < 100);
-      if (value[6 - bit_index] && outcome == "ok") outcome = $sformatf("STATUS %08h still shows the reset", value);
-      $display("tb_top: STATUS showed the %s domain out of reset at read %0d", domain, polls);
+      // Wait for the release, so that the access below is the first transaction after it
+      for (int waits = 0; waits < 500 && !(reset_end.exists(domain) && reset_end[domain] > write_time); waits++)
+        #(10.0);
+      if (!(reset_end.exists(domain) && reset_end[domain] > write_time) && outcome == "ok")
+        outcome = "reset not released within 5 us of the CONTROL write";
 
-      // Access the domain in the next transaction
+      // Access the domain in the first transaction after the release
       if (domain == "core") begin
         write_register(ADDR_SNAPSHOT, 32'd1);
         note_access(domain, "SNAPSHOT write", period_ns);
@@ -654,6 +685,15 @@ module tb_top;
       read_status(status);
       if (status[1] && outcome == "ok") outcome = "access after release refused";
       if (status[3] && outcome == "ok") outcome = "underrun after release";
+
+      // Read STATUS until the domain's bit is clear
+      polls = 0;
+      do begin
+        read_register(ADDR_STATUS, value);
+        polls++;
+      end while (value[6 - bit_index] && polls < 100);
+      if (value[6 - bit_index] && outcome == "ok") outcome = $sformatf("STATUS %08h still shows the reset", value);
+      $display("tb_top: STATUS showed the %s domain out of reset at read %0d", domain, polls);
       read_config({"config_after_", domain});
     end else if (domain == "regbus") begin
       string read_outcome;
@@ -913,11 +953,13 @@ module tb_top;
         int link_seq;
         int count;
         int pointer;
-        void'($sscanf(line, "%s %d %d %d %d %d", command, port, block, link_seq, count, pointer));
+        int per_block;
+        void'($sscanf(line, "%s %d %d %d %d %d %d", command, port, block, link_seq, count, pointer, per_block));
         first_word_block[port] = block;
         first_word_seq[port] = link_seq;
         first_word_count[port] = count;
         first_word_pointer[port] = pointer;
+        first_word_per_block[port] = per_block;
       end else if (command == "ring_load") begin
         void'($sscanf(line, "%s %s %d %d", command, label, first, second));
         ring_load(label, first, second);
@@ -971,72 +1013,214 @@ module tb_top;
     $finish;
   end
 
-  // Transfers offered to a domain on the first clock edge after its reset ends
+  // First transfer after a reset
   //
   // Every reset that the testbench makes is judged, by the count of resets of
-  // its domain, and the power-up release only logged. The edge is the first
-  // with the reset low before it, so a transfer counts when its valid is high
-  // as that edge samples it.
-  task automatic note_first_cycle(input string domain, input logic offered_a, input logic offered_b);
-    string key;
-    string verdict;
-    $display("tb_top: first %s cycle after its reset at %0t: port A %0s, port B %0s", domain, $time,
-             offered_a ? "offered" : "idle", offered_b ? "offered" : "idle");
-    if (!first_cycle_armed.exists(domain) || !first_cycle_armed[domain]) return;
-    first_cycle_armed[domain] = 0;
-    key = first_cycle_resets[domain] == 1 ? domain : $sformatf("%s %0d", domain, first_cycle_resets[domain]);
-    if (offered_a || offered_b) verdict = "offered";
-    else verdict = "idle";
-    first_cycle_entries.push_back($sformatf("\"%s\": \"%s\"", key, verdict));
-  endtask
+  // its domain, and the power-up release only logged. Edge 1 is the first
+  // rising edge after the one that releases the reset. Each signal is sampled
+  // on the falling edge before the rising edge that takes it, so every value
+  // is the one that edge sees.
+  localparam int TRACKER_FIRST_EDGE = 2049;
+  localparam int SDRAM_FIRST_EDGE   = 20071;
 
-  // Log the first edge after the release that carries a transfer, to show how far it is from the first
-  task automatic note_first_offer(input string domain, input int edges, input string carried);
-    $display("tb_top: first transfer after the %s reset offered on edge %0d after the release: %s",
-             domain, edges, carried);
+  // Edges of the core-clock FIFO clear, from the clocks and resets document
+  localparam int CORE_REQUEST_EDGE  = 3;
+  localparam int LINK_READY_EDGE    = 3;
+  localparam int CORE_OFFER_EDGES   = 5;
+
+  string first_core_verdict [2];
+
+  function automatic string first_cycle_key(input string domain);
+    return first_cycle_resets[domain] == 1 ? domain : $sformatf("%s %0d", domain, first_cycle_resets[domain]);
+  endfunction
+
+  function automatic bit skipped_start(input bit starts [$], input int first, input int last);
+    for (int i = first; i < last && i < starts.size(); i++) if (starts[i]) return 1;
+    return 0;
+  endfunction
+
+  // Follow one port's core-clock FIFO through its clear to the first core word
+  task automatic judge_core_port(input int port);
+    realtime core_times [$];
+    realtime link_times [$];
+    bit      link_ready [$];
+    bit      link_start [$];
+    bit      link_write [$];
+    int      request_edge;
+    int      offer_edge;
+    int      first_link;
+    int      write_edge;
+    int      written_after;
+    logic [31:0] link_seq;
+    string   name;
+    string   verdict;
+    bit      done;
+    name = port ? "B" : "A";
+    request_edge = 0;
+    offer_edge = 0;
+    done = 0;
+    fork
+      // core edges until the first word is offered
+      begin
+        for (int edges = 1; edges < 4000 && offer_edge == 0; edges++) begin
+          logic offered;
+          logic request;
+          @(negedge dut.clk_core);
+          offered = port ? dut.core_word_b.valid : dut.core_word_a.valid;
+          request = port ? dut.link_b.core.fifo.rd_req : dut.link_a.core.fifo.rd_req;
+          link_seq = port ? dut.core_word_b.meta.link_seq : dut.core_word_a.meta.link_seq;
+          if (!request && request_edge == 0) request_edge = edges - 1;
+          @(posedge dut.clk_core);
+          core_times.push_back($realtime);
+          if (offered) offer_edge = edges;
+        end
+        done = 1;
+      end
+      // link edges until the first word is written
+      begin
+        bit written;
+        written = 0;
+        while (!written && !done) begin
+          logic ready;
+          logic start;
+          @(negedge (port ? dut.link_b.clk_link : dut.link_a.clk_link));
+          ready = port ? dut.link_b.core.fifo.wr_ready : dut.link_a.core.fifo.wr_ready;
+          start = port ? dut.link_b.core.unpacked.valid && dut.link_b.core.unpacked.sof
+                       : dut.link_a.core.unpacked.valid && dut.link_a.core.unpacked.sof;
+          written = port ? dut.link_b.core.wr_en : dut.link_a.core.wr_en;
+          @(posedge (port ? dut.link_b.clk_link : dut.link_a.clk_link));
+          link_times.push_back($realtime);
+          link_ready.push_back(ready);
+          link_start.push_back(start);
+          link_write.push_back(written);
+        end
+      end
+    join
+
+    // Find the link edges of the clear and of the write
+    first_link = -1;
+    write_edge = -1;
+    written_after = 0;
+    if (core_times.size() > CORE_REQUEST_EDGE)
+      foreach (link_times[i])
+        if (first_link < 0 && link_times[i] > core_times[CORE_REQUEST_EDGE - 1]) first_link = i;
+    foreach (link_write[i]) if (write_edge < 0 && link_write[i]) write_edge = i;
+    if (write_edge >= 0)
+      foreach (core_times[i]) if (written_after == 0 && core_times[i] > link_times[write_edge]) written_after = i + 1;
+
+    if (offer_edge == 0) verdict = "no core word within 4,000 edges";
+    else if (request_edge != CORE_REQUEST_EDGE)
+      verdict = $sformatf("the read side ended its clear request on core edge %0d, not %0d", request_edge,
+                          CORE_REQUEST_EDGE);
+    else if (first_link < 0 || write_edge < 0) verdict = "the link side wrote no word before the offer";
+    else if (link_ready[first_link + LINK_READY_EDGE - 1] || !link_ready[first_link + LINK_READY_EDGE])
+      verdict = $sformatf("the write side was not ready from link edge %0d after the clear request fell",
+                          LINK_READY_EDGE + 1);
+    else if (write_edge < first_link + LINK_READY_EDGE)
+      verdict = $sformatf("a word was written on link edge %0d, before the write side was ready",
+                          write_edge - first_link + 1);
+    else if (skipped_start(link_start, first_link + LINK_READY_EDGE, write_edge))
+      verdict = "a frame start was offered to the ready write side and not written";
+    else if (offer_edge != written_after + CORE_OFFER_EDGES)
+      verdict = $sformatf("offered on core edge %0d, expected %0d (%0d after core edge %0d, the first after the write)",
+                          offer_edge, written_after + CORE_OFFER_EDGES, CORE_OFFER_EDGES, written_after);
+    else verdict = "ok";
+    $display("tb_top: first core word of port %s after the core reset on edge %0d, link sequence %0d, written on link edge %0d after the clear request fell on core edge %0d: %s",
+             name, offer_edge, link_seq, write_edge - first_link + 1, request_edge, verdict);
+    first_core_verdict[port] = verdict;
   endtask
 
   always @(negedge dut.rst_core) begin
-    @(posedge dut.clk_core);
-    note_first_cycle("core", dut.core_word_a.valid, dut.core_word_b.valid);
-    for (int edges = 1; edges < 200_000 && !dut.rst_core; edges++) begin
-      if (dut.core_word_a.valid || dut.core_word_b.valid) begin
-        note_first_offer("core", edges, $sformatf("port %s core word, start %0d, link sequence %0d",
-                         dut.core_word_a.valid ? "A" : "B",
-                         dut.core_word_a.valid ? dut.core_word_a.sof : dut.core_word_b.sof,
-                         dut.core_word_a.valid ? dut.core_word_a.meta.link_seq : dut.core_word_b.meta.link_seq));
-        break;
-      end
-      @(posedge dut.clk_core);
+    bit armed;
+    armed = first_cycle_armed.exists("core") && first_cycle_armed["core"];
+    if (armed) begin
+      first_cycle_armed["core"] = 0;
+      fork
+        judge_core_port(0);
+        judge_core_port(1);
+      join
+      first_cycle_entries.push_back($sformatf("\"%s\": {\"A\": \"%s\", \"B\": \"%s\"}", first_cycle_key("core"),
+                                              first_core_verdict[0], first_core_verdict[1]));
     end
   end
 
+  // The tracker wipes its records first, so an event must be waiting when the
+  // wipe ends. A host stream operation waiting then goes first and moves the
+  // event by one edge.
   always @(negedge dut.rst_track) begin
-    @(posedge dut.clk_track);
-    note_first_cycle("tracker", dut.event_valid_a, dut.event_valid_b);
-    for (int edges = 1; edges < 200_000 && !dut.rst_track; edges++) begin
-      if (dut.event_valid_a || dut.event_valid_b) begin
-        note_first_offer("tracker", edges, $sformatf("port %s event, stream %0d, sequence %0d, tracker ready %0d",
-                         dut.event_valid_a ? "A" : "B",
-                         dut.event_valid_a ? dut.event_data_a.stream : dut.event_data_b.stream,
-                         dut.event_valid_a ? dut.event_data_a.seq : dut.event_data_b.seq,
-                         dut.event_valid_a ? dut.event_ready_a : dut.event_ready_b));
-        break;
+    bit    armed;
+    bit    offered [2];
+    bit    taken [2];
+    bit    host_first [2];
+    bit    host_early [2];
+    int    take_edge [2];
+    int    wanted [2];
+    int    stream [2];
+    string verdict [2];
+    armed = first_cycle_armed.exists("tracker") && first_cycle_armed["tracker"];
+    if (armed) first_cycle_armed["tracker"] = 0;
+    take_edge = '{0, 0};
+    host_first = '{0, 0};
+    for (int edges = 1; edges < TRACKER_FIRST_EDGE + 200 && (take_edge[0] == 0 || take_edge[1] == 0); edges++) begin
+      @(negedge dut.clk_track);
+      offered = '{dut.event_valid_a, dut.event_valid_b};
+      taken = '{dut.event_valid_a && dut.event_ready_a, dut.event_valid_b && dut.event_ready_b};
+      if (edges == TRACKER_FIRST_EDGE)
+        host_first = '{dut.stream_a_op_valid && dut.stream_a_op_ready, dut.stream_b_op_valid && dut.stream_b_op_ready};
+      host_early = '{dut.stream_a_op_valid && dut.stream_a_op_ready && edges < TRACKER_FIRST_EDGE,
+                     dut.stream_b_op_valid && dut.stream_b_op_ready && edges < TRACKER_FIRST_EDGE};
+      for (int port = 0; port < 2; port++) begin
+        wanted[port] = TRACKER_FIRST_EDGE + int'(host_first[port]);
+        if (take_edge[port] == 0 && host_early[port]) begin
+          verdict[port] = $sformatf("host stream operation taken on edge %0d, before the wipe ended", edges);
+          take_edge[port] = edges;
+        end
+        if (take_edge[port] == 0 && (taken[port] || edges == wanted[port])) begin
+          stream[port] = port ? dut.event_data_b.stream : dut.event_data_a.stream;
+          if (taken[port] && edges == wanted[port])
+            verdict[port] = $sformatf("ok, edge %0d, stream %0d", TRACKER_FIRST_EDGE, stream[port]);
+          else if (taken[port])
+            verdict[port] = $sformatf("event taken on edge %0d, stream %0d, expected edge %0d", edges, stream[port],
+                                      wanted[port]);
+          else
+            verdict[port] = $sformatf("no event taken on edge %0d, event %s", edges, offered[port] ? "waiting" : "not waiting");
+          if (host_first[port])
+            $display("tb_top: tracker port %s took a host stream operation on edge %0d, its first event is due one edge later",
+                     port ? "B" : "A", TRACKER_FIRST_EDGE);
+          take_edge[port] = edges;
+        end
       end
       @(posedge dut.clk_track);
     end
+    $display("tb_top: first tracker events after the tracker reset: port A %s, port B %s", verdict[0], verdict[1]);
+    if (armed)
+      first_cycle_entries.push_back($sformatf("\"%s\": {\"A\": \"%s\", \"B\": \"%s\"}", first_cycle_key("tracker"),
+                                              verdict[0], verdict[1]));
   end
 
+  // The SDRAM side waits through its power-up, so a record must be waiting when it ends
   always @(negedge dut.rst_sdram) begin
-    @(posedge dut.clk_sdram);
-    note_first_cycle("sdram", dut.rec_ready_a, dut.rec_ready_b);
-    for (int edges = 1; edges < 200_000 && !dut.rst_sdram; edges++) begin
-      if (dut.rec_ready_a || dut.rec_ready_b) begin
-        note_first_offer("sdram", edges, $sformatf("port %s capture record", dut.rec_ready_a ? "A" : "B"));
-        break;
-      end
+    bit    armed;
+    bit    waiting;
+    bit    taken;
+    string verdict;
+    armed = first_cycle_armed.exists("sdram") && first_cycle_armed["sdram"];
+    if (armed) first_cycle_armed["sdram"] = 0;
+    verdict = "";
+    for (int edges = 1; edges < SDRAM_FIRST_EDGE + 200 && verdict == "" && !dut.rst_sdram; edges++) begin
+      @(negedge dut.clk_sdram);
+      waiting = dut.rec_ready_a || dut.rec_ready_b;
+      taken = waiting && int'(dut.capture_sdram.memctl.state) == 2 && !dut.capture_sdram.memctl.refresh_due
+              && !dut.capture_sdram.memctl.want_fetch;
+      if (taken && edges == SDRAM_FIRST_EDGE) verdict = $sformatf("ok, edge %0d", edges);
+      else if (taken) verdict = $sformatf("record taken on edge %0d, expected edge %0d", edges, SDRAM_FIRST_EDGE);
+      else if (edges == SDRAM_FIRST_EDGE)
+        verdict = $sformatf("no record taken on edge %0d, sequencer state %0d, record %s", edges,
+                            int'(dut.capture_sdram.memctl.state), waiting ? "waiting" : "not waiting");
       @(posedge dut.clk_sdram);
     end
+    $display("tb_top: first capture record after the SDRAM reset: %s", verdict);
+    if (armed) first_cycle_entries.push_back($sformatf("\"%s\": \"%s\"", first_cycle_key("sdram"), verdict));
   end
 
   // SDRAM command trace, on request

@@ -17,6 +17,7 @@ PAYLOAD_BYTES = 240
 # register. Word 3 holds payload bytes 40 to 54, so a header at byte 47 begins
 # in the first word after the link comes up.
 FIRST_WORD_POINTER = 47
+FIRST_WORD_UP = 3
 
 
 def crc32_bits(bits):
@@ -129,14 +130,17 @@ def build(seed):
         stream.frame(rng.randrange(40, 1500), tag="lock")
         stream.idle(rng.randrange(0, 30))
 
-    # Through the requested retrain every block carries one frame header, at the
-    # same pointer, so that whichever block the receiver comes up in, a header
-    # begins in the first word that it takes.
+    # Through the requested retrain every block carries two frames, from byte 0
+    # and from byte 47, so that whichever block the receiver comes up in, a
+    # header begins in the first word that it takes and the next block starts
+    # with one.
     events["request_block"] = len(stream.bytes) // PAYLOAD_BYTES + 5
     stream.pad_to_block(len(stream.bytes) // PAYLOAD_BYTES + 1)
-    stream.idle(FIRST_WORD_POINTER)
+    events["request_up_word"] = FIRST_WORD_UP
+    events["request_pointers"] = [0, FIRST_WORD_POINTER]
     while len(stream.bytes) < (events["request_block"] + 3000) * PAYLOAD_BYTES:
-        stream.frame(PAYLOAD_BYTES - 16, tag="request")
+        stream.frame(FIRST_WORD_POINTER - 16, tag="request")
+        stream.frame(PAYLOAD_BYTES - FIRST_WORD_POINTER - 16, tag="request")
 
     # final traffic
     for _ in range(100):

@@ -115,27 +115,51 @@ def main(directory):
           down is not None and down - request < 5.0 and again is not None and again - down < 1000.0,
           f"down after {down - request:.2f} us, up after {again - down:.1f} us" if again else "no retrain")
 
-    # The first word that the receiver takes after the requested retrain must
-    # hold the start of a frame header, and that frame must arrive whole.
+    # After the requested retrain the link resumes at word 0 of the block after
+    # the one that the receiver comes up in. The frame from that word must be
+    # the first to arrive, whole, and the frames whose header lies in the partial
+    # block from the receiver's first word on are counted in LOST_FRAMES.
     def word_of(pointer):
         bit = 28 + 8 * pointer
         return 0 if bit < 90 else 1 + (bit - 90) // 126
 
+    def place(frame):
+        start = frame["start"] - 16
+        return (start // PAYLOAD_BYTES) & 0xFFFF, word_of(start % PAYLOAD_BYTES)
+
     ups = [(int(f[1]) / 1e6, int(f[2]), int(f[3])) for f in log if f[0] == "rx_up"]
     first = [u for u in ups if request is not None and u[0] > request][:1]
+    region = [f for f in expected["frames"] if f["tag"] == "request"]
     offered = []
+    resumed = []
+    partial = []
     if first:
-        _, block, word = first[0]
-        offered = [f for f in expected["frames"] if f["tag"] == "request"
-                   and ((f["start"] - 16) // PAYLOAD_BYTES) & 0xFFFF == block
-                   and word_of((f["start"] - 16) % PAYLOAD_BYTES) == word]
+        up_time, block, word = first[0]
+        offered = [f for f in region if place(f) == (block, word)]
+        resumed = [f for f in region if place(f) == ((block + 1) & 0xFFFF, 0)]
+        partial = [f for f in region if place(f)[0] == block and place(f)[1] >= word]
     check("a frame header begins in the first word that the receiver takes after the requested retrain",
           offered, f"block {first[0][1]}, word {first[0][2]}" if first else "no entry to the up state logged")
-    whole_seqs = {r["seq"] for r in received if not r["error"]}
-    check("the frame offered in that first word arrives whole",
-          offered and offered[0]["seq"] in whole_seqs,
-          f"link sequence {offered[0]['seq']}, first whole frame from it on "
-          f"{min((s for s in whole_seqs if s >= offered[0]['seq']), default=None)}" if offered else "no frame offered")
+    after = [r for r in received if first and r["at"] > first[0][0]]
+    check("the frame from word 0 of the next block is the first to arrive after the retrain, whole",
+          resumed and after and after[0]["seq"] == resumed[0]["seq"] and not after[0]["error"],
+          f"expected link sequence {resumed[0]['seq']}, first arrival {after[0]['seq'] if after else None}"
+          + (" cut" if after and after[0]["error"] else "") if resumed else "no frame at word 0 of the next block")
+    # Frames sent after the last one that passed before the link went down, and
+    # before the receiver was up, are lost too. The partial block's share is
+    # LOST_FRAMES's growth less them, and must equal the generator's count.
+    expected_partial = sum(1 for pointer in events["request_pointers"]
+                           if word_of(pointer) >= events["request_up_word"])
+    lost_before = registers.get(("before_request", "LOST_FRAMES"), (None, 0))[0]
+    lost_after = registers.get(("after_request", "LOST_FRAMES"), (None, 0))[0]
+    last_before = max((r["seq"] for r in received if first and r["at"] < first[0][0]), default=None)
+    seen_partial = None
+    if resumed and last_before is not None and lost_before is not None and lost_after is not None:
+        before_up = [f for f in region if last_before < f["seq"] < resumed[0]["seq"] and f not in partial]
+        seen_partial = lost_after - lost_before - len(before_up)
+    check("LOST_FRAMES counts the frames with a header in the partial block, as many as the generator gives",
+          seen_partial == expected_partial == len(partial),
+          f"{seen_partial} counted, {expected_partial} expected, LOST_FRAMES {lost_before} to {lost_after}")
 
     # counters
     final = {name: value for (label, name), (value, _) in registers.items() if label == "end"}

@@ -201,6 +201,7 @@ module link_tb;
 
     // retrain request from the register bus
     wait (word_now == request_word);
+    dump_registers("before_request");
     @(posedge clk_reg) retrain_req <= 1;
     @(posedge clk_reg) retrain_req <= 0;
     $display("link_tb: retrain requested at %0t", $time);
@@ -209,6 +210,9 @@ module link_tb;
     $display("link_tb: link dropped at %0t", $time);
     wait (link_up);
     $display("link_tb: link up again at %0t", $time);
+
+    // Read the counters once the first frames after the retrain have passed
+    #5000;
     dump_registers("after_request");
 
     wait (word_now >= words - 40);

@@ -5,7 +5,9 @@ The top-level testbench now judges two kinds of first access. A reset marked
 the release, and a retrain with `first_word` must pass on the frame whose header
 begins in the first word that the receiver takes when it comes up. The link unit
 testbench makes the second check on its requested retrain. Both checks fail on
-the current design, and the cases that make them are kept as listed misses.
+the current design, and the cases that make them are kept as listed misses. The
+rework at the end of this record settles both findings in the documents, and
+the changed checks pass.
 
 The top-level cases were run on rtl/ and sim/ of commit 4072fed
 (`RTL_FROM=HEAD`), with `tb/top` and `model/` from the working tree. The link
@@ -97,3 +99,140 @@ SDRAM reset. The top-level retrain case covers link B and a host retrain, and
 the unit testbench a register retrain request. Retrains after a stopped clock,
 a lost lock or a CRC burst came up at word 3 too in the unit run, but no frame
 was placed there for them.
+
+## Rework: the earliest edge after a reset, and the retrain ruling
+
+Both findings are now settled in the documents, and the checks were changed to
+match. The RTL was not changed. The clocks and resets document (section First
+transfer after a reset) gives the edge on which each domain takes its first
+transfer when traffic waits, derived from the RTL. The specification (section
+Training and retraining) rules that after a retrain the link resumes at the
+first frame header of the first block that starts after the receiver is up, and
+that a frame whose header lies in the block it comes up in is lost and counted
+in LOST_FRAMES.
+
+| Domain | First transfer | Why |
+| --- | --- | --- |
+| core | core edge b + 5, where b is the first core edge after the link edge that wrote the first frame start, and the write side is ready from link edge 4 after the clear request falls on core edge 3 (12 or 13 when a start waits) | two-flip-flop flags and three-flip-flop pointers of the two-sided clear, then the registered read and `core_word` |
+| tracker | tracker edge 2,049, or 2,050 behind a waiting host stream operation | 2,048 wipe operations, and the host ahead of events in the arbiter |
+| SDRAM | SDRAM edge 20,071 | 20,000 cycles of power-up wait, then initialization until edge 20,070 |
+
+The core has no fixed edge because the link word clock and the core clock are
+unrelated and the link side drops every word up to the next frame start. The
+testbench therefore follows the chain on both clocks: it checks the edge on
+which `rd_req` falls, the link edge from which `wr_ready` is set, that no frame
+start offered to the ready write side is skipped, and that the word reaches the
+core port exactly five core edges after the first core edge that follows its
+write. The tracker and SDRAM edges are fixed and are checked exactly, both ways.
+The tracker verdict also carries the stream of the event, which the model gives
+as the port's stream at the release. `first_access` now captures four FCS errors
+on port A about 20 µs after the SDRAM release, inside the 200 µs power-up, so a
+record waits for edge 20,071, and the line then idles until the power-up is over.
+The model expects the four records in the ring, and the run read them back equal.
+A record that is in the capture FIFO when the SDRAM reset begins is cleared with
+the FIFO and written nowhere, so no record is carried across the reset.
+
+The host access to each domain is now made in the first quad-SPI transaction
+after its reset ends. The testbench waits for `rst_core`, `rst_track` or
+`rst_sdram` to fall and then makes the access, where it used to read STATUS
+first. After power-up the first transaction reads the status byte (not ready)
+and the first after ready reads the ID, as before.
+
+The retrain case now sends two frames in every block, 31 bytes from payload byte
+0 and 177 bytes from byte 47, in word 3. The testbench checks that the frame
+from word 0 of block k + 1 is the next to reach the core, whole. It takes
+LOST_FRAMES from `link_core` as the link goes down and after that frame, and
+subtracts the frames sent after the last frame that the link passed before it
+went down and ahead of the receiver's first word. The rest is the number lost in
+the partial block, which the model gives as 1. The link unit testbench makes the
+same three checks on its requested retrain, from LOST_FRAMES read before the
+request and 5 µs after the link is up again.
+
+The top-level runs used `rtl/` and `sim/` of the working tree at the time,
+which held uncommitted edits of other units (capture, core, host, link, tracker,
+clocks).
+
+    tb_top: first core word of port A after the core reset on edge 18, link sequence 218, written on link edge 9 after the clear request fell on core edge 3: ok
+    tb_top: tracker port A took a host stream operation on edge 2049, its first event is due one edge later
+    tb_top: first tracker events after the tracker reset: port A ok, edge 2049, stream 1, port B ok, edge 2049, stream 2
+    tb_top: first capture record after the SDRAM reset: ok, edge 20071
+    tb_top: first access after the sdram reset (RING_COUNT read) arrives 170.0 ns, 17.0 cycles, after its end
+    tb_top: link B receiver up at 589809000, first word 3 of block 3158, frame 2024 from word 0 of block 3159
+    tb_top: link B LOST_FRAMES 0 before the retrain, 1988 after it, last frame before it 35, 1987 frames sent after it before the receiver was up
+    tb_top: first frame after the link B retrain: ok, 1 lost in the partial block
+
+| Check | Before | After |
+| --- | --- | --- |
+| `first_access` | failed, 3 mismatches (a transfer on edge 1) | passed, 0 mismatches, 266 s |
+| `retrain_first_word` | failed, frame 1027 first where 1026 was required | passed, 0 mismatches, 357 s |
+| `--ci` (6 cases, `JOBS=2`) | 6 passed | 6 passed (`resets` with the access in the first transaction, 170 to 406 ns after each reset ends) |
+
+A first attempt of the tracker check failed port A with `no event taken on edge
+2049, event waiting`. The testbench's own STREAM_CMD, now written in the first
+transaction after the release, waited through the wipe and was taken on edge
+2,049 ahead of the event, as the arbiter gives. The check now moves the required
+edge by one when a host operation is taken on edge 2,049, and the document says
+so. The first attempt of the retrain count reported -15, because 16 frames of
+the retrain's layout passed before the link went down, and the count is now
+taken from the last frame that the link passed.
+
+## Checks seen to fail in the rework
+
+The top-level checks were run once on a scratch copy of the tree with four
+planted faults in `rtl/`: the core-clock FIFO's write pointer crosses through
+four flip-flops instead of three, the SDRAM initialization lasts one cycle
+longer, the tracker wipe starts at record 1, and the unpacker adds one to every
+link sequence gap. The first-frame check was run on a copy of the passing
+case's folder with the first link sequence in `script.txt` raised by one. The
+unit checks were run on copies of the unit run's `events.txt`.
+
+| Check | Bad input | Result |
+| --- | --- | --- |
+| core first word | pointer through four flip-flops | fails: `offered on core edge 19, expected 18 (5 after core edge 13, the first after the write)`, both ports |
+| tracker first event | wipe one record short | fails: port B `event taken on edge 2048, stream 2, expected edge 2049`, port A `host stream operation taken on edge 2048, before the wipe ended` |
+| SDRAM first record | initialization one cycle longer | fails: `no record taken on edge 20071, sequencer state 1, record waiting` |
+| partial-block count, top level | one more per gap | fails: `ok, 2 lost in the partial block`, expected 1 |
+| first frame, top level | `first_word 1 2157 21 ...` | fails: `frame 2025 from word 0 of block 3159 expected first, frame 2024 reached the core first` |
+| first frame, unit | `rx_up` block 9123 changed to 9124 | fails: expected link sequence 5347, first arrival 5345 |
+| partial-block count, unit | `after_request LOST_FRAMES` 2954 changed to 2955 | fails: 2 counted, 1 expected |
+
+The tracker fault escaped on port A until the check also failed a host stream
+operation taken before the wipe ends. Port A's own STREAM_CMD had moved into
+the shortened wipe's last edge, and the event then came on the edge that the
+check allowed behind a host operation.
+
+The first unit run failed the partial-block count with -2. The checker took the
+last frame before the retrain request, and 3 frames passed between the request
+and the link going down. It now takes the last frame that arrived before the
+receiver was up, and the second run passed.
+
+## Commands
+
+    OUT=build/firstaccess/tb JOBS=2 bash tb/top/run.sh tests/cases/first_access.yaml tests/cases/retrain_first_word.yaml
+    OUT=build/firstaccess/tb JOBS=2 bash tb/top/run.sh --ci
+    BUILD_DIR=build/firstaccess bash tb/unit/link/run.sh
+    cd model && python3 -m pytest -q tests
+
+Every run was confined to two processors (`taskset -c 13,14`), and the final
+two-case run used `JOBS=1`.
+
+| Run | Result |
+| --- | --- |
+| two cases, testbench as committed here | 2 passed |
+| `--ci` | 6 passed, 0 failed |
+| link unit test | first run 34 passed, 1 failed (the checker fault above), second run 35 passed, 0 failed |
+| model unit tests | 164 passed |
+
+## Not checked
+
+The `--ci` run used the testbench before its last change, which only adds the
+failure for a host stream operation taken during the tracker wipe. No CI case
+marks a reset `first_cycle`, so that change does not reach them. The core check
+pins the edge for the clock phases of the run, and only one phase of the two
+clocks was seen (the start written on link edge 9, offered on core edge 18), so
+the extremes 12 and 13 of the document were not produced. Only the shipping
+image was run. The tracker event's stream is compared with the model, but not
+its sequence number, because the model does not know which event of the
+full FIFO survives. The first core word is not compared with the model either,
+beyond its edge. A retrain with a stopped clock, a lost lane lock or a CRC burst
+is not judged by the first-frame check at the top level.

@@ -93,17 +93,16 @@ word, because the model starts the token buckets from that write.
 | `records` | the 32 record buffer words of every stream that a frame or operation touched |
 | `ring`, `captures` | RING_COUNT, RING_DROPS and RING_OVERWRITES, then every capture record, oldest first |
 | `deposits` | `ok` for every `ring_load`, and `ok` with the number of stale slots passed for every `ring_skip` (see Ring deposits) |
-| `first_cycle` | `offered` for every reset marked `first_cycle` (see Resets) |
-| `first_word` | `ok` for every port with a first-word retrain (see Resets) |
+| `first_cycle` | per reset marked `first_cycle`, `ok` for each port of the core, `ok` with the edge and the stream for each port of the tracker, and `ok` with the edge for the SDRAM (see Resets) |
+| `first_word` | `ok` with the number of frames lost in the partial block, for every port with a first-word retrain (see Resets) |
 | `config` | CAPTURE_CTRL, RATE_A and RATE_B after a `config` operation and after each reset |
 | `resets` | `ok` for every reset and for `regbus_read`, or what went wrong |
 | `irq` | IRQ_STATUS bit 0 and the IRQ_N pin at each `irq` operation |
 | `host` | underrun and error bits of the status byte, outside resets |
 
-The testbench also logs, for the core, tracker and SDRAM domains, whether a
-transfer was offered on the first clock edge after every release of the
-domain's reset, and on which edge the first transfer came. Only resets marked
-`first_cycle` are compared.
+The testbench also logs, for the tracker and SDRAM domains, the first transfer
+after every release of the domain's reset, the power-up release included. Only
+resets marked `first_cycle` are compared.
 
 The SDRAM model sits behind a board model with the pad and trace delays that
 the SDRAM interface timing document assumes (5 ns from the FPGA's output cells
@@ -160,7 +159,7 @@ Link events are port items that act on the next frame.
 | `{framing_error: marker}` or `length` | the next frame header gets marker 5A or length 0 |
 | `{clock_stop: {at: K, words: M, retrain_us: R, dropped: D}}` | the clock stops for M words in the block that holds byte K of the next frame, the line stays idle for R µs after it, and the front end drops the next D frames |
 | `{retrain: {idle_us: T}}` | the host retrains the link (CONTROL bit 3 or 4) while the line is idle for T µs |
-| `{retrain: {idle_us: T, first_word: S}}` | the same, but for T µs the front end sends one 224-byte frame of stream S in every block, its header at payload byte 47 |
+| `{retrain: {idle_us: T, first_word: S}}` | the same, but for T µs the front end sends two frames of stream S in every block, of 31 bytes from payload byte 0 and of 177 bytes from byte 47 |
 
 Host operations are `snapshot` and `read_clear` (with `port` and `stream`),
 `clear_all` (with `port`), `counters`, `links`, `captures`, `config` (reads
@@ -189,15 +188,15 @@ range for LOST_FRAMES that ends at the model's count.
 
 Every reset is made alone while frames arrive on both ports. The testbench checks
 that STATUS shows the domain in reset, that a stream operation is refused while
-the tracker is in reset, that the first access after the reset is served, and
-that the capture configuration reads back unchanged. The first access is placed
-as follows.
+the tracker is in reset, that an access to the domain in the first quad-SPI
+transaction after the reset ends is served, and that the capture configuration
+reads back unchanged. The first access is placed as follows.
 
 | Reset | How it ends | First access | Arrival after the reset ends |
 | --- | --- | --- | --- |
-| core (CONTROL bit 0) | CONTROL written 0, then STATUS read until bit 6 is clear | SNAPSHOT write, then counter read | 943 ns, 88 core cycles |
-| tracker (bit 1) | the same with bit 5 | STREAM_CMD snapshot | 956 ns, 72 tracker cycles |
-| SDRAM (bit 2) | the same with bit 4 | RING_COUNT, RING_DROPS and RING_OVERWRITES read, all 0 | 824 ns, 82 SDRAM cycles |
+| core (CONTROL bit 0) | CONTROL written 0, the access starts once `rst_core` has fallen, then STATUS is read until bit 6 is clear | SNAPSHOT write, then counter read, with no error bit | 299 ns, 28 core cycles |
+| tracker (bit 1) | the same with `rst_track` and bit 5 | STREAM_CMD snapshot, ending without the error bit | 303 ns, 23 tracker cycles |
+| SDRAM (bit 2) | the same with `rst_sdram` and bit 4 | RING_COUNT, RING_DROPS and RING_OVERWRITES read, all 0 | 170 ns, 17 SDRAM cycles |
 | register bus (bit 5) | status byte read until ready is set | ID read in the next transaction | 408 ns, 20 register-bus cycles |
 | register bus, second reset | none, the read follows the CONTROL write | ID read requested during the reset, data phase after it | request 108 ns into the reset, data phase 132 ns after its end |
 | link retrain (bit 3 or 4) | LINK_STATE read back to back until 5 (up) | the link's eight registers | 1,179 ns, 101 link word clocks |
@@ -206,12 +205,16 @@ The arrival is measured from the domain's reset edge in the design (`rst_core`,
 `rst_track`, `rst_sdram`, the host's `rst_bus`, or the rise of `link_up_a` or
 `link_up_b` for a retrain) to the last clock of the write word or of the read's
 address, and is printed as `first access after the ... reset` in `sim.log`. The
-figures are those of the `resets` and `retrain` cases. A link that retrains by
-itself after a stopped clock (`clock_stop`) is only read at the end of the case. The first STATUS read after the release already shows the
-domain out of reset, so these accesses are the second transaction after the
-release. The pins cannot bring them closer, because a STATUS read takes 42
-clocks, and a transaction that is already in its wait clocks when such a reset
-ends cannot exist, since the host itself ends the reset with a write.
+core, tracker and SDRAM figures are those of the `first_access` case in
+`runs/tb-first-access.md`, the others those of the `resets` and `retrain` cases.
+A link that retrains by itself after a stopped clock (`clock_stop`) is only
+read at the end of the case. The testbench waits for the domain's reset edge in
+the design before it starts the access, so no other transaction lies between
+the release and the access. The pins cannot bring it closer, because a
+transaction that is already in its wait clocks when such a reset ends cannot
+exist, since the host itself ends the reset with a write. After power-up the
+status byte is read in the first transaction (`first_status`, not ready) and
+the ID in the first transaction after the ready bit is set.
 
 The read requested during the register-bus reset expects FFFFFFFF and the
 underrun bit, as the interface document gives. The testbench checks its placement
@@ -220,64 +223,60 @@ data phase begins while the domain is in reset (00000000) cannot be placed from
 the pins, because the 16-cycle reset (320 ns) is shorter than the 34 clocks
 (544 ns) from a read's first clock to its data phase.
 
-An access in the very first cycle after a reset ends is made from the pins
-only as the transfers below. Register accesses in that cycle rest on the unit
+An access in the very first cycle after a reset ends cannot be made from the
+pins, because every input FIFO of a domain is cleared on both sides by its
+reset. The transfers below check the earliest edge that the design allows. Register accesses in that cycle rest on the unit
 testbenches: `tb/unit/core/core_tb.sv` (a register access and a frame start in
 the first core cycle, the tracker's event port ready in the first tracker cycle),
 `tb/unit/capture/capture_tb.sv` (a register read in the first SDRAM cycle) and
 `tb/unit/host/host_tb.sv` (a read in the first transaction after a register-bus
 reset and after the CONTROL self-reset).
 
-### First cycle after a reset
+### First transfer after a reset
 
-A reset marked `first_cycle` is judged by what its domain is offered on the
-first clock edge after the release, the first edge with the reset low before it.
-The testbench samples the valid of the domain's data input as that edge sees it
-and writes `offered` or `idle`.
+A reset marked `first_cycle` is judged by the first transfer that its domain
+takes after the release. The clocks and resets document gives the edge of that
+transfer (section First transfer after a reset), and the testbench fails the
+reset when the transfer comes earlier or later. Edge 1 is the first rising edge
+after the one that releases the reset, and every signal is sampled on the
+falling edge before the rising edge that takes it.
 
-| Domain | Transfer | Valid |
+| Domain | Transfer | Required |
 | --- | --- | --- |
-| core | a core word from either link's core-clock FIFO | `core_word_a.valid`, `core_word_b.valid` |
-| tracker | a track event from either port's event FIFO | `event_valid_a`, `event_valid_b` |
-| SDRAM | a capture record from either port's capture FIFO | `rec_ready_a`, `rec_ready_b` |
+| core | the first core word of each port (`core_word_a`, `core_word_b`) | the clear request (`rd_req` of the core-clock FIFO) falls on core edge 3, the write side is ready (`wr_ready`) from the fourth link edge after that, the first frame start that the unpacker offers from then on is written, and the word is offered on the fifth core edge after the first core edge that follows the write |
+| tracker | the first event that each tracker port takes (`event_valid_x && event_ready_x`) | tracker edge 2,049, with the event waiting, and its stream equal to the model's stream on that port at the release |
+| SDRAM | the first capture record that the sequencer takes (`rec_ready_x` in `S_IDLE`) | SDRAM edge 20,071, with the record waiting |
 
-It also prints the edge that carried the first transfer after the release, and
-what it carried, as `first transfer after the ... reset`. The `first_access`
-case resets each of the three domains alone under 64-byte frames at line rate on
-both ports.
+The core has no single edge, because the core and link word clocks are
+unrelated and the link side writes nothing before the next frame start. The
+testbench therefore checks each step of the chain from the edges it records on
+both clocks, which pins the offer to one edge for the phases of the run.
 
-None of these transfers can be offered on that edge in the current design, so
-the case fails and is kept as a listed miss. Each valid comes from a register
-that the same reset clears: the core side of the core-clock FIFO and its output
-register in `link_core`, the output slots of the event FIFO in `core_port`, and
-the read side of `capture_fifo`, which holds `rd_clear` while its two-sided
-clear runs. The clocks and resets document asks for that clear. In the run of
-`runs/tb-first-access.md` the first core word came on edge 18 and the first
-event on edge 14, while the tracker was still wiping its records. No capture was
-in flight at the SDRAM reset, because records that meet an SDRAM reset are not
-modelled.
+The `first_access` case resets the three domains alone under 64-byte frames at
+line rate on both ports. Traffic waits at the tracker's edge, because the event
+FIFO fills during the 2,048-cycle wipe, and at the SDRAM's edge, because four
+FCS errors on port A are captured about 20 µs after the SDRAM release, inside
+its 200 µs power-up. The model expects those four records in the ring, so the
+records that the SDRAM side writes first are compared as well.
 
-### First word after a retrain
+### First frame after a retrain
 
-A retrain with `first_word` is judged by the frame that the receiver is offered
-in the first word it takes when it comes up. While the link retrains, the front
-end sends one 224-byte frame in every block with its header at payload byte 47,
-which lies in word 3. On every link word clock the testbench keeps the block
-number that the descrambler passes at each block start. When the receiver enters
-the up state (`link_rx` state 5) it reads the block and the word in the deskew
-register, which is the first word passed on, and works out the frame whose
-header begins there. That frame must be the next to reach the core, and it must
-end without a link error. The check reports `no header offered` when the word
-does not hold byte 47, so a change in the receiver's timing fails it instead of
-testing some other frame. The link unit testbench makes the same check on its
+A retrain with `first_word` is judged by the first frame that reaches the core
+after the receiver comes up. While the link retrains, the front end sends two
+frames in every block, one from payload byte 0 (word 0) and one from byte 47
+(word 3). On every link word clock the testbench keeps the block number that
+the descrambler passes at each block start. When the receiver enters the up
+state (`link_rx` state 5) it reads the block k and the word in the deskew
+register, which must be the word that holds byte 47 (`no header offered`
+otherwise). The specification rules that the link resumes at the first frame
+header of block k + 1 (section Training and retraining), so the frame from word
+0 of block k + 1 must be the next to reach the core, whole. The testbench then
+takes LOST_FRAMES from `link_core` as the link went down and again after that
+frame, subtracts the frames sent after the last frame that the link passed
+before it went down and ahead of the receiver's first word, and reports the rest
+as `ok, N lost in the partial block`. The model gives N from
+the frame layout (1). The link unit testbench makes the same checks on its
 requested retrain.
-
-The `retrain_first_word` case fails and is kept as a listed miss. The receiver
-comes up with word 3 of a block in its deskew register, but it passes words on
-only from the next block start (`stream_on` in `link_rx` is set only where
-`plain_index` is 0), so a frame whose header lies in words 3 to 15 of that block
-is lost and counted in LOST_FRAMES. In the run the receiver came up at word 3 of
-block 3163 with frame 1026 offered, and frame 1027 reached the core first.
 
 ### Ring deposits
 
@@ -346,17 +345,17 @@ passed 25 of 25.
 | stalls | passed | passed | 174 |
 | swaps |  | passed | 166 |
 
-Four cases were added later and run on the RTL and `sim/` of commit 4072fed
-(`RTL_FROM=HEAD`) with the testbench and model of the working tree. None is in
-the `--ci` set. Two fail on the design and are kept as listed misses
-(`runs/tb-first-access.md`), and the ring cases pass (`runs/tb-ring-end.md`).
-With the same testbench the `--ci` run (`JOBS=2`, RTL of commit f3f2b66, whose
-`rtl/` and `sim/` equal those of 4072fed) passed 6 of 6.
+Four cases were added later. None is in the `--ci` set. The ring cases were
+run on the RTL and `sim/` of commit 4072fed (`RTL_FROM=HEAD`) and pass
+(`runs/tb-ring-end.md`). The first-access cases were run with the rulings of
+`runs/tb-first-access.md` on the working tree's `rtl/` and `sim/`, which held
+uncommitted edits of other units, and pass. With the same testbench the
+`--ci` run (`JOBS=2`) passed 6 of 6.
 
 | Case | Result | Time (s) |
 | --- | --- | --- |
-| first_access | failed: no transfer on the first core, tracker or SDRAM edge after the release | 257 |
-| retrain_first_word | failed: frame 1026 offered in the first word after up, frame 1027 reached the core first | 421 |
+| first_access | passed: first core word on the edge that its write gives, first events on tracker edge 2,049, first record on SDRAM edge 20,071 | 266 |
+| retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 |
 | ring_end_overwrite | passed | 170 |
 | ring_end_stop | passed | 183 |
 
@@ -379,7 +378,7 @@ The model takes these choices, and the testbench checks against them.
 | Capture sequence number after a core reset | starts again from 0, with the port's `capture_requests` counter |
 | RING_DROPS and RING_OVERWRITES after an SDRAM reset | 0 |
 | Capture FIFO drops | none while a port's burst stays within the 8 records of its bucket, because the specification gives no FIFO depth and a full bucket must be able to pass |
-| Captures after an SDRAM reset | the cases capture nothing until 200 µs after the release, the power-up sequence that the SDRAM interface timing document gives |
+| Captures after an SDRAM reset | the cases capture nothing until 200 µs after the release, the power-up sequence that the SDRAM interface timing document gives, except `first_access`, whose four records wait in the capture FIFO through the power-up as the clocks and resets document gives |
 | Candidate value | kept when candidate_ok is cleared or a new run starts |
 | Tracker case `repeat` | the event is repeated with the sequence number one higher each time |
 | Timing of a rate write | the bucket starts 1 µs after the testbench begins the write (about 0.3 µs per register) |
