@@ -79,9 +79,11 @@ samples on both clock edges. Static skew between a lane and the clock does not
 count, because each lane is centred on its own eye. The window of 29.5 taps is
 3.7 times the 8-tap minimum that training accepts.
 
-Note that the IDDR71B simulation model (``sim/ecp5/IDDR71B.v``) assumes 100 ps
-of setup and 100 ps of hold, 220 ps less than the database figures above, so
-the simulated eye is wider than the budget.
+The IDDR71B simulation model (``sim/ecp5/IDDR71B.v``) uses the same 365 ps of
+setup and 55 ps of hold. The top-level testbench drives random values for
+200 ps on either side of every data edge and has no jitter, duty-cycle or board
+terms, so the simulated eye is 1,666.7 − 400 − 420 = 846.7 ps (33.9 taps),
+still wider than the 738 ps that the budget leaves.
 
 Lane skew
 ~~~~~~~~~
@@ -105,9 +107,17 @@ two lanes at the pins must therefore stay within 21 − 1.90 = 19.1 UI
    Limit at the pins                  31.8       above
    ================================== ========== ==========
 
-Note that the top-level case ``lane_skew`` skews link B by 20 UI (33.3 ns),
-above the 19.1 UI limit. It stays within the receiver's 21 UI only while the
-simulated lanes centre within 1 UI of each other.
+The receiver's rule decides every skew above the limit as well. The word
+positions of two lanes differ by the skew in bits divided by 7, rounded up or
+down depending on where the word boundary falls, so a skew of 21 UI or less is
+always accepted and one of 28 UI or more is always refused. At the pins this
+makes 29.9 UI the smallest skew that never trains, whatever the taps and the
+word clock's phase. Between 19.1 and 29.9 UI the outcome depends on both.
+
+The top-level case ``lane_skew`` skews both links by 19.1 UI at the pins (19
+whole bits and 166 ps, 19.0996 UI), and ``lane_skew_beyond`` skews link B by
+30 UI and requires that it never trains while link A carries traffic (run
+record "Lane skew at its limit").
 
 Retraining time
 ---------------
@@ -293,14 +303,48 @@ Each port's capture FIFO holds 8 records (``RECORD_BITS = 3`` in
 
 The capture engine copies one job at a time, 42 core clocks for the 40 words,
 a commit clock and a start clock, and queues up to 8 more behind it
-(``QUEUE_BITS = 3``). 128-byte frames at line rate end every 11.1 core clocks,
-so a burst of 8 captures needs the whole queue. The copy reads the frame from
-a store of 32 frames, and a job whose frame is overwritten before its copy ends
-is dropped. With 64-byte frames, frame 32 + k overwrites frame k about 202
-clocks later, the time of 4.8 copies, so the last jobs of a burst of 8 lose
-their frame when more frames follow. The capture unit test shows 8 of 8 records at 128 bytes and 5 of
-8 at 64 bytes, against 3 of 8 for both with one waiting job (run record
-"capture_port with an 8-job queue, out of context at 125 MHz").
+(``QUEUE_BITS = 3``). 64-byte frames at line rate arrive every 67.2 ns, or 6.3
+core clocks, so a burst of 8 captures is queued within 50 clocks and takes
+8 × 42 = 336 clocks to copy.
+
+The copy reads the frame from a frame store of 512 core words
+(``STORE_WORDS`` in ``capture_port``), which is 4 DP16KD a port. The store keeps
+the first nine words of each frame at consecutive addresses and takes nothing
+for later words or idle cycles, so it advances by at most one word a core clock
+at any frame size. A job's frame stays whole until the store has taken 512
+words since the frame's first word, and the engine drops the job at that point.
+The worst job is accepted with 8 copies ahead of it.
+
+.. table:: Store words taken before the last job of a full queue is copied
+
+   ========================================== ============================
+   Interval                                   Core clocks (words), at most
+   ========================================== ============================
+   first word of the frame to its ninth word  9
+   last word to the registered frame result   22
+   8 copies ahead of the job                  336
+   the job's own copy                         42
+   total                                      409
+   ========================================== ============================
+
+This leaves 103 of the 512 words in hand. The start address, start lane and
+byte count of each frame sit in 32 entries of LUT RAM, indexed by frame number,
+and go into the job when the limiter passes it. 32 entries are enough because
+at most 22 frames lie between a frame's start and its result.
+
+Each port copies into its own FIFO of 8 records, so a burst of 8 on each port
+never waits for the SDRAM side. That side writes 2.22 million records a second
+back to back (SDRAM interface timing document, section Bandwidth), more than
+twice the limiters' total, so the FIFOs empty between bursts.
+
+The store that this replaced held 32 frames, one per frame number, so 64-byte
+frames turned it over in 32 × 6.3 = 202 clocks, the time of 4.8 copies. The
+last records of a burst of 8 then lost their frames when more frames followed.
+The top-level case ``capture_burst`` shows 4 of 8 records a burst on each port
+with that store and 8 of 8 with the word store, and the capture unit test
+shows 5 of 8 against 8 of 8, because its frame results come 12 clocks after
+the frame's end instead of 21 (``runs/capture-burst.md``). The change adds no
+block RAM.
 
 Quad-SPI capture reads
 ----------------------
@@ -339,7 +383,7 @@ against 34 in the estimate and 51 for the plan's 455-bit record. The eight
    verifier, counters and           + 1,200
    classifier
    Stream tracker             2     3,500         34        6,101     60        ``runs/ooc-tracker-registered-address.md``
-   Capture engine and SDRAM   1     3,000         6         4,946     11        ``runs/ooc-capture-port-burst.md``,
+   Capture engine and SDRAM   1     3,000         6         4,824     11        ``runs/capture-burst.md``,
    controller                                                                   ``runs/ooc-capture-memctl-commit.md``
    Quad-SPI target, register  1     2,000         2         2,748     2         ``runs/ooc-host-first-closure.md``
    bus, snapshots
@@ -350,8 +394,8 @@ The design's LUT figures are nextpnr's TRELLIS_COMB counts after placement,
 each one LUT4 site of the device, except for the link. Its closure record gives
 only Yosys counts, 8,329 LUT4, 804 CCU2C and 104 TRELLIS_DPR16X4 per port,
 which are about 10,350 LUT4 sites when each carry cell counts two and each LUT
-RAM four. The capture figure adds 2,014 for each ``capture_port`` with its
-8-job queue (seed 1) to the 918 of ``capture_memctl`` and leaves out the pin
+RAM four. The capture figure adds 1,953 for each ``capture_port`` with its
+word store (seed 1) to the 918 of ``capture_memctl`` and leaves out the pin
 cells. The histogram figure is the upgrade tracker's 7,897 less the shipping
 tracker's 6,101. The tracker grew from 5,113 to 6,101 to meet 100 MHz, mostly
 for the fabric register on the RAM output (540 flip-flops), the second history
@@ -368,7 +412,7 @@ register and the compares per merge source. Per port, the link units use
    ``core_port``      125 MHz    met on every seed, 12.5% margin  ``runs/ooc-core-classifier-head.md``
    ``tracker_port``   100 MHz    shipping 110.11, 111.74, 108.46, ``runs/ooc-tracker-registered-address.md``
                                  upgrade 105.45, 103.30, 112.06
-   ``capture_port``   125 MHz    131.72, 132.05 (seed 3 not run)  ``runs/ooc-capture-port-burst.md``
+   ``capture_port``   125 MHz    140.71, 145.60, 136.82 MHz       ``runs/capture-burst.md``
    ``capture_memctl`` 133 MHz    151.86, 149.50, 145.29 MHz       ``runs/ooc-capture-memctl-commit.md``
    ``host_top``       67, 83 MHz every clock met on every seed    ``runs/ooc-host-first-closure.md``
    ================== ========== ================================ ==========================================
@@ -427,6 +471,6 @@ run record reports ``event_drops`` after a wipe. The per-unit sizes are out of
 context, where nextpnr reported no hold figures. The link's size is a Yosys
 count, because its closure record gives no TRELLIS_COMB figure, and inside the
 link only ``link_lane``, ``link_rx`` and ``link_unpack`` were sized alone. The
-capture figure takes ``capture_port`` from seed 1 of two seeds. The training
+capture figure takes ``capture_port`` from seed 1 of three seeds. The training
 times were measured at 4a62fb4 and bc540f0, before the link's closure changes,
 and were not measured again for this document.
