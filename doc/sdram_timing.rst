@@ -4,16 +4,19 @@ SDRAM interface timing
 The capture ring lives in a 32-bit SDR SDRAM of 4 banks, 4,096 rows and 512
 columns, clocked at 100 MHz (``clk_sdram``, 10 ns) from the memory PLL. The
 controller (``capture_memctl``) runs every command, address and data signal
-through one register in the pin cells (``capture_phy``), so the whole interface
-is timed from the edges of ``clk_sdram`` and of its shifted copy
-``clk_sdram_rd``. This document derives the CAS latency, the clock phases and
-the read delay that the RTL parameters carry.
+through one register in the pin cells (``capture_phy``), and every register of
+those cells runs on ``clk_sdram``. The whole interface is therefore timed from
+the edges of one clock. This document derives the CAS latency and the read
+delay that the RTL parameters carry.
 
 No data sheet is named for the part, so every SDRAM figure below is assumed
-and marked as such. The FPGA pin delays are assumed as well until the routed
-design reports them, and they are marked the same way. You must replace each
-assumed figure by the data sheet or the routed report before a board is built,
-and redo the arithmetic.
+and marked as such. The FPGA figures come from the speed grade 7 cell delays of
+the Trellis database and from the routed design. ``flow/io_budget.py`` holds
+the assumed figures, takes the others from a run and redoes the arithmetic, and
+``flow/pnr.sh`` runs it after every full-device place and route. The figures
+below come from the shipping image placed and routed on seed 1 in the run
+record ``runs/sdram-phy.md``. You must replace each assumed figure by the data
+sheet or a measurement before a board is built, in the script and here.
 
 Assumed figures
 ---------------
@@ -38,18 +41,51 @@ Assumed figures
    power-up wait before PRECHARGE ALL                      100 us
    ======== ============================================== ===========
 
-.. table:: FPGA and board figures (all assumed)
+.. table:: Board and clock figures (all assumed)
 
    ============ ================================================== =========
    Figure       Meaning                                            Value
    ============ ================================================== =========
-   tCO,IO       clock to pad through an ODDRX1F, LVCMOS33          4.0 ns
-   skew,IO      spread of tCO,IO between the 24 ODDRX1F outputs    ±0.5 ns
-   tCO,DQ       clock to pad from a fabric register (write DQ)     3.0 to 5.5 ns
    tBOARD       trace delay, each direction                        1.0 ns
-   tSU, tH      IDDRX1F setup and hold at the pad                  0.5 ns each
+   skew         any two SDRAM pins at one corner, clock tree and   0.5 ns
+                buffers
    duty         ``clk_sdram`` high time                            45% to 55%
    ============ ================================================== =========
+
+.. table:: FPGA figures, fast and slow corner (Trellis speed grade 7)
+
+   ============ ================================================== ===============
+   Figure       Meaning                                            Value
+   ============ ================================================== ===============
+   tODDR        ODDRX1F, CLK to IOLDO                              0.861, 0.865 ns
+   tTS          tristate register, CLK to IOLTO                    0.898, 0.898 ns
+   tOUT         LVCMOS33 output buffer, PADDO to PAD               1.903, 2.433 ns
+   tOUTEN       LVCMOS33 output enable, PADDT to PAD               2.158, 2.783 ns
+   tIN          LVCMOS33 input buffer, PAD to PADDI                0.956, 1.055 ns
+   tSU, tH      IDDRX1F setup and hold at DI                       0.353, 0.215 ns
+   ============ ================================================== ===============
+
+The Trellis figures do not depend on the drive strength or slew rate, so the
+8 mA fast-slew setting of the pins is not reflected in them. Setup checks use
+the slow corner and hold checks the fast corner, and the delays of the
+``clk_sdram`` clock tree are taken to cancel between the pins except for the
+skew figure.
+
+No path between a pin and its register passes through the fabric. The paths
+from the controller's registers into the pin cells, and from the capture
+registers to ``phy_dq_in``, stay inside ``clk_sdram`` and are timed by nextpnr
+with the rest of the clock.
+
+.. table:: Fabric paths at the pin cells, routed, seed 1 of ``runs/sdram-phy.md``
+
+   ================================================== ==================
+   Path                                               Delay
+   ================================================== ==================
+   controller registers to command ODDRX1F inputs     1.332 to 3.055 ns
+   controller registers to DQ ODDRX1F inputs          1.862 to 4.249 ns
+   controller register to DQ tristate registers       2.631 to 5.042 ns
+   IDDRX1F Q0 to ``phy_dq_in``                        1.269 to 3.541 ns
+   ================================================== ==================
 
 Command and address
 -------------------
@@ -61,65 +97,92 @@ falling edge of ``clk_sdram``. The SDRAM therefore samples every command half a
 cycle after it was launched, through the same kind of cell and trace.
 
 Taking the launching edge at 0 ns, a command reaches the SDRAM at
-tCO,IO + tBOARD = 5.0 ns (±0.5 ns skew), and the SDRAM clock rises at
-5.0 ns + 5.0 ns = 10.0 ns (±0.5 ns for the duty cycle).
+tODDR + tOUT + tBOARD (3.764 to 4.298 ns), and the SDRAM clock rises one high
+time later, through the same cell, buffer and trace. At one corner those delays
+cancel, and only the high time and the skew remain.
 
 .. table:: Command and address margins
 
    ====== =================================== ======== ======== ========
    Check  Arithmetic                          Slack    Needed   Margin
    ====== =================================== ======== ======== ========
-   setup  (10.0 − 0.5) − (5.0 + 0.5)          4.0 ns   1.5 ns   2.5 ns
-   hold   (10.0 + 5.0 − 0.5) − (10.0 + 0.5)   4.0 ns   0.8 ns   3.2 ns
+   setup  4.5 − 0.5                           4.0 ns   1.5 ns   2.5 ns
+   hold   10.0 − 5.5 − 0.5                    4.0 ns   0.8 ns   3.2 ns
    ====== =================================== ======== ======== ========
 
 Write data
 ----------
 
-The DQ pins capture read data on ``clk_sdram_rd`` in IDDRX1F cells. An ECP5 I/O
-cell has one clock for its input and output registers, and nextpnr refuses a pin
-whose cells mix ``clk_sdram`` and ``clk_sdram_rd``, so write data and the output
-enable come from fabric registers on ``clk_sdram``. Their clock to pad delay
-depends on routing (tCO,DQ).
+Every DQ pin has its own I/O cell with three registers on ``clk_sdram``: an
+ODDRX1F with D0 = D1 for the write data, a tristate register for the output
+enable and an IDDRX1F for the read data. Write data therefore leave the same
+way as commands, and their margins are those of the commands.
 
-.. table:: Write data margins
+The tristate register drives the buffer's T input, on which 1 releases the pin.
+It holds the inverse of ``phy_dq_oe`` and is configured set, so the pins float
+from configuration until the controller writes. nextpnr packs the register
+into the I/O cell only if nothing lies between its output and T, so
+``capture_phy`` instantiates the buffer (BB) and the register (OFS1P3BX)
+instead of writing a tristate assignment, which would put an inverter in the
+fabric between them.
 
-   ====== =================================== ======== ======== ========
-   Check  Arithmetic                          Slack    Needed   Margin
-   ====== =================================== ======== ======== ========
-   setup  (10.0 − 0.5) − (5.5 + 1.0)          3.0 ns   1.5 ns   1.5 ns
-   hold   (10.0 + 3.0 + 1.0) − (10.0 + 0.5)   3.5 ns   0.8 ns   2.7 ns
-   ====== =================================== ======== ======== ========
+The output enable is asserted with the first beat and released with the last,
+so the first beat is driven only once its enable has reached the pad. The
+enable takes tTS + tOUTEN (3.681 ns slow) against tODDR + tOUT (3.298 ns) for
+the data, and the first beat's setup is judged on the later of the two.
 
-The output enable is asserted with the first beat and released with the last, so
-the bus is idle for at least one cycle between the last read beat and the first
-write beat.
+.. table:: Write data margins, seed 1 of ``runs/sdram-phy.md``
+
+   ================ =============================================== ========= ======== =========
+   Check            Arithmetic                                      Slack     Needed   Margin
+   ================ =============================================== ========= ======== =========
+   setup, first     (4.5 + 0.865 + 2.433) − (0.898 + 2.783) − 0.5   3.617 ns  1.5 ns   2.117 ns
+   beat
+   setup, later     4.5 − 0.5                                       4.0 ns    1.5 ns   2.5 ns
+   beats
+   hold             10.0 − 5.5 − 0.5                                4.0 ns    0.8 ns   3.2 ns
+   ================ =============================================== ========= ======== =========
+
+``runs/sdram-phy.md`` compares these margins with the earlier design, whose
+write data and enable registers sat in the fabric and missed setup on every
+seed.
 
 Read data and CAS latency
 -------------------------
 
 A beat launched by SDRAM clock edge E reaches the FPGA pads no later than
-E + tAC + tBOARD and stays until E + 10 ns + tOH + tBOARD. With CAS latency 3
-the window is E + 6.4 ns to E + 13.5 ns, 7.1 ns wide. Since E itself is 10.0 ns
-after the ``clk_sdram`` edge that launched the command stage, the window is
-−3.6 ns to +3.5 ns around a ``clk_sdram`` rising edge. Its centre lies 0.05 ns
-before that edge.
+E + tAC + tBOARD and stays until E + 10 ns + tOH + tBOARD, and it reaches the
+IDDRX1F inputs tIN later. An SDRAM clock edge E lies a high time plus
+tODDR + tOUT + tBOARD after a ``clk_sdram`` rising edge, 8.264 ns at the
+earliest (fast corner, 45% high) and 9.798 ns at the latest (slow corner, 55%
+high). With CAS latency 3 the window at the IDDRX1F inputs therefore runs from
+9.798 + 5.4 + 1.0 + 1.055 = 17.253 ns to 8.264 + 10.0 + 2.5 + 1.0 + 0.956 =
+22.720 ns after that ``clk_sdram`` edge. That is −2.747 ns to +2.720 ns around
+the rising edge two cycles later, and its centre lies 0.014 ns before that edge,
+so the IDDRX1F cells capture on ``clk_sdram`` itself.
 
-.. table:: Read capture at ``clk_sdram_rd`` phase 0 degrees
+.. table:: Read capture on ``clk_sdram``
 
-   ====== ============================ ======== ======== ========
-   Check  Arithmetic                   Slack    Needed   Margin
-   ====== ============================ ======== ======== ========
-   setup  0 − (−3.6)                   3.6 ns   0.5 ns   3.1 ns
-   hold   3.5 − 0                      3.5 ns   0.5 ns   3.0 ns
-   ====== ============================ ======== ======== ========
+   ====== ============================ ======== ========= ========
+   Check  Arithmetic                   Slack    Needed    Margin
+   ====== ============================ ======== ========= ========
+   setup  20.0 − 17.253 − 0.5          2.247 ns 0.353 ns  1.894 ns
+   hold   22.720 − 20.0 − 0.5          2.220 ns 0.215 ns  2.005 ns
+   ====== ============================ ======== ========= ========
 
-CAS latency 2 moves the window one cycle earlier and shrinks it by the larger
-tAC to 6.5 ns. CAS latency 3 is used, because it keeps 0.6 ns more margin for
-one more cycle per read record (44 instead of 43). The PLL places
-``clk_sdram_rd`` in steps of 60 degrees (1.667 ns at a 600 MHz VCO), so when the
-routed pin delays move the window centre by more than 0.83 ns you must move the
-phase to the nearest step and recompute ``READ_DELAY``.
+The window depends on cell and assumed figures only, because the read data
+meet their register inside the pin cell. CAS latency 2 moves the window one
+cycle earlier and shrinks it by the larger tAC to 6.5 ns. CAS latency 3 is
+used, because it keeps 0.6 ns more margin for one more cycle per read record
+(44 instead of 43).
+
+When the data sheet or a board measurement moves the window centre by more
+than about 0.8 ns, capture on ``clk_sdram`` no longer leaves the best margin.
+The memory PLL can then drive a second output in steps of 60 degrees
+(1.667 ns at its 600 MHz VCO), but the DQ cells cannot capture on it, because
+an I/O cell has one clock for its input and output registers. The read data
+would have to be captured in the fabric or the write registers moved out of
+the pin cells again, and the write budget above would have to be redone.
 
 Read delay
 ----------
@@ -127,7 +190,7 @@ Read delay
 ``READ_DELAY`` counts ``clk_sdram`` cycles from the sequencer cycle that decides
 a READ to the cycle in which its first beat is in ``phy_dq_in``:
 
-.. table:: Read pipeline at phase 0 degrees
+.. table:: Read pipeline
 
    ====== ====================================================================
    Cycle  Step
@@ -137,28 +200,19 @@ a READ to the cycle in which its first beat is in ``phy_dq_in``:
    t + 2  command in the ODDRX1F cells, sampled by the SDRAM at t + 3
    t + 6  first beat sampled by the IDDRX1F cells (CL = 3 after t + 3)
    t + 7  beat on the IDDRX1F Q0 output
-   t + 8  beat in ``phy_dq_in`` after the crossing register
+   t + 8  beat in ``phy_dq_in``
    ====== ====================================================================
 
 The hardware value is therefore ``READ_DELAY = 8``, the default of
-``capture_sdram``. The unit testbench has no pin or trace delays, so its window
-is 0.9 ns to 8.0 ns after the edge, and it runs ``clk_sdram_rd`` 3.333 ns late
-with ``READ_DELAY = 7``. A wrong ``READ_DELAY`` shifts every record by one word,
-which the testbench reports as a bad format byte.
+``capture_sdram``. The register after the IDDRX1F cells carries the beat from
+the pin cells across the die to the controller and gives that route a whole
+period. A wrong ``READ_DELAY`` shifts every record by one word, which the
+testbenches report as a bad format byte.
 
-Crossing into ``clk_sdram``
----------------------------
-
-The IDDRX1F Q0 outputs change at a ``clk_sdram_rd`` edge and are taken by the
-register ``phy_dq_in`` on the following ``clk_sdram`` edge. Both clocks come from
-the memory PLL with a fixed phase, so this is a listed crossing with a fixed
-phase, not an asynchronous one. At 0 degrees the path has one full period,
-10 ns, less the skew between the two global clock trees. nextpnr treats the two
-PLL outputs as unrelated and does not time the path, so you must bound it by
-hand from the routed design: the routed delay from each IDDRX1F Q0 to its
-``phy_dq_in`` flip-flop, plus the clock skew, must stay below 10 ns less the
-flip-flop setup time. With a later phase φ the budget shrinks to
-10 ns × (1 − φ / 360°). This bound has not been taken from a routed design yet.
+The unit and top-level testbenches delay every output by 5.0 ns (4.0 ns of
+pad and 1.0 ns of trace) and the read data by 1.0 ns, so the read window falls
+on the same ``clk_sdram`` edge as on the board and both run with
+``READ_DELAY = 8``.
 
 Commands and refresh
 --------------------

@@ -31,11 +31,16 @@ echo "synth: $image image, UPGRADE=$upgrade, $(wc -w <<< "$rtl") RTL files"
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 [ -f "$cells" ] || { echo "synth: FAIL: no ECP5 cell library at $cells"; exit 1; }
 blackboxes=""
-for model in sim/ecp5/*.v; do blackboxes+=" --blackboxed-module $(basename "$model" .v)"; done
+declared=""
+for model in sim/ecp5/*.v; do
+  blackboxes+=" --blackboxed-module $(basename "$model" .v)"
+  # read the model of a primitive that the library does not declare (BB, OFS1P3BX)
+  grep -q "^module $(basename "$model" .v)\b" "$cells" || declared+=" $model"
+done
 
 # synthesize
 yosys -q -l "$out/yosys.log" -p "
-  read_slang $blackboxes -I rtl/pkg -G UPGRADE=$upgrade --top tpa_top $rtl $cells;
+  read_slang $blackboxes -I rtl/pkg -G UPGRADE=$upgrade --top tpa_top $rtl $cells $declared;
   hierarchy -check -top tpa_top;
   synth_ecp5 -nowidelut -top tpa_top -json $out/tpa_top.json;
   tee -q -o $out/utilization.txt stat" > /dev/null || {
@@ -44,7 +49,7 @@ yosys -q -l "$out/yosys.log" -p "
 # report the main resources
 [ -s "$out/tpa_top.json" ] || { echo "synth: FAIL: no netlist written"; exit 1; }
 echo "synth: wrote $out/tpa_top.json"
-for cell in LUT4 CCU2C TRELLIS_FF DP16KD TRELLIS_DPR16X4 EHXPLLL ECLKSYNCB CLKDIVF IDDR71B DELAYF ODDRX1F IDDRX1F; do
+for cell in LUT4 CCU2C TRELLIS_FF DP16KD TRELLIS_DPR16X4 EHXPLLL ECLKSYNCB CLKDIVF IDDR71B DELAYF ODDRX1F IDDRX1F TRELLIS_IO; do
   count=$(awk -v cell="$cell" '$2 == cell { n = $1 } END { print n + 0 }' "$out/utilization.txt")
   printf "synth:   %-16s %8d\n" "$cell" "$count"
 done

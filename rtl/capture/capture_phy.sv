@@ -2,7 +2,6 @@
 
 module capture_phy (
   input  logic        clk_sdram,
-  input  logic        clk_sdram_rd,
 
   input  logic        phy_cke,
   input  logic        phy_cs_n,
@@ -43,29 +42,27 @@ module capture_phy (
 
   assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = command_out;
 
-  // Write data and enable come from fabric registers, because an I/O cell
-  // that captures on clk_sdram_rd cannot also launch on clk_sdram.
+  // DQ pins, every register in the pin's own cell on clk_sdram
   logic [31:0] dq_out;
-  logic [31:0] dq_oe;
-
-  always_ff @(posedge clk_sdram) begin
-    dq_out <= phy_dq_out;
-    dq_oe  <= {32{phy_dq_oe}};
-  end
-
-  // read data captured in the input cells on the shifted clock
+  logic [31:0] dq_off;
+  logic [31:0] dq_pad;
   logic [31:0] dq_rise;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] dq_fall;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The enable register holds the buffer's T input (1 = high impedance) and
+  // drives it directly. nextpnr packs it into the pin's IOLOGIC only if no
+  // inverter sits between them, so it stores the inverse of phy_dq_oe and
+  // presets to 1, which releases the bus from configuration on.
   for (genvar i = 0; i < 32; i++) begin : dq_cells
-    assign sdram_dq[i] = dq_oe[i] ? dq_out[i] : 1'bz;
-    IDDRX1F capture_cell (.D(sdram_dq[i]), .SCLK(clk_sdram_rd), .RST(1'b0), .Q0(dq_rise[i]), .Q1(dq_fall[i]));
+    ODDRX1F data_cell (.SCLK(clk_sdram), .RST(1'b0), .D0(phy_dq_out[i]), .D1(phy_dq_out[i]), .Q(dq_out[i]));
+    OFS1P3BX enable_cell (.SCLK(clk_sdram), .PD(1'b0), .SP(1'b1), .D(!phy_dq_oe), .Q(dq_off[i]));
+    BB pad (.I(dq_out[i]), .T(dq_off[i]), .O(dq_pad[i]), .B(sdram_dq[i]));
+    IDDRX1F capture_cell (.D(dq_pad[i]), .SCLK(clk_sdram), .RST(1'b0), .Q0(dq_rise[i]), .Q1(dq_fall[i]));
   end
 
-  // Fixed-phase crossing from clk_sdram_rd to clk_sdram. Both come from the
-  // memory PLL, so the budget bounds this path by hand from the routed delays.
+  // register the captured beat in the fabric
   always_ff @(posedge clk_sdram) begin
     phy_dq_in <= dq_rise;
   end

@@ -9,7 +9,6 @@ module capture_sdram #(
 ) (
   input  logic        clk_sdram,
   input  logic        rst_sdram,
-  input  logic        clk_sdram_rd,
 
   // static configuration to the ports' capture engines
   output logic [8:0]  cfg_mask_a,

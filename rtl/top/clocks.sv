@@ -1,9 +1,6 @@
 // Clock and reset generation
 
-module clocks #(
-  // read clock delay in 1/8 VCO periods (208.3 ps, 7.5 degrees at 100 MHz)
-  parameter int SDRAM_READ_PHASE = 0
-) (
+module clocks (
   input  logic clk25,
 
   // domain reset requests, register-bus clock
@@ -20,7 +17,6 @@ module clocks #(
   output logic clk_reg,
   output logic rst_reg,
   output logic clk_sdram,
-  output logic clk_sdram_rd,
   output logic rst_sdram,
 
   output logic sys_pll_lock,
@@ -28,10 +24,18 @@ module clocks #(
 );
 
   localparam int LOCK_FILTER_BITS = 8;
-  localparam int READ_CPHASE = 5 + SDRAM_READ_PHASE / 8;
-  localparam int READ_FPHASE = SDRAM_READ_PHASE % 8;
 
-  assign clk_ref = clk25;
+  // Buffer the reference onto a global for the reference domain only.
+  // nextpnr moves every load of a promoted pin net onto the global, the system
+  // PLL's CLKI included, so the pin net drives only this buffer and the PLLs to
+  // keep A2 on the system PLL's dedicated input. The memory PLL takes the pin
+  // net too, because a global with a PLL input needs one of the eight fabric
+  // globals, and nextpnr leaves such a ninth global unrouted without a warning.
+  DCCA reference_buffer (
+    .CLKI(clk25),
+    .CE(1'b1),
+    .CLKO(clk_ref)
+  );
 
   // Hold the reference domain in reset for 16 oscillator cycles. The count
   // starts from its configuration value, because no reset exists before it.
@@ -114,14 +118,12 @@ module clocks #(
   // memory PLL, 25 MHz x 4 = 100 MHz on CLKOP, VCO 600 MHz
   logic mem_lock_raw;
   logic clk_sdram_pll;
-  logic clk_sdram_rd_pll;
 
   // Place the memory PLL at the upper right, next to the SDRAM balls. nextpnr
   // would otherwise take the first free PLL, at the lower left.
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "100" *)
-  (* FREQUENCY_PIN_CLKOS = "100" *)
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(4),
@@ -130,10 +132,7 @@ module clocks #(
     .CLKOP_DIV(6),
     .CLKOP_CPHASE(5),
     .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),
-    .CLKOS_DIV(6),
-    .CLKOS_CPHASE(READ_CPHASE),
-    .CLKOS_FPHASE(READ_FPHASE),
+    .CLKOS_ENABLE("DISABLED"),
     .CLKOS2_ENABLE("DISABLED"),
     .CLKOS3_ENABLE("DISABLED"),
     .PLLRST_ENA("ENABLED"),
@@ -145,7 +144,7 @@ module clocks #(
     .OUTDIVIDER_MUXC("DIVC"),
     .OUTDIVIDER_MUXD("DIVD")
   ) memory_pll (
-    .CLKI(clk_ref),
+    .CLKI(clk25),
     .CLKFB(clk_sdram_pll),
     .PHASESEL1(1'b0),
     .PHASESEL0(1'b0),
@@ -160,7 +159,7 @@ module clocks #(
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(clk_sdram_pll),
-    .CLKOS(clk_sdram_rd_pll),
+    .CLKOS(),
     .CLKOS2(),
     .CLKOS3(),
     .LOCK(mem_lock_raw),
@@ -171,8 +170,7 @@ module clocks #(
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign clk_sdram    = clk_sdram_pll;
-  assign clk_sdram_rd = clk_sdram_rd_pll;
+  assign clk_sdram = clk_sdram_pll;
 
   // Qualify each lock for 256 reference cycles. LOCK clears the filter
   // asynchronously, so a lost lock asserts the domain resets at once.

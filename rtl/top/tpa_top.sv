@@ -38,7 +38,7 @@ module tpa_top #(
   logic clk_core, rst_core;
   logic clk_track, rst_track;
   logic clk_reg, rst_reg;
-  logic clk_sdram, clk_sdram_rd, rst_sdram;
+  logic clk_sdram, rst_sdram;
   logic sys_pll_lock, mem_pll_lock;
   logic ctrl_core_reset, ctrl_track_reset, ctrl_sdram_reset;
   logic ctrl_retrain_a, ctrl_retrain_b;
@@ -59,7 +59,6 @@ module tpa_top #(
     .clk_reg(clk_reg),
     .rst_reg(rst_reg),
     .clk_sdram(clk_sdram),
-    .clk_sdram_rd(clk_sdram_rd),
     .rst_sdram(rst_sdram),
     .sys_pll_lock(sys_pll_lock),
     .mem_pll_lock(mem_pll_lock)
@@ -249,7 +248,6 @@ module tpa_top #(
   capture_sdram capture_sdram (
     .clk_sdram(clk_sdram),
     .rst_sdram(rst_sdram),
-    .clk_sdram_rd(clk_sdram_rd),
     .cfg_mask_a(cfg_mask_a),
     .cfg_mask_b(cfg_mask_b),
     .cfg_rate_a(cfg_rate_a),

@@ -46,8 +46,13 @@ run_testbench() {
 }
 
 blackboxes=""
-for model in "${models[@]}"; do blackboxes+=" --blackboxed-module $(basename "$model" .v)"; done
+declared=""
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
+for model in "${models[@]}"; do
+  blackboxes+=" --blackboxed-module $(basename "$model" .v)"
+  # read the model of a primitive that the library does not declare (BB, OFS1P3BX)
+  grep -q "^module $(basename "$model" .v)\b" "$cells" || declared+=" $model"
+done
 
 for image in ${IMAGES:-shipping upgrade}; do
   case $image in
@@ -76,7 +81,7 @@ for image in ${IMAGES:-shipping upgrade}; do
   # run above can be an effect of that alone.
   echo "four_state: $image image, elaborating the RTL with yosys read_slang and proc, UPGRADE=$upgrade"
   if yosys -q -l "$dir/elaborate.log" -p "
-       read_slang $blackboxes -I $tree/rtl/pkg -G UPGRADE=$upgrade --top tpa_top ${packages[*]} ${others[*]} $cells;
+       read_slang $blackboxes -I $tree/rtl/pkg -G UPGRADE=$upgrade --top tpa_top ${packages[*]} ${others[*]} $cells $declared;
        hierarchy -check -top tpa_top;
        proc; flatten; simplemap t:\$bwmux;
        setparam -unset GSR t:ODDRX1F t:IDDRX1F;

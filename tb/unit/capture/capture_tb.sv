@@ -8,10 +8,7 @@ module capture_tb #(
 
   import tpa_pkg::*;
 
-  // The read clock leads the SDRAM clock by the budget's phase less the
-  // round trip of the pins and board, which the model does not delay.
   localparam real SDRAM_PERIOD = 10.0;
-  localparam real READ_SHIFT   = 3.333;
   localparam int  SLOTS        = RING_SLOTS;
 
   string test;
@@ -19,15 +16,11 @@ module capture_tb #(
   int    model_errors_expected = 0;
 
   // clocks
-  logic clk_core = 0, clk_sdram = 0, clk_sdram_rd = 0, clk_sck_free = 0;
+  logic clk_core = 0, clk_sdram = 0, clk_sck_free = 0;
   logic rst_core = 1, rst_sdram = 1;
 
   always #(5.333) clk_core = !clk_core;
   always #(SDRAM_PERIOD / 2) clk_sdram = !clk_sdram;
-  initial begin
-    #(READ_SHIFT);
-    forever #(SDRAM_PERIOD / 2) clk_sdram_rd = !clk_sdram_rd;
-  end
   always #(8.0) clk_sck_free = !clk_sck_free;
 
   // SCK runs only while CS_N is low, as from a real host
@@ -90,10 +83,9 @@ module capture_tb #(
 
   capture_sdram #(
     .INIT_CYCLES (150),
-    .READ_DELAY  (7),
     .RING_SLOTS  (RING_SLOTS)
   ) dut_sdram (
-    .clk_sdram, .rst_sdram, .clk_sdram_rd,
+    .clk_sdram, .rst_sdram,
     .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle,
     .rec_ready_a (rec_ready[0] && !stall_a),
     .rec_clear_a (rec_clear[0]),
@@ -112,15 +104,34 @@ module capture_tb #(
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
-  // The clock trace is modelled a little longer than the others, so that the
-  // model never samples in the same time step as the output registers change.
-  wire sdram_clk_board;
-  assign #(0.5) sdram_clk_board = sdram_clk;
+  // Delay the pins by the timing budget's pad and trace figures. Read data is
+  // captured on clk_sdram itself, so a board without them reads the wrong beat.
+  localparam real COMMAND_NS  = 4.0 + 1.0;
+  localparam real WRITE_DQ_NS = 4.0 + 1.0;
+  localparam real READ_DQ_NS  = 1.0;
+
+  logic [23:0] command_pins;
+  logic [23:0] chip_command;
+  wire  [31:0] chip_dq;
+  logic [31:0] dq_to_chip;
+  logic [31:0] dq_to_fpga;
+  logic        chip_drives = 0;
+
+  assign command_pins = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                         sdram_ba, sdram_a, sdram_dqm};
+  always @(command_pins) chip_command <= #(COMMAND_NS) command_pins;
+  always @(sdram_dq) dq_to_chip <= #(WRITE_DQ_NS) sdram_dq;
+  always @(chip_dq or memory.drive_en) begin
+    dq_to_fpga  <= #(READ_DQ_NS) chip_dq;
+    chip_drives <= #(READ_DQ_NS) memory.drive_en;
+  end
+  assign chip_dq  = memory.drive_en ? 32'bz : dq_to_chip;
+  assign sdram_dq = chip_drives ? dq_to_fpga : 32'bz;
 
   sdram_model #(.T_INIT(1_000.0)) memory (
-    .clk (sdram_clk_board), .cke (sdram_cke), .cs_n (sdram_cs_n), .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n), .we_n (sdram_we_n), .ba (sdram_ba), .a (sdram_a),
-    .dqm (sdram_dqm), .dq (sdram_dq)
+    .clk (chip_command[23]), .cke (chip_command[22]), .cs_n (chip_command[21]), .ras_n (chip_command[20]),
+    .cas_n (chip_command[19]), .we_n (chip_command[18]), .ba (chip_command[17:16]), .a (chip_command[15:4]),
+    .dqm (chip_command[3:0]), .dq (chip_dq)
   );
 
   // writes that the SDRAM side gave up because the record FIFO was cleared
@@ -129,6 +140,29 @@ module capture_tb #(
   always @(posedge clk_sdram) begin
     if (dut_sdram.memctl.state == 3'd3 && dut_sdram.memctl.tick == 7'd44 && dut_sdram.memctl.op_aborted)
       aborted_writes++;
+  end
+
+  // When a record write and a copy to a free buffer both wait, the one that
+  // did not go last must go
+  int  contested = 0, unfair = 0;
+  bit  decided = 0, expect_fetch = 0, last_fetch = 1;
+
+  always @(posedge clk_sdram) begin
+    if (decided) begin
+      if (expect_fetch ? dut_sdram.memctl.state != 3'd4 : dut_sdram.memctl.state == 3'd4) unfair++;
+      decided <= 0;
+    end
+    if (dut_sdram.memctl.state == 3'd2 && !dut_sdram.memctl.refresh_due &&
+        dut_sdram.memctl.want_fetch && dut_sdram.memctl.want_write) begin
+      contested++;
+      decided      <= 1;
+      expect_fetch <= !last_fetch;
+    end
+    if (rst_sdram)
+      last_fetch <= 1;
+    else if (dut_sdram.memctl.state == 3'd2 && !dut_sdram.memctl.refresh_due &&
+             (dut_sdram.memctl.want_fetch || dut_sdram.memctl.want_write))
+      last_fetch <= dut_sdram.memctl.want_fetch && (!dut_sdram.memctl.want_write || !last_fetch);
   end
 
   // counters of the port counter pulses
@@ -1158,6 +1192,14 @@ module capture_tb #(
           $display("FAIL unknown test %s", test);
         end
       endcase
+    end
+    if (unfair != 0) begin
+      failures++;
+      $display("FAIL %s: %0d of %0d contested decisions did not alternate between write and copy", test, unfair, contested);
+    end
+    if (test == "contend" && contested == 0) begin
+      failures++;
+      $display("FAIL %s: no decision found a write and a copy both waiting", test);
     end
     if (memory.errors != model_errors_expected) begin
       failures++;

@@ -6,7 +6,7 @@ module unknowns_tb;
 
   import tpa_pkg::*;
 
-  logic clk_core = 0, clk_sdram = 0, clk_sdram_rd = 0, clk_sck = 0;
+  logic clk_core = 0, clk_sdram = 0, clk_sck = 0;
   logic rst_core = 0, rst_sdram = 0;
   int   failures = 0;
 
@@ -19,10 +19,6 @@ module unknowns_tb;
 
   always #(5.333) clk_core = !clk_core;
   always #(5.0) clk_sdram = !clk_sdram;
-  initial begin
-    #(3.333);
-    forever #(5.0) clk_sdram_rd = !clk_sdram_rd;
-  end
 
   core_word_t    word;
   frame_result_t result;
@@ -64,8 +60,8 @@ module unknowns_tb;
   wire  [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
-  capture_sdram #(.INIT_CYCLES(150), .READ_DELAY(7), .RING_SLOTS(2)) sdram_side (
-    .clk_sdram, .rst_sdram, .clk_sdram_rd,
+  capture_sdram #(.INIT_CYCLES(150), .RING_SLOTS(2)) sdram_side (
+    .clk_sdram, .rst_sdram,
     .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle,
     .rec_ready_a(rec_ready[0]), .rec_clear_a(rec_clear[0]), .rec_index_a(rec_index[0]),
     .rec_data_a(rec_data[0]), .rec_pop_a(rec_pop[0]),
