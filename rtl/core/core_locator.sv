@@ -75,10 +75,10 @@ module core_locator (
     return mapped;
   endfunction
 
-  localparam lfsr_map_t REWIND_64 = rewind_map(64);
-  localparam lfsr_map_t REWIND_32 = rewind_map(32);
-  localparam lfsr_map_t REWIND_16 = rewind_map(16);
-  localparam lfsr_map_t REWIND_8  = rewind_map(8);
+  localparam logic [960:0] REWIND_64 = rewind_map(64);
+  localparam logic [960:0] REWIND_32 = rewind_map(32);
+  localparam logic [960:0] REWIND_16 = rewind_map(16);
+  localparam logic [960:0] REWIND_8  = rewind_map(8);
 
   // register the input
   logic         s0_valid;
@@ -173,6 +173,15 @@ module core_locator (
     return bytes[lane + index];
   endfunction
 
+  // either magic, 7A5C1E01 or 7A5C1E02, whose last byte has bits 7 to 2 clear
+  // and bits 1 and 0 different
+  function automatic logic magic_at(logic [31:0][7:0] bytes, int lane);
+    logic [7:0] last;
+    last = bytes[lane + 3];
+    return {bytes[lane], bytes[lane + 1], bytes[lane + 2]} == tpa_pkg::MAGIC_V1[31:8] &&
+           last[7:2] == 6'd0 && last[1] != last[0];
+  endfunction
+
   logic         s2_valid;
   flow_t        s2;
   logic [31:0][7:0] s2_window;
@@ -187,11 +196,8 @@ module core_locator (
     s2        <= s1;
     s2_window <= window;
     for (int lane = 0; lane < 16; lane++) begin
-      s2_magic[lane] <= {window_byte(window, lane, 0), window_byte(window, lane, 1),
-                         window_byte(window, lane, 2)} == tpa_pkg::MAGIC_V1[31:8] &&
-                        window_byte(window, lane, 3)[7:2] == 6'd0 &&
-                        window_byte(window, lane, 3)[1] != window_byte(window, lane, 3)[0];
-      s2_even[lane]  <= !window_byte(window, lane, 15)[0];
+      s2_magic[lane] <= magic_at(window, lane);
+      s2_even[lane]  <= !1'(window_byte(window, lane, 15));
       s2_inside[lane] <= s1_byte_valid[lane] && (lane == 0 ? s1_byte_valid[15] : !s1.eof && next_covers[lane]);
       s2_room[lane]  <= s1_room - 16'(lane);
       s2_fill_length[lane] <= {window_byte(window, lane, 14), window_byte(window, lane, 15)};
@@ -208,12 +214,16 @@ module core_locator (
     if (rst) s3_valid <= 1'b0;
     else     s3_valid <= s2_valid;
 
+  function automatic logic fits(input logic [15:0] room, input logic [15:0] fill_length);
+    return $signed({room[15], room}) >= $signed({1'b0, fill_length});
+  endfunction
+
   always_ff @(posedge clk) begin
     s3        <= s2;
     s3_window <= s2_window;
     for (int lane = 0; lane < 16; lane++) begin
       s3_accept[lane] <= s2_magic[lane] && s2_even[lane] && s2_inside[lane] &&
-                         $signed({s2_room[lane][15], s2_room[lane]}) >= $signed({1'b0, s2_fill_length[lane]});
+                         fits(s2_room[lane], s2_fill_length[lane]);
     end
   end
 
@@ -261,7 +271,11 @@ module core_locator (
   // gather the fields of the selected lane, eight lanes per half
   function automatic fields_t lane_fields(logic [31:0][7:0] bytes, int lane);
     fields_t f;
-    f.version     = bytes[lane+3][1];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    last          = bytes[lane+3];
+    f.version     = last[1];
     f.stream_id   = {bytes[lane+4], bytes[lane+5]};
     f.seq         = {bytes[lane+6], bytes[lane+7], bytes[lane+8], bytes[lane+9]};
     f.tx_time     = {bytes[lane+10], bytes[lane+11], bytes[lane+12], bytes[lane+13]};
