@@ -148,8 +148,8 @@ input. Each row gives the case, the decision and the test.
    * - V2
      - A release 1.0 frame with 7A5C1E02 ahead of its version 1 signature and a fill length that fits becomes a checksum error in release 1.1.
      - medium
-     - The specification says such frames classify differently. The compatibility test runs cases without the second magic, and the affected frames move to a version 2 case.
-     - ``tb/top/compat.sh``, top-level case ``v2_chance_matches``
+     - The specification says such frames classify differently. The compatibility test runs a case without the second magic, and the core unit test's chance matches keep their release 1.0 frames and add the same frames with 7A5C1E02.
+     - ``tb/top/compat.sh``, core unit test ``chance_matches``, top-level case ``v2_chance_matches``
    * - V3
      - The plan said the fill seed is the same for both versions but also that the transmit-time nibble never enters it. Minimum frames, nibbles 0, 4, 8 and C and short runs hide the difference.
      - medium
@@ -159,22 +159,22 @@ input. Each row gives the case, the decision and the test.
      - An added stage for the field split would move the result to 22 cycles and break the capture engine's pairing.
      - high
      - No stage is added. The split is one LUT level after the merge register.
-     - core unit test, result timing with version 2 at every start lane; core out of context
+     - core unit test ``v2_offsets`` (result timing at every start lane), ``runs/ooc-core-v2.md``
    * - V5
      - The version and transmit-time bits 35 to 32 cross the verifier, the frame result and the capture header, which the plan called untouched.
      - low
      - Every changed unit is listed. The version is one bit, valid only with a found signature.
-     - core unit test, fields at start lanes 11 and 13 to 15
+     - core unit test ``v2_high_lanes``
    * - V6
      - Valid version 2 latencies from 2^31 to 2^32 − 2 reach the histogram for the first time, and the bin rule did not say how they compare.
      - medium
      - The histogram bins exactly the events without latency_bad, and edges compare as unsigned 32-bit numbers.
-     - top-level case ``v2_histogram``
+     - top-level case ``v2_histogram``, tracker case ``v2_histogram_wide``
    * - V7
      - Taking the version as the OR of bit 1 over matching lanes gives the wrong version when one word holds a version 2 candidate at lane 2 and a version 1 candidate at lane 8.
      - medium
      - The version goes through the same one-hot select as the fields.
-     - core unit test, mixed versions in one word
+     - core unit test ``mixed_versions_in_word``
    * - V8
      - The plan named no tests.
      - medium
@@ -189,7 +189,7 @@ input. Each row gives the case, the decision and the test.
      - At version 2 latencies near 2^32 the 56-bit latency sum holds 2^24 frames, half the version 1 headroom.
      - low
      - The sum wraps modulo 2^56, and the design notes give the read interval.
-     - tracker unit test
+     - tracker case ``v2_latency_sum_wrap``, from a preloaded record, not from 2^24 events
    * - V11
      - A chance candidate with no fill passes its checksum once in 65,535, and the frame then counts as good for a false stream.
      - low
