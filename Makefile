@@ -10,7 +10,7 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 
 
-.PHONY: test docs lint model-test unit tb synth pack pins mutants model full release clean
+.PHONY: test docs lint model-test unit tb synth pack pins mutants model full full-pnr tb-full release clean
 UNITS := link core tracker host capture
 
 # CI entry point; runs its stages side by side under make -j
@@ -61,9 +61,13 @@ mutants:
 model:
 	bash model/murphi/run.sh
 
-# full-size runs, outside CI
-full:
+# full-size runs, outside CI: place and route of both images on every seed,
+# every top-level case at full length, and the release checks
+full: full-pnr tb-full release
+full-pnr:
 	bash flow/full.sh $(SEEDS)
+tb-full:
+	bash tb/top/run.sh --full
 
 # release checks, outside CI
 release: release-coverage release-netlist release-four-state

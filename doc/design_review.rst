@@ -68,12 +68,12 @@ Plan review
      - At 300 MHz a 45/55% duty cycle gives 1,500 ps against the edge clock's 1,524 ps minimum pulse.
      - medium
      - The link limits the duty cycle at the ECLK to 46% to 54%, and the front end drives the clock from its serializer.
-     - link timing budget
+     - link timing budget in the design notes, from the Trellis speed-7 figures. The routed path from the clock pin to the ECLK is dedicated and nextpnr reports no duty-cycle figure for it, so the limit is not checked against routed figures.
    * - R11
      - Read data captured on the shifted SDRAM clock enter the SDRAM domain through an untimed path.
      - medium
-     - The transfer is a listed crossing with a fixed phase, bounded from the routed report.
-     - SDRAM timing budget and the routed crossing report
+     - Read data are captured in the DQ pins' I/O cells on clk_sdram itself, so no crossing remains, and the read window is budgeted from the routed delays and the Trellis cell figures.
+     - ``flow/io_budget.py`` on every full-device run, SDRAM timing document
    * - R12
      - A PLL in the link clock path relocks on every clock loss, far above the 1 ms retrain limit.
      - medium
