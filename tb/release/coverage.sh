@@ -46,7 +46,7 @@ build_image() {
   echo "coverage: building the $image testbench with --coverage-line"
   if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
        --x-assign unique --x-initial unique --coverage-line "${define[@]}" \
-       -Mdir "$out/$image/obj" -o tb_top --top-module tb_top "${sources[@]}" \
+       -Mdir "$out/$image/obj" -o tb_top --top-module tb_top tb/release/coverage_off.vlt "${sources[@]}" \
        > "$out/$image/build.log" 2>&1 && [ -x "$out/$image/obj/tb_top" ]; then
     echo "coverage: $image testbench built"
   else
@@ -54,6 +54,11 @@ build_image() {
     grep -E '%Error' "$out/$image/build.log" | head -20
   fi
 }
+
+# Files left out of the measure are named, never dropped silently
+sed -nE 's/^coverage_off -file "\*?([^"]*)".*/\1/p' tb/release/coverage_off.vlt | while read -r file; do
+  echo "coverage: NOT MEASURED $file (tb/release/coverage_off.vlt)"
+done
 
 images=(shipping)
 grep -lq '^image: *upgrade' "${cases[@]}" 2>/dev/null && images+=(upgrade)
