@@ -229,6 +229,30 @@ covered by a rate: a header field that holds 7A5C1E01 by construction, such as
 the IPv4 address 122.92.30.1, matches in every frame of its flow, and the fit
 test then decides the class of every such frame.
 
+Locator baseline
+----------------
+
+The second signature version may grow the signature locator by at most a tenth
+per port. Its baseline is the locator of release 1.0 (commit c13947a), counted
+by ``flow/hier_size.py`` in the netlists that ``flow/synth.sh`` wrote for the
+release run. The counts cover the instance ``core_a.locator`` or
+``core_b.locator`` and everything below it.
+
+.. table:: Locator size per port, release 1.0
+
+   ========= ====== ====== ===== ===== ===========
+   Image     Port   LUT4   CCU2C FF    A tenth
+   ========= ====== ====== ===== ===== ===========
+   shipping  A      1,630  315   3,515 163 LUT4
+   shipping  B      1,630  315   3,515 163 LUT4
+   upgrade   A      1,633  315   3,515 163 LUT4
+   upgrade   B      1,628  315   3,515 163 LUT4
+   ========= ====== ====== ===== ===== ===========
+
+LUT4s carry no source attribute after synthesis and are given to an instance
+by their names, so a few cells at the locator's boundary may be counted one
+level out.
+
 Tracker throughput
 ------------------
 
