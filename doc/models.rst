@@ -401,7 +401,22 @@ Tracker cases in ``tests/cases/tracker/`` use the steps that the Python
 reference model reads (``event``, ``snapshot``, ``read_clear``, ``clear_all``,
 with ``expect`` on a step and at the end). A case made from a counterexample
 adds two keys to the step that the reset must meet. The reference model
-ignores them, and the top-level testbench applies them.
+ignores them. The stream-bridge harness of the host unit testbench
+(``tb/unit/host/bridge_tb.sv``, run by ``tb/unit/host/bridge_cases.py`` from
+``tb/unit/host/run.sh``) applies them to ``host_stream`` and both tracker ports
+of the RTL, with the register bus at 50 MHz and the tracker clock at 75 MHz. It
+sweeps the reset over offsets around the point that ``at`` names, checks the
+handshake in every trial, and compares every record read with the case's
+``expect`` and with the tracker reference. The four cases pass there on both
+images (run record "Stream-bridge cases on the RTL"). The top-level testbench
+does not read tracker cases.
+
+Note that the cases' expectations alone catch none of the model's variants on
+the RTL. Rebuilt with one variant each, the harness caught ``req`` flops reset
+to low and the tracker half kept through a register-bus reset by its handshake
+checks. It missed the second-flop ``ack`` close, whose point the design's
+timeout cannot reach, and the access ended at the first sight of the tracker's
+reset, which the tracker half's wait for ``req`` low already covers.
 
 .. table:: Disturbance keys of a tracker step
 

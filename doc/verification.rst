@@ -21,33 +21,59 @@ Running the checks
 ``make test`` is the CI entry point. It runs the targets below up to
 ``mutants``, and fails when any of them fails. ``.ci/run`` installs the Python
 and build packages from Debian and then calls ``make -j8 test``, which runs the
-targets side by side.
+targets side by side. ``make full`` is the release run from a clean checkout,
+outside CI.
 
-.. table:: Make targets
+.. list-table:: Make targets
+   :header-rows: 1
 
-   ================ ============================================== ======================================
-   Target           Runs                                           Checks
-   ================ ============================================== ======================================
-   ``docs``         ``python3 -m docutils`` on every document      every document parses as
-                                                                   reStructuredText
-   ``lint``         ``verilator --lint-only -Wall`` on every RTL   the whole design elaborates with
-                    file and the ECP5 models, top ``tpa_top``      ``tools/lint.vlt`` waivers only
-   ``model-test``   ``python3 -m pytest -q tests`` in ``model/``   the reference model, and every case
-                                                                   in ``tests/cases/`` against it
-   ``unit``         ``tb/unit/<unit>/run.sh`` for link, core,      each unit against its own checker
-                    tracker, host and capture
-   ``tb``           ``tb/top/run.sh --ci``                         the whole design against the model,
-                                                                   on the six CI cases
-   ``pack``         ``flow/pack.sh`` for both images               nextpnr packs each netlist with
-                                                                   ``constraints/tpa.lpf``
-   ``pins``         ``flow/pinplan.py --check``                    the LPF follows the pin rules
-   ``mutants``      ``tools/mutants.py run``                       every planted fault is caught
-   ``synth``        ``flow/synth.sh`` for both images              both images synthesize (``pack``
-                                                                   depends on it)
-   ``model``        ``model/murphi/run.sh``, outside CI            the three Murphi models
-   ``full``         ``flow/full.sh $(SEEDS)``, outside CI          place and route of both images on
-                                                                   seeds 1 to 4, with the bitstream
-   ================ ============================================== ======================================
+   * - Target
+     - Runs
+     - Checks
+   * - ``docs``
+     - ``python3 -m docutils`` on every document
+     - every document parses as reStructuredText
+   * - ``lint``
+     - ``verilator --lint-only -Wall`` on every RTL file and the ECP5 models,
+       top ``tpa_top``
+     - the whole design elaborates with ``tools/lint.vlt`` waivers only
+   * - ``model-test``
+     - ``python3 -m pytest -q tests`` in ``model/``
+     - the reference model, and every case in ``tests/cases/`` against it
+   * - ``unit``
+     - ``tb/unit/<unit>/run.sh`` for link, core, tracker, host and capture
+     - each unit against its own checker
+   * - ``tb``
+     - ``tb/top/run.sh --ci``
+     - the whole design against the model, on the six CI cases
+   * - ``pack``
+     - ``flow/pack.sh`` for both images
+     - nextpnr packs each netlist with ``constraints/tpa.lpf``
+   * - ``pins``
+     - ``flow/pinplan.py --check``
+     - the LPF follows the pin rules
+   * - ``mutants``
+     - ``tools/mutants.py run``
+     - every planted fault that is not retired is caught
+   * - ``synth``
+     - ``flow/synth.sh`` for both images
+     - both images synthesize (``pack`` depends on it)
+   * - ``model``
+     - ``model/murphi/run.sh``, outside CI
+     - the three Murphi models
+   * - ``full``
+     - ``full-pnr``, ``tb-full`` and ``release``, outside CI
+     - everything a release needs
+   * - ``full-pnr``
+     - ``flow/full.sh $(SEEDS)``
+     - place and route of both images on seeds 1 to 4, with the pin budgets,
+       crossings, global clocks and the bitstream
+   * - ``tb-full``
+     - ``tb/top/run.sh --full``
+     - every top-level case at full length
+   * - ``release``
+     - ``release-coverage``, ``release-netlist`` and ``release-four-state``
+     - the three release checks of ``tb/release/``
 
 To run one level alone, you call its script directly. Every script prints its
 progress and ends with a line of the form ``N passed, M failed`` or a
@@ -63,7 +89,12 @@ progress and ends with a line of the form ``N passed, M failed`` or a
   that it lists, and six random cases (``RANDOM_CASES``), through
   ``tracker_port`` for both images and compares every reply with
   ``tb/unit/tracker/tracker_ref.py``. The other four cases of the folder are
-  the stream bridge's and are read by the reference model only.
+  the stream bridge's and are run by the host unit test.
+* ``bash tb/unit/host/run.sh`` runs ``host_tb`` for both images, then the four
+  stream-bridge cases in ``tb/unit/host/bridge_tb.sv`` through
+  ``tb/unit/host/bridge_cases.py``, for both images, and then the same cases
+  with ``--plant``, which raises one final expectation of each case by one and
+  passes only when the runner reports that expectation as missed.
 * ``bash tb/unit/capture/run.sh`` runs the named capture tests, then every case
   of ``tests/cases/capture/`` on the ring size it names, then a four-state run
   of the capture path in Icarus that looks for unknown outputs after reset.
@@ -71,27 +102,30 @@ progress and ends with a line of the form ``N passed, M failed`` or a
   one when a case asks for it, and runs the six CI cases (``clock_stop``,
   ``retrain``, ``resets``, ``bad_blocks``, ``frame_errors``, ``stalls``), six
   at a time with 540 s for each. ``--full``, or no option, runs every
-  ``tests/cases/*.yaml`` (25 cases, the release cases ``line_rate_64`` and
-  ``line_rate_jumbo`` included), four at a time with 7,200 s for each. You can
-  also name the cases. ``JOBS`` and ``CASE_TIMEOUT`` change these settings,
-  ``OUT`` moves the output folder and ``RTL_FROM`` takes ``rtl/`` and ``sim/``
-  from a commit. Each case's model output, simulation log and comparison are
-  kept in ``build/tb/cases/<case>/``. The testbench and case format guide is
-  ``tb/top/README.md``.
-* ``bash sim/ecp5/tests/run.sh`` checks the project's ECP5 primitive models and
-  the clock and reset module in Icarus and Verilator. It is not part of
-  ``make test``.
+  ``tests/cases/*.yaml`` (33 cases), four at a time with 7,200 s for each. You
+  can also name the cases. ``JOBS`` and ``CASE_TIMEOUT`` change these
+  settings, ``OUT`` moves the output folder and ``RTL_FROM`` takes ``rtl/`` and
+  ``sim/`` from a commit. Each case's model output, simulation log and
+  comparison are kept in ``build/tb/cases/<case>/``. The testbench and case
+  format guide is ``tb/top/README.md``.
+* ``bash sim/ecp5/tests/run.sh`` checks the project's ECP5 primitive models,
+  the pin cells of the SDRAM data pins (``pin_tb``) and the clock and reset
+  module in Icarus and Verilator. It is not part of ``make test``.
 * ``make model`` runs each Murphi model for at most five minutes. The models
   guide describes the runner and what each model leaves out.
-* ``tb/release/coverage.sh``, ``tb/release/netlist_smoke.sh`` and
-  ``tb/release/four_state.sh`` are the release checks described below. They
-  are not part of ``make test``.
-* ``make full SEEDS="1 2 3 4"`` synthesizes both images and places and routes
-  each on every seed, three runs at a time. Each run checks every clock against
-  its target with ``flow/timing.py``, fails on any hold violation in the log,
-  bounds every clock crossing with ``flow/crossings.py``, draws the placement
-  and packs the bitstream with ecppack. The first seed is the committed one, and
-  the run fails unless it and at least one other seed meet every clock.
+* ``make release`` runs ``tb/release/coverage.sh``,
+  ``tb/release/netlist_smoke.sh`` and ``tb/release/four_state.sh``, the
+  release checks described below.
+* ``make full-pnr SEEDS="1 2 3 4"`` synthesizes both images and places and
+  routes each on every seed, three runs at a time. Each run (``flow/pnr.sh``)
+  checks every clock against its target with ``flow/timing.py``, fails on any
+  hold violation in the log, judges the quad-SPI and SDRAM pin budgets with
+  ``flow/io_budget.py``, bounds every clock crossing with
+  ``flow/crossings.py``, checks with ``flow/pll_input.py`` that the system PLL
+  takes A2's dedicated input and that every placed global is routed, draws the
+  placement and packs the bitstream with ecppack. The first seed is the
+  committed one, and the run fails unless it and at least one other seed meet
+  every clock.
 
 What each level checks
 ----------------------
@@ -100,60 +134,166 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The model builds the block stream of each link from a case, with the frames,
-lane skew, clock drift, bad blocks, clock stops and host operations the case
-names, and predicts every stream record, port counter, link register and
+lane skew, clock drift and offsets, line rate, bad blocks, clock stops, links
+that must not train and host operations the case names, and predicts every stream record, port counter, link register and
 capture record. Its unit tests check the payload, link, tracker rules and case
 runner, and run every top-level and tracker case through the model alone.
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-.. table:: Unit testbenches
+.. list-table:: Unit testbenches
+   :header-rows: 1
 
-   ========= ======================================================================
-   Unit      What its testbench checks
-   ========= ======================================================================
-   link      Training from random lane delays up to 30 ns, frames of 1 to 65 bytes,
-             64-byte frames at the full link rate and 9,600-byte frames whole,
-             frames at every byte lane, a core reset in mid-traffic, a stopped
-             link clock and a burst of 32 bad blocks each retrained within 1 ms,
-             and the link registers against the frames that went missing.
-   core      Signatures at every offset, 64-byte and jumbo frames, padding after
-             the checksum, chance magic matches, every error class, link errors,
-             tiny frames, the counter snapshot, a core reset and a tracker reset
-             under traffic, and a register access and a frame start in the first
-             cycle after the core reset.
-   tracker   Every record rule against a Python reference, the one-stream and
-             different-stream event spacing, clear-all under traffic, the sweep,
-             a tracker reset with an event offered in the first cycle after it,
-             the pipeline model's counterexamples, and random colliding streams.
-   host      The quad-SPI protocol at 62.5 MHz and 10 MHz, the first transaction
-             after power-up and after each register-bus reset, every transaction
-             cut short at every clock, bursts across bridged windows, timeouts of
-             a unit in reset or with its clock stopped, stream operations with a
-             tracker or register-bus reset in flight, capture reads and the
-             histogram registers.
-   capture   Class masks, the rate limiter, a full capture FIFO, the ring in stop
-             and overwrite mode, partial capture reads and release, refresh under
-             load, contention between ports, an SDRAM reset and a core reset with
-             an access in the first cycle after each, one-byte frames, bursts of
-             8 captured 128-byte and 64-byte frames at line rate, the capture
-             ring model's cases, and no unknown output after reset in a
-             four-state Icarus run.
-   ========= ======================================================================
+   * - Unit
+     - What its testbench checks
+   * - link
+     - Training from random lane delays up to 30 ns, frames of 1 to 65 bytes,
+       64-byte frames at the full link rate and 9,600-byte frames whole, frames
+       at every byte lane, a core reset in mid-traffic, a stopped link clock
+       and a burst of 32 bad blocks each retrained within 1 ms, the link
+       registers against the frames that went missing, and after a requested
+       retrain the first frame of the next block first and whole with the
+       partial block's frames counted in LOST_FRAMES.
+   * - core
+     - Signatures at every offset, 64-byte and jumbo frames, padding after the
+       checksum, chance magic matches, every error class, link errors, tiny
+       frames, the counter snapshot, a core reset and a tracker reset under
+       traffic, and a register access and a frame start in the first cycle
+       after the core reset.
+   * - tracker
+     - Every record rule against a Python reference, the one-stream and
+       different-stream event spacing, clear-all under traffic, the sweep, a
+       tracker reset with an event offered in the first cycle after it, the
+       pipeline model's counterexamples, and random colliding streams.
+   * - host
+     - The quad-SPI protocol at 62.5 MHz and 10 MHz with read nibbles sampled
+       at the falling edge, the first transaction after power-up and after
+       each register-bus reset, every transaction cut short at every clock,
+       bursts across bridged windows, timeouts of a unit in reset or with its
+       clock stopped, stream operations with a tracker or register-bus reset in
+       flight, capture reads and the histogram registers. The stream-bridge
+       harness runs the four stream-bridge cases on ``host_stream`` and both
+       tracker ports, sweeping the reset over 248 trials an image across the
+       four cases, and checks the handshake throughout.
+   * - capture
+     - Class masks, the rate limiter, a full capture FIFO, the ring in stop and
+       overwrite mode, partial capture reads and release, refresh under load,
+       contention between ports, a waiting write and copy taking turns, an
+       SDRAM reset and a core reset with an access in the first cycle after
+       each, one-byte frames, bursts of 8 captured 128-byte and 64-byte frames
+       and of 64 errored 64-byte frames at line rate on both ports at once, a
+       frame store that turns over while the FIFO is full, the capture ring
+       model's cases, and no unknown output after reset in a four-state Icarus
+       run.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
 
 ``tb/top/tb_top.sv`` drives both links at the LVDS pins through the ECP5
-models, with per-lane skew, eye closure, clock drift and clock stops from
-``tb/top/tb_link.sv``, runs the SDRAM model on the SDRAM pins and acts as the
-host on the quad-SPI pins. It reads every counter, link register, stream record
+models, with per-lane skew, eye closure, clock drift, constant clock offsets
+and clock stops from ``tb/top/tb_link.sv``, runs the SDRAM model behind its
+board delays on the SDRAM pins and acts as the host on the quad-SPI pins. The
+host samples each read nibble at the falling edge of SCK, as the interface
+document gives. The testbench reads every counter, link register, stream record
 and capture at the points the case names and writes them to ``observed.json``,
 which ``python3 -m tpa compare`` checks against the model's ``expected.json``.
-A case may also reset one domain alone under traffic (``resets``). The
-testbench then accesses the domain in reset, polls STATUS until the domain's
-bit clears and accesses it again in the next transaction.
+``tb/top/tb_monitors.sv`` is bound into every asynchronous FIFO, capture FIFO
+and link receiver and prints each buffer's high water and each lane skew
+judgement of training. It only reports.
+
+A case may reset one domain alone under traffic. The testbench then accesses
+the domain in reset and accesses it again in the first quad-SPI transaction
+after the reset ends. A reset marked ``first_cycle`` is also judged by the first
+transfer of its domain, which must come on the edge that the clocks and resets
+document gives (section First transfer after a reset). The ring-end cases
+reach the last slot of the ring by a deposit into the ring registers, and the
+model makes the same change. ``tb/top/README.md`` describes the keys and checks
+in full.
+
+.. list-table:: Top-level cases (``tests/cases/*.yaml``)
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``smoke``
+     - both links up with no lane skew, then one frame on port A, the ID,
+       counters and one stream record read back
+   * - ``min_frames``
+     - 64-byte Ethernet, IPv4 and UDP frames at line rate on both ports
+   * - ``one_stream``
+     - one stream a port back to back at the link's full rate, 64-byte frames
+   * - ``mixed_sizes``
+     - mixed sizes and encapsulations, three streams a port
+   * - ``jumbo``
+     - 9,600-byte frames at line rate with oversize and undersize neighbours
+   * - ``offsets``
+     - signatures at every byte offset of the first three core words
+   * - ``many_streams``
+     - many interleaved streams a port and a stream ID outside the table
+   * - ``loss``
+     - a 100-frame loss burst in one epoch on A, losses near a stream's end on B
+   * - ``swaps``
+     - swapped sequences at stream start, after a read-and-clear and at the
+       window edge
+   * - ``bad_signature``
+     - corrupted signature fields, which leave the stream record untouched
+   * - ``frame_errors``
+     - FCS, front-end, fill, checksum, signature, size and stream errors and
+       padding after the checksum, every errored frame captured
+   * - ``bad_blocks``
+     - 20 blocks with CRC errors on link A, one on link B, then a framing error
+       on each link
+   * - ``framing_error``
+     - a header with a bad marker on link A and one with a zero length on B
+   * - ``quiet_line``
+     - idle blocks only, through training and beyond
+   * - ``stalls``
+     - upgrade image, short frames back to back broken by idle gaps of one
+       byte to 20 µs, link clocks drifting by 200 ppm, large lane skew
+   * - ``histogram``
+     - upgrade image, latency histogram with its own edges a port, negative
+       latencies
+   * - ``capture_rate``
+     - capture bursts far above the configured rates, then rate writes that
+       the total clamps and that empty the buckets
+   * - ``capture_burst``
+     - two bursts of 8 errored 64-byte frames at 14.88 Mpps on both ports at
+       once, every record through to the ring with no FIFO drop
+   * - ``ring_stop``, ``ring_overwrite``
+     - the ring in each mode, its registers after reads and releases, a
+       release with no record and, in overwrite mode, IRQ_N
+   * - ``ring_end_stop``, ``ring_end_overwrite``
+     - the end of the 196,608-slot ring by pointer deposit, 14 captures into
+       ten free slots across the wrap, 4 dropped or 4 overwritten, RING_COUNT
+       196,610 at a full ring
+   * - ``resets``
+     - SDRAM, core, tracker and register-bus domains each reset alone under
+       minimum frames, each accessed in the first quad-SPI transaction after
+       its reset, captures after the SDRAM power-up
+   * - ``first_access``
+     - core, tracker and SDRAM resets under 64-byte line rate, each judged by
+       its first transfer on the documented edge with traffic waiting
+   * - ``clock_stop``
+     - link A clock stopped in a 9,000-byte frame and restored while link B
+       carries traffic
+   * - ``retrain``
+     - link B retrained by the host while link A carries traffic
+   * - ``retrain_first_word``
+     - link B retrained with a frame header in the receiver's first word, the
+       next block's first frame whole and the partial block's frames counted
+   * - ``lane_skew``
+     - 19.1 UI of lane skew at the pins on both links, the design notes' limit,
+       with the link clocks drifting by 200 ppm
+   * - ``lane_skew_beyond``
+     - 30 UI on link B, which must fail to train while link A carries traffic
+   * - ``line_rate_64``
+     - release run, 5,000 64-byte frames a port at 14.88 Mpps
+   * - ``line_rate_jumbo``
+     - release run, 9,600-byte frames back to back at line rate
+   * - ``line_rate_64_slow_clocks``, ``line_rate_jumbo_slow_clocks``
+     - the two release runs with both link clocks 200 ppm slow and both lines
+       100 ppm fast
 
 Netlist, pins and place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +302,15 @@ Netlist, pins and place and route
 them with ``nextpnr-ecp5 --pack-only``, which checks every primitive, pin and I/O
 setting, and ``make pins`` checks the LPF against the pin rules. Note that CI
 writes no bitstream, because ecppack needs a routed design. The bitstream is
-packed by ``flow/pnr.sh`` in every full-size run.
+packed by ``flow/pnr.sh`` in every full-size run, after the timing, pin budget,
+crossing and global-clock checks listed above.
+
+The crossing check bounds each crossing by its kind. A Gray pointer must arrive
+within the smaller of its two clock periods, and a word that a handshake carries
+within two periods of its destination clock. A crossing that no synchronizer
+rule covers fails. The global-clock check fails when fewer globals are routed
+than DCCAs are placed, because nextpnr still reports a frequency for a clock
+whose global it left unrouted.
 
 Release checks
 ~~~~~~~~~~~~~~
@@ -170,191 +318,295 @@ Release checks
 Three scripts under ``tb/release/`` check the whole design for a release. Each
 prints its progress, ends with ``N passed, M failed`` and fails on a missing
 tool, a crash or a time-out. ``tb/release/README.md`` describes them in full.
+You run all three with ``make release``, or one with ``make
+release-coverage``, ``make release-netlist`` or ``make release-four-state``.
 
-.. table:: Release checks
+.. list-table:: Release checks
+   :header-rows: 1
 
-   ===================== ================================================= ===============================
-   Script                Checks                                            Target
-   ===================== ================================================= ===============================
-   ``coverage.sh``       line coverage of ``rtl/**/*.sv`` by the           90% of the RTL lines
-                         top-level cases, merged over both images
-   ``netlist_smoke.sh``  the ``smoke`` case on the ``synth_ecp5`` netlist  the case matches the model, and
-                         of the shipping image, with the project's own     the host reads the same as on
-                         DP16KD model                                      the RTL
-   ``four_state.sh``     control outputs of ``tpa_top`` in Icarus, on the  no X or Z on a control output
-                         RTL as written and as Yosys elaborates it         after the resets
-   ===================== ================================================= ===============================
+   * - Script
+     - Checks
+     - Target
+   * - ``coverage.sh``
+     - line coverage of ``rtl/**/*.sv`` by the top-level cases, merged over
+       both images
+     - 90% of the RTL lines
+   * - ``netlist_smoke.sh``
+     - the ``smoke`` case on the ``synth_ecp5`` netlist of the shipping image,
+       with the project's own DP16KD model
+     - the case matches the model, and the host reads the same as on the RTL
+   * - ``four_state.sh``
+     - control outputs of ``tpa_top`` in Icarus, on the RTL as written and as
+       Yosys elaborates it, for both images
+     - no X or Z on a control output after the resets
 
-The first runs took ``rtl/``, ``sim/`` and ``flow/`` from commit fb188ab at a
-load average near 32 (run record "Release checks, first runs"). None of the
-three passed.
+``rtl/link/link_unpack.sv`` is left out of the coverage measure by
+``tb/release/coverage_off.vlt``, because Verilator 5.046 stops with an internal
+fault when it instruments that file (commit a8d7f9f). ``coverage.sh`` names it
+in its output as not measured. Its lines are therefore in neither count of the
+90% figure.
 
-.. table:: First runs of the release checks (commit fb188ab)
+.. list-table:: Last runs of the release checks
+   :header-rows: 1
 
-   ===================== ============================== ======== =================================================
-   Script                Result                         Time     Cause of the failures
-   ===================== ============================== ======== =================================================
-   ``coverage.sh``       26 passed, 1 failed, 95.7% of  27 min   ``resets`` stopped in the SDRAM model ("refresh
-                         2,514 lines                             overdue") and wrote no coverage data
-   ``netlist_smoke.sh``  6 passed, 1 failed             27 min   the case matched the model on the netlist, but
-                                                                 the RTL run was built from a testbench edited
-                                                                 in between
-   ``four_state.sh``     3 passed, 2 failed             8 min    Icarus refuses three RTL lines, and the
-                                                                 elaborated form leaves ``qspi_irq_n`` at X from
-                                                                 13.78 µs
-   ===================== ============================== ======== =================================================
+   * - Script
+     - Result
+     - Run
+   * - ``coverage.sh``
+     - 26 passed, 1 failed, 95.7% of 2,514 lines, ``resets`` stopped in the
+       SDRAM model and wrote no data
+     - run record "Release checks, first runs" (commit fb188ab), not run since
+   * - ``netlist_smoke.sh``
+     - 8 passed, 0 failed on the second run
+     - run record "Release checks, first runs" (commit fb188ab), not run since
+       the SDRAM data pins moved into their I/O cells (commit 116a927)
+   * - ``four_state.sh``, shipping
+     - 7 passed, 0 failed, no control output or data bus bit unknown for 5 µs
+       after the resets
+     - run record "SDRAM write data in the pin cells" (working tree with
+       the changes of commit 116a927 and other edits)
+   * - ``four_state.sh``, upgrade
+     - 7 passed, 0 failed
+     - run record "Four-state run, both images" (working tree whose changes
+       became commit 780a8e6)
 
-The coverage figure leaves out the lines that only ``resets`` reaches. Three
-files are below 90% (``core_verifier.sv`` 81.5%, ``host_master.sv`` 83.0%,
-``host_top.sv`` 87.5%), mostly because functions that only compute constants
-count as never hit. The netlist smoke test now builds both runs from one copy
-of the testbench (commit 465dcb0), and the SDRAM model now lets refresh be
-postponed 8 times (commit 7e6a2a1). No run record shows either check again
-after these changes.
+The first coverage run fell short by the lines that only ``resets`` reaches.
+Three files were below 90% (``core_verifier.sv`` 81.5%, ``host_master.sv``
+83.0%, ``host_top.sv`` 87.5%), mostly because functions that only compute
+constants count as never hit. The SDRAM model has since let refresh be
+postponed 8 times (commit 7e6a2a1), and ``resets`` has passed in every recorded
+``--ci`` run since commit d0d06a6. The four-state run needed Icarus rewrites of seven RTL files, each proved
+equivalent with Yosys, and power-up values on the ``sync_bit`` stages and the
+quad-SPI sequencer (commit 780a8e6). It covers 5 µs after the resets with
+link A running, link B stopped and no host traffic.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
 ``tools/mutants.py draw --seed S --count N AREA...`` draws lines at random from
-the RTL or the LPF and a fault for each from a fixed list of operators, and
-appends them to ``tests/mutants/table.tsv``. ``tools/mutants.py run`` applies
-each row to a copy of the tree under ``build/mutants``, runs the check of its
-area (the unit runner, or ``flow/pinplan.py --check`` for the LPF), four at a
-time unless ``--jobs`` says otherwise, and fails unless every check fails. It
-also fails when the table has fewer than three rows or none in the constraints.
-Rows are only ever added.
+the RTL, the LPF or the pin-plan generator and a fault for each from a fixed
+list of operators, and appends them to ``tests/mutants/table.tsv``.
+``tools/mutants.py run`` applies each row to a copy of the tree under
+``build/mutants``, runs the check of its area (the unit runner, or
+``flow/pinplan.py --check`` for the LPF, after regenerating it for the
+generator), four at a time unless ``--jobs`` says otherwise, and fails unless
+every check fails. It also fails when the table has fewer than three rows or
+none in the constraints, and when a row's line no longer holds its original
+text. Rows are only ever added. A row that no longer applies is listed in
+``tests/mutants/retired.tsv`` with its reason, and the run names it and skips
+it.
 
-The table was drawn and committed before its first run, with seeds 20261220 to
-20261223, one row each from ``rtl/core``, ``rtl/host``, ``rtl/capture`` and the
-constraints (run record "Planted faults, first draw").
-
-.. list-table:: Planted faults and their first run
+.. list-table:: Planted faults
    :header-rows: 1
 
    * - Id
      - Line
      - Operator
-     - Check
-     - First run
+     - Last result
    * - 1
      - ``rtl/core/core_counters.sv:47``
      - eq-to-ne
-     - ``tb/unit/core/run.sh``
-     - caught, 2 passed, 13 failed, 130 s
+     - caught, 2 passed, 13 failed, 166 s
    * - 2
      - ``rtl/host/host_bridge.sv:238``
      - plus-to-minus
-     - ``tb/unit/host/run.sh``
-     - caught, 60 passed, 2 failed, 80 s
+     - caught, 76 passed, 2 failed, 241 s
    * - 3
      - ``rtl/capture/capture_port.sv:143``
      - one-to-zero
-     - ``tb/unit/capture/run.sh``
-     - caught, 1 passed, 20 failed, 177 s
+     - retired, the line was rewritten when the frame store became a word ring
+       (commit 2fd3df4)
    * - 4
      - ``constraints/tpa.lpf:217``
      - lvcmos33-to-25
-     - ``flow/pinplan.py --check``
      - caught, the LPF differs from what the generator writes
+   * - 5
+     - ``rtl/link/link_core.sv:291``
+     - and-to-or
+     - caught, 32 passed, 3 failed, 121 s
+   * - 6
+     - ``rtl/tracker/tracker_port.sv:102``
+     - and-to-or
+     - caught, 0 passed, 62 failed, 31 s
+   * - 7
+     - ``flow/pinplan.py:139``
+     - pll-input-ulc-to-urc
+     - caught by the rule that holds the oscillator on A2
+   * - 8
+     - ``rtl/capture/capture_memctl.sv:307``
+     - zero-to-one
+     - retired as equivalent, judged by reasoning and not proved (commit
+       c13947a)
+   * - 9
+     - ``rtl/capture/capture_port.sv:380``
+     - lt-to-ge
+     - caught (commit c13947a)
 
-No line of ``rtl/link`` or ``rtl/tracker`` has been drawn, because both were
-being restructured for timing at the time of the draw. The four lines still
-hold their original text at commit a130fa7 (read, not run again).
+Rows 1 to 7 are those of the whole-table run in the run record "Planted faults,
+a flow fault caught by a rule", made one row at a time on a working tree that
+held other uncommitted edits. Row 3 failed that run because its line had moved,
+and it was retired afterwards. Row 7 was drawn and run in one sitting, so it was
+not committed before its run. Row 8 only changes which of a waiting write and a
+copy goes first when both prefetch buffers free within one 0.42 µs copy, which
+the host cannot cause over quad-SPI, and it stays in the table and in the known
+issues. The results of rows 8 and 9 are given by the commit alone. No run record
+holds their output, and ``make mutants`` has not been recorded on the table as
+it now stands.
 
 Required tests
 --------------
 
-The state column gives what is known at commit a130fa7. *Run* means the check
-was run at that commit for this document. *Read* means the script or case was
-read and not run, and the state then comes from the run record or commit named
-in the text.
+Nothing was run for this revision of the document. Every state below is read
+from the run record or commit named beside it, and a run on a working tree
+says so, because such a tree held edits of other units that were not yet
+committed.
 
 CI content
 ~~~~~~~~~~
 
-.. table:: Tests that CI must run
+.. list-table:: Tests that CI must run
+   :header-rows: 1
 
-   ================================== ================================== ======================== ======
-   Test                               Where                              State                    Basis
-   ================================== ================================== ======================== ======
-   documents parse                    ``make docs``                      passes                   run
-   lint                               ``make lint``                      passes                   run
-   reference model unit tests         ``make model-test``                passes (144)             run
-   unit testbenches                   ``make unit``                      passed when last run     read
-                                                                         (link 32, core 15,
-                                                                         tracker 62, host 62,
-                                                                         capture 25)
-   self-checking top-level testbench  ``make tb`` (``tb/top/run.sh       not known, no run        read
-                                      --ci``)                            record of the six cases
-   short frames                       case ``stalls`` (back to back,     did not match the model  read
-                                      upgrade image)                     at fb188ab
-   stalls                             case ``stalls`` (idle gaps from    did not match the model  read
-                                      one byte to 20 µs)                 at fb188ab
-   errors                             cases ``frame_errors``,            ``frame_errors`` passes  read
-                                      ``bad_blocks``                     (41f1632),
-                                                                         ``bad_blocks`` did not
-                                                                         match at fb188ab
-   resets                             case ``resets``                    stopped by the SDRAM     read
-                                                                         model at fb188ab
-   drifting clocks                    case ``stalls`` (±200 ppm)         did not match the model  read
-                                                                         at fb188ab
-   link retrain and clock loss        cases ``retrain``, ``clock_stop``  ``retrain`` matched,     read
-                                                                         ``clock_stop`` did not,
-                                                                         at fb188ab
-   synthesis of both images           ``make synth``                     shipping passes          run
-   packing of both images             ``make pack``                      shipping packs           run
-   pin rules                          ``make pins``                      passes (102 pins)        run
-   planted faults                     ``make mutants``                   passes (4 of 4 caught)   read
-   ================================== ================================== ======================== ======
-
-The top-level states come from the coverage run of the run record "Release
-checks, first runs", which ran all 23 cases of that time on the RTL of fb188ab
-with the testbench of the working tree. The record lists the nine that did
-not match, so the other 14 matched. The
-``ring_stop`` and ``ring_overwrite`` cases were added later and passed at the
-top level (commit 9c82e0b), and ``frame_errors`` passed after the testbench put
-the SDRAM model behind its board delays (commit 41f1632). Later commits fed
-LINK_LOST_FRAMES from the link (71cead0) and changed the SDRAM model and the
-testbench's reset handling (7e6a2a1, e56b3b9), and no run of the failing cases
-since then is recorded. The planted-fault state is that of the run record
-"Planted faults, first draw".
+   * - Test
+     - Where
+     - Last state
+     - Source
+   * - documents parse
+     - ``make docs``
+     - passes
+     - commit a130fa7, and this document and the models guide parse with
+       ``python3 -m docutils --halt=2``
+   * - lint
+     - ``make lint``
+     - passes
+     - run record "SDRAM write data in the pin cells"
+   * - reference model unit tests
+     - ``make model-test``
+     - 164 passed
+     - run records "Capture bursts at line rate" and "First access after a
+       reset and after a retrain"
+   * - unit testbenches
+     - ``make unit``
+     - link 35, core 15, tracker 62, host 78 and capture 27 passed, 0 failed
+     - link: "First access after a reset and after a retrain". Core and
+       tracker: "Four-state run, both images". Host: "Stream-bridge cases on
+       the RTL". Capture: "SDRAM write data in the pin cells". All on working
+       trees.
+   * - self-checking top-level testbench
+     - ``make tb`` (``tb/top/run.sh --ci``)
+     - 6 passed, 0 failed
+     - run record "SDRAM write data in the pin cells" (working tree with
+       the changes of commit 116a927 and other edits)
+   * - short frames
+     - case ``stalls`` (back to back, upgrade image)
+     - passes
+     - same run
+   * - stalls
+     - case ``stalls`` (idle gaps from one byte to 20 µs)
+     - passes
+     - same run
+   * - errors
+     - cases ``frame_errors``, ``bad_blocks``
+     - both pass
+     - same run
+   * - resets
+     - case ``resets``
+     - passes
+     - same run
+   * - drifting clocks
+     - case ``stalls`` (±200 ppm)
+     - passes
+     - same run
+   * - link retrain and clock loss
+     - cases ``retrain``, ``clock_stop``
+     - both pass
+     - same run
+   * - synthesis of both images
+     - ``make synth``
+     - shipping 37,534 LUT4 and 133 DP16KD, upgrade 40,438 LUT4 and 181
+       DP16KD
+     - run record "Four-state run, both images" (working tree)
+   * - packing of both images
+     - ``make pack``
+     - shipping packs, upgrade not run
+     - commit a130fa7
+   * - pin rules
+     - ``make pins``
+     - 102 pins pass every rule
+     - run record "Planted faults, a flow fault caught by a rule"
+   * - planted faults
+     - ``make mutants``
+     - rows 1, 2 and 4 to 7 caught, row 3 failed on its moved line, rows 8
+       and 9 not recorded
+     - run record "Planted faults, a flow fault caught by a rule", commit
+       c13947a
 
 Single-domain resets
 ~~~~~~~~~~~~~~~~~~~~
 
 Every domain must be reset alone under traffic, and a port of the domain must
-be accessed in the first cycle after the reset ends.
+be accessed in the first cycle after the reset ends. At the pins the host can
+reach a domain no earlier than its first quad-SPI transaction after the reset,
+and a domain's first transfer can come no earlier than the edge that the clocks
+and resets document derives (section First transfer after a reset), because
+every input FIFO of a domain is cleared on both sides by its reset. Register
+accesses in the very first cycle are therefore made by the unit testbenches at
+the unit's own ports.
 
-.. table:: Reset tests
+.. list-table:: Reset tests
+   :header-rows: 1
 
-   ============= ======================================== ======================================== ======================
-   Domain        Reset alone in mid-traffic               Access in the first cycle after the      State (read)
-                                                          release
-   ============= ======================================== ======================================== ======================
-   core          link unit test, core unit test           core unit test ``core_reset`` (register  unit tests pass, top
-                 ``core_reset``, capture unit test        access and a frame start), capture unit  case not known
-                 ``reset_core``, top case ``resets``      test ``reset_core``
-   tracker       core unit test ``tracker_reset``,        tracker case ``reset_mid_traffic``       unit tests pass, top
-                 tracker case ``reset_mid_traffic``, top  (event offered in the first cycle), core case not known
-                 case ``resets``                          unit test (event port)
-   register bus  top case ``resets`` (host unit test      host unit test, first quad-SPI           unit test passes, top
-                 without traffic)                         transaction, top case ``resets``         case not known
-   SDRAM         capture unit tests ``reset_sdram`` and   capture unit test ``reset_sdram``        unit tests pass, top
-                 ``refresh_reset``, top case ``resets``                                            case not known
-   link          link unit test (clock stop, bad-block    link unit test, LINK_STATE read while    unit test passes, top
-                 burst), top cases ``clock_stop`` and     the clock is stopped                     cases not known
-                 ``retrain``
-   reference     ``sim/ecp5/tests/run.sh``                not written                              passes without traffic
-                 (``clocks_tb``), without traffic
-   quad-SPI      host unit test, every transaction cut    host unit test, the next transaction     passes
-                 short at every clock
-   ============= ======================================== ======================================== ======================
+   * - Domain
+     - Reset alone in mid-traffic
+     - First access after the release
+     - Last state
+   * - core
+     - link unit test, core unit test ``core_reset``, capture unit test
+       ``reset_core``, top cases ``resets`` and ``first_access``
+     - core unit test (register access and frame start in the first cycle),
+       capture unit test ``reset_core``, first core word on its derived edge
+       (``first_access``), first quad-SPI transaction (``resets``)
+     - all pass
+   * - tracker
+     - core unit test ``tracker_reset``, tracker case ``reset_mid_traffic``,
+       stream-bridge harness, top cases ``resets`` and ``first_access``
+     - tracker case ``reset_mid_traffic`` (event offered in the first cycle),
+       first events on tracker edge 2,049 (``first_access``), first quad-SPI
+       transaction (``resets``)
+     - all pass
+   * - register bus
+     - top case ``resets``, stream-bridge harness (host unit test without
+       traffic)
+     - host unit test, ID read in the first transaction after ready, 408 ns
+       after the reset ends (``resets``)
+     - all pass
+   * - SDRAM
+     - capture unit tests ``reset_sdram`` and ``refresh_reset``, top cases
+       ``resets`` and ``first_access``
+     - capture unit test ``reset_sdram``, first record on SDRAM edge 20,071
+       with a record waiting (``first_access``), first quad-SPI transaction
+       (``resets``)
+     - all pass
+   * - link
+     - link unit test (clock stop, bad-block burst), top cases ``clock_stop``,
+       ``retrain`` and ``retrain_first_word``
+     - link unit test, the first frame after a retrain (``retrain_first_word``)
+     - all pass
+   * - reference
+     - ``sim/ecp5/tests/run.sh`` (``clocks_tb``), without traffic
+     - not written
+     - 13 passed in Icarus and in Verilator, without traffic
+   * - quad-SPI
+     - host unit test, every transaction cut short at every clock
+     - host unit test, the next transaction
+     - passes
 
-The top-level testbench reaches a domain only through the quad-SPI port. After
-each reset it polls STATUS until the domain's bit clears and accesses the
-domain in the next transaction, and it logs how long after the release that
-access came (commit e56b3b9). The first-cycle accesses are made by the unit
-testbenches at the unit's own ports.
+The unit states are those of the CI table above. The ``first_access`` and
+``retrain_first_word`` states come from the run record "First access after a
+reset and after a retrain", ``resets``, ``clock_stop`` and ``retrain`` from the
+``--ci`` run of the CI table, and the reference row from the run record "System
+PLL reference and the global clocks". Only the shipping image ran the
+top-level reset cases.
 
 Release items
 ~~~~~~~~~~~~~
@@ -364,176 +616,203 @@ Release items
 
    * - Test
      - Where
-     - State
-     - Basis
+     - Last state
+     - Source
    * - full-length Verilator runs at the stated rates
-     - ``tb/top/run.sh --full``, cases ``line_rate_64`` and ``line_rate_jumbo``
-     - pass on the RTL of d0d06a6 (25 of 25 cases)
-     - run
+     - ``make tb-full``, cases ``line_rate_64``, ``line_rate_jumbo`` and their
+       ``_slow_clocks`` versions
+     - the four cases pass, 14.88 Mpps and 1,247 MB/s of frames a port, no
+       drop, shipping image only. ``make tb-full`` over all 33 cases was not
+       run.
+     - run record "Line rate with both link clocks slow" (``rtl/`` of 4072fed)
    * - nextpnr on the committed seed and three others, hold included
-     - ``make full``
-     - every clock met on seeds 1 to 4 for both images (shipping at f74aea4,
-       upgrade at 1555578), no hold violation printed
-     - run
+     - ``make full-pnr``
+     - not met. The four-seed runs (shipping at 4072fed, upgrade at 1555578)
+       met every clock with no hold violation printed, but left ``clk_core``
+       off its global. Since the fix only shipping seed 1 was run, every clock
+       met and every global routed.
+     - run records "Full device, shipping image on the committed floorplan",
+       "Full device, upgrade image, seeds 1 to 4" (both marked in commit
+       43b8e3d) and "SDRAM write data in the pin cells"
    * - every port with its pin and I/O standard
      - ``make pins``, ``flow/pnr.sh``
      - passes
-     - run
+     - run record "Planted faults, a flow fault caught by a rule"
    * - every clock crossing bounded in the routed delays
      - ``flow/crossings.py`` in ``flow/pnr.sh``
-     - passes on all eight runs
-     - run
+     - shipping seed 1 passes (1,665 bundles on 31 clock pairs, least margin
+       1.360 ns). The upgrade runs of 1555578 fail on the histogram edges,
+       now carried by a word handshake (commit c5be27d) that has not been
+       placed and routed.
+     - run records "SDRAM write data in the pin cells" and "Crossing bounds by
+       synchronizer kind"
    * - link interface timing budget
      - design notes, Link timing
-     - written, assumed figures
-     - read
+     - written from the Trellis speed-7 figures, the clock duty-cycle limit not
+       checked against routed figures
+     - commit c13947a
    * - SDRAM interface timing budget
-     - SDRAM interface timing
-     - written, assumed figures
-     - read
+     - SDRAM interface timing, ``flow/io_budget.py``
+     - 14 budgets checked, 0 missed on shipping seed 1, SDRAM and board figures
+       assumed
+     - run record "SDRAM write data in the pin cells"
    * - quad-SPI interface timing budget
-     - none
-     - not written
-     - read
+     - interface document, ``flow/io_budget.py``
+     - every quad-SPI budget passes on seeds 1 to 3 of the changed target
+       (least read setup 1.700 ns, least IO setup 0.412 ns) and on seed 1 of
+       the last run, seed 4 not run. On the older routes of f74aea4 the IO
+       setup at the target missed by 0.129 ns on seed 2, which the record
+       leaves open.
+     - run records "Quad-SPI and SDRAM pin budgets from the routed design" and
+       "SDRAM write data in the pin cells"
    * - 90% line coverage of the RTL
-     - ``tb/release/coverage.sh``
-     - fails at fb188ab (95.7% without ``resets``, which wrote no data), not
-       rerun since ``resets`` was fixed
-     - read
+     - ``make release-coverage``
+     - fails at fb188ab, not run since. ``link_unpack.sv`` is now left out of
+       the measure.
+     - run record "Release checks, first runs", commit a8d7f9f
    * - smoke test on the synthesized netlist
-     - ``tb/release/netlist_smoke.sh``
-     - 8 passed, 0 failed at fb188ab
-     - read
+     - ``make release-netlist``
+     - 8 passed, 0 failed at fb188ab, not run since
+     - run record "Release checks, first runs"
    * - four-state Icarus run, no unknown control output after reset
-     - ``tb/release/four_state.sh``, capture unit test ``unknowns``
-     - fails (RTL not accepted by Icarus), capture path passes
-     - read
+     - ``make release-four-state``
+     - 7 passed, 0 failed for each image
+     - run records "Four-state run, both images" and "SDRAM write data in the
+       pin cells"
    * - bitstream packs
      - ``flow/pnr.sh`` (ecppack)
-     - passes on all eight runs
-     - run
+     - packs on every recorded run
+     - run records above
 
-The place-and-route, crossing and bitstream states come from the run records
-"Full device, shipping image, seeds 1 to 4" and "Full device, upgrade image,
-seeds 1 to 4". The two images were placed with floorplans that differ in the
-top band. Hold is an absence check: nextpnr prints only violations. The
-release-check states come from the run record "Release checks, first runs".
+Hold is an absence check, because nextpnr prints only violations. No run of
+``make full`` is recorded.
 
 Design review rows
 ~~~~~~~~~~~~~~~~~~
 
 Each row of the design review names the test that covers it. Every named case
-exists in ``tests/cases/`` at a130fa7 (read). The states are read from the
-records named above.
+exists in ``tests/cases/``.
 
-.. table:: Design review coverage
+.. list-table:: Design review coverage
+   :header-rows: 1
 
-   ==== ============================================ ============================== ============================
-   Row  Covered by                                   Exists                         State
-   ==== ============================================ ============================== ============================
-   R1   top case ``clock_stop``                      yes                            did not match at fb188ab
-   R2   top case ``min_frames``                      yes                            matched at fb188ab
-   R3   top case ``frame_errors`` (padding after the yes                            passes (41f1632)
-        checksum)
-   R4   model unit tests, top case ``swaps``         yes                            both pass (model at a130fa7,
-                                                                                    ``swaps`` at fb188ab)
-   R5   top case ``bad_blocks``                      yes                            did not match at fb188ab
-   R6   host unit test, first status and ID reads of yes                            host test passes, ``smoke``
-        every top-level case                                                        reads ID 54504131 first
-   R7   host unit test                               yes                            passes
-   R8   model unit tests, tracker unit test          yes                            passes
-   R9   tracker unit test                            yes                            passes
-                                                     (``clear_all_under_traffic``)
-   R10  link timing budget                           design notes, Link timing      written, assumed figures
-   R11  SDRAM timing budget, routed crossing report  yes, run record "Place and     passes on seeds 1 and 2
-                                                     route with the trackers"
-   R12  first full-device run                        run record "Skeleton place and passes
-                                                     route"
-   S1   model unit tests, tracker unit test, top     yes                            model and tracker pass,
-        case ``loss``                                                               ``loss`` matched at fb188ab
-   S2   link unit test, top case ``quiet_line``      yes                            both pass (``quiet_line`` at
-                                                                                    fb188ab)
-   S3   model unit tests, top case ``bad_signature`` yes                            model passes,
-                                                                                    ``bad_signature`` did not
-                                                                                    match at fb188ab
-   S4   model unit tests, top case ``loss`` (port B) yes                            model passes, ``loss``
-                                                                                    matched at fb188ab
-   S5   capture ring model, capture unit test        yes                            passes
-   S6   link unit test, top case ``mixed_sizes``     yes                            both pass (``mixed_sizes``
-                                                                                    at fb188ab)
-   ==== ============================================ ============================== ============================
+   * - Row
+     - Covered by
+     - Last state
+   * - R1
+     - top case ``clock_stop``
+     - passes (``--ci`` of the CI table)
+   * - R2
+     - top case ``min_frames``
+     - passed at d0d06a6, not run since
+   * - R3
+     - top case ``frame_errors`` (padding after the checksum)
+     - passes (``--ci`` of the CI table)
+   * - R4
+     - model unit tests, top case ``swaps``
+     - model passes (164), ``swaps`` passed at d0d06a6
+   * - R5
+     - top case ``bad_blocks``
+     - passes (``--ci`` of the CI table)
+   * - R6
+     - host unit test, first status and ID reads of every top-level case
+     - host test passes (78), ``resets`` reads the ID 408 ns after the reset
+       ends
+   * - R7
+     - host unit test
+     - passes (78)
+   * - R8
+     - model unit tests, tracker unit test
+     - passes (62)
+   * - R9
+     - tracker unit test (``clear_all_under_traffic``)
+     - passes (62)
+   * - R10
+     - link timing budget in the design notes
+     - written from the Trellis figures, duty cycle not checked against routed
+       figures (commit c13947a)
+   * - R11
+     - ``flow/io_budget.py`` on every full-device run, SDRAM interface timing
+     - read capture in the DQ I/O cells on ``clk_sdram``, no crossing left,
+       budget passes on shipping seed 1 (run record "SDRAM write data in the
+       pin cells")
+   * - R12
+     - first full-device run
+     - passes (run record "Skeleton place and route, shipping image, seed 1")
+   * - S1
+     - model unit tests, tracker unit test, top case ``loss``
+     - model and tracker pass, ``loss`` passed at d0d06a6
+   * - S2
+     - link unit test, top case ``quiet_line``
+     - link passes (35), ``quiet_line`` passed at d0d06a6
+   * - S3
+     - model unit tests, top case ``bad_signature``
+     - model passes, ``bad_signature`` passed at d0d06a6
+   * - S4
+     - model unit tests, top case ``loss`` (port B)
+     - model passes, ``loss`` passed at d0d06a6
+   * - S5
+     - capture ring model, capture unit test
+     - passes (27)
+   * - S6
+     - link unit test, top case ``mixed_sizes``
+     - link passes (35), ``mixed_sizes`` passed at d0d06a6
+
+The d0d06a6 states are those of the ``--full`` run in ``tb/top/README.md``
+(25 of 25). The unit figures are those of the CI table.
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each counterexample of the Murphi models is a case. The tracker pipeline's
 cases run in the tracker unit testbench and the capture ring's in the capture
-unit testbench. The cases of the stream bridge carry a ``disturb`` key for a
-reset in flight, which no testbench applies yet.
+unit testbench. The four stream-bridge cases carry a ``disturb`` key for a
+reset in flight, which the stream-bridge harness of the host unit testbench
+applies to the RTL (models guide, Test case formats).
 
-.. table:: Counterexample cases
+.. list-table:: Counterexample cases
+   :header-rows: 1
 
-   ============================================ ============================== ========================
-   Case                                         Run by                         State (read)
-   ============================================ ============================== ========================
-   ``tracker/same_stream_stall``                tracker unit test              passes
-   ``tracker/sweep_starved``                    tracker unit test              passes
-   ``tracker/forward_history``                  tracker unit test              passes
-   ``tracker/clear_after_event``                tracker unit test              passes
-   ``tracker/reread_after_stall``               tracker unit test              passes
-   ``tracker/forward_second_history``           tracker unit test              passes
-   ``tracker/reread_in_read_stage``             tracker unit test              passes
-   ``tracker/late_counters_from_write``         tracker unit test              passes
-   ``tracker/clear_all_waits_for_sweep``        tracker unit test              passes
-   ``tracker/stale_ack_after_reset``            reference model only           not written for the RTL
-   ``tracker/request_after_reset_seen_late``    reference model only           not written for the RTL
-   ``tracker/request_not_replayed_after_reset`` reference model only           not written for the RTL
-   ``tracker/register_bus_reset_mid_request``   reference model only           not written for the RTL
-   ``capture/overwrite_counts``                 capture unit test              passes
-   ``capture/overwrite_during_prefetch``        capture unit test              passes
-   ``capture/partial_read_keeps_record``        capture unit test              passes
-   ``capture/read_at_once_after_release``       capture unit test              passes
-   ``capture/read_while_written``               capture unit test              passes
-   ``capture/reads_back_to_back``               capture unit test              passes
-   ``capture/release_after_partial_read``       capture unit test              passes
-   ``capture/release_with_no_record``           capture unit test              passes
-   ``capture/stop_mode_drops``                  capture unit test              passes
-   ============================================ ============================== ========================
+   * - Case
+     - Run by
+     - Last state
+   * - ``tracker/same_stream_stall``, ``tracker/sweep_starved``,
+       ``tracker/forward_history``, ``tracker/clear_after_event``,
+       ``tracker/reread_after_stall``, ``tracker/forward_second_history``,
+       ``tracker/reread_in_read_stage``, ``tracker/late_counters_from_write``,
+       ``tracker/clear_all_waits_for_sweep``
+     - tracker unit test
+     - pass
+   * - ``tracker/stale_ack_after_reset``,
+       ``tracker/request_after_reset_seen_late``,
+       ``tracker/request_not_replayed_after_reset``,
+       ``tracker/register_bus_reset_mid_request``
+     - host unit test (stream-bridge harness)
+     - pass, 248 trials an image
+   * - ``capture/overwrite_counts``, ``capture/overwrite_during_prefetch``,
+       ``capture/partial_read_keeps_record``,
+       ``capture/read_at_once_after_release``, ``capture/read_while_written``,
+       ``capture/reads_back_to_back``, ``capture/release_after_partial_read``,
+       ``capture/release_with_no_record``, ``capture/stop_mode_drops``
+     - capture unit test
+     - pass
 
-The tracker states are those of the unit test's 62 passes (commit f0dc9c7),
-and the capture states those of its 25 passes (commit 949e43c). The reference
-model runs the four stream-bridge cases and ignores their reset keys, so they
-pass there without the reset they describe. The host unit test has its own
-tests of a tracker and a register-bus reset during a stream operation, which
-pass, but they are not these cases.
-
-Runs for this document
-----------------------
-
-These checks were run at commit a130fa7, whose ``rtl/`` is that of cb06293, on
-a machine shared with other runs (load average 9 to 15 on 15 cores). Synthesis
-and packing ran on a clean export of the commit (``git archive``).
-
-.. table:: Runs at commit a130fa7
-
-   =================================================== ==============================================
-   Check                                               Result
-   =================================================== ==============================================
-   ``make docs``                                       passes
-   ``make lint``                                       passes, no warning
-   ``make model-test``                                 144 passed in 41 s
-   ``make pins``                                       102 pins pass every rule
-   ``model/murphi/run.sh`` on ``tracker_pipeline.m``   pass, 6,551,742 states in 100 s
-   ``flow/synth.sh shipping``                          passes, 37,944 LUT4 and 133 DP16KD
-   ``flow/pack.sh shipping``                           packs, 55,388 TRELLIS_COMB
-   =================================================== ==============================================
+The tracker states are those of its 62 passes, the capture states those of its
+27 passes and the stream-bridge states those of the run record "Stream-bridge
+cases on the RTL" (``rtl/`` of 4072fed). Two of the harness's points are not
+reached on this RTL. The tracker never takes the request in
+``request_after_reset_seen_late``, and the exact point of
+``stale_ack_after_reset`` lies beyond the design's timeout. The record also
+shows that the cases' expectations alone catch none of the model's variants,
+so the harness's handshake checks carry these cases.
 
 Not run
 -------
 
-The unit testbenches, ``make tb``, ``tb/top/run.sh --full``, ``make mutants``,
-the release checks, the upgrade image's synthesis and packing, and
-``make full`` were not run for this document, so their states are read from the
-run records and commits named above. ``make model`` was run for the tracker
-pipeline only, and the other two models' figures are those of their run
-records. ``make test`` as a whole was not run.
+No simulation, synthesis or place and route was run for this revision of the
+document, and its states are read from the run records and commits named
+above. Since those runs, the following have not been run: ``make full`` and
+``make full-pnr`` on either image, ``make tb-full`` over all 33 cases,
+``make release-coverage`` and ``make release-netlist``, ``make mutants`` on the
+present table, ``make pack`` for the upgrade image, and the upgrade image in
+any top-level case other than ``stalls`` and ``histogram``.

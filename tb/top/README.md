@@ -6,6 +6,11 @@ capture and register that it reads with the Python reference model in
 `model/tpa`. The model is written from the specification and the interface
 document alone.
 
+The host runs SCK at 62.5 MHz in mode 0. It drives each nibble it sends on
+the falling edge of SCK, and it samples each read nibble at the falling edge
+that ends the nibble's clock, one period after the target changed it, which is
+the read sample point of the interface document.
+
 ## Running
 
 ```
@@ -40,9 +45,10 @@ SDRAM domains alone under traffic, a stopped link clock, a host retrain of the
 other link, and link clocks drifting by ±200 ppm. Every CI case trains its links
 for 400 µs and then carries between a few dozen and about two thousand frames
 per port. The release cases
-`line_rate_64` (5,000 frames of 64 bytes per port at 14.88 Mpps) and
-`line_rate_jumbo` (9,600-byte frames back to back at line rate) run only with
-`--full`. The model prints the frame rate of every long group when it generates
+`line_rate_64` (5,000 frames of 64 bytes per port at 14.88 Mpps),
+`line_rate_jumbo` (9,600-byte frames back to back at line rate) and their
+`_slow_clocks` versions run only with `--full` or by name, like every other
+case outside the CI set. The model prints the frame rate of every long group when it generates
 a case, so the rate that a run carried is in its `gen.log`.
 
 The simulation runs at 2 to 2.5 µs of simulated time per second with six at a
@@ -71,7 +77,7 @@ on a missing or unreadable file.
 | File | Contents |
 | --- | --- |
 | `link_a.txt`, `link_b.txt` | one line per 85.714 MHz word, 18 lane words in hex, lane 0 first, bit 0 sent first |
-| `link_a.json`, `link_b.json` | word count, drift in ppm, whole-bit skew per lane, sub-bit skew in ps, clock stops (`word`, `words`) |
+| `link_a.json`, `link_b.json` | word count, drift in ppm, constant clock offset in ppm, whole-bit skew per lane, sub-bit skew of every lane in ps, clock stops (`word`, `words`) |
 | `script.txt` | host commands in order, with the link A word at which each step starts |
 | `expected.json` | reads, counters, link registers, records as the 32 record buffer words, captures as 160-byte hex strings, ring registers and capture configuration |
 
@@ -128,8 +134,11 @@ that any frame or operation touched, and every capture.
 | `seed` | seed of the random choices |
 | `train_us` | idle time before the first frame |
 | `drift_ppm` | per port, amplitude of the link clock's triangular drift |
+| `clock_ppm` | per port, constant offset of the link clock from 600 Mb/s in whole ppm (−1000 to 1000), refused together with a capture `rate` |
+| `line_ppm` | per port, how many ppm faster than 10 Gb/s the line delivers its bytes |
 | `skew_bits` | per port, 18 whole-bit lane delays from 0 to 20, or `random` (default) |
-| `sub_bit_skew_ps` | largest random extra delay of a lane, 300 ps unless given |
+| `sub_bit_skew_ps` | per port, the largest random extra delay of a lane (300 ps unless given), or a list of 18 lane delays below one bit |
+| `link_down` | list of ports whose link must fail to train (see Links that must not train) |
 | `link_seq` | per port, link frame sequence number of the first frame |
 | `capture` | `mask` per port (class names), `rate` per port (records per second), `overwrite` |
 | `edges` | per port, the seven histogram edges in ns |
@@ -166,7 +175,9 @@ Host operations are `snapshot` and `read_clear` (with `port` and `stream`),
 CAPTURE_CTRL, RATE_A and RATE_B), `rate` (with `port` and `value`, writes RATE_A
 or RATE_B), `read` (with `address` and `expect`), `ring` (reads RING_COUNT,
 RING_DROPS and RING_OVERWRITES), `ring_load` (with `write` and `stale`) and
-`ring_skip` (see Ring deposits), `release` (reads the status byte until a record
+`ring_skip` (see Ring deposits), `link_state` (with `port`, reads
+LINK_STATE), `link_retrains` (with `port`, reads RETRAINS of a link named in
+`link_down`), `release` (reads the status byte until a record
 is available, at most 20 times, then writes CAPTURE_RELEASE), `irq` (reads
 IRQ_STATUS bit 0 and samples IRQ_N), `irq_enable` (with `value`) and `irq_clear`
 (writes 1 to IRQ_STATUS bit 0), each with an optional `label`. Rate writes must
@@ -310,6 +321,36 @@ the rate limiter that its outcome depends on timing the model does not know
 (2 µs around the configuration write, 0.5 µs around the frame). Space captured
 frames, or keep each burst within the 8 records of a full bucket.
 
+### Links that must not train
+
+A port named in `link_down` carries no frame, and its front end stops 10 µs
+before the first frame is due, because the testbench waits for both links
+until the first link file ends and must find the other link up by then. The
+model then expects that link down when the first frame is due, LINK_STATE
+below the up state (5) with epoch 0 and RETRAINS of at least 1. LINK_STATE of
+the other link must read up with its epoch. The reads are made in the final
+step, so no host step waits on the failing link.
+
+## Buffer monitors
+
+`tb/top/tb_monitors.sv` is bound into every `async_fifo`, `capture_fifo` and
+`link_rx` of the design and prints its figures in `sim.log`. A FIFO's fill is
+the difference of its binary pointers, sampled on both clocks while neither
+side is clearing. The monitor prints the fill and the fill as the writer sees
+it, against the read pointer that the write side has synchronized, which is
+what the full flag compares and so decides a drop.
+
+```
+tb_monitors: tb_top.dut.link_a.core.fifo.high_water high water 4 of 16 entries, 6 as the writer sees it, 0 writes while full
+tb_monitors: tb_top.dut.link_b.core.rx.high_water lane skew 4 words at 176319000, training restarts
+```
+
+The lane deskew has no FIFO. Each lane passes a delay line of 3 words whose tap
+is set at training, so its high water is the largest tap in use, and the
+monitor also prints every lane skew judgement of the training sequence. The
+monitors only report. A case fails on a drop through the counters that the
+model compares, not through a monitor line.
+
 ## Results
 
 The last runs took the RTL, the models under `sim/` and the testbench from
@@ -345,19 +386,28 @@ passed 25 of 25.
 | stalls | passed | passed | 174 |
 | swaps |  | passed | 166 |
 
-Four cases were added later. None is in the `--ci` set. The ring cases were
-run on the RTL and `sim/` of commit 4072fed (`RTL_FROM=HEAD`) and pass
-(`runs/tb-ring-end.md`). The first-access cases were run with the rulings of
-`runs/tb-first-access.md` on the working tree's `rtl/` and `sim/`, which held
-uncommitted edits of other units, and pass. With the same testbench the
-`--ci` run (`JOBS=2`) passed 6 of 6.
+Later cases were run on their own, each on the RTL named in its run record,
+and have not yet been run together in one `--full` run. None is in the `--ci`
+set.
 
-| Case | Result | Time (s) |
-| --- | --- | --- |
-| first_access | passed: first core word on the edge that its write gives, first events on tracker edge 2,049, first record on SDRAM edge 20,071 | 266 |
-| retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 |
-| ring_end_overwrite | passed | 170 |
-| ring_end_stop | passed | 183 |
+| Case | Result | Time (s) | Run record |
+| --- | --- | --- | --- |
+| capture_burst | passed, 16 of 16 records a port, 0 FIFO drops | 287 | `runs/capture-burst.md` |
+| first_access | passed: first core word on the edge that its write gives, first events on tracker edge 2,049, first record on SDRAM edge 20,071 | 266 | `runs/tb-first-access.md` |
+| lane_skew (now 19.1 UI) | passed, skew seen 3 and 2 words | 164 | `runs/lane-skew-limit.md` |
+| lane_skew_beyond | passed, link B refused at 4 words and left down | 140 | `runs/lane-skew-limit.md` |
+| line_rate_64_slow_clocks | passed, 14.8824 Mpps a port, core-clock FIFO 6 of 16 as the writer sees it | 306 | `runs/line-rate-slow-clocks.md` |
+| line_rate_jumbo_slow_clocks | passed, 1,247.5 MB/s of frames a port, core-clock FIFO 6 of 16 | 508 | `runs/line-rate-slow-clocks.md` |
+| retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 | `runs/tb-first-access.md` |
+| ring_end_overwrite | passed, RING_COUNT 196,610 and 4 overwrites | 170 | `runs/tb-ring-end.md` |
+| ring_end_stop | passed, RING_COUNT 196,610 and 4 drops | 183 | `runs/tb-ring-end.md` |
+
+The ring, lane skew and line-rate cases took `rtl/` and `sim/` of commit
+4072fed. `capture_burst` and the first-access cases ran on the working tree of
+their time, which held uncommitted edits of other units. Each of these records
+also has a run of the `--ci` set with its testbench, and every one passed 6 of
+6. The last, at commit 116a927 (`runs/sdram-phy.md`), also passed
+`capture_rate`, `ring_stop`, `ring_overwrite` and `capture_burst`.
 
 The register-bus reset passed once the quad-SPI target held the status byte's
 ready bit clear after a CONTROL write that resets the register bus, until the
