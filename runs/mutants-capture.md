@@ -18,7 +18,9 @@ passed with it planted, twice:
 The arbitration rule was then written into the specification (section Ring: a
 waiting write and copy take turns) and the capture unit testbench was given a
 monitor that fails any contested decision that does not alternate. Row 8 was
-still missed, and the monitor counted no contested decision that followed a
+still missed, planted by hand in an export of commit c6fb9db and run with
+`bash tb/unit/capture/run.sh` (27 passed, 0 failed). The monitor's count of
+contested decisions was not printed, so it is not known whether any followed a
 copy. Such a decision needs both prefetch buffers freed within one 0.42 us copy
 while a write waits, and the host frees at most one buffer per quad-SPI
 transaction, which takes longer. Row 8 is therefore retired as judged
