@@ -24,30 +24,15 @@ module tpa_top #(
   output wire        qspi_irq_n
 );
 
+  localparam bit NETLIST_UPGRADE = `ifdef UPGRADE_IMAGE 1'b1 `else 1'b0 `endif;
+
   tpa_netlist netlist (.*);
 
-  // The netlist is the shipping image
+  // Stop when the testbench asks for the other image than the one synthesized
   initial begin
-    if (UPGRADE) begin
-      $display("netlist_top: the netlist is the shipping image, the testbench asks for the upgrade");
-      $finish;
-    end
+    if (UPGRADE != NETLIST_UPGRADE)
+      $fatal(1, "netlist_top: the netlist is the %s image, the testbench asks for the %s image",
+             NETLIST_UPGRADE ? "upgrade" : "shipping", UPGRADE ? "upgrade" : "shipping");
   end
-
-  // The testbench logs transfers in the first cycle after each domain reset
-  // from these nets. Synthesis keeps none of them, so they are held idle here
-  // and those log lines stay empty. The model comparison does not read them.
-  logic               rst_core = 1'b1;
-  logic               clk_core = 1'b0;
-  logic               rst_track = 1'b1;
-  logic               clk_track = 1'b0;
-  logic               rst_sdram = 1'b1;
-  logic               clk_sdram = 1'b0;
-  tpa_pkg::core_word_t core_word_a = '0;
-  tpa_pkg::core_word_t core_word_b = '0;
-  logic               event_valid_a = 1'b0;
-  logic               event_valid_b = 1'b0;
-  logic               rec_ready_a = 1'b0;
-  logic               rec_ready_b = 1'b0;
 
 endmodule

@@ -393,6 +393,8 @@ module tb_top;
     return bit_index < 90 ? 0 : 1 + (bit_index - 90) / 126;
   endfunction
 
+`ifndef NETLIST
+  // Probes into the link cores, which the netlist does not keep
   function automatic logic [31:0] lost_now(input int port);
     return port ? dut.link_b.core.lost_frames : dut.link_a.core.lost_frames;
   endfunction
@@ -486,6 +488,7 @@ module tb_top;
   always @(posedge dut.link_b.clk_link)
     watch_first_word(1, dut.link_b.core.rx.plain_index, dut.link_b.core.rx.plain, dut.link_b.core.rx.state,
                      dut.link_b.core.rx.global_index);
+`endif
 
   // Capture ring deposits
   //
@@ -502,6 +505,7 @@ module tb_top;
   string deposit_entries [$];
   int    deposit_write_slot;
 
+`ifndef NETLIST
   function automatic int write_slot_now();
     return int'(dut.capture_sdram.memctl.write_row) * RING_ROW_SLOTS + int'(dut.capture_sdram.memctl.write_pos);
   endfunction
@@ -574,6 +578,16 @@ module tb_top;
     end
     deposit_entries.push_back($sformatf("\"%s\": \"%s\"", label, outcome));
   endtask
+`else
+  // Stop on a ring deposit, which writes the SDRAM controller's pointers
+  task automatic ring_load(input string label, input int write_slot, input int stale);
+    $fatal(1, "tb_top: ring_load %s needs the SDRAM controller's ring pointers, which the netlist does not keep", label);
+  endtask
+
+  task automatic ring_skip(input string label);
+    $fatal(1, "tb_top: ring_skip %s needs the SDRAM controller's ring pointers, which the netlist does not keep", label);
+  endtask
+`endif
 
   task automatic write_config();
     write_register(ADDR_CAPTURE_CTRL, capture_config[0]);
@@ -592,6 +606,7 @@ module tb_top;
   realtime reset_end [string];
   string   access_entries [$];
 
+`ifndef NETLIST
   always @(posedge dut.rst_core) reset_start["core"] = $realtime;
   always @(negedge dut.rst_core) reset_end["core"] = $realtime;
   always @(posedge dut.rst_track) reset_start["tracker"] = $realtime;
@@ -602,6 +617,7 @@ module tb_top;
   always @(negedge dut.host.rst_bus) reset_end["regbus"] = $realtime;
   always @(posedge dut.link_up_a) reset_end["retrain_a"] = $realtime;
   always @(posedge dut.link_up_b) reset_end["retrain_b"] = $realtime;
+`endif
 
   // Log how long after the end of a reset the first access reached the target
   task automatic note_access(input string domain, input string access, input real period_ns);
@@ -863,6 +879,11 @@ module tb_top;
       int fields;
       fields = $sscanf(line, "%s", command);
       if (fields < 1) continue;
+`ifdef NETLIST
+      // Stop on a command that times a reset or a retrain from internal nets
+      if (command == "reset" || command == "first_word")
+        $fatal(1, "tb_top: %s needs the domain resets and link cores, which the netlist does not keep", command);
+`endif
 
       if (command == "config") begin
         int word;
@@ -1039,6 +1060,7 @@ module tb_top;
     return 0;
   endfunction
 
+`ifndef NETLIST
   // Follow one port's core-clock FIFO through its clear to the first core word
   task automatic judge_core_port(input int port);
     realtime core_times [$];
@@ -1222,6 +1244,7 @@ module tb_top;
     $display("tb_top: first capture record after the SDRAM reset: %s", verdict);
     if (armed) first_cycle_entries.push_back($sformatf("\"%s\": \"%s\"", first_cycle_key("sdram"), verdict));
   end
+`endif
 
   // SDRAM command trace, on request
   int sdram_trace;

@@ -9,7 +9,7 @@ report, a crash or a time-out counts as a failure. Outputs go to
 | Script | Checks | Target |
 | --- | --- | --- |
 | `coverage.sh [CASE.yaml...]` | line coverage of `rtl/**/*.sv` by the top-level cases | 90% of the RTL lines |
-| `netlist_smoke.sh [CASE.yaml]` | the smoke case on the synthesized shipping netlist | the case passes and reads the same as on the RTL |
+| `netlist_smoke.sh [CASE.yaml...]` | a smoke case on the synthesized netlist of each image | each case matches the model on the netlist and the RTL, and the host reads the same from both |
 | `four_state.sh` | control outputs of `tpa_top` in a four-state Icarus run | no X or Z on a control output after the resets |
 
 Set `RTL_FROM=<commit>` to take `rtl/`, `sim/` and `flow/` from a commit
@@ -46,41 +46,72 @@ is excluded. Note the following about the count:
 
 ## Netlist smoke test
 
-`netlist_smoke.sh` synthesizes the shipping image with `flow/synth.sh`
-(output in `build/release/netlist/synth/`), writes the netlist as Verilog with
-`read_json` and `write_verilog -noattr`, and builds the top-level testbench on
-it with Verilator. The netlist module is renamed `tpa_netlist`, and
-`netlist_top.sv` stands in for `tpa_top` around it. The cells are simulated
-with these models:
+`netlist_smoke.sh` runs a short case on the synthesized netlist of each image:
+`tests/cases/smoke.yaml` on the shipping image and
+`tests/cases/smoke_upgrade.yaml` on the upgrade image. Set `IMAGES` to run one
+of them, or name case files to run those instead, at most one per image (the
+case's `image` key decides which). The two images run side by side, each in
+`<OUT>/<image>/`, and share `JOBS` jobs (3 unless set), the first image taking
+the larger share. With one image it takes them all.
+
+The working tree's `rtl/`, `sim/` and `flow/` are copied to `<OUT>/source/`
+first (or exported from `RTL_FROM`), so that the netlist and the RTL build read
+the same files even while the tree is being edited. For each image the script
+synthesizes with `flow/synth.sh` from that copy, writes the netlist as Verilog
+with `read_json` and `write_verilog -noattr`, and builds the top-level
+testbench on it with Verilator. The netlist module is renamed `tpa_netlist`,
+and `netlist_top.sv` stands in for `tpa_top` around it. The wrapper stops the
+run when the testbench asks for the other image. The cells are simulated with
+these models:
 
 | Cells | Model |
 | --- | --- |
 | LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys's `ecp5/cells_sim.v`, read from `yosys-config --datdir` |
 | `$_TBUF_` (tristate pins) | Yosys's `simcells.v`, from the same place |
 | DP16KD | `tb/release/DP16KD.v` |
-| EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDR71B, IDDRX1F, ODDRX1F | `sim/ecp5/` |
+| TRELLIS_IO | `tb/release/TRELLIS_IO.v` |
+| EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DELAYF, IDDR71B, IDDRX1F, ODDRX1F | `sim/ecp5/` |
+
+`synth_ecp5` maps the SDRAM data pins' BB and OFS1P3BX cells to TRELLIS_IO
+(`DIR` BIDIR) and TRELLIS_FF (`REGSET` SET, asynchronous), so the netlist
+holds neither and their models in `sim/ecp5/` are used by the RTL build only.
+Yosys's TRELLIS_IO model compares `T` with `1'bz` to pull an undriven `T` low,
+and Verilator refuses it as a tristate port, so the project's model leaves that
+comparison out. Synthesis always drives `T`. Both project models are read
+ahead of `cells_sim.v`, because Verilator keeps the first of two modules of one
+name.
 
 Yosys ships DP16KD as an empty black box, so the project has its own model.
 It covers the settings that synthesis uses (widths 1 to 18 on each port, or 36
 written on port A and read on port B, no output register) and stops the
 simulation on any other. The script first runs `dp16kd_tb.sv`, which checks
-the model's 9-bit and 36-bit settings, the two that the shipping netlist
-uses, against a reference array over 20,000 random writes and reads. The script also fails when the netlist holds a cell
-type that none of the files defines.
+the model's 9-bit and 36-bit settings, the only two that either image's
+netlist uses, against a reference array over 20,000 random writes and reads.
+The script also fails when a netlist holds a cell type that none of the files
+defines.
 
-The case defaults to `tests/cases/smoke.yaml`, which trains both links for
-250 µs with no lane skew, sends one frame on port A and then reads the ID, the
-link registers, the counters and the frame's stream record. The script checks
-the result against the reference model, then builds the same testbench on the
-RTL with the options of `tb/top/run.sh`, runs the case again and checks that
-the host read the same values from both. Both builds use one copy of
-`tb/top/tb_top.sv` and `tb/top/tb_link.sv`, taken from the `RTL_FROM` commit
-when it is set, so that an edit to the testbench during the run cannot make
-them differ.
-It prints the time of each step, so that you can see what the netlist costs.
-Because the netlist keeps none of the internal nets from which `tb_top` logs
-the first cycle after each domain reset, the wrapper holds those nets idle and
-that log stays empty. The model comparison does not read it.
+The netlist build sets `NETLIST`, which leaves out every part of `tb_top.sv`
+that reads or writes nets inside `tpa_top`: the first-frame check after a
+retrain, the capture ring deposits, the reset edges of the domains and the
+first-cycle log after each reset. A case that needs them cannot run on the
+netlist. The script fails before synthesis when the case's script holds a
+`reset`, `first_word`, `ring_load` or `ring_skip` command, and the netlist
+testbench stops with `$fatal` on any of them. `smoke.yaml` trains both links
+for 250 µs with no lane skew, sends one frame on port A and then reads the ID,
+the link registers, the counters and the frame's stream record.
+`smoke_upgrade.yaml` does the same on the upgrade image with histogram edges
+written on both ports and 8 frames on port A and 4 on port B spread over the
+bins.
+
+Each case is checked against the reference model on the netlist. The same
+testbench is then built on the RTL with the options of `tb/top/run.sh`
+(including `tb_monitors.sv`), the case is run again and checked against the
+model, and the host's reads from both runs must be equal, apart from the
+first-cycle log. When an image has two or more jobs, the RTL build and run go
+beside the netlist run. Both builds use one copy of `tb/top/tb_top.sv`,
+`tb/top/tb_link.sv` and `tb/top/tb_monitors.sv`, taken from the `RTL_FROM`
+commit when it is set. The script prints the time of each step, so that you
+can see what the netlist costs.
 
 ## Four-state run
 
