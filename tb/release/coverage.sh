@@ -55,7 +55,9 @@ build_image() {
   fi
 }
 
-# Files left out of the measure are named, never dropped silently
+# Files left out of the measure are named, never dropped silently. Verilator
+# 5.046 stops with an internal fault when it instruments link_unpack.sv for
+# line coverage, so coverage_off.vlt leaves that file out.
 sed -nE 's/^coverage_off -file "\*?([^"]*)".*/\1/p' tb/release/coverage_off.vlt | while read -r file; do
   echo "coverage: NOT MEASURED $file (tb/release/coverage_off.vlt)"
 done
