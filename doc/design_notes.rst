@@ -252,6 +252,7 @@ release run. The counts cover the instance ``core_a.locator`` or
 LUT4s carry no source attribute after synthesis and are given to an instance
 by their names, so a few cells at the locator's boundary may be counted one
 level out.
+
 Second signature version
 ------------------------
 
