@@ -131,7 +131,9 @@ module link_unpack (
   // lanes past the end of a frame that started at a header lane
   function automatic logic [15:0] lanes_beyond(input logic [3:0] lane, input logic [3:0] low_length);
     logic [15:0] mask;
-    for (int j = 0; j < 16; j++) mask[j] = j >= lane && at_most(4'(j - lane), low_length);
+    // Keep this and bitwise. Verilator 5.046 crashes in its life pass under
+    // --coverage-line when the right side of a && here calls at_most.
+    for (int j = 0; j < 16; j++) mask[j] = (j >= lane) & at_most(4'(j - lane), low_length);
     return mask;
   endfunction
 

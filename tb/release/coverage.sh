@@ -55,9 +55,8 @@ build_image() {
   fi
 }
 
-# Files left out of the measure are named, never dropped silently. Verilator
-# 5.046 stops with an internal fault when it instruments link_unpack.sv for
-# line coverage, so coverage_off.vlt leaves that file out.
+# Files left out of the measure (coverage_off.vlt) are named, never dropped
+# silently
 sed -nE 's/^coverage_off -file "\*?([^"]*)".*/\1/p' tb/release/coverage_off.vlt | while read -r file; do
   echo "coverage: NOT MEASURED $file (tb/release/coverage_off.vlt)"
 done

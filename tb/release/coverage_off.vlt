@@ -1,2 +1,1 @@
 `verilator_config
-coverage_off -file "*rtl/link/link_unpack.sv"
