@@ -308,6 +308,23 @@ version gather through the one-hot select, about 11, the split, and the five
 extra bits through the later locator stages) and about 35 flip-flops, against
 the baseline of section Locator baseline.
 
+The release 1.1 netlists (commit 2d9f653, counted by ``flow/hier_size.py`` as
+the baseline was) give the locator's growth per port.
+
+.. table:: Locator size per port, release 1.1 against release 1.0
+
+   ========= ====== ============== ===== ============== ===============
+   Image     Port   LUT4           CCU2C FF             Growth in LUT4
+   ========= ====== ============== ===== ============== ===============
+   shipping  A      1,653 (1,630)  315   3,538 (3,515)  23, 1.4%
+   shipping  B      1,638 (1,630)  315   3,538 (3,515)  8, 0.5%
+   upgrade   A      1,644 (1,633)  315   3,538 (3,515)  11, 0.7%
+   upgrade   B      1,651 (1,628)  315   3,538 (3,515)  23, 1.4%
+   ========= ====== ============== ===== ============== ===============
+
+The flip-flops grow by 23 per port (0.7%) and the carries not at all, so every
+figure stays far inside the tenth that the change may take.
+
 The latency sum of a record wraps modulo 2^56, as every counter does. At the
 largest version 2 latency, 2^32 − 2 ns, it holds 2^24 frames, 1.13 s of one
 stream at 14.88 Mpps, against 2.26 s at the version 1 limit, so a host that
