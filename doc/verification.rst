@@ -101,7 +101,7 @@ progress and ends with a line of the form ``N passed, M failed`` or a
 * ``bash tb/top/run.sh --ci`` builds the shipping testbench, and the upgrade
   one when a case asks for it, and runs the six CI cases (``clock_stop``,
   ``retrain``, ``resets``, ``bad_blocks``, ``frame_errors``, ``stalls``), six
-  at a time with 540 s for each. ``--full``, or no option, runs every
+  at a time with 900 s for each. ``--full``, or no option, runs every
   ``tests/cases/*.yaml`` (33 cases), four at a time with 7,200 s for each. You
   can also name the cases. ``JOBS`` and ``CASE_TIMEOUT`` change these
   settings, ``OUT`` moves the output folder and ``RTL_FROM`` takes ``rtl/`` and

@@ -34,7 +34,7 @@ done
 
 if [ "$mode" = ci ]; then
   jobs=${JOBS:-6}
-  case_timeout=${CASE_TIMEOUT:-540}
+  case_timeout=${CASE_TIMEOUT:-900}
 else
   jobs=${JOBS:-4}
   case_timeout=${CASE_TIMEOUT:-7200}

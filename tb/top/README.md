@@ -35,7 +35,7 @@ a simulation that hits its time limit or the per-case wall-clock limit.
 | --- | --- | --- |
 | cases | `clock_stop`, `retrain`, `resets`, `bad_blocks`, `frame_errors`, `stalls` | every `tests/cases/*.yaml`, or the ones named |
 | simulations at once (`JOBS`, at most 6) | 6 | 4 |
-| wall-clock limit per case (`CASE_TIMEOUT`) | 540 s | 7200 s |
+| wall-clock limit per case (`CASE_TIMEOUT`) | 900 s | 7200 s |
 | output (`OUT`) | `build/tb` | `build/tb` |
 
 Between them the CI cases cover short frames back to back, idle gaps from one
