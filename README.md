@@ -34,9 +34,10 @@ Outside CI:
 | Target | What it runs |
 | --- | --- |
 | `make model` | the three Murphi protocol models (`model/murphi/run.sh`, needs rumur) |
-| `make full` | synthesis, place and route of both images on seeds 1 to 4, bitstreams, clock and crossing checks (`flow/full.sh`) |
-| `tb/top/run.sh --full` | every top-level case, with the full-length line-rate runs |
-| `tb/release/*.sh` | line coverage, netlist smoke test, four-state run |
+| `make full` | every full-size run of a release: `full-pnr`, `tb-full` and `release` |
+| `make full-pnr` | synthesis, place and route of both images on seeds 1 to 4, bitstreams, clock, hold, global-clock, PLL-input, crossing and pin-budget checks (`flow/full.sh`) |
+| `make tb-full` | every top-level case, with the full-length line-rate runs (`tb/top/run.sh --full`) |
+| `make release` | line coverage, netlist smoke test of both images, four-state run of both images (`tb/release/*.sh`) |
 
 Make `build/` a link to a folder outside the checkout if you want results kept
 between checkouts. Long stages are keyed on the content of their inputs
@@ -60,10 +61,12 @@ between checkouts. Long stages are keyed on the content of their inputs
 
 ## Status
 
-The RTL has not changed since commit d0d06a6. The test figures below come from
-runs of that RTL, the place-and-route figures from commits f74aea4 (shipping)
-and 1555578 (upgrade, same RTL, smaller top band in the floorplan), unless a row
-names another run record.
+Release 1.0 is the tag `v1.0`. Its place and route ran at commit c13947a, and
+no file that synthesis or place and route reads has changed since. The
+simulation figures come from commit 116a927 (top-level cases at full length,
+four-state run) and c881282 (coverage), whose RTL is the same, and the netlist
+smoke test from a working tree with the same RTL.
+Every row names its record.
 
 ### Met
 
@@ -71,113 +74,138 @@ names another run record.
 | --- | --- | --- |
 | Specification, interface, review table, clocks and resets, pins, floorplan, SDRAM timing, design notes, models, verification | written | `doc/` |
 | Protocol models (stream operations, capture ring, tracker pipeline) | all three pass, 20.5 M, 1.6 M and 6.55 M states | `runs/models-*.md`, `doc/models.rst` |
-| Reference model unit tests | 144 passed | `make model-test` |
-| Unit testbenches | link 32, core 15, tracker 62, host 62, capture 25, all passing | `make unit` |
+| Reference model unit tests | 164 passed | `make model-test` |
+| Unit testbenches | link 35, core 15, tracker 62, host 78 (with the four stream-bridge counterexample cases on the RTL), capture 27, all passing | `make unit`, `runs/bridge-cases.md` |
 | Top-level testbench, CI cases (6) | 6 passed: short frames, idle gaps, FCS, fill, checksum and size errors, bad blocks, a reset of every domain alone under traffic, stopped and retrained links, ±200 ppm drift | `tb/top/README.md` |
-| Top-level testbench, every case (25) | 25 passed, 0 failed, including 5,000 64-byte frames per port at 14.88 Mpps and back-to-back 9,600-byte frames | `tb/top/README.md` |
-| Planted faults | 6 of 6 caught, one in the constraints | `runs/mutants-first.md` |
+| Top-level testbench, every case at full length (33) | 33 passed, 0 failed, including 5,000 64-byte frames per port at 14.88 Mpps, back-to-back 9,600-byte frames, both at the slow clock limits, bursts of 8 captures at line rate, the end of the 196,608-slot ring in both modes, lane skew at 19.1 UI and a link that must not train at 30 UI | `runs/release-1.0-simulation.md` |
+| First transfer after each reset and after a retrain | at the edge the clocks and resets document specifies, with the outcome compared with the model | `runs/tb-first-access.md` |
+| FIFO high water at line rate with both link clocks 200 ppm slow | core-clock FIFO 6 of 16, event FIFO 2 of 16 | `runs/line-rate-slow-clocks.md` |
+| Four-state run, both images | 14 passed, 0 failed: no unknown control output after reset, in the RTL and in its Yosys elaboration | `runs/release-1.0-simulation.md`, `runs/release-four-state.md` |
+| Netlist smoke test, both images | 19 passed, 0 failed, each netlist reads the same as its RTL | `runs/release-netlist.md` |
+| Planted faults | 7 of 7 active rows caught, one in the constraints and one in the pin-plan generator; rows 3 and 8 retired with their reasons | `runs/mutants-*.md`, `tests/mutants/retired.tsv` |
 | Pins | 102 ports with ball, bank and I/O standard, every rule checked from the Trellis database | `doc/pins.rst` |
-| Link clock to edge clock over dedicated routing, no `--allow-fabric-eclk` | both links | `runs/pnr-skeleton.md` |
-| Units out of context at 4/3 of their clocks | link 121.7 to 123.4 MHz (114), core 140.7 to 156.6 (125), tracker 108.5 to 111.7 shipping and 103.3 to 112.1 upgrade (100), capture engine 135.5 to 136.1 (125), SDRAM side 138.6 to 152.7 (133), host 108.1 to 124 (67 and 83) | `runs/ooc-*.md` |
-| Smoke test on the synthesized netlist | 8 passed, 0 failed, reads the same as the RTL, on commit fb188ab | `runs/release-checks-first.md` |
-| Both images synthesize and pack | shipping 37,889 LUT4, 5,199 CCU2C, 45,515 FF, 133 DP16KD; upgrade 40,768 LUT4, 5,647 CCU2C, 49,783 FF, 181 DP16KD | `make synth pack` |
+| Pin timing budgets | quad-SPI and SDRAM, 14 budgets from the routed delays of every full-device run, none missed; assumed figures marked | `doc/interface.rst`, `doc/sdram_timing.rst`, `runs/io-budget.md`, `runs/sdram-phy.md` |
+| System PLL reference | A2 through the PLL's dedicated input, on every release run | `runs/pll-reference.md` |
+| Clock crossings | every crossing listed with its synchronizer kind and bound, 0 problems on every release run | `doc/clocks_resets.rst`, `runs/crossing-bounds.md` |
+| Units out of context at 4/3 of their clocks | link 121.7 to 123.4 MHz (114), core 140.7 to 156.6 (125), tracker 108.5 to 111.7 shipping and 103.3 to 112.1 upgrade (100), capture engine 136.8 to 145.6 (125), SDRAM side 138.6 to 152.7 (133), host 108.1 to 124 (67 and 83), quad-SPI target with the turnaround change 133.7 to 144.5 (83) | `runs/ooc-*.md`, `runs/capture-burst.md`, `runs/io-budget.md` |
+| Line coverage of the measured RTL files, 34 cases of both images | 95.9% of 2,319 lines (the check itself fails, known issue 2) | `runs/release-1.0-coverage.md` |
+| Locator size, the baseline of the second signature version | 1,628 to 1,633 LUT4, 315 CCU2C and 3,515 FF per port | `doc/design_notes.rst` |
 
 ### Full-device place and route
 
-Both images meet every clock on the committed seed (1) and on seeds 2, 3 and
-4, with no hold violation printed and every clock crossing within its bound,
-without `--allow-fabric-eclk`, `--timing-allow-fail` or
-`--lpf-allow-unconstrained`, and ecppack packs every bitstream. Figures are
-nextpnr's achieved MHz.
+Both images were placed and routed on the committed seed (1) and on seeds 2, 3
+and 4, without `--allow-fabric-eclk`, `--timing-allow-fail` or
+`--lpf-allow-unconstrained`, and ecppack packs every bitstream. The upgrade
+image meets every clock on all four seeds. The shipping image meets every
+clock on seeds 1, 3 and 4 and misses the SDRAM clock on seed 2 (known issue
+1). Hold is judged from the absence of nextpnr's hold-violation lines, which
+nextpnr prints only when there are some, and no run printed one. Figures are
+nextpnr's achieved MHz (`runs/pnr-release-1.0.md`).
 
 | Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- | --- |
-| core | 93.76 | 105.16 / 116.01 / 103.17 / 95.38 | 110.49 / 110.58 / 100.62 / 102.61 |
-| tracker | 75.00 | 95.68 / 90.16 / 85.76 / 82.85 | 82.45 / 88.87 / 90.75 / 97.95 |
-| link A word | 85.73 | 101.66 / 104.58 / 102.25 / 103.96 | 106.83 / 99.22 / 105.84 / 111.07 |
-| link B word | 85.73 | 108.86 / 105.98 / 99.84 / 108.91 | 99.57 / 105.93 / 105.04 / 110.28 |
-| SDRAM | 100.00 | 112.32 / 107.94 / 107.90 / 103.90 | 134.19 / 128.83 / 129.74 / 141.52 |
-| quad-SPI SCK | 62.50 | 91.19 / 87.56 / 101.51 / 88.33 | 104.12 / 105.55 / 100.48 / 106.69 |
-| register bus | 50.00 | 91.40 / 96.34 / 93.55 / 93.73 | 94.22 / 87.26 / 91.12 / 87.24 |
-| 25 MHz reference | 25.00 | 197.63 / 189.93 / 190.91 / 233.59 | 206.91 / 257.07 / 187.30 / 227.95 |
+| core | 93.76 | 96.16 / 105.60 / 111.63 / 115.61 | 112.47 / 110.91 / 109.57 / 101.66 |
+| tracker | 75.00 | 94.64 / 99.14 / 89.88 / 95.56 | 90.29 / 89.76 / 96.48 / 93.78 |
+| link A word | 85.73 | 96.20 / 98.76 / 104.16 / 98.90 | 101.99 / 108.31 / 102.00 / 103.69 |
+| link B word | 85.73 | 107.79 / 111.74 / 105.44 / 109.37 | 112.04 / 110.56 / 105.41 / 109.39 |
+| SDRAM | 100.00 | 128.93 / **97.36** / 123.82 / 107.48 | 118.79 / 107.81 / 112.82 / 113.19 |
+| quad-SPI SCK | 62.50 | 93.69 / 102.86 / 92.17 / 103.37 | 94.91 / 101.31 / 94.82 / 94.23 |
+| register bus | 50.00 | 100.82 / 97.24 / 100.63 / 92.04 | 88.53 / 82.03 / 90.46 / 85.98 |
+| 25 MHz reference | 25.00 | 255.10 / 208.68 / 195.77 / 233.59 | 191.35 / 152.70 / 188.25 / 160.59 |
 
 | Resource (seed 1) | Shipping | Upgrade | Device |
 | --- | --- | --- | --- |
-| TRELLIS_COMB (LUT4 and carry halves) | 55,343 | 59,286 | 83,640 |
-| TRELLIS_FF | 45,515 | 49,783 | 83,640 |
+| TRELLIS_COMB (LUT4 and carry halves) | 55,084 | 59,238 | 83,640 |
+| TRELLIS_FF | 45,245 | 50,423 | 83,640 |
 | DP16KD | 133 | 181 | 208 |
 | EHXPLLL | 2 | 2 | 4 |
+| global clocks (DCCA), all routed | 8 | 8 | 16 |
 | I/O | 102 ports | 102 ports | |
 
-Records: `runs/pnr-final-shipping.md` and `runs/pnr-final-upgrade.md`, each with
-a placement picture. The upgrade image was placed with a top band that holds
-only the clock and reset unit, because the static legaliser stalled on it with
-the wider band that the shipping runs used.
+Every full-device figure in records before release 1.0 (`runs/pnr-final-*.md`,
+`runs/pnr-shipping-committed-floorplan.md`) came from bitstreams in which
+nextpnr left the core clock's global network unrouted without a warning
+(`runs/pll-reference.md`). Those records are marked, and only the release 1.0
+runs count.
 
 ### Known issues
 
 Each entry says why it is open.
 
-1. The shipping and upgrade figures come from floorplans that differ in the
-   top band (`runs/pnr-final-upgrade.md`). The shipping image was not rerun
-   with the smaller band, which is now the committed one. Hold is judged only
-   from the absence of violations in nextpnr's log (item 5).
-2. Line coverage was last measured on commit fb188ab: 95.7% of 2,514 RTL lines
-   against the 90% target, but the check failed because the `resets` case
-   stopped in the SDRAM model then and wrote no coverage data. Both causes have
-   been fixed since (`sim/sdram_model.sv`, the register-bus reset), and the
-   check has not been rerun.
-3. The four-state Icarus run of the top level fails. Icarus 13 does not compile
-   the RTL as written (`core_locator.sv:189`, `core_port.sv:184`,
-   `link_unpack.sv:79`, and more lines once those are rewritten). Its stand-in,
-   the RTL as Yosys elaborates it, shows `qspi_irq_n` unknown after the resets
-   because an unreset `sync_bit` feeds `rd_served` in `host_master`, which is
-   most likely an effect of the elaborated form.
-4. The routed system PLL takes its 25 MHz reference from the primary clock
-   network, not from A2's dedicated PLL input (decoded by `flow/pll_input.py`).
-   nextpnr chose the route. The jitter this adds was not estimated.
-5. Hold is judged from nextpnr's log, which prints hold violations only when
-   there are some. The check was seen to fail on a planted log
-   (`flow/full.sh --self-check`), never on a real run.
-6. An access in the very first cycle after a reset ends is made only in the
-   unit testbenches (core, capture, host). At the top level the first access
-   lands 408 ns to 1,179 ns after a reset ends, because the pins cannot place
-   it closer (`tb/top/README.md`). No testbench makes one in the first cycle
-   after a link retrain.
-7. The four stream-bridge counterexample cases with `disturb` keys
-   (`tests/cases/tracker/`) have never been applied to the RTL as cases. The
-   host unit testbench resets the tracker and the register bus during a stream
-   operation instead.
-8. A full capture ring (196,608 slots) is reached only in the capture unit
-   testbench, with a 2-slot ring. At the top level RING_DROPS and
-   RING_OVERWRITES are only ever 0.
-9. Figures that rest on assumed device or board data: the DELAYF tap (25 ps),
-   the IDDR71B setup and hold in its model (100 ps, where the Trellis data give
-   365 ps and 55 ps, so the simulated eye is wider than the budget), the edge
-   clock's minimum pulse width (taken from the IDDRX2F entry of the speed-7
-   data), and every SDRAM timing figure (no data sheet is named).
-10. A burst of 8 captures of 64-byte frames at line rate loses its last three
-    records as counted FIFO drops, because their frames leave the 32-frame
-    store before their copies end. Bursts of 128-byte frames and longer pass.
-11. A tracker reset wipes its 2,048 records in 27.3 us, and at line rate about
+1. The shipping image misses the SDRAM clock on seed 2 (97.36 MHz against
+   100). The worst path runs from a capture FIFO's read pointer through the
+   SDRAM controller's write decision, five LUT levels and mostly routing
+   (`runs/pnr-release-1.0.md`). Seeds 1, 3 and 4 meet it, and so does every
+   upgrade seed. Registering the FIFO ready flags would shorten the path and
+   was not made for this release.
+2. Line coverage fails its check. Over 34 cases of both images the measured
+   files reach 95.9% of 2,319 lines against the 90% target, but
+   `rtl/link/link_unpack.sv` is left out of the instrumentation, because
+   Verilator 5.046 stops with an internal fault on it, and the check fails a
+   file with logic and no line point (`runs/release-1.0-coverage.md`, with the
+   uncovered lines by unit). A form of that file proved equivalent that
+   Verilator instruments is in release 1.1.
+3. Hold is judged from the absence of violation lines in nextpnr's log. The
+   check was seen to fail on a planted log (`flow/full.sh --self-check`), never
+   on a real run, and nextpnr reports no hold margin.
+4. The memory PLL takes its 25 MHz reference from the A2 pin net over general
+   routing, because a ninth global clock is not routed by nextpnr
+   (`runs/pll-reference.md`). The jitter this adds was not estimated: no ECP5
+   data sheet is among the reference documents, and the SDRAM and link budgets
+   were not revisited for it.
+5. After a retrain, frames whose header lies in the block in which the
+   receiver comes up are lost and counted in LOST_FRAMES, as the specification
+   now rules, because the receiver passes words on from the next block.
+6. A transfer on the very first clock edge after a core, tracker or SDRAM reset
+   cannot happen at the top level, because each domain's input FIFO is cleared
+   on both sides by that reset. The top-level check requires the first transfer
+   at the edge the clocks and resets document specifies (core 12 or 13, tracker
+   2,049, SDRAM 20,071). The first-cycle access at each unit's ports is made in
+   the unit testbenches. Only one phase of the core and link clocks was seen.
+7. A case that names no lane skew gets random skews of up to 20 whole bits and
+   300 ps, so 22 of the 33 cases run above the 19.1 UI that the design notes
+   derive for the pins, and pass because the simulated lanes settle on nearly
+   the same delay taps. Skews between 19.1 and 29.9 UI, where training depends
+   on taps and clock phase, were not run (`runs/lane-skew-limit.md`).
+8. The slow-clock line-rate cases select no capture class, so the capture
+   FIFO's high water there is 0 and says nothing. The model does not predict a
+   capture rate limit together with `clock_ppm`.
+9. The ring-end cases reach the end of the 196,608-slot ring by loading the
+   ring pointers from the testbench, not by 196,608 real writes.
+10. Planted fault 8 (the SDRAM side's write-or-copy preference stuck) is missed
+    by the capture unit test even with a monitor of the alternation rule. It is
+    retired as judged equivalent, by reasoning and not by proof
+    (`runs/mutants-capture.md`).
+11. Figures that rest on assumed data: the DELAYF tap (25 ps), the IDDR71B
+    setup and hold and the edge clock's minimum pulse width (both from the
+    IDDRX2F entry of the Trellis speed-7 data), every SDRAM device figure (no
+    data sheet is named), the host's quad-SPI launch, setup and hold, the board
+    traces, and the SCK clock-network delay (0.5 to 3.0 ns). The Trellis I/O
+    buffer delays ignore drive strength and slew.
+12. The stream-bridge harness cannot hit the exact stale-acknowledge point of
+    one counterexample with the real 65,536-cycle timeout, and two planted
+    variants of `host_stream` pass it (`runs/bridge-cases.md`).
+13. A tracker reset wipes its 2,048 records in 27.3 us, and at line rate about
     388 events per port are dropped and counted meanwhile.
-12. The design is larger than the customer's estimates, which are estimates
-    and were neither padded nor cut to. The shipping image packs into 55,343
+14. The design is larger than the customer's estimates, which are estimates
+    and were neither padded nor cut to. The shipping image packs into 55,084
     TRELLIS_COMB against the customer's 42,800 LUTs and uses 133 block RAMs
-    against 90, and the upgrade uses 181 against 138. The link receiver (8,329
-    LUT4 per port against 3,400) holds an answer for each of the 16 possible
-    header lanes to close its word clock, and the stream record is 539 bits (60
-    block RAMs per port) where the plan had 455.
-13. The `lane_skew` case skews lanes by 20 UI, more than the 19.1 UI that the
-    design notes derive for the pins, and passes only because the tap figures
-    of the models are assumed.
-14. The second signature version is not built. Its magic (7A5C1E02) is
-    reserved.
+    against 90, and the upgrade uses 181 against 138. The link receiver holds
+    an answer for each of the 16 possible header lanes to close its word
+    clock, and the stream record is 539 bits (60 block RAMs per port) where the
+    plan had 455.
 15. The capture ring's RTL was first written alongside its Murphi model rather
     than after it. The two were reconciled afterwards and the model rerun
     (`runs/models-capture-release.md`).
 16. `flow/ooc.sh` passes `--timing-allow-fail` to nextpnr so that a missed unit
-    still reports its figures. It is used only for out-of-context runs, whose
-    pass or miss is read from the report. The full-device flow does not use it.
-17. The quad-SPI pins have no interface timing budget yet. The link and SDRAM
-    budgets are written, with their assumed figures marked.
+    still reports its figures. It is used only for out-of-context runs. The
+    full-device flow does not use it.
+17. `flow/crossings.py` gives a crossing its kind by the RTL file it comes
+    from, so a new direct sample added to a file of the handshake kind would be
+    bounded by two destination periods, and its path lengths use fixed cell
+    delays.
+18. On the netlist, link training ends about 190 us after start against
+    155.6 us on the RTL. The reads still match, and the cause was not looked
+    into (`runs/release-netlist.md`).
+19. The second signature version is not in release 1.0. Its magic (7A5C1E02)
+    is reserved.
