@@ -184,8 +184,13 @@ def check(report_path, netlist_path, out_path=None):
         source, destination = clock_of(path["from"]), clock_of(path["to"])
         if source == destination or "<async>" in (source, destination):
             continue
+        # A held word read through logic into a register of another unit
+        # has no rule at its end, and takes the word bound of its source
         end = path["path"][-1]["to"]
+        start = path["path"][0]["from"]
         kind = kind_of(end["cell"], end["port"], files)
+        if kind is None and files.get(start["cell"], "") in WORD_FILES:
+            kind = "word"
         delay = sum(step["delay"] for step in path["path"])
         limit = bound(kind, source, destination) if kind else None
         if limit is None:
@@ -252,7 +257,19 @@ def self_check():
         "clocks.memory_pll": {"type": "EHXPLLL", "attributes": {}, "parameters": {
             name: format(value, "032b") for name, value in (
                 ("CLKI_DIV", 1), ("CLKFB_DIV", 4), ("CLKOP_DIV", 6), ("CLKOP_CPHASE", 5), ("CLKOP_FPHASE", 0),
-                ("CLKOS_DIV", 6), ("CLKOS_CPHASE", 5), ("CLKOS_FPHASE", 0))}}}}}}
+                ("CLKOS_DIV", 6), ("CLKOS_CPHASE", 5), ("CLKOS_FPHASE", 0))}
+            | {"CLKOS_ENABLE": "DISABLED"}}}}}}
+
+    def planted_path(source_cell, end_cell, ns):
+        step = lambda kind, cell, delay: {"type": kind, "from": {"cell": cell, "port": "Q"},
+                                          "to": {"cell": cell, "port": "DI"}, "delay": delay}
+        path = [step("clk-to-q", source_cell, CLOCK_TO_Q_NS), {"type": "routing", "from": {"cell": source_cell, "port": "Q"},
+                "to": {"cell": end_cell, "port": "DI"}, "delay": ns - CLOCK_TO_Q_NS}, step("setup", end_cell, 0.0)]
+        path[-1]["to"] = {"cell": end_cell, "port": "DI"}
+        report = planted([("clk_reg", "clk_track", "host.stream.op_TRELLIS_FF_Q", 1.0)])
+        report["critical_paths"] = [{"from": "posedge $glbnet$clk_reg", "to": "posedge $glbnet$clk_track",
+                                     "path": path}]
+        return report
 
     def planted(endpoints):
         nets = [{"driver": f"source{i}", "port": "Q", "event": f"posedge $glbnet${source}", "net": f"n{i}",
@@ -274,6 +291,15 @@ def self_check():
          [("clk_reg", "clk_track", "host.stream.op_TRELLIS_FF_Q", 2 * track + 0.5)]),
         ("crossing with no synchronizer rule", "FAIL", [("clk_core", "clk_track", "core_a.stray_TRELLIS_FF_Q", 1.0)]),
     ]
+    held = ("host.stream.hold_TRELLIS_FF_Q", "tracker_a.read_address_TRELLIS_FF_Q")
+    cases += [
+        ("held word read into another unit inside two tracker periods", "pass", ("path", held, 1.5 * track)),
+        ("held word read into another unit over two tracker periods", "FAIL", ("path", held, 2 * track + 0.5)),
+    ]
+    cells["host.stream.hold_TRELLIS_FF_Q"] = "rtl/host/host_stream.sv:250.3"
+    cells["tracker_a.read_address_TRELLIS_FF_Q"] = "rtl/tracker/tracker_port.sv:300.3"
+    netlist["modules"]["tpa_top"]["cells"].update(
+        {name: {"type": "TRELLIS_FF", "attributes": {"src": cells[name]}, "parameters": {}} for name in held})
     fmax["$glbnet$clk_reg"] = {"constraint": 50.0, "achieved": 60.0}
     bad = 0
     with tempfile.TemporaryDirectory() as scratch:
@@ -281,7 +307,11 @@ def self_check():
         json.dump(netlist, open(netlist_path, "w"))
         for label, want, endpoints in cases:
             report_path = os.path.join(scratch, "report.json")
-            json.dump(planted(endpoints), open(report_path, "w"))
+            if endpoints[0] == "path":
+                report = planted_path(endpoints[1][0], endpoints[1][1], endpoints[2])
+            else:
+                report = planted(endpoints)
+            json.dump(report, open(report_path, "w"))
             with open(os.devnull, "w") as quiet:
                 stdout, sys.stdout = sys.stdout, quiet
                 try:
