@@ -59,8 +59,9 @@ tests and a new run of both images.
 ## Upgrade seed 2: quad-SPI input setup
 
 `flow/io_budget.py` found the quad-SPI IO setup at the target's rising edge
-0.015 ns short (pins to the SCK registers 4.815 ns against the 4.8 ns left by
-the assumed host launch and board figures). Every clock met on that seed.
+0.015 ns short, with 5.715 ns routed from `qspi_io[0]` to the SCK registers,
+setup included, against the time the assumed host launch and board figures
+leave. Every clock met on that seed.
 
 ## Crossings
 
