@@ -61,6 +61,11 @@ between checkouts. Long stages are keyed on the content of their inputs
 
 ## Status
 
+Main holds release 1.0 and, after it, the second signature version, which is
+specified, reviewed, built and tested in both images but not yet closed on the
+full device (section Second signature version below, known issues 20 and 21).
+Release 1.1 is therefore not tagged.
+
 Release 1.0 is the tag `v1.0`. Its place and route ran at commit c13947a, and
 no file that synthesis or place and route reads has changed since. The
 simulation figures come from commit 116a927 (top-level cases at full length,
@@ -128,6 +133,46 @@ nextpnr left the core clock's global network unrouted without a warning
 (`runs/pll-reference.md`). Those records are marked, and only the release 1.0
 runs count.
 
+### Second signature version
+
+The generator's second signature version (magic 7A5C1E02, a 36-bit transmit
+time in the top of the stream ID field, latency valid up to 2^32 − 2 ns) is
+accepted in both images alongside version 1. Its format, with a reason for
+each difference, is in `doc/specification.rst`, and its plan was worked
+through with concrete cases before the RTL (`doc/design_review.rst`, findings
+V1 to V11, each with its test). Figures below are from commit 2d9f653 unless a
+row names another record.
+
+| Item | Figure | Record |
+| --- | --- | --- |
+| Reference model unit tests | 257 passed | `make model-test` |
+| Unit testbenches | core 29, tracker 82, host 78, capture 27, link 35, all passing | `runs/v2-unit.md`, `make unit` |
+| Every top-level case at full length (42, eight of them for the new version) | 42 passed, 0 failed | `runs/signature-v2-checks.md` |
+| Register compatibility with release 1.0 | 153 registers of `frame_errors` (shipping) and `histogram` (upgrade) equal to release 1.0, SIGNATURES 0 there and 3 here | `runs/signature-v2-checks.md` |
+| Locator growth per port | 8 to 23 LUT4 (0.5% to 1.4%), 0 CCU2C, 23 FF against the release 1.0 baseline, both images | `doc/design_notes.rst` |
+| Units out of context | core 126.4 to 176.1 MHz at 125, upgrade tracker 104.1 to 115.0 at 100 | `runs/ooc-core-v2.md`, `runs/ooc-tracker-v2.md` |
+| Netlist smoke test, both images | 19 passed, 0 failed | `runs/signature-v2-checks.md` |
+| Four-state run, both images | 14 passed, 0 failed | `runs/signature-v2-checks.md` |
+| Line coverage, every case of both images | 96.2% of 2,613 RTL lines, `link_unpack.sv` measured, the check passes | `runs/signature-v2-checks.md` |
+| Pins, constraints, PLL settings and floorplan | identical to `v1.0` (empty `git diff v1.0`) | `runs/pnr-signature-v2.md` |
+
+Full device (`runs/pnr-signature-v2.md`): the shipping image meets every clock
+and every check on seeds 1 to 4. The upgrade image misses the core clock on
+the committed seed 1 (91.58 MHz against 93.76) and one quad-SPI input budget on
+seed 2 (by 0.015 ns), and meets everything on seeds 3 and 4, so it is not
+closed.
+
+| Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
+| --- | --- | --- | --- |
+| core | 93.76 | 111.54 / 97.66 / 112.98 / 121.46 | **91.58** / 100.33 / 110.18 / 107.76 |
+| tracker | 75.00 | 92.35 / 98.88 / 96.73 / 93.16 | 90.52 / 92.61 / 85.98 / 89.05 |
+| link A word | 85.73 | 107.22 / 111.69 / 107.45 / 107.92 | 104.92 / 107.83 / 109.85 / 111.76 |
+| link B word | 85.73 | 109.43 / 107.84 / 109.42 / 107.39 | 109.06 / 103.27 / 110.79 / 114.69 |
+| SDRAM | 100.00 | 135.32 / 127.50 / 138.31 / 126.39 | 123.32 / 113.51 / 107.07 / 128.82 |
+| quad-SPI SCK | 62.50 | 106.32 / 108.23 / 104.06 / 103.22 | 111.04 / 103.86 / 105.05 / 95.94 |
+| register bus | 50.00 | 93.91 / 95.17 / 96.47 / 91.39 | 79.50 / 77.78 / 81.97 / 82.33 |
+| 25 MHz reference | 25.00 | 215.70 / 195.54 / 222.32 / 189.75 | 181.75 / 193.95 / 231.21 / 247.83 |
+
 ### Known issues
 
 Each entry says why it is open.
@@ -143,8 +188,9 @@ Each entry says why it is open.
    `rtl/link/link_unpack.sv` is left out of the instrumentation, because
    Verilator 5.046 stops with an internal fault on it, and the check fails a
    file with logic and no line point (`runs/release-1.0-coverage.md`, with the
-   uncovered lines by unit). A form of that file proved equivalent that
-   Verilator instruments is in release 1.1.
+   uncovered lines by unit). Main after the tag holds a form of that file,
+   proved equivalent, that Verilator instruments, and there the check passes
+   at 96.2% of 2,613 lines (`runs/signature-v2-checks.md`).
 3. Hold is judged from the absence of violation lines in nextpnr's log. The
    check was seen to fail on a planted log (`flow/full.sh --self-check`), never
    on a real run, and nextpnr reports no hold margin.
@@ -207,5 +253,26 @@ Each entry says why it is open.
 18. On the netlist, link training ends about 190 us after start against
     155.6 us on the RTL. The reads still match, and the cause was not looked
     into (`runs/release-netlist.md`).
-19. The second signature version is not in release 1.0. Its magic (7A5C1E02)
-    is reserved.
+19. The second signature version is not in release 1.0. Main holds it after
+    the tag, not yet closed (items 20 to 23).
+20. With the second signature version the upgrade image misses the core clock
+    on the committed seed 1 (91.58 MHz). The path runs from the result
+    register through the event FIFO's write enable and the counters' drop flag
+    into the FIFO's write pointer, mostly routing, the path the core's
+    out-of-context runs already named as their worst. Registering the event
+    write one cycle before the FIFO would take two LUT levels off it; it was
+    not made, because it needs the core tests and new runs of both images
+    (`runs/pnr-signature-v2.md`).
+21. On upgrade seed 2 of the same runs the quad-SPI input setup at the
+    target's rising edge misses its budget by 0.015 ns, against assumed host
+    and board figures.
+22. A candidate 12 bytes ahead of a version 2 signature reads the magic's last
+    two bytes, 1E02, as an even fill length of 7,682, so a header field that
+    holds either magic there (the IPv4 destination 122.92.30.1 or .2) makes
+    every version 2 frame of 7,734 bytes or more a fill error. The magic
+    7A5C1E02 was reserved in release 1.0 and is kept; a magic ending in an odd
+    byte pair would avoid it (`doc/design_review.rst`, V1; case
+    `v2_chance_matches`).
+23. The latency-sum wrap of a record is tested from a preloaded record, not
+    from 2^24 real events, and the register compatibility is checked on two
+    cases (`frame_errors`, `histogram`).
