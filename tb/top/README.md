@@ -195,6 +195,22 @@ value. The link retrains of `retrain` and `clock_stop` are handled the same way
 by the testbench, and so is a case with a first-word retrain, whose link gets a
 range for LOST_FRAMES that ends at the model's count.
 
+## Second signature version and register compatibility
+
+A traffic group takes `version` (1 by default, or a list used in turn, so
+`[1, 2]` alternates and `[1, 1, 1, 2]` gives three to one), `tx_time` (a fixed
+transmit time), `ipv4_dst` (the IPv4 destination address) and `plant` (bytes
+written at a frame offset, for chance matches of either magic). The case key
+`rx_origin_ns` sets the receive time of the first link word, so latencies up to
+seconds are produced without simulating them. The eight `v2_*` cases use these
+keys.
+
+`tb/top/compat.sh [-c CASE.yaml] OLD [NEW]` runs one case on the RTL of commit
+OLD and of NEW (the working tree by default), dumps every register that OLD's
+interface document defines through `+dump_registers`, and requires identical
+values, with SIGNATURES reading as each side's document gives it. It fails when
+either side cannot be built or run.
+
 ## Resets
 
 Every reset is made alone while frames arrive on both ports. The testbench checks
