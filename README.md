@@ -67,7 +67,9 @@ full device (section Second signature version below, known issues 20 and 21).
 Release 1.1 is therefore not tagged.
 
 Release 1.0 is the tag `v1.0`. Its place and route ran at commit c13947a, and
-no file that synthesis or place and route reads has changed since. The
+no file that synthesis or place and route reads changed between that commit
+and the tag. The tables from here to the section Second signature version
+describe release 1.0. The
 simulation figures come from commit 116a927 (top-level cases at full length,
 four-state run) and c881282 (coverage), whose RTL is the same, and the netlist
 smoke test from a working tree with the same RTL.
