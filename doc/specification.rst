@@ -414,6 +414,9 @@ Track event
 -----------
 
 One event per good frame crosses from the core clock to the tracker clock.
+The event is registered in the cycle after the frame result and written into
+the port's event FIFO at the next edge, or dropped and counted when the FIFO
+is full at that edge.
 
 .. table:: Track event (``tpa_pkg::track_event_t``)
 

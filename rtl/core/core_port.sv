@@ -193,17 +193,28 @@ module core_port (
   end
 
   // send good frames to the tracker, dropping them while it cannot take them
+  //
+  // The event and its write are registered one cycle ahead of the FIFO, so
+  // that the class compare and the latency range test sit on their own cycle
+  // and the FIFO's write enable starts at a flip-flop next to the FIFO. The
+  // drop is judged against the FIFO's full flag in the write cycle itself.
   track_event_t track_event;
   logic         event_write, event_full, event_drop;
 
-  assign track_event.stream      = result.stream_id[STREAM_BITS-1:0];
-  assign track_event.seq         = result.seq;
-  assign track_event.latency     = difference[31:0];
-  assign track_event.latency_bad = latency_bad;
-  assign track_event.length      = result.length;
-  assign track_event.epoch       = result.epoch;
-  assign event_write = result_valid && result.cls == CLASS_GOOD;
-  assign event_drop  = event_write && event_full;
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) event_write <= 1'b0;
+    else          event_write <= result_valid && result.cls == CLASS_GOOD;
+
+  always_ff @(posedge clk_core) begin
+    track_event.stream      <= result.stream_id[STREAM_BITS-1:0];
+    track_event.seq         <= result.seq;
+    track_event.latency     <= difference[31:0];
+    track_event.latency_bad <= latency_bad;
+    track_event.length      <= result.length;
+    track_event.epoch       <= result.epoch;
+  end
+
+  assign event_drop = event_write && event_full;
 
   logic                      queue_read, queue_valid, queue_empty;
   logic [$bits(track_event_t)-1:0] queue_data;
