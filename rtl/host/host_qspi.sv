@@ -153,6 +153,14 @@ module host_qspi (
   assign rd_addr            = request_addr;
   assign cap_consume        = consume_q;
 
+  // The release bit of a write to 0x301C arrives on the pins at the very edge
+  // that commits the write. The rest of the consume condition is decoded from
+  // flip-flops into two kept nets, so the pin meets one LUT before consume_q.
+  (* keep *) logic consume_read;
+  (* keep *) logic release_armed;
+  assign consume_read  = load_word && is_cread && word == 6'd40 && cap_take && !cap_spent;
+  assign release_armed = commit_write && waddr == 30'(32'h301C >> 2) && avail_seen;
+
   // A reported access error stays set on the register bus until it sees the
   // end of the status transaction, so hide it from a status read that
   // follows at once, for as long as no newer error has arrived.
@@ -321,8 +329,7 @@ module host_qspi (
     end
 
     // release in the SCK domain, so full reads and releases share one consume toggle
-    if ((load_word && is_cread && word == 6'd40 && cap_take && !cap_spent) ||
-        (commit_write && waddr == 30'(32'h301C >> 2) && shift_in[0] && avail_seen))
+    if (consume_read || (release_armed && io_in[0]))
       consume_q <= ~consume_q;
   end
 
