@@ -503,6 +503,53 @@ module core_tb;
     end
   end
 
+  // ------------------------------------------------------------------
+  // event write timing at the event FIFO
+
+  longint event_cycles = 0, event_writes = 0, event_full_writes = 0;
+  int     event_errors = 0;
+  logic [63:0] drops_since_reset = '0;
+
+  function automatic void event_fail(string message);
+    event_errors++;
+    fail(message);
+  endfunction
+
+`ifndef CORE_NETLIST
+  // A good result must be offered to the FIFO at the next edge and nothing
+  // else may be. Compare each edge with the result seen at the edge before.
+  bit            good_before = 1'b0;
+  frame_result_t result_before;
+
+  always @(posedge clk_core) begin
+    automatic logic         write   = dut.event_queue.wr_en;
+    automatic logic         full    = dut.event_queue.wr_full;
+    automatic logic         drop    = dut.counters.event_drop;
+    automatic track_event_t offered = dut.event_queue.wr_data;
+    if (rst_core) drops_since_reset = '0;
+    else begin
+      event_cycles++;
+      if (write !== good_before)
+        event_fail($sformatf("event write %b, expected %b from the result one edge earlier", write, good_before));
+      else if (write === 1'b1 && offered !== expected_event(result_before)) begin
+        automatic track_event_t ev = expected_event(result_before);
+        event_fail($sformatf("event offered stream %0d seq %h latency %h bad %0d length %0d epoch %h, from the result stream %0d seq %h latency %h bad %0d length %0d epoch %h",
+                             offered.stream, offered.seq, offered.latency, offered.latency_bad, offered.length, offered.epoch,
+                             ev.stream, ev.seq, ev.latency, ev.latency_bad, ev.length, ev.epoch));
+      end
+      if (drop !== (write && full))
+        event_fail($sformatf("event drop flag %b with write %b and full %b", drop, write, full));
+      if (write === 1'b1) event_writes++;
+      if (write === 1'b1 && full === 1'b1) begin
+        event_full_writes++;
+        drops_since_reset++;
+      end
+    end
+    good_before   = !rst_core && dut.result_valid === 1'b1 && dut.result.cls == CLASS_GOOD;
+    result_before = dut.result;
+  end
+`endif
+
   // ready with random stalls
   int ready_percent = 100;
   always @(negedge clk_track) event_ready <= $urandom_range(0, 99) < ready_percent;
@@ -567,6 +614,11 @@ module core_tb;
         if (!with_drops && drops != 0) fail($sformatf("%0d events dropped", drops));
         if (with_drops && (drops == 0 || drops > 64'(events_skipped)))
           fail($sformatf("%0d events dropped with %0d missing", drops, events_skipped));
+`ifndef CORE_NETLIST
+        if (value !== drops_since_reset)
+          event_fail($sformatf("event_drops reads %0d, %0d writes into a full FIFO since the core reset",
+                               value, drops_since_reset));
+`endif
         drops_before = value;
         $display("    %0d events dropped, %0d missing", drops, events_skipped);
       end else if (value !== expected_shadow[i])
@@ -1173,6 +1225,18 @@ module core_tb;
     end_test();
   endtask
 
+  // Judge the event write check over the tests before it. A run that never
+  // wrote into a full FIFO leaves the drop rule unexercised, so it fails.
+  task automatic test_event_write();
+    begin_test("event_write");
+    $display("    %0d core edges checked, %0d event writes, %0d into a full FIFO, %0d mismatches",
+             event_cycles, event_writes, event_full_writes, event_errors);
+    if (event_errors > 0) fail($sformatf("%0d mismatches in the tests above", event_errors));
+    if (event_writes == 0) fail("no event write seen");
+    if (event_full_writes == 0) fail("no write into a full FIFO seen");
+    end_test();
+  endtask
+
   int seed_value;
   string only = "";
 
@@ -1214,6 +1278,11 @@ module core_tb;
     if (selected("back_to_back_versions"))  test_back_to_back_versions();
     if (selected("latency_edges"))          test_latency_edges();
     if (selected("mixed_versions"))         test_mixed_versions();
+`ifdef CORE_NETLIST
+    if (selected("event_write"))            $display("test event_write not run, the netlist has no event FIFO hierarchy");
+`else
+    if (selected("event_write"))            test_event_write();
+`endif
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

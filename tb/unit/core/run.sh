@@ -6,9 +6,14 @@ cd "$root"
 out=${BUILD_DIR:-$root/build}/core/unit
 mkdir -p "$out"
 
+# CORE_PORT_FILE runs every step on another core_port.sv, such as a planted copy
+port_file=${CORE_PORT_FILE:-rtl/core/core_port.sv}
+if [ "$port_file" != rtl/core/core_port.sv ]; then
+  echo "core: core_port from $port_file"
+fi
 sources=(rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv
          rtl/core/core_locator.sv rtl/core/core_verifier.sv rtl/core/core_counters.sv
-         rtl/core/core_port.sv)
+         "$port_file")
 passed=0
 failed=0
 
@@ -78,13 +83,14 @@ for pair in $plants; do
   fi
 done
 
-# With NETLIST=1, run the same testbench on the Yosys netlist (about five minutes)
+# With NETLIST=1, run the same testbench on the Yosys netlist (about five minutes).
+# CORE_NETLIST leaves out the event write check, which needs the RTL hierarchy.
 if [ "${NETLIST:-0}" = 1 ]; then
   echo "core: synthesizing a generic netlist"
   tally=""
   if yosys -q -p "read_slang ${sources[*]}; hierarchy -top core_port; synth -flatten -top core_port; write_verilog -noattr $out/core_port_netlist.v" \
        > "$out/netlist_yosys.log" 2>&1 &&
-     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O1 --x-assign unique --x-initial unique \
+     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O1 --x-assign unique --x-initial unique +define+CORE_NETLIST \
        -Mdir "$out/netlist_obj" -o core_tb --top-module core_tb rtl/pkg/tpa_pkg.sv "$out/core_port_netlist.v" tb/unit/core/core_tb.sv \
        > "$out/netlist_build.log" 2>&1; then
     echo "core: running the testbench on the netlist"
