@@ -50,8 +50,8 @@ problems in 31 clock pairs of crossings. nextpnr took 2142, 2209, 2413 and
 | --- | --- | --- |
 | Upgrade core clock, seeds 1 / 2 / 3 / 4 (MHz) | 91.58 / 100.33 / 110.18 / 107.76 | 121.32 / 123.33 / 124.35 / 121.64 |
 | Shipping core clock, seeds 1 / 2 / 3 / 4 (MHz) | 111.54 / 97.66 / 112.98 / 121.46 | 119.49 / 120.02 / 112.70 / 115.13 |
-| Quad-SPI IO setup slack at the target's rising edge, shipping (ns) | not kept | 2.623 / 2.660 / 1.905 / 2.626 |
-| Quad-SPI IO setup slack at the target's rising edge, upgrade (ns) | seed 2: −0.015 | 1.130 / 2.404 / 1.400 / 2.253 |
+| Quad-SPI IO setup slack at the target's rising edge, shipping (ns) | 0.854 / 0.492 / 0.543 / 0.440 | 2.623 / 2.660 / 1.905 / 2.626 |
+| Quad-SPI IO setup slack at the target's rising edge, upgrade (ns) | 1.355 / −0.015 / 0.517 / 0.930 | 1.130 / 2.404 / 1.400 / 2.253 |
 
 The worst core path of upgrade seed 1 is now in the capture engine, not the
 event write, with 8.24 ns against the 10.67 ns period:
