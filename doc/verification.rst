@@ -85,11 +85,12 @@ progress and ends with a line of the form ``N passed, M failed`` or a
   and checks its output with ``tb/unit/link/check.py``.
 * ``NETLIST=1 bash tb/unit/core/run.sh`` also runs the core testbench on a
   generic Yosys netlist of ``core_port`` (about five minutes).
-* ``bash tb/unit/tracker/run.sh`` runs the 25 cases of ``tests/cases/tracker/``
-  that it lists, and six random cases (``RANDOM_CASES``), through
-  ``tracker_port`` for both images and compares every reply with
-  ``tb/unit/tracker/tracker_ref.py``. The other four cases of the folder are
-  the stream bridge's and are run by the host unit test.
+* ``bash tb/unit/tracker/run.sh`` runs the 29 cases of ``tests/cases/tracker/``
+  that it lists, six random cases (``RANDOM_CASES``) and two with version 2
+  latencies (``VERSION_CASES``) through ``tracker_port`` for both images, and
+  compares every reply with ``tb/unit/tracker/tracker_ref.py``. The other four
+  cases of the folder are the stream bridge's and are run by the host unit
+  test.
 * ``bash tb/unit/host/run.sh`` runs ``host_tb`` for both images, then the four
   stream-bridge cases in ``tb/unit/host/bridge_tb.sv`` through
   ``tb/unit/host/bridge_cases.py``, for both images, and then the same cases
@@ -102,7 +103,7 @@ progress and ends with a line of the form ``N passed, M failed`` or a
   one when a case asks for it, and runs the six CI cases (``clock_stop``,
   ``retrain``, ``resets``, ``bad_blocks``, ``frame_errors``, ``stalls``), six
   at a time with 900 s for each. ``--full``, or no option, runs every
-  ``tests/cases/*.yaml`` (33 cases), four at a time with 7,200 s for each. You
+  ``tests/cases/*.yaml`` (42 cases), four at a time with 7,200 s for each. You
   can also name the cases. ``JOBS`` and ``CASE_TIMEOUT`` change these
   settings, ``OUT`` moves the output folder and ``RTL_FROM`` takes ``rtl/`` and
   ``sim/`` from a commit. Each case's model output, simulation log and
@@ -159,8 +160,9 @@ Unit testbenches
      - Signatures at every offset, 64-byte and jumbo frames, padding after the
        checksum, chance magic matches, every error class, link errors, tiny
        frames, the counter snapshot, a core reset and a tracker reset under
-       traffic, and a register access and a frame start in the first cycle
-       after the core reset.
+       traffic, a register access and a frame start in the first cycle
+       after the core reset, and the event write at every core edge (one edge
+       after each good result, its fields and the drop count).
    * - tracker
      - Every record rule against a Python reference, the one-stream and
        different-stream event spacing, clear-all under traffic, the sweep, a
@@ -332,19 +334,22 @@ release-coverage``, ``make release-netlist`` or ``make release-four-state``.
        both images
      - 90% of the RTL lines
    * - ``netlist_smoke.sh``
-     - the ``smoke`` case on the ``synth_ecp5`` netlist of the shipping image,
-       with the project's own DP16KD model
+     - ``smoke`` on the ``synth_ecp5`` netlist of the shipping image and
+       ``smoke_upgrade`` on that of the upgrade image, with the project's own
+       DP16KD and TRELLIS_IO models
      - the case matches the model, and the host reads the same as on the RTL
    * - ``four_state.sh``
      - control outputs of ``tpa_top`` in Icarus, on the RTL as written and as
        Yosys elaborates it, for both images
      - no X or Z on a control output after the resets
 
-``rtl/link/link_unpack.sv`` is left out of the coverage measure by
-``tb/release/coverage_off.vlt``, because Verilator 5.046 stops with an internal
-fault when it instruments that file (commit a8d7f9f). ``coverage.sh`` names it
-in its output as not measured. Its lines are therefore in neither count of the
-90% figure.
+``tb/release/coverage_off.vlt`` lists the files left out of the coverage
+measure, and ``coverage.sh`` names each of them in its output as not measured.
+The list is empty. ``rtl/link/link_unpack.sv`` was left out at release 1.0,
+because Verilator 5.046 stopped with an internal fault when it instrumented that
+file (commit a8d7f9f). One line of it now uses a bitwise AND, proved equivalent,
+on which Verilator does not fault (commit 2d9f653, run record "Unpacker form
+for Verilator line coverage"), so its lines count towards the 90% figure.
 
 .. list-table:: Last runs of the release checks
    :header-rows: 1
@@ -353,22 +358,19 @@ in its output as not measured. Its lines are therefore in neither count of the
      - Result
      - Run
    * - ``coverage.sh``
-     - 26 passed, 1 failed, 95.7% of 2,514 lines, ``resets`` stopped in the
-       SDRAM model and wrote no data
-     - run record "Release checks, first runs" (commit fb188ab), not run since
+     - 46 passed, 0 failed, 96.2% of 2,623 lines over the 42 cases of both
+       images. Below 95% are ``core_verifier.sv`` (81.7%),
+       ``host_master.sv`` (84.3%), ``host_bridge.sv`` (87.5%) and
+       ``link_rx.sv`` (93.9%).
+     - run record "Release 1.1 simulation checks" (clean clone at commit
+       78c942c)
    * - ``netlist_smoke.sh``
-     - 8 passed, 0 failed on the second run
-     - run record "Release checks, first runs" (commit fb188ab), not run since
-       the SDRAM data pins moved into their I/O cells (commit 116a927)
-   * - ``four_state.sh``, shipping
-     - 7 passed, 0 failed, no control output or data bus bit unknown for 5 µs
-       after the resets
-     - run record "SDRAM write data in the pin cells" (working tree with
-       the changes of commit 116a927 and other edits)
-   * - ``four_state.sh``, upgrade
-     - 7 passed, 0 failed
-     - run record "Four-state run, both images" (working tree whose changes
-       became commit 780a8e6)
+     - 19 passed, 0 failed, both images, each netlist read the same as its RTL
+     - same run
+   * - ``four_state.sh``
+     - 14 passed, 0 failed, both images, no control output unknown from reset
+       on and no data bus bit driven unknown for 5 µs after the resets
+     - same run
 
 The first coverage run fell short by the lines that only ``resets`` reaches.
 Three files were below 90% (``core_verifier.sv`` 81.5%, ``host_master.sv``
@@ -440,7 +442,7 @@ it.
    * - 9
      - ``rtl/capture/capture_port.sv:380``
      - lt-to-ge
-     - caught (commit c13947a)
+     - caught, 1 passed, 26 failed, 298 s
 
 Rows 1 to 7 are those of the whole-table run in the run record "Planted faults,
 a flow fault caught by a rule", made one row at a time on a working tree that
@@ -449,17 +451,20 @@ and it was retired afterwards. Row 7 was drawn and run in one sitting, so it was
 not committed before its run. Row 8 only changes which of a waiting write and a
 copy goes first when both prefetch buffers free within one 0.42 µs copy, which
 the host cannot cause over quad-SPI, and it stays in the table and in the known
-issues. The results of rows 8 and 9 are given by the commit alone. No run record
-holds their output, and ``make mutants`` has not been recorded on the table as
-it now stands.
+issues. Rows 8 and 9 were run one at a time in the run record "Planted faults
+in the capture unit after the frame-store rewrite", row 9 on the committed tree
+of 116a927. Row 8 was missed there (27 passed, 0 failed) before it was retired.
+``make mutants`` has not been recorded on the table as it now stands.
 
 Required tests
 --------------
 
-Nothing was run for this revision of the document. Every state below is read
-from the run record or commit named beside it, and a run on a working tree
-says so, because such a tree held edits of other units that were not yet
-committed.
+No simulation, synthesis or place and route was run to write this revision of
+the document. Every state below is read from the run record, README table or
+commit named beside it, and a run on a working tree says so, because such a
+tree could hold edits of other units that were not yet committed. The release
+1.1 runs used the RTL of commit 78c942c, and no later commit changes a file
+under ``rtl/`` or ``sim/``.
 
 CI content
 ~~~~~~~~~~
@@ -473,73 +478,96 @@ CI content
      - Source
    * - documents parse
      - ``make docs``
-     - passes
-     - commit a130fa7, and this document and the models guide parse with
-       ``python3 -m docutils --halt=2``
+     - this document parses. No run of ``make docs`` over every document is
+       recorded.
+     - ``python3 -m docutils --halt=2`` on this file, run for this revision
    * - lint
      - ``make lint``
-     - passes
-     - run record "SDRAM write data in the pin cells"
+     - exit 0, no warnings, on the RTL of 2d9f653. Not recorded since the core
+       and quad-SPI changes of commits 041b69e and 78c942c. The core unit
+       test's own lint of ``core_port`` passes at 78c942c.
+     - run records "Unpacker form for Verilator line coverage" (working tree
+       at 179cbbe with the unpacker change) and "Event write timing check in
+       the core unit test"
    * - reference model unit tests
      - ``make model-test``
-     - 164 passed
-     - run records "Capture bursts at line rate" and "First access after a
-       reset and after a retrain"
+     - 257 passed at commit 2d9f653. The model and its tests are unchanged
+       since, and no run record holds a later count.
+     - README, section Second signature version (no run record). The run
+       record "Reference model and top-level cases of the second signature
+       version" gives 237 passed, on its own working tree.
    * - unit testbenches
      - ``make unit``
-     - link 35, core 15, tracker 62, host 78 and capture 27 passed, 0 failed
-     - link: "First access after a reset and after a retrain". Core and
-       tracker: "Four-state run, both images". Host: "Stream-bridge cases on
-       the RTL". Capture: "SDRAM write data in the pin cells". All on working
-       trees.
+     - link 35, core 30, tracker 82, host 78 and capture 27 passed, 0 failed
+     - Core: "Event write timing check in the core unit test" (RTL of
+       78c942c). Host: "Quad-SPI: the capture release off the pin's input
+       path" (78c942c). Link: "Unpacker form for Verilator line coverage"
+       (working tree at 179cbbe). Tracker and capture: README, section Second
+       signature version (``make unit`` at 2d9f653, no run record). The link,
+       tracker and capture RTL and testbenches are unchanged from those runs
+       to 78c942c. The run record "Unit testbenches for the second signature
+       version" gives tracker 82 and capture 25, on the RTL of 4d9686e before
+       the merges that followed.
    * - self-checking top-level testbench
      - ``make tb`` (``tb/top/run.sh --ci``)
-     - 6 passed, 0 failed
-     - run record "SDRAM write data in the pin cells" (working tree with
-       the changes of commit 116a927 and other edits)
+     - the six CI cases pass, and each also passes in the full-length run of
+       all 42 cases
+     - run records "Quad-SPI: the capture release off the pin's input path"
+       (CI cases) and "Release 1.1 simulation checks" (``--full``, clean clone
+       at 78c942c)
    * - short frames
      - case ``stalls`` (back to back, upgrade image)
      - passes
-     - same run
+     - same runs
    * - stalls
      - case ``stalls`` (idle gaps from one byte to 20 µs)
      - passes
-     - same run
+     - same runs
    * - errors
      - cases ``frame_errors``, ``bad_blocks``
      - both pass
-     - same run
+     - same runs
    * - resets
      - case ``resets``
      - passes
-     - same run
+     - same runs
    * - drifting clocks
      - case ``stalls`` (±200 ppm)
      - passes
-     - same run
+     - same runs
    * - link retrain and clock loss
      - cases ``retrain``, ``clock_stop``
      - both pass
-     - same run
+     - same runs
    * - synthesis of both images
      - ``make synth``
-     - shipping 37,534 LUT4 and 133 DP16KD, upgrade 40,438 LUT4 and 181
-       DP16KD
-     - run record "Four-state run, both images" (working tree)
+     - shipping 37,547 LUT4 and 133 DP16KD, upgrade 40,475 LUT4 and 181
+       DP16KD, at 78c942c. ``make synth`` alone is not recorded.
+     - LUT4 from the netlist smoke test of run record "Release 1.1
+       simulation checks", DP16KD from seed 1 of run record "Release 1.1
+       place and route, both images on seeds 1 to 4"
    * - packing of both images
      - ``make pack``
-     - shipping packs, upgrade not run
-     - commit a130fa7
+     - both images packed by ecppack on seeds 1 to 4 at 78c942c.
+       ``flow/pnr.sh`` fails a run without a bitstream, and no run failed.
+       ``make pack`` alone was last recorded at commit a130fa7, for the
+       shipping image only.
+     - run record "Release 1.1 place and route, both images on seeds 1 to 4"
    * - pin rules
      - ``make pins``
-     - 102 pins pass every rule
-     - run record "Planted faults, a flow fault caught by a rule"
+     - 102 pins pass every rule. The LPF and ``flow/pinplan.py`` are
+       unchanged since that run, and every release 1.1 run placed with that
+       LPF.
+     - run records "Planted faults, a flow fault caught by a rule" and
+       "Release 1.1 place and route, both images on seeds 1 to 4"
    * - planted faults
      - ``make mutants``
-     - rows 1, 2 and 4 to 7 caught, row 3 failed on its moved line, rows 8
-       and 9 not recorded
-     - run record "Planted faults, a flow fault caught by a rule", commit
-       c13947a
+     - rows 1, 2, 4 to 7 and 9 caught, rows 3 and 8 retired
+       (``tests/mutants/retired.tsv``). No run of the whole table as it stands
+       is recorded, and rows 1, 2, 5 and 6 last ran before release 1.0.
+     - run records "Planted faults, a flow fault caught by a rule" (rows 1 to
+       7, working tree) and "Planted faults in the capture unit after the
+       frame-store rewrite" (rows 3, 8 and 9)
 
 Single-domain resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -595,18 +623,21 @@ the unit's own ports.
    * - reference
      - ``sim/ecp5/tests/run.sh`` (``clocks_tb``), without traffic
      - not written
-     - 13 passed in Icarus and in Verilator, without traffic
+     - every ECP5 model test passed in Icarus and in Verilator, without
+       traffic
    * - quad-SPI
      - host unit test, every transaction cut short at every clock
      - host unit test, the next transaction
      - passes
 
-The unit states are those of the CI table above. The ``first_access`` and
-``retrain_first_word`` states come from the run record "First access after a
-reset and after a retrain", ``resets``, ``clock_stop`` and ``retrain`` from the
-``--ci`` run of the CI table, and the reference row from the run record "System
-PLL reference and the global clocks". Only the shipping image ran the
-top-level reset cases.
+The unit states are those of the CI table above. The states of ``resets``,
+``first_access``, ``clock_stop``, ``retrain`` and ``retrain_first_word`` come
+from the run record "Release 1.1 simulation checks" (every case at full length,
+commit 78c942c). The reference row comes from the run record "SDRAM write data
+in the pin cells", which gives no count (``clocks_tb`` passed 13 checks in each
+simulator in the run record "System PLL reference and the global clocks").
+``rtl/top/clocks.sv`` and ``sim/ecp5/`` have not changed since that run. Only
+the shipping image ran the top-level reset cases.
 
 Release items
 ~~~~~~~~~~~~~
@@ -621,31 +652,33 @@ Release items
    * - full-length Verilator runs at the stated rates
      - ``make tb-full``, cases ``line_rate_64``, ``line_rate_jumbo`` and their
        ``_slow_clocks`` versions
-     - the four cases pass, 14.88 Mpps and 1,247 MB/s of frames a port, no
-       drop, shipping image only. ``make tb-full`` over all 33 cases was not
-       run.
-     - run record "Line rate with both link clocks slow" (``rtl/`` of 4072fed)
+     - the four cases pass on the shipping image, in a full-length run of
+       every case (42 passed, 0 failed). That record gives no frame rate or
+       FIFO high water. The rates (14.88 Mpps and 1,247 MB/s of frames a port,
+       no drop) and the high water were last printed on the RTL of 4072fed,
+       before release 1.0.
+     - run records "Release 1.1 simulation checks" (commit 78c942c) and "Line
+       rate with both link clocks slow" (``rtl/`` of 4072fed)
    * - nextpnr on the committed seed and three others, hold included
      - ``make full-pnr``
-     - not met. The four-seed runs (shipping at 4072fed, upgrade at 1555578)
-       met every clock with no hold violation printed, but left ``clk_core``
-       off its global. Since the fix only shipping seed 1 was run, every clock
-       met and every global routed.
-     - run records "Full device, shipping image on the committed floorplan",
-       "Full device, upgrade image, seeds 1 to 4" (both marked in commit
-       43b8e3d) and "SDRAM write data in the pin cells"
+     - met. Both images meet every clock on seeds 1 to 4 with no hold
+       violation printed and 8 of 8 globals routed. The tightest clock is the
+       upgrade tracker on seed 3 (79.16 MHz against 75.00).
+     - run record "Release 1.1 place and route, both images on seeds 1 to 4"
+       (commit 78c942c)
    * - every port with its pin and I/O standard
      - ``make pins``, ``flow/pnr.sh``
      - passes
-     - run record "Planted faults, a flow fault caught by a rule"
+     - run records "Planted faults, a flow fault caught by a rule" and
+       "Release 1.1 place and route, both images on seeds 1 to 4"
    * - every clock crossing bounded in the routed delays
      - ``flow/crossings.py`` in ``flow/pnr.sh``
-     - shipping seed 1 passes (1,665 bundles on 31 clock pairs, least margin
-       1.360 ns). The upgrade runs of 1555578 fail on the histogram edges,
-       now carried by a word handshake (commit c5be27d) that has not been
-       placed and routed.
-     - run records "SDRAM write data in the pin cells" and "Crossing bounds by
-       synchronizer kind"
+     - 0 problems in 31 clock pairs on every run of both images, seeds 1 to
+       4. That record gives no bundle count or margin. The least margins were
+       last given for release 1.0 (seed 1, reset kind, 1.587 ns shipping and
+       1.654 ns upgrade).
+     - run records "Release 1.1 place and route, both images on seeds 1 to 4"
+       and "Full device, release 1.0, both images on seeds 1 to 4"
    * - link interface timing budget
      - design notes, Link timing
      - written from the Trellis speed-7 figures, the clock duty-cycle limit not
@@ -653,39 +686,48 @@ Release items
      - commit c13947a
    * - SDRAM interface timing budget
      - SDRAM interface timing, ``flow/io_budget.py``
-     - 14 budgets checked, 0 missed on shipping seed 1, SDRAM and board figures
-       assumed
-     - run record "SDRAM write data in the pin cells"
+     - the 14 quad-SPI and SDRAM budgets checked, 0 missed, on every run of
+       both images, seeds 1 to 4, with the SDRAM and board figures assumed.
+       The SDRAM margins were last given for release 1.0 (shipping seed 1,
+       write data setup 2.117 ns on the first beat, read capture setup
+       1.894 ns and hold 2.005 ns).
+     - run records "Release 1.1 place and route, both images on seeds 1 to 4"
+       and "Full device, release 1.0, both images on seeds 1 to 4"
    * - quad-SPI interface timing budget
      - interface document, ``flow/io_budget.py``
-     - every quad-SPI budget passes on seeds 1 to 3 of the changed target
-       (least read setup 1.700 ns, least IO setup 0.412 ns) and on seed 1 of
-       the last run, seed 4 not run. On the older routes of f74aea4 the IO
-       setup at the target missed by 0.129 ns on seed 2, which the record
-       leaves open.
-     - run records "Quad-SPI and SDRAM pin budgets from the routed design" and
-       "SDRAM write data in the pin cells"
+     - every quad-SPI budget passes on every run of both images, seeds 1 to 4.
+       The IO setup slack at the target's rising edge is 1.905 to 2.660 ns
+       (shipping) and 1.130 to 2.404 ns (upgrade). The 0.015 ns miss of
+       upgrade seed 2 at commit 2d9f653 is gone, its worst input path now
+       3.296 ns against 5.715 ns.
+     - run records "Release 1.1 place and route, both images on seeds 1 to 4"
+       and "Quad-SPI: the capture release off the pin's input path"
    * - 90% line coverage of the RTL
      - ``make release-coverage``
-     - fails at fb188ab, not run since. ``link_unpack.sv`` is now left out of
-       the measure.
-     - run record "Release checks, first runs", commit a8d7f9f
+     - passes, 96.2% of 2,623 lines over the 42 cases of both images, 46
+       passed, 0 failed. ``link_unpack.sv`` is measured.
+     - run record "Release 1.1 simulation checks" (clean clone at 78c942c)
    * - smoke test on the synthesized netlist
      - ``make release-netlist``
-     - 8 passed, 0 failed at fb188ab, not run since
-     - run record "Release checks, first runs"
+     - 19 passed, 0 failed, both images, each netlist read the same as its RTL
+     - same run
    * - four-state Icarus run, no unknown control output after reset
      - ``make release-four-state``
-     - 7 passed, 0 failed for each image
-     - run records "Four-state run, both images" and "SDRAM write data in the
-       pin cells"
+     - 14 passed, 0 failed, both images, on the RTL and on its Yosys
+       elaboration
+     - same run
    * - bitstream packs
      - ``flow/pnr.sh`` (ecppack)
-     - packs on every recorded run
-     - run records above
+     - packed on all eight runs of release 1.1 and on all eight of release
+       1.0
+     - run records "Release 1.1 place and route, both images on seeds 1 to 4"
+       and "Full device, release 1.0, both images on seeds 1 to 4"
 
 Hold is an absence check, because nextpnr prints only violations. No run of
-``make full`` is recorded.
+``make full`` as one command is recorded. Its parts ran separately on clean
+clones at commit 78c942c, ``full-pnr`` in the run record "Release 1.1 place and
+route, both images on seeds 1 to 4" and ``tb-full`` and the three release checks
+in the run record "Release 1.1 simulation checks".
 
 Design review rows
 ~~~~~~~~~~~~~~~~~~
@@ -701,19 +743,19 @@ exists in ``tests/cases/``.
      - Last state
    * - R1
      - top case ``clock_stop``
-     - passes (``--ci`` of the CI table)
+     - passes
    * - R2
      - top case ``min_frames``
-     - passed at d0d06a6, not run since
+     - passes
    * - R3
      - top case ``frame_errors`` (padding after the checksum)
-     - passes (``--ci`` of the CI table)
+     - passes
    * - R4
      - model unit tests, top case ``swaps``
-     - model passes (164), ``swaps`` passed at d0d06a6
+     - model passes (257), ``swaps`` passes
    * - R5
      - top case ``bad_blocks``
-     - passes (``--ci`` of the CI table)
+     - passes
    * - R6
      - host unit test, first status and ID reads of every top-level case
      - host test passes (78), ``resets`` reads the ID 408 ns after the reset
@@ -723,10 +765,10 @@ exists in ``tests/cases/``.
      - passes (78)
    * - R8
      - model unit tests, tracker unit test
-     - passes (62)
+     - model (257) and tracker (82) pass
    * - R9
      - tracker unit test (``clear_all_under_traffic``)
-     - passes (62)
+     - passes (82)
    * - R10
      - link timing budget in the design notes
      - written from the Trellis figures, duty cycle not checked against routed
@@ -734,32 +776,33 @@ exists in ``tests/cases/``.
    * - R11
      - ``flow/io_budget.py`` on every full-device run, SDRAM interface timing
      - read capture in the DQ I/O cells on ``clk_sdram``, no crossing left,
-       budget passes on shipping seed 1 (run record "SDRAM write data in the
-       pin cells")
+       budget passes on every run of both images, seeds 1 to 4 (run record
+       "Release 1.1 place and route, both images on seeds 1 to 4")
    * - R12
      - first full-device run
      - passes (run record "Skeleton place and route, shipping image, seed 1")
    * - S1
      - model unit tests, tracker unit test, top case ``loss``
-     - model and tracker pass, ``loss`` passed at d0d06a6
+     - all pass
    * - S2
      - link unit test, top case ``quiet_line``
-     - link passes (35), ``quiet_line`` passed at d0d06a6
+     - link passes (35), ``quiet_line`` passes
    * - S3
      - model unit tests, top case ``bad_signature``
-     - model passes, ``bad_signature`` passed at d0d06a6
+     - both pass
    * - S4
      - model unit tests, top case ``loss`` (port B)
-     - model passes, ``loss`` passed at d0d06a6
+     - both pass
    * - S5
      - capture ring model, capture unit test
      - passes (27)
    * - S6
      - link unit test, top case ``mixed_sizes``
-     - link passes (35), ``mixed_sizes`` passed at d0d06a6
+     - link passes (35), ``mixed_sizes`` passes
 
-The d0d06a6 states are those of the ``--full`` run in ``tb/top/README.md``
-(25 of 25). The unit figures are those of the CI table.
+The top-level states are those of the run record "Release 1.1 simulation
+checks" (42 of 42 at commit 78c942c). The unit and model figures are those of
+the CI table.
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -788,7 +831,7 @@ applies to the RTL (models guide, Test case formats).
        ``tracker/request_not_replayed_after_reset``,
        ``tracker/register_bus_reset_mid_request``
      - host unit test (stream-bridge harness)
-     - pass, 248 trials an image
+     - pass
    * - ``capture/overwrite_counts``, ``capture/overwrite_during_prefetch``,
        ``capture/partial_read_keeps_record``,
        ``capture/read_at_once_after_release``, ``capture/read_while_written``,
@@ -797,10 +840,12 @@ applies to the RTL (models guide, Test case formats).
      - capture unit test
      - pass
 
-The tracker states are those of its 62 passes, the capture states those of its
-27 passes and the stream-bridge states those of the run record "Stream-bridge
-cases on the RTL" (``rtl/`` of 4072fed). Two of the harness's points are not
-reached on this RTL. The tracker never takes the request in
+The tracker states are those of its 82 passes, the capture states those of its
+27 passes and the stream-bridge states those of the host unit test's 78 passes
+at 78c942c, all named in the CI table. The trial count and the reach of the
+harness come from the run record "Stream-bridge cases on the RTL" (``rtl/`` of
+4072fed), which swept the reset over 248 trials an image. Two of the harness's
+points are not reached on that RTL. The tracker never takes the request in
 ``request_after_reset_seen_late``, and the exact point of
 ``stale_ack_after_reset`` lies beyond the design's timeout. The record also
 shows that the cases' expectations alone catch none of the model's variants,
@@ -810,9 +855,22 @@ Not run
 -------
 
 No simulation, synthesis or place and route was run for this revision of the
-document, and its states are read from the run records and commits named
-above. Since those runs, the following have not been run: ``make full`` and
-``make full-pnr`` on either image, ``make tb-full`` over all 33 cases,
-``make release-coverage`` and ``make release-netlist``, ``make mutants`` on the
-present table, ``make pack`` for the upgrade image, and the upgrade image in
-any top-level case other than ``stalls`` and ``histogram``.
+document, and its states are read from the run records, README tables and
+commits named above. The following have no record on the RTL of 78c942c:
+
+* ``make full``, ``make docs``, ``make synth``, ``make pack`` and ``make pins``
+  as commands. The release runs above synthesized and packed both images
+  through their own scripts.
+* ``make lint`` over the whole design.
+* The reference model unit tests and the tracker and capture unit tests, whose
+  last counts are those of commit 2d9f653 in the README. The model, both units
+  and their testbenches are unchanged since.
+* ``make mutants`` on the table as it stands. Rows 1, 2, 5 and 6 last ran
+  before release 1.0.
+* ``sim/ecp5/tests/run.sh``, last run with the changes of commit 116a927.
+* The upgrade image in any top-level case other than ``stalls``,
+  ``histogram``, ``smoke_upgrade`` and ``v2_histogram``.
+* The FIFO high water at line rate, last printed on the RTL of 4072fed.
+* The crossing margins and the SDRAM and quad-SPI read margins per run, which
+  the release 1.1 record gives only as pass counts and IO setup slacks.
+* The link budget's clock duty-cycle limit against routed figures.
