@@ -296,6 +296,33 @@ in full.
    * - ``line_rate_64_slow_clocks``, ``line_rate_jumbo_slow_clocks``
      - the two release runs with both link clocks 200 ppm slow and both lines
        100 ppm fast
+   * - ``smoke_upgrade``
+     - the upgrade image with both links up, histogram edges set on each port
+       and a few frames spread over the latency bins
+   * - ``v2_offsets``
+     - version 2 signatures at every frame offset from 0 to 63, in minimum
+       frames of every encapsulation and at every start lane, both ports
+   * - ``v2_jumbo``
+     - version 2 in 9,600-byte frames back to back at line rate, latencies
+       beyond 2^31 ns, an oversize neighbour
+   * - ``v2_mixed_line_rate``
+     - both versions mixed in 64-byte frames at 14.88 Mpps, on one stream and
+       on different streams
+   * - ``v2_chance_matches``
+     - chance matches of either magic ahead of the signature, and the IPv4
+       destination of review finding V1
+   * - ``v2_corrupt``
+     - corrupted fields of version 2, with and without fill, every errored
+       frame captured
+   * - ``v2_latency``
+     - version 2 latencies beyond 2^31 ns, out of range and negative, across
+       the 2^36 ns wrap, beside version 1 frames with the same latencies
+   * - ``v2_fill_seed``
+     - the version 2 fill seed from signature bytes 4 and 5 as sent, fills of 2
+       to 9,000 bytes, stream IDs at the ends of both ranges
+   * - ``v2_histogram``
+     - the upgrade image's histogram bins for version 2 latencies from
+       2^31 − 1 to 2^32 − 2, and 2^32 − 1 in no bin
 
 Netlist, pins and place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,7 +481,8 @@ the host cannot cause over quad-SPI, and it stays in the table and in the known
 issues. Rows 8 and 9 were run one at a time in the run record "Planted faults
 in the capture unit after the frame-store rewrite", row 9 on the committed tree
 of 116a927. Row 8 was missed there (27 passed, 0 failed) before it was retired.
-``make mutants`` has not been recorded on the table as it now stands.
+``make mutants`` ran the table as it now stands in the CI run of the run
+record "Release 1.1 simulation checks".
 
 Required tests
 --------------
@@ -478,24 +506,17 @@ CI content
      - Source
    * - documents parse
      - ``make docs``
-     - this document parses. No run of ``make docs`` over every document is
-       recorded.
-     - ``python3 -m docutils --halt=2`` on this file, run for this revision
+     - 10 documents parse
+     - run record "Release 1.1 simulation checks", section CI on a clean clone
+       (commit d350488)
    * - lint
      - ``make lint``
-     - exit 0, no warnings, on the RTL of 2d9f653. Not recorded since the core
-       and quad-SPI changes of commits 041b69e and 78c942c. The core unit
-       test's own lint of ``core_port`` passes at 78c942c.
-     - run records "Unpacker form for Verilator line coverage" (working tree
-       at 179cbbe with the unpacker change) and "Event write timing check in
-       the core unit test"
+     - no warning on 31 RTL files and the ECP5 models, RTL of 78c942c
+     - run record "Release 1.1 simulation checks", section CI on a clean clone
    * - reference model unit tests
      - ``make model-test``
-     - 257 passed at commit 2d9f653. The model and its tests are unchanged
-       since, and no run record holds a later count.
-     - README, section Second signature version (no run record). The run
-       record "Reference model and top-level cases of the second signature
-       version" gives 237 passed, on its own working tree.
+     - 258 passed
+     - run record "Release 1.1 simulation checks", section CI on a clean clone
    * - unit testbenches
      - ``make unit``
      - link 35, core 30, tracker 82, host 78 and capture 27 passed, 0 failed
@@ -562,12 +583,12 @@ CI content
        "Release 1.1 place and route, both images on seeds 1 to 4"
    * - planted faults
      - ``make mutants``
-     - rows 1, 2, 4 to 7 and 9 caught, rows 3 and 8 retired
-       (``tests/mutants/retired.tsv``). No run of the whole table as it stands
-       is recorded, and rows 1, 2, 5 and 6 last ran before release 1.0.
-     - run records "Planted faults, a flow fault caught by a rule" (rows 1 to
-       7, working tree) and "Planted faults in the capture unit after the
-       frame-store rewrite" (rows 3, 8 and 9)
+     - 7 passed, 0 failed: rows 1, 2, 4 to 7 and 9 caught, rows 3 and 8
+       retired (``tests/mutants/retired.tsv``), the whole table on the RTL of
+       78c942c
+     - run record "Release 1.1 simulation checks", section CI on a clean
+       clone, and for the retired rows "Planted faults in the capture unit
+       after the frame-store rewrite"
 
 Single-domain resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -858,15 +879,8 @@ No simulation, synthesis or place and route was run for this revision of the
 document, and its states are read from the run records, README tables and
 commits named above. The following have no record on the RTL of 78c942c:
 
-* ``make full``, ``make docs``, ``make synth``, ``make pack`` and ``make pins``
-  as commands. The release runs above synthesized and packed both images
-  through their own scripts.
-* ``make lint`` over the whole design.
-* The reference model unit tests and the tracker and capture unit tests, whose
-  last counts are those of commit 2d9f653 in the README. The model, both units
-  and their testbenches are unchanged since.
-* ``make mutants`` on the table as it stands. Rows 1, 2, 5 and 6 last ran
-  before release 1.0.
+* ``make full`` as one command. Its three parts ran separately from clean
+  clones of 78c942c, side by side.
 * ``sim/ecp5/tests/run.sh``, last run with the changes of commit 116a927.
 * The upgrade image in any top-level case other than ``stalls``,
   ``histogram``, ``smoke_upgrade`` and ``v2_histogram``.

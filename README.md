@@ -61,53 +61,87 @@ between checkouts. Long stages are keyed on the content of their inputs
 
 ## Status
 
-Main holds release 1.0 and, after it, the second signature version, which is
-specified, reviewed, built and tested in both images but not yet closed on the
-full device (section Second signature version below, known issues 20 and 21).
-Release 1.1 is therefore not tagged.
+Release 1.1 is the tag `v1.1`. It is release 1.0 (tag `v1.0`) with the
+second signature version, accepted in both images alongside version 1, on the
+same pins, I/O standards, clocks, PLL settings and register offsets. Both
+images meet every clock, hold, crossing and pin budget on seeds 1 to 4.
 
-Release 1.0 is the tag `v1.0`. Its place and route ran at commit c13947a, and
-no file that synthesis or place and route reads changed between that commit
-and the tag. The tables from here to the section Second signature version
-describe release 1.0. The
-simulation figures come from commit 116a927 (top-level cases at full length,
-four-state run) and c881282 (coverage), whose RTL is the same, and the netlist
-smoke test from a working tree with the same RTL.
-Every row names its record.
+Place and route of release 1.1 ran at commit 78c942c, and the simulation
+checks on a clean clone of the same commit. Later commits up to the tag change
+only the core unit testbench, documents and run records, and no file that
+synthesis or place and route reads. `.ci/run` passed on a clean clone of
+commit d350488 with an empty HOME (`make test` in 481 s). Every row names its
+record.
 
 ### Met
 
 | Item | Figure | Record |
 | --- | --- | --- |
-| Specification, interface, review table, clocks and resets, pins, floorplan, SDRAM timing, design notes, models, verification | written | `doc/` |
+| Specification, interface, review table, clocks and resets, pins, floorplan, SDRAM timing, design notes, models, verification | written, the second signature version with a reason for each difference from version 1 | `doc/` |
+| Review of the second version's plan | findings V1 to V11, each with its test | `doc/design_review.rst` |
 | Protocol models (stream operations, capture ring, tracker pipeline) | all three pass, 20.5 M, 1.6 M and 6.55 M states | `runs/models-*.md`, `doc/models.rst` |
-| Reference model unit tests | 164 passed | `make model-test` |
-| Unit testbenches | link 35, core 15, tracker 62, host 78 (with the four stream-bridge counterexample cases on the RTL), capture 27, all passing | `make unit`, `runs/bridge-cases.md` |
-| Top-level testbench, CI cases (6) | 6 passed: short frames, idle gaps, FCS, fill, checksum and size errors, bad blocks, a reset of every domain alone under traffic, stopped and retrained links, ±200 ppm drift | `tb/top/README.md` |
-| Top-level testbench, every case at full length (33) | 33 passed, 0 failed, including 5,000 64-byte frames per port at 14.88 Mpps, back-to-back 9,600-byte frames, both at the slow clock limits, bursts of 8 captures at line rate, the end of the 196,608-slot ring in both modes, lane skew at 19.1 UI and a link that must not train at 30 UI | `runs/release-1.0-simulation.md` |
-| First transfer after each reset and after a retrain | at the edge the clocks and resets document specifies, with the outcome compared with the model | `runs/tb-first-access.md` |
-| FIFO high water at line rate with both link clocks 200 ppm slow | core-clock FIFO 6 of 16, event FIFO 2 of 16 | `runs/line-rate-slow-clocks.md` |
-| Four-state run, both images | 14 passed, 0 failed: no unknown control output after reset, in the RTL and in its Yosys elaboration | `runs/release-1.0-simulation.md`, `runs/release-four-state.md` |
-| Netlist smoke test, both images | 19 passed, 0 failed, each netlist reads the same as its RTL | `runs/release-netlist.md` |
-| Planted faults | 7 of 7 active rows caught, one in the constraints and one in the pin-plan generator; rows 3 and 8 retired with their reasons | `runs/mutants-*.md`, `tests/mutants/retired.tsv` |
-| Pins | 102 ports with ball, bank and I/O standard, every rule checked from the Trellis database | `doc/pins.rst` |
-| Pin timing budgets | quad-SPI and SDRAM, 14 budgets from the routed delays of every full-device run, none missed; assumed figures marked | `doc/interface.rst`, `doc/sdram_timing.rst`, `runs/io-budget.md`, `runs/sdram-phy.md` |
-| System PLL reference | A2 through the PLL's dedicated input, on every release run | `runs/pll-reference.md` |
-| Clock crossings | every crossing listed with its synchronizer kind and bound, 0 problems on every release run | `doc/clocks_resets.rst`, `runs/crossing-bounds.md` |
-| Units out of context at 4/3 of their clocks | link 121.7 to 123.4 MHz (114), core 140.7 to 156.6 (125), tracker 108.5 to 111.7 shipping and 103.3 to 112.1 upgrade (100), capture engine 136.8 to 145.6 (125), SDRAM side 138.6 to 152.7 (133), host 108.1 to 124 (67 and 83), quad-SPI target with the turnaround change 133.7 to 144.5 (83) | `runs/ooc-*.md`, `runs/capture-burst.md`, `runs/io-budget.md` |
-| Line coverage of the measured RTL files, 34 cases of both images | 95.9% of 2,319 lines (the check itself fails, known issue 2) | `runs/release-1.0-coverage.md` |
-| Locator size, the baseline of the second signature version | 1,628 to 1,633 LUT4, 315 CCU2C and 3,515 FF per port | `doc/design_notes.rst` |
+| Reference model unit tests | 258 passed | `runs/release-1.1-checks.md` (CI on a clean clone) |
+| Unit testbenches | link 35, core 30 (with the event-write check), tracker 82, host 78 (with the four stream-bridge counterexample cases on the RTL), capture 27, all passing | `runs/release-1.1-checks.md` (CI on a clean clone), `runs/core-event-timing-check.md`, `runs/bridge-cases.md` |
+| Top-level testbench, CI cases (6) | 6 passed: short frames, idle gaps, FCS, fill, checksum and size errors, bad blocks, a reset of every domain alone under traffic, stopped and retrained links, ±200 ppm drift | `runs/release-1.1-checks.md` (CI on a clean clone), `tb/top/README.md` |
+| Top-level testbench, every case at full length (42) | 42 passed, 0 failed, each compared with the reference model: 5,000 64-byte frames per port at 14.88 Mpps, back-to-back 9,600-byte frames, both at the slow clock limits, bursts of 8 captures at line rate, the end of the 196,608-slot ring in both modes, lane skew at 19.1 UI and a link that must not train at 30 UI, and the eight cases of the second version (every offset, 9,600-byte frames, both versions mixed at line rate, chance matches, corrupted fields, latency beyond 2^31 ns, fill seed, histogram) | `runs/release-1.1-checks.md` |
+| Register compatibility with release 1.0 | 153 registers equal to release 1.0 on 14 of its cases (both images), SIGNATURES 0 there and 3 here | `runs/release-1.1-checks.md`, `runs/signature-v2-checks.md` |
+| Line coverage, every case of both images | 96.2% of 2,623 RTL lines over 42 cases, every RTL file with logic measured, the check passes | `runs/release-1.1-checks.md` |
+| Netlist smoke test, both images | 19 passed, 0 failed, each netlist reads the same as its RTL | `runs/release-1.1-checks.md` |
+| Four-state run, both images | 14 passed, 0 failed: no unknown control output after reset, in the RTL and in its Yosys elaboration | `runs/release-1.1-checks.md` |
+| Locator growth per port, second version | 8 to 23 LUT4 (0.5% to 1.4%), 0 CCU2C, 23 FF against the release 1.0 baseline of 1,628 to 1,633 LUT4, 315 CCU2C and 3,515 FF, both images | `doc/design_notes.rst` |
+| Pins, constraints, PLL settings and floorplan | identical to `v1.0` (empty `git diff v1.0 78c942c`) | `runs/pnr-release-1.1.md` |
+| Pin timing budgets | quad-SPI and SDRAM, 14 budgets from the routed delays of every release 1.1 run, none missed; assumed figures marked | `runs/pnr-release-1.1.md`, `runs/qspi-release-path.md`, `doc/interface.rst`, `doc/sdram_timing.rst` |
+| System PLL reference | A2 through the PLL's dedicated input, on every release 1.1 run | `runs/pnr-release-1.1.md`, `runs/pll-reference.md` |
+| Clock crossings | every crossing listed with its synchronizer kind and bound, 0 problems in 31 clock pairs on every release 1.1 run | `doc/clocks_resets.rst`, `runs/pnr-release-1.1.md` |
+| Planted faults | 7 of 7 active rows caught, one in the constraints and one in the pin-plan generator; rows 3 and 8 retired with their reasons | `runs/release-1.1-checks.md` (CI on a clean clone), `runs/mutants-*.md`, `tests/mutants/retired.tsv` |
+| Units out of context at 4/3 of their clocks | core 169.4 to 179.6 MHz (125), upgrade tracker 104.1 to 115.0 (100); from release 1.0: link 121.7 to 123.4 (114), shipping tracker 108.5 to 111.7 (100), capture engine 136.8 to 145.6 (125), SDRAM side 138.6 to 152.7 (133), host 108.1 to 124 (67 and 83), quad-SPI target 133.7 to 144.5 (83) | `runs/ooc-core-event-register.md`, `runs/ooc-tracker-v2.md`, `runs/ooc-*.md` |
+| First transfer after each reset and after a retrain | at the edge the clocks and resets document specifies, with the outcome compared with the model (case `first_access`, `retrain_first_word`) | `runs/tb-first-access.md`, `runs/release-1.1-checks.md` |
+| FIFO high water at line rate with both link clocks 200 ppm slow | core-clock FIFO 6 of 16, event FIFO 2 of 16, measured on the release 1.0 RTL | `runs/line-rate-slow-clocks.md` |
 
 ### Full-device place and route
 
 Both images were placed and routed on the committed seed (1) and on seeds 2, 3
-and 4, without `--allow-fabric-eclk`, `--timing-allow-fail` or
-`--lpf-allow-unconstrained`, and ecppack packs every bitstream. The upgrade
-image meets every clock on all four seeds. The shipping image meets every
-clock on seeds 1, 3 and 4 and misses the SDRAM clock on seed 2 (known issue
-1). Hold is judged from the absence of nextpnr's hold-violation lines, which
-nextpnr prints only when there are some, and no run printed one. Figures are
-nextpnr's achieved MHz (`runs/pnr-release-1.0.md`).
+and 4 from a clean clone at commit 78c942c, without `--allow-fabric-eclk`,
+`--timing-allow-fail` or `--lpf-allow-unconstrained`, and ecppack packs every
+bitstream. Both images meet every clock on all four seeds. Hold is judged from
+the absence of nextpnr's hold-violation lines, which nextpnr prints only when
+there are some, and no run printed one. Figures are nextpnr's achieved MHz
+(`runs/pnr-release-1.1.md`, with a placement picture per run).
+
+| Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
+| --- | --- | --- | --- |
+| core | 93.76 | 119.49 / 120.02 / 112.70 / 115.13 | 121.32 / 123.33 / 124.35 / 121.64 |
+| tracker | 75.00 | 88.50 / 89.44 / 91.55 / 91.71 | 97.34 / 90.86 / 79.16 / 92.56 |
+| link A word | 85.73 | 99.92 / 110.49 / 110.72 / 102.53 | 106.79 / 99.37 / 104.87 / 106.81 |
+| link B word | 85.73 | 108.41 / 104.09 / 110.13 / 105.30 | 113.11 / 110.29 / 112.94 / 111.57 |
+| SDRAM | 100.00 | 119.19 / 118.05 / 112.49 / 131.20 | 117.15 / 132.40 / 114.94 / 116.80 |
+| quad-SPI SCK | 62.50 | 99.48 / 103.97 / 100.95 / 101.25 | 93.85 / 96.04 / 102.36 / 105.08 |
+| register bus | 50.00 | 93.65 / 100.82 / 98.12 / 97.61 | 91.20 / 85.70 / 84.06 / 88.34 |
+| 25 MHz reference | 25.00 | 186.36 / 194.74 / 204.58 / 187.86 | 165.81 / 183.72 / 193.20 / 227.53 |
+
+| Resource (seed 1) | Shipping | Upgrade | Device |
+| --- | --- | --- | --- |
+| TRELLIS_COMB (LUT4 and carry halves) | 55,131 | 59,123 | 83,640 |
+| TRELLIS_FF | 45,475 | 50,653 | 83,640 |
+| DP16KD | 133 | 181 | 208 |
+| EHXPLLL | 2 | 2 | 4 |
+| global clocks (DCCA), all routed | 8 | 8 | 16 |
+| I/O | 102 ports | 102 ports | |
+
+The first runs of the second version (commit 2d9f653, `runs/pnr-signature-v2.md`)
+missed the upgrade core clock on seed 1 (91.58 MHz) through the event FIFO's
+write enable, and one quad-SPI input budget on seed 2 by 15 ps. Release 1.1
+registers the event write ahead of the FIFO (`runs/ooc-core-event-register.md`)
+and decodes the capture release from flip-flops so that the data pin meets one
+LUT (`runs/qspi-release-path.md`).
+
+### Release 1.0
+
+Release 1.0 is the tag `v1.0`, placed and routed at commit c13947a
+(`runs/pnr-release-1.0.md`). Its upgrade image meets every clock on seeds 1 to
+4, and its shipping image on seeds 1, 3 and 4 (known issue 1). Its simulation
+checks are in `runs/release-1.0-simulation.md`, `runs/release-1.0-coverage.md`
+and `runs/release-netlist.md`.
 
 | Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- | --- |
@@ -120,79 +154,28 @@ nextpnr's achieved MHz (`runs/pnr-release-1.0.md`).
 | register bus | 50.00 | 100.82 / 97.24 / 100.63 / 92.04 | 88.53 / 82.03 / 90.46 / 85.98 |
 | 25 MHz reference | 25.00 | 255.10 / 208.68 / 195.77 / 233.59 | 191.35 / 152.70 / 188.25 / 160.59 |
 
-| Resource (seed 1) | Shipping | Upgrade | Device |
-| --- | --- | --- | --- |
-| TRELLIS_COMB (LUT4 and carry halves) | 55,084 | 59,238 | 83,640 |
-| TRELLIS_FF | 45,245 | 50,423 | 83,640 |
-| DP16KD | 133 | 181 | 208 |
-| EHXPLLL | 2 | 2 | 4 |
-| global clocks (DCCA), all routed | 8 | 8 | 16 |
-| I/O | 102 ports | 102 ports | |
-
 Every full-device figure in records before release 1.0 (`runs/pnr-final-*.md`,
 `runs/pnr-shipping-committed-floorplan.md`) came from bitstreams in which
 nextpnr left the core clock's global network unrouted without a warning
-(`runs/pll-reference.md`). Those records are marked, and only the release 1.0
-runs count.
-
-### Second signature version
-
-The generator's second signature version (magic 7A5C1E02, a 36-bit transmit
-time in the top of the stream ID field, latency valid up to 2^32 − 2 ns) is
-accepted in both images alongside version 1. Its format, with a reason for
-each difference, is in `doc/specification.rst`, and its plan was worked
-through with concrete cases before the RTL (`doc/design_review.rst`, findings
-V1 to V11, each with its test). Figures below are from commit 2d9f653 unless a
-row names another record.
-
-| Item | Figure | Record |
-| --- | --- | --- |
-| Reference model unit tests | 257 passed | `make model-test` |
-| Unit testbenches | core 29, tracker 82, host 78, capture 27, link 35, all passing | `runs/v2-unit.md`, `make unit` |
-| Every top-level case at full length (42, eight of them for the new version) | 42 passed, 0 failed | `runs/signature-v2-checks.md` |
-| Register compatibility with release 1.0 | 153 registers of `frame_errors` (shipping) and `histogram` (upgrade) equal to release 1.0, SIGNATURES 0 there and 3 here | `runs/signature-v2-checks.md` |
-| Locator growth per port | 8 to 23 LUT4 (0.5% to 1.4%), 0 CCU2C, 23 FF against the release 1.0 baseline, both images | `doc/design_notes.rst` |
-| Units out of context | core 126.4 to 176.1 MHz at 125, upgrade tracker 104.1 to 115.0 at 100 | `runs/ooc-core-v2.md`, `runs/ooc-tracker-v2.md` |
-| Netlist smoke test, both images | 19 passed, 0 failed | `runs/signature-v2-checks.md` |
-| Four-state run, both images | 14 passed, 0 failed | `runs/signature-v2-checks.md` |
-| Line coverage, every case of both images | 96.2% of 2,613 RTL lines, `link_unpack.sv` measured, the check passes | `runs/signature-v2-checks.md` |
-| Pins, constraints, PLL settings and floorplan | identical to `v1.0` (empty `git diff v1.0`) | `runs/pnr-signature-v2.md` |
-
-Full device (`runs/pnr-signature-v2.md`): the shipping image meets every clock
-and every check on seeds 1 to 4. The upgrade image misses the core clock on
-the committed seed 1 (91.58 MHz against 93.76) and one quad-SPI input budget on
-seed 2 (by 0.015 ns), and meets everything on seeds 3 and 4, so it is not
-closed.
-
-| Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
-| --- | --- | --- | --- |
-| core | 93.76 | 111.54 / 97.66 / 112.98 / 121.46 | **91.58** / 100.33 / 110.18 / 107.76 |
-| tracker | 75.00 | 92.35 / 98.88 / 96.73 / 93.16 | 90.52 / 92.61 / 85.98 / 89.05 |
-| link A word | 85.73 | 107.22 / 111.69 / 107.45 / 107.92 | 104.92 / 107.83 / 109.85 / 111.76 |
-| link B word | 85.73 | 109.43 / 107.84 / 109.42 / 107.39 | 109.06 / 103.27 / 110.79 / 114.69 |
-| SDRAM | 100.00 | 135.32 / 127.50 / 138.31 / 126.39 | 123.32 / 113.51 / 107.07 / 128.82 |
-| quad-SPI SCK | 62.50 | 106.32 / 108.23 / 104.06 / 103.22 | 111.04 / 103.86 / 105.05 / 95.94 |
-| register bus | 50.00 | 93.91 / 95.17 / 96.47 / 91.39 | 79.50 / 77.78 / 81.97 / 82.33 |
-| 25 MHz reference | 25.00 | 215.70 / 195.54 / 222.32 / 189.75 | 181.75 / 193.95 / 231.21 / 247.83 |
+(`runs/pll-reference.md`). Those records are marked, and only the release runs
+count.
 
 ### Known issues
 
 Each entry says why it is open.
 
-1. The shipping image misses the SDRAM clock on seed 2 (97.36 MHz against
-   100). The worst path runs from a capture FIFO's read pointer through the
-   SDRAM controller's write decision, five LUT levels and mostly routing
-   (`runs/pnr-release-1.0.md`). Seeds 1, 3 and 4 meet it, and so does every
-   upgrade seed. Registering the FIFO ready flags would shorten the path and
-   was not made for this release.
-2. Line coverage fails its check. Over 34 cases of both images the measured
-   files reach 95.9% of 2,319 lines against the 90% target, but
-   `rtl/link/link_unpack.sv` is left out of the instrumentation, because
-   Verilator 5.046 stops with an internal fault on it, and the check fails a
-   file with logic and no line point (`runs/release-1.0-coverage.md`, with the
-   uncovered lines by unit). Main after the tag holds a form of that file,
-   proved equivalent, that Verilator instruments, and there the check passes
-   at 96.2% of 2,613 lines (`runs/signature-v2-checks.md`).
+1. Release 1.0's shipping image misses the SDRAM clock on seed 2 (97.36 MHz
+   against 100). The worst path runs from a capture FIFO's read pointer
+   through the SDRAM controller's write decision, five LUT levels and mostly
+   routing (`runs/pnr-release-1.0.md`). Release 1.1 meets the SDRAM clock on
+   every seed of both images (112.49 MHz at least), but the path itself was
+   not changed, so its margin depends on placement. Registering the FIFO ready
+   flags would shorten it.
+2. Release 1.0's line coverage fails its check, because Verilator 5.046 stops
+   with an internal fault on `rtl/link/link_unpack.sv` and that file is
+   unmeasured (`runs/release-1.0-coverage.md`). Release 1.1 holds a form of
+   that file, proved equivalent, that Verilator instruments, and there the
+   check passes.
 3. Hold is judged from the absence of violation lines in nextpnr's log. The
    check was seen to fail on a planted log (`flow/full.sh --self-check`), never
    on a real run, and nextpnr reports no hold margin.
@@ -203,7 +186,7 @@ Each entry says why it is open.
    were not revisited for it.
 5. After a retrain, frames whose header lies in the block in which the
    receiver comes up are lost and counted in LOST_FRAMES, as the specification
-   now rules, because the receiver passes words on from the next block.
+   rules, because the receiver passes words on from the next block.
 6. A transfer on the very first clock edge after a core, tracker or SDRAM reset
    cannot happen at the top level, because each domain's input FIFO is cleared
    on both sides by that reset. The top-level check requires the first transfer
@@ -211,13 +194,14 @@ Each entry says why it is open.
    2,049, SDRAM 20,071). The first-cycle access at each unit's ports is made in
    the unit testbenches. Only one phase of the core and link clocks was seen.
 7. A case that names no lane skew gets random skews of up to 20 whole bits and
-   300 ps, so 22 of the 33 cases run above the 19.1 UI that the design notes
-   derive for the pins, and pass because the simulated lanes settle on nearly
-   the same delay taps. Skews between 19.1 and 29.9 UI, where training depends
-   on taps and clock phase, were not run (`runs/lane-skew-limit.md`).
+   300 ps, so most cases run above the 19.1 UI that the design notes derive for
+   the pins, and pass because the simulated lanes settle on nearly the same
+   delay taps. Skews between 19.1 and 29.9 UI, where training depends on taps
+   and clock phase, were not run (`runs/lane-skew-limit.md`).
 8. The slow-clock line-rate cases select no capture class, so the capture
    FIFO's high water there is 0 and says nothing. The model does not predict a
-   capture rate limit together with `clock_ppm`.
+   capture rate limit together with `clock_ppm`. The FIFO high-water figures
+   were measured on the release 1.0 RTL and not taken again.
 9. The ring-end cases reach the end of the 196,608-slot ring by loading the
    ring pointers from the testbench, not by 196,608 real writes.
 10. Planted fault 8 (the SDRAM side's write-or-copy preference stuck) is missed
@@ -236,7 +220,7 @@ Each entry says why it is open.
 13. A tracker reset wipes its 2,048 records in 27.3 us, and at line rate about
     388 events per port are dropped and counted meanwhile.
 14. The design is larger than the customer's estimates, which are estimates
-    and were neither padded nor cut to. The shipping image packs into 55,084
+    and were neither padded nor cut to. The shipping image packs into 55,131
     TRELLIS_COMB against the customer's 42,800 LUTs and uses 133 block RAMs
     against 90, and the upgrade uses 181 against 138. The link receiver holds
     an answer for each of the 16 possible header lanes to close its word
@@ -252,29 +236,37 @@ Each entry says why it is open.
     from, so a new direct sample added to a file of the handshake kind would be
     bounded by two destination periods, and its path lengths use fixed cell
     delays.
-18. On the netlist, link training ends about 190 us after start against
-    155.6 us on the RTL. The reads still match, and the cause was not looked
-    into (`runs/release-netlist.md`).
-19. The second signature version is not in release 1.0. Main holds it after
-    the tag, not yet closed (items 20 to 23).
-20. With the second signature version the upgrade image misses the core clock
-    on the committed seed 1 (91.58 MHz). The path runs from the result
-    register through the event FIFO's write enable and the counters' drop flag
-    into the FIFO's write pointer, mostly routing, the path the core's
-    out-of-context runs already named as their worst. Registering the event
-    write one cycle before the FIFO would take two LUT levels off it; it was
-    not made, because it needs the core tests and new runs of both images
-    (`runs/pnr-signature-v2.md`).
-21. On upgrade seed 2 of the same runs the quad-SPI input setup at the
-    target's rising edge misses its budget by 0.015 ns, against assumed host
-    and board figures.
-22. A candidate 12 bytes ahead of a version 2 signature reads the magic's last
+18. Link training takes 155.6 or about 190 us, by lane. While ALIGN moves
+    the delay taps from 0 to 64, the lanes keep judging headers, and a lane
+    that has found its word boundary can lose it to a bit misread at the eye
+    edge and needs a full turn of 112 positions (about 35 us) to find it
+    again. This, not synthesis, is why the netlist trained later than the RTL
+    (`runs/netlist-training-time.md`). The 1 ms limit holds (653.7 us with the
+    slowest attempt seen), but 16,035 word clocks is above the 15,966 that the
+    design notes quote. Holding the lanes' alignment during the tap move
+    removed every slow training in 26 trials of the `smoke` case, and it is not
+    in this release because only that case was run with it. `alignwd` in
+    `link_lane` has no declared power-up value, so the RTL simulation starts it
+    at random where the device starts it at 0.
+19. A candidate 12 bytes ahead of a version 2 signature reads the magic's last
     two bytes, 1E02, as an even fill length of 7,682, so a header field that
     holds either magic there (the IPv4 destination 122.92.30.1 or .2) makes
     every version 2 frame of 7,734 bytes or more a fill error. The magic
     7A5C1E02 was reserved in release 1.0 and is kept; a magic ending in an odd
     byte pair would avoid it (`doc/design_review.rst`, V1; case
     `v2_chance_matches`).
-23. The latency-sum wrap of a record is tested from a preloaded record, not
-    from 2^24 real events, and the register compatibility is checked on two
-    cases (`frame_errors`, `histogram`).
+20. The latency-sum wrap of a record is tested from a preloaded record, not
+    from 2^24 real events. Register compatibility with release 1.0 is checked
+    on 14 of the 34 cases that send version 1 only, not on every case.
+21. In the core unit test every write into a full event FIFO falls in the
+    tracker-reset test, where the FIFO's clear holds its write side full. No
+    test fills its 16 entries, so a drop against the pointer compare's full
+    flag is not exercised there (`runs/core-event-timing-check.md`). The
+    event-write check needs the RTL hierarchy and does not run on the netlist.
+22. In two RTL runs of `smoke` outside the scripts' settings (every flip-flop
+    without a declared power-up value starting at 1, and random power-up with
+    seed 3), the first quad-SPI status read returned `ff` or `bb` instead of
+    `a0` and the case failed on the ID read (`runs/netlist-training-time.md`).
+    The scripts run seed 1 with random power-up, which passes, and on the
+    device such flip-flops start at 0. The flip-flops behind it were not
+    found.

@@ -130,9 +130,23 @@ ahead of a version 1 signature classify differently in this version by design
 (specification, section Locating the signature), and none of these cases holds
 one. The check was seen to fail on a planted difference (runs/compat-first.md).
 
-## Not run here
+## CI on a clean clone
 
-The CI stages (lint, model tests, unit tests, the six CI cases, synthesis,
-packing, pin rules, planted faults) are not part of this record. They ran with
-`.ci/run` on a clean clone of the tag's commit, and the README gives their
-figures.
+`.ci/run` ran on a clean clone of commit d350488 (the RTL of 78c942c, with the
+core unit test's event-write check) with an empty HOME:
+
+    git clone /work/main /var/cache/tpa-r11-ci && cd /var/cache/tpa-r11-ci
+    env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> .ci/run
+
+    ci: make test took 481 s
+
+| Stage | Result |
+| --- | --- |
+| `docs` | 10 documents parse |
+| `lint` | `verilator --lint-only -Wall` on 31 RTL files, no warning |
+| `model-test` | 258 passed |
+| `unit` | link 35, core 30, tracker 82, host 78, capture 27 passed, 0 failed |
+| `tb` | 6 passed, 0 failed (frame_errors 210 s to clock_stop 367 s) |
+| `synth`, `pack` | both images synthesize and pack (upgrade 59,123 TRELLIS_COMB, 50,653 TRELLIS_FF, 181 DP16KD) |
+| `pins` | 102 pins pass every rule |
+| `mutants` | 7 passed, 0 failed: rows 1, 2, 4, 5, 6, 7 and 9 caught, rows 3 and 8 retired |
