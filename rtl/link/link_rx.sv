@@ -195,11 +195,12 @@ module link_rx (
           DOWN: begin
             if (timer == 14'd63) loadn <= 1'b0;
             if (timer == 14'd127) begin
-              state      <= ALIGN;
-              timer      <= '0;
-              bump       <= 7'd64;
-              direction  <= 1'b0;
-              move_phase <= 1'b0;
+              state       <= ALIGN;
+              timer       <= '0;
+              bump        <= 7'd64;
+              direction   <= 1'b0;
+              move_phase  <= 1'b0;
+              align_reset <= 1'b1;
             end
           end
 
@@ -207,15 +208,17 @@ module link_rx (
           // takes too long, because a lane sampled on a data edge never aligns.
           // Both taps leave at least 32 taps of the aligned eye inside the
           // scan range.
+          //
+          // Hold every lane in align reset while the taps move. On the way the
+          // taps cross the eye edges, and one misread header there would slip
+          // a lane off a boundary it had already found.
           ALIGN: begin
             if (bump != '0) begin
-              move_phase <= !move_phase;
-              move_all   <= !move_phase;
+              align_reset <= 1'b1;
+              move_phase  <= !move_phase;
+              move_all    <= !move_phase;
               if (move_phase) bump <= bump - 1'b1;
-              if (bump == 7'd1 && move_phase) begin
-                align_reset <= 1'b1;
-                timer       <= '0;
-              end
+              if (bump == 7'd1 && move_phase) timer <= '0;
             end else if (&aligned) begin
               state       <= SCAN;
               timer       <= '0;
