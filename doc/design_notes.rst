@@ -135,30 +135,43 @@ changes of a heartbeat that toggles every 8 word clocks.
    ================= ================================== ========= =========== ====================
    clock return      16 heartbeat changes, reset sync   130       1.5         1.8
    DOWN              load the taps, wait                128       1.5         1.5
-   ALIGN             move to tap 64, 8 good headers     256       3.0         14.2, 22.0, 38.6
+   ALIGN             move to tap 64, 8 good headers     256       3.0         16.2, 22.9, 2.9 
    SCAN              128 taps × 80 clocks, centring     10,245    119.6       121.6, 121.7, 121.7
    LOCK              65 blocks of good headers          1,040     12.1        12.1, 12.0, 12.1
    DESKEW            20 clocks, 65 agreeing blocks      1,060     12.4        12.3, 12.3, 12.3
    Total                                                12,859    150.0
    ================= ================================== ========= =========== ====================
 
-The measured column comes from the link unit testbench (``tb/unit/link/run.sh``),
-run at commits b37a80c, 4a62fb4 and bc540f0 with the same figures. It trains once from
+The measured column comes from the link unit testbench (``tb/unit/link/run.sh``).
+The ALIGN figures are those of commit 35b8f06, the others of commits b37a80c,
+4a62fb4 and bc540f0, which that commit leaves unchanged. It trains once from
 random lane delays, once after the link clock was stopped for 20 µs, and once
 after a burst of 32 bad blocks. The clock return is the time from the restored
 clock to the link up, less RETRAIN_TIME, and includes the core side's view of
 the link state. DOWN is measured after the burst, where no clock return
 precedes it.
 
-.. table:: Retraining measured by the link unit testbench (commit 4a62fb4)
+.. table:: Retraining measured by the link unit testbench (commit 35b8f06)
 
-   ========================= ================= ===================== =========
-   Event                     RETRAIN_TIME      Trigger to link up    Limit
-   ========================= ================= ===================== =========
-   first training            13,853 (161.6 µs)
-   clock stopped, restored   14,522 (169.4 µs) 171.2 µs after return 1,000 µs
-   32 bad blocks             15,966 (186.3 µs) 186.3 µs              1,000 µs
-   ========================= ================= ===================== =========
+   ========================= ===================== =========
+   Event                     Trigger to link up    Limit
+   ========================= ===================== =========
+   first training            165.6 µs
+   clock stopped, restored   172.2 µs after return 1,000 µs
+   burst of CRC errors       150.6 µs              1,000 µs
+   32 bad headers on a lane  150.6 µs              1,000 µs
+   retrain request           150.5 µs              1,000 µs
+   ========================= ===================== =========
+
+RETRAIN_TIME read 12,901 word clocks (150.5 µs) after the last of them.
+
+Every lane is held in align reset while ALIGN moves the taps to 64 or between
+64 and 32. On the way the taps cross the eye edges, and before commit 35b8f06 a
+lane that had already found its word boundary could lose it to one misread
+header there. It then needed a full turn of the 112 boundary positions (7 bits
+× 16 words, about 3,000 clocks) to find it again, which made 8 of 32 trainings
+of the top-level ``smoke`` case take about 35 µs longer
+(``runs/netlist-training-time.md``).
 
 Centring walks every lane down from tap 127 to the middle of its eye, two
 clocks a tap, so it adds up to 254 clocks to the 5 counted above. Word alignment
@@ -167,10 +180,10 @@ header until 8 good ones follow. ``ALIGN_LIMIT`` moves every lane to another
 tap after 8,191 clocks, and ``TRAIN_LIMIT`` restarts any attempt
 that has not reached the up state after 40,000 clocks (466.7 µs). 1 ms is 85,714
 clocks, so the limit holds for one timed-out attempt followed by a good one
-(40,000 + 15,966 clocks, 653 µs with the slowest measured attempt), even when
+(40,000 clocks and 172.2 µs, 639 µs with the slowest measured attempt), even when
 the good attempt runs almost to the limit itself (80,000 clocks, 933.3 µs). Two
 timed-out attempts take more than 1 ms. An attempt that ends early, on a lane
-whose eye is below 8 taps, restarts at the end of its scan, 10,624 to 13,678
+whose eye is below 8 taps, restarts at the end of its scan, 10,624 to 12,336
 clocks in with the measured alignment times, so five such restarts fit before
 the slowest measured good attempt.
 
