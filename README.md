@@ -266,7 +266,10 @@ Each entry says why it is open.
 22. In two RTL runs of `smoke` outside the scripts' settings (every flip-flop
     without a declared power-up value starting at 1, and random power-up with
     seed 3), the first quad-SPI status read returned `ff` or `bb` instead of
-    `a0` and the case failed on the ID read (`runs/netlist-training-time.md`).
-    The scripts run seed 1 with random power-up, which passes, and on the
-    device such flip-flops start at 0. The flip-flops behind it were not
-    found.
+    `a0` and the case failed on the ID read. The quad-SPI target's command
+    registers are cleared on a rising CS_N, which a simulation that starts
+    with CS_N high never sees, so they enter the first transaction with their
+    power-up values. On the device the reset is level-sensitive and the
+    registers start at their reset values, so this is a simulation artefact.
+    Declaring the reset values as power-up values fixed both runs on a scratch
+    copy and is not in the RTL (`runs/status-read-power-up.md`).
