@@ -9,6 +9,14 @@ module core_tb;
   localparam int RESULT_LATENCY = 21;
   localparam int CLOSED_LATENCY = 20;
 
+  // event FIFO entries and output slots
+  localparam int EVENT_CAPACITY = 16 + 2;
+
+  // Results up to this many core edges after a stall ends may still meet a
+  // full FIFO, because the freed entry reaches the write side only once the
+  // read pointer has crossed (about six edges).
+  localparam int RELEASE_EDGES = 16;
+
   // A planted fault in the expectations (+plant=NAME), which the named test
   // must then fail: late_result, late_closed, v1_only, no_high_time,
   // version_or, split_seed, v1_latency_rule.
@@ -430,6 +438,11 @@ module core_tb;
   logic [63:0]   drops_before = '0;
   longint        track_quiet_until = 0;
 
+  // Good results of a tracker stall. Past the first EVENT_CAPACITY, those
+  // before stall_until may be dropped.
+  longint        stall_until = 0;
+  int            stall_results = 0;
+
   function automatic string show_result(frame_result_t r);
     return $sformatf("class %0d found %0d offset %0d v2 %0d stream %0d seq %h tx %h length %0d",
                      r.cls, r.sig_found, r.sig_offset, r.sig_version, r.stream_id, r.seq, r.tx_time, r.length);
@@ -470,6 +483,10 @@ module core_tb;
           automatic event_expect_t ev;
           ev.data     = expected_event(basis);
           ev.optional = rst_track || this_edge < track_quiet_until;
+          if (this_edge < stall_until) begin
+            if (stall_results >= EVENT_CAPACITY) ev.optional = 1'b1;
+            stall_results++;
+          end
           expected_events.push_back(ev);
         end
       end
@@ -506,7 +523,7 @@ module core_tb;
   // ------------------------------------------------------------------
   // event write timing at the event FIFO
 
-  longint event_cycles = 0, event_writes = 0, event_full_writes = 0;
+  longint event_cycles = 0, event_writes = 0, event_full_writes = 0, event_pointer_full_writes = 0;
   int     event_errors = 0;
   logic [63:0] drops_since_reset = '0;
 
@@ -524,6 +541,7 @@ module core_tb;
   always @(posedge clk_core) begin
     automatic logic         write   = dut.event_queue.wr_en;
     automatic logic         full    = dut.event_queue.wr_full;
+    automatic logic         ready   = dut.event_queue.wr_ready;
     automatic logic         drop    = dut.counters.event_drop;
     automatic track_event_t offered = dut.event_queue.wr_data;
     if (rst_core) drops_since_reset = '0;
@@ -544,6 +562,9 @@ module core_tb;
         event_full_writes++;
         drops_since_reset++;
       end
+
+      // count drops against the pointer compare, outside a clear
+      if (write === 1'b1 && full === 1'b1 && ready === 1'b1) event_pointer_full_writes++;
     end
     good_before   = !rst_core && dut.result_valid === 1'b1 && dut.result.cls == CLASS_GOOD;
     result_before = dut.result;
@@ -597,6 +618,16 @@ module core_tb;
     csr_access(1'b0, 8'(8 * index), '0, low);
     csr_access(1'b0, 8'(8 * index + 4), '0, high);
     value = {high, low};
+  endtask
+
+  // snapshot now and read event_drops
+  task automatic read_event_drops(output logic [63:0] value);
+    @(negedge clk_core);
+    snapshot = 1'b1;
+    @(negedge clk_core);
+    snapshot = 1'b0;
+    repeat (2) @(negedge clk_core);
+    read_counter(11, value);
   endtask
 
   // snapshot now and compare every shadow with the model
@@ -1225,12 +1256,120 @@ module core_tb;
     end_test();
   endtask
 
+  // hold event_ready low from an empty FIFO and start counting stalled results
+  task automatic stall_tracker();
+    ready_percent = 0;
+    repeat (2) @(negedge clk_track);
+    if (event_ready !== 1'b0) fail("event_ready still high after the stall began");
+    if (event_valid !== 1'b0) fail("an event is pending when the stall begins");
+    stall_results = 0;
+    stall_until   = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  // Stall the tracker while good frames arrive. The event FIFO and its slots
+  // hold EVENT_CAPACITY events, which must come out in order when the tracker
+  // takes again. Every further good frame of the stall is dropped and counted.
+  task automatic test_event_fifo_full();
+    int          stall_goods[3] = '{EVENT_CAPACITY, EVENT_CAPACITY + 1, 40};
+    logic [63:0] drops_start, drops_last, drops_now, drops_round;
+    longint      pointer_full_start;
+    int          seen_last, skipped_last, delivered, skipped;
+    begin_test("event_fifo_full");
+    pointer_full_start = event_pointer_full_writes;
+    read_event_drops(drops_start);
+    drops_last = drops_start;
+
+    // end each of these stalls with no frame in flight, so the drops are exact
+    gap_percent = 0;
+    foreach (stall_goods[r]) begin
+      stall_tracker();
+      seen_last    = events_seen;
+      skipped_last = events_skipped;
+      for (int i = 0; i < stall_goods[r]; i++) send_frame(good_frame(64, 42));
+      drain();
+      if (events_seen != seen_last) fail($sformatf("%0d events taken during the stall", events_seen - seen_last));
+      if (event_valid !== 1'b1) fail("no event offered at the end of the stall");
+`ifndef CORE_NETLIST
+      if (!(dut.event_queue.wr_full && dut.event_queue.wr_ready))
+        fail("event FIFO not full by its pointers at the end of the stall");
+`endif
+      read_event_drops(drops_now);
+      drops_round = drops_now - drops_last;
+      if (drops_round != 64'(stall_goods[r] - EVENT_CAPACITY))
+        fail($sformatf("stall of %0d good frames: event_drops rose by %0d, expected %0d",
+                       stall_goods[r], drops_round, stall_goods[r] - EVENT_CAPACITY));
+
+      // resume, and every later event must follow the held ones
+      stall_until   = 0;
+      ready_percent = 100;
+      for (int i = 0; i < 30; i++) send_frame(good_frame(64, 42));
+      drain();
+      delivered = events_seen - seen_last;
+      skipped   = events_skipped - skipped_last;
+      if (delivered != stall_goods[r] + 30 - int'(drops_round))
+        fail($sformatf("%0d events delivered, expected %0d", delivered, stall_goods[r] + 30 - int'(drops_round)));
+      if (skipped != int'(drops_round))
+        fail($sformatf("%0d events missing against %0d dropped", skipped, drops_round));
+      $display("    stall of %0d good frames: %0d events delivered, %0d dropped", stall_goods[r], delivered, drops_round);
+      drops_last = drops_now;
+    end
+
+    // end these stalls while frames, some of them errored, keep arriving
+    gap_percent = 10; gap_max = 2;
+    for (int r = 0; r < 2; r++) begin
+      int held = 0, goods = 0, sure_drops;
+      stall_tracker();
+      seen_last    = events_seen;
+      skipped_last = events_skipped;
+      for (int i = 0; i < 150; i++) begin
+        tb_frame       f = good_frame($urandom_range(64, 300), 42);
+        frame_result_t model;
+        if (i % 7 == 3) f.fcs_error = 1'b1;
+        model = expected_result(f);
+        if (model.cls == CLASS_GOOD) goods++;
+        if (i == 60 + 25 * r) begin
+          held          = stall_results;
+          ready_percent = 100;
+          stall_until   = core_edge + RELEASE_EDGES;
+        end
+        send_frame(f);
+      end
+      drain();
+      read_event_drops(drops_now);
+      drops_round = drops_now - drops_last;
+      delivered   = events_seen - seen_last;
+      skipped     = events_skipped - skipped_last;
+      sure_drops  = held > EVENT_CAPACITY ? held - EVENT_CAPACITY : 0;
+      if (drops_round < 64'(sure_drops) || drops_round > 64'(stall_results - EVENT_CAPACITY))
+        fail($sformatf("event_drops rose by %0d, expected %0d to %0d", drops_round, sure_drops,
+                       stall_results - EVENT_CAPACITY));
+      if (skipped != int'(drops_round))
+        fail($sformatf("%0d events missing against %0d dropped", skipped, drops_round));
+      if (delivered != goods - int'(drops_round))
+        fail($sformatf("%0d events delivered, expected %0d", delivered, goods - int'(drops_round)));
+      $display("    stall ended under traffic: %0d good frames, %0d held at the release, %0d delivered, %0d dropped",
+               goods, held, delivered, drops_round);
+      drops_last = drops_now;
+    end
+
+`ifndef CORE_NETLIST
+    $display("    %0d writes met the pointer-compare full flag, event_drops rose by %0d",
+             event_pointer_full_writes - pointer_full_start, drops_last - drops_start);
+    if (event_pointer_full_writes == pointer_full_start) fail("no write met the pointer-compare full flag");
+    if (64'(event_pointer_full_writes - pointer_full_start) != drops_last - drops_start)
+      fail("event drops differ from the writes that met the pointer-compare full flag");
+`else
+    $display("    pointer-compare full count not run, the netlist has no event FIFO hierarchy");
+`endif
+    end_test(1'b1);
+  endtask
+
   // Judge the event write check over the tests before it. A run that never
   // wrote into a full FIFO leaves the drop rule unexercised, so it fails.
   task automatic test_event_write();
     begin_test("event_write");
-    $display("    %0d core edges checked, %0d event writes, %0d into a full FIFO, %0d mismatches",
-             event_cycles, event_writes, event_full_writes, event_errors);
+    $display("    %0d core edges checked, %0d event writes, %0d into a full FIFO (%0d by the pointer compare), %0d mismatches",
+             event_cycles, event_writes, event_full_writes, event_pointer_full_writes, event_errors);
     if (event_errors > 0) fail($sformatf("%0d mismatches in the tests above", event_errors));
     if (event_writes == 0) fail("no event write seen");
     if (event_full_writes == 0) fail("no write into a full FIFO seen");
@@ -1278,6 +1417,7 @@ module core_tb;
     if (selected("back_to_back_versions"))  test_back_to_back_versions();
     if (selected("latency_edges"))          test_latency_edges();
     if (selected("mixed_versions"))         test_mixed_versions();
+    if (selected("event_fifo_full"))        test_event_fifo_full();
 `ifdef CORE_NETLIST
     if (selected("event_write"))            $display("test event_write not run, the netlist has no event FIFO hierarchy");
 `else

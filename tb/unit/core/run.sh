@@ -6,12 +6,17 @@ cd "$root"
 out=${BUILD_DIR:-$root/build}/core/unit
 mkdir -p "$out"
 
-# CORE_PORT_FILE runs every step on another core_port.sv, such as a planted copy
+# CORE_PORT_FILE and FIFO_FILE run every step on another core_port.sv or
+# async_fifo.sv, such as a planted copy
 port_file=${CORE_PORT_FILE:-rtl/core/core_port.sv}
 if [ "$port_file" != rtl/core/core_port.sv ]; then
   echo "core: core_port from $port_file"
 fi
-sources=(rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv
+fifo_file=${FIFO_FILE:-rtl/lib/async_fifo.sv}
+if [ "$fifo_file" != rtl/lib/async_fifo.sv ]; then
+  echo "core: async_fifo from $fifo_file"
+fi
+sources=(rtl/pkg/tpa_pkg.sv rtl/lib/sync_bit.sv "$fifo_file"
          rtl/core/core_locator.sv rtl/core/core_verifier.sv rtl/core/core_counters.sv
          "$port_file")
 passed=0
