@@ -65,6 +65,8 @@ Release 1.1 is the tag `v1.1`. It is release 1.0 (tag `v1.0`) with the
 second signature version, accepted in both images alongside version 1, on the
 same pins, I/O standards, clocks, PLL settings and register offsets. Both
 images meet every clock, hold, crossing and pin budget on seeds 1 to 4.
+Main after the tag holds one change to the link receiver (section After
+release 1.1).
 
 Place and route of release 1.1 ran at commit 78c942c, and the simulation
 checks on a clean clone of the same commit. Later commits up to the tag change
@@ -134,6 +136,24 @@ write enable, and one quad-SPI input budget on seed 2 by 15 ps. Release 1.1
 registers the event write ahead of the FIFO (`runs/ooc-core-event-register.md`)
 and decodes the capture release from flip-flops so that the data pin meets one
 LUT (`runs/qspi-release-path.md`).
+
+### After release 1.1
+
+Commit 35b8f06 holds every lane of the link receiver in align reset while ALIGN
+moves the delay taps. Before it, a lane that had found its word boundary could
+lose it to a header misread at the eye edge, and some trainings took about
+35 us longer. The figures below are from `runs/link-align-hold.md`, at
+35b8f06 and at 82f9b41, which adds only the design notes.
+
+| Item | Figure |
+| --- | --- |
+| Full device, both images, seeds 1 to 4 | every clock met, no hold violation printed, 8 globals, PLL input from A2, 14 pin budgets and 0 crossing problems on every run; least margins core 117.29, tracker 88.94, link 103.36, SDRAM 112.49 MHz |
+| Top-level cases at full length | 42 passed, 0 failed |
+| Netlist smoke test | 19 passed, 0 failed, both netlists up at the time of their RTL (155.6 and 158.0 us, were 190.8 and 190.5) |
+| `smoke` on seeds 1 to 16, power-up at 0 | every training 13,091 word clocks, 0 slow of 32 (8 before) |
+| Link unit test | 35 passed; retrain after a CRC burst 150.6 us (was 187.0) |
+| Core unit test | 31 passed, with `event_fifo_full`, which fills the event FIFO with the tracker stalled (`runs/core-event-fifo-full.md`) |
+| Four-state run, line coverage | 14 passed, 0 failed; 96.2% of 2,623 lines over 42 cases, the check passes |
 
 ### Release 1.0
 
@@ -236,18 +256,17 @@ Each entry says why it is open.
     from, so a new direct sample added to a file of the handshake kind would be
     bounded by two destination periods, and its path lengths use fixed cell
     delays.
-18. Link training takes 155.6 or about 190 us, by lane. While ALIGN moves
-    the delay taps from 0 to 64, the lanes keep judging headers, and a lane
-    that has found its word boundary can lose it to a bit misread at the eye
-    edge and needs a full turn of 112 positions (about 35 us) to find it
-    again. This, not synthesis, is why the netlist trained later than the RTL
-    (`runs/netlist-training-time.md`). The 1 ms limit holds (653.7 us with the
-    slowest attempt seen), but 16,035 word clocks is above the 15,966 that the
-    design notes quote. Holding the lanes' alignment during the tap move
-    removed every slow training in 26 trials of the `smoke` case, and it is not
-    in this release because only that case was run with it. `alignwd` in
-    `link_lane` has no declared power-up value, so the RTL simulation starts it
-    at random where the device starts it at 0.
+18. In release 1.1, link training takes 155.6 or about 190 us, by lane.
+    While ALIGN moves the delay taps, the lanes keep judging headers, and a
+    lane that has found its word boundary can lose it to a bit misread at the
+    eye edge and need a full turn of 112 positions (about 35 us) to find it
+    again. This, not synthesis, is why its netlists trained later than the RTL
+    (`runs/netlist-training-time.md`). The 1 ms limit holds. Main after the
+    tag holds the lanes during the tap move (section After release 1.1).
+    Cases with large lane skew still take about 16,070 word clocks (187 us),
+    because their lanes start far from the boundary. `alignwd` in `link_lane`
+    has no declared power-up value, so the RTL simulation starts it at random
+    where the device starts it at 0.
 19. A candidate 12 bytes ahead of a version 2 signature reads the magic's last
     two bytes, 1E02, as an even fill length of 7,682, so a header field that
     holds either magic there (the IPv4 destination 122.92.30.1 or .2) makes
@@ -258,11 +277,11 @@ Each entry says why it is open.
 20. The latency-sum wrap of a record is tested from a preloaded record, not
     from 2^24 real events. Register compatibility with release 1.0 is checked
     on 14 of the 34 cases that send version 1 only, not on every case.
-21. In the core unit test every write into a full event FIFO falls in the
-    tracker-reset test, where the FIFO's clear holds its write side full. No
-    test fills its 16 entries, so a drop against the pointer compare's full
-    flag is not exercised there (`runs/core-event-timing-check.md`). The
-    event-write check needs the RTL hierarchy and does not run on the netlist.
+21. The core unit test's event-write and FIFO-full checks need the RTL
+    hierarchy and do not run on the netlist. A drop against the event FIFO's
+    pointer-full flag is exercised since the test `event_fifo_full` on main
+    after the tag (`runs/core-event-fifo-full.md`), in stalls that start with
+    an empty FIFO only.
 22. In two RTL runs of `smoke` outside the scripts' settings (every flip-flop
     without a declared power-up value starting at 1, and random power-up with
     seed 3), the first quad-SPI status read returned `ff` or `bb` instead of

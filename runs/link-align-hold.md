@@ -100,3 +100,13 @@ The netlists now train as their RTL does:
 | shipping RTL | 155.6 | 13,091 / 13,043 | 155.6 us, 12,883 / 12,883 |
 | upgrade netlist | 158.0 | 13,091 / 13,091 | 190.5 us, 15,971 / 12,963 |
 | upgrade RTL | 158.0 | 13,091 / 13,043 | 187.8 us, 15,763 / 15,603 |
+
+Then, on the same clone:
+
+    bash tb/release/four_state.sh
+    JOBS=4 bash tb/release/coverage.sh
+
+| Check | Result |
+| --- | --- |
+| four-state run, both images | 14 passed, 0 failed |
+| line coverage, 42 cases | 96.2% of 2,623 lines, 46 passed, 0 failed; `link_rx.sv` 275 of 293 (93.9%) as before |
