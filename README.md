@@ -143,7 +143,8 @@ Commit 35b8f06 holds every lane of the link receiver in align reset while ALIGN
 moves the delay taps. Before it, a lane that had found its word boundary could
 lose it to a header misread at the eye edge, and some trainings took about
 35 us longer. The figures below are from `runs/link-align-hold.md`, at
-35b8f06 and at 82f9b41, which adds only the design notes.
+35b8f06 and at 82f9b41, which adds only the design notes. `.ci/run` passed on
+a clean clone of commit 01662a8 with an empty HOME (`make test` in 571 s).
 
 | Item | Figure |
 | --- | --- |
