@@ -148,7 +148,7 @@ a clean clone of commit 01662a8 with an empty HOME (`make test` in 571 s).
 
 | Item | Figure |
 | --- | --- |
-| Full device, both images, seeds 1 to 4 | every clock met, no hold violation printed, 8 globals, PLL input from A2, 14 pin budgets and 0 crossing problems on every run; least margins core 117.29, tracker 88.94, link 103.36, SDRAM 112.49 MHz |
+| Full device, both images, seeds 1 to 4 | every clock met, no hold violation printed, 8 globals, PLL input from A2, 14 pin budgets and 0 crossing problems on every run; lowest achieved core 117.29, tracker 88.94, link 103.36 and SDRAM 112.49 MHz |
 | Top-level cases at full length | 42 passed, 0 failed |
 | Netlist smoke test | 19 passed, 0 failed, both netlists up at the time of their RTL (155.6 and 158.0 us, were 190.8 and 190.5) |
 | `smoke` on seeds 1 to 16, power-up at 0 | every training 13,091 word clocks, 0 slow of 32 (8 before) |
