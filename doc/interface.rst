@@ -107,9 +107,31 @@ before the next access. The first access after that is served normally.
 The sticky status bits of the SCK side clear at the first clock of the next
 transaction. Keep CS_N high for at least 50 ns (two register-bus cycles)
 between transactions, so that the register-bus side sees the end of each one.
-A STREAM_CMD written while STREAM_STATUS is busy is discarded. Bridges read up
-to four words ahead within a unit's window, which is safe because no unit
-register has a read side effect.
+A STREAM_CMD written while STREAM_STATUS is busy is discarded.
+
+Read-ahead
+~~~~~~~~~~
+
+A register read that names a unit's window is served through a bridge into
+that unit's clock. After the first word the bridge reads up to four words ahead
+at the following offsets, so a burst needs one crossing for its first word only.
+No register has a read side effect, so a word read ahead equals the word that a
+single read would return at that point of the transaction.
+
+A word read ahead serves only the transaction that fetched it. Every bridge
+drops its read-ahead words and its expected offset when CS_N rises and on every
+register write, so the first read of the next transaction always makes a new
+request. A burst that reads SNAPSHOT-held counters therefore never mixes words
+of two snapshots across transactions, and a read of a unit held in reset
+returns the reset response, never words fetched before the reset.
+
+Within one transaction the read-ahead continues across a window boundary. A
+burst may start in any window and run through any number of boundaries, and
+every word reads as a single read of its offset would. A window whose clock
+domain is in reset returns the reset response (00000000 with the error bit, or
+FFFFFFFF with the underrun bit when the refusal comes too late) for its own
+words only, and the words of the windows before and after it in the same burst
+are served normally.
 
 Pin timing
 ~~~~~~~~~~
