@@ -319,3 +319,45 @@ requirements and the change plan alone.
      - low
      - No change: the design captures DQ on ``clk_sdram`` itself (SDRAM timing document), so the test cannot measure a margin for the reason given.
      - specification wording, no run
+
+Closure on every seed and the read path
+---------------------------------------
+
+Release 1.2 met every clock on upgrade seeds 1 and 4 only, and its register
+read path and compatibility check left cases open. Rows X1 to X5 were found in
+the plan of release 1.3 and in the release 1.2 runs.
+
+.. list-table:: Findings on the plan of release 1.3
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A bridge kept its read-ahead ring and expected offset after CS_N rose. SNAPSHOT, a 6-word read of port A's counters from 0x1000, SNAPSHOT again and a read from 0x1018 returned words of the old snapshot beside the new, a torn 64-bit counter, and with the port held in reset the same read returned pre-reset counts without an error.
+     - high
+     - A read-ahead word serves only the transaction that fetched it. Every bridge is flushed when CS_N rises and on every write, and the first-word budget is unchanged.
+     - top-level read-ahead cases, both images
+   * - X2
+     - The core-clock path that failed on HeAP seed 2 (88.39 MHz) joined the two ports, which no RTL signal joins. Synthesis merged the two ports' capture configuration synchronizers and the counter bridges' primed flags, and the floorplan held the surviving cell in port A's half. Register stages added at both ends would merge again.
+     - high
+     - Each port keeps its own copy, and a check before placement fails on a net whose driver is held in one port half and whose loads are held in the other.
+     - ``flow/port_split.py``, seen to fail on the release 1.2 netlists; full-device runs of seeds 1 to 4
+   * - X3
+     - Exempting training-dependent words from the exact release 1.0 comparison left them unchecked. In ``resets`` the model checked only deltas after the tracker wipe, so any EVENT_DROPS would pass, and in ``retrain_first_word`` port B's counters 0x1100 to 0x1178 differ and were checked by nothing.
+     - medium
+     - A word is exempted only in a case in which the model checks its absolute value, and the comparison fails otherwise. The affected cases take counter snapshots before and after the reset or retrain.
+     - ``tb/top/compat.sh`` on every version 1 case, both images and swapped, with a planted exempted word that the model does not check
+   * - X4
+     - The floorplan step had no figure that separates passing from stalling seeds. Region counts come from the netlist and are equal on every seed, and dropping the top region takes the reset request to the far half to 10.8 to 11.0 ns against the 10.67 ns core period.
+     - medium
+     - The top region is kept. Changes are judged by the COMB overlap on entering strict legalisation and by seeds 1 to 4 under a limit on the legalisation time, so that a stall ends as a failed run.
+     - ``flow/place_stats.py`` and the legalisation limit of ``flow/pnr.sh`` on every run
+   * - X5
+     - Known issue 16 came from single reads of 0x0170 and 0x0180, not from a burst across windows, and the EYE_CMD move and a read-ahead decode fix landed together, so the record did not show which one cured it.
+     - low
+     - Within one transaction the read-ahead continues across window boundaries, and the single-read sequence is run again with EYE_CMD served by its bridge.
+     - top-level register case with single reads and bursts across every window boundary

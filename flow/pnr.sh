@@ -6,6 +6,8 @@
 # packs the bitstream and checks every clock against its target.
 # PNR_NETLIST, PNR_PLACER, PNR_ROUTER and PNR_OPTIONS override the netlist,
 # the placer (static), the router (router1) and add nextpnr options.
+# PNR_LEGALISE_LIMIT bounds each strict legalisation step in seconds, and
+# PNR_PLACE_ONLY=1 stops after placement with the entry overlap printed.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -26,18 +28,65 @@ start_commit=$(python3 flow/identity.py --commit) || { echo "pnr: $start_commit"
 # place and route, with the unit regions of flow/floorplan.py
 placer=${PNR_PLACER:-static}
 router=${PNR_ROUTER:-router1}
+place_only=${PNR_PLACE_ONLY:-0}
+stages="--report $out/report.json --detailed-timing-report --post-route flow/placement.py --textcfg $out/tpa_top.config"
+[ "$place_only" = 1 ] && stages="--no-route"
 echo "pnr: $name, seed $seed, placer $placer, $router, $(date +%H:%M:%S)"
 start=$(date +%s)
+rm -f "$out/nextpnr.log"
+# shellcheck disable=SC2086
 PNR_OUT=$out nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/tpa.lpf \
   --pre-place flow/floorplan.py \
   --placer "$placer" --router "$router" --seed "$seed" ${PNR_OPTIONS:-} \
-  --report "$out/report.json" --detailed-timing-report \
-  --post-route flow/placement.py \
-  --textcfg "$out/tpa_top.config" \
-  -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
+  $stages -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
+nextpnr=$!
+
+# End a strict legalisation that runs past its limit. The static placer's
+# legaliser can stop making progress on a nearly full device, and without a
+# limit such a seed holds its core for hours.
+limit=${PNR_LEGALISE_LIMIT:-1800}
+legalise_start=""
+legalise_times=""
+placed_at=""
+stalled=0
+while kill -0 $nextpnr 2>/dev/null; do
+  sleep 5
+  now=$(date +%s)
+  entered=$(grep -c "Strict legalising" "$out/nextpnr.log" 2>/dev/null)
+  left=$(grep -c "HPWL after legalise" "$out/nextpnr.log" 2>/dev/null)
+  if [ "${entered:-0}" -gt "${left:-0}" ]; then
+    [ -n "$legalise_start" ] || legalise_start=$now
+    if [ $((now - legalise_start)) -gt "$limit" ]; then
+      kill $nextpnr
+      stalled=1
+      break
+    fi
+  elif [ -n "$legalise_start" ]; then
+    legalise_times+="$((now - legalise_start)) "
+    legalise_start=""
+  fi
+  if [ -z "$placed_at" ] && grep -qE "^Info: (Routing|Setting up routing|Program finished)" "$out/nextpnr.log" 2>/dev/null; then
+    placed_at=$now
+  fi
+done
+wait $nextpnr
 status=$?
+[ -n "$placed_at" ] || placed_at=$(date +%s)
 echo "pnr: nextpnr finished with status $status after $(( $(date +%s) - start )) s"
+
+# overlap on entering the last strict legalisation, and placement time
+python3 flow/place_stats.py "$out/nextpnr.log" --placer "$placer" --placement-time $((placed_at - start)) \
+  --legalise-times "$legalise_times" --ended $stalled | tee "$out/place.txt"
+place_stats=${PIPESTATUS[0]}
+if [ $stalled -eq 1 ]; then
+  echo "pnr: FAIL: strict legalisation ran over its limit of $limit s and was ended (PNR_LEGALISE_LIMIT)"
+fi
+if [ "$place_only" = 1 ]; then
+  [ $status -eq 0 ] && [ $stalled -eq 0 ] && [ $place_stats -eq 0 ] && { echo "pnr: $name placed"; exit 0; }
+  echo "pnr: FAIL: $name not placed"
+  exit 1
+fi
 grep -E "^floorplan: " "$out/nextpnr.out" | sed 's/^/pnr: /'
 grep -qE "^floorplan: [0-9]+ regions" "$out/nextpnr.out" || echo "pnr: FAIL: the floorplan was not applied"
 grep -E "^ERROR" "$out/nextpnr.log" | head -5
@@ -105,7 +154,7 @@ fi
 floorplan=0
 grep -qE "^floorplan: [0-9]+ regions" "$out/nextpnr.out" || floorplan=1
 
-if [ $status -ne 0 ] || [ $floorplan -ne 0 ] || [ $pll -ne 0 ] || [ $timing -ne 0 ] || [ $crossings -ne 0 ] || [ $picture -ne 0 ] || [ $packed -ne 0 ]; then
+if [ $status -ne 0 ] || [ $stalled -ne 0 ] || [ $place_stats -ne 0 ] || [ $floorplan -ne 0 ] || [ $pll -ne 0 ] || [ $timing -ne 0 ] || [ $crossings -ne 0 ] || [ $picture -ne 0 ] || [ $packed -ne 0 ]; then
   echo "pnr: FAIL: $name"
   exit 1
 fi
