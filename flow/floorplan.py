@@ -1,5 +1,6 @@
 # Full-device floorplan
 
+import os
 import sys
 from collections import Counter
 
@@ -28,6 +29,17 @@ FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # A region fuller than this leaves the placer too little room to spread.
 LIMIT = 0.85
+
+# Trial settings: FLOORPLAN_PORT_A gives port A's rectangle as "x0,y0,x1,y1",
+# and FLOORPLAN_PORT_UNITS the unit prefixes that the port regions hold
+# (link,core,capture,tracker). The committed runs use neither.
+if os.environ.get("FLOORPLAN_PORT_A"):
+    PORT_A["port_a"] = (tuple(int(value) for value in os.environ["FLOORPLAN_PORT_A"].split(",")),
+                        PORT_A["port_a"][1])
+if os.environ.get("FLOORPLAN_PORT_UNITS"):
+    PORT_A["port_a"] = (PORT_A["port_a"][0],
+                        tuple(f"{unit}_a" for unit in os.environ["FLOORPLAN_PORT_UNITS"].split(",")))
+
 
 def mirror(rectangle):
     x0, y0, x1, y1 = rectangle
