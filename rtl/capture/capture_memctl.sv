@@ -881,27 +881,46 @@ module capture_memctl #(
     end
   end
 
-  // Reads take two cycles, the test registers' multiplexer and the ring
-  // count's adder each ending in its own register.
-  logic        read_due, read_test;
+  // Reads take three cycles. The address is registered here first, the
+  // per-DQ count as a one-hot select, so the bridge's address register and
+  // the 32-count multiplexer are separate paths. A binary index drove a
+  // 32:1 multiplexer of seven LUT levels from one register and missed
+  // 133 MHz out of context.
+  logic        read_due, read_ready;
+  logic [7:0]  read_addr;
+  logic [31:0] count_select;
   logic [31:0] read_main, read_memtest;
+  logic [15:0] read_count, count_word;
+
+  // merge the selected count
+  always_comb begin
+    count_word = '0;
+    for (int i = 0; i < 32; i++) count_word |= dq_errors[i] & {16{count_select[i]}};
+  end
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
       read_due     <= 1'b0;
-      read_test    <= 1'b0;
+      read_ready   <= 1'b0;
+      read_addr    <= '0;
+      count_select <= '0;
       read_main    <= '0;
       read_memtest <= '0;
+      read_count   <= '0;
       csr_ack      <= 1'b0;
       csr_rdata    <= '0;
     end else begin
+      // take the address
       read_due  <= csr_req && !csr_we;
-      read_test <= csr_addr[7:6] != 2'b00;
-      csr_ack   <= (csr_req && csr_we) || read_due;
-      csr_rdata <= !read_due ? '0 : read_test ? read_memtest : read_main;
+      read_addr <= csr_addr;
+      for (int i = 0; i < 32; i++) count_select[i] <= csr_addr[7] && csr_addr[6:2] == 5'(i);
+
+      // select the word
+      read_ready <= read_due;
+      read_count <= count_word;
 
       read_main <= '0;
-      case (csr_addr)
+      case (read_addr)
         8'h00: read_main <= {overwrite, 6'd0, mask_b, 7'd0, mask_a};
         8'h04: read_main <= {12'd0, rate_a};
         8'h08: read_main <= {12'd0, rate_b};
@@ -912,14 +931,18 @@ module capture_memctl #(
       endcase
 
       read_memtest <= '0;
-      case (csr_addr)
+      case (read_addr)
         8'h40: read_memtest <= {19'd0, test_rows};
         8'h44: read_memtest <= {7'd0, first_fail, 2'b00};
         8'h48: read_memtest <= test_errors;
         8'h4C: read_memtest <= test_drops;
         8'h50: read_memtest <= {4'd0, test_word, 1'b0, test_read, test_pattern};
-        default: if (csr_addr[7]) read_memtest <= {16'd0, dq_errors[csr_addr[6:2]]};
+        default: ;
       endcase
+
+      // answer, at most one source nonzero
+      csr_ack   <= (csr_req && csr_we) || read_ready;
+      csr_rdata <= !read_ready ? '0 : read_main | read_memtest | {16'd0, read_count};
     end
   end
 
