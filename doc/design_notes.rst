@@ -785,4 +785,7 @@ enables, the path that missed 100 MHz on seed 2 of release 1.0. A flag is held
 low for the cycle after a pop, so a record is seen one SDRAM cycle later than
 before, and two records of one port follow each other in 47 cycles instead of
 46 (``runs/sdram-write-decision.md``). Register reads in the capture window
-take two SDRAM cycles, within the six that the bridge allows.
+take three SDRAM cycles, within the six that the bridge allows. The first
+cycle registers the bridge's address and a one-hot select of the per-DQ
+count, so the 32-count multiplexer starts at flip-flops of the SDRAM side
+(``runs/sdram-register-select.md``).

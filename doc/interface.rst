@@ -84,13 +84,37 @@ Wait clocks
 ~~~~~~~~~~~
 
 A read has 24 wait clocks between the address and its first data word. The
-register-bus domain needs at most 3 cycles (60 ns) to see the request, 4 cycles
-(80 ns) to read any register, and one cycle (20 ns) to write the read buffer, and
-the SCK side needs 2 clocks (32 ns at 62.5 MHz) to see that the word is written.
-That is 192 ns against the 384 ns of 24 clocks at 62.5 MHz. Later words arrive
-every 8 clocks, 128 ns, while the register-bus domain reads one word every 20 ns.
-Every register is read from the register-bus domain, so no read waits on a slower
-clock domain. Words from other domains come from snapshot buffers.
+target passes the request to the register-bus domain at the clock of the last
+address nibble and looks for the first word 22 clocks later, 352 ns at
+62.5 MHz. The request takes up to 60 ns to cross and 20 ns to issue, plus
+40 ns behind a local read still in flight when CS_N was high for less than
+two register-bus cycles. Publishing the word to the SCK side takes 20 ns. A
+local register answers in 20 to 40 ns. A bridged window answers in its own
+unit cycles (two synchronizer stages, the request, the unit's read and the
+result ring) plus 100 ns in the register-bus domain (toggle, synchronizer
+back, answer).
+
+.. table:: First-word time of a register read, at most
+
+   ================= =========== =========== ============= =============
+   Window            Unit clock  Unit cycles Without a     With a read
+                                             read in       in flight
+                                             flight
+   ================= =========== =========== ============= =============
+   register bus      50 MHz      none        140 ns        180 ns
+   counters A and B  93.75 MHz   6           264 ns        304 ns
+   links A and B     50 MHz      5           300 ns        340 ns
+   capture           100 MHz     7           270 ns        310 ns
+   ================= =========== =========== ============= =============
+
+A unit's read takes one cycle (links), two (counters) or three (capture) from
+the request to the acknowledge. The SDRAM side registers the address before its
+read multiplexer, which costs the capture window one SDRAM cycle and leaves it
+42 ns to spare. The links' 340 ns leaves the least, 12 ns. The register-bus and
+SDRAM clocks come from the 25 MHz oscillator, for which the specification gives
+no tolerance, so these figures hold at the slowest clocks that it allows. A
+slower SCK only lengthens the 22 clocks. Later words arrive every 8 clocks,
+128 ns, and a bridged burst takes them from the bridge's read-ahead.
 
 When a word is not ready at its first clock, the target sends FFFFFFFF and sets
 the underrun bit. A read that a unit refuses or that times out returns 00000000
