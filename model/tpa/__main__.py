@@ -120,6 +120,19 @@ def counter_deltas(expected, observed):
     return misses
 
 
+def same_reads(pairs, observed):
+    # Words of a burst against the same words read singly
+    misses = []
+    reads = observed.get("reads")
+    for first, second in pairs:
+        values = [reads.get(name, {}).get("value") if isinstance(reads, dict) else None for name in (first, second)]
+        if not all(isinstance(value, int) for value in values):
+            misses.append("/same_reads/%s: %s missing" % (first, second if isinstance(values[0], int) else first))
+        elif values[0] != values[1]:
+            misses.append("/same_reads/%s: 0x%08x, read singly 0x%08x" % (first, values[0], values[1]))
+    return misses
+
+
 def compare(expected, observed):
     misses = []
     for key, value in expected.items():
@@ -127,6 +140,9 @@ def compare(expected, observed):
             continue
         if key == "counter_deltas":
             misses += counter_deltas(value, observed)
+            continue
+        if key == "same_reads":
+            misses += same_reads(value, observed)
             continue
         if key not in observed:
             misses.append("/%s: missing" % key)

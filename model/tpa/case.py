@@ -12,6 +12,7 @@ from .tracker import STREAMS
 from .memtest import Memtest, MemtestError
 from . import registers
 from . import eye as eyes
+from . import readahead
 
 LINE_NS_PER_BYTE = 0.8
 LINE_OVERHEAD = 20
@@ -84,6 +85,10 @@ EVENT_KEYS |= {"eye"}
 OPERATIONS |= {"eye_start"}
 OPERATION_US["eye_start"] = 3
 TOP_KEYS |= {"jitter_ps", "jitter_seed"}
+
+# Register bursts, counter snapshots and domains held in reset from a host step
+OPERATIONS |= set(readahead.OPERATION_US)
+OPERATION_US.update(readahead.OPERATION_US)
 
 # A case that names no skew stays inside the specification's 19.1 UI at the
 # pins: 18 whole bits and up to 300 ps give at most 18.18 UI.
@@ -504,9 +509,14 @@ def build(case):
                     raise CaseError("step %d: a step with memtest_wait needs us" % number)
                 if operation["op"] == "rate" and any(o["op"] != "rate" for o in operations[:place]):
                     raise CaseError("step %d: rate writes must come first in their step" % number)
+                try:
+                    readahead.check(operation)
+                except readahead.BurstError as error:
+                    raise CaseError("step %d: %s" % (number, error))
             start = max(port.writer.block_end() for port in ports) // link.BLOCK_BYTES
             us = step.get("us", SETTLE_US + 10 + sum(OPERATION_US[o["op"]] for o in operations)
-                          + sum(register_us(upgrade) for o in operations if o["op"] == "register_map"))
+                          + sum(register_us(upgrade) for o in operations if o["op"] == "register_map")
+                          + sum(readahead.burst_us(o) for o in operations if o["op"] == "burst"))
             end = start + us_to_blocks(us)
             for port in ports:
                 port.writer.idle_to(end * link.BLOCK_BYTES)
@@ -636,6 +646,7 @@ def run(built, versions=(1, 2)):
             start = blocks_to_ps(region["block"] - 1, port.clock_scale)
             first_reset = start if first_reset is None else min(first_reset, start)
             expected.setdefault("first_word", {})[PORT_NAMES[index]] = "ok, %d lost in the partial block" % region["partial"]
+    host = None
     for time_ps, kind, index, item in timeline:
         if kind == 0:
             result = analyzer.frame(index, item)
@@ -740,6 +751,24 @@ def run(built, versions=(1, 2)):
                 for kind, name, address, value in register_accesses(built["upgrade"]):
                     if kind == "read":
                         expected["reads"][name] = {"address": address, "value": value}
+            elif kind_name in readahead.OPERATION_US:
+                if host is None:
+                    quiet = not any(port.down or port.stops or port.writer.bad_blocks or port.eyes
+                                    for port in built["ports"]) and not any(r.framing_errors for r in receivers)
+                    host = readahead.Host(analyzer, receivers, expected["image"], quiet)
+                try:
+                    if kind_name == "counter_snapshot":
+                        analyzer.snapshot_counters()
+                    elif kind_name == "reset_hold":
+                        host.hold(operation["domain"])
+                        expected.setdefault("resets", {})[label] = "ok"
+                    elif kind_name == "reset_release":
+                        host.release(operation["domain"])
+                        expected.setdefault("resets", {})[label] = "ok"
+                    else:
+                        host.burst(operation, label, expected)
+                except readahead.BurstError as error:
+                    raise CaseError(str(error))
             elif kind_name == "link_retrains":
                 # Only a link that must fail to train has a known count, at least one refusal
                 port = port_index(operation["port"])
@@ -763,7 +792,7 @@ def run(built, versions=(1, 2)):
 
     # After a mid-traffic reset only what follows it can be exact
     if first_reset is not None:
-        expected["resets"] = {r["domain"]: "ok" for r in built["resets"]}
+        expected.setdefault("resets", {}).update({r["domain"]: "ok" for r in built["resets"]})
         if any(r["domain"] == "regbus" for r in built["resets"]):
             expected["resets"]["regbus_read"] = "ok"
         counters = expected.pop("counters")
@@ -791,7 +820,7 @@ def run(built, versions=(1, 2)):
                     values = ports[PORT_NAMES[index]]
                     values["lost_frames"] = {"min": values["lost_frames"] - sent, "max": values["lost_frames"]}
     elif built["resets"]:
-        expected["resets"] = {r["domain"]: "ok" for r in built["resets"]}
+        expected.setdefault("resets", {}).update({r["domain"]: "ok" for r in built["resets"]})
 
     # A reset marked first_cycle must meet its first transfer on the earliest
     # edge that the clocks and resets document gives. The core side has no fixed
@@ -952,6 +981,11 @@ def script(built, masks, rates, overwrite):
                         lines.append("read %s %08x 00000000" % (name, address))
                     else:
                         lines.append("write %08x %08x" % (address, value))
+            elif kind == "burst":
+                lines.append("burst %s %08x %d %d" % (label, operation["address"], operation.get("words", 1),
+                                                      int(bool(operation.get("singles")))))
+            elif kind in ("reset_hold", "reset_release"):
+                lines.append("%s %s %d" % (kind, label, readahead.CONTROL_BIT[operation["domain"]]))
             elif kind == "ring_load":
                 lines.append("ring_load %s %d %d" % (label, operation["write"], operation["stale"]))
             elif kind == "link_state":

@@ -412,6 +412,72 @@ module tb_top;
   string reset_entries [$];
   logic [31:0] capture_config [3];
 
+  // Register burst. Each word goes to the reads as "label@0xADDR", the status
+  // bits that the burst left as "label.status", and with singles every word
+  // is read again in a transaction of its own. The sticky bits are judged
+  // here, so the host totals are kept as they were.
+  task automatic burst_read(input string label, input logic [31:0] address, input int count, input bit singles);
+    logic [31:0] data [$];
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          saved_underruns;
+    int          saved_errors;
+    read_status(status);
+    saved_underruns = underruns;
+    saved_errors = access_errors;
+    read_words(address, count, data);
+    read_status(status);
+    foreach (data[i])
+      read_entries.push_back($sformatf("\"%s@0x%04h\": {\"address\": %0d, \"value\": %0d}", label,
+                                       16'(address + 32'(4 * i)), address + 32'(4 * i), data[i]));
+    read_entries.push_back($sformatf("\"%s.status\": {\"underrun\": %0d, \"error\": %0d}", label, status[3],
+                                     status[1]));
+    $display("tb_top: burst %s of %0d words from %08h, first %08h, last %08h, status %02h", label, count, address,
+             data[0], data[count - 1], status);
+    if (singles) begin
+      for (int i = 0; i < count; i++) begin
+        read_register(address + 32'(4 * i), value);
+        read_entries.push_back($sformatf("\"%s.single@0x%04h\": {\"address\": %0d, \"value\": %0d}", label,
+                                         16'(address + 32'(4 * i)), address + 32'(4 * i), value));
+        if (value != data[i])
+          $display("tb_top: burst %s word %08h read %08h, singly %08h", label, address + 32'(4 * i), data[i], value);
+      end
+      read_status(status);
+      read_entries.push_back($sformatf("\"%s.single_status\": {\"underrun\": %0d, \"error\": %0d}", label,
+                                       status[3], status[1]));
+    end
+    underruns = saved_underruns;
+    access_errors = saved_errors;
+  endtask
+
+  // Hold a domain in reset by its CONTROL bit, or release it, and read STATUS
+  // until the domain's bit follows
+  task automatic hold_domain(input string label, input int bit_index, input bit hold);
+    logic [31:0] value;
+    logic [7:0]  status;
+    string       outcome;
+    int          polls;
+    int          saved_underruns;
+    int          saved_errors;
+    read_status(status);
+    saved_underruns = underruns;
+    saved_errors = access_errors;
+    write_register(ADDR_CONTROL, hold ? 32'(1) << bit_index : 32'd0);
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, value);
+      polls++;
+    end while (value[6 - bit_index] != hold && polls < 100);
+    outcome = value[6 - bit_index] == hold ? "ok" : $sformatf("STATUS %08h after %0d reads", value, polls);
+    read_status(status);
+    if ((status[3] || status[1]) && outcome == "ok") outcome = $sformatf("status %02h after the STATUS reads", status);
+    underruns = saved_underruns;
+    access_errors = saved_errors;
+    $display("tb_top: %s: CONTROL bit %0d %s, STATUS %08h at read %0d, %s", label, bit_index,
+             hold ? "set" : "cleared", value, polls, outcome);
+    reset_entries.push_back($sformatf("\"%s\": \"%s\"", label, outcome));
+  endtask
+
   // First frame after a retrain
   //
   // While a first-word retrain runs, the front end sends per_block frames in
@@ -1408,6 +1474,14 @@ module tb_top;
       end else if (command == "write") begin
         void'($sscanf(line, "%s %h %h", command, first, second));
         write_register(first, second);
+      end else if (command == "counter_snapshot") begin
+        write_register(ADDR_SNAPSHOT, 32'd1);
+      end else if (command == "burst") begin
+        void'($sscanf(line, "%s %s %h %d %d", command, label, first, second, third));
+        burst_read(label, first, second, third != 0);
+      end else if (command == "reset_hold" || command == "reset_release") begin
+        void'($sscanf(line, "%s %s %d", command, label, first));
+        hold_domain(label, first, command == "reset_hold");
       end else if (command.substr(0, 7) == "memtest_" || command == "capture_read" || command == "capture_ctrl"
                    || command == "sdram_fault" || command == "pause") begin
         memtest_command(line);
