@@ -32,9 +32,9 @@ def observed_as(expected):
 def test_every_fetched_ahead_word_moves_between_snapshots(name):
     reads = expected_of(name)["reads"]
     # Counters 3 to 10 and 12 of port A change from one snapshot to the next
-    for index in list(range(3, 11)) + [12]:
-        low = reads["second@0x%04x" % (0x1000 + 8 * index)]["value"]
-        assert low == 2, index
+    for label, start, count in (("second", 3, 2), ("fourth", 5, 4)):
+        for index in list(range(start, 11)) + [12]:
+            assert reads["%s@0x%04x" % (label, 0x1000 + 8 * index)]["value"] == count, (label, index)
 
 
 def test_torn_counter_fails():
@@ -54,7 +54,10 @@ def test_held_core_expects_the_reset_response():
     assert reads["held@0x1018"]["value"] == {"any_of": [0, 0xFFFFFFFF]}
     assert {"underrun": 0, "error": 0} not in reads["held.status"]["any_of"]
     assert reads["after@0x1018"]["value"] == 0
-    assert expected["resets"] == {"core_hold": "ok", "core_release": "ok"}
+    assert reads["second_held@0x1028"]["value"] == {"any_of": [0, 0xFFFFFFFF]}
+    assert reads["second_after@0x1028"]["value"] == 0
+    assert expected["resets"] == {"core_hold": "ok", "core_release": "ok", "core_hold_2": "ok",
+                                  "core_release_2": "ok"}
 
     # Old counts in the held burst fail
     observed = observed_as(expected)

@@ -459,9 +459,16 @@ module tb_top;
     int          polls;
     int          saved_underruns;
     int          saved_errors;
-    read_status(status);
+    // Keep sticky bits of earlier steps, but before a release only log them,
+    // since a read-ahead into the held domain may still time out after its
+    // burst ended, and the burst's own status is judged there
+    if (hold) read_status(status);
     saved_underruns = underruns;
     saved_errors = access_errors;
+    if (!hold) begin
+      read_status(status);
+      $display("tb_top: %s: status %02h before the release", label, status);
+    end
     write_register(ADDR_CONTROL, hold ? 32'(1) << bit_index : 32'd0);
     polls = 0;
     do begin

@@ -427,6 +427,33 @@ below the up state (5) with epoch 0 and RETRAINS of at least 1. LINK_STATE of
 the other link must read up with its epoch. The reads are made in the final
 step, so no host step waits on the failing link.
 
+### Register bursts
+
+The `readahead_*` cases read registers in bursts, as the Read-ahead section of
+the interface document describes, and compare every word with the model. A
+host step can take these operations.
+
+| Operation | Testbench | Model |
+| --- | --- | --- |
+| `counter_snapshot` | writes SNAPSHOT | copies both ports' counters to the shadows |
+| `burst` (`address`, `words`) | reads the words in one transaction, then the status byte | each word, and neither underrun nor error unless a word lies in a held window |
+| `burst` with `singles: true` | also reads every word again in a transaction of its own, then the status byte | the same values, and each burst word equal to its single read |
+| `reset_hold`, `reset_release` (`domain`) | writes CONTROL bit 0 (`core`) or bit 2 (`sdram`), or 0, and reads STATUS until the domain's bit follows | the domain's reset, and its window held |
+
+The model takes counter words from the last `counter_snapshot`, STATUS,
+CONTROL, the capture configuration, the ring registers and five link registers
+from its own state, and every other word from the C header (its reset value,
+or the bits that must read as zero). It refuses a burst of the link registers
+in a case with link events, because it knows their values only at the end. A
+word in the window of a held domain (0x1000 to 0x11FC for the core, 0x3000 to
+0x30FC for the SDRAM) must read 00000000 or FFFFFFFF, and the burst's status
+must show the error or the underrun bit. Each word is reported in `reads` as
+`label@0x0170`, its single read as `label.single@0x0170` and the status bits
+as `label.status`. The sticky bits that a burst leaves are judged there and
+not added to the `host` totals. Those seen before a release are only logged,
+because a read-ahead into the held window can still time out after its burst
+has ended.
+
 ## Buffer monitors
 
 `tb/top/tb_monitors.sv` is bound into every `async_fifo`, `capture_fifo` and
