@@ -32,8 +32,9 @@ def observed_as(expected):
 def test_every_fetched_ahead_word_moves_between_snapshots(name):
     reads = expected_of(name)["reads"]
     # Counters 3 to 10 and 12 of port A change from one snapshot to the next
-    for label, start, count in (("second", 3, 2), ("fourth", 5, 4)):
-        for index in list(range(start, 11)) + [12]:
+    for count, offset in enumerate(range(0x1018, 0x103C, 4), 2):
+        label = "following_%x" % offset
+        for index in list(range((offset - 0x1000 + 7) // 8, 11)) + [12]:
             assert reads["%s@0x%04x" % (label, 0x1000 + 8 * index)]["value"] == count, (label, index)
 
 
@@ -43,25 +44,24 @@ def test_torn_counter_fails():
     assert compare(expected, observed) == []
 
     # Low word of link_error from the first snapshot, high word from the second
-    observed["reads"]["second@0x1018"]["value"] = 1
+    observed["reads"]["following_1018@0x1018"]["value"] = 1
     misses = compare(expected, observed)
-    assert misses == ["/reads/second@0x1018/value: 1 (0x1), expected 2 (0x2)"]
+    assert misses == ["/reads/following_1018@0x1018/value: 1 (0x1), expected 2 (0x2)"]
 
 
 def test_held_core_expects_the_reset_response():
     expected = expected_of("readahead_reset")
     reads = expected["reads"]
-    assert reads["held@0x1018"]["value"] == {"any_of": [0, 0xFFFFFFFF]}
-    assert {"underrun": 0, "error": 0} not in reads["held.status"]["any_of"]
-    assert reads["after@0x1018"]["value"] == 0
-    assert reads["second_held@0x1028"]["value"] == {"any_of": [0, 0xFFFFFFFF]}
-    assert reads["second_after@0x1028"]["value"] == 0
-    assert expected["resets"] == {"core_hold": "ok", "core_release": "ok", "core_hold_2": "ok",
-                                  "core_release_2": "ok"}
+    for offset in range(0x1018, 0x103C, 4):
+        assert reads["held_%x@0x%04x" % (offset, offset)]["value"] == {"any_of": [0, 0xFFFFFFFF]}
+        assert {"underrun": 0, "error": 0} not in reads["held_%x.status" % offset]["any_of"]
+        assert reads["after_%x@0x%04x" % (offset, offset)]["value"] == 0
+        assert reads["partial_%x@0x1000" % offset]["value"] > 0
+        assert expected["resets"]["hold_%x" % offset] == expected["resets"]["release_%x" % offset] == "ok"
 
     # Old counts in the held burst fail
     observed = observed_as(expected)
-    observed["reads"]["held@0x1018"]["value"] = 1
+    observed["reads"]["held_1018@0x1018"]["value"] = 1
     assert compare(expected, observed)
 
 
