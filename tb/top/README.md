@@ -521,6 +521,9 @@ set.
 | lane_skew_beyond | passed, link B refused at 4 words and left down | 140 | `runs/lane-skew-limit.md` |
 | line_rate_64_slow_clocks | passed, 14.8824 Mpps a port, core-clock FIFO 6 of 16 as the writer sees it | 306 | `runs/line-rate-slow-clocks.md` |
 | line_rate_jumbo_slow_clocks | passed, 1,247.5 MB/s of frames a port, core-clock FIFO 6 of 16 | 508 | `runs/line-rate-slow-clocks.md` |
+| readahead_snapshot, readahead_snapshot_upgrade | FAILED, two words of the older snapshot in the burst from 0x102C | 404, 399 | `runs/readahead-cases.md` |
+| readahead_reset, readahead_reset_upgrade | FAILED, two counts from before the reset in the burst from 0x102C | 472, 439 | `runs/readahead-cases.md` |
+| readahead_windows, readahead_windows_upgrade | passed | 340, 301 | `runs/readahead-cases.md` |
 | retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 | `runs/tb-first-access.md` |
 | ring_end_overwrite | passed, RING_COUNT 196,610 and 4 overwrites | 170 | `runs/tb-ring-end.md` |
 | ring_end_stop | passed, RING_COUNT 196,610 and 4 drops | 183 | `runs/tb-ring-end.md` |
