@@ -7,6 +7,8 @@ module host_bridge #(
   input  logic        clk_reg,
   input  logic        rst_reg,
   input  logic        bus_cancel,
+  input  logic        bus_flush,
+  input  logic        bus_park,
   input  logic        bus_req,
   input  logic        bus_we,
   input  logic [7:0]  bus_addr,
@@ -34,7 +36,16 @@ module host_bridge #(
   // one crossing for its first word only. Entries of an older serial are
   // dropped by the bus side. Toggles, serials and counts have no reset, so a
   // reset of one side neither replays a request nor fakes an answer. A unit
-  // side in reset answers every request with an error entry.
+  // side in reset answers every request, and every word read ahead, with an
+  // error entry.
+  //
+  // A flush ends the stream, so the next read sends a new request with a
+  // new serial, and every entry still in the ring or still to come for the
+  // old serial is dropped. Read-ahead words thus never outlive the host
+  // transaction that fetched them. At the end of a transaction an open
+  // stream is also parked: an empty request stops the unit side's
+  // read-ahead, so that side is idle when the next transaction's first
+  // read arrives, instead of finishing a read-ahead access first.
 
   function automatic logic [2:0] to_gray(input logic [2:0] bin);
     return bin ^ (bin >> 1);
@@ -56,6 +67,7 @@ module host_bridge #(
   logic [2:0]  write_gray = 3'd0;
   /* verilator lint_on PROCASSINIT */
   logic        hold_we;
+  logic        hold_park;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic [2:0]  hold_serial;
@@ -76,6 +88,8 @@ module host_bridge #(
   logic        arrived;
   logic        start;
   logic        follow;
+  logic        park_wanted;
+  logic        park;
 
   sync_bit #(.WIDTH(3)) write_sync (.clk(clk_reg), .rst(1'b0), .d(write_gray), .q(write_seen));
 
@@ -83,14 +97,17 @@ module host_bridge #(
   // the offset after the last word takes the next ring entry, and anything
   // else sends a new request, once the previous one has been taken.
   assign arrived = issued && to_bin(write_seen) != read_bin;
-  assign follow  = (bus_req || (pending && !issued)) && !bus_we && stream && bus_addr == expect_addr;
+  assign follow  = (bus_req || (pending && !issued)) && !bus_we && stream && !bus_flush &&
+                   bus_addr == expect_addr;
   assign start   = (bus_req || (pending && !issued)) && !follow && taken;
+  assign park    = park_wanted && taken && !bus_req && !pending;
 
   always_ff @(posedge clk_reg or posedge rst_reg) begin
     if (rst_reg) begin
       pending     <= 1'b0;
       issued      <= 1'b0;
       stream      <= 1'b0;
+      park_wanted <= 1'b0;
       expect_addr <= '0;
       timer       <= '0;
       bus_ack     <= 1'b0;
@@ -120,7 +137,7 @@ module host_bridge #(
         bus_ack     <= 1'b1;
         bus_err     <= entry[32];
         bus_rdata   <= entry[32] ? 32'h0 : entry[31:0];
-        stream      <= !bus_we && !entry[32];
+        stream      <= !bus_we;
         expect_addr <= bus_addr + 8'd4;
       end else if (pending && timer == 7'(TIMEOUT - 2)) begin
         pending <= 1'b0;
@@ -129,6 +146,14 @@ module host_bridge #(
         bus_ack <= 1'b1;
         bus_err <= 1'b1;
       end
+
+      // drop the read-ahead, and park the unit side once
+      if (bus_flush) begin
+        stream      <= 1'b0;
+        expect_addr <= '0;
+      end
+      if (bus_park && stream) park_wanted <= 1'b1;
+      else if (start || park) park_wanted <= 1'b0;
     end
   end
 
@@ -137,17 +162,18 @@ module host_bridge #(
   // request that arrives after a timeout or a cancel stays for a following
   // read.
   always_ff @(posedge clk_reg) begin
-    if (start) begin
+    if (start || park) begin
       req         <= ~req;
       serial      <= serial + 1'b1;
       taken       <= 1'b0;
+      hold_park   <= park;
       hold_we     <= bus_we;
       hold_addr   <= bus_addr;
       hold_wdata  <= bus_wdata;
       hold_serial <= serial + 1'b1;
     end
 
-    if (to_bin(write_seen) != read_bin && entry[35:33] == serial && !start) taken <= 1'b1;
+    if (to_bin(write_seen) != read_bin && entry[35:33] == serial && !start && !park) taken <= 1'b1;
 
     if (to_bin(write_seen) != read_bin &&
         (entry[35:33] != serial || (arrived && pending && !bus_cancel))) begin
@@ -186,67 +212,75 @@ module host_bridge #(
   always_ff @(posedge clk_unit) begin
     csr_req <= 1'b0;
 
-    case (state)
-      IDLE: begin
-        if (req_seen != served) begin
-          served     <= req_seen;
-          cur_we     <= hold_we;
-          cur_serial <= hold_serial;
+    // Take a new request at once from RESULT too, since a read-ahead
+    // waiting there for ring space is no longer wanted.
+    if (state != WAIT && req_seen != served) begin
+      served     <= req_seen;
+      cur_we     <= hold_we || hold_park;
+      cur_serial <= hold_serial;
+      if (hold_park) begin
+        result <= {hold_serial, 1'b0, 32'h0};
+        state  <= RESULT;
+      end else if (!primed) begin
+        result <= {hold_serial, 1'b1, 32'h0};
+        state  <= RESULT;
+      end else begin
+        csr_req    <= 1'b1;
+        csr_we     <= hold_we;
+        csr_addr   <= hold_addr;
+        csr_wdata  <= hold_wdata;
+        wait_count <= '0;
+        state      <= WAIT;
+      end
+    end else begin
+      case (state)
+        IDLE: ;
+
+        // write an answer to the ring at once when there is room for it
+        WAIT: begin
+          wait_count <= wait_count + 1'b1;
           if (!primed) begin
-            result <= {hold_serial, 1'b1, 32'h0};
+            result <= {cur_serial, 1'b1, 32'h0};
             state  <= RESULT;
-          end else begin
-            csr_req    <= 1'b1;
-            csr_we     <= hold_we;
-            csr_addr   <= hold_addr;
-            csr_wdata  <= hold_wdata;
-            wait_count <= '0;
-            state      <= WAIT;
+          end else if (csr_ack && space && req_seen == served) begin
+            ring[write_bin[1:0]] <= {cur_serial, 1'b0, csr_rdata};
+            write_bin            <= write_bin + 1'b1;
+            write_gray           <= to_gray(write_bin + 1'b1);
+            if (!cur_we) begin
+              csr_req    <= 1'b1;
+              csr_addr   <= csr_addr + 8'd4;
+              wait_count <= '0;
+            end else begin
+              state <= IDLE;
+            end
+          end else if (csr_ack || wait_count == 3'd6) begin
+            result <= {cur_serial, !csr_ack, csr_rdata};
+            state  <= RESULT;
           end
         end
-      end
 
-      // write an answer to the ring at once when there is room for it
-      WAIT: begin
-        wait_count <= wait_count + 1'b1;
-        if (!primed) begin
-          result <= {cur_serial, 1'b1, 32'h0};
-          state  <= RESULT;
-        end else if (csr_ack && space && req_seen == served) begin
-          ring[write_bin[1:0]] <= {cur_serial, 1'b0, csr_rdata};
-          write_bin            <= write_bin + 1'b1;
-          write_gray           <= to_gray(write_bin + 1'b1);
-          if (!cur_we) begin
-            csr_req    <= 1'b1;
-            csr_addr   <= csr_addr + 8'd4;
-            wait_count <= '0;
-          end else begin
-            state <= IDLE;
-          end
-        end else if (csr_ack || wait_count == 3'd6) begin
-          result <= {cur_serial, !csr_ack, csr_rdata};
-          state  <= RESULT;
-        end
-      end
+        default: begin
+          if (space) begin
+            ring[write_bin[1:0]] <= result;
+            write_bin            <= write_bin + 1'b1;
+            write_gray           <= to_gray(write_bin + 1'b1);
 
-      default: begin
-        if (req_seen != served) begin
-          state <= IDLE;
-        end else if (space) begin
-          ring[write_bin[1:0]] <= result;
-          write_bin            <= write_bin + 1'b1;
-          write_gray           <= to_gray(write_bin + 1'b1);
-          if (!cur_we && !result[32] && primed) begin
-            csr_req    <= 1'b1;
-            csr_addr   <= csr_addr + 8'd4;
-            wait_count <= '0;
-            state      <= WAIT;
-          end else begin
-            state <= IDLE;
+            // go on past a refused word too, as single reads would
+            if (cur_we) begin
+              state <= IDLE;
+            end else if (primed) begin
+              csr_req    <= 1'b1;
+              csr_addr   <= csr_addr + 8'd4;
+              wait_count <= '0;
+              state      <= WAIT;
+            end else begin
+              csr_addr <= csr_addr + 8'd4;
+              result   <= {cur_serial, 1'b1, 32'h0};
+            end
           end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   initial begin

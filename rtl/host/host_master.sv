@@ -27,6 +27,8 @@ module host_master (
   output logic [31:0] next_addr,
   input  logic        next_bridged,
   output logic        bus_cancel,
+  output logic        bus_flush,
+  output logic        bus_park,
   output logic        bus_req,
   output logic        bus_we,
   output logic [31:0] bus_addr,
@@ -144,6 +146,8 @@ module host_master (
       busy_read  <= 1'b0;
       busy_bridged <= 1'b0;
       bus_cancel <= 1'b0;
+      bus_flush  <= 1'b1;
+      bus_park   <= 1'b0;
       discard    <= 1'b0;
       burst      <= 1'b0;
       burst_addr <= '0;
@@ -155,6 +159,12 @@ module host_master (
       primed     <= 1'b1;
       bus_req    <= 1'b0;
       bus_cancel <= 1'b0;
+
+      // Flush the bridges while CS_N is seen high, at a new read request and
+      // with every write. The request covers a CS_N high time too short for
+      // the synchronizer to see.
+      bus_flush  <= cs_seen || (primed && new_request);
+      bus_park   <= cs_seen;
 
       // A new read request restarts the burst at once. A bridged read still
       // outstanding is cancelled, and the answer of a local one dropped.
@@ -180,6 +190,7 @@ module host_master (
         busy      <= 1'b1;
         busy_read <= 1'b0;
         bus_req   <= 1'b1;
+        bus_flush <= 1'b1;
         bus_we    <= 1'b1;
         bus_addr  <= {wq_rdata[46] ? 16'h0 : 16'hFFFF, wq_rdata[45:32], 2'b00};
         bus_wdata <= wq_rdata[31:0];

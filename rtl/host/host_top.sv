@@ -188,6 +188,8 @@ module host_top #(
   // register-bus master
   logic        bus_req;
   logic        bus_cancel;
+  logic        bus_flush;
+  logic        bus_park;
   // only the window bits of the next read address are decoded
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] next_addr;
@@ -207,7 +209,7 @@ module host_top #(
     .ring_we(ring_we), .ring_waddr(ring_waddr), .ring_wdata(ring_wdata), .ring_count(ring_count),
     .report_toggle(report_toggle), .report_access_error(report_access_error), .report_gen(report_gen),
     .access_error(access_error), .access_error_gen(access_error_gen),
-    .next_addr(next_addr), .next_bridged(next_bridged), .bus_cancel(bus_cancel),
+    .next_addr(next_addr), .next_bridged(next_bridged), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata));
 
@@ -310,7 +312,7 @@ module host_top #(
 
   // bridges to the units
   host_bridge link_a_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_link_a), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_a), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[0]),
     .bus_err(bridge_err[0]), .bus_rdata(bridge_rdata[0]),
     .clk_unit(clk_link_a), .rst_unit(rst_link_a), .csr_req(link_a_csr_req),
@@ -318,7 +320,7 @@ module host_top #(
     .csr_ack(link_a_csr_ack), .csr_rdata(link_a_csr_rdata));
 
   host_bridge link_b_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_link_b), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_b), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[1]),
     .bus_err(bridge_err[1]), .bus_rdata(bridge_rdata[1]),
     .clk_unit(clk_link_b), .rst_unit(rst_link_b), .csr_req(link_b_csr_req),
@@ -326,7 +328,7 @@ module host_top #(
     .csr_ack(link_b_csr_ack), .csr_rdata(link_b_csr_rdata));
 
   host_bridge cnt_a_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cnt_a), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_a), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[2]),
     .bus_err(bridge_err[2]), .bus_rdata(bridge_rdata[2]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_a_csr_req),
@@ -334,7 +336,7 @@ module host_top #(
     .csr_ack(cnt_a_csr_ack), .csr_rdata(cnt_a_csr_rdata));
 
   host_bridge cnt_b_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cnt_b), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_b), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[3]),
     .bus_err(bridge_err[3]), .bus_rdata(bridge_rdata[3]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_b_csr_req),
@@ -342,7 +344,7 @@ module host_top #(
     .csr_ack(cnt_b_csr_ack), .csr_rdata(cnt_b_csr_rdata));
 
   host_bridge cap_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cap), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cap), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[4]),
     .bus_err(bridge_err[4]), .bus_rdata(bridge_rdata[4]),
     .clk_unit(clk_sdram), .rst_unit(rst_sdram), .csr_req(cap_csr_req),

@@ -397,6 +397,25 @@ module host_tb #(
     endcase
   endfunction
 
+  // bridged windows, first offsets
+  logic [31:0] bridge_base [5] = '{32'h0100, 32'h0140, 32'h1000, 32'h1100, 32'h3000};
+  logic [31:0] unit_tag [5]    = '{32'hA1A1_0000, 32'hB1B1_0000, 32'hC0A0_0000, 32'hC0B0_0000, 32'hCAFE_0000};
+
+  // window boundaries, each the first offset of a window
+  logic [31:0] boundary [11] = '{32'h0100, 32'h0140, 32'h0180, 32'h01C0, 32'h0200, 32'h0400,
+                                 32'h1000, 32'h1100, 32'h1200, 32'h3000, 32'h3100};
+
+  // change a unit register behind the bridge, as a snapshot would
+  task automatic set_unit_word(input int unit, input int index, input logic [31:0] word);
+    case (unit)
+      0: link_a_unit.regs[index] = word;
+      1: link_b_unit.regs[index] = word;
+      2: cnt_a_unit.regs[index] = word;
+      3: cnt_b_unit.regs[index] = word;
+      default: cap_unit.regs[index] = word;
+    endcase
+  endtask
+
   // tests
   logic [31:0] value;
   logic [31:0] data [$];
@@ -590,6 +609,101 @@ module host_tb #(
     check(underruns_seen == underruns_before, $sformatf("%0d underruns", underruns_seen - underruns_before));
     tck = 16.0;
     unit_delay = 4;
+    clear_status();
+    end_test();
+
+    begin_test("read-ahead words dropped when CS_N rises");
+    // start at every offset the read-ahead may have reached
+    foreach (bridge_base[b]) for (int m = 1; m <= 8; m++) begin
+      read1(bridge_base[b], value);
+      #400;
+      for (int k = 1; k <= 12; k++) set_unit_word(b, k, 32'h5EED_0000 + 32'(16 * b + k));
+      reg_read(8'h0C, bridge_base[b] + 32'(4 * m), 2, -1, data);
+      foreach (data[k])
+        check(data[k] == 32'h5EED_0000 + 32'(16 * b + m + k),
+              $sformatf("%08h: %08h, a word fetched in the previous transaction", bridge_base[b] + 32'(4 * (m + k)), data[k]));
+      for (int k = 1; k <= 12; k++) set_unit_word(b, k, unit_tag[b] ^ (32'h0101_0101 * k));
+    end
+    clear_status();
+    end_test();
+
+    begin_test("read-ahead words dropped at a register write");
+    // start at every offset the read-ahead may have reached
+    foreach (bridge_base[b]) for (int m = 1; m <= 8; m++) begin
+      read1(bridge_base[b], value);
+      #400;
+      for (int k = 1; k <= 12; k++) set_unit_word(b, k, 32'h5EED_1000 + 32'(16 * b + k));
+      write1(32'h001C, 32'h0);
+      reg_read(8'h0C, bridge_base[b] + 32'(4 * m), 2, -1, data);
+      foreach (data[k])
+        check(data[k] == 32'h5EED_1000 + 32'(16 * b + m + k),
+              $sformatf("%08h: %08h, after a write", bridge_base[b] + 32'(4 * (m + k)), data[k]));
+      for (int k = 1; k <= 12; k++) set_unit_word(b, k, unit_tag[b] ^ (32'h0101_0101 * k));
+    end
+    clear_status();
+    end_test();
+
+    begin_test("read-ahead words dropped when the unit enters reset");
+    for (int m = 1; m <= 8; m++) begin
+      read1(32'h0100, value);
+      #400;
+      link_a_reset_in = 1;
+      #100;
+      reg_read(8'h0C, 32'h0100 + 32'(4 * m), 2, -1, data);
+      foreach (data[k])
+        check(data[k] == 32'h0 || data[k] == 32'hFFFF_FFFF,
+              $sformatf("%08h in reset: %08h", 32'h0100 + 32'(4 * (m + k)), data[k]));
+      link_a_reset_in = 0;
+      #200;
+    end
+    clear_status();
+    end_test();
+
+    begin_test("bursts across every window boundary read as single reads");
+    foreach (boundary[j]) begin
+      logic [31:0] single [$];
+      single = {};
+      for (int k = 0; k < 12; k++) begin
+        read1(boundary[j] - 32'h10 + 32'(4 * k), value);
+        single.push_back(value);
+      end
+      underruns_before = underruns_seen;
+      reg_read(8'h0C, boundary[j] - 32'h10, 12, -1, data);
+      foreach (data[k])
+        check(data[k] == single[k], $sformatf("burst from %08h, word %0d (%08h): %08h, single read %08h",
+              boundary[j] - 32'h10, k, boundary[j] - 32'h10 + 4 * k, data[k], single[k]));
+      check(underruns_seen == underruns_before, $sformatf("%0d underruns in the burst across %08h",
+            underruns_seen - underruns_before, boundary[j]));
+    end
+    clear_status();
+    end_test();
+
+    begin_test("burst through a window in reset answers for that window only");
+    link_b_reset_in = 1;
+    sdram_reset_in  = 1;
+    #200;
+    reg_read(8'h0C, 32'h0130, 24, -1, data);
+    foreach (data[k]) begin
+      logic [31:0] address;
+      address = 32'h0130 + 32'(4 * k);
+      if (address < 32'h0140)
+        check(data[k] == (32'hA1A1_0000 ^ (32'h0101_0101 * 32'(12 + k))), $sformatf("%08h: %08h", address, data[k]));
+      else if (address < 32'h0180)
+        check(data[k] == 32'h0 || data[k] == 32'hFFFF_FFFF, $sformatf("%08h in reset: %08h", address, data[k]));
+      else if (address != 32'h0180)
+        check(data[k] == (32'hA1A1_0000 ^ (32'h0101_0101 * (32 + 32'(address[5:2])))),
+              $sformatf("%08h after the window in reset: %08h", address, data[k]));
+    end
+    reg_read(8'h0C, 32'h2FF8, 8, -1, data);
+    foreach (data[k]) begin
+      logic [31:0] address;
+      address = 32'h2FF8 + 32'(4 * k);
+      if (address < 32'h3000) check(data[k] == 32'h0, $sformatf("%08h: %08h", address, data[k]));
+      else check(data[k] == 32'h0 || data[k] == 32'hFFFF_FFFF, $sformatf("%08h in reset: %08h", address, data[k]));
+    end
+    link_b_reset_in = 0;
+    sdram_reset_in  = 0;
+    #200;
     clear_status();
     end_test();
 
