@@ -217,15 +217,14 @@ module host_top #(
   logic sel_link_a, sel_link_b, sel_cnt_a, sel_cnt_b, sel_stream, sel_cap, sel_regs;
 
   // Each link bridge also serves its link's eye window (0x0180 for link A,
-  // 0x01C0 for link B) at unit offsets 0x80 to 0xBF. Reads of EYE_CMD, which
-  // is write-only, are left to the general registers, which answer 0 at once.
-  // A read-ahead out of the link B window then stops there instead of opening
-  // a request in the link A bridge, which a read of the eye window right
-  // after it would have to cancel and wait for.
+  // 0x01C0 for link B) at unit offsets 0x80 to 0xBF, EYE_CMD reads included.
+  // The late EYE_CMD word of release 1.2 came from a single read that met the
+  // bridge still busy with the previous transaction's read-ahead, not from
+  // the window crossing, and the read-ahead is now parked when CS_N rises.
   logic sel_eye_a, sel_eye_b;
 
-  assign sel_eye_a  = bus_addr[31:6] == 26'h6 && (bus_we || bus_addr[5:0] != 6'h0);
-  assign sel_eye_b  = bus_addr[31:6] == 26'h7 && (bus_we || bus_addr[5:0] != 6'h0);
+  assign sel_eye_a  = bus_addr[31:6] == 26'h6;
+  assign sel_eye_b  = bus_addr[31:6] == 26'h7;
   assign sel_link_a = bus_addr[31:6] == 26'h4 || sel_eye_a;
   assign sel_link_b = bus_addr[31:6] == 26'h5 || sel_eye_b;
   assign sel_cnt_a  = bus_addr[31:8] == 24'h10;
@@ -234,7 +233,7 @@ module host_top #(
   assign sel_cap    = bus_addr[31:8] == 24'h30;
   assign sel_regs   = !(sel_link_a || sel_link_b || sel_cnt_a || sel_cnt_b || sel_stream || sel_cap);
 
-  assign next_bridged = next_addr[31:7] == 25'h2 || (next_addr[31:7] == 25'h3 && next_addr[5:0] != 6'h0) ||
+  assign next_bridged = next_addr[31:7] == 25'h2 || next_addr[31:7] == 25'h3 ||
                         next_addr[31:9] == 23'h8 ||
                         next_addr[31:8] == 24'h30;
 
