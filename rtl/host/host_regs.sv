@@ -47,8 +47,10 @@ module host_regs #(
   input  logic             memtest_report_valid,
   input  logic             memtest_report_pass,
 
-  // histogram edges E1 to E7
+  // histogram edges E1 to E7, and their copies' idle flags
   output logic [6:0][31:0] hist_edges_a,
+  input  logic             edges_idle_a,
+  input  logic             edges_idle_b,
   output logic [6:0][31:0] hist_edges_b
 );
 
@@ -162,7 +164,15 @@ module host_regs #(
   // Histogram edges keep their values through a reset of this domain. They
   // are read back from a LUT RAM copy, which costs far less than a
   // multiplexer over the fourteen registers.
+  //
+  // The copies into the tracker clock sample these registers directly, so an
+  // edge write waits, with its bus answer, for a cycle in which its port's
+  // copy is idle. It goes ahead without waiting while the tracker is seen in
+  // reset, or after 63 cycles with the tracker clock stopped, since the copy
+  // samples nothing then.
   logic [31:0] edge_read;
+  logic        hist_stall;
+  logic        hist_late;
 
   generate
     if (UPGRADE) begin : g_edges
@@ -170,8 +180,26 @@ module host_regs #(
       logic [6:0][31:0] edges_b;
       logic [31:0]      edge_copy [16];
       logic             hist_write;
+      logic             hist_idle;
+      logic             hist_held;
+      logic [5:0]       hist_wait;
 
-      assign hist_write = write && histogram;
+      assign hist_idle  = (bus_addr[6] ? edges_idle_b : edges_idle_a) || status_seen[5] || hist_wait == 6'd63;
+      assign hist_write = ((write && histogram) || hist_held) && hist_idle;
+      assign hist_stall = write && histogram && !hist_idle;
+      assign hist_late  = hist_held && hist_idle;
+
+      // hold a waiting edge write, the bus keeping its address and data
+      always_ff @(posedge clk_reg or posedge rst_reg) begin
+        if (rst_reg) begin
+          hist_held <= 1'b0;
+          hist_wait <= '0;
+        end else begin
+          if (hist_stall) hist_held <= 1'b1;
+          else if (hist_late) hist_held <= 1'b0;
+          hist_wait <= hist_held && !hist_late ? hist_wait + 1'b1 : 6'd0;
+        end
+      end
 
       always_ff @(posedge clk_reg) begin
         if (hist_write) begin
@@ -187,6 +215,12 @@ module host_regs #(
       assign hist_edges_a = edges_a;
       assign hist_edges_b = edges_b;
     end else begin : g_no_edges
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_idle;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign unused_idle  = edges_idle_a ^ edges_idle_b;
+      assign hist_stall   = 1'b0;
+      assign hist_late    = 1'b0;
       assign edge_read    = 32'h0;
       assign hist_edges_a = '0;
       assign hist_edges_b = '0;
@@ -271,7 +305,7 @@ module host_regs #(
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= bus_req;
+      bus_ack   <= (bus_req && !hist_stall) || hist_late;
       bus_rdata <= '0;
       if (bus_req && !bus_we && general) begin
         case (offset)

@@ -251,6 +251,7 @@ module host_top #(
   logic snapshot_toggle;
   logic bus_memtest_valid, bus_memtest_abort, bus_memtest_ready, bus_report_valid, bus_report_pass;
   logic [6:0][31:0] bus_edges_a, bus_edges_b;
+  logic edges_idle_a, edges_idle_b;
 
   host_regs #(.UPGRADE(UPGRADE)) regs (
     .clk_reg(clk_reg), .rst_reg(rst_bus),
@@ -267,24 +268,29 @@ module host_top #(
     .memtest_mode(memtest_mode), .memtest_command_valid(bus_memtest_valid),
     .memtest_command_abort(bus_memtest_abort), .memtest_command_ready(bus_memtest_ready),
     .memtest_report_valid(bus_report_valid), .memtest_report_pass(bus_report_pass),
-    .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b));
+    .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b), .edges_idle_a(edges_idle_a),
+    .edges_idle_b(edges_idle_b));
 
   // Copy the histogram edges into the tracker clock as one word per port, and
   // copy them again as soon as each transfer ends. A copy lost to a reset of
   // either side is then replaced within a few register-bus cycles, while the
-  // tracker still wipes its records.
+  // tracker still wipes its records. The copies take the edge registers
+  // without a held word of their own, and an edge write waits for its copy
+  // to be idle.
   generate
     if (UPGRADE) begin : g_edge_copy
       /* verilator lint_off PINCONNECTEMPTY */
-      handshake_sync #(.WIDTH(224)) edge_copy_a (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(),
+      handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_a (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(edges_idle_a),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_a));
 
-      handshake_sync #(.WIDTH(224)) edge_copy_b (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(),
+      handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_b (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(edges_idle_b),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_b));
       /* verilator lint_on PINCONNECTEMPTY */
     end else begin : g_no_edge_copy
+      assign edges_idle_a = 1'b1;
+      assign edges_idle_b = 1'b1;
       /* verilator lint_off UNUSEDSIGNAL */
       logic unused_edges;
       /* verilator lint_on UNUSEDSIGNAL */

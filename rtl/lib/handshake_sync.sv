@@ -1,7 +1,8 @@
 // Word handshake between clocks
 
 module handshake_sync #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit HOLD  = 1'b1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -36,10 +37,18 @@ module handshake_sync #(
   end
 
   // The held word has no reset, so that a reset of the request side never
-  // changes it while the answer side may be sampling it.
-  always_ff @(posedge src_clk) begin
-    if (src_valid && src_ready) hold <= src_data;
-  end
+  // changes it while the answer side may be sampling it. Without HOLD the
+  // answer side samples src_data itself, which the source must then keep
+  // steady while src_ready is low.
+  generate
+    if (HOLD) begin : g_hold
+      always_ff @(posedge src_clk) begin
+        if (src_valid && src_ready) hold <= src_data;
+      end
+    end else begin : g_no_hold
+      assign hold = src_data;
+    end
+  endgenerate
 
   assign src_ready = !req && !ack_seen;
 

@@ -258,6 +258,29 @@ module host_tb #(
     expect_underrun = 0;
   end
 
+  // The edge copies sample the edge registers directly, so an edge must not
+  // change while its copy is in flight and armed to take it.
+  int          edge_changes = 0;
+  int          edge_violations = 0;
+
+  if (UPGRADE) begin : g_edge_monitor
+    logic [6:0][31:0] edges_last_a, edges_last_b;
+    logic             idle_last_a, idle_last_b, armed_last_a, armed_last_b;
+
+    always @(posedge clk_reg) begin
+      if (edges_last_a != dut.bus_edges_a || edges_last_b != dut.bus_edges_b) edge_changes++;
+      if ((edges_last_a != dut.bus_edges_a && !idle_last_a && armed_last_a) ||
+          (edges_last_b != dut.bus_edges_b && !idle_last_b && armed_last_b))
+        edge_violations++;
+      edges_last_a = dut.bus_edges_a;
+      edges_last_b = dut.bus_edges_b;
+      idle_last_a  = dut.edges_idle_a;
+      idle_last_b  = dut.edges_idle_b;
+      armed_last_a = dut.g_edge_copy.edge_copy_a.armed && !rst_track;
+      armed_last_b = dut.g_edge_copy.edge_copy_b.armed && !rst_track;
+    end
+  end
+
   // Host model. The host drives on the falling edge and samples on the
   // rising edge. A cut transaction raises CS_N after `cut` clocks.
   logic [3:0] rx [];
@@ -968,6 +991,24 @@ module host_tb #(
     end
     read1(32'h4000, value);
     check(value == 32'h0, "0x4000 reads zero");
+
+    // write the edges back to back, and with the tracker in reset
+    for (int k = 1; k < 8; k++) reg_write(32'h4000 + 32'(4 * k), '{32'h200 * k}, -1);
+    reg_write(32'h4044, '{32'h11, 32'h22, 32'h33, 32'h44, 32'h55, 32'h66, 32'h77}, -1);
+    track_reset_in = 1;
+    #200;
+    write1(32'h4004, 32'h5A5A);
+    read1(32'h4004, value);
+    check(value == (UPGRADE ? 32'h5A5A : 32'h0), $sformatf("E1 of port A written in reset %08h", value));
+    track_reset_in = 0;
+    #2000;
+    check(hist_edges_a[0] == (UPGRADE ? 32'h5A5A : 32'h0), "edge output A after the tracker reset");
+    for (int k = 2; k < 8; k++) check(hist_edges_a[k-1] == (UPGRADE ? 32'h200 * k : 32'h0), "edge output A");
+    for (int k = 1; k < 8; k++) check(hist_edges_b[k-1] == (UPGRADE ? 32'h11 * k : 32'h0), "edge output B");
+    write1(32'h4004, 32'h100);
+    for (int k = 1; k < 8; k++) write1(32'h4040 + 32'(4 * k), 32'h1000 * k);
+    check(edge_violations == 0, $sformatf("%0d edge changes with the copy in flight", edge_violations));
+    $display("  %0d edge register changes, %0d with the copy in flight", edge_changes, edge_violations);
     end_test();
 
     begin_test("slow SCK, 10 MHz");
