@@ -397,7 +397,9 @@ bus.
 
 A word (``handshake_sync``'s held word, a bridge request, a queue entry, a
 configuration) leaves on the same source edge as its request, toggle or write
-pointer. The first stage of the request's ``sync_bit`` can take it at a
+pointer. The histogram edge copies have no held word and take the edge
+registers themselves, so an edge write waits for a cycle in which its copy is
+idle and then leaves with the copy's next request. The first stage of the request's ``sync_bit`` can take it at a
 destination edge e1 at the earliest, the second stage at e1 + T, and the word
 is loaded at the edge after that, e1 + 2T. Because e1 can fall just after the
 request arrives, the word has two destination periods from its own launch. The
