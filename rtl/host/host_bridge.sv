@@ -148,10 +148,7 @@ module host_bridge #(
       end
 
       // drop the read-ahead, and park the unit side once
-      if (bus_flush) begin
-        stream      <= 1'b0;
-        expect_addr <= '0;
-      end
+      if (bus_flush) stream <= 1'b0;
       if (bus_park && stream) park_wanted <= 1'b1;
       else if (start || park) park_wanted <= 1'b0;
     end

@@ -425,8 +425,8 @@ module host_tb #(
   logic [31:0] unit_tag [5]    = '{32'hA1A1_0000, 32'hB1B1_0000, 32'hC0A0_0000, 32'hC0B0_0000, 32'hCAFE_0000};
 
   // window boundaries, each the first offset of a window
-  logic [31:0] boundary [11] = '{32'h0100, 32'h0140, 32'h0180, 32'h01C0, 32'h0200, 32'h0400,
-                                 32'h1000, 32'h1100, 32'h1200, 32'h3000, 32'h3100};
+  logic [31:0] boundary [12] = '{32'h0100, 32'h0140, 32'h0180, 32'h01C0, 32'h0200, 32'h1000,
+                                 32'h1100, 32'h1200, 32'h2000, 32'h2200, 32'h3000, 32'h3100};
 
   // change a unit register behind the bridge, as a snapshot would
   task automatic set_unit_word(input int unit, input int index, input logic [31:0] word);
