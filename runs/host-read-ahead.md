@@ -83,6 +83,7 @@ Top-level cases (`tb/top/run.sh`, two at a time at most, load average near 35):
 | register_map_upgrade | 839906f | pass, 273 s, 0 underruns |
 | smoke | 8b57c22 | pass, 172 s |
 | memtest_pass | 8b57c22 | pass, 301 s |
+| histogram (upgrade, edge writes) | 11f30d2 | pass, 246 s, 0 underruns |
 | register_map with EYE_CMD in the link bridge | fb1eaad, decode of 839906f | FAIL, EYE_CMD@0x0180 read FFFFFFFF, 1 underrun |
 
 The only RTL change after 839906f is the removal of the expected offset's
@@ -152,5 +153,4 @@ so the changes were not judged by their effect on the COMB overlap. The edge
 write's 63-cycle escape with the tracker clock stopped was not exercised. The
 write flush was seen only together with the CS_N flush, since every write
 ends its own transaction. The bridge cases of the top level were not written
-here, and the other top-level cases, including the histogram cases that write
-the edges, were not run.
+here, and the other top-level cases (v2_histogram among them) were not run.
