@@ -188,6 +188,8 @@ module host_top #(
   // register-bus master
   logic        bus_req;
   logic        bus_cancel;
+  logic        bus_flush;
+  logic        bus_park;
   // only the window bits of the next read address are decoded
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] next_addr;
@@ -207,7 +209,7 @@ module host_top #(
     .ring_we(ring_we), .ring_waddr(ring_waddr), .ring_wdata(ring_wdata), .ring_count(ring_count),
     .report_toggle(report_toggle), .report_access_error(report_access_error), .report_gen(report_gen),
     .access_error(access_error), .access_error_gen(access_error_gen),
-    .next_addr(next_addr), .next_bridged(next_bridged), .bus_cancel(bus_cancel),
+    .next_addr(next_addr), .next_bridged(next_bridged), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata));
 
@@ -215,15 +217,14 @@ module host_top #(
   logic sel_link_a, sel_link_b, sel_cnt_a, sel_cnt_b, sel_stream, sel_cap, sel_regs;
 
   // Each link bridge also serves its link's eye window (0x0180 for link A,
-  // 0x01C0 for link B) at unit offsets 0x80 to 0xBF. Reads of EYE_CMD, which
-  // is write-only, are left to the general registers, which answer 0 at once.
-  // A read-ahead out of the link B window then stops there instead of opening
-  // a request in the link A bridge, which a read of the eye window right
-  // after it would have to cancel and wait for.
+  // 0x01C0 for link B) at unit offsets 0x80 to 0xBF, EYE_CMD reads included.
+  // The late EYE_CMD word of release 1.2 came from a single read that met the
+  // bridge still busy with the previous transaction's read-ahead, not from
+  // the window crossing, and the read-ahead is now parked when CS_N rises.
   logic sel_eye_a, sel_eye_b;
 
-  assign sel_eye_a  = bus_addr[31:6] == 26'h6 && (bus_we || bus_addr[5:0] != 6'h0);
-  assign sel_eye_b  = bus_addr[31:6] == 26'h7 && (bus_we || bus_addr[5:0] != 6'h0);
+  assign sel_eye_a  = bus_addr[31:6] == 26'h6;
+  assign sel_eye_b  = bus_addr[31:6] == 26'h7;
   assign sel_link_a = bus_addr[31:6] == 26'h4 || sel_eye_a;
   assign sel_link_b = bus_addr[31:6] == 26'h5 || sel_eye_b;
   assign sel_cnt_a  = bus_addr[31:8] == 24'h10;
@@ -232,7 +233,7 @@ module host_top #(
   assign sel_cap    = bus_addr[31:8] == 24'h30;
   assign sel_regs   = !(sel_link_a || sel_link_b || sel_cnt_a || sel_cnt_b || sel_stream || sel_cap);
 
-  assign next_bridged = next_addr[31:7] == 25'h2 || (next_addr[31:7] == 25'h3 && next_addr[5:0] != 6'h0) ||
+  assign next_bridged = next_addr[31:7] == 25'h2 || next_addr[31:7] == 25'h3 ||
                         next_addr[31:9] == 23'h8 ||
                         next_addr[31:8] == 24'h30;
 
@@ -250,6 +251,7 @@ module host_top #(
   logic snapshot_toggle;
   logic bus_memtest_valid, bus_memtest_abort, bus_memtest_ready, bus_report_valid, bus_report_pass;
   logic [6:0][31:0] bus_edges_a, bus_edges_b;
+  logic edges_idle_a, edges_idle_b;
 
   host_regs #(.UPGRADE(UPGRADE)) regs (
     .clk_reg(clk_reg), .rst_reg(rst_bus),
@@ -266,24 +268,29 @@ module host_top #(
     .memtest_mode(memtest_mode), .memtest_command_valid(bus_memtest_valid),
     .memtest_command_abort(bus_memtest_abort), .memtest_command_ready(bus_memtest_ready),
     .memtest_report_valid(bus_report_valid), .memtest_report_pass(bus_report_pass),
-    .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b));
+    .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b), .edges_idle_a(edges_idle_a),
+    .edges_idle_b(edges_idle_b));
 
   // Copy the histogram edges into the tracker clock as one word per port, and
   // copy them again as soon as each transfer ends. A copy lost to a reset of
   // either side is then replaced within a few register-bus cycles, while the
-  // tracker still wipes its records.
+  // tracker still wipes its records. The copies take the edge registers
+  // without a held word of their own, and an edge write waits for its copy
+  // to be idle.
   generate
     if (UPGRADE) begin : g_edge_copy
       /* verilator lint_off PINCONNECTEMPTY */
-      handshake_sync #(.WIDTH(224)) edge_copy_a (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(),
+      handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_a (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(edges_idle_a),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_a));
 
-      handshake_sync #(.WIDTH(224)) edge_copy_b (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(),
+      handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_b (
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(edges_idle_b),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_b));
       /* verilator lint_on PINCONNECTEMPTY */
     end else begin : g_no_edge_copy
+      assign edges_idle_a = 1'b1;
+      assign edges_idle_b = 1'b1;
       /* verilator lint_off UNUSEDSIGNAL */
       logic unused_edges;
       /* verilator lint_on UNUSEDSIGNAL */
@@ -310,7 +317,7 @@ module host_top #(
 
   // bridges to the units
   host_bridge link_a_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_link_a), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_a), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[0]),
     .bus_err(bridge_err[0]), .bus_rdata(bridge_rdata[0]),
     .clk_unit(clk_link_a), .rst_unit(rst_link_a), .csr_req(link_a_csr_req),
@@ -318,7 +325,7 @@ module host_top #(
     .csr_ack(link_a_csr_ack), .csr_rdata(link_a_csr_rdata));
 
   host_bridge link_b_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_link_b), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_b), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[1]),
     .bus_err(bridge_err[1]), .bus_rdata(bridge_rdata[1]),
     .clk_unit(clk_link_b), .rst_unit(rst_link_b), .csr_req(link_b_csr_req),
@@ -326,7 +333,7 @@ module host_top #(
     .csr_ack(link_b_csr_ack), .csr_rdata(link_b_csr_rdata));
 
   host_bridge cnt_a_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cnt_a), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_a), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[2]),
     .bus_err(bridge_err[2]), .bus_rdata(bridge_rdata[2]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_a_csr_req),
@@ -334,7 +341,7 @@ module host_top #(
     .csr_ack(cnt_a_csr_ack), .csr_rdata(cnt_a_csr_rdata));
 
   host_bridge cnt_b_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cnt_b), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_b), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[3]),
     .bus_err(bridge_err[3]), .bus_rdata(bridge_rdata[3]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_b_csr_req),
@@ -342,7 +349,7 @@ module host_top #(
     .csr_ack(cnt_b_csr_ack), .csr_rdata(cnt_b_csr_rdata));
 
   host_bridge cap_bridge (
-    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_req(bus_req && sel_cap), .bus_we(bus_we),
+    .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cap), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[4]),
     .bus_err(bridge_err[4]), .bus_rdata(bridge_rdata[4]),
     .clk_unit(clk_sdram), .rst_unit(rst_sdram), .csr_req(cap_csr_req),
