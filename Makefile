@@ -11,11 +11,11 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 
 
-.PHONY: test docs regmap lint model-test unit tb synth pack pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat
+.PHONY: test docs regmap lint model-test unit tb synth pack split pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat
 UNITS := link core tracker host capture
 
 # CI entry point; runs its stages side by side under make -j
-test: docs regmap lint model-test unit tb pack pins mutants
+test: docs regmap lint model-test unit tb pack split pins mutants
 	@echo "make test: every stage finished"
 
 # register tables and C header as the register source gives them, and both
@@ -55,6 +55,13 @@ synth-%:
 pack: pack-shipping pack-upgrade
 pack-%: synth-%
 	bash flow/pack.sh $*
+
+# no net from one port half into the other, before any placement
+split: split-self-check split-shipping split-upgrade
+split-self-check:
+	$(PYTHON) flow/port_split.py --self-check tests/cases/port_split
+split-%: synth-%
+	$(PYTHON) flow/port_split.py $(BUILD)/$*/tpa_top.json --image $*
 
 # pin plan against its rules, with the pin document and the pin list
 pins:

@@ -106,6 +106,14 @@ for image in $images; do
   grep -q "^synth: wrote" "build/top/synth-$image.txt" || { echo "full: FAIL: synthesis of $image"; exit 1; }
 done
 
+# stop before placement on a net from one port half into the other
+for image in $images; do
+  python3 flow/port_split.py "build/$image/tpa_top.json" --image "$image" > "build/top/split-$image.txt" 2>&1
+  status=$?
+  grep -E "FAIL|pass" "build/top/split-$image.txt" | head -20
+  [ $status -eq 0 ] || { echo "full: FAIL: $image has nets between the port halves, nothing placed"; exit 1; }
+done
+
 # Place and route at most three runs side by side. nextpnr takes a core
 # and a few gigabytes per run.
 jobs_file=build/top/full-jobs.txt
