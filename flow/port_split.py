@@ -13,8 +13,7 @@ import floorplan  # noqa: E402
 
 HALVES = ("port_a", "port_b")
 
-# Yosys cell type -> the fabric type that nextpnr packs it into, or None for a
-# cell on its own site, which the floorplan leaves alone
+# Yosys cell type -> the fabric type that nextpnr packs it into
 PACKED = {
     "LUT4": "TRELLIS_COMB",
     "CCU2C": "TRELLIS_COMB",
@@ -24,8 +23,11 @@ PACKED = {
     "TRELLIS_DPR16X4": "TRELLIS_RAMW",
     "DP16KD": "DP16KD",
 }
+
+# cells on their own sites, tristate buffers that become I/O cells, and scope
+# records that hold no logic, none of which the floorplan holds
 SITED = {
-    "TRELLIS_IO", "BB", "IB", "OB", "OBZ", "IDDRX1F", "ODDRX1F", "IDDR71B", "ODDR71B",
+    "$scopeinfo", "$_TBUF_", "TRELLIS_IO", "BB", "IB", "OB", "OBZ", "IDDRX1F", "ODDRX1F", "IDDR71B", "ODDR71B",
     "IDDRX2F", "ODDRX2F", "DELAYF", "DELAYG", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF",
     "EHXPLLL", "DCCA", "DCSC", "DQSBUFM", "OSCG", "GSR", "SGSR", "USRMCLK", "JTAGG",
     "IFS1P3BX", "IFS1P3DX", "OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "OFS1P3JX",
