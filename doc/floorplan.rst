@@ -131,6 +131,36 @@ must be placed whole:
 About 18,000 of the shipping image's 100,000 fabric cells are left free this
 way. The run output gives the exact counts.
 
+Nets between the halves
+-----------------------
+
+No RTL signal joins port A to port B, so no net may run from a cell held in
+one port half to a cell held in the other. Such a net is stretched across the
+die by the regions themselves. Synthesis can still create one, because Yosys
+merges flip-flops that have the same input, clock and reset, and the two ports
+hold many of those (configuration synchronizers, flags set after a reset,
+decoders of one host register). The surviving cell carries one port's name
+and feeds both ports. Every such flip-flop therefore carries a ``keep``
+attribute on its ``always_ff`` block, which stops the merge, and each port
+keeps its own copy. Every stage of ``sync_bit`` is kept for the same reason.
+
+``flow/port_split.py`` checks the synthesized netlist before placement. It
+gives every cell the unit that ``flow/floorplan.py`` would give it, with the
+same two rules for LUTs and carry chains, and fails on every net whose driver
+is held in one port half and whose loads include a cell held in the other. It
+names the driver, its unit and region, and the first few loads. You run it
+with ``make split``, which is part of ``make test``, and ``flow/full.sh`` runs
+it on both images before any place and route.
+
+A net that must cross is listed in ``flow/port_split_exceptions.txt`` with the
+image, the net name as the check prints it and a reason. The check fails on a
+line without a reason and on a listed net that no longer crosses. The list
+holds the three domain resets (``rst_core``, ``rst_track``, ``rst_sdram``).
+Each reaches every unit of both ports, and synthesis names its OR cell after
+port A's alias of the net, so this floorplan holds that cell in port A's
+half. ``make split-self-check`` runs the planted netlists of
+``tests/cases/port_split`` and requires the expected verdict of each.
+
 Placer
 ------
 

@@ -48,15 +48,24 @@ module capture_port #(
 
   sync_bit cfg_sync (.clk(clk_core), .rst(rst_core), .d(cfg_toggle), .q(cfg_toggle_seen));
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
+  // Keep these flags, as both ports would otherwise share one copy from
+  // wherever the floorplan puts it.
+  (* keep *) always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       cfg_toggle_last <= 1'b0;
       cfg_loaded      <= 1'b0;
-      mask            <= '0;
-      rate            <= '0;
     end else begin
       cfg_toggle_last <= cfg_toggle_seen;
       cfg_loaded      <= 1'b1;
+    end
+  end
+
+  // load the configuration
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      mask <= '0;
+      rate <= '0;
+    end else begin
       if (!cfg_loaded || cfg_toggle_seen != cfg_toggle_last) begin
         mask <= cfg_mask;
         rate <= cfg_rate;

@@ -162,6 +162,7 @@ module host_stream #(
   logic         req_seen;
   track_state_t state;
   logic [3:0]   op;
+  logic [3:0]   a_op, b_op;
   logic [4:0]   index;
   logic         finish;
 
@@ -245,7 +246,6 @@ module host_stream #(
   always_ff @(posedge clk_track or posedge rst_half) begin
     if (rst_half) begin
       state      <= WAIT_LOW;
-      op         <= '0;
       index      <= '0;
       ack        <= 1'b0;
       half_ready <= 1'b0;
@@ -259,7 +259,6 @@ module host_stream #(
         end
         IDLE: begin
           if (req_seen) begin
-            op         <= hold_op;
             a_op_valid <= !hold_port;
             b_op_valid <= hold_port;
             state      <= OFFER;
@@ -298,9 +297,24 @@ module host_stream #(
     end
   end
 
-  assign a_op_code   = op;
+  // Give each tracker its own copy of the operation, and this side a third.
+  // Both trackers decode it alike, and from one register synthesis would
+  // merge the two decoders into one cell that drives both port halves.
+  (* keep *) always_ff @(posedge clk_track or posedge rst_half) begin
+    if (rst_half) begin
+      op   <= '0;
+      a_op <= '0;
+      b_op <= '0;
+    end else if (state == IDLE && req_seen) begin
+      op   <= hold_op;
+      a_op <= hold_op;
+      b_op <= hold_op;
+    end
+  end
+
+  assign a_op_code   = a_op;
   assign a_op_stream = hold_stream;
-  assign b_op_code   = op;
+  assign b_op_code   = b_op;
   assign b_op_stream = hold_stream;
 
 endmodule

@@ -18,7 +18,9 @@ module sync_bit #(
   // would otherwise carry an unknown into state that has no reset either.
   initial for (int i = 0; i < STAGES; i++) chain[i] = RESET_VALUE;
 
-  always_ff @(posedge clk or posedge rst) begin
+  // Keep every stage, so that synthesis never merges the synchronizers of two
+  // units that sample the same signal on the same clock and reset.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) chain[i] <= RESET_VALUE;
     end else begin
