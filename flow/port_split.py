@@ -184,6 +184,8 @@ def main():
         parser.error("no netlist")
 
     image = args.image or os.path.basename(os.path.dirname(os.path.abspath(args.netlist)))
+    if image not in ("shipping", "upgrade"):
+        fail(f"image '{image}' is neither shipping nor upgrade, give --image")
     table = floorplan.regions()
     owner = {unit: region for region, (_, units) in table.items() for unit in units}
     for half in HALVES:
