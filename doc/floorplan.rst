@@ -150,7 +150,10 @@ same two rules for LUTs and carry chains, and fails on every net whose driver
 is held in one port half and whose loads include a cell held in the other. It
 names the driver, its unit and region, and the first few loads. You run it
 with ``make split``, which is part of ``make test``, and ``flow/full.sh`` runs
-it on both images before any place and route.
+it on both images before any place and route. Note that synthesis names a
+cell after one of the nets it touches, so a cell of the host or the SDRAM
+controller can carry a port unit's name and be held in that half. The check
+fails on such a cell too when it drives the other half.
 
 A net that must cross is listed in ``flow/port_split_exceptions.txt`` with the
 image, the net name as the check prints it and a reason. The check fails on a
