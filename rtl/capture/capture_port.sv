@@ -48,8 +48,8 @@ module capture_port #(
 
   sync_bit cfg_sync (.clk(clk_core), .rst(rst_core), .d(cfg_toggle), .q(cfg_toggle_seen));
 
-  // Keep these flags, as both ports would otherwise share one copy from
-  // wherever the floorplan puts it.
+  // Keep both flags. Synthesis would otherwise merge them with the other
+  // port's, and the floorplan would hold the one copy in one port half.
   (* keep *) always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       cfg_toggle_last <= 1'b0;

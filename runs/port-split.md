@@ -87,6 +87,17 @@ Register stages added at both ends would be merged again and were not
 tried. Each tracker's copy of the operation is loaded in the same cycle as the
 host's, so the trackers see the same values as before.
 
+The unit testbenches of the changed units and a few top-level cases were
+run on the fixed RTL.
+
+| Run | Result |
+| --- | --- |
+| `make lint` | no warning |
+| `make unit-capture` | 36 passed, 0 failed |
+| `make unit-host` | 79 passed, 0 failed |
+| `tb/top/run.sh` smoke, smoke_upgrade, resets, capture_rate, one_stream | 5 passed, 0 failed |
+| `tb/top/run.sh` histogram, register_map_upgrade | 2 passed, 0 failed |
+
 ## After the fix
 
 The upgrade image passes. The shipping image still fails on one net, which
@@ -158,7 +169,10 @@ names that synthesis cannot move, and neither was tried.
 ## Not checked
 
 No place and route was run on the fixed netlists, so the seed 2 path and the
-effect on the COMB overlap at strict legalisation are not known. Cells that
+effect on the COMB overlap at strict legalisation are not known. The whole
+`make test` was not run. Of its stages only lint, the capture and host unit
+testbenches and the cases in the table above ran, and the link, core and
+tracker unit testbenches, the CI case list and the planted faults did not. Cells that
 carry a port unit's name although their logic belongs to the host or the
 SDRAM controller are still held in that port's half wherever their loads
 stay in the same half. The check sees them only when a load sits in the
