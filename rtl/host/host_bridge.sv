@@ -174,9 +174,7 @@ module host_bridge #(
 
   assign space = (write_bin - to_bin(read_seen)) < 3'd4;
 
-  // Keep the flag. Every bridge of a unit clock has the same one, and a merged
-  // copy would also take in the capture ports' configuration flags.
-  (* keep *) always_ff @(posedge clk_unit or posedge rst_unit) begin
+  (* keep *) always_ff @(posedge clk_unit or posedge rst_unit) begin  // one flag per bridge, never merged
     if (rst_unit) primed <= 1'b0;
     else          primed <= 1'b1;
   end

@@ -172,7 +172,11 @@ No place and route was run on the fixed netlists, so the seed 2 path and the
 effect on the COMB overlap at strict legalisation are not known. The whole
 `make test` was not run. Of its stages only lint, the capture and host unit
 testbenches and the cases in the table above ran, and the link, core and
-tracker unit testbenches, the CI case list and the planted faults did not. Cells that
+tracker unit testbenches, the CI case list and the planted faults did not.
+`tools/mutants.py` finds the text of all 15 planted-fault rows in the changed
+tree, which is why the bridge's attribute shares the line of its `always_ff`.
+The netlists above were synthesized before two comment edits in
+`capture_port.sv` and `host_bridge.sv`, which change no logic. Cells that
 carry a port unit's name although their logic belongs to the host or the
 SDRAM controller are still held in that port's half wherever their loads
 stay in the same half. The check sees them only when a load sits in the
