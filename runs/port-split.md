@@ -49,7 +49,7 @@ The shipping image, failures only:
     port_split: FAIL: net tracker_a.host_kind[1] driven by tracker_a.host_kind_LUT4_Z (tracker_a, port_a) loads 2 cell(s) of the other half: tracker_b.choice_LUT4_Z_B_LUT4_Z (tracker_b) and 1 more
     port_split: FAIL: shipping: 7 problem(s), 10 net(s) cross between the port halves
 
-The nets fall into three groups.
+The first three rows below are merges, the last two are names.
 
 | Net | Driver | Cause |
 | --- | --- | --- |
@@ -59,9 +59,9 @@ The nets fall into three groups.
 | `capture_a.fifo.rd_rst_LUT4_Z_C_*` (upgrade) | host register logic (`host_regs.sv`, `host_top.sv`) named after capture A's reset alias | cell name only |
 | `capture_b.fifo.wr_ack_sync.*` (shipping) | a SDRAM-side LUT that reads both capture FIFOs, named after capture A | cell name only |
 
-The last two groups are no merge. Yosys names each cell after a public net
-that it drives or reads (autoname), and when a net has several public names
-the alphabetically first one is kept, here capture A's. Such name chains run
+The last two rows are no merge. Yosys names each cell after a public net
+that it drives or reads (autoname), and where a shared net had several public
+names these netlists kept the alphabetically first, capture A's. Such name chains run
 from cell to cell, so host and SDRAM controller logic can carry a port unit's
 name. The changed cells moved these chains, and one of them came back in a
 different place (see Open miss).
