@@ -48,15 +48,24 @@ module capture_port #(
 
   sync_bit cfg_sync (.clk(clk_core), .rst(rst_core), .d(cfg_toggle), .q(cfg_toggle_seen));
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
+  // Keep both flags. Synthesis would otherwise merge them with the other
+  // port's, and the floorplan would hold the one copy in one port half.
+  (* keep *) always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       cfg_toggle_last <= 1'b0;
       cfg_loaded      <= 1'b0;
-      mask            <= '0;
-      rate            <= '0;
     end else begin
       cfg_toggle_last <= cfg_toggle_seen;
       cfg_loaded      <= 1'b1;
+    end
+  end
+
+  // load the configuration
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      mask <= '0;
+      rate <= '0;
+    end else begin
       if (!cfg_loaded || cfg_toggle_seen != cfg_toggle_last) begin
         mask <= cfg_mask;
         rate <= cfg_rate;
