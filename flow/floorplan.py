@@ -62,6 +62,23 @@ def unit_of(cell_name, units):
     return head if head in units and "." in cell_name else None
 
 
+def lut_unit(loads, vote, own, owner):
+    """Unit of a LUT: none when its loads lie in both port halves, else the
+    unit of the flip-flops it feeds, else the one unit its loads share, else
+    the unit of its own name."""
+    named = {unit for unit in loads if unit}
+    halves = {owner[unit] for unit in named if owner[unit] in ("port_a", "port_b")}
+    if len(halves) > 1:
+        return None
+    if vote:
+        return vote
+    if len(named) == 1:
+        return named.pop()
+    if len(named) > 1:
+        return None
+    return own
+
+
 def apply(ctx):
     table = regions()
     owner = {unit: region for region, (_, units) in table.items() for unit in units}
@@ -117,14 +134,30 @@ def apply(ctx):
                 if unit:
                     votes.setdefault(driver.name, Counter())[unit] += 1
 
+    # Leave a LUT whose loads lie in both halves to the placer, and give one
+    # that feeds no flip-flop's data input the unit of its loads. Synthesis
+    # names a LUT after any net it touches, so a LUT of the host or of a
+    # domain reset can carry one port's name and drive the other port.
+    loads = {}
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB" or name in chained:
+            continue
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or net.driver.cell is None or net.driver.cell.name != name:
+                continue
+            for user in net.users:
+                loads.setdefault(name, set()).add(unit_of(user.cell.name, owner))
+
     placed = {}
     loose = []
     for name, cell in ctx.cells:
         if cell.type not in FABRIC or name in chained:
             continue
         unit = unit_of(name, owner)
-        if name in votes:
-            unit = votes[name].most_common(1)[0][0]
+        vote = votes[name].most_common(1)[0][0] if name in votes else None
+        if cell.type == "TRELLIS_COMB":
+            unit = lut_unit(loads.get(name, set()), vote, unit, owner)
         if unit is None:
             loose.append(name)
         else:

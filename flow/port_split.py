@@ -126,11 +126,27 @@ def assign(module, owner):
             if unit:
                 votes.setdefault(driver, Counter())[unit] += 1
 
+    # Place LUTs by their loads, as the floorplan does
+    users = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                for bit in cell["connections"].get(port, []):
+                    if isinstance(bit, int):
+                        users.setdefault(bit, set()).add(name)
     units = {}
     for name, cell in cells.items():
         if cell["type"] not in PACKED or name in chained:
             continue
-        unit = votes[name].most_common(1)[0][0] if name in votes else floorplan.unit_of(name, owner)
+        vote = votes[name].most_common(1)[0][0] if name in votes else None
+        unit = vote or floorplan.unit_of(name, owner)
+        if cell["type"] == "LUT4":
+            loads = set()
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        loads |= {floorplan.unit_of(user, owner) for user in users.get(bit, ())}
+            unit = floorplan.lut_unit(loads, vote, floorplan.unit_of(name, owner), owner)
         if unit:
             units[name] = unit
     return units, drivers, len(chained)
