@@ -135,3 +135,32 @@ def test_skew_beyond_a_word_survives_the_model():
     skew = [30 if lane % 2 == 0 else 0 for lane in range(link.LANES)]
     decoded = link.decode_blocks(link.encode_blocks(writer.blocks(), skew))
     assert all(block[3] for block in decoded)
+
+
+def test_oscillator_offset_reaches_the_simulation(tmp_path):
+    cases.generate(write_case(tmp_path, SHORT + "ref_ppm: -200\n"), str(tmp_path / "out"))
+    assert (tmp_path / "out" / "sim_args").read_text().split() == ["+ref_ppm=-200"]
+    cases.generate(write_case(tmp_path, SHORT), str(tmp_path / "nominal"))
+    assert not (tmp_path / "nominal" / "sim_args").exists()
+    with pytest.raises(cases.CaseError):
+        cases.build(cases.load(write_case(tmp_path, SHORT + "ref_ppm: 1.5\n")))
+
+
+def test_slow_oscillator_slows_the_token_bucket():
+    # A bucket at 1,000 records a second, empty at 0, earns its first token
+    # 1 ms later at the nominal clock and 5 us later again at -5,000 ppm
+    from tpa.analyzer import Limiter
+    nominal, slow = Limiter(guard_ps=0), Limiter(guard_ps=0)
+    slow.clock_scale = 1 - 5000e-6
+    for limiter in (nominal, slow):
+        limiter.set_rate(1000, 0)
+    assert nominal.take(1_002_000_000)
+    assert not slow.take(1_002_000_000)
+    assert slow.take(1_008_000_000)
+
+
+def test_repeated_sizes_report_their_start_lanes(tmp_path, capsys):
+    text = ("seed: 3\nsteps:\n  - traffic:\n      A:\n"
+            "        - {frames: 32, repeat: 16, size: [65, 64], rate: link}\n")
+    cases.generate(write_case(tmp_path, text), str(tmp_path / "out"))
+    assert "port A: 1 of 2 sizes met all 16 start lanes of the core word, fewest 1\n" in capsys.readouterr().out

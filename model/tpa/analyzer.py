@@ -151,11 +151,13 @@ class Limiter:
     def __init__(self, rate=0, guard_ps=DECISION_GUARD_PS):
         self.guard_ps = guard_ps
         self.uncertain = []
+        self.clock_scale = 1.0
         self.set_rate(rate, 0)
 
     def set_rate(self, rate, time_ps):
+        # The bucket fills once a core clock, so it follows the reference oscillator
         self.rate = rate
-        self.buckets = [Bucket(rate, time_ps + shift)
+        self.buckets = [Bucket(rate * self.clock_scale, time_ps + shift)
                         for shift in (0, -self.guard_ps, self.guard_ps)]
 
     def empty(self, time_ps):

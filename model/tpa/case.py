@@ -19,7 +19,7 @@ ORIGIN_NS = 1_000_000_000
 
 TOP_KEYS = {"description", "image", "seed", "train_us", "drift_ppm", "skew_bits",
             "link_seq", "capture", "edges", "steps", "sub_bit_skew_ps", "clock_ppm",
-            "line_ppm", "link_down", "rx_origin_ns", "divider_start"}
+            "line_ppm", "link_down", "rx_origin_ns", "divider_start", "ref_ppm"}
 GROUP_KEYS = {"frames", "size", "stream", "streams", "seq", "order", "skip", "encap",
               "offset", "padding", "corrupt", "fcs_error", "fe_error", "latency", "rate",
               "gap", "version", "tx_time", "ipv4_dst", "plant", "repeat"}
@@ -367,6 +367,16 @@ class PortBuilder:
         self.next_seq[stream] = (self.next_seq[stream] + count) & 0xFFFFFFFF
 
     def note_rate(self, group, headers):
+        # Start lanes of the core word that each size of a repeated group met
+        if "repeat" in group and len(headers) == group["frames"]:
+            lanes = {}
+            for number, start in enumerate(headers):
+                size = cycle(group.get("size", 64), number // group["repeat"])
+                lanes.setdefault(size, set()).add(start % 16)
+            self.rates.append("port %s: %d of %d sizes met all 16 start lanes of the core word, fewest %d" % (
+                "AB"[self.index], sum(len(met) == 16 for met in lanes.values()), len(lanes),
+                min(len(met) for met in lanes.values())))
+
         # Frame rate of a long group, from its first to its last header on the link
         if len(headers) < 50:
             return
@@ -433,6 +443,15 @@ def per_port(case, key, default=0):
     return [value for _ in PORT_NAMES]
 
 
+def ref_ppm(case):
+    # Offset of the 25 MHz oscillator, which the core, tracker, SDRAM and
+    # register clocks follow
+    value = case.get("ref_ppm", 0)
+    if not isinstance(value, int) or abs(value) > 1000:
+        raise CaseError("ref_ppm takes a whole value from -1000 to 1000")
+    return value
+
+
 def down_ports(case):
     """Ports whose link must fail to train."""
     names = case.get("link_down") or []
@@ -460,6 +479,7 @@ def build(case):
     for value in clock_ppm + line_ppm:
         if not isinstance(value, int) or abs(value) > 1000:
             raise CaseError("clock_ppm and line_ppm take whole values from -1000 to 1000")
+    ref_ppm(case)
     origin = case.get("rx_origin_ns", ORIGIN_NS)
     ports = [PortBuilder(k, first_seq.get(name, 0), rng, clock_ppm[k], line_ppm[k], origin)
              for k, name in enumerate(PORT_NAMES)]
@@ -581,6 +601,8 @@ def run(built, versions=(1, 2)):
     """Expected results. versions (1,) predicts the analyzer of release 1.0."""
     case = built["case"]
     analyzer = Analyzer(upgrade=built["upgrade"], versions=versions)
+    for port in analyzer.ports:
+        port.limiter.clock_scale = 1.0 + ref_ppm(case) * 1e-6
     try:
         memtest = Memtest(case.get("sdram_fault"))
     except MemtestError as error:
@@ -1005,12 +1027,16 @@ def generate(path, outdir, versions=(1, 2)):
     with open(os.path.join(outdir, "script.txt"), "w") as handle:
         handle.write(text)
 
-    # The SDRAM model takes its faults as plusargs at the start of the run
+    # The SDRAM model takes its faults as plusargs at the start of the run,
+    # and the testbench its reference oscillator offset
     fault = case.get("sdram_fault") or {}
-    if fault:
+    plusargs = ["+sdram_fault_%s=%s" % (key, ("%d" if key == "retention_ns" else "%x") % value)
+                for key, value in sorted(fault.items())]
+    if ref_ppm(case):
+        plusargs.append("+ref_ppm=%d" % ref_ppm(case))
+    if plusargs:
         with open(os.path.join(outdir, "sim_args"), "w") as handle:
-            handle.write(" ".join("+sdram_fault_%s=%s" % (key, ("%d" if key == "retention_ns" else "%x") % value)
-                                  for key, value in sorted(fault.items())) + "\n")
+            handle.write(" ".join(plusargs) + "\n")
 
     # Lane files and link events
     skews = case.get("skew_bits", {}) or {}

@@ -105,10 +105,15 @@ module tb_top;
   tb_link #(.NAME("b")) link_b (.clk_p(lvds_b_clk), .data_p(lvds_b_data), .word_now(word_b),
                                .loaded(loaded_b), .done(done_b));
 
-  // 25 MHz oscillator
+  // 25 MHz oscillator, +ref_ppm=N moves it and every clock of its PLLs
   initial begin
+    real ref_ppm;
+    real half_ns;
+    if (!$value$plusargs("ref_ppm=%f", ref_ppm)) ref_ppm = 0.0;
+    half_ns = 20.0 / (1.0 + ref_ppm * 1e-6);
+    if (ref_ppm != 0.0) $display("tb_top: oscillator at %0.1f ppm, half period %0.6f ns", ref_ppm, half_ns);
     clk25 = 0;
-    forever #20.0 clk25 = ~clk25;
+    forever #(half_ns) clk25 = ~clk25;
   end
 
   // Quad-SPI host

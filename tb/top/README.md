@@ -142,6 +142,7 @@ that any frame or operation touched, and every capture.
 | `drift_ppm` | per port, amplitude of the link clock's triangular drift |
 | `clock_ppm` | per port, constant offset of the link clock from 600 Mb/s in whole ppm (−1000 to 1000), refused together with a capture `rate` |
 | `line_ppm` | per port, how many ppm faster than 10 Gb/s the line delivers its bytes |
+| `ref_ppm` | offset of the 25 MHz oscillator in whole ppm (−1000 to 1000), which moves the core, tracker, SDRAM and register-bus clocks with it; passed to the simulation as `+ref_ppm` |
 | `skew_bits` | per port, 18 whole-bit lane delays from 0 to 20, or `random` (default) |
 | `sub_bit_skew_ps` | per port, the largest random extra delay of a lane (300 ps unless given), or a list of 18 lane delays below one bit |
 | `link_down` | list of ports whose link must fail to train (see Links that must not train) |
