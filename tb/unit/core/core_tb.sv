@@ -573,9 +573,11 @@ module core_tb;
   end
 `endif
 
-  // ready with random stalls
+  // ready with random stalls, and a limit on the events taken (-1 for none)
   int ready_percent = 100;
-  always @(negedge clk_track) event_ready <= $urandom_range(0, 99) < ready_percent;
+  int take_budget = -1;
+  always @(negedge clk_track) event_ready <= $urandom_range(0, 99) < ready_percent && take_budget != 0;
+  always @(posedge clk_track) if (take_budget > 0 && event_valid && event_ready) take_budget--;
 
   // capture and link-loss increments
   bit pulse_inputs = 1'b0;
@@ -1508,6 +1510,95 @@ module core_tb;
     end_test(1'b1);
   endtask
 
+  // Start each stall with events queued. A stall fills the FIFO and its
+  // slots from empty, the tracker takes a few, and the stall goes on while
+  // more good frames arrive. The drops must equal what is held at the end
+  // beyond EVENT_CAPACITY, exactly, because no frame is in flight when the
+  // count is read.
+  task automatic test_event_fifo_full_held();
+    // good frames before, events taken, good frames after
+    int          rounds[4][3] = '{'{10, 4, 20}, '{18, 1, 3}, '{6, 3, 15}, '{17, 12, 30}};
+    logic [63:0] drops_start, drops_last, drops_now, drops_round;
+    longint      pointer_full_start;
+    int          seen_last, skipped_last, delivered, skipped, held, expected;
+    begin_test("event_fifo_full_held");
+    pointer_full_start = event_pointer_full_writes;
+    read_event_drops(drops_start);
+    drops_last = drops_start;
+    gap_percent = 0;
+
+    foreach (rounds[r]) begin
+      // fill from empty with no drop
+      stall_tracker();
+      seen_last    = events_seen;
+      skipped_last = events_skipped;
+      for (int i = 0; i < rounds[r][0]; i++) send_frame(good_frame(64, 42));
+      drain();
+
+      // let the tracker take a few, then stall again
+      take_budget   = rounds[r][1];
+      ready_percent = 100;
+      while (take_budget != 0) @(negedge clk_track);
+      repeat (20) @(negedge clk_track);
+      ready_percent = 0;
+      take_budget   = -1;
+      repeat (2) @(negedge clk_track);
+      held = rounds[r][0] - (events_seen - seen_last);
+      if (events_seen - seen_last != rounds[r][1])
+        fail($sformatf("%0d events taken, expected %0d", events_seen - seen_last, rounds[r][1]));
+`ifndef CORE_NETLIST
+      if (dut.event_queue.wr_empty || dut.event_queue.rd_empty)
+        fail($sformatf("event FIFO empty when the stall begins, %0d held", held));
+      else
+        $display("    stall begins with %0d events held, %0d in the FIFO", held,
+                 int'(5'(dut.event_queue.wr_bin - dut.event_queue.rd_bin)));
+`else
+      $display("    stall begins with %0d events held", held);
+`endif
+
+      // The model marks results past the capacity less what was taken as optional.
+      stall_results = held;
+      for (int i = 0; i < rounds[r][2]; i++) send_frame(good_frame(64, 42));
+      drain();
+      if (events_seen - seen_last != rounds[r][1])
+        fail($sformatf("%0d events taken during the stall", events_seen - seen_last - rounds[r][1]));
+      expected = held + rounds[r][2] > EVENT_CAPACITY ? held + rounds[r][2] - EVENT_CAPACITY : 0;
+`ifndef CORE_NETLIST
+      if (expected > 0 && !(dut.event_queue.wr_full && dut.event_queue.wr_ready))
+        fail("event FIFO not full by its pointers at the end of the stall");
+`endif
+      read_event_drops(drops_now);
+      drops_round = drops_now - drops_last;
+      if (drops_round != 64'(expected))
+        fail($sformatf("stall from %0d held with %0d good frames: event_drops rose by %0d, expected %0d",
+                       held, rounds[r][2], drops_round, expected));
+
+      // resume, and every later event must follow the held ones
+      stall_until   = 0;
+      ready_percent = 100;
+      for (int i = 0; i < 30; i++) send_frame(good_frame(64, 42));
+      drain();
+      delivered = events_seen - seen_last;
+      skipped   = events_skipped - skipped_last;
+      if (delivered != rounds[r][0] + rounds[r][2] + 30 - int'(drops_round))
+        fail($sformatf("%0d events delivered, expected %0d", delivered,
+                       rounds[r][0] + rounds[r][2] + 30 - int'(drops_round)));
+      if (skipped != int'(drops_round))
+        fail($sformatf("%0d events missing against %0d dropped", skipped, drops_round));
+      $display("    stall from %0d held with %0d good frames: %0d events delivered, %0d dropped, %0d expected",
+               held, rounds[r][2], delivered, drops_round, expected);
+      drops_last = drops_now;
+    end
+
+`ifndef CORE_NETLIST
+    $display("    %0d writes met the pointer-compare full flag, event_drops rose by %0d",
+             event_pointer_full_writes - pointer_full_start, drops_last - drops_start);
+    if (64'(event_pointer_full_writes - pointer_full_start) != drops_last - drops_start)
+      fail("event drops differ from the writes that met the pointer-compare full flag");
+`endif
+    end_test(1'b1);
+  endtask
+
   // Judge the event write check over the tests before it. A run that never
   // wrote into a full FIFO leaves the drop rule unexercised, so it fails.
   task automatic test_event_write();
@@ -1563,6 +1654,7 @@ module core_tb;
     if (selected("latency_edges"))          test_latency_edges();
     if (selected("mixed_versions"))         test_mixed_versions();
     if (selected("event_fifo_full"))        test_event_fifo_full();
+    if (selected("event_fifo_full_held"))   test_event_fifo_full_held();
 `ifdef CORE_NETLIST
     if (selected("event_write"))            $display("test event_write not run, the netlist has no event FIFO hierarchy");
 `else
