@@ -261,7 +261,8 @@ in full.
      - idle blocks only, through training and beyond
    * - ``stalls``
      - upgrade image, short frames back to back broken by idle gaps of one
-       byte to 20 µs, link clocks drifting by 200 ppm, large lane skew
+       byte to 20 µs, link clocks drifting by 200 ppm, lane skew of 18.99 and
+       19.05 UI at the pins, within the 19.1 UI limit
    * - ``histogram``
      - upgrade image, latency histogram with its own edges a port, negative
        latencies
@@ -310,11 +311,18 @@ in full.
        every 243 good ones on each port, 8 records passed and 2 refused by each
        token bucket a burst at 500,000 records a second a port, so that the
        capture FIFOs fill at the rate limit
-   * - ``line_rate_sizes``
-     - release run, 8 frames of every size from 64 to 160 bytes, one below,
-       at and one above every multiple of 16 up to 1,518, and 1,518, 9,599 and
-       9,600 bytes, back to back at line rate on both ports, with no frame held
-       on the link
+   * - ``line_rate_64_slow_clocks_capture_upgrade``
+     - the same on the upgrade image with the 25 MHz oscillator 200 ppm slow
+       (``ref_ppm``), so that the core, tracker and SDRAM clocks are slow too
+   * - ``line_rate_sizes``, ``line_rate_sizes_upgrade``
+     - release runs, one on each image, 16 frames of every size from 64 to 160
+       bytes, one below, at and one above every multiple of 16 up to 1,518, and
+       1,518, 9,599 and 9,600 bytes, back to back at line rate on both ports,
+       with no frame held on the link
+   * - ``link_rate_sizes_lanes``
+     - release run, the same sizes at link rate with one idle byte ahead of a
+       frame of even length, so that 16 frames of each size start at every lane
+       of the core word; written by ``tools/lane_sizes_case.py``
    * - ``smoke_upgrade``
      - the upgrade image with both links up, histogram edges set on each port
        and a few frames spread over the latency bins
