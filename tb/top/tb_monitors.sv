@@ -7,6 +7,7 @@ module fifo_high_water #(
 ) (
   input logic                 wr_clk,
   input logic                 rd_clk,
+  input logic                 wr_rst,
   input logic                 wr_ok,
   input logic                 rd_ok,
   input logic                 wr_try,
@@ -23,6 +24,7 @@ module fifo_high_water #(
   int held_high;
   int seen_high;
   int refused;
+  realtime first_refused;
 
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
     logic [ADDR_BITS:0] value;
@@ -46,7 +48,14 @@ module fifo_high_water #(
       if (held > held_high) held_high = held;
       if (seen > seen_high) seen_high = seen;
     end
-    if (wr_try && wr_full) refused++;
+
+    // Skip edges with the write side in reset. The write register starts at
+    // random before the first reset edge, and the design's drop counter is held
+    // in reset on that edge too.
+    if (wr_try && wr_full && !wr_rst) begin
+      if (refused == 0) first_refused = $realtime;
+      refused++;
+    end
   end
 
   always @(posedge rd_clk) begin
@@ -57,8 +66,12 @@ module fifo_high_water #(
   end
 
   final
-    $display("tb_monitors: %m high water %0d of %0d entries, %0d as the writer sees it, %0d writes while full",
-             held_high, DEPTH, seen_high, refused);
+    if (refused > 0)
+      $display("tb_monitors: %m high water %0d of %0d entries, %0d as the writer sees it, %0d writes while full, the first at %0t",
+               held_high, DEPTH, seen_high, refused, first_refused);
+    else
+      $display("tb_monitors: %m high water %0d of %0d entries, %0d as the writer sees it, 0 writes while full",
+               held_high, DEPTH, seen_high);
 
 endmodule
 
@@ -79,6 +92,7 @@ module deskew_high_water #(
   int delay_high;
   int checks;
   int refused;
+  realtime first_refused;
 
   initial begin
     spread_high = 0;
@@ -110,13 +124,13 @@ endmodule
 
 // Core-clock FIFOs and event FIFOs
 bind async_fifo fifo_high_water #(.ADDR_BITS(ADDR_BITS)) high_water (
-  .wr_clk, .rd_clk, .wr_ok(wr_ready), .rd_ok(rd_ready), .wr_try(wr_en), .wr_full,
+  .wr_clk, .rd_clk, .wr_rst, .wr_ok(wr_ready), .rd_ok(rd_ready), .wr_try(wr_en), .wr_full,
   .wr_bin, .rd_bin, .rd_gray_at_wr
 );
 
 // Capture FIFOs, counted in records
 bind capture_fifo fifo_high_water #(.ADDR_BITS(RECORD_BITS)) high_water (
-  .wr_clk, .rd_clk, .wr_ok(wr_ready), .rd_ok(!rd_clear), .wr_try(wr_commit), .wr_full,
+  .wr_clk, .rd_clk, .wr_rst, .wr_ok(wr_ready), .rd_ok(!rd_clear), .wr_try(wr_commit), .wr_full,
   .wr_bin, .rd_bin, .rd_gray_at_wr
 );
 
