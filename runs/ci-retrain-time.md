@@ -70,17 +70,27 @@ The case passed each time with 0 mismatches. After the change:
 
 Link B retrained in 12,869 word clocks against 12,867 before, and the host's
 first access after the retrain came 1,386.7 ns after its end against
-698.7 ns, because the retrain request now falls at another point of the
-link's block. The outage, link A's 400 frames and the 1.1 ms limit are as
+698.7 ns. The retrain request now falls 150 us earlier and so at another
+point of the link's block, which is the likely cause but was not traced. The
+outage, link A's 400 frames and the 1.1 ms limit are as
 before.
 
 ## Not checked
 
+The new release cases of record "Cases left out of release 1.2" make
+`make model-test` about a minute longer, because the model builds every case
+(37 s for `line_rate_sizes`, 36 s for its upgrade form and 20 s for
+`link_rate_sizes_lanes` in a run of 314 s under load), and that was not cut.
+
 The machine was never idle, so no run was alone on it, and the wall times
 above depend on the load. CPU time is the figure compared. From it, the 897 s
-of the loaded CI run would become about 600 s, which is an estimate; CI
-itself was not rerun. `--x-assign fast` and Verilator threads were not tried,
-because the first changes what an X assignment gives in simulation and CI
-runs six simulations at once. The build at `-O2` was not timed like for
+of the loaded CI run would become about 600 s, which is an estimate. CI
+itself was not rerun. Of the CI cases, `retrain`, `stalls` and `resets` ran
+with the change (403, 355 and 376 s, one at a time beside other work), and
+the five others and `make test` did not.
+
+`--x-assign fast` and Verilator threads were not tried, because the first
+changes what an X assignment gives in simulation and CI runs six simulations
+at once. The build at `-O2` was not timed like for
 like: both images at once took 8.7 min at a load average near 33, where the
 `-Os` shipping image alone had taken 3.0 min near 20.
