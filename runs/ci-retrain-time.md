@@ -85,9 +85,10 @@ The new release cases of record "Cases left out of release 1.2" make
 The machine was never idle, so no run was alone on it, and the wall times
 above depend on the load. CPU time is the figure compared. From it, the 897 s
 of the loaded CI run would become about 600 s, which is an estimate. CI
-itself was not rerun. Of the CI cases, `retrain`, `stalls` and `resets` ran
-with the change (403, 355 and 376 s, one at a time beside other work), and
-the five others and `make test` did not.
+itself was not rerun. Every one of the eight CI cases passed with the change,
+`retrain`, `stalls` and `resets` one at a time (403, 355 and 376 s) and the
+five others three at a time (`clock_stop` 459 s, the rest 237 to 269 s), all
+beside other work. `make test` as a whole was not run.
 
 `--x-assign fast` and Verilator threads were not tried, because the first
 changes what an X assignment gives in simulation and CI runs six simulations

@@ -68,5 +68,6 @@ while full, and each port's EVENT_DROPS read 450 and matched the model:
 
 The monitor prints and does not fail a case, so the fix was judged by its
 lines, not by a pass or fail. Only seed 1 was traced, and `resets` was not run
-before the fix, so its port A count before it is not known. The other CI
-cases and the rest of the full list were not rerun with the new monitor.
+before the fix, so its port A count before it is not known. The five other CI
+cases also read 0 writes while full on port A's event FIFO after the change.
+The rest of the full list was not rerun with the new monitor.

@@ -159,5 +159,5 @@ image only. `tools/lane_sizes_case.py --check` is not in CI. The new unit
 test ran on seed 1 only, and not on the netlist (`NETLIST=1`). The planted
 FIFO fault fails four older core tests as well, so it does not show a fault
 that only a stall from a queue that holds entries can find. Each top-level
-case ran once, on seed 1, and only the CI cases `retrain`, `stalls` and
-`resets` were rerun with this change's testbench.
+case ran once, on seed 1. Of the cases that were not changed, only the eight
+CI cases were rerun with this change's testbench (all passed).
