@@ -64,8 +64,9 @@ def unit_of(cell_name, units):
 
 def lut_unit(loads, vote, own, owner):
     """Unit of a LUT: none when its loads lie in both port halves, else the
-    unit of the flip-flops it feeds, else the one unit its loads share, else
-    the unit of its own name."""
+    unit of the flip-flops it feeds, else the one unit its loads share, none
+    when every load is free, and the unit of its own name when it has no
+    load."""
     named = {unit for unit in loads if unit}
     halves = {owner[unit] for unit in named if owner[unit] in ("port_a", "port_b")}
     if len(halves) > 1:
@@ -74,7 +75,7 @@ def lut_unit(loads, vote, own, owner):
         return vote
     if len(named) == 1:
         return named.pop()
-    if len(named) > 1:
+    if len(named) > 1 or loads:
         return None
     return own
 
