@@ -323,14 +323,6 @@ the acceptance rule and the frame classes are the same for both. The stream ID
 of a version 2 signature is its 12-bit field, so IDs from 2,048 to 4,095 are
 unknown streams.
 
-Note that the magic 7A5C1E02 ends in an even pair of bytes. A candidate 12 bytes
-ahead of a version 2 signature reads 1E02 (7,682) as its fill length, which is
-even, so when a header field at that place holds either magic, the candidate is
-accepted in every frame long enough to fit it. With Ethernet, IPv4 and UDP this
-is the IPv4 destination address 122.92.30.1 or 122.92.30.2 with frames of 7,734
-bytes or more, which are then fill errors. Version 1 signatures are not
-affected, because 1E01 is odd.
-
 Fill
 ~~~~
 
@@ -356,13 +348,32 @@ Locating the signature
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A candidate is any frame offset *p* at which the four bytes match the magic of
-either version. It is accepted when its fill length F is even and
+either version. It is accepted when its fill length F is even,
 ``p + 16 + F + 2 <= length − 4``, so that signature, fill and checksum lie ahead of
-the FCS. The locator takes the lowest accepted candidate, whatever its version,
-so a version 1 candidate ahead of a version 2 signature wins when it is
-accepted, and one that is rejected is passed over. Candidates at higher
-offsets, including any inside the fill, are not examined. A frame with no accepted
-candidate has no signature.
+the FCS, and no other candidate begins at *p* + 4 to *p* + 12, that is, no
+other magic lies wholly inside its 16 bytes. The locator takes the lowest
+accepted candidate, whatever its version, so a version 1 candidate ahead of a
+version 2 signature wins when it is accepted, and one that is rejected is
+passed over. Candidates at higher offsets, including any inside the fill, are
+not examined. A frame with no accepted candidate has no signature. The inner
+candidate that rejects an outer one need not be accepted itself.
+
+The inner-magic rule keeps a header field that holds a magic from taking the
+place of the signature behind it. A candidate 12 bytes ahead of a version 2
+signature reads the magic's last two bytes, 1E02 (7,682), as its fill length,
+which is even. Without the rule, a header field at that place holding either
+magic would be accepted in every frame long enough to fit that fill, which with
+Ethernet, IPv4 and UDP is the IPv4 destination 122.92.30.1 or 122.92.30.2 and
+frames of 7,734 bytes or more, and every such frame would be a fill error.
+Candidates 4 to 11 bytes ahead read their fill length from the signature's
+stream ID, sequence number or transmit time, which fits for long runs of frames
+too (a sequence number below 65,536 gives a fill length of 0 at 8 bytes ahead).
+The rule has its own cost. A signature whose stream ID, sequence number and
+transmit time hold a magic at bytes 4 to 15 is itself passed over, and the
+frame takes the inner candidate when that is accepted, or has no signature.
+With random fields this happens to about one frame in 2.4 × 10^8 (nine places,
+two magics), and for a stream exactly at the sequence numbers 7A5C1E01 and
+7A5C1E02.
 
 A stream's record does not depend on the version. Frames of both versions with
 one stream ID update one record, in one sequence space, and each frame's

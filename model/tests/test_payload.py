@@ -104,3 +104,29 @@ def test_locator_takes_lowest_accepted_candidate():
 def test_locator_uses_header_length():
     frame = sample(100, 10, 68)
     assert payload.find_signature(frame, length=99) is None
+
+
+def test_locator_passes_over_candidate_with_magic_inside():
+    # An inner magic 4 to 12 bytes on rejects the outer candidate, 16 on does not
+    for distance in list(range(4, 13)) + [16, 20]:
+        frame = bytearray(sample(300, 100, 20, payload.MAGIC_V2))
+        frame[100 - distance:100 - distance + 16] = payload.build_signature(9, 9, 9, 2)
+        frame[100:104] = struct.pack(">I", payload.MAGIC_V2)
+        expected = 100 if distance <= 12 else 100 - distance
+        assert payload.find_signature(bytes(frame)) == expected, distance
+
+
+def test_locator_inner_magic_need_not_be_accepted():
+    frame = bytearray(sample(300, 100, 3))
+    frame[92:108] = payload.build_signature(9, 9, 9, 2)
+    frame[100:104] = struct.pack(">I", payload.MAGIC)
+    assert payload.find_signature(bytes(frame)) is None
+
+
+def test_second_version_behind_magic_destination():
+    # 1E02 read as a fill length of 7,682 fits from 7,734 bytes on
+    for destination in ((122, 92, 30, 1), (122, 92, 30, 2)):
+        for length in (7732, 7733, 7734, 7735, 9600):
+            frame, offset = payload.build_frame(length, 2, 5, 6, "ipv4", version=2,
+                                                ipv4_destination=destination)
+            assert payload.find_signature(frame) == offset == 42

@@ -208,13 +208,12 @@ def test_chance_candidate_with_no_fill_can_count_as_good():
 
 @pytest.mark.parametrize("address", [(122, 92, 30, 1), (122, 92, 30, 2)])
 def test_ipv4_destination_magic_ahead_of_a_version_2_signature(address):
-    # The candidate at the destination address reads 1E02 = 7,682 as its fill
-    # length and fits from 30 + 16 + 7,682 + 2 + 4 = 7,734 bytes on.
-    for length, name in ((7732, "good"), (7733, "good"), (7734, "fill_error"), (7800, "fill_error"),
-                         (9600, "fill_error")):
+    # The candidate at the destination address would read 1E02 = 7,682 as its
+    # fill length and fit from 30 + 16 + 7,682 + 2 + 4 = 7,734 bytes on, but the
+    # true magic lies inside it, so it is passed over at every length.
+    for length in (7732, 7733, 7734, 7800, 9600):
         result = frame_result(frame_of(length, 4, 1, 0, 2, ipv4_destination=address))
-        assert result["class"] == name, length
-        assert result["offset"] == (42 if name == "good" else 30)
+        assert (result["class"], result["offset"]) == ("good", 42), length
     for length in (7733, 7734, 9600):
         assert frame_result(frame_of(length, 4, 1, 0, 1, ipv4_destination=address))["class"] == "good"
 

@@ -95,11 +95,13 @@ def test_chance_matches():
         ("good", 42, 1), ("good", 42, 2), ("checksum_error", 42, 1), ("good", 42, 2)]
     assert record("chance_matches", "end A 1000")["frames"] == 1
     assert record("chance_matches", "end A 1001")["frames"] == 1
-    # 7,732 and 7,733 bytes behind each address, then 7,734, 7,734, 7,735 and 9,600
+    # 7,732 and 7,733 bytes behind each address, then 7,734, 7,734, 7,735 and
+    # 9,600, where the candidate at the address is passed over for the magic
+    # inside it
     port_b = [(name, offset) for name, offset, _, _ in classes("chance_matches", 1)]
-    assert port_b[2:10] == [("good", 42)] * 4 + [("fill_error", 30)] * 4
+    assert port_b[2:10] == [("good", 42)] * 8
     assert port_b[10:18] == [("good", 42)] * 8
-    assert port_b[18:20] == [("good", 62), ("fill_error", 50)]
+    assert port_b[18:20] == [("good", 62), ("good", 62)]
     captures = outcome("chance_matches")[1]["captures"]["end"]
     flags = [bytes.fromhex(record)[3] for record in captures["A"]]
     assert flags == [0x04, 0x0C, 0x0C, 0x04]

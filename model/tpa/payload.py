@@ -233,7 +233,9 @@ def _finish(frame, length, corrupt):
 
 
 def find_signature(frame, length=None, magics=MAGICS):
-    """Lowest accepted candidate offset of any of the magics, or None (Locating the signature)."""
+    """Lowest accepted candidate offset of any of the magics, or None (Locating the signature).
+
+    A candidate with another candidate 4 to 12 bytes after it is not accepted."""
     if length is None:
         length = len(frame)
     frame = bytes(frame)
@@ -241,11 +243,20 @@ def find_signature(frame, length=None, magics=MAGICS):
         raise ValueError("every magic must begin with 7A5C1E")
     prefix = struct.pack(">I", MAGIC)[:3]
     last_bytes = {magic & 0xFF for magic in magics}
+    candidates = []
     position = frame.find(prefix)
-    while 0 <= position <= len(frame) - SIGNATURE_BYTES:
+    while 0 <= position <= len(frame) - 4:
         if frame[position + 3] in last_bytes:
-            fill_length = struct.unpack(">H", frame[position + 14: position + 16])[0]
-            if fill_length % 2 == 0 and position + 16 + fill_length + 2 <= length - 4:
-                return position
+            candidates.append(position)
         position = frame.find(prefix, position + 1)
+
+    # Pass over a candidate with another magic wholly inside its 16 bytes
+    for position in candidates:
+        if position > len(frame) - SIGNATURE_BYTES:
+            break
+        if any(position + 4 <= inner <= position + 12 for inner in candidates):
+            continue
+        fill_length = struct.unpack(">H", frame[position + 14: position + 16])[0]
+        if fill_length % 2 == 0 and position + 16 + fill_length + 2 <= length - 4:
+            return position
     return None
