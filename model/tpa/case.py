@@ -486,8 +486,19 @@ def build(case):
                                "first_cycle": bool(reset.get("first_cycle"))})
                 reset_steps.add(number)
             traffic = step["traffic"] or {}
+            started = [len(port.eyes) for port in ports]
             for name, items in traffic.items():
                 ports[port_index(name)].run(items or [])
+
+            # A core or tracker reset made during a measurement is a reset of this step
+            for port, first in zip(ports, started):
+                for entry in port.eyes[first:]:
+                    if entry.get("event") in ("core", "tracker"):
+                        resets.append({"domain": entry["event"],
+                                       "block": entry["block"] + us_to_blocks(entry["after_us"]),
+                                       "hold_us": entry.get("hold_us", 2), "first_cycle": False,
+                                       "eye": entry["label"]})
+                        reset_steps.add(number)
             end = max([port.writer.block_end() for port in ports]
                       + [entry["end"] * link.BLOCK_BYTES for port in ports for entry in port.eyes])
             for port in ports:
@@ -540,6 +551,15 @@ def build(case):
             resets.append({"domain": "retrain_" + PORT_NAMES[index].lower(), "block": block, "hold_us": 0})
     for port in ports:
         port.check_eye_quiet()
+
+    # Measurements of both links that overlap run as one pair
+    for entry in ports[0].eyes:
+        for other in ports[1].eyes:
+            if entry["block"] < other["end"] and other["block"] < entry["end"]:
+                if entry.get("event", "none") != "none" or other.get("event", "none") != "none":
+                    raise CaseError("overlapping measurements %s and %s must both run to their end"
+                                    % (entry["label"], other["label"]))
+                entry["paired"] = other["paired"] = True
     return {"case": case, "ports": ports, "train": train, "host_steps": host_steps,
             "config_block": us_to_blocks(CONFIG_US), "down": down_ports(case),
             "clock_ppm": clock_ppm,
@@ -926,12 +946,26 @@ def script(built, masks, rates, overwrite):
     for step in built["host_steps"]:
         while resets and resets[0]["block"] < step["start"]:
             reset = resets.pop(0)
+            if reset["domain"] == "eye" and reset.get("paired"):
+                # Both links, each started at its own word
+                other = next(r for r in resets if r["domain"] == "eye" and r.get("paired"))
+                resets.remove(other)
+                lines.append("eye_pair " + " ".join("%s %d %d %d %d" % (
+                    r["label"], r["port"], r["block"] * link.BLOCK_WORDS + 8, r["lane"], r["dwell"])
+                    for r in (reset, other)))
+                continue
             if reset["domain"] == "eye":
                 stop = reset.get("stop") or {"word": 0, "words": 0}
+                stop_ns = int(round(stop["words"] * link.WORD_PS / 1000))
+                # A reset during the measurement is made by the measurement's own command
+                if reset.get("event") in ("core", "tracker"):
+                    stop_ns = int(reset.get("hold_us", 2) * 1000)
                 lines.append("eye %s %d %d %d %d %s %d %d %d" % (
                     reset["label"], reset["port"], reset["block"] * link.BLOCK_WORDS + 8, reset["lane"],
                     reset["dwell"], reset.get("event", "none"), int(reset.get("after_us", 0) * 1000),
-                    stop["word"], int(round(stop["words"] * link.WORD_PS / 1000))))
+                    stop["word"], stop_ns))
+                continue
+            if "eye" in reset:
                 continue
             lines.append("reset %s %d %d" % (reset["domain"], reset["block"] * link.BLOCK_WORDS + settle // 4,
                                              int(reset["hold_us"] * 1000)))

@@ -5,9 +5,11 @@ LANES = 18
 MAX_DWELL = 1 << 20
 UI_PS = 1e6 / 600.0
 RETURN_US = 1000
-EVENTS = ("none", "abort", "retrain", "clock_stop", "regbus")
+EVENTS = ("none", "abort", "abort_next", "retrain", "clock_stop", "regbus", "core", "tracker")
+# Events after which the measurement runs to its end
+FULL_EVENTS = ("none", "core", "tracker")
 EYE_KEYS = {"lane", "dwell", "us", "at", "event", "after_us", "stop_us", "quiet_us", "label",
-            "narrower", "ui_taps", "floor"}
+            "narrower", "ui_taps", "floor", "hold_us", "tap"}
 DWELL_RESET = 0x0001_0000
 
 # EYE_STATUS and EYE_EDGES fields
@@ -36,8 +38,11 @@ def check(eye):
         raise EyeError("an eye item must start a measurement; refused starts go in a host step (eye_start)")
     if "us" not in eye:
         raise EyeError("an eye item needs us, the time the port stays out of service")
-    if eye.get("event", "none") != "none" and "after_us" not in eye:
+    if eye.get("event", "none") not in ("none", "abort_next") and "after_us" not in eye:
         raise EyeError("an eye event needs after_us")
+    tap = eye.get("tap")
+    if tap is not None and (not isinstance(tap, list) or len(tap) != 2 or not 0 <= tap[0] <= tap[1] < TAPS):
+        raise EyeError("tap gives the trained tap's range as [low, high] within 0 to 127")
 
 
 def rules(eye):
@@ -49,10 +54,16 @@ def rules(eye):
     result = {"event": event, "lane": eye["lane"], "dwell": eye["dwell"], "return_us": RETURN_US}
     if event == "regbus":
         result["return_us"] = eye["us"]
-    if event == "none":
+    if event in FULL_EVENTS:
         result["narrower"] = bool(eye.get("narrower", False))
         result["ui_taps"] = list(eye.get("ui_taps", [60, 74]))
         result["floor"] = eye.get("floor", 0)
+    if "tap" in eye:
+        result["tap"] = list(eye["tap"])
+    # Measurements of both links at once check each other's port instead of
+    # the other link being up throughout
+    if eye.get("paired"):
+        result["paired"] = True
     return result
 
 
@@ -118,10 +129,21 @@ def judge_measurement(path, rule, seen):
         return ["%s: missing or incomplete" % path]
 
     # Start accepted, port out of service, other port up
-    need(seen.get("status_start", 0) & RUNNING, "EYE_STATUS %#x after the start, not running" % seen.get("status_start", 0))
-    need(seen.get("state_during") == 6, "LINK_STATE %s during the measurement, expected 6" % seen.get("state_during"))
+    if event == "abort_next":
+        # The abort follows in the next transaction, so the link may already retrain
+        need(seen.get("state_during") in (0, 1, 2, 3, 4, 6), "LINK_STATE %s after the start and the abort"
+             % seen.get("state_during"))
+    else:
+        need(seen.get("status_start", 0) & RUNNING, "EYE_STATUS %#x after the start, not running"
+             % seen.get("status_start", 0))
+        need(seen.get("state_during") == 6, "LINK_STATE %s during the measurement, expected 6" % seen.get("state_during"))
     need(seen.get("up_during") == 0, "link-up status set during the measurement")
-    need(seen.get("other_up") == 1, "the other link left the up state")
+    if not rule.get("paired"):
+        need(seen.get("other_up") == 1, "the other link left the up state")
+    if "tap" in rule:
+        low, high = rule["tap"]
+        need(isinstance(seen.get("lane_tap"), int) and low <= seen["lane_tap"] <= high,
+             "trained tap %s, the case needs %d to %d" % (seen.get("lane_tap"), low, high))
     need(seen.get("state_after") == 5, "LINK_STATE %s after the return, expected 5" % seen.get("state_after"))
     need(0 <= seen.get("return_us", 10**9) <= rule["return_us"],
          "back in service %s us after the %s, limit %d us" % (seen.get("return_us"), "end" if event == "none" else event,
@@ -152,7 +174,7 @@ def judge_measurement(path, rule, seen):
     if "status_refused" in seen:
         need(seen["status_refused"] & (RUNNING | DONE | ABORTED) == ABORTED,
              "EYE_STATUS %s after a start with the link retraining, expected aborted at once" % seen["status_refused"])
-    if event != "none":
+    if event not in FULL_EVENTS:
         need(status_end & (RUNNING | DONE | ABORTED) == ABORTED, "EYE_STATUS %#x at the end, expected aborted"
              % status_end)
         return misses

@@ -1048,9 +1048,10 @@ module tb_top;
   endtask
 
   // Run one measurement from its start word to the port's return to service.
-  // The event (abort, retrain, clock_stop or regbus) is made at after_ns from
-  // the start write. A clock stop comes from the link file, which holds the
-  // clock from stop_word for stop_ns.
+  // The event (abort, retrain, clock_stop, regbus, core or tracker) is made at
+  // after_ns from the start write, and abort_next in the next transaction. A
+  // clock stop comes from the link file, which holds the clock from stop_word
+  // for stop_ns. A core or tracker reset is held for stop_ns.
   task automatic eye_command(input string line);
     string       command;
     string       label;
@@ -1078,9 +1079,11 @@ module tb_top;
     realtime     stopped;
     bit          other_up;
     bit          late_snapshot;
+    bit          full;
 
     void'($sscanf(line, "%s %s %d %d %d %d %s %d %d %d", command, label, port, word, lane, dwell, event_name, after_ns,
                   stop_word, stop_ns));
+    full = event_name == "none" || event_name == "core" || event_name == "tracker";
     base = port ? ADDR_EYE_B : ADDR_EYE_A;
     link_base = port ? ADDR_LINK_B : ADDR_LINK_A;
     wait_words(word);
@@ -1094,6 +1097,15 @@ module tb_top;
     started = request_time;
     $display("tb_top: eye %s: lane %0d of link %s, dwell %0d, started at %0t, link A word %0d, then %s",
              label, lane, port ? "B" : "A", dwell, $time, word_a, event_name);
+
+    // Abort in the very next transaction
+    trigger = 0;
+    if (event_name == "abort_next") begin
+      write_register(base, 32'd2);
+      trigger = request_time;
+      $display("tb_top: eye %s: abort written %0.1f ns (%0d register-bus cycles) after the start", label,
+               trigger - started, int'((trigger - started) / 20.0));
+    end
     read_register(base + 32'h0C, status);
     read_register(link_base, value);
     fields = {fields, $sformatf(", \"status_start\": %0d, \"state_during\": %0d", status, value[2:0])};
@@ -1110,9 +1122,19 @@ module tb_top;
       read_words(port ? ADDR_COUNTERS_B : ADDR_COUNTERS_A, 32, counters_start);
     end
 
+    // Reset the core or tracker meanwhile; a core reset clears the counters, so
+    // take them after it
+    if (event_name == "core" || event_name == "tracker") begin
+      if ($realtime < started + after_ns) #(started + after_ns - $realtime);
+      $display("tb_top: eye %s: %s reset at %0t", label, event_name, $time);
+      reset_domain(event_name, stop_ns);
+      #(5_000.0);
+      write_register(ADDR_SNAPSHOT, 32'd1);
+      read_words(port ? ADDR_COUNTERS_B : ADDR_COUNTERS_A, 32, counters_start);
+    end
+
     // The event
-    trigger = 0;
-    if (event_name != "none" && event_name != "clock_stop") begin
+    if (event_name == "abort" || event_name == "retrain" || event_name == "regbus") begin
       if ($realtime < started + after_ns) #(started + after_ns - $realtime);
       if (event_name == "abort") write_register(base, 32'd2);
       else if (event_name == "retrain") write_register(ADDR_CONTROL, port ? 32'h10 : 32'h08);
@@ -1149,7 +1171,7 @@ module tb_top;
       end
       read_register(base + 32'h0C, status);
       polls++;
-      if (event_name == "none" && !late_snapshot && status[15] && status[14:8] >= 7'd64) begin
+      if (full && !late_snapshot && status[15] && status[14:8] >= 7'd64) begin
         write_register(ADDR_SNAPSHOT, 32'd1);
         read_words(port ? ADDR_COUNTERS_B : ADDR_COUNTERS_A, 32, counters_late);
         late_snapshot = 1;
@@ -1165,7 +1187,7 @@ module tb_top;
     fields = {fields, $sformatf(", \"status_end\": %0d, \"run_us\": %0d", status, int'((ended - started) / 1000.0))};
     $display("tb_top: eye %s: EYE_STATUS %08h at %0t, %0.1f us after the start", label, status, $time,
              (ended - started) / 1000.0);
-    if (event_name == "none")
+    if (full)
       fields = {fields, $sformatf(", \"counters_still\": %0d", late_snapshot && counters_start.size() == 32 && counters_late == counters_start)};
 
     // Back to service
@@ -1184,7 +1206,7 @@ module tb_top;
     fields = {fields, $sformatf(", \"return_us\": %0d, \"state_after\": %0d",
                                 int'(($realtime - trigger) / 1000.0), value[2:0])};
     $display("tb_top: eye %s: link %s state %0d %0.1f us after the %s", label, port ? "B" : "A", value[2:0],
-             ($realtime - trigger) / 1000.0, event_name == "none" ? "end" : event_name);
+             ($realtime - trigger) / 1000.0, full ? "end" : event_name);
     read_register(ADDR_STATUS, value);
     if (!(port ? value[1] : value[0])) other_up = 0;
     fields = {fields, $sformatf(", \"other_up\": %0d", other_up)};
@@ -1193,6 +1215,103 @@ module tb_top;
     eye_results(base, event_name != "regbus", text);
     fields = {fields, ", \"after\": ", text};
     eye_entries.push_back($sformatf("  \"%s\": {%s}", label, fields));
+  endtask
+
+  // Run a measurement on each link, the second started while the first runs.
+  // Each runs to its end, and each port's return is timed from its own end.
+  task automatic eye_pair(input string line);
+    string       command;
+    string       label [2];
+    string       fields [2];
+    string       text;
+    int          port [2];
+    int          word [2];
+    int          lane [2];
+    int          dwell [2];
+    int          phase [2];
+    int          polls;
+    logic [31:0] base [2];
+    logic [31:0] link_base [2];
+    logic [31:0] status [2];
+    logic [31:0] value;
+    logic [31:0] counters_start [2][$];
+    logic [31:0] counters_late [2][$];
+    realtime     started [2];
+    realtime     ended [2];
+    bit          late_snapshot;
+
+    void'($sscanf(line, "%s %s %d %d %d %d %s %d %d %d %d", command, label[0], port[0], word[0], lane[0], dwell[0],
+                  label[1], port[1], word[1], lane[1], dwell[1]));
+
+    // Start each at its word
+    for (int k = 0; k < 2; k++) begin
+      base[k] = port[k] ? ADDR_EYE_B : ADDR_EYE_A;
+      link_base[k] = port[k] ? ADDR_LINK_B : ADDR_LINK_A;
+      wait_words(word[k]);
+      read_register(link_base[k] + 32'h20 + 32'(4 * (lane[k] / 4)), value);
+      fields[k] = $sformatf("\"port\": %0d, \"lane_tap\": %0d", port[k], (value >> (8 * (lane[k] % 4))) & 32'h7F);
+      write_register(base[k] + 32'h04, lane[k]);
+      write_register(base[k] + 32'h08, dwell[k]);
+      write_register(base[k] + 32'h00, 32'd1);
+      started[k] = request_time;
+      $display("tb_top: eye %s: lane %0d of link %s, dwell %0d, started at %0t, link A word %0d, beside %s",
+               label[k], lane[k], port[k] ? "B" : "A", dwell[k], $time, word_a, label[1 - k]);
+      read_register(base[k] + 32'h0C, status[k]);
+      read_register(link_base[k], value);
+      fields[k] = {fields[k], $sformatf(", \"status_start\": %0d, \"state_during\": %0d", status[k], value[2:0])};
+      read_register(ADDR_STATUS, value);
+      fields[k] = {fields[k], $sformatf(", \"up_during\": %0d", port[k] ? value[1] : value[0])};
+    end
+
+    // Counters of both ports once the second start's cut frame has passed
+    #(20_000.0);
+    write_register(ADDR_SNAPSHOT, 32'd1);
+    for (int k = 0; k < 2; k++) read_words(port[k] ? ADDR_COUNTERS_B : ADDR_COUNTERS_A, 32, counters_start[k]);
+
+    // Follow both to their ends, then each link back to service
+    phase = '{0, 0};
+    late_snapshot = 0;
+    polls = 0;
+    do begin
+      for (int k = 0; k < 2; k++)
+        if (phase[k] == 0) begin
+          read_register(base[k] + 32'h0C, status[k]);
+          if (!status[k][0]) begin
+            ended[k] = $realtime;
+            phase[k] = 1;
+            fields[k] = {fields[k], $sformatf(", \"status_end\": %0d, \"run_us\": %0d", status[k],
+                                              int'((ended[k] - started[k]) / 1000.0))};
+            $display("tb_top: eye %s: EYE_STATUS %08h at %0t, %0.1f us after the start", label[k], status[k], $time,
+                     (ended[k] - started[k]) / 1000.0);
+          end
+        end else if (phase[k] == 1) begin
+          read_register(link_base[k], value);
+          if (value[2:0] == 3'd5 || $realtime - ended[k] > 1_200_000.0) begin
+            phase[k] = 2;
+            fields[k] = {fields[k], $sformatf(", \"return_us\": %0d, \"state_after\": %0d",
+                                              int'(($realtime - ended[k]) / 1000.0), value[2:0])};
+            $display("tb_top: eye %s: link %s state %0d %0.1f us after the end", label[k], port[k] ? "B" : "A",
+                     value[2:0], ($realtime - ended[k]) / 1000.0);
+          end
+        end
+      polls++;
+      if (!late_snapshot && phase[0] == 0 && phase[1] == 0 && status[0][15] && status[0][14:8] >= 7'd64) begin
+        write_register(ADDR_SNAPSHOT, 32'd1);
+        for (int k = 0; k < 2; k++) read_words(port[k] ? ADDR_COUNTERS_B : ADDR_COUNTERS_A, 32, counters_late[k]);
+        late_snapshot = 1;
+      end
+      if (polls % 1000 == 0)
+        $display("tb_top: eye pair: EYE_STATUS %08h and %08h at %0t", status[0], status[1], $time);
+    end while ((phase[0] != 2 || phase[1] != 2) && polls < 400_000);
+
+    // Every eye register of both after the returns
+    for (int k = 0; k < 2; k++) begin
+      fields[k] = {fields[k], $sformatf(", \"counters_still\": %0d", late_snapshot && counters_start[k].size() == 32
+                                        && counters_late[k] == counters_start[k])};
+      eye_results(base[k], 1, text);
+      fields[k] = {fields[k], ", \"after\": ", text};
+      eye_entries.push_back($sformatf("  \"%s\": {%s}", label[k], fields[k]));
+    end
   endtask
 
   // Test sequence
@@ -1417,6 +1536,11 @@ module tb_top;
           step_entries.push_back($sformatf("\"%s\": \"%s\"", step_label, step_outcome(step_end)));
         in_step = 0;
         eye_command(line);
+      end else if (command == "eye_pair") begin
+        if (in_step && step_label != "end")
+          step_entries.push_back($sformatf("\"%s\": \"%s\"", step_label, step_outcome(step_end)));
+        in_step = 0;
+        eye_pair(line);
       end else if (command == "eye_start") begin
         eye_refused(line);
       end else if (command == "finish") begin
