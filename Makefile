@@ -11,7 +11,7 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 
 
-.PHONY: test docs regmap lint model-test unit tb synth pack pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat
+.PHONY: test docs regmap lint model-test unit tb synth pack pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat unit-link-taps
 UNITS := link core tracker host capture
 
 # CI entry point; runs its stages side by side under make -j
@@ -41,6 +41,10 @@ model-test:
 unit: $(addprefix unit-,$(UNITS))
 unit-%:
 	bash tb/unit/$*/run.sh
+
+# eye measurement at trained taps across the range and at other tap sizes
+unit-link-taps:
+	JOBS=$${EYE_JOBS:-3} bash tb/unit/link/eye.sh --taps
 
 # top-level testbench, short cases
 tb:

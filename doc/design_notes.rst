@@ -292,7 +292,9 @@ Fixed header fields (the EtherType, the IP version) rule out many of the 39
 positions, so random headers overstate the rate. The opposite case is not
 covered by a rate: a header field that holds 7A5C1E01 by construction, such as
 the IPv4 address 122.92.30.1, matches in every frame of its flow, and the fit
-test then decides the class of every such frame.
+test then decides the class of every such frame. When such a field lies 4 to
+12 bytes ahead of the signature, the true magic inside the candidate rejects
+it, whatever fill length it reads.
 
 Locator baseline
 ----------------

@@ -143,8 +143,8 @@ input. Each row gives the case, the decision and the test.
    * - V1
      - A candidate 12 bytes ahead of a version 2 signature reads the magic's bytes 1E02 as an even fill length of 7,682, so an IPv4 destination of 122.92.30.1 or .2 makes every version 2 frame of 7,734 bytes or more a fill error.
      - high
-     - Not fixed. The magic stays 7A5C1E02, the value reserved in release 1.0, and the behaviour is specified. A magic ending in an odd byte pair would avoid it.
-     - top-level case ``v2_chance_matches``
+     - The magic stays 7A5C1E02, the value reserved in release 1.0. A candidate with another magic 4 to 12 bytes after it is passed over, so the true magic inside the candidate at the address rejects it. A signature whose own fields hold a magic at bytes 4 to 15 is passed over in turn, at about one frame in 2.4 × 10^8.
+     - model test ``test_second_version_behind_magic_destination``, core unit test ``inner_magic``, top-level cases ``v2_chance_matches`` and ``v2_chance_long``
    * - V2
      - A release 1.0 frame with 7A5C1E02 ahead of its version 1 signature and a fill length that fits becomes a checksum error in release 1.1.
      - medium

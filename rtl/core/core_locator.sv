@@ -185,7 +185,8 @@ module core_locator (
   logic         s2_valid;
   flow_t        s2;
   logic [31:0][7:0] s2_window;
-  logic [15:0]  s2_magic, s2_even, s2_inside;
+  logic [27:0]  s2_magic;
+  logic [15:0]  s2_even, s2_inside;
   logic [15:0][15:0] s2_room, s2_fill_length;
 
   always_ff @(posedge clk or posedge rst)
@@ -195,8 +196,9 @@ module core_locator (
   always_ff @(posedge clk) begin
     s2        <= s1;
     s2_window <= window;
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int lane = 0; lane < 28; lane++)
       s2_magic[lane] <= magic_at(window, lane);
+    for (int lane = 0; lane < 16; lane++) begin
       s2_even[lane]  <= !1'(window_byte(window, lane, 15));
       s2_inside[lane] <= s1_byte_valid[lane] && (lane == 0 ? s1_byte_valid[15] : !s1.eof && next_covers[lane]);
       s2_room[lane]  <= s1_room - 16'(lane);
@@ -205,6 +207,11 @@ module core_locator (
   end
 
   // accept lanes whose fill and checksum end ahead of the FCS
+  //
+  // A lane with another magic 4 to 12 bytes on is passed over, so that a header
+  // field holding a magic does not read the true magic's bytes as its fill
+  // length. Magics up to lane 27 lie in the window, and lanes past 15 are only
+  // used here.
   logic         s3_valid;
   flow_t        s3;
   logic [31:0][7:0] s3_window;
@@ -222,7 +229,7 @@ module core_locator (
     s3        <= s2;
     s3_window <= s2_window;
     for (int lane = 0; lane < 16; lane++) begin
-      s3_accept[lane] <= s2_magic[lane] && s2_even[lane] && s2_inside[lane] &&
+      s3_accept[lane] <= s2_magic[lane] && !(|s2_magic[lane + 4 +: 9]) && s2_even[lane] && s2_inside[lane] &&
                          fits(s2_room[lane], s2_fill_length[lane]);
     end
   end

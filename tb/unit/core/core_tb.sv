@@ -194,13 +194,22 @@ module core_tb;
     int unsigned total = 0;
 
     logic [31:0] magic;
+    logic [31:0] inner_magic;
     logic [15:0] id_field;
     bit version2;
+    bit inner;
 
-    // lowest accepted candidate of either version among received bytes
+    // lowest accepted candidate of either version among received bytes, with
+    // no other magic 4 to 12 bytes after it
     for (int at = 0; at + 16 <= received; at++) begin
       magic = {f.bytes[at], f.bytes[at+1], f.bytes[at+2], f.bytes[at+3]};
       if (magic != MAGIC_V1 && (magic != MAGIC_V2 || plant == "v1_only")) continue;
+      inner = 1'b0;
+      for (int other = at + 4; other <= at + 12; other++) begin
+        inner_magic = {f.bytes[other], f.bytes[other+1], f.bytes[other+2], f.bytes[other+3]};
+        if (inner_magic == MAGIC_V1 || (inner_magic == MAGIC_V2 && plant != "v1_only")) inner = 1'b1;
+      end
+      if (inner) continue;
       fill_length = {f.bytes[at + 14], f.bytes[at + 15]};
       if (fill_length % 2 == 0 && at + 16 + fill_length + 2 <= f.length - 4) begin
         p = at;
@@ -225,7 +234,7 @@ module core_tb;
       r.tx_time    = {f.bytes[p + 10], f.bytes[p + 11], f.bytes[p + 12], f.bytes[p + 13]};
       if (version2 && plant != "no_high_time") r.tx_time[35:32] = id_field[15:12];
       if (plant == "version_or")
-        for (int at = p + 1; at < p + 16 && at + 4 <= received; at++)
+        for (int at = (p > 15 ? p - 15 : 0); at < p + 16 && at + 4 <= received; at++)
           if ({f.bytes[at], f.bytes[at+1], f.bytes[at+2], f.bytes[at+3]} == MAGIC_V2)
             r.sig_version = 1'b1;
       prbs_fill(prbs_seed(plant == "split_seed" ? r.stream_id : id_field, r.seq), fill_length, fill);
@@ -808,9 +817,10 @@ module core_tb;
     end_test();
   endtask
 
-  // two accepted candidates in one word, where the lower one must win
+  // two candidates in one word: the upper one wins when its magic lies inside
+  // the lower one (distances 4 to 12), the lower one wins at 15
   task automatic test_same_word_candidates();
-    int distances[9] = '{4, 5, 6, 7, 8, 9, 10, 11, 15};
+    int distances[10] = '{4, 5, 6, 7, 8, 9, 10, 11, 12, 15};
     begin_test("same_word_candidates");
     gap_percent = 10; gap_max = 2;
     foreach (distances[d])
@@ -824,6 +834,26 @@ module core_tb;
         if (distances[d] == 11)      f.bytes[first + 15] = 8'h00;
         else if (distances[d] == 15) f.bytes[first + 14] = 8'h00;
         else {f.bytes[first + 14], f.bytes[first + 15]} = 16'd30;
+        send_frame(f);
+      end
+    end_test();
+  endtask
+
+  // a magic of either version 12 bytes ahead of a version 2 signature, where
+  // 1E02 would be read as a fill length of 7,682, and 8 bytes ahead, where the
+  // sequence number's high half would be read as the fill length, on every
+  // start lane; the inner true magic rejects the outer candidate
+  task automatic test_inner_magic();
+    begin_test("inner_magic");
+    gap_percent = 10; gap_max = 2;
+    for (int lane = 0; lane < 16; lane++)
+      for (int round = 0; round < 4; round++) begin
+        int      distance = round < 2 ? 12 : 8;
+        int      offset = 42 + lane;
+        tb_frame f = make_frame(round < 2 ? 7734 + lane : 200, offset, 0, 16'($urandom_range(0, 2047)),
+                                32'($urandom_range(0, 65535)), 1'b1, 2);
+        put_magic(f.bytes, offset - distance, 1 + round % 2);
+        expect_class(f, CLASS_GOOD, 1'b1);
         send_frame(f);
       end
     end_test();
@@ -1276,11 +1306,11 @@ module core_tb;
     end_test();
   endtask
 
-  // One word with an accepted version 2 candidate at lane 2 and an accepted
-  // version 1 candidate at lane 8, and the reverse. The lane 2 candidate
-  // wins and gives the version. It is either the true signature, whose
-  // sequence number holds the other magic and whose padding the other fill
-  // length, or a chance match ahead of the true signature.
+  // One word with a version 2 candidate at lane 2 and a version 1 candidate at
+  // lane 8, and the reverse, both with a fill that fits. The lane 8 magic lies
+  // inside the lane 2 candidate, so lane 8 wins, gives the version and fails
+  // its fill. Lane 2 is either a signature whose sequence number holds the
+  // other magic or a chance match ahead of the true signature.
   task automatic test_mixed_versions_in_word();
     begin_test("mixed_versions_in_word");
     gap_percent = 10; gap_max = 2;
@@ -1296,14 +1326,14 @@ module core_tb;
           f = make_frame(length, first, length - 4 - first - 18, 16'($urandom_range(0, 2047)),
                          second_version == 2 ? MAGIC_V2 : MAGIC_V1, 1'b1, first_version);
           {f.bytes[second + 14], f.bytes[second + 15]} = 16'd4;
-          expect_class(f, CLASS_GOOD, first_version == 2);
+          expect_class(f, CLASS_FILL_ERROR, second_version == 2);
         end else begin
           f = make_frame(600, 200, 0, 16'($urandom_range(0, 2047)), $urandom, 1'b1, 1 + round % 3 % 2);
           put_magic(f.bytes, second, second_version);
           {f.bytes[second + 14], f.bytes[second + 15]} = 16'd20;
           put_magic(f.bytes, first, first_version);
           {f.bytes[first + 14], f.bytes[first + 15]} = 16'd30;
-          expect_class(f, CLASS_FILL_ERROR, first_version == 2);
+          expect_class(f, CLASS_FILL_ERROR, second_version == 2);
         end
         f.idle = idle_for_lane(lane);
         send_frame(f);
@@ -1548,6 +1578,7 @@ module core_tb;
     if (selected("padding"))                test_padding();
     if (selected("chance_matches"))         test_chance_matches();
     if (selected("same_word_candidates"))   test_same_word_candidates();
+    if (selected("inner_magic"))            test_inner_magic();
     if (selected("errors"))                 test_errors();
     if (selected("link_errors"))            test_link_errors();
     if (selected("tiny_frames"))            test_tiny_frames();

@@ -29,11 +29,12 @@ scenarios=(
   "clock_stop +scenario=clock +after_us=60"
   "other_lane_lock +scenario=lock"
   "regbus_reset +scenario=regbus +after_us=60"
+  "start_abort +scenario=start_abort"
 )
 
 # Trained taps across the range by the lane's delay, and other tap sizes
 if [ "${1:-}" = --taps ]; then
-  for delay in 0 250 500 750 1000 1250 1500; do
+  for delay in 0 250 500 750 1000 1250 1500 1650; do
     scenarios+=("delay_${delay} +scenario=sweep +eye_delay_ps=$delay")
   done
   scenarios+=("tap_20ps +scenario=sweep +eye_delay_ps=500 +delayf_tap_ps=20")

@@ -373,8 +373,22 @@ module eye_tb;
     csr_read(LINK_STATE, state_before);
     csr_write(EYE_LANE, lane);
     csr_write(EYE_DWELL, dwell);
-    csr_write(EYE_CMD, 32'd1);
-    started = $realtime;
+    trigger = 0;
+    if (scenario == "start_abort") begin
+      // Write the abort on the register-bus cycle after the start
+      @(posedge clk_reg);
+      csr_req <= 1; csr_we <= 1; csr_addr <= EYE_CMD; csr_wdata <= 32'd1;
+      @(posedge clk_reg);
+      csr_wdata <= 32'd2;
+      started = $realtime;
+      @(posedge clk_reg);
+      csr_req <= 0; csr_we <= 0;
+      trigger = started;
+      repeat (2) @(posedge clk_reg);
+    end else begin
+      csr_write(EYE_CMD, 32'd1);
+      started = $realtime;
+    end
     if (scenario == "sweep") begin
       // EYE_LANE and EYE_DWELL are latched at the start
       csr_write(EYE_LANE, (lane + 1) % 18);
@@ -382,15 +396,18 @@ module eye_tb;
     end
     #2000;
     csr_read(LINK_STATE, value);
-    check(value[2:0] == 3'd6 && !link_up, $sformatf("out of service during the measurement, LINK_STATE %08h, link up %0d",
-                                                     value, link_up));
+    if (scenario == "start_abort")
+      check(value[2:0] != 3'd5 && !link_up, $sformatf("out of service after the start and the abort, LINK_STATE %08h, link up %0d",
+                                                       value, link_up));
+    else
+      check(value[2:0] == 3'd6 && !link_up, $sformatf("out of service during the measurement, LINK_STATE %08h, link up %0d",
+                                                       value, link_up));
     frames_before = frames_seen;
     #3000;
     frames_before = frames_seen;
 
     // the event
-    trigger = 0;
-    if (scenario != "sweep" && scenario != "lock") begin
+    if (scenario != "sweep" && scenario != "lock" && scenario != "start_abort") begin
       wait_until(started + after_us * 1000.0);
       trigger = $realtime;
       if (scenario == "abort") csr_write(EYE_CMD, 32'd2);
