@@ -330,6 +330,10 @@ in full.
    * - ``v2_chance_matches``
      - chance matches of either magic ahead of the signature, and the IPv4
        destination of review finding V1
+   * - ``v2_chance_long``
+     - frames of 7,734 bytes and more behind the IPv4 destinations of review
+       finding V1, with and without a VLAN tag, and a magic in the UDP ports
+       eight bytes ahead of the signature, all good
    * - ``v2_corrupt``
      - corrupted fields of version 2, with and without fill, every errored
        frame captured

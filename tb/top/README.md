@@ -398,8 +398,9 @@ seeded by `jitter_seed`.
 | Key | Meaning |
 | --- | --- |
 | `lane`, `dwell` | EYE_LANE and EYE_DWELL written before the start; a start that would be refused belongs in a host step |
-| `event`, `after_us` | `none` (default), `abort` (EYE_CMD bit 1), `retrain` (CONTROL bit 3 or 4), `clock_stop` (for `stop_us`, from the link file) or `regbus` (CONTROL bit 5), made `after_us` after the start |
-| `narrower`, `ui_taps`, `floor` | for `none`: the window must be narrower than TRAIN_WIDTH, one UI must lie within the two tap counts, and EYE_FLOOR must equal `floor` (0) |
+| `event`, `after_us` | `none` (default), `abort` (EYE_CMD bit 1), `retrain` (CONTROL bit 3 or 4), `clock_stop` (for `stop_us`, from the link file), `regbus` (CONTROL bit 5), `core` or `tracker` (CONTROL bit 0 or 1 for `hold_us`, 2 by default), made `after_us` after the start, or `abort_next` (EYE_CMD bit 1 in the transaction after the start) |
+| `narrower`, `ui_taps`, `floor` | for `none`, `core` and `tracker`: the window must be narrower than TRAIN_WIDTH, one UI must lie within the two tap counts, and EYE_FLOOR must equal `floor` (0) |
+| `tap` | `[low, high]`, the range that the lane's trained tap must lie in |
 | `label` | name of the entry in the `eye` section |
 
 The testbench writes the start at word 8 of the block, reads LINK_STATE and
@@ -416,6 +417,15 @@ unchanged through the return, and for a full measurement EYE_EDGES against
 the counts by the specification's rules. A host step operation `eye_start`
 (`port`, `lane`, `dwell`) writes a start that must be refused and reads
 EYE_STATUS and LINK_STATE.
+
+A `core` or `tracker` event is a reset of that step (see Resets), made by the
+testbench's reset sequence inside the measurement, so the port's counters are
+snapshotted after it. Measurements on both links whose times overlap run as
+a pair (`eye_pair` in the script): each starts at its own word, both run to
+their ends, each return is timed from its own end, and the other link is not
+required to stay up. One item's registers, counts included, take about 250 µs
+of host reads after the return, so a host step that follows needs `us` to
+cover the measurement, the return and those reads.
 
 ### Links that must not train
 
