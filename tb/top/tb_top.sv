@@ -1259,8 +1259,9 @@ module tb_top;
       read_register(base[k] + 32'h0C, status[k]);
       read_register(link_base[k], value);
       fields[k] = {fields[k], $sformatf(", \"status_start\": %0d, \"state_during\": %0d", status[k], value[2:0])};
+      // STATUS bit 1 is link A
       read_register(ADDR_STATUS, value);
-      fields[k] = {fields[k], $sformatf(", \"up_during\": %0d", port[k] ? value[1] : value[0])};
+      fields[k] = {fields[k], $sformatf(", \"up_during\": %0d", port[k] ? value[0] : value[1])};
     end
 
     // Counters of both ports once the second start's cut frame has passed
