@@ -12,7 +12,7 @@ from tpa.tracker import record_fields
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..")
 V2_CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "v2_*.yaml")))
-NAMES = ["offsets", "jumbo", "mixed_line_rate", "chance_matches", "corrupt", "latency",
+NAMES = ["offsets", "jumbo", "mixed_line_rate", "chance_matches", "chance_long", "corrupt", "latency",
          "fill_seed", "histogram"]
 
 
@@ -105,6 +105,15 @@ def test_chance_matches():
     captures = outcome("chance_matches")[1]["captures"]["end"]
     flags = [bytes.fromhex(record)[3] for record in captures["A"]]
     assert flags == [0x04, 0x0C, 0x0C, 0x04]
+
+
+def test_chance_long():
+    # Every frame behind the magic addresses and ports is good, the candidate
+    # ahead being passed over for the true magic inside it
+    for port in (0, 1):
+        assert {name for name, _, _, _ in classes("chance_long", port)} == {"good"}
+    offsets = [offset for _, offset, _, _ in classes("chance_long", 0)]
+    assert offsets[2:14] == [42] * 12 and offsets[14:18] == [46] * 4
 
 
 def test_corrupted_fields():
