@@ -90,4 +90,4 @@ The core netlist test (`NETLIST=1`) was not run. Of the version 2 cases,
 `v2_latency` and `v2_histogram` (upgrade image) were not run after the change.
 The register compatibility check with release 1.0 was not rerun. A release
 1.0 frame with a magic 4 to 12 bytes inside a signature now classifies
-differently, and none of its cases holds one.
+differently, and the version 1 cases were not searched for one.
