@@ -42,7 +42,7 @@ the case `v2_chance_long`, which was run on the RTL of fb1eaad, and then
 | core unit tests `inner_magic`, `same_word_candidates`, `mixed_versions_in_word` on the old locator | each 0 passed, 1 failed | passed |
 | `v2_chance_long` | FAILED, 50 mismatches (351 s) | passed (358 s) |
 | `v2_chance_matches` (model now expects the frames behind the addresses good) | not run | passed (413 s) |
-| `v2_offsets`, `v2_corrupt`, `v2_fill_seed` | not run | passed (314, 260 and 363 s) |
+| `v2_offsets`, `v2_corrupt`, `v2_fill_seed`, `v2_jumbo` | not run | passed (314, 260, 363 and 492 s) |
 | `make model-test` | not run | 320 passed |
 | core_port at 125 MHz, seed 1 | clk_core 178.92 MHz | 174.76 MHz |
 | core_port at 125 MHz, seed 2 | clk_core 179.21 MHz | 164.69 MHz |
@@ -86,8 +86,8 @@ a machine with a load average of 30 to 50. The first full model run failed
 The full-device place and route of either image was not run, so the effect of
 the 312 cells on the upgrade image's placement (known issue 1) is not known.
 The core netlist test (`NETLIST=1`) was not run. Of the version 2 cases,
-`v2_jumbo` was still running at the end, and `v2_mixed_line_rate`,
-`v2_latency` and `v2_histogram` (upgrade image) were not run after the change.
+`v2_mixed_line_rate`, `v2_latency` and `v2_histogram` (upgrade image) were not
+run after the change.
 The register compatibility check with release 1.0 was not rerun. A release
 1.0 frame with a magic 4 to 12 bytes inside a signature now classifies
 differently, and the version 1 cases were not searched for one.
