@@ -12,7 +12,7 @@ from tpa.tracker import record_fields
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..")
 V2_CASES = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "v2_*.yaml")))
-NAMES = ["offsets", "jumbo", "mixed_line_rate", "chance_matches", "corrupt", "latency",
+NAMES = ["offsets", "jumbo", "mixed_line_rate", "chance_matches", "chance_long", "corrupt", "latency",
          "fill_seed", "histogram"]
 
 
@@ -95,14 +95,25 @@ def test_chance_matches():
         ("good", 42, 1), ("good", 42, 2), ("checksum_error", 42, 1), ("good", 42, 2)]
     assert record("chance_matches", "end A 1000")["frames"] == 1
     assert record("chance_matches", "end A 1001")["frames"] == 1
-    # 7,732 and 7,733 bytes behind each address, then 7,734, 7,734, 7,735 and 9,600
+    # 7,732 and 7,733 bytes behind each address, then 7,734, 7,734, 7,735 and
+    # 9,600, where the candidate at the address is passed over for the magic
+    # inside it
     port_b = [(name, offset) for name, offset, _, _ in classes("chance_matches", 1)]
-    assert port_b[2:10] == [("good", 42)] * 4 + [("fill_error", 30)] * 4
+    assert port_b[2:10] == [("good", 42)] * 8
     assert port_b[10:18] == [("good", 42)] * 8
-    assert port_b[18:20] == [("good", 62), ("fill_error", 50)]
+    assert port_b[18:20] == [("good", 62), ("good", 62)]
     captures = outcome("chance_matches")[1]["captures"]["end"]
     flags = [bytes.fromhex(record)[3] for record in captures["A"]]
     assert flags == [0x04, 0x0C, 0x0C, 0x04]
+
+
+def test_chance_long():
+    # Every frame behind the magic addresses and ports is good, the candidate
+    # ahead being passed over for the true magic inside it
+    for port in (0, 1):
+        assert {name for name, _, _, _ in classes("chance_long", port)} == {"good"}
+    offsets = [offset for _, offset, _, _ in classes("chance_long", 0)]
+    assert offsets[2:14] == [42] * 12 and offsets[14:18] == [46] * 4
 
 
 def test_corrupted_fields():
