@@ -136,7 +136,12 @@ def test_capture_rate():
 
 def test_resets_keep_only_exact_results():
     expected = expected_of("resets")
-    assert "counters" not in expected
+    # Only the events dropped in the tracker wipe stay absolute, as a range
+    for label, ports in expected["counters"].items():
+        for port in "AB":
+            drops = ports[port]["event_drops"]
+            assert set(ports[port]) == {"event_drops"}
+            assert 400 < drops["min"] <= 449 and 450 <= drops["max"] < 500
     assert set(expected["resets"]) == {"core", "tracker", "sdram", "regbus", "regbus_read"}
     delta = expected["counter_deltas"]["before->after"]
     assert delta["A"]["good"] == 150 and delta["A"]["fcs_error"] == 2
@@ -193,6 +198,8 @@ def test_quiet_line():
     assert expected["records"] == {}
     for port in "AB":
         links = expected["links"]["end"][port]
+        assert links.pop("retrain_time") == {"min": 12_859, "max": 40_000}
+        assert links.pop("retrains") == {"min": 0, "max": 1}
         assert links.pop("epoch") == 1 and all(value == 0 for value in links.values())
 
 

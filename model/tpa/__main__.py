@@ -1,8 +1,10 @@
 # Command line of the reference model
 
 import argparse
+import cmath
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -17,6 +19,9 @@ CAPTURE_FIELDS = (("format", 0, 1), ("port", 1, 2), ("class", 2, 3), ("flags", 3
                   ("link_seq", 16, 20), ("stream_id", 20, 22), ("signature_offset", 22, 24),
                   ("signature_seq", 24, 28), ("capture_seq", 28, 32))
 SKIPPED = ("case", "image")
+
+# A rule that could not be resolved has its miss already
+UNRESOLVED = object()
 
 
 def capture_diff(path, expected, observed):
@@ -39,7 +44,33 @@ def capture_diff(path, expected, observed):
     return misses
 
 
+def lane_phase(path, rule, observed):
+    lanes = len(rule["lane_ps"])
+    if not isinstance(observed, list) or len(observed) != -(-lanes // 4) or not all(
+            isinstance(word, int) for word in observed):
+        return ["%s: LANE_TAP words missing" % path]
+    misses = []
+    unused = sum(0xFF << 8 * (lane % 4) for lane in range(lanes, 4 * len(observed)))
+    if observed[-1] & unused or any(word & 0x80808080 for word in observed):
+        misses.append("%s: bits set outside the 7-bit taps (%s)" % (path, " ".join("%08x" % w for w in observed)))
+    taps = [observed[lane // 4] >> 8 * (lane % 4) & 0x7F for lane in range(lanes)]
+
+    # Take the phases about their circular mean, which is the link's offset
+    ui = rule["ui_ps"]
+    phases = [(tap * rule["tap_ps"] + delay) % ui for tap, delay in zip(taps, rule["lane_ps"])]
+    angle = cmath.phase(sum(cmath.exp(2j * math.pi * phase / ui) for phase in phases))
+    centre = angle / (2 * math.pi) * ui
+    for lane, phase in enumerate(phases):
+        offset = (phase - centre + ui / 2) % ui - ui / 2
+        if abs(offset) > rule["tolerance_taps"] * rule["tap_ps"]:
+            misses.append("%s/%d: tap %d with %d ps of lane delay lies %.0f ps from the link's trained phase" % (
+                path, lane, taps[lane], rule["lane_ps"][lane], offset))
+    return misses
+
+
 def walk(path, expected, observed):
+    if expected is UNRESOLVED:
+        return []
     # Either of some outcomes, when a race between clocks decides which
     if isinstance(expected, dict) and set(expected) == {"any_of"}:
         tried = [walk(path, option, observed) for option in expected["any_of"]]
@@ -60,6 +91,9 @@ def walk(path, expected, observed):
                 misses.append("%s: 0x%08x holds %d in bits 0x%08x, at most %d allowed" % (
                     path, observed, (observed & mask) >> shift, mask, maximum))
         return misses
+    # Trained taps, each lane's delay against the others of its link
+    if isinstance(expected, dict) and set(expected) == {"lane_phase"}:
+        return lane_phase(path, expected["lane_phase"], observed)
     # Eye measurement results, judged by the rules of the specification
     if isinstance(expected, dict) and set(expected) == {"eye_rules"}:
         return eye.judge_measurement(path, expected["eye_rules"], observed)
@@ -120,8 +154,40 @@ def counter_deltas(expected, observed):
     return misses
 
 
+def after_training(path, rule, observed):
+    """Range of a value that follows a retrain's length, from the RETRAIN_TIME read at the end."""
+    link = ((observed.get("links") or {}).get("end") or {}).get(rule["port"]) or {}
+    time, retrains = link.get("retrain_time"), link.get("retrains")
+    if not isinstance(time, int) or not isinstance(retrains, int):
+        return UNRESOLVED, ["%s: RETRAIN_TIME and RETRAINS of link %s not read at the end" % (path, rule["port"])]
+    # A restarted training leaves only its last attempt in RETRAIN_TIME
+    if retrains != rule["retrains"]:
+        return UNRESOLVED, ["%s: link %s retrained %d times, %d expected, so its come-up is not placed" % (
+            path, rule["port"], retrains, rule["retrains"])]
+    lengths = [time // 16 + extra for extra in rule["extra_blocks"]]
+    if max(lengths) > rule["max_blocks"]:
+        return UNRESOLVED, ["%s: link %s retrained in %d word clocks, beyond the frames sent meanwhile" % (
+            path, rule["port"], time)]
+    values = [value + rule["slope"] * (length - rule["blocks"])
+              for value in (rule["low"], rule["high"]) for length in lengths]
+    return {"min": min(values), "max": max(values)}, []
+
+
+def resolve(path, expected, observed):
+    # Replace every rule that follows the training by its range
+    if isinstance(expected, dict) and set(expected) == {"after_training"}:
+        return after_training(path, expected["after_training"], observed)
+    if isinstance(expected, dict):
+        resolved, misses = {}, []
+        for key, value in expected.items():
+            resolved[key], more = resolve("%s/%s" % (path, key), value, observed)
+            misses += more
+        return resolved, misses
+    return expected, []
+
+
 def compare(expected, observed):
-    misses = []
+    expected, misses = resolve("", expected, observed)
     for key, value in expected.items():
         if key in SKIPPED:
             continue

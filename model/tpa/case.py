@@ -28,24 +28,48 @@ CORRUPTIONS = {"magic", "magic_00", "magic_03", "magic_81", "magic_v2", "stream"
 EVENT_KEYS = {"idle_us", "bad_blocks", "at", "framing_error", "clock_stop", "retrain"}
 DOMAINS = ("core", "tracker", "sdram", "regbus")
 
-# The receiver comes up with word 3 of a block in its deskew register, and a
-# header at payload byte 47 begins in that word. A retrain with first_word
-# sends two frames in every block, one from byte 0 and one from byte 47, so
-# the block it comes up in loses the second and the next block's first is the
-# first to pass.
+# The receiver enters up three word clocks after the deskew check of a block's
+# word 0, so it comes up with word 3 in its deskew register, and a header at
+# payload byte 47 begins in that word. A retrain with first_word sends two
+# frames in every block, one from byte 0 and one from byte 47, so the block it
+# comes up in loses the second and the next block's first is the first to pass.
 FIRST_WORD_UP = 3
 FIRST_WORD_POINTER = 47
+
+# Where a first-word retrain is placed. The link goes down part way into the
+# block after the one that holds the host's request word, and the frame then in
+# the unpacker is passed on cut, which frame depending on the host's timing. The
+# receiver comes up in the block that the training ends in, RETRAIN_TIME word
+# clocks after the request, so the blocks lost are RETRAIN_TIME / 16 and one to
+# three more.
+DOWN_BYTES = (0, 20, 150)
+TRAINING_EXTRA_BLOCKS = (1, 2, 3)
 FIRST_CYCLE_DOMAINS = ("core", "tracker", "sdram")
 
 # Earliest edges of the first transfer after a reset, from the clocks and
 # resets document: the tracker wipes 2,048 records first, the SDRAM side waits
 # 20,000 cycles and runs 69 cycles of initialization.
 FIRST_EDGE = {"tracker": 2049, "sdram": 20071}
+TRACKER_MHZ = 75.0
+
+# Good frames whose events meet a tracker reset or its wipe are dropped and
+# counted. The testbench's accesses around the CONTROL writes place the window
+# to within about a microsecond, so frames that close to either end may go
+# either way.
+WIPE_GUARD_PS = 1_000_000
+
+# Training outcomes that the model checks at the end. An attempt lasts at
+# least 12,859 word clocks, which RETRAIN_TIME reads as 12,858 because it
+# counts from zero, and is restarted after 40,000. Every training may time out
+# once within the 1 ms limit.
+ATTEMPT_WORDS = (12_858, 40_000)
+CRC_BURST = 32
 OPERATIONS = {"snapshot", "read_clear", "clear_all", "counters", "links", "captures", "read",
               "rate", "config", "ring", "release", "irq", "irq_enable", "irq_clear",
               "link_state", "link_retrains", "ring_load", "ring_skip"}
 
 SETTLE_US = 5.0
+SETTLE_WORDS = int(SETTLE_US * 1e6 / link.WORD_PS)
 OPERATION_US = {"snapshot": 8, "read_clear": 8, "clear_all": 45, "counters": 14,
                 "links": 6, "captures": 7, "read": 1, "rate": 1, "config": 3,
                 "ring": 2, "release": 5, "irq": 2, "irq_enable": 1, "irq_clear": 1,
@@ -84,6 +108,12 @@ EVENT_KEYS |= {"eye"}
 OPERATIONS |= {"eye_start"}
 OPERATION_US["eye_start"] = 3
 TOP_KEYS |= {"jitter_ps", "jitter_seed"}
+
+# Every lane is trained to the middle of its eye, so its tap times the
+# delay line's 25 ps plus the lane's own sub-bit delay is the same for all
+# lanes of a link, modulo one bit, to within a tap or so
+TAP_PS = 25
+LANE_TAP_TOLERANCE = 2
 
 # A case that names no skew stays inside the specification's 19.1 UI at the
 # pins: 18 whole bits and up to 300 ps give at most 18.18 UI.
@@ -318,6 +348,8 @@ class PortBuilder:
                 end = start + us_to_blocks(item["retrain"].get("idle_us", 1100))
                 if item["retrain"].get("first_word") is not None:
                     self.first_word_frames(item["retrain"]["first_word"], start + 1, end)
+                    self.first_words[-1]["request_block"] = start + SETTLE_WORDS // 4 // link.BLOCK_WORDS + 2
+                    self.first_words[-1]["down"] = len(self.down)
                 self.writer.idle_to(end * link.BLOCK_BYTES)
                 self.down.append((start + 1, end))
                 self.retrains.append(start)
@@ -360,7 +392,8 @@ class PortBuilder:
         count = 2 * (end - first)
         partial = sum(1 for pointer in (0, FIRST_WORD_POINTER) if word_of_pointer(pointer) >= FIRST_WORD_UP)
         self.first_words.append({"block": first, "link_seq": self.link_seq, "count": end - first,
-                                 "pointer": FIRST_WORD_POINTER, "per_block": 2, "partial": partial})
+                                 "pointer": FIRST_WORD_POINTER, "per_block": 2, "partial": partial,
+                                 "blocks": ATTEMPT_WORDS[0] // link.BLOCK_WORDS + TRAINING_EXTRA_BLOCKS[1]})
         self.writer.idle_to(first * link.BLOCK_BYTES)
         for number in range(count):
             self.add_frame(group, number, self.writer.position)
@@ -546,14 +579,25 @@ def build(case):
             "upgrade": upgrade, "resets": resets, "reset_steps": reset_steps, "uncertain": uncertain}
 
 
-def receive(port, train, trains=True):
+def receive(port, train, trains=True, placing=None):
     """Run the receiver model over one port's blocks."""
     receiver = link.Receiver()
     if not trains:
         return receiver, []
     blocks = port.writer.blocks()
-    down_at = {start: end for start, end in port.down}
-    up_at = {end for _, end in port.down}
+    windows = list(port.down)
+
+    # Place each first-word retrain: down after some bytes of the request's
+    # block, up again a number of blocks later
+    cuts = {}
+    for region in port.first_words:
+        down_bytes, lost_blocks = placing or (0, region["blocks"])
+        block = region["request_block"]
+        windows[region["down"]] = (block + 1, block + lost_blocks + 1)
+        if down_bytes:
+            cuts[block] = down_bytes
+    down_at = {start: end for start, end in windows}
+    up_at = {end for _, end in windows}
     down = False
     delivered = []
     for index, (pointer, _, data, bad) in enumerate(blocks):
@@ -566,9 +610,33 @@ def receive(port, train, trains=True):
         if index in up_at and down:
             receiver.up()
             down = False
-        receiver.block(pointer, data, not bad, blocks_to_ps(index + 1, port.clock_scale))
+        receiver.block(pointer, data, not bad, blocks_to_ps(index + 1, port.clock_scale), cuts.get(index))
+        if index in cuts:
+            receiver.down()
+            down = True
         delivered += receiver.frames[before:]
     return receiver, delivered
+
+
+def training_outcome(port):
+    """RETRAIN_TIME and RETRAINS of a link that trains, as ranges."""
+    outcome = {"retrain_time": {"min": ATTEMPT_WORDS[0], "max": ATTEMPT_WORDS[1]}}
+
+    # Count the triggers: host requests and CRC bursts for sure, clock stops
+    # when the monitor sees them. An eye measurement's own retrains are judged
+    # by its rules instead.
+    if port.eyes:
+        return outcome
+    bursts = 0
+    run = 0
+    for block in sorted(port.writer.bad_blocks):
+        run = run + 1 if block - 1 in port.writer.bad_blocks else 1
+        if run == CRC_BURST:
+            bursts += 1
+    sure = len(port.retrains) + bursts
+    possible = sure + len(port.stops)
+    outcome["retrains"] = {"min": sure, "max": 2 * possible + 1}
+    return outcome
 
 
 def reset_release_ps(reset, clock_scale=1.0):
@@ -579,6 +647,63 @@ def reset_release_ps(reset, clock_scale=1.0):
 
 def run(built, versions=(1, 2)):
     """Expected results. versions (1,) predicts the analyzer of release 1.0."""
+    regions = [(index, region) for index, port in enumerate(built["ports"]) for region in port.first_words]
+    if not regions:
+        return run_placed(built, versions)
+    if len(regions) > 1:
+        raise CaseError("one first-word retrain a case, not %d" % len(regions))
+    index, region = regions[0]
+    port = built["ports"][index]
+    if port.stops or port.eyes or port.retrains[-1] != region["block"] - 1:
+        raise CaseError("a first-word retrain must be the last training of its link")
+
+    # Run the model with the link down at each place the host's timing allows,
+    # for two lengths of the training, and turn what differs into rules
+    blocks = ATTEMPT_WORDS[0] // link.BLOCK_WORDS + TRAINING_EXTRA_BLOCKS[0]
+    runs = {(cut, length): run_placed(built, versions, (cut, length))
+            for cut in DOWN_BYTES for length in (blocks, blocks + 1)}
+    expected, analyzer, receivers = runs[(DOWN_BYTES[0], blocks)]
+    rule = {"port": PORT_NAMES[index], "blocks": blocks, "extra_blocks": list(TRAINING_EXTRA_BLOCKS),
+            "retrains": training_outcome(port)["retrains"]["min"],
+            "max_blocks": region["count"] - (region["request_block"] - region["block"]) - 2}
+    for path in sorted({path for key in runs for path, _ in leaves(runs[key][0])}):
+        values = {key: leaf(runs[key][0], path) for key in runs}
+        if len(set(json.dumps(value) for value in values.values())) == 1:
+            continue
+        if path[0] == "records":
+            expected["records"].pop(path[1], None)
+            continue
+        if not all(isinstance(value, int) for value in values.values()):
+            raise CaseError("/%s follows the retrain and is no count" % "/".join(path))
+        slopes = {values[(cut, blocks + 1)] - values[(cut, blocks)] for cut in DOWN_BYTES}
+        if len(slopes) != 1:
+            raise CaseError("/%s does not follow the training length alike for every place" % "/".join(path))
+        lows = [values[(cut, blocks)] for cut in DOWN_BYTES]
+        node = expected
+        for key in path[:-1]:
+            node = node[key]
+        node[path[-1]] = {"after_training": dict(rule, low=min(lows), high=max(lows), slope=slopes.pop())}
+    return expected, analyzer, receivers
+
+
+def leaves(node, path=()):
+    if isinstance(node, dict) and not ("min" in node or "any_of" in node):
+        for key, value in node.items():
+            yield from leaves(value, path + (key,))
+    else:
+        yield path, node
+
+
+def leaf(node, path):
+    for key in path:
+        if not isinstance(node, dict) or key not in node:
+            return None
+        node = node[key]
+    return node
+
+
+def run_placed(built, versions=(1, 2), placing=None):
+    """Expected results with any first-word retrain placed as given."""
     case = built["case"]
     analyzer = Analyzer(upgrade=built["upgrade"], versions=versions)
     try:
@@ -597,7 +722,7 @@ def run(built, versions=(1, 2)):
     receivers = []
     timeline = []
     for index, port in enumerate(built["ports"]):
-        receiver, frames = receive(port, built["train"], index not in built["down"])
+        receiver, frames = receive(port, built["train"], index not in built["down"], placing)
         receivers.append(receiver)
         timeline += [(frame.time_ps, 0, index, frame) for frame in frames]
     # Host steps, resets and the configuration write are timed by link A words
@@ -626,19 +751,31 @@ def run(built, versions=(1, 2)):
         expected["training"][PORT_NAMES[index]] = "down"
     unsure = [set(), set()]
     counter_times = []
+
+    # Tracker reset windows, from the start of the reset to the end of the wipe
+    wipes = []
+    for reset in built["resets"]:
+        if reset["domain"] == "tracker":
+            release = reset_release_ps(reset, host_scale)
+            wipes.append((release - int((RESET_WRITE_US + reset["hold_us"]) * 1e6),
+                          release + int(FIRST_EDGE["tracker"] * 1e6 / TRACKER_MHZ)))
+    drops = [[0, 0], [0, 0]]
+    absolute_counters = {}
     domain_resets = [r for r in built["resets"] if r["domain"] in DOMAINS]
     first_reset = min((blocks_to_ps(r["block"], host_scale) for r in domain_resets), default=None)
 
-    # Frames sent while a link retrains are received from a block that only the
-    # run knows, so such a case is judged like one with a reset
     for index, port in enumerate(built["ports"]):
         for region in port.first_words:
-            start = blocks_to_ps(region["block"] - 1, port.clock_scale)
-            first_reset = start if first_reset is None else min(first_reset, start)
             expected.setdefault("first_word", {})[PORT_NAMES[index]] = "ok, %d lost in the partial block" % region["partial"]
     for time_ps, kind, index, item in timeline:
         if kind == 0:
             result = analyzer.frame(index, item)
+            if result["class"] == "good":
+                for start, end in wipes:
+                    if start + WIPE_GUARD_PS <= time_ps <= end - WIPE_GUARD_PS:
+                        drops[index][0] += 1
+                    elif start - WIPE_GUARD_PS <= time_ps <= end + WIPE_GUARD_PS:
+                        drops[index][1] += 1
             if result["found"] and result["stream_id"] < STREAMS:
                 touched[index].add(result["stream_id"])
                 if any(start <= time_ps <= end for start, end in built["uncertain"]):
@@ -649,6 +786,8 @@ def run(built, versions=(1, 2)):
                 analyzer.configure_capture(masks, rates, capture.get("overwrite", False), time_ps)
             else:
                 analyzer.reset_domain(item["reset"]["domain"], time_ps)
+                if item["reset"]["domain"] == "core":
+                    drops = [[0, 0], [0, 0]]
                 if item["reset"]["domain"] == "sdram":
                     memtest.reset_sdram()
                 reset_config = "config_after_" + item["reset"]["domain"]
@@ -668,12 +807,20 @@ def run(built, versions=(1, 2)):
                 analyzer.snapshot_counters()
                 counter_times.append((label, time_ps))
                 expected["counters"][label] = {PORT_NAMES[k]: dict(p.shadow) for k, p in enumerate(analyzer.ports)}
+                if wipes:
+                    absolute_counters[label] = {
+                        PORT_NAMES[k]: {"event_drops": {"min": drops[k][0], "max": drops[k][0] + drops[k][1]}}
+                        for k in (0, 1)}
             elif kind_name == "links":
                 expected["links"][label] = {
                     PORT_NAMES[k]: {"epoch": r.epoch, "lost_frames": r.lost_frames,
                                     "crc_errors": r.crc_errors, "framing_errors": r.framing_errors,
                                     "core_drops": 0}
                     for k, r in enumerate(receivers)}
+                if label == "end":
+                    for k, port in enumerate(built["ports"]):
+                        if k not in built["down"]:
+                            expected["links"][label][PORT_NAMES[k]].update(training_outcome(port))
             elif kind_name == "records":
                 for port in (0, 1):
                     for stream in sorted(touched[port]):
@@ -767,6 +914,8 @@ def run(built, versions=(1, 2)):
         if any(r["domain"] == "regbus" for r in built["resets"]):
             expected["resets"]["regbus_read"] = "ok"
         counters = expected.pop("counters")
+        if absolute_counters:
+            expected["counters"] = absolute_counters
         expected["counter_deltas"] = {}
         for (before, start), (after, end) in zip(counter_times, counter_times[1:]):
             if start < first_reset:
@@ -783,13 +932,6 @@ def run(built, versions=(1, 2)):
             for values in ports.values():
                 values["core_drops"] = {"min": 0, "max": 2**32 - 1}
 
-        # The frames of a first-word retrain before the link came up are lost
-        for index, port in enumerate(built["ports"]):
-            sent = sum(region["count"] * region["per_block"] for region in port.first_words)
-            if sent:
-                for ports in expected["links"].values():
-                    values = ports[PORT_NAMES[index]]
-                    values["lost_frames"] = {"min": values["lost_frames"] - sent, "max": values["lost_frames"]}
     elif built["resets"]:
         expected["resets"] = {r["domain"]: "ok" for r in built["resets"]}
 
@@ -1059,6 +1201,12 @@ def generate(path, outdir, versions=(1, 2)):
                                   for stop in port.stops]}
         with open(os.path.join(outdir, "link_%s.json" % name.lower()), "w") as handle:
             handle.write(events_json(events))
+
+        # Trained taps follow each lane's own delay, up to one offset for the link
+        end = expected["links"].get("end", {}).get(name)
+        if end is not None and index not in built["down"] and not port.eyes and not any(events["jitter_ps"]):
+            end["lane_tap"] = {"lane_phase": {"lane_ps": lane_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS,
+                                              "tolerance_taps": LANE_TAP_TOLERANCE}}
 
     for port in built["ports"]:
         for line in port.rates:

@@ -253,7 +253,10 @@ class Receiver:
             self.open = None
         self.header = bytearray()
 
-    def block(self, pointer, data, crc_ok, time_ps=0):
+    def block(self, pointer, data, crc_ok, time_ps=0, stop=BLOCK_BYTES):
+        # A retrain may stop the receiver after some bytes of a block
+        if stop is None:
+            stop = BLOCK_BYTES
         self.time_ps = time_ps
         if self.state == "down":
             return
@@ -266,12 +269,12 @@ class Receiver:
 
         start = 0
         if self.state == "search":
-            if pointer >= BLOCK_BYTES:
+            if pointer >= stop:
                 return
             start = pointer
             self.state = "idle"
 
-        for position in range(start, BLOCK_BYTES):
+        for position in range(start, stop):
             if not self.byte(data[position]):
                 self.state = "search"
                 return

@@ -145,7 +145,7 @@ side_document() {
 # Register list from OLD's register map, one burst a line
 side_document "$old" > "$out/interface_old.rst" || { echo "compat: FAIL, no interface document in $old"; exit 1; }
 side_document "$new" > "$out/interface_new.rst" || { echo "compat: FAIL, no interface document in $new"; exit 1; }
-python3 - "$out/interface_old.rst" "$out/registers.list" <<'EOF' || { echo "compat: FAIL, cannot read the register map"; exit 1; }
+python3 - "$out/interface_old.rst" "$out/registers.list" "$out/names.list" <<'EOF' || { echo "compat: FAIL, cannot read the register map"; exit 1; }
 import re
 import sys
 
@@ -160,6 +160,7 @@ if missing or len(units) != len(needed):
 
 row = re.compile(r"^   (0x[0-9A-F]+)\s+([A-Z_0-9]+)\s+(R|W|RW|RW1C)\s+(.*)$", re.M)
 bursts = []
+names = []
 
 
 def words_of(contents):
@@ -187,17 +188,20 @@ def bases(unit, pattern):
 
 
 absolute("General")
-for base in bases("Links", r"[Ll]ink [AB] at (0x[0-9A-F]+)"):
+for port, base in zip("AB", bases("Links", r"[Ll]ink [AB] at (0x[0-9A-F]+)")):
     rows = row.findall(units["Links"])
     if not rows:
         sys.exit("no link registers")
-    for offset, _, _, contents in rows:
+    for offset, name, _, contents in rows:
         bursts.append(("Links", base + int(offset, 16), words_of(contents)))
-counters = re.findall(r"^   (\d+)\s+[a-z_]+$", units["Port counters"], re.M)
-if [int(index) for index in counters] != list(range(len(counters))) or not counters:
+        names += [(base + int(offset, 16) + 4 * k, "link %s %s" % (port, name)) for k in range(words_of(contents))]
+counters = re.findall(r"^   (\d+)\s+([a-z_]+)$", units["Port counters"], re.M)
+if [int(index) for index, _ in counters] != list(range(len(counters))) or not counters:
     sys.exit("port counter indices not read")
-for base in bases("Port counters", r"[Pp]ort [AB] at (0x[0-9A-F]+)"):
+for port, base in zip("AB", bases("Port counters", r"[Pp]ort [AB] at (0x[0-9A-F]+)")):
     bursts.append(("Port counters", base, 2 * len(counters)))
+    names += [(base + 8 * int(index) + 4 * half, "port %s %s" % (port, name))
+              for index, name in counters for half in (0, 1)]
 absolute("Stream records")
 absolute("Capture")
 spans = re.findall(r"at (0x[0-9A-F]+) to (0x[0-9A-F]+)", units["Latency histogram"])
@@ -221,6 +225,9 @@ with open(sys.argv[2], "w") as handle:
         handle.write("%08x %d\n" % (address, words))
     if 0x000C not in addresses:
         handle.write("0000000c 1\n")
+with open(sys.argv[3], "w") as handle:
+    for address, name in names:
+        handle.write("%08x %s\n" % (address, name))
 for unit in needed:
     count = sum(words for name, _, words in merged if name == unit)
     print("compat: %-18s %3d words" % (unit, count))
@@ -248,6 +255,12 @@ echo "compat: SIGNATURES expected $expect_old on the old side and $expect_new on
 driver=.
 [ "$new" != . ] && [ -d "$new" ] && driver=$new
 [ "$driver" = . ] && [ "$old" != . ] && [ -d "$old" ] && driver=$old
+
+# Words exempted from the exact comparison, by case, from the driver's tree
+exemptions=${EXEMPTIONS:-$driver/tests/cases/compat/exemptions.yaml}
+[ -f "$exemptions" ] || { echo "compat: FAIL, no exemption list $exemptions"; exit 1; }
+exemptions=$(cd "$(dirname "$exemptions")" && pwd)/$(basename "$exemptions")
+echo "compat: exemptions from $exemptions"
 commit_side() {
   local label=$1 side=$2 tree=$out/$1-tree
   rm -rf "$tree"
@@ -339,22 +352,28 @@ for name in "${names[@]}"; do
     fi
   done
   if [ "$missing" = 1 ]; then
-    echo "$name $verdicts 0 0 FAIL, no register dump" >> "$summary"
+    echo "$name $verdicts 0 0 0 FAIL, no register dump" >> "$summary"
     failed+=("$name")
     continue
   fi
   python3 - "$out/registers.list" "$out/old/cases/$name" "$out/new/cases/$name" "$expect_old" "$expect_new" \
-    "$summary" "$name" "$verdicts" <<'EOF' || failed+=("$name")
+    "$summary" "$name" "$verdicts" "$out/names.list" "$exemptions" <<'EOF' || failed+=("$name")
 import json
 import sys
 
+import yaml
+
 list_path, old_dir, new_dir = sys.argv[1:4]
 expect = {"old": int(sys.argv[4]), "new": int(sys.argv[5])}
-summary_path, name, verdicts = sys.argv[6:9]
+summary_path, name, verdicts, names_path, exemptions_path = sys.argv[6:11]
 wanted = []
 for line in open(list_path):
     address, words = line.split()
     wanted += [int(address, 16) + 4 * k for k in range(int(words))]
+names = {}
+for line in open(names_path):
+    address, label = line.rstrip("\n").split(" ", 1)
+    names[int(address, 16)] = label
 
 failures = []
 # A side whose run failed against the model gives no comparison to trust
@@ -384,59 +403,140 @@ for side, folder in (("old", old_dir), ("new", new_dir)):
         failures.append("%s: SIGNATURES reads %s, expected %d" % (side, values.get(0x000C), expect[side]))
     dumps[side] = values
 
-# Training outcomes of each link (RETRAINS, RETRAIN_TIME, LANE_TAP) follow
-# the receiver's training, which changed after release 1.0 (35b8f06 holds the
-# lanes while the taps move). Their offsets and widths are compared by
-# tools/regmap.py and their values checked against the model in every case,
-# so here they are printed but not compared.
-training = set()
-for base in (0x0100, 0x0140):
-    training |= {base + 0x08, base + 0x18} | {base + 0x20 + 4 * k for k in range(5)}
+expected = {}
+for side, folder in (("old", old_dir), ("new", new_dir)):
+    try:
+        expected[side] = json.load(open(folder + "/expected.json"))
+    except (OSError, ValueError) as error:
+        failures.append("%s: expected.json unreadable: %s" % (side, error))
+        expected[side] = {}
 
+
+def model_check(side, path):
+    node = expected[side]
+    for key in path:
+        if not isinstance(node, dict) or key not in node:
+            return None
+        node = node[key]
+    return node
+
+
+def absolute(check):
+    # An exact value, a range narrower than the register, the lane rule, or a
+    # count placed from the training length
+    if isinstance(check, int) and not isinstance(check, bool):
+        return True
+    if isinstance(check, dict) and set(check) == {"min", "max"}:
+        return not (check["min"] <= 0 and check["max"] >= 2**31 - 1)
+    return isinstance(check, dict) and len(check) == 1 and set(check) <= {"lane_phase", "after_training"}
+
+
+def check_path(label):
+    # The dump reads the link registers live and the counter shadows of the last
+    # snapshot, which the end step takes
+    unit, port, field = label.split()
+    return ("links" if unit == "link" else "counters", "end", port, field.lower())
+
+
+# Words exempted in this case, each with its reason and a model check of its
+# absolute value on both sides
+try:
+    listing = yaml.safe_load(open(exemptions_path)) or {}
+    entries = (listing.get("cases") or {}).get(name) or []
+except (OSError, yaml.YAMLError, AttributeError) as error:
+    sys.exit("compat: cannot read the exemption list %s: %s" % (exemptions_path, error))
+exempt = {}
+for entry in entries:
+    if not isinstance(entry, dict) or not entry.get("reason") or not entry.get("words"):
+        failures.append("exemption without words or reason: %r" % (entry,))
+        continue
+    for label in entry["words"]:
+        addresses = [address for address, known in names.items() if known == label]
+        if not addresses:
+            failures.append("exempted word %r is not a link register or port counter of the map" % label)
+            continue
+        path = check_path(label)
+        for side in ("old", "new"):
+            check = model_check(side, path)
+            if check is None or not absolute(check):
+                failures.append("exempted word %s is not checked by the model in %s (%s: /%s %s)" % (
+                    label, name, side, "/".join(path), "absent" if check is None else "holds no absolute value"))
+        for address in addresses:
+            exempt[address] = (label, path)
+
+# Compare the dumps, exempted words printed only
 differ = 0
+exempted = 0
 for address in wanted:
     if address == 0x000C:
         continue
     old, new = dumps["old"].get(address), dumps["new"].get(address)
-    if address in training:
-        if old != new:
-            print("compat: training outcome 0x%04x: old %s, new %s, not compared" % (
-                address, "%08x" % old if old is not None else "-", "%08x" % new if new is not None else "-"))
+    if address in exempt:
+        exempted += 1
+        print("compat: exempt 0x%04x %-24s old %s, new %s%s" % (
+            address, exempt[address][0], "%08x" % old if old is not None else "-",
+            "%08x" % new if new is not None else "-", "" if old == new else ", differs"))
         continue
     if old is not None and new is not None and old != new:
         differ += 1
-        failures.append("0x%04x: old %08x, new %08x" % (address, old, new))
+        failures.append("0x%04x %s: old %08x, new %08x" % (address, names.get(address, ""), old, new))
 
-# The case's own reads, records and captures must match too
+
+def leaves(node, path=()):
+    if isinstance(node, dict):
+        for key, value in node.items():
+            yield from leaves(value, path + (key,))
+    else:
+        yield path, node
+
+
+# The case's own reads, records and captures must match too. A link or
+# counter field is skipped only where its word is exempted and the model
+# checks that very field's absolute value.
 observed = {}
 for side, folder in (("old", old_dir), ("new", new_dir)):
     try:
         observed[side] = json.load(open(folder + "/observed.json"))
     except ValueError as error:
         failures.append("%s: observed.json unreadable: %s" % (side, error))
+exempt_fields = {(path[0], path[2], path[3]) for _, path in exempt.values()}
+skipped = 0
 if len(observed) == 2:
     for section in sorted(set(observed["old"]) | set(observed["new"])):
         # Arrival times of accesses after resets are logged, not register values
         if section in ("first_access", "first_cycle"):
             continue
-        if observed["old"].get(section) != observed["new"].get(section):
-            failures.append("observed section %s differs" % section)
+        old_leaves = dict(leaves(observed["old"].get(section), (section,)))
+        new_leaves = dict(leaves(observed["new"].get(section), (section,)))
+        for path in sorted(set(old_leaves) | set(new_leaves), key=str):
+            if old_leaves.get(path) == new_leaves.get(path):
+                continue
+            if (len(path) == 4 and (path[0], path[2], path[3]) in exempt_fields
+                    and all(absolute(model_check(side, path)) for side in ("old", "new"))):
+                skipped += 1
+                print("compat: exempt /%s old %s, new %s, differs" % ("/".join(path), old_leaves.get(path),
+                                                                      new_leaves.get(path)))
+                continue
+            failures.append("observed /%s: old %s, new %s" % ("/".join(path), old_leaves.get(path),
+                                                             new_leaves.get(path)))
     for side in ("old", "new"):
         if observed[side].get("outcome") != "finished":
             failures.append("%s: simulation outcome %s" % (side, observed[side].get("outcome")))
 
-print("compat: %d registers compared, %d differ" % (len(wanted) - 1 - len(training & set(wanted)), differ))
+compared = len(wanted) - 1 - exempted
+print("compat: %d registers compared, %d differ, %d exempted, %d observed fields exempted" % (
+    compared, differ, exempted, skipped))
 for failure in failures[:40]:
     print("compat: MISMATCH %s" % failure)
 verdict = "passed" if not failures else "FAIL, %d mismatches" % len(failures)
 print("compat: %s %s" % (name, verdict))
 with open(summary_path, "a") as handle:
-    handle.write("%s %s %d %d %s\n" % (name, verdicts, len(wanted) - 1 - len(training & set(wanted)), differ, verdict))
+    handle.write("%s %s %d %d %d %s\n" % (name, verdicts, compared, differ, exempted, verdict))
 sys.exit(1 if failures else 0)
 EOF
 done
 
-echo "compat: case, case verdict on the old and new side, registers compared, registers differing, result"
+echo "compat: case, case verdict on the old and new side, registers compared, differing, exempted, result"
 sed 's/^/    /' "$summary"
 [ ${#failed[@]} -gt 0 ] && echo "compat: failed: ${failed[*]}"
 echo "compat: $(( ${#names[@]} - ${#failed[@]} )) passed, ${#failed[@]} failed"

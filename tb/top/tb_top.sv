@@ -317,9 +317,10 @@ module tb_top;
     logic [31:0] data [$];
     string ports [2];
     for (int port = 0; port < 2; port++) begin
-      read_words(port ? ADDR_LINK_B : ADDR_LINK_A, 8, data);
-      ports[port] = $sformatf("\"epoch\": %0d, \"lost_frames\": %0d, \"crc_errors\": %0d, \"framing_errors\": %0d, \"core_drops\": %0d",
-                              data[0][31:16], data[3], data[4], data[5], data[7]);
+      read_words(port ? ADDR_LINK_B : ADDR_LINK_A, 13, data);
+      ports[port] = $sformatf("\"epoch\": %0d, \"lost_frames\": %0d, \"crc_errors\": %0d, \"framing_errors\": %0d, \"core_drops\": %0d, \"retrains\": %0d, \"retrain_time\": %0d, \"lane_tap\": [%0d, %0d, %0d, %0d, %0d]",
+                              data[0][31:16], data[3], data[4], data[5], data[7], data[2], data[6],
+                              data[8], data[9], data[10], data[11], data[12]);
       $display("tb_top: link %s state %0d, retrains %0d, last retrain %0d word clocks",
                port ? "B" : "A", data[0][2:0], data[2], data[6]);
     end
@@ -506,14 +507,17 @@ module tb_top;
   endtask
 
   // Sample the descrambled block number at every block start, the last frame
-  // start and LOST_FRAMES as the link goes down, and the entry to the up state
+  // start before the come-up, LOST_FRAMES as the link goes down, and the entry
+  // to the up state
   task automatic watch_first_word(input int port, input logic [3:0] plain_index, input logic [125:0] plain,
                                   input logic [2:0] state, input logic [3:0] deskew_index);
     logic [15:0] block;
     if (plain_index == 4'd0)
       for (int j = 0; j < 16; j++) block_seen[port][15 - j] = plain[8 + j];
     if (state != 3'd5 && state_seen[port] == 3'd5 && first_word_armed[port]) lost_before[port] = lost_now(port);
-    if (state == 3'd5 && first_word_armed[port]) begin
+    // A frame cut by the retrain can leave the unpacker after the state has
+    // left up, so frame starts are sampled until the receiver is up again
+    if (first_word_armed[port]) begin
       tpa_pkg::core_word_t unpacked;
       unpacked = port ? dut.link_b.core.unpacked : dut.link_a.core.unpacked;
       if (unpacked.valid && unpacked.sof) seq_before[port] = unpacked.meta.link_seq;
