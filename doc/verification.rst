@@ -427,9 +427,58 @@ release-coverage``, ``make release-netlist``, ``make release-four-state``,
        names and then on the other image (the histogram edges set when a case
        moves to the upgrade image)
      - every register word of release 1.0 reads the same on both sides, apart
-       from the links' training outcomes, which are printed; both sides pass
-       the case against the model; the case's own reads, records and captures
-       are the same
+       from the case's exempted words (section Words that follow the
+       training), each of which the model checks on both sides; both sides
+       pass the case against the model; the case's own reads, records and
+       captures are the same
+
+Words that follow the training
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Training changed after release 1.1 (the lanes are held in align reset while
+the taps move), so it ends on other taps and after another time than in
+release 1.0. A word whose value follows the training can then differ from
+release 1.0 with both releases correct. Such a word is exempted from the exact
+comparison only in a case in which the model checks its absolute value, and
+``tests/cases/compat/exemptions.yaml`` names the words of each case with the
+reason. ``compat.sh`` looks up the model's check of every exempted word in
+both sides' ``expected.json`` and fails the case when it is missing or spans
+the whole register. The same field of an observed link read or counter
+snapshot is skipped only where the model checks that field too.
+
+.. list-table:: Exempted words and the model's check
+   :header-rows: 1
+
+   * - Word
+     - Cases
+     - Model's check
+   * - RETRAINS
+     - every case, for each link that trains
+     - at least the host requests and CRC bursts of the link, at most twice
+       its triggers (clock stops included) and one, as every training may
+       time out once
+   * - RETRAIN_TIME
+     - every case, for each link that trains
+     - 12,858 to 40,000 word clocks, one attempt as the specification bounds
+       it (the count starts at zero)
+   * - LANE_TAP
+     - every case, for each link that trains, unless a lane has edge jitter
+     - for every lane, the tap times 25 ps plus the lane's own sub-bit delay
+       lies within 2 taps of the link's mean phase modulo one bit, and no bit
+       outside the 7-bit taps is set
+   * - EVENT_DROPS of both ports
+     - ``resets``
+     - good frames from the start of the tracker reset to the end of its
+       2,049-clock wipe, each end known to within 1 µs (428 to 489)
+   * - LOST_FRAMES of link B, and port B's frames, bytes, good, link_error,
+       undersize and link_lost_frames
+     - ``retrain_first_word``
+     - counted from the block in which the training ends, RETRAIN_TIME / 16
+       plus one to three blocks after the request, with the frame cut by the
+       request at any place the host's timing allows
+
+A word of a link that must fail to train (link B in ``lane_skew_beyond``) is
+not exempted, because the model does not check it.
 
 ``tb/release/coverage_off.vlt`` lists the files left out of the coverage
 measure, and ``coverage.sh`` names each of them in its output as not measured.

@@ -198,7 +198,7 @@ def test_quiet_line():
     assert expected["records"] == {}
     for port in "AB":
         links = expected["links"]["end"][port]
-        assert links.pop("retrain_time") == {"min": 12_859, "max": 40_000}
+        assert links.pop("retrain_time") == {"min": 12_858, "max": 40_000}
         assert links.pop("retrains") == {"min": 0, "max": 1}
         assert links.pop("epoch") == 1 and all(value == 0 for value in links.values())
 
@@ -249,3 +249,40 @@ def test_capture_decisions_near_a_token_are_refused(tmp_path):
                     "steps:\n  - traffic:\n      A:\n        - {frames: 30, size: 1518, stream: 1}\n")
     with pytest.raises(cases.CaseError, match="too close to a token"):
         cases.run(cases.build(cases.load(str(path))))
+
+
+def test_first_word_retrain_follows_training():
+    expected = expected_of("retrain_first_word")
+    assert expected["first_word"] == {"B": "ok, 1 lost in the partial block"}
+    lost = {"links": expected["links"]}
+    frames = {"counters": {"after_retrain": {"B": {"frames": expected["counters"]["after_retrain"]["B"]["frames"]}}}}
+    assert "after_training" in lost["links"]["end"]["B"]["lost_frames"]
+
+    # Place the come-up from RETRAIN_TIME: 12,867 word clocks lose 1,612 frames
+    def observed(lost_frames, count, time=12_867, retrains=1):
+        end = {"A": {"epoch": 1, "lost_frames": 0, "crc_errors": 0, "framing_errors": 0, "core_drops": 0,
+                     "retrains": 0, "retrain_time": 13_000},
+               "B": {"epoch": 2, "lost_frames": lost_frames, "crc_errors": 0, "framing_errors": 0,
+                     "core_drops": 0, "retrains": retrains, "retrain_time": time}}
+        return {"links": {"end": end}, "counters": {"after_retrain": {"B": {"frames": count}}}}
+
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814)) == []
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3814)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1611, 3815, time=12_858)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1992, 3814))
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3434))
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814, retrains=2))
+
+
+def test_lane_taps_follow_lane_delays():
+    delays = [292, 16, 219, 247, 295, 7, 105, 236, 251, 142, 82, 17, 266, 250, 167, 38, 127, 184]
+    taps = [56, 67, 59, 58, 56, 68, 64, 58, 58, 62, 65, 67, 57, 58, 61, 66, 63, 60]
+    words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
+             for word in range(5)]
+    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "tolerance_taps": 2}}
+    expected = {"links": {"end": {"A": {"lane_tap": rule}}}}
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
+    moved = list(words)
+    moved[1] += 3
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": [0] * 5}}}})
