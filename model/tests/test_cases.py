@@ -286,3 +286,11 @@ def test_lane_taps_follow_lane_delays():
     moved[1] += 3
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": [0] * 5}}}})
+
+
+@pytest.mark.parametrize("name", ["resets", "retrain_first_word"])
+def test_gen_prints_ruled_counts(name, tmp_path, capsys):
+    assert main(["gen", os.path.join(ROOT, "tests", "cases", name + ".yaml"), str(tmp_path)]) == 0
+    expected = json.load(open(tmp_path / "expected.json"))
+    assert "lane_phase" in expected["links"]["end"]["A"]["lane_tap"]
+    assert "tpa: end port A" in capsys.readouterr().out

@@ -228,11 +228,18 @@ def main(argv=None):
         except cases.CaseError as error:
             print("tpa: %s" % error)
             return 2
+        # Counts that are ranges or rules, or not checked at all, print as such
+        def shown(value):
+            if isinstance(value, int):
+                return "%d" % value
+            return "some" if value is None else "ruled"
+
         for label, ports in list(expected.get("counters", {}).items()) + list(
                 expected.get("counter_deltas", {}).items()):
             for port, counters in ports.items():
-                print("tpa: %s port %s: %d frames, %d good, %d link lost" % (
-                    label, port, counters["frames"], counters["good"], counters["link_lost_frames"]))
+                print("tpa: %s port %s: %s frames, %s good, %s link lost" % (
+                    label, port, shown(counters.get("frames")), shown(counters.get("good")),
+                    shown(counters.get("link_lost_frames"))))
         print("tpa: %d records, %d captures" % (len(expected["records"]),
               sum(len(v) for ports in expected["captures"].values() for v in ports.values())))
         return 0

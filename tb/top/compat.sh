@@ -1,7 +1,7 @@
 #!/bin/bash
 # Register compatibility of two RTL versions
 #
-# usage: tb/top/compat.sh [-c CASE.yaml]... [--all-v1] [--swap-images] OLD [NEW]
+# usage: tb/top/compat.sh [-c CASE.yaml]... [--all-v1] [--swap-images] [--compare-only] OLD [NEW]
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -10,21 +10,24 @@ export PATH=/usr/local/bin:/usr/bin:$PATH
 case_files=()
 all_v1=0
 swap=0
+compare_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     -c) [ $# -ge 2 ] || { echo "compat: -c needs a case file"; exit 2; }
         case_files+=("$2"); shift 2 ;;
     --all-v1) all_v1=1; shift ;;
     --swap-images) swap=1; shift ;;
+    --compare-only) compare_only=1; shift ;;
     -*) echo "compat: unknown option $1"; exit 2 ;;
     *) break ;;
   esac
 done
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: tb/top/compat.sh [-c CASE.yaml]... [--all-v1] [--swap-images] OLD [NEW]"
+  echo "usage: tb/top/compat.sh [-c CASE.yaml]... [--all-v1] [--swap-images] [--compare-only] OLD [NEW]"
   echo "OLD and NEW are a commit, . for the working tree, or a folder that holds a checkout"
   echo "--all-v1 adds every case of OLD that sends version 1 signatures only"
   echo "--swap-images runs each case on the other image than the one it names"
+  echo "--compare-only compares the runs already in the output folder again"
   exit 2
 fi
 old=$1
@@ -269,6 +272,10 @@ commit_side() {
   git archive "$side" rtl sim | tar -x -C "$tree" || return 1
   echo "$tree"
 }
+# Judge the runs of an earlier call again, for example with another exemption list
+if [ "$compare_only" = 1 ]; then
+  echo "compat: comparing the runs already in $out"
+else
 for label in old new; do
   side=$old
   [ "$label" = new ] && side=$new
@@ -335,6 +342,7 @@ done
 wait "$first" "$second"
 progress old
 progress new
+fi
 
 # Compare the two sides, case by case
 summary=$out/summary.txt

@@ -99,7 +99,7 @@ word, because the model starts the token buckets from that write.
 | `reads` | status nibble of the first transaction after power-up, ID, VERSION, FEATURES, and any `read` operation |
 | `steps` | `ok` for the configuration write and every host step, `late` or `overrun` otherwise |
 | `training` | both links up before the first frame |
-| `links` | epoch, LOST_FRAMES, CRC_ERRORS, FRAMING_ERRORS and CORE_DROPS of each link |
+| `links` | epoch, LOST_FRAMES, CRC_ERRORS, FRAMING_ERRORS, CORE_DROPS, RETRAINS, RETRAIN_TIME and the five LANE_TAP words of each link |
 | `counters` | the 16 port counters of both ports, from one snapshot |
 | `records` | the 32 record buffer words of every stream that a frame or operation touched |
 | `ring`, `captures` | RING_COUNT, RING_DROPS and RING_OVERWRITES, then every capture record, oldest first |
@@ -307,9 +307,13 @@ header of block k + 1 (section Training and retraining), so the frame from word
 takes LOST_FRAMES from `link_core` as the link went down and again after that
 frame, subtracts the frames sent after the last frame that the link passed
 before it went down and ahead of the receiver's first word, and reports the rest
-as `ok, N lost in the partial block`. The model gives N from
-the frame layout (1). The link unit testbench makes the same checks on its
-requested retrain.
+as `ok, N lost in the partial block`. The last frame passed is the last frame
+start that the unpacker gave before the come-up, because a frame cut by the
+retrain can leave the unpacker after the state has left up. The model gives N
+from the frame layout (1). It places the come-up block from RETRAIN_TIME read
+at the end, so the lost frames and port counters after the retrain are checked
+as counts that follow the training length. The link unit testbench makes the
+same checks on its requested retrain.
 
 ### Ring deposits
 
