@@ -279,13 +279,22 @@ def test_lane_taps_follow_lane_delays():
     taps = [56, 67, 59, 58, 56, 68, 64, 58, 58, 62, 65, 67, 57, 58, 61, 66, 63, 60]
     words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
              for word in range(5)]
-    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "tolerance_taps": 2}}
+    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "taps": 128, "tolerance_taps": 2,
+                           "eye_taps": [36, 60]}}
     expected = {"links": {"end": {"A": {"lane_tap": rule}}}}
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
     moved = list(words)
     moved[1] += 3
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": [0] * 5}}}})
+
+    # Lane 1 may sit in the middle of the eye that tap 127 cuts short
+    delays[1], taps[1] = 3, 119
+    words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
+             for word in range(5)]
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
+    words[0] -= 14 << 8
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}})
 
 
 @pytest.mark.parametrize("name", ["resets", "retrain_first_word"])

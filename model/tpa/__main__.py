@@ -54,17 +54,37 @@ def lane_phase(path, rule, observed):
     if observed[-1] & unused or any(word & 0x80808080 for word in observed):
         misses.append("%s: bits set outside the 7-bit taps (%s)" % (path, " ".join("%08x" % w for w in observed)))
     taps = [observed[lane // 4] >> 8 * (lane % 4) & 0x7F for lane in range(lanes)]
+    ui, step, tolerance = rule["ui_ps"], rule["tap_ps"], rule["tolerance_taps"]
 
-    # Take the phases about their circular mean, which is the link's offset
-    ui = rule["ui_ps"]
-    phases = [(tap * rule["tap_ps"] + delay) % ui for tap, delay in zip(taps, rule["lane_ps"])]
-    angle = cmath.phase(sum(cmath.exp(2j * math.pi * phase / ui) for phase in phases))
+    # Take the link's phase from the lanes that agree most, then refine it by
+    # their circular mean
+    phases = [(tap * step + delay) % ui for tap, delay in zip(taps, rule["lane_ps"])]
+
+    def offset(phase, centre):
+        return (phase - centre + ui / 2) % ui - ui / 2
+
+    best = max(phases, key=lambda centre: sum(abs(offset(p, centre)) <= tolerance * step for p in phases))
+    agreeing = [p for p in phases if abs(offset(p, best)) <= tolerance * step]
+    angle = cmath.phase(sum(cmath.exp(2j * math.pi * p / ui) for p in agreeing))
     centre = angle / (2 * math.pi) * ui
-    for lane, phase in enumerate(phases):
-        offset = (phase - centre + ui / 2) % ui - ui / 2
-        if abs(offset) > rule["tolerance_taps"] * rule["tap_ps"]:
-            misses.append("%s/%d: tap %d with %d ps of lane delay lies %.0f ps from the link's trained phase" % (
-                path, lane, taps[lane], rule["lane_ps"][lane], offset))
+
+    # A lane may instead sit in the middle of an eye that the end of the delay
+    # line cuts short, for any eye width the rule allows
+    narrow, wide = rule["eye_taps"]
+    last = rule["taps"] - 1
+    for lane, (tap, delay) in enumerate(zip(taps, rule["lane_ps"])):
+        if abs(offset(phases[lane], centre)) <= tolerance * step:
+            continue
+        middles = [(centre - delay) / step + k * ui / step for k in range(-1, 4)]
+        cut = [((middle - wide / 2 + last) / 2, (middle - narrow / 2 + last) / 2)
+               for middle in middles if middle - wide / 2 < last < middle + wide / 2]
+        cut += [((middle + narrow / 2) / 2, (middle + wide / 2) / 2)
+                for middle in middles if middle - wide / 2 < 0 < middle + wide / 2]
+        if any(low - tolerance <= tap <= high + tolerance for low, high in cut):
+            continue
+        misses.append("%s/%d: tap %d with %d ps of lane delay lies %.0f ps from the link's trained phase, "
+                      "and in no eye cut short by the delay line's end" % (
+                          path, lane, tap, delay, offset(phases[lane], centre)))
     return misses
 
 

@@ -111,9 +111,13 @@ TOP_KEYS |= {"jitter_ps", "jitter_seed"}
 
 # Every lane is trained to the middle of its eye, so its tap times the
 # delay line's 25 ps plus the lane's own sub-bit delay is the same for all
-# lanes of a link, modulo one bit, to within a tap or so
+# lanes of a link, modulo one bit, to within a tap or so. A lane may settle in
+# the middle of an eye that tap 0 or tap 127 cuts short instead, and the eye is
+# taken to be 36 to 60 taps wide (47 measured in retrain_first_word).
 TAP_PS = 25
+TAPS = 128
 LANE_TAP_TOLERANCE = 2
+EYE_TAPS = (36, 60)
 
 # A case that names no skew stays inside the specification's 19.1 UI at the
 # pins: 18 whole bits and up to 300 ps give at most 18.18 UI.
@@ -1205,8 +1209,8 @@ def generate(path, outdir, versions=(1, 2)):
         # Trained taps follow each lane's own delay, up to one offset for the link
         end = expected["links"].get("end", {}).get(name)
         if end is not None and index not in built["down"] and not port.eyes and not any(events["jitter_ps"]):
-            end["lane_tap"] = {"lane_phase": {"lane_ps": lane_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS,
-                                              "tolerance_taps": LANE_TAP_TOLERANCE}}
+            end["lane_tap"] = {"lane_phase": {"lane_ps": lane_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS, "taps": TAPS,
+                                              "tolerance_taps": LANE_TAP_TOLERANCE, "eye_taps": EYE_TAPS}}
 
     for port in built["ports"]:
         for line in port.rates:
