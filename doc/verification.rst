@@ -464,8 +464,9 @@ snapshot is skipped only where the model checks that field too.
    * - LANE_TAP
      - every case, for each link that trains, unless a lane has edge jitter
      - for every lane, the tap times 25 ps plus the lane's own sub-bit delay
-       lies within 2 taps of the link's mean phase modulo one bit, and no bit
-       outside the 7-bit taps is set
+       lies within 2 taps of the link's phase modulo one bit, or the tap is
+       the middle of an eye of 36 to 60 taps that tap 0 or tap 127 cuts
+       short, and no bit outside the 7-bit taps is set
    * - EVENT_DROPS of both ports
      - ``resets``
      - good frames from the start of the tracker reset to the end of its
