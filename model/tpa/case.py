@@ -37,7 +37,8 @@ FIRST_WORD_UP = 3
 FIRST_WORD_POINTER = 47
 
 # Where a first-word retrain is placed. The link goes down part way into the
-# block after the one that holds the host's request word, and the frame then in
+# second block after the one that holds the host's request word (the CONTROL
+# write and the link pipeline take about that long), and the frame then in
 # the unpacker is passed on cut, which frame depending on the host's timing. The
 # receiver comes up in the block that the training ends in, RETRAIN_TIME word
 # clocks after the request, so the blocks lost are RETRAIN_TIME / 16 and one to

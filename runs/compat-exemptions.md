@@ -69,6 +69,8 @@ edits made meanwhile reached neither side, on a machine with a load average of
     OUT=build/compat-run/named JOBS=1 bash tb/top/compat.sh -c tests/cases/resets.yaml \
         -c tests/cases/retrain_first_word.yaml -c tests/cases/smoke.yaml -c tests/cases/bad_signature.yaml \
         e1ea3f0 build/compat-run/tree-2c8fc2f
+    OUT=build/compat-run/named JOBS=1 bash tb/top/compat.sh -c tests/cases/retrain_first_word.yaml \
+        -c tests/cases/bad_signature.yaml e1ea3f0 build/compat-run/tree-f2fc5d9
     OUT=build/compat-run/swapped JOBS=1 bash tb/top/compat.sh -c tests/cases/resets.yaml \
         -c tests/cases/retrain_first_word.yaml -c tests/cases/smoke.yaml --swap-images \
         e1ea3f0 build/compat-run/tree-f2fc5d9
@@ -82,9 +84,8 @@ short, which the first form of the lane rule did not allow:
     MISMATCH /links/end/A/lane_tap/1: tap 119 with 3 ps of lane delay lies -370 ps from the link's trained phase
 
 The rule now also takes the middle of an eye cut short by either end of the
-delay line, for eye widths of 36 to 60 taps (47 here). `tpa compare` of the
-model at f2fc5d9 against the kept `observed.json` of both cases passes on both
-sides (0 mismatches each), and the same link files are generated. In
+delay line, for eye widths of 36 to 60 taps (47 here). Both cases ran again
+with it (f2fc5d9) and passed on both sides (`compat: 2 passed, 0 failed`). In
 `retrain_first_word` every word outside the exemptions read the same, and the
 training rules held on both sides:
 
@@ -114,12 +115,22 @@ with word 3 on both sides:
 
 `line_rate_64`, in which release 1.0 restarted a training, ran alone on each
 side with `tb/top/run.sh` (the old side with `RTL_FROM=e1ea3f0`) and passed
-against the model on both, RETRAINS of link A being 1 on release 1.0 and
-LINEWNEW on release 1.2, in the allowed 0 to 1.
+against the model on both, RETRAINS of link A being 1 on release 1.0 and 0 on
+release 1.2, in the allowed 0 to 1.
 
-| Case | Image | Before: words differing (result) | After: compared / differing / exempted | After: result |
+Before is the release 1.2 record at 9e99df9, in which the training outcomes
+were printed and not compared. After counts the 153 words less SIGNATURES.
+
+| Case | Image | Before | After: compared / differing / exempted | After |
 | --- | --- | --- | --- | --- |
-TABLE
+| `resets` | shipping | failed, EVENT_DROPS of both ports | 135 / 0 / 18 | passed |
+| `retrain_first_word` | shipping | failed, LOST_FRAMES and port B counters | 126 / 0 / 27 | passed (second run) |
+| `smoke` | shipping | passed | 139 / 0 / 14 | passed |
+| `bad_signature` | shipping | passed | 139 / 0 / 14 | passed (second run) |
+| `resets` | upgrade | failed, EVENT_DROPS of port B | 135 / 0 / 18 | passed |
+| `retrain_first_word` | upgrade | failed, LOST_FRAMES, and against the model on both sides | 126 / 0 / 27 | passed |
+| `smoke` | upgrade | passed | 139 / 0 / 14 | passed |
+THIRD
 
 ## Planted exemption
 
@@ -149,6 +160,12 @@ second retrain.
 a side at one simulation a side, more than the time given. Only the cases
 above ran, so the other 30 cases are unchecked under the new rules, on either
 image. The lead's run on the merged RTL is still to come.
+
+The case files were not changed. `resets` already snapshots the counters
+after its four resets and again after the following traffic, and
+`retrain_first_word` after the retrain and later, and the model now checks the
+exempted words at each of these snapshots. Neither case takes a snapshot before
+its reset or retrain, so the words are not checked ahead of it.
 
 The netlist smoke test compares the netlist's `observed.json` with the RTL's
 and now also sees RETRAINS, RETRAIN_TIME and LANE_TAP. It was not run. The
