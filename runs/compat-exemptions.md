@@ -130,7 +130,13 @@ were printed and not compared. After counts the 153 words less SIGNATURES.
 | `resets` | upgrade | failed, EVENT_DROPS of port B | 135 / 0 / 18 | passed |
 | `retrain_first_word` | upgrade | failed, LOST_FRAMES, and against the model on both sides | 126 / 0 / 27 | passed |
 | `smoke` | upgrade | passed | 139 / 0 / 14 | passed |
-THIRD
+| `lane_skew` | shipping | passed | 139 / 0 / 14 | passed (third run) |
+| `frame_errors` | shipping | passed | 139 / 0 / 14 | passed (third run) |
+| `swaps` | shipping | passed | 139 / 0 / 14 | passed (third run) |
+
+The third run was the second command with `-c tests/cases/lane_skew.yaml -c
+tests/cases/frame_errors.yaml -c tests/cases/swaps.yaml` (`compat: 3 passed, 0
+failed`).
 
 ## Planted exemption
 
@@ -158,8 +164,8 @@ second retrain.
 
 `make release-compat` was not run: the 34 version 1 cases take about 3 hours
 a side at one simulation a side, more than the time given. Only the cases
-above ran, so the other 30 cases are unchecked under the new rules, on either
-image. The lead's run on the merged RTL is still to come.
+above ran, so 27 cases on their own image and 31 on the other are unchecked
+under the new rules. The lead's run on the merged RTL is still to come.
 
 The case files were not changed. `resets` already snapshots the counters
 after its four resets and again after the following traffic, and
