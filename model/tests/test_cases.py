@@ -136,7 +136,12 @@ def test_capture_rate():
 
 def test_resets_keep_only_exact_results():
     expected = expected_of("resets")
-    assert "counters" not in expected
+    # Only the events dropped in the tracker wipe stay absolute, as a range
+    for label, ports in expected["counters"].items():
+        for port in "AB":
+            drops = ports[port]["event_drops"]
+            assert set(ports[port]) == {"event_drops"}
+            assert 400 < drops["min"] <= 449 and 450 <= drops["max"] < 500
     assert set(expected["resets"]) == {"core", "tracker", "sdram", "regbus", "regbus_read"}
     delta = expected["counter_deltas"]["before->after"]
     assert delta["A"]["good"] == 150 and delta["A"]["fcs_error"] == 2
@@ -193,6 +198,8 @@ def test_quiet_line():
     assert expected["records"] == {}
     for port in "AB":
         links = expected["links"]["end"][port]
+        assert links.pop("retrain_time") == {"min": 12_858, "max": 40_000}
+        assert links.pop("retrains") == {"min": 0, "max": 1}
         assert links.pop("epoch") == 1 and all(value == 0 for value in links.values())
 
 
@@ -242,3 +249,57 @@ def test_capture_decisions_near_a_token_are_refused(tmp_path):
                     "steps:\n  - traffic:\n      A:\n        - {frames: 30, size: 1518, stream: 1}\n")
     with pytest.raises(cases.CaseError, match="too close to a token"):
         cases.run(cases.build(cases.load(str(path))))
+
+
+def test_first_word_retrain_follows_training():
+    expected = expected_of("retrain_first_word")
+    assert expected["first_word"] == {"B": "ok, 1 lost in the partial block"}
+    lost = {"links": expected["links"]}
+    frames = {"counters": {"after_retrain": {"B": {"frames": expected["counters"]["after_retrain"]["B"]["frames"]}}}}
+    assert "after_training" in lost["links"]["end"]["B"]["lost_frames"]
+
+    # Place the come-up from RETRAIN_TIME: 12,867 word clocks lose 1,612 frames
+    def observed(lost_frames, count, time=12_867, retrains=1):
+        end = {"A": {"epoch": 1, "lost_frames": 0, "crc_errors": 0, "framing_errors": 0, "core_drops": 0,
+                     "retrains": 0, "retrain_time": 13_000},
+               "B": {"epoch": 2, "lost_frames": lost_frames, "crc_errors": 0, "framing_errors": 0,
+                     "core_drops": 0, "retrains": retrains, "retrain_time": time}}
+        return {"links": {"end": end}, "counters": {"after_retrain": {"B": {"frames": count}}}}
+
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814)) == []
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3814)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1611, 3815, time=12_858)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1992, 3814))
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3434))
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814, retrains=2))
+
+
+def test_lane_taps_follow_lane_delays():
+    delays = [292, 16, 219, 247, 295, 7, 105, 236, 251, 142, 82, 17, 266, 250, 167, 38, 127, 184]
+    taps = [56, 67, 59, 58, 56, 68, 64, 58, 58, 62, 65, 67, 57, 58, 61, 66, 63, 60]
+    words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
+             for word in range(5)]
+    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "taps": 128, "tolerance_taps": 2,
+                           "eye_taps": [36, 60]}}
+    expected = {"links": {"end": {"A": {"lane_tap": rule}}}}
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
+    moved = list(words)
+    moved[1] += 3
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": [0] * 5}}}})
+
+    # Lane 1 may sit in the middle of the eye that tap 127 cuts short
+    delays[1], taps[1] = 3, 119
+    words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
+             for word in range(5)]
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
+    words[0] -= 14 << 8
+    assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}})
+
+
+@pytest.mark.parametrize("name", ["resets", "retrain_first_word"])
+def test_gen_prints_ruled_counts(name, tmp_path, capsys):
+    assert main(["gen", os.path.join(ROOT, "tests", "cases", name + ".yaml"), str(tmp_path)]) == 0
+    expected = json.load(open(tmp_path / "expected.json"))
+    assert "lane_phase" in expected["links"]["end"]["A"]["lane_tap"]
+    assert "tpa: end port A" in capsys.readouterr().out

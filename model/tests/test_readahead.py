@@ -25,6 +25,10 @@ def observed_as(expected):
         if isinstance(entry, dict) and "any_of" in entry:
             observed["reads"][name] = entry["any_of"][0]
     observed.pop("same_reads", None)
+    for link in (observed.get("links") or {}).get("end", {}).values():
+        for key, value in list(link.items()):
+            if isinstance(value, dict) and "min" in value:
+                link[key] = value["min"]
     return observed
 
 

@@ -1,8 +1,10 @@
 # Command line of the reference model
 
 import argparse
+import cmath
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -17,6 +19,9 @@ CAPTURE_FIELDS = (("format", 0, 1), ("port", 1, 2), ("class", 2, 3), ("flags", 3
                   ("link_seq", 16, 20), ("stream_id", 20, 22), ("signature_offset", 22, 24),
                   ("signature_seq", 24, 28), ("capture_seq", 28, 32))
 SKIPPED = ("case", "image")
+
+# A rule that could not be resolved has its miss already
+UNRESOLVED = object()
 
 
 def capture_diff(path, expected, observed):
@@ -39,7 +44,53 @@ def capture_diff(path, expected, observed):
     return misses
 
 
+def lane_phase(path, rule, observed):
+    lanes = len(rule["lane_ps"])
+    if not isinstance(observed, list) or len(observed) != -(-lanes // 4) or not all(
+            isinstance(word, int) for word in observed):
+        return ["%s: LANE_TAP words missing" % path]
+    misses = []
+    unused = sum(0xFF << 8 * (lane % 4) for lane in range(lanes, 4 * len(observed)))
+    if observed[-1] & unused or any(word & 0x80808080 for word in observed):
+        misses.append("%s: bits set outside the 7-bit taps (%s)" % (path, " ".join("%08x" % w for w in observed)))
+    taps = [observed[lane // 4] >> 8 * (lane % 4) & 0x7F for lane in range(lanes)]
+    ui, step, tolerance = rule["ui_ps"], rule["tap_ps"], rule["tolerance_taps"]
+
+    # Take the link's phase from the lanes that agree most, then refine it by
+    # their circular mean
+    phases = [(tap * step + delay) % ui for tap, delay in zip(taps, rule["lane_ps"])]
+
+    def offset(phase, centre):
+        return (phase - centre + ui / 2) % ui - ui / 2
+
+    best = max(phases, key=lambda centre: sum(abs(offset(p, centre)) <= tolerance * step for p in phases))
+    agreeing = [p for p in phases if abs(offset(p, best)) <= tolerance * step]
+    angle = cmath.phase(sum(cmath.exp(2j * math.pi * p / ui) for p in agreeing))
+    centre = angle / (2 * math.pi) * ui
+
+    # A lane may instead sit in the middle of an eye that the end of the delay
+    # line cuts short, for any eye width the rule allows
+    narrow, wide = rule["eye_taps"]
+    last = rule["taps"] - 1
+    for lane, (tap, delay) in enumerate(zip(taps, rule["lane_ps"])):
+        if abs(offset(phases[lane], centre)) <= tolerance * step:
+            continue
+        middles = [(centre - delay) / step + k * ui / step for k in range(-1, 4)]
+        cut = [((middle - wide / 2 + last) / 2, (middle - narrow / 2 + last) / 2)
+               for middle in middles if middle - wide / 2 < last < middle + wide / 2]
+        cut += [((middle + narrow / 2) / 2, (middle + wide / 2) / 2)
+                for middle in middles if middle - wide / 2 < 0 < middle + wide / 2]
+        if any(low - tolerance <= tap <= high + tolerance for low, high in cut):
+            continue
+        misses.append("%s/%d: tap %d with %d ps of lane delay lies %.0f ps from the link's trained phase, "
+                      "and in no eye cut short by the delay line's end" % (
+                          path, lane, tap, delay, offset(phases[lane], centre)))
+    return misses
+
+
 def walk(path, expected, observed):
+    if expected is UNRESOLVED:
+        return []
     # Either of some outcomes, when a race between clocks decides which
     if isinstance(expected, dict) and set(expected) == {"any_of"}:
         tried = [walk(path, option, observed) for option in expected["any_of"]]
@@ -60,6 +111,9 @@ def walk(path, expected, observed):
                 misses.append("%s: 0x%08x holds %d in bits 0x%08x, at most %d allowed" % (
                     path, observed, (observed & mask) >> shift, mask, maximum))
         return misses
+    # Trained taps, each lane's delay against the others of its link
+    if isinstance(expected, dict) and set(expected) == {"lane_phase"}:
+        return lane_phase(path, expected["lane_phase"], observed)
     # Eye measurement results, judged by the rules of the specification
     if isinstance(expected, dict) and set(expected) == {"eye_rules"}:
         return eye.judge_measurement(path, expected["eye_rules"], observed)
@@ -132,9 +186,40 @@ def same_reads(pairs, observed):
             misses.append("/same_reads/%s: 0x%08x, read singly 0x%08x" % (first, values[0], values[1]))
     return misses
 
+def after_training(path, rule, observed):
+    """Range of a value that follows a retrain's length, from the RETRAIN_TIME read at the end."""
+    link = ((observed.get("links") or {}).get("end") or {}).get(rule["port"]) or {}
+    time, retrains = link.get("retrain_time"), link.get("retrains")
+    if not isinstance(time, int) or not isinstance(retrains, int):
+        return UNRESOLVED, ["%s: RETRAIN_TIME and RETRAINS of link %s not read at the end" % (path, rule["port"])]
+    # A restarted training leaves only its last attempt in RETRAIN_TIME
+    if retrains != rule["retrains"]:
+        return UNRESOLVED, ["%s: link %s retrained %d times, %d expected, so its come-up is not placed" % (
+            path, rule["port"], retrains, rule["retrains"])]
+    lengths = [time // 16 + extra for extra in rule["extra_blocks"]]
+    if max(lengths) > rule["max_blocks"]:
+        return UNRESOLVED, ["%s: link %s retrained in %d word clocks, beyond the frames sent meanwhile" % (
+            path, rule["port"], time)]
+    values = [value + rule["slope"] * (length - rule["blocks"])
+              for value in (rule["low"], rule["high"]) for length in lengths]
+    return {"min": min(values), "max": max(values)}, []
+
+
+def resolve(path, expected, observed):
+    # Replace every rule that follows the training by its range
+    if isinstance(expected, dict) and set(expected) == {"after_training"}:
+        return after_training(path, expected["after_training"], observed)
+    if isinstance(expected, dict):
+        resolved, misses = {}, []
+        for key, value in expected.items():
+            resolved[key], more = resolve("%s/%s" % (path, key), value, observed)
+            misses += more
+        return resolved, misses
+    return expected, []
+
 
 def compare(expected, observed):
-    misses = []
+    expected, misses = resolve("", expected, observed)
     for key, value in expected.items():
         if key in SKIPPED:
             continue
@@ -178,11 +263,18 @@ def main(argv=None):
         except cases.CaseError as error:
             print("tpa: %s" % error)
             return 2
+        # Counts that are ranges or rules, or not checked at all, print as such
+        def shown(value):
+            if isinstance(value, int):
+                return "%d" % value
+            return "some" if value is None else "ruled"
+
         for label, ports in list(expected.get("counters", {}).items()) + list(
                 expected.get("counter_deltas", {}).items()):
             for port, counters in ports.items():
-                print("tpa: %s port %s: %d frames, %d good, %d link lost" % (
-                    label, port, counters["frames"], counters["good"], counters["link_lost_frames"]))
+                print("tpa: %s port %s: %s frames, %s good, %s link lost" % (
+                    label, port, shown(counters.get("frames")), shown(counters.get("good")),
+                    shown(counters.get("link_lost_frames"))))
         print("tpa: %d records, %d captures" % (len(expected["records"]),
               sum(len(v) for ports in expected["captures"].values() for v in ports.values())))
         return 0
