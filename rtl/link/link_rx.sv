@@ -557,11 +557,11 @@ module link_rx (
     end
   end
 
-  // deskew, with a fourth word kept for the eye measurement's slip
+  // deskew, with a fourth word kept for the eye measurement's second sweep
   logic [6:0]   history [LANES][4];
   logic [125:0] deskewed;
-  logic [6:0]   aligned_word [LANES];
-  logic [6:0]   later_word   [LANES];
+  logic [2:0]   depth [LANES];
+  logic [5:0]   pick  [LANES];
   logic [3:0]   reference_delay;
 
   always_ff @(posedge clk) begin
@@ -573,14 +573,45 @@ module link_rx (
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      aligned_word[l] = (delay[l] == 2'd0) ? lane_word[l] : history[l][delay[l] - 2'd1];
-      later_word[l]   = history[l][delay[l]];
-    end
+  assign reference_delay = {2'b00, delay[0]} + {3'd0, slip_word};
+
+  // Only the measured lane slips, so one copy of its history does the slip
+  // for every lane. It is taken from the gearing outputs, one clock ahead of
+  // the lane's own word, and the lane and its delay settle long before the
+  // second sweep.
+  logic [6:0] measured [5];
+  logic [1:0] measured_delay;
+  logic [6:0] measured_word;
+  logic [6:0] measured_later;
+  logic [6:0] slipped;
+
+  always_ff @(posedge clk) begin
+    measured[0]    <= lane_words[7*eye_lane +: 7];
+    measured[1]    <= measured[0];
+    measured[2]    <= measured[1];
+    measured[3]    <= measured[2];
+    measured[4]    <= measured[3];
+    measured_delay <= delay[eye_lane];
   end
 
-  assign reference_delay = {2'b00, delay[0]} + {3'd0, slip_word};
+  // slip one bit later when eye_up, else one bit earlier
+  assign measured_word  = measured[{1'b0, measured_delay}];
+  assign measured_later = measured[{1'b0, measured_delay} + 3'd1];
+  assign slipped        = slip_word ? {measured_word[0], measured_later[6:1]} :
+                                      {measured_word[5:0], measured_later[6]};
+
+  wire unused_slip = &{1'b0, measured_word[6], measured_later[0]};
+
+  // Pick each lane's word one-hot: the word at the lane's delay (mode 0), one
+  // word later (mode 1) or the slipped word (modes 2 and 3). The AND-OR form
+  // takes fewer LUTs here than a case on the mode.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      depth[l] = {1'b0, delay[l]} + {2'd0, slip_mode[l] == 2'd1};
+      for (int j = 0; j < 5; j++) pick[l][j] = !slip_mode[l][1] && depth[l] == 3'(j);
+      pick[l][5] = slip_mode[l][1];
+    end
+  end
 
   // Register the deskewed word with its position in the block. For the eye
   // measurement's second sweep the measured lane takes its word one bit later
@@ -588,12 +619,9 @@ module link_rx (
   // other lane then waits one word more (mode 1).
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      case (slip_mode[l])
-        2'd0:    deskewed[7*l +: 7] <= aligned_word[l];
-        2'd1:    deskewed[7*l +: 7] <= later_word[l];
-        2'd2:    deskewed[7*l +: 7] <= {aligned_word[l][0], later_word[l][6:1]};
-        default: deskewed[7*l +: 7] <= {aligned_word[l][5:0], later_word[l][6]};
-      endcase
+      deskewed[7*l +: 7] <= ({7{pick[l][0]}} & lane_word[l])    | ({7{pick[l][1]}} & history[l][0]) |
+                            ({7{pick[l][2]}} & history[l][1]) | ({7{pick[l][3]}} & history[l][2]) |
+                            ({7{pick[l][4]}} & history[l][3]) | ({7{pick[l][5]}} & slipped);
     end
     global_index <= lane_index[0] - reference_delay;
     header_check <= lane_index[0] == reference_delay;
