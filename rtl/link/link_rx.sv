@@ -575,10 +575,10 @@ module link_rx (
 
   assign reference_delay = {2'b00, delay[0]} + {3'd0, slip_word};
 
-  // Only the measured lane slips, so one copy of its history does the slip
-  // for every lane. It is taken from the gearing outputs, one clock ahead of
-  // the lane's own word, and the lane and its delay settle long before the
-  // second sweep.
+  // Only the measured lane slips, so one copy of its history serves every
+  // lane. It is registered from the gearing outputs, as the lane registers
+  // its own word, so measured[0] equals that word. The lane and its delay
+  // settle long before the second sweep.
   logic [6:0] measured [5];
   logic [1:0] measured_delay;
   logic [6:0] measured_word;
