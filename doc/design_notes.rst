@@ -562,7 +562,7 @@ against 34 in the estimate and 51 for the plan's 455-bit record. The eight
    Unit                       Count Estimate,     Estimate, LUT4   CCU2C FF     RAMs each Instance
                                     LUTs each     RAMs each
    ========================== ===== ============= ========= ====== ===== ====== ========= ==========================
-   Link receiver, unpacker    2     1,800 + 1,600 2 + 4     9,701  874   8,035  1         ``link_a``
+   Link receiver, unpacker    2     1,800 + 1,600 2 + 4     9,286  874   8,070  1         ``link_a``
    and FIFO
    Locator and crossbar,      2     7,000 + 3,800 0 + 0 + 1 3,473  986   7,989  0         ``core_a``
    verifier, counters and           + 1,200
@@ -586,6 +586,10 @@ in the host's SDRAM test handshake there, so the split between those two units
 is uncertain by that much. The shipping tracker is 4,813 LUT4, 448 CCU2C and
 4,729 flip-flops with 60 block RAMs, so the histogram adds about 1,300 LUT4 and
 24 block RAMs a port.
+
+The link row is from commit 80699ab, in which the measured lane's slip is
+formed once instead of on every lane (``runs/link-area.md``). At 9e99df9 the
+link took 9,701 LUT4, 874 CCU2C and 8,035 flip-flops.
 
 The link grew by 1,755 LUT4 a port for the eye measurement (``runs/ooc-eye.md``)
 and the SDRAM side by 1,070 LUT4 for the SDRAM test
