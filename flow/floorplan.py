@@ -14,6 +14,14 @@ PORT_A = {
     "port_a": ((2, 2, 66, 93), ("link_a", "core_a", "capture_a", "tracker_a")),
 }
 
+# On the upgrade image the halves hold only the links and cores. With the
+# trackers and capture engines held as well, the static legaliser stalled on
+# seeds 2 and 3, and with them left to the placer it finished on both.
+PORT_UNITS = {
+    "shipping": ("link", "core", "capture", "tracker"),
+    "upgrade": ("link", "core"),
+}
+
 # The clock and reset unit sits in the top band, because each domain's reset
 # request reaches both halves and must arrive within one period of that
 # domain. The host and SDRAM controller are left to the placer, which puts
@@ -46,10 +54,16 @@ def mirror(rectangle):
     return (126 - x1, y0, 126 - x0, y1)
 
 
-def regions():
-    """Region name -> (rectangle, unit instance names)."""
+def regions(image=None):
+    """Region name -> (rectangle, unit instance names) of an image, by default
+    the image that PNR_IMAGE names."""
+    image = image or os.environ.get("PNR_IMAGE")
+    if image not in PORT_UNITS:
+        raise RuntimeError(f"floorplan: FAIL: image '{image}' is not one of {', '.join(PORT_UNITS)}")
     table = {}
     for name, (rectangle, units) in PORT_A.items():
+        if not os.environ.get("FLOORPLAN_PORT_UNITS"):
+            units = tuple(unit for unit in units if unit[:-2] in PORT_UNITS[image])
         table[name] = (rectangle, units)
         table[name[:-1] + "b"] = (mirror(rectangle), tuple(unit[:-1] + "b" for unit in units))
     table.update(SHARED)
@@ -196,6 +210,6 @@ def apply(ctx):
 if "ctx" in globals():
     apply(ctx)  # noqa: F821 (nextpnr --pre-place)
 elif __name__ == "__main__":
-    for region, (rectangle, units) in sorted(regions().items()):
+    for region, (rectangle, units) in sorted(regions(sys.argv[1] if len(sys.argv) > 1 else None).items()):
         print(f"{region:11} {rectangle}  {' '.join(units)}")
     sys.exit(0)

@@ -35,7 +35,7 @@ echo "pnr: $name, seed $seed, placer $placer, $router, $(date +%H:%M:%S)"
 start=$(date +%s)
 rm -f "$out/nextpnr.log"
 # shellcheck disable=SC2086
-PNR_OUT=$out nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+PNR_OUT=$out PNR_IMAGE=$image nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf constraints/tpa.lpf \
   --pre-place flow/floorplan.py \
   --placer "$placer" --router "$router" --seed "$seed" ${PNR_OPTIONS:-} \

@@ -165,7 +165,7 @@ def self_check(folder):
             fail(f"unparsed case line {row}")
         netlist, exceptions, expected, label = row
         run = subprocess.run([sys.executable, os.path.abspath(__file__), os.path.join(folder, netlist),
-                              "--image", "upgrade", "--exceptions", os.path.join(folder, exceptions)],
+                              "--image", "shipping", "--exceptions", os.path.join(folder, exceptions)],
                              capture_output=True, text=True)
         got = "pass" if run.returncode == 0 else "FAIL"
         # a crash is no verdict
@@ -202,7 +202,7 @@ def main():
     image = args.image or os.path.basename(os.path.dirname(os.path.abspath(args.netlist)))
     if image not in ("shipping", "upgrade"):
         fail(f"image '{image}' is neither shipping nor upgrade, give --image")
-    table = floorplan.regions()
+    table = floorplan.regions(image)
     owner = {unit: region for region, (_, units) in table.items() for unit in units}
     for half in HALVES:
         if half not in table:
