@@ -558,40 +558,61 @@ bit, so a record fills exactly 60 block RAMs of 2,048 × 9 bits per port,
 against 34 in the estimate and 51 for the plan's 455-bit record. The eight
 27-bit histogram bins take 216 bits, 24 block RAMs per port.
 
-.. table:: Per-unit resources of release 1.2 (commit 9e99df9), Yosys cells of one instance, upgrade image
+.. table:: Per-unit resources of release 1.3 (commit 6ea92d7), Yosys cells of one instance, upgrade image
 
    ========================== ===== ============= ========= ====== ===== ====== ========= ==========================
    Unit                       Count Estimate,     Estimate, LUT4   CCU2C FF     RAMs each Instance
                                     LUTs each     RAMs each
    ========================== ===== ============= ========= ====== ===== ====== ========= ==========================
-   Link receiver, unpacker    2     1,800 + 1,600 2 + 4     9,286  874   8,070  1         ``link_a``
+   Link receiver, unpacker    2     1,800 + 1,600 2 + 4     9,355  874   8,085  1         ``link_a``
    and FIFO
-   Locator and crossbar,      2     7,000 + 3,800 0 + 0 + 1 3,473  986   7,989  0         ``core_a``
+   Locator and crossbar,      2     7,000 + 3,800 0 + 0 + 1 3,617  986   7,998  0         ``core_a``
    verifier, counters and           + 1,200
    classifier
-   Stream tracker with the    2     3,500 + 2,600 34 + 24   6,114  672   6,250  84        ``tracker_a``
+   Stream tracker with the    2     3,500 + 2,600 34 + 24   6,123  672   6,259  84        ``tracker_a``
    latency histogram
-   Capture engine             2     3,000         6         1,002  203   1,210  5         ``capture_a``
-   SDRAM controller and test  1     (in the       (in the   1,488  532   1,413  1         ``capture_sdram``
+   Capture engine             2     3,000         6         983    200   1,208  5         ``capture_a``
+   SDRAM controller and test  1     (in the       (in the   1,364  522   1,438  1         ``capture_sdram``
                                     above)        above)
-   Quad-SPI target, register  1     2,000         2         3,054  116   4,915  3         ``host``
+   Quad-SPI target, register  1     2,000         2         3,111  132   4,501  3         ``host``
    bus, snapshots, identity
    ========================== ===== ============= ========= ====== ===== ====== ========= ==========================
 
 The figures come from ``flow/hier_size.py`` on the synthesized netlists of the
-release 1.2 run (``runs/release-1.2.md``). The netlist is flattened, and the
-script gives each cell to an instance by its name and its RTL source, so
-logic that synthesis merged across a boundary can land in the neighbour. In
-the shipping image the same script gives ``capture_sdram`` 574 LUT4 and
-``host`` 3,682, because about 900 LUT4 of the SDRAM side's register reads land
-in the host's SDRAM test handshake there, so the split between those two units
-is uncertain by that much. The shipping tracker is 4,813 LUT4, 448 CCU2C and
-4,729 flip-flops with 60 block RAMs, so the histogram adds about 1,300 LUT4 and
-24 block RAMs a port.
+release 1.3 run. The netlist is flattened, and the script gives each cell to
+an instance by its name and its RTL source, so logic that synthesis merged
+across a boundary can land in the neighbour, and the split between the host
+and the SDRAM side is uncertain by several hundred LUT4. The shipping tracker
+is 4,828 LUT4, 448 CCU2C and 4,731 flip-flops with 60 block RAMs, so the
+histogram adds about 1,300 LUT4 and 24 block RAMs a port.
 
-The link row is from commit 80699ab, in which the measured lane's slip is
-formed once instead of on every lane (``runs/link-area.md``). At 9e99df9 the
-link took 9,701 LUT4, 874 CCU2C and 8,035 flip-flops.
+Release 1.3 changed the sizes as follows. Each row names its change, and the
+whole-design figures are the firm ones.
+
+.. table:: Upgrade image, release 1.2 (9e99df9) against release 1.3 (6ea92d7), Yosys cells
+
+   ================= =============== =============== ===============================================
+   Instance          1.2 LUT4 / FF   1.3 LUT4 / FF   Change
+   ================= =============== =============== ===============================================
+   ``link_a``        9,701 / 8,035   9,355 / 8,085   one slip for the measured lane instead of a
+                                                     slip multiplexer on every lane
+   ``core_a``        3,473 / 7,989   3,617 / 7,998   12 magic comparators of the locator rule for
+                                                     a magic inside a candidate's 16 bytes
+   ``capture_sdram`` 1,488 / 1,413   1,364 / 1,438   registered address and one-hot count select
+                                                     of the register read
+   ``host``          3,054 / 4,915   3,111 / 4,501   histogram edge copies without held words,
+                                                     read-ahead flush, kept per-tracker operation
+                                                     registers
+   whole design      45,114 / 53,823 44,557 / 53,573
+   ================= =============== =============== ===============================================
+
+The link saving was the only logic in the receiver found to have no function
+of its own (``runs/link-area.md``). The 16 header-lane answers of the
+unpacker hold the word clock's worst path, the per-lane training and lock
+windows would change the training's cycle timing if shared, and the 481-bit
+status copy lets the link registers answer while the link clock is stopped.
+The host keeps 2,589 flip-flops in the stream record path, because the
+tracker reloads its reply registers every cycle (``runs/host-read-ahead.md``).
 
 The link grew by 1,755 LUT4 a port for the eye measurement (``runs/ooc-eye.md``)
 and the SDRAM side by 1,070 LUT4 for the SDRAM test
