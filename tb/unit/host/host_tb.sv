@@ -281,6 +281,22 @@ module host_tb #(
     end
   end
 
+  // A bridge acknowledges only a request that it holds. An acknowledge with
+  // none held would be taken by the master for another window's access.
+  int          unheld_acks = 0;
+  logic [4:0]  held = '0;
+  logic [4:0]  bridge_req;
+
+  assign bridge_req = {dut.cap_bridge.bus_req, dut.cnt_b_bridge.bus_req, dut.cnt_a_bridge.bus_req,
+                       dut.link_b_bridge.bus_req, dut.link_a_bridge.bus_req};
+
+  always @(posedge clk_reg) begin
+    for (int i = 0; i < 5; i++) begin
+      if (dut.bridge_ack[i] && !held[i] && !dut.rst_bus) unheld_acks++;
+      held[i] = !dut.rst_bus && !dut.bus_cancel && ((held[i] && !dut.bridge_ack[i]) || bridge_req[i]);
+    end
+  end
+
   // Host model. The host drives on the falling edge and samples on the
   // rising edge. A cut transaction raises CS_N after `cut` clocks.
   logic [3:0] rx [];
@@ -748,7 +764,8 @@ module host_tb #(
     read1(32'h0000, value);
     check(value == ID, "bus hung after a timeout");
     link_a_reset_in = 0;
-    #200;
+    // wait several timeouts, so that a refused write replayed later shows
+    #5000;
     read1(32'h0104, value);
     check(value == (32'hA1A1_0000 ^ 32'h0101_0101), $sformatf("refused write took effect: %08h", value));
     clear_status();
@@ -1038,6 +1055,7 @@ module host_tb #(
     check(requests_sck == requests_reg, $sformatf("%0d requests sent, %0d seen", requests_sck, requests_reg));
     check(link_a_unit.protocol_errors + link_b_unit.protocol_errors + cnt_a_unit.protocol_errors +
           cnt_b_unit.protocol_errors + cap_unit.protocol_errors == 0, "overlapping csr_req");
+    check(unheld_acks == 0, $sformatf("%0d bridge acknowledges with no request held", unheld_acks));
     $display("  %0d ring words checked, %0d underruns seen", sent_words, underruns_seen);
     $display("  longest time from a read request to its first good ring write: %0.1f ns", first_latency_max);
     end_test();

@@ -154,3 +154,25 @@ write's 63-cycle escape with the tracker clock stopped was not exercised. The
 write flush was seen only together with the CS_N flush, since every write
 ends its own transaction. The bridge cases of the top level were not written
 here, and the other top-level cases (v2_histogram among them) were not run.
+
+## Planted fault row 2 retired, row 16 drawn
+
+CI on a clean clone of 6ea92d7 failed on `make mutants`: row 2's line
+(`write_gray <= to_gray(write_bin + 1'b1);`, line 238) now stands twice in
+`host_bridge.sv`, in the answer path and in the result path, so the row can no
+longer name one line. It is retired with that reason, and row 16 was drawn
+from `host_bridge.sv` in its place (`tools/mutants.py draw --seed 13`): the
+bus side's timeout leaves `pending` set (`pending <= 1'b1` at line 143).
+
+The host unit test passed with that fault planted (89 passed), because a
+bridge that times out again later only sends acknowledges that the idle
+master ignores. Such an acknowledge, arriving while the master waits on
+another window, would be taken for that window's word. The unit test now
+counts every bridge acknowledge with no request held (a request counts as
+held from the bridge's `bus_req` until its acknowledge or a cancel) and
+requires none, and the refused write to a unit in reset is read back after
+5 us instead of 200 ns, past several timeouts.
+
+    mutants: 16 caught in 158 s (87 passed, 2 failed)
+    host_tb UPGRADE=1: 36 passed, 0 failed        (RTL as committed)
+    89 passed, 0 failed
