@@ -471,8 +471,9 @@ snapshot is skipped only where the model checks that field too.
        time out once
    * - RETRAIN_TIME
      - every case, for each link that trains
-     - 12,858 to 40,000 word clocks, one attempt as the specification bounds
-       it (the count starts at zero)
+     - 11,264 to 40,000 word clocks: one attempt dwells 80 word clocks at
+       each of 128 taps and waits for 64 agreeing blocks before it ends, and
+       is restarted after 40,000
    * - LANE_TAP
      - every case, for each link that trains, unless a lane has edge jitter
      - for every lane, the tap times 25 ps plus the lane's own sub-bit delay

@@ -198,7 +198,7 @@ def test_quiet_line():
     assert expected["records"] == {}
     for port in "AB":
         links = expected["links"]["end"][port]
-        assert links.pop("retrain_time") == {"min": 12_858, "max": 40_000}
+        assert links.pop("retrain_time") == {"min": 11_264, "max": 40_000}
         assert links.pop("retrains") == {"min": 0, "max": 1}
         assert links.pop("epoch") == 1 and all(value == 0 for value in links.values())
 
