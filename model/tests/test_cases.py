@@ -136,7 +136,19 @@ def test_capture_rate():
 
 def test_resets_keep_only_exact_results():
     expected = expected_of("resets")
-    # Only the events dropped in the tracker wipe stay absolute, as a range
+
+    # Check the snapshot ahead of the resets in full
+    before = expected["counters"].pop("before_resets")
+    for port in "AB":
+        assert before[port]["frames"] == before[port]["good"] == 200 and before[port]["bytes"] == 12_800
+        assert before[port]["event_drops"] == 0 and sum(before[port].values()) == 13_200
+    seen = {"counters": {"before_resets": {port: dict(before[port]) for port in "AB"}}}
+    assert compare({"counters": {"before_resets": before}}, seen) == []
+    seen["counters"]["before_resets"]["B"]["good"] = 199
+    assert compare({"counters": {"before_resets": before}}, seen) == [
+        "/counters/before_resets/B/good: 199 (0xc7), expected 200 (0xc8)"]
+
+    # Only the events dropped in the tracker wipe stay absolute after them, as a range
     for label, ports in expected["counters"].items():
         for port in "AB":
             drops = ports[port]["event_drops"]
@@ -254,6 +266,11 @@ def test_capture_decisions_near_a_token_are_refused(tmp_path):
 def test_first_word_retrain_follows_training():
     expected = expected_of("retrain_first_word")
     assert expected["first_word"] == {"B": "ok, 1 lost in the partial block"}
+
+    # Check the snapshot ahead of the retrain exactly
+    before = expected["counters"]["before_retrain"]
+    assert before["A"]["good"] == 50 and before["B"]["good"] == 20 and before["B"]["bytes"] == 2_560
+    assert all(isinstance(value, int) for port in "AB" for value in before[port].values())
     lost = {"links": expected["links"]}
     frames = {"counters": {"after_retrain": {"B": {"frames": expected["counters"]["after_retrain"]["B"]["frames"]}}}}
     assert "after_training" in lost["links"]["end"]["B"]["lost_frames"]
@@ -266,12 +283,12 @@ def test_first_word_retrain_follows_training():
                      "core_drops": 0, "retrains": retrains, "retrain_time": time}}
         return {"links": {"end": end}, "counters": {"after_retrain": {"B": {"frames": count}}}}
 
-    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814)) == []
-    assert compare(json.loads(json.dumps(frames)), observed(1612, 3814)) == []
-    assert compare(json.loads(json.dumps(lost)), observed(1611, 3815, time=12_858)) == []
-    assert compare(json.loads(json.dumps(lost)), observed(1992, 3814))
-    assert compare(json.loads(json.dumps(frames)), observed(1612, 3434))
-    assert compare(json.loads(json.dumps(lost)), observed(1612, 3814, retrains=2))
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3834)) == []
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3834)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1611, 3835, time=12_858)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1992, 3834))
+    assert compare(json.loads(json.dumps(frames)), observed(1612, 3454))
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3834, retrains=2))
 
 
 def test_lane_taps_follow_lane_delays():

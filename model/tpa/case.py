@@ -992,6 +992,11 @@ def run_placed(built, versions=(1, 2), placing=None):
         counters = expected.pop("counters")
         if absolute_counters:
             expected["counters"] = absolute_counters
+
+        # Keep snapshots ahead of the first reset exact
+        for label, start in counter_times:
+            if start < first_reset:
+                expected.setdefault("counters", {})[label] = counters[label]
         expected["counter_deltas"] = {}
         for (before, start), (after, end) in zip(counter_times, counter_times[1:]):
             if start < first_reset:
