@@ -282,7 +282,8 @@ in full.
    * - ``resets``
      - SDRAM, core, tracker and register-bus domains each reset alone under
        minimum frames, each accessed in the first quad-SPI transaction after
-       its reset, captures after the SDRAM power-up
+       its reset, captures after the SDRAM power-up, every counter exact
+       before the resets
    * - ``first_access``
      - core, tracker and SDRAM resets under 64-byte line rate, each judged by
        its first transfer on the documented edge with traffic waiting
@@ -293,7 +294,8 @@ in full.
      - link B retrained by the host while link A carries traffic
    * - ``retrain_first_word``
      - link B retrained with a frame header in the receiver's first word, the
-       next block's first frame whole and the partial block's frames counted
+       next block's first frame whole and the partial block's frames counted,
+       every counter exact before the retrain
    * - ``lane_skew``
      - 19.1 UI of lane skew at the pins on both links, the design notes' limit,
        with the link clocks drifting by 200 ppm
@@ -489,6 +491,11 @@ snapshot is skipped only where the model checks that field too.
      - counted from the block in which the training ends, RETRAIN_TIME / 16
        plus one to three blocks after the request, with the frame cut by the
        request at any place the host's timing allows
+
+Both ``resets`` and ``retrain_first_word`` also snapshot the counters just
+before the first reset or the retrain, where the model gives every count
+exactly, so the exempted counters are checked in absolute value before and
+after it.
 
 A word of a link that must fail to train (link B in ``lane_skew_beyond``) is
 not exempted, because the model does not check it.

@@ -196,6 +196,7 @@ A traffic step may carry `resets`, each with `domain` (`core`, `tracker`,
 `sdram` or `regbus`), `after_us` from the step's start, `hold_us` and, for the
 core, tracker and SDRAM domains, `first_cycle: true`. Because the
 frames around a reset are not counted exactly, such a case compares counters
+in full only at a `counters` operation ahead of the first reset, and after it
 only as differences between later `counters` operations, leaves out the records
 of streams that had frames during the reset step, and accepts any CORE_DROPS
 value. The link retrains of `retrain` and `clock_stop` are handled the same way
