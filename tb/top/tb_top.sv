@@ -1502,6 +1502,10 @@ module tb_top;
         void'($sscanf(line, "%s %s", command, label));
         read_config(label);
       end else if (command == "reset") begin
+        // A reset belongs to the traffic step after the open host step, so judge that step first
+        if (in_step && step_label != "end")
+          step_entries.push_back($sformatf("\"%s\": \"%s\"", step_label, step_outcome(step_end)));
+        in_step = 0;
         void'($sscanf(line, "%s %s %d %d", command, label, first, second));
         wait_words(first);
         reset_domain(label, second);
