@@ -11,7 +11,7 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 
 
-.PHONY: test docs regmap lint model-test unit tb synth pack split pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat unit-link-taps
+.PHONY: test docs regmap lint model-test unit tb synth pack split pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat unit-link-taps release-flash
 UNITS := link core tracker host capture
 
 # CI entry point; runs its stages side by side under make -j
@@ -80,8 +80,9 @@ model:
 	bash model/murphi/run.sh
 
 # full-size runs, outside CI: place and route of both images on every seed,
-# every top-level case at full length, and the release checks
-full: check-tools full-pnr tb-full release
+# every top-level case at full length, the release checks, and the flash
+# image with its check and the bundle from the committed seed's bitstreams
+full: check-tools full-pnr tb-full release release-flash
 full-pnr: check-tools
 	bash flow/full.sh $(SEEDS)
 tb-full: check-tools
@@ -100,6 +101,13 @@ release-power-up: check-tools
 release-compat: check-tools
 	bash tb/top/compat.sh --all-v1 e1ea3f0
 	OUT=$(BUILD)/compat-swapped bash tb/top/compat.sh --all-v1 --swap-images e1ea3f0
+
+# flash image, its check with three bad images, and the bundle, after the
+# place and route
+release-flash: full-pnr
+	$(MAKE) flash
+	$(MAKE) flash-check SELF_CHECK=1
+	$(MAKE) bundle
 
 # Debian packages of every target, and the tool check of the long runs
 setup:
