@@ -163,9 +163,9 @@ second retrain.
 ## Not run or not checked
 
 `make release-compat` was not run: the 34 version 1 cases take about 3 hours
-a side at one simulation a side, more than the time given. Only the cases
+a side at one simulation a side, longer than this run was allowed. Only the cases
 above ran, so 27 cases on their own image and 31 on the other are unchecked
-under the new rules. The lead's run on the merged RTL is still to come.
+under the new rules. The release run of all 34 cases on the merged RTL is recorded apart.
 
 The case files were not changed. `resets` already snapshots the counters
 after its four resets and again after the following traffic, and
