@@ -66,7 +66,12 @@ def main():
             print(f"place: FAIL: no overlap line ahead of step {number + 1}")
             return 1
         comb, ff, ram = step["overlap"]
-        took = f", {times[number]} s" if number < len(times) else ""
+        if number >= len(times):
+            took = ""
+        elif times[number] == 0:
+            took = ", within one 5 s poll"
+        else:
+            took = f", {times[number]} s"
         state = "finished" if step["finished"] else "did not finish"
         print(f"place: strict legalisation {number + 1} of {step['cells']} cells entered at iteration "
               f"{step['iteration']} with overlap COMB={comb}%, FF={ff}%, RAM={ram}%, {state}{took}")

@@ -66,6 +66,8 @@ while kill -0 $nextpnr 2>/dev/null; do
     legalise_times+="$((now - legalise_start)) "
     legalise_start=""
   fi
+  # a step entered and left between two polls is written as 0 s
+  while [ "$(wc -w <<< "$legalise_times")" -lt "${left:-0}" ]; do legalise_times+="0 "; done
   if [ -z "$placed_at" ] && grep -qE "^Info: (Routing|Setting up routing|Program finished)" "$out/nextpnr.log" 2>/dev/null; then
     placed_at=$now
   fi
