@@ -425,7 +425,11 @@ release-coverage``, ``make release-netlist``, ``make release-four-state``,
      - ``smoke`` on the ``synth_ecp5`` netlist of the shipping image and
        ``smoke_upgrade`` on that of the upgrade image, with the project's own
        DP16KD and TRELLIS_IO models
-     - the case matches the model, and the host reads the same as on the RTL
+     - the case matches the model, and the host reads the same as on the RTL,
+       except the links' RETRAINS, RETRAIN_TIME and LANE_TAP, which follow
+       the start state (the netlist's flip-flops start at 0, the RTL's at
+       random) and are exempted only where the model checks them
+       (``tb/release/observed_diff.py``)
    * - ``four_state.sh``
      - control outputs of ``tpa_top`` in Icarus, on the RTL as written and as
        Yosys elaborates it, for both images

@@ -258,10 +258,12 @@ run_image() {
   fi
 
   # Compare what the host read from both. The first-cycle log is left out,
-  # because the netlist has no such nets.
+  # because the netlist has no such nets, and the links' training outcomes
+  # are exempted where the model checks them (tb/release/observed_diff.py).
   if [ -s "$base/rtl/observed.json" ] && [ -s "$dir/observed.json" ] \
-     && diff <(grep -v '"first_cycle"' "$base/rtl/observed.json") <(grep -v '"first_cycle"' "$dir/observed.json") \
+     && python3 tb/release/observed_diff.py "$dir/expected.json" "$base/rtl/observed.json" "$dir/observed.json" \
           > "$base/rtl_diff.txt"; then
+    grep "^exempt" "$base/rtl_diff.txt" | sed "s/^/    $image /"
     pass "the host read the same on the netlist as on the RTL"
   else
     head -20 "$base/rtl_diff.txt" 2>/dev/null | sed "s/^/    $image /"
