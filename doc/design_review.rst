@@ -325,7 +325,8 @@ Closure on every seed and the read path
 
 Release 1.2 met every clock on upgrade seeds 1 and 4 only, and its register
 read path and compatibility check left cases open. Rows X1 to X5 were found in
-the plan of release 1.3 and in the release 1.2 runs.
+the plan of release 1.3 and in the release 1.2 runs, and row X6 in the release
+1.3 runs.
 
 .. list-table:: Findings on the plan of release 1.3
    :header-rows: 1
@@ -361,3 +362,8 @@ the plan of release 1.3 and in the release 1.2 runs.
      - low
      - Within one transaction the read-ahead continues across window boundaries, and the single-read sequence is run again with EYE_CMD served by its bridge.
      - top-level register case with single reads and bursts across every window boundary
+   * - X6
+     - Found in the release 1.3 runs. The IDDR71B simulation model's setup and hold check ran only in the line-coverage build, because Verilator drops an ``always @(D)`` block that reads no variable. Every other simulation trained the lanes on an eye of 50 taps where the design notes derive 34. With the check in every build, the link unit test's lanes of spread phase never leave ALIGN, which holds every lane at tap 64 and then 32.
+     - high
+     - Open. The model names both edges of D, and ALIGN in ``link_rx`` must bring up lanes of any phase within 1 ms. Neither is in release 1.3, because the model alone fails the link unit test.
+     - run record "Training width under --coverage-line"

@@ -527,25 +527,24 @@ routing and the assignment of its outputs.
      - Result
      - Run
    * - ``coverage.sh``
-     - 77 passed, 0 failed, 96.9% of 3,131 lines over the 73 cases of both
-       images, every case matching the model, ``host_identity.sv`` waived.
-       Below 95% are ``core_verifier.sv`` (81.7%), ``host_master.sv``
-       (88.0%), ``host_bridge.sv`` (90.0%) and ``link_rx.sv`` (94.8%)
-     - run record "Release 1.2: full-size runs at commit 9e99df9" (clean
-       clone at cea0d9b)
+     - COVERAGE_RESULT
+     - run record "Release 1.3: full-size runs at commit 42961db" (``make
+       full`` on a clean clone of 42961db)
    * - ``netlist_smoke.sh``
-     - 19 passed, 0 failed, both images, each netlist read the same as its RTL
-     - same record (clean clone at 202d1f2)
+     - 17 passed, 2 failed at 42961db, both images matching the model on the
+       netlist and on the RTL, the byte comparison failing on link B's
+       training words. With the word comparison of
+       ``tb/release/observed_diff.py``: NETLIST_RESULT
+     - same record, and a clean clone of 824761a
    * - ``four_state.sh``
-     - 14 passed, 0 failed, both images, no control output unknown from reset
-       on and no data bus bit driven unknown for 5 µs after the resets
-     - same record (clean clone at 9e99df9)
+     - FOUR_STATE_RESULT
+     - same record
    * - ``power_up.sh``
      - 5 passed, 0 failed
-     - same record (clean clone at 9e99df9)
+     - same record
    * - ``compat.sh --all-v1 e1ea3f0``, with and without ``--swap-images``
-     - 32 passed, 2 failed in each run (``resets``, ``retrain_first_word``)
-     - same record (clean clones at 202d1f2 and 7683096)
+     - COMPAT_RESULT
+     - same record
 
 The first coverage run fell short by the lines that only ``resets`` reaches.
 Three files were below 90% (``core_verifier.sv`` 81.5%, ``host_master.sv``
@@ -689,11 +688,11 @@ Required tests
 No simulation, synthesis or place and route was run to write this revision of
 the document. Every state below is read from the run record, README table or
 commit named beside it, and a run on a working tree says so, because such a
-tree could hold edits of other units that were not yet committed. Release 1.2
-is commit 9e99df9. Its place and route ran at that commit, and its simulation
-checks at that commit and at 202d1f2, whose ``rtl/``, ``sim/`` and ``flow/``
-are the same (run record "Release 1.2: full-size runs at commit 9e99df9"). The
-CI states are those of a clean-clone run of ``.ci/run`` named in the CI table.
+tree could hold edits of other units that were not yet committed. Release 1.3
+is commit 42961db, whose RTL is that of 6ea92d7. Its place and route and its
+simulation checks ran at that commit by ``make full`` on a clean clone (run
+record "Release 1.3: full-size runs at commit 42961db"). The CI states are
+those of a clean-clone run of ``.ci/run`` named in the CI table.
 
 CI content
 ~~~~~~~~~~
@@ -708,8 +707,8 @@ CI content
    * - documents parse
      - ``make docs``
      - 10 documents parse
-     - run record "Release 1.2: full-size runs at commit 9e99df9", section CI
-       on a clean clone (commit 7683096)
+     - run record "Release 1.3: full-size runs at commit 42961db", section CI
+       beside the place and route (commit 42961db)
    * - register source and compatibility
      - ``make regmap``
      - the tables and header match the source, and both images keep the
@@ -721,17 +720,17 @@ CI content
      - same run
    * - reference model unit tests
      - ``make model-test``
-     - 308 passed
+     - 344 passed
      - same run
    * - unit testbenches
      - ``make unit``
-     - link 45, core 33, tracker 82, host 79 and capture 36 passed, 0 failed
+     - link 46, core 35, tracker 82, host 89 and capture 36 passed, 0 failed
      - same run
    * - self-checking top-level testbench
      - ``make tb`` (``tb/top/run.sh --ci``)
      - the eight CI cases pass, and each also passes in the full-length run
-       of all 73 cases at 9e99df9
-     - same run, and the release 1.2 record for ``--full``
+       of all 89 cases at 42961db
+     - same run, and the release 1.3 record for ``--full``
    * - short frames
      - case ``stalls`` (back to back, upgrade image)
      - passes
@@ -844,10 +843,11 @@ the unit's own ports.
 
 The unit states are those of the CI table above. The states of ``resets``,
 ``first_access``, ``clock_stop``, ``retrain`` and ``retrain_first_word`` come
-from the full-length run of every case at 9e99df9, and the reference row from
-``sim/ecp5/tests/run.sh`` at the same commit (``clocks_tb`` 13 checks in each
-simulator), both in the run record "Release 1.2: full-size runs at commit
-9e99df9". The top-level reset cases ran on the shipping image only, apart from
+from the full-length run of every case at 42961db (run record "Release 1.3:
+full-size runs at commit 42961db"), and the reference row from
+``sim/ecp5/tests/run.sh`` at 9e99df9 (``clocks_tb`` 13 checks in each
+simulator, run record "Release 1.2: full-size runs at commit 9e99df9"), which
+was not run again. The top-level reset cases ran on the shipping image only, apart from
 the register compatibility run on the other image, which ran ``resets`` and
 ``first_access`` on the upgrade image.
 
@@ -865,40 +865,36 @@ Release items
      - ``make tb-full``, cases ``line_rate_64``, ``line_rate_jumbo``, their
        ``_slow_clocks`` versions, ``line_rate_64_slow_clocks_capture`` and
        ``line_rate_sizes``
-     - all six pass in the full-length run of every case (73 passed, 0
-       failed) at 9e99df9. ``line_rate_sizes`` sends 352 sizes at line rate
+     - all pass in the full-length run of every case at 42961db (89 passed,
+       0 failed), with the upgrade forms of ``line_rate_sizes`` and of the
+       slow-clock capture case. At 9e99df9 ``line_rate_sizes`` sent 352 sizes at line rate
        with no frame held on the link, and
        ``line_rate_64_slow_clocks_capture`` fills the capture FIFO to 6 of 8
        with no FIFO drop. The core-clock FIFO reaches 6 of 16 and the event
        FIFO 2 of 16 as the writer sees them.
-     - run records "Release 1.2: full-size runs at commit 9e99df9", "Line
-       rate at every frame size" and "Capture at the clock limits"
+     - run records "Release 1.3: full-size runs at commit 42961db", "Release
+       1.2: full-size runs at commit 9e99df9", "Line rate at every frame
+       size", "Capture at the clock limits" and "Cases left out of release 1.2"
    * - register compatibility with release 1.0
      - ``make release-compat``
-     - not met: of the 34 version 1 cases of release 1.0, 32 read every
-       compared word as release 1.0 does, on the image each names and again
-       on the other image. ``resets`` and ``retrain_first_word`` differ in
-       event drops and lost frames that follow the later training. Every case
-       passed against the model on both sides on its own image; on the upgrade
-       image ``retrain_first_word`` fails against it on both sides.
-     - run record "Release 1.2: full-size runs at commit 9e99df9"
+     - COMPAT_RELEASE_ITEM
+     - run record "Release 1.3: full-size runs at commit 42961db"
    * - nextpnr on the committed seed and three others, hold included
      - ``make full-pnr``
-     - shipping seeds 1 to 4 and upgrade seeds 1 and 4 meet every clock with
-       no hold violation printed and 8 of 8 globals routed; upgrade seeds 2 and
-       3 did not finish placement (README, known issue 1). The
-       tightest clock is the shipping core on seed 2 (97.13 MHz against
-       93.76).
-     - run record "Release 1.2: full-size runs at commit 9e99df9"
+     - both images on seeds 1 to 4 meet every clock with no hold violation
+       printed and 8 of 8 globals routed. The tightest clock is the upgrade
+       tracker on seed 2 (81.54 MHz against 75.00).
+     - run record "Release 1.3: full-size runs at commit 42961db"
    * - every port with its pin and I/O standard
      - ``make pins``, ``flow/pnr.sh``
      - passes; the pin list equals what ``flow/pinplan.py`` writes
      - CI on a clean clone of 7683096 and the release 1.2 run record
    * - every clock crossing bounded in the routed delays
      - ``flow/crossings.py`` in ``flow/pnr.sh``
-     - 0 problems on every finished run: 30 clock pairs and 1,217 bundles
-       shipping, 31 and 2,440 upgrade
-     - run record "Release 1.2: full-size runs at commit 9e99df9"
+     - 0 problems on every run: 31 clock pairs and 1,629 bundles shipping,
+       30 and 2,224 upgrade; the least reset-crossing margin is 0.156 ns
+       (upgrade seed 2)
+     - run record "Release 1.3: full-size runs at commit 42961db"
    * - link interface timing budget
      - design notes, Link timing
      - written from the Trellis speed-7 figures, the clock duty-cycle limit not
@@ -906,37 +902,34 @@ Release items
      - commit c13947a
    * - SDRAM and quad-SPI interface timing budgets
      - SDRAM interface timing, interface document, ``flow/io_budget.py``
-     - 14 budgets checked, 0 missed, on every finished run of both images,
-       with the SDRAM, host and board figures assumed
-     - run record "Release 1.2: full-size runs at commit 9e99df9"
+     - 14 budgets checked, 0 missed, on every run of both images, with the
+       SDRAM, host and board figures assumed
+     - run record "Release 1.3: full-size runs at commit 42961db"
    * - units out of context at 4/3 of their clocks
      - ``flow/ooc.sh``
-     - the units changed in release 1.2: SDRAM side 145.6 to 157.6 MHz at
-       133, link with the eye measurement 115.9 to 118.1 at 114, host 108.85
-       to 113.29 (SCK) and 99.11 to 104.93 (register bus) at 83
-     - run records "capture_memctl out of context at 133 MHz, with the SDRAM
-       test", "Out-of-context timing of the link with the eye measurement" and
-       "Host out of context, release 1.2"
+     - the units changed in release 1.3: capture port 139.35 and 138.03 MHz
+       at 125, link word clock 117.95 to 120.00 at 114 on seeds 2 to 4 and
+       112.84 on seed 1 (a miss of 1.0%), core 164.69 and 174.76 at 125, host
+       SCK 107.25 and 108.55 at 83, SDRAM side 155.91 and 157.78 at 133
+     - run records "Units changed in release 1.3, out of context at 4/3 of
+       their clocks", "Link receiver area: one slip for the measured lane"
+       and "SDRAM side register read with a registered select"
    * - 90% line coverage of the RTL
      - ``make release-coverage``
-     - 77 passed, 0 failed, 96.9% of 3,131 lines over the 73 cases of both
-       images, with ``host_identity.sv`` waived as assignment-only (see
-       Release checks)
-     - run record "Release 1.2: full-size runs at commit 9e99df9" (clean
-       clone at cea0d9b)
+     - COVERAGE_RESULT
+     - run record "Release 1.3: full-size runs at commit 42961db"
    * - smoke test on the synthesized netlist
      - ``make release-netlist``
-     - 19 passed, 0 failed, both images, each netlist read the same as its RTL
-     - same record (clean clone at 202d1f2)
+     - NETLIST_RESULT
+     - same record (clean clone of 824761a)
    * - four-state Icarus run, no unknown control output after reset
      - ``make release-four-state``
-     - 14 passed, 0 failed, both images, on the RTL and on its Yosys
-       elaboration
-     - same record (clean clone at 9e99df9)
+     - FOUR_STATE_RESULT
+     - same record
    * - power-up settings
      - ``make release-power-up``
      - 5 passed, 0 failed
-     - same record (clean clone at 9e99df9)
+     - same record
    * - configuration flash image
      - ``make flash``, ``make flash-check SELF_CHECK=1``, ``make bundle``
      - the image passes every read-back check and the three bad images fail;
@@ -945,15 +938,15 @@ Release items
      - same record
    * - bitstream packs, identity RAM written
      - ``flow/pnr.sh`` (ecppack, ``flow/identity.py``)
-     - every finished run packed, with 9e99df9f in block RAM 126 (shipping)
-       or 174 (upgrade)
+     - every run packed, with 42961db6 in block RAM 126 (shipping) or 174
+       (upgrade)
      - same record
 
-Hold is an absence check, because nextpnr prints only violations. No run of
-``make full`` as one command is recorded. Its parts ran separately on clean
-clones, ``full-pnr`` at 9e99df9 and ``tb-full`` and the release checks at
-9e99df9, 202d1f2, 7683096 and cea0d9b, as the run record "Release 1.2: full-size runs at commit
-9e99df9" sets out.
+Hold is an absence check, because nextpnr prints only violations. ``make
+full`` ran as one command from a clean clone of 42961db (run record "Release
+1.3: full-size runs at commit 42961db"). Every simulation in it except line
+coverage ran without the IDDR71B model's setup and hold check, which
+Verilator dropped (run record "Training width under --coverage-line").
 
 Design review rows
 ~~~~~~~~~~~~~~~~~~
@@ -1046,10 +1039,40 @@ exists in ``tests/cases/``.
        ``memtest_reset``
      - all pass (same run record). A test of all 4,096 rows after a reset is
        the unit test ``memtest_full``, outside CI.
+   * - X1
+     - top cases ``readahead_snapshot``, ``readahead_reset`` and their
+       ``_upgrade`` forms
+     - pass at 42961db. The snapshot and reset cases fail on the release 1.2
+       RTL (run record "Read-ahead cases on the release 1.2 RTL").
+   * - X2
+     - ``flow/port_split.py`` in ``make split`` and ``make full-pnr``
+     - passes both netlists of 42961db with no listed exception, and fails
+       the release 1.2 netlists and its planted netlists (run record "Port
+       split: merged per-port cells and the check before placement")
+   * - X3
+     - ``tb/top/compat.sh --all-v1`` with ``tests/cases/compat/exemptions.yaml``
+     - X3_STATE
+   * - X4
+     - ``flow/place_stats.py`` and the legalisation limit of ``flow/pnr.sh``
+     - every run of 42961db, both images on seeds 1 to 4, legalised its logic
+       within 191 s from 9.6% to 10.0% COMB overlap (run record "Release 1.3:
+       full-size runs at commit 42961db")
+   * - X5
+     - top cases ``readahead_windows`` and ``readahead_windows_upgrade``
+     - pass at 42961db with EYE_CMD served by its link bridge. They also pass
+       on the release 1.2 RTL, which served EYE_CMD from the general
+       registers.
+   * - X6
+     - ``tb/unit/link/models_tb.sv`` with a check of the sampling window, and
+       the link unit test, on the corrected model
+     - open: off the main line, the corrected model fails the link unit test
+       (13 of 46 pass), and ALIGN is unchanged (run record "Training width
+       under --coverage-line")
 
-The top-level states are those of the run record "Release 1.2: full-size
-runs at commit 9e99df9" (73 of 73 at that commit). The unit and model figures
-are those of the CI table.
+The top-level states of rows R1 to W5 are those of the run record "Release
+1.2: full-size runs at commit 9e99df9" (73 of 73 at that commit), and every
+case named there passed again in the full-length run of 42961db (89 of 89).
+The unit and model figures are those of the CI table.
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1106,15 +1129,13 @@ Not run
 
 No simulation, synthesis or place and route was run for this revision of the
 document, and its states are read from the run records, README tables and
-commits named above. The following have no record on the RTL of release 1.2:
+commits named above. The following have no record on the RTL of release 1.3:
 
-* ``make full`` as one command. Its parts ran separately from clean clones of
-  9e99df9, 202d1f2, 7683096 and cea0d9b, side by side.
-* Place and route of the upgrade image on seeds 2 and 3 with the committed
-  flow, which did not finish (README, known issues).
-* The core, tracker and SDRAM clocks away from nominal in any top-level case.
-* The crossing margins and the SDRAM and quad-SPI read margins of every run,
-  which the release 1.2 record gives as pass counts and worst SDRAM paths.
+* Any simulation in Verilator, other than line coverage, with the IDDR71B
+  model's setup and hold check, which Verilator dropped from the ordinary
+  builds (run record "Training width under --coverage-line").
+* The quad-SPI read margins of every run, which the release 1.3 record gives
+  as pass counts.
 * The link budget's clock duty-cycle limit against routed figures.
 * The fallback to the golden image, which runs in the device's configuration
   logic, and the board runs that the interface document lists for it.
