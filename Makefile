@@ -98,9 +98,12 @@ release-four-state: check-tools
 	bash tb/release/four_state.sh
 release-power-up: check-tools
 	bash tb/release/power_up.sh
+# both runs always run, and the target fails if either does
 release-compat: check-tools
-	bash tb/top/compat.sh --all-v1 e1ea3f0
-	OUT=$(BUILD)/compat-swapped bash tb/top/compat.sh --all-v1 --swap-images e1ea3f0
+	@status=0; \
+	bash tb/top/compat.sh --all-v1 e1ea3f0 || status=1; \
+	OUT=$(BUILD)/compat-swapped bash tb/top/compat.sh --all-v1 --swap-images e1ea3f0 || status=1; \
+	exit $$status
 
 # flash image, its check with three bad images, and the bundle, after the
 # place and route
