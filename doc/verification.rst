@@ -534,10 +534,14 @@ routing and the assignment of its outputs.
      - 17 passed, 2 failed at 42961db, both images matching the model on the
        netlist and on the RTL, the byte comparison failing on link B's
        training words. With the word comparison of
-       ``tb/release/observed_diff.py``: NETLIST_RESULT
+       ``tb/release/observed_diff.py`` on a clean clone of 824761a, 19
+       passed, 0 failed, link B's RETRAIN_TIME (13,091 on the netlist, 13,043
+       on the RTL) and one LANE_TAP word exempted as checked by the model
      - same record, and a clean clone of 824761a
    * - ``four_state.sh``
-     - FOUR_STATE_RESULT
+     - 14 passed, 0 failed, both images, on the RTL and on its Yosys
+       elaboration, no control output unknown and no data bus bit driven
+       unknown for 5 µs after the resets
      - same record
    * - ``power_up.sh``
      - 5 passed, 0 failed
@@ -920,11 +924,15 @@ Release items
      - run record "Release 1.3: full-size runs at commit 42961db"
    * - smoke test on the synthesized netlist
      - ``make release-netlist``
-     - NETLIST_RESULT
+     - 19 passed, 0 failed on a clean clone of 824761a: both netlists match
+       the model and read the same as their RTL, except link B's training
+       words, which the model checks
      - same record (clean clone of 824761a)
    * - four-state Icarus run, no unknown control output after reset
      - ``make release-four-state``
-     - FOUR_STATE_RESULT
+     - 14 passed, 0 failed, both images, on the RTL and on its Yosys
+       elaboration, no control output unknown and no data bus bit driven
+       unknown for 5 µs after the resets
      - same record
    * - power-up settings
      - ``make release-power-up``
