@@ -138,7 +138,11 @@ for case in "${cases[@]}"; do
   fi
   [ "$(cat "$dir/compare" 2>/dev/null)" = match ] || mismatches+=("$name")
 done
-[ ${#mismatches[@]} -gt 0 ] && echo "coverage: cases that do not match the model: ${mismatches[*]}"
+if [ ${#mismatches[@]} -gt 0 ]; then
+  fail "every case matches the model, these do not: ${mismatches[*]}"
+else
+  pass "every case matches the model"
+fi
 
 # Merge and report. Only the cases that wrote data are merged, and the total
 # is judged on them.
