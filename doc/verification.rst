@@ -527,7 +527,12 @@ routing and the assignment of its outputs.
      - Result
      - Run
    * - ``coverage.sh``
-     - COVERAGE_RESULT
+     - 93 passed, 0 failed, 97.5% of 3,181 lines over the 89 cases of both
+       images, ``host_identity.sv`` waived. 85 cases match the model, and
+       ``eye_tap_high``, ``eye_tap_low`` and
+       ``line_rate_64_slow_clocks_capture`` in both images do not, because
+       this build alone ran the IDDR71B setup and hold check. The script
+       passed with them listed, and fails on them since e750fc6
      - run record "Release 1.3: full-size runs at commit 42961db" (``make
        full`` on a clean clone of 42961db)
    * - ``netlist_smoke.sh``
@@ -547,7 +552,10 @@ routing and the assignment of its outputs.
      - 5 passed, 0 failed
      - same record
    * - ``compat.sh --all-v1 e1ea3f0``, with and without ``--swap-images``
-     - COMPAT_RESULT
+     - 33 passed, 1 failed in each run (``lane_skew_beyond``: link B's
+       LANE_TAP after its failed training, 0x53 where release 1.0 reads
+       0x40, a volatile word that the model does not check); every case
+       passed against the model on both sides
      - same record
 
 The first coverage run fell short by the lines that only ``resets`` reaches.
@@ -881,7 +889,11 @@ Release items
        size", "Capture at the clock limits" and "Cases left out of release 1.2"
    * - register compatibility with release 1.0
      - ``make release-compat``
-     - COMPAT_RELEASE_ITEM
+     - not met: of the 34 version 1 cases of release 1.0, 33 read every
+       compared word as release 1.0 does under the exemptions, on the image
+       each names and again on the other image. ``lane_skew_beyond`` differs
+       in link B's LANE_TAP after its failed training, which the model does
+       not check. Every case passed against the model on both sides.
      - run record "Release 1.3: full-size runs at commit 42961db"
    * - nextpnr on the committed seed and three others, hold included
      - ``make full-pnr``
@@ -920,7 +932,9 @@ Release items
        and "SDRAM side register read with a registered select"
    * - 90% line coverage of the RTL
      - ``make release-coverage``
-     - COVERAGE_RESULT
+     - not met: 97.5% of 3,181 lines over the 89 cases of both images, but
+       4 of the 89 cases do not match the model under coverage (see Release
+       checks)
      - run record "Release 1.3: full-size runs at commit 42961db"
    * - smoke test on the synthesized netlist
      - ``make release-netlist``
@@ -1059,7 +1073,11 @@ exists in ``tests/cases/``.
        split: merged per-port cells and the check before placement")
    * - X3
      - ``tb/top/compat.sh --all-v1`` with ``tests/cases/compat/exemptions.yaml``
-     - X3_STATE
+     - ``resets`` (18 words exempted) and ``retrain_first_word`` (27) pass on
+       both images and swapped at 42961db, each exempted word checked by the
+       model; a planted exempted word that the model does not check fails
+       (run record "Register compatibility with exemptions that the model
+       checks"). ``lane_skew_beyond`` fails on a word that is not exempted.
    * - X4
      - ``flow/place_stats.py`` and the legalisation limit of ``flow/pnr.sh``
      - every run of 42961db, both images on seeds 1 to 4, legalised its logic

@@ -170,6 +170,16 @@ release 1.2 runs (`runs/ci-retrain-time.md`). The whole script took 23 min,
 three over the 20 minutes that CI aims at, on a machine more than twice
 loaded.
 
+`.ci/run` ran again from a clean clone of 41bd700, which adds to 42961db the
+records, the legalisation-time print, the netlist smoke test's word
+comparison and the compatibility recipe, beside the line-coverage and
+swapped compatibility runs (load average 8 to 22):
+
+    tb: retrain passed in 256 s
+    ci: make test took 968 s
+    real	16m14.835s
+    rc=0
+
 ## Simulation
 
 | Check | Result |
@@ -179,9 +189,9 @@ loaded.
 | `make release-power-up`, `smoke` at 0, at 1 and at random on seeds 3, 5 and 7 | 5 passed, 0 failed |
 | `make release-netlist`, both images | 17 passed, 2 failed: each netlist and its RTL match the model, and the byte comparison of the netlist's reads with the RTL's failed on link B's training words |
 | `make release-netlist` from a clean clone of 824761a, word comparison under the model's checks | 19 passed, 0 failed in 51 min: both netlists and their RTL match the model, and the netlists read the same as their RTL except link B's training words, which the model checks |
-| `make release-coverage`, 89 cases of both images | COVERAGE_ROW |
+| `make release-coverage`, 89 cases of both images | 93 passed, 0 failed: 97.5% of 3,181 RTL lines, over the 90% target; 85 of the 89 cases match the model, and `eye_tap_high`, `eye_tap_low`, `line_rate_64_slow_clocks_capture` and its upgrade form do not |
 | `make release-compat`, 34 version 1 cases on the image each names | 33 passed, 1 failed (`lane_skew_beyond`); every case passed against the model on both sides |
-| the same 34 cases on the other image (`--swap-images`), clean clone of 42961db | SWAP_ROW |
+| the same 34 cases on the other image (`--swap-images`), clean clone of 42961db | 33 passed, 1 failed (`lane_skew_beyond`, the same six words); every case passed against the model on both sides, `retrain_first_word` on the upgrade image included; 39 min |
 
 Every top-level case ran at full length, among them the six read-ahead cases,
 `resets` and `retrain_first_word` with their counter snapshots before the
@@ -225,7 +235,37 @@ a clean clone of 42961db:
 
     OUT=build/compat-swapped JOBS=3 bash tb/top/compat.sh --all-v1 --swap-images e1ea3f0
 
-COVERAGE_TEXT
+### Line coverage
+
+The coverage build is the only one that ran the IDDR71B model's setup and
+hold check (`runs/train-width-coverage.md`), so its lanes trained on a
+narrower eye, and four cases did not match the model:
+
+    coverage: cases that do not match the model: eye_tap_high eye_tap_low line_rate_64_slow_clocks_capture line_rate_64_slow_clocks_capture_upgrade
+    MISMATCH /eye/tap_high: trained tap 82, the case needs 83 to 93
+    MISMATCH /eye/tap_low: trained tap 23, the case needs 24 to 34
+    MISMATCH /links/end/A/lane_tap/1: tap 50 with 240 ps of lane delay lies -53 ps from the link's trained phase, and in no eye cut short by the delay line's end
+    coverage: 97.5% of 3181 RTL lines hit, meets the 90% target
+
+`coverage.sh` listed them and passed. Since commit e750fc6 it fails when a
+case does not match the model, as the release check requires.
+
+| Unit | Lines | Hit | Percent |
+| --- | --- | --- | --- |
+| capture | 648 | 645 | 99.5% |
+| core | 414 | 384 | 92.8% |
+| host | 671 | 650 | 96.9% |
+| lib | 91 | 91 | 100.0% |
+| link | 1,011 | 989 | 97.8% |
+| top | 12 | 12 | 100.0% |
+| tracker | 334 | 331 | 99.1% |
+| total | 3,181 | 3,102 | 97.5% |
+
+The largest unhit blocks are functions evaluated at elaboration
+(`core_verifier.sv` 62 to 82, `link_rx.sv` 687 to 708, `core_locator.sv` 61
+to 69) and the bridge's timeout branch (`host_bridge.sv` 143 to 147).
+`host_identity.sv` is waived as before. `make full` took 206 min 53 s in all
+and ended with status 2, from `release-netlist` and `release-compat`.
 
 ## Flash image and bundle
 
