@@ -248,7 +248,16 @@ narrower eye, and four cases did not match the model:
     coverage: 97.5% of 3181 RTL lines hit, meets the 90% target
 
 `coverage.sh` listed them and passed. Since commit e750fc6 it fails when a
-case does not match the model, as the release check requires.
+case does not match the model, as the release check requires. That check was
+seen to fail once on a case that does not match: `JOBS=1 bash
+tb/release/coverage.sh tests/cases/eye_tap_low.yaml` on a clean clone of
+8acd7df built the shipping testbench in 99 s, ran the case in 257 s and ended
+with status 1 (the one-case line figure misses 90% too, as one case must):
+
+    coverage: eye_tap_low ran in 257 s, exit status 0, model: tpa: 1 mismatches
+    coverage: FAIL every case matches the model, these do not: eye_tap_low
+    coverage: 89.3% of 3163 RTL lines hit, misses the 90% target
+    3 passed, 2 failed
 
 | Unit | Lines | Hit | Percent |
 | --- | --- | --- | --- |
