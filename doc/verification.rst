@@ -541,7 +541,9 @@ routing and the assignment of its outputs.
        training words. With the word comparison of
        ``tb/release/observed_diff.py`` on a clean clone of 824761a, 19
        passed, 0 failed, link B's RETRAIN_TIME (13,091 on the netlist, 13,043
-       on the RTL) and one LANE_TAP word exempted as checked by the model
+       on the RTL) and one LANE_TAP word exempted as checked by the model.
+       The RTL reads 13,091 too when its undeclared flip-flops start at 0;
+       the one-tap LANE_TAP difference was not traced
      - same record, and a clean clone of 824761a
    * - ``four_state.sh``
      - 14 passed, 0 failed, both images, on the RTL and on its Yosys

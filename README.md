@@ -106,8 +106,10 @@ the Not met table. `.ci/run` passed on a clean clone of 42961db with an empty
 HOME beside that run (`make test` in 1,374 s, the retrain case in 551 s, the
 whole script in 23 min at a load average of 25 to 36), and again on a clean
 clone of 41bd700 beside the coverage and compatibility runs (`make test` in
-968 s, the retrain case in 256 s, the whole script in 16 min 15 s). Every row
-names its record and the commit its figures come from.
+968 s, the retrain case in 256 s, the whole script in 16 min 15 s), and on a
+clean clone of 8acd7df beside a few simulations (`make test` in 460 s, the
+retrain case in 136 s, the whole script in 7 min 43 s). Every row names its
+record and the commit its figures come from.
 
 ### Met
 
@@ -145,7 +147,7 @@ names its record and the commit its figures come from.
 | Item | Figure | Commit | Record |
 | --- | --- | --- | --- |
 | Link word clock out of context at 114 MHz | seed 1 reaches 112.84 MHz, 1.0% short, as the receiver of release 1.2 was (113.56); seeds 2 to 4 pass (known issue 28) | 80699ab, 42961db | `runs/link-area.md`, `runs/ooc-release-1.3.md` |
-| CI inside twenty minutes beside the release runs | 23 min beside the place and route at a load average of 25 to 36; 16 min 15 s at 41bd700 beside lighter runs (known issue 27) | 42961db, 41bd700 | `runs/release-1.3.md` |
+| CI inside twenty minutes beside the release runs | 23 min beside the place and route at a load average of 25 to 36; 16 min 15 s at 41bd700 beside lighter runs, 7 min 43 s at 8acd7df beside a few simulations (known issue 27) | 42961db, 41bd700, 8acd7df | `runs/release-1.3.md` |
 | Simulation with the sampling model's setup and hold check | only the line-coverage build ran the IDDR71B check; with it ALIGN trains only lanes that one of its two taps reads clean, and the link unit test passes 13 of 46 (known issue 1) | 42961db | `runs/train-width-coverage.md`, `runs/align-setup-hold.md` |
 | Register compatibility with release 1.0 | 33 of 34 version 1 cases on the image each names; `lane_skew_beyond` reads link B's LANE_TAP as 0x53 after its failed training where release 1.0 reads 0x40 (known issue 7); the same on the other image; every case passed against the model on both sides | 42961db | `runs/release-1.3.md` |
 | `make full` as one command | ran from a clean clone of 42961db; every place and route, `tb-full`, four-state, power-up and flash target passed; the netlist smoke test failed on its byte comparison (fixed at 824761a, 19 of 19), register compatibility failed on `lane_skew_beyond`, and make did not start the swapped run after that failure (fixed at 965c00c, run by hand), and line coverage passed with four cases not matching the model (fails since e750fc6) | 42961db | `runs/release-1.3.md` |
@@ -257,9 +259,13 @@ Each entry says why it is open.
    match the model, and `eye_tap_high`, `eye_tap_low` and
    `line_rate_64_slow_clocks_capture` on both images train 6 or 7 taps lower
    and do not. The netlist smoke test reads link B's RETRAIN_TIME as 13,091 on
-   the netlist against 13,043 on the RTL, which this cause does not explain,
-   and that was not traced (`runs/train-width-coverage.md`,
-   `runs/align-setup-hold.md`).
+   the netlist against 13,043 on the RTL, which this cause does not explain.
+   The RTL reads 13,091 too when its undeclared flip-flops start at 0, as the
+   netlist's do, so the difference follows the power-up value (known issue
+   21). One LANE_TAP lane of link B reads tap 62 on the netlist and 63 on the
+   RTL at either power-up, and that was not traced
+   (`runs/train-width-coverage.md`, `runs/align-setup-hold.md`,
+   `runs/release-1.3.md`).
 2. Upgrade seed 2 of release 1.3 meets every clock with the least margins of
    the eight runs: core 102.30 MHz (9.1% over its target), tracker 81.54 MHz
    (8.7%) and a reset crossing bundle with 0.156 ns of its 10.666 ns bound
@@ -404,7 +410,8 @@ Each entry says why it is open.
     its 900 s limit, against the twenty minutes that CI aims at. On a quieter
     machine release 1.2's CI took 18 min 12 s, and at 41bd700, beside the
     coverage and compatibility runs, CI took 16 min 15 s with the retrain case
-    in 256 s. `make model-test` grew by about a minute with the cases of
+    in 256 s, and at 8acd7df beside a few simulations 7 min 43 s with the
+    retrain case in 136 s. `make model-test` grew by about a minute with the cases of
     release 1.3, and that was not cut (`runs/release-1.3.md`,
     `runs/ci-retrain-time.md`).
 28. Out of context at 114 MHz (4/3 of the word clock), the link unit misses on

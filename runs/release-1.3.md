@@ -180,6 +180,15 @@ swapped compatibility runs (load average 8 to 22):
     real	16m14.835s
     rc=0
 
+It ran a third time from a clean clone of 8acd7df with an empty `HOME`,
+beside one coverage case and two top-level smoke runs, 1 to 3 jobs beside
+its own (load average not recorded):
+
+    tb: retrain passed in 136 s
+    ci: make test took 460 s
+    real	7m43.346s
+    rc=0
+
 ## Simulation
 
 | Check | Result |
@@ -213,9 +222,24 @@ The last two lines are `tb/release/observed_diff.py` of commit 824761a on the
 same files. It compares word by word and exempts a training word only where
 the model checks it; a changed counter and a training word that the model
 does not check each fail it. The upgrade image differs in RETRAIN_TIME alone
-(13,043 against 13,091). The cause of the difference was not traced. Neither
-the netlist build nor the RTL build ran the IDDR71B setup and hold check
-(`runs/train-width-coverage.md`).
+(13,043 against 13,091). Neither the netlist build nor the RTL build ran the
+IDDR71B setup and hold check (`runs/train-width-coverage.md`).
+
+The RETRAIN_TIME difference follows the power-up value of the RTL's
+undeclared flip-flops. `tb/top/run.sh tests/cases/smoke.yaml` at 8acd7df,
+seed 1, read link B's RETRAIN_TIME as follows (link A read 13,091 in both):
+
+| Power-up of undeclared flip-flops | Link B RETRAIN_TIME | Link B LANE_TAP word 1 |
+| --- | --- | --- |
+| random, seed 1 (`+verilator+rand+reset+2`, as the netlist smoke test runs the RTL) | 13,043 | 0x3f3e3b3c |
+| 0 (`+verilator+rand+reset+0`) | 13,091 | 0x3f3e3b3c |
+| netlist of 42961db, from the record above | 13,091 | 0x3e3e3b3c |
+
+The netlist's flip-flops start at 0, and with the same start the RTL trains
+in the same 13,091 word clocks. `alignwd` in `link_lane` has no declared
+power-up value (README known issue 21). The LANE_TAP word differs in one lane
+(tap 63 on the RTL, 62 on the netlist) at either power-up, and that was not
+traced.
 
 In `lane_skew_beyond` link B must fail to train. It reads LANE_TAP 0x53 on
 every lane where release 1.0 reads 0x40:
