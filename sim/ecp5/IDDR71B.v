@@ -43,7 +43,9 @@ module IDDR71B #(
     {Q6, Q5, Q4, Q3, Q2, Q1, Q0} = 7'd0;
   end
 
-  always @(D) last_change = $realtime;
+  // Name both edges. Verilator never runs an always @(D) block that reads no
+  // variable, which would drop the check.
+  always @(posedge D or negedge D) last_change = $realtime;
 
   // sample every edge, judged once the hold window has passed
   always @(ECLK) begin : sample
