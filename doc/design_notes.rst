@@ -789,7 +789,7 @@ another idle cycle and the 2 cycles to the next burst. A simulation of 64 rows
 took 1,070,061 cycles, 16,719 a row (``runs/ooc-memtest.md``). A refresh that
 falls due in a visit waits at most for the burst in progress and the visit's
 tail, so refreshes stay at most 1,514 cycles (15.14 us) apart during the test,
-less than the 15.45 us that record operations allow.
+less than the 15.48 us that record operations allow.
 
 The compare runs three stages behind the read data. The next pattern's write
 phase starts only after the compare of the read phase before it has ended, so

@@ -260,10 +260,14 @@ given up anyway. The capture configuration registers (CAPTURE_CTRL, RATE_A and
 RATE_B) have power-up values and no reset, so they keep their values through a
 reset of this domain.
 
-The refresh timer asks for an AUTO REFRESH every ``REFRESH_CYCLES`` = 1,500
-cycles (15.0 us). The request waits at most for the operation in progress, 45
-cycles, so refreshes are at most 15.45 us apart against the 15.625 us that
-4,096 rows in 64 ms (assumed) allow.
+The refresh timer is loaded with ``REFRESH_CYCLES`` = 1,500 at every AUTO
+REFRESH command and raises its request 1,502 cycles later. The request waits
+for the operation in progress, at most a record write of 45 cycles that started
+in that cycle, and one idle cycle follows it. Refreshes are therefore at most
+1,548 cycles (15.48 us) apart, against the 15.625 us that 4,096 rows in 64 ms
+(assumed) allow. The first periodic refresh follows the last initialization
+refresh within 1,558 cycles, because the timer starts when initialization ends,
+10 cycles after its last refresh.
 
 Bandwidth
 ---------
