@@ -582,9 +582,10 @@ Host operations
 ~~~~~~~~~~~~~~~
 
 Snapshot reads, read-and-clear and clear-all enter the tracker pipeline in order
-with events. One host operation is in flight at a time. An operation code other
-than read-and-clear (2) or clear-all (3) acts as a snapshot, and a clear-all
-replies with an empty record. A snapshot returns the record as the events before it left it. A
+with events. One host operation is in flight at a time. A STREAM_CMD write with
+operation code 0 or 4 to 15 is ignored, and STREAM_STATUS and RECORD keep their
+values. A clear-all leaves RECORD unchanged. A snapshot returns the record as
+the events before it left it. A
 read-and-clear returns the same and leaves the record empty. Clear-all advances
 the port's 4-bit clear generation in one pipeline slot, so every record reads as
 empty from the next slot on. A background sweep then rewrites every record of an
