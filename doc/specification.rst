@@ -92,7 +92,9 @@ block sequence number increments by one per block and wraps.
 
 The CRC is the Ethernet polynomial 0x04C11DB7, computed over payload bits 0 to
 1,947 in serial order with the register preset to all ones, no reflection, and
-the result inverted. The receiver checks it after descrambling.
+the result inverted. The receiver checks it after descrambling. A block whose
+CRC is good is used whatever its sync headers. Invalid headers count only
+toward lost lock.
 
 Scrambling
 ~~~~~~~~~~
