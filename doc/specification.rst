@@ -200,7 +200,8 @@ device under test.
 
 A block with a CRC error is dropped. An open frame is ended with a link error
 at the last byte before the bad block, and the receiver resumes at the next good
-block's frame pointer.
+block's frame pointer. A frame is open from its first byte, so a frame whose
+header ends where the bad block begins is lost and counted in LOST_FRAMES.
 
 Link epoch and lost frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
