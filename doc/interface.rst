@@ -389,9 +389,9 @@ from both ports in the same core clock cycle.
 
 .. table:: Port counters
 
-   ====== ==================
+   ====== =====================================================================
    Index  Counter
-   ====== ==================
+   ====== =====================================================================
    0      frames
    1      bytes
    2      good
@@ -407,8 +407,9 @@ from both ports in the same core clock cycle.
    12     capture_requests
    13     capture_rate_drops
    14     capture_fifo_drops
-   15     link_lost_frames
-   ====== ==================
+   15     link_lost_frames, the increase of the link's LOST_FRAMES since the
+          last core reset
+   ====== =====================================================================
 
 .. regmap end
 
