@@ -657,7 +657,8 @@ frame, zero-filled after the frame's end.
    22, 23    signature offset in the frame, FFFF when none
    24 to 27  signature sequence number, zero when none
    28 to 31  capture sequence number: the number of earlier capture
-             requests of the port, so dropped records leave gaps
+             requests of the port since the last core reset, so
+             dropped records leave gaps
    ========= ==================================================
 
 Capture path
