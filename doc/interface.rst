@@ -426,9 +426,10 @@ Stream records
    0x2000  STREAM_CMD     W       bits 31 to 28 operation (1 snapshot, 2
                                   read-and-clear, 3 clear-all), bit 16 port,
                                   bits 10 to 0 stream ID; other operation codes
-                                  are ignored
+                                  and other bits are ignored
    0x2004  STREAM_STATUS  R       bit 0 busy, bit 1 done, bit 2 error (tracker
-                                  in reset or timeout)
+                                  in reset or timeout); a failed operation sets
+                                  done and error together
    0x2100  RECORD         R       32 words of the record that the last snapshot
                                   or read-and-clear returned
    ======= ============== ======= =============================================
