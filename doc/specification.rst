@@ -627,8 +627,10 @@ models guide fixed these rules:
 * A command written while the tracker side is not ready ends at once with the
   error bit.
 
-A tracker reset loses the events and the operation in flight. A read-and-clear
-whose reply is lost to a reset of either domain loses its counts.
+A tracker reset loses the events and the operation in flight. A register-bus
+reset drops an operation that the tracker has not taken yet, such as a
+clear-all waiting for a sweep. A read-and-clear whose reply is lost to a reset
+of either domain loses its counts.
 
 Capture
 -------
