@@ -177,10 +177,11 @@ into the domain in reset refuses transfers instead of waiting.
    tracker       both trackers' pipelines and the     The event FIFOs' write sides drop whole
                  tracker side of the event FIFOs      events and count them. Stream operations end
                                                       with the error bit of STREAM_STATUS.
-   register bus  the register bus, its bridges,       The quad-SPI target answers with the ready
-                 snapshots and the CONTROL register,  bit clear, reads return 00000000 and writes
-                 so every CONTROL reset request is    are discarded. The data path keeps running.
-                 released
+   register bus  the register bus, its bridges and    The quad-SPI target answers with the ready
+                 the CONTROL register, so every       bit clear, reads return 00000000 and writes
+                 CONTROL reset request is released.   are discarded. The data path keeps running.
+                 The counter shadows keep the last
+                 snapshot.
    SDRAM         the capture ring, SDRAM controller   The capture engines drop records and count
                  and the read side of the capture     them as FIFO drops. Capture register
                  FIFOs                                accesses end with the timeout error.
