@@ -286,8 +286,11 @@ General
                                    system PLL lock, bit 3 memory PLL lock, bit
                                    6 core, bit 5 tracker and bit 4 SDRAM domain
                                    in reset, bit 8 clear-all sweep busy
-   0x0018  IRQ_STATUS      RW1C    bit 0 capture available, bits 1 and 2 link A
-                                   and B changed state
+   0x0018  IRQ_STATUS      RW1C    bit 0 capture available (set when a record
+                                   becomes available while none was), bits 1
+                                   and 2 link A and B changed state. To take
+                                   every record, write 1 to bit 0 first, then
+                                   read until status bit 2 clears.
    0x001C  IRQ_ENABLE      RW      same bits; IRQ_N is low while any enabled
                                    bit is set
    0x0020  SNAPSHOT        W       write 1: copy both ports' counters to their
