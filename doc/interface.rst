@@ -327,11 +327,14 @@ Link A at 0x0100, link B at 0x0140.
                                    eye scan, 3 block lock, 4 deskew, 5 up, 6
                                    eye measurement), bits 31 to 16 link epoch
    0x04    LANE_LOCK       R       bit per lane: block lock held
-   0x08    RETRAINS        R       retrain count
+   0x08    RETRAINS        R       training attempts after the first, one for
+                                   each trigger, each restart of a failed
+                                   attempt and each return of the clock
    0x0C    LOST_FRAMES     R       frames lost on the link
    0x10    CRC_ERRORS      R       blocks with a CRC error
    0x14    FRAMING_ERRORS  R       framing errors
-   0x18    RETRAIN_TIME    R       last retrain duration in word clocks
+   0x18    RETRAIN_TIME    R       word clocks of the last attempt, from its
+                                   start to the up state
    0x1C    CORE_DROPS      R       frames dropped because the core domain was
                                    in reset
    0x20    LANE_TAP        R       five words (0x20 to 0x30): lane tap values,
