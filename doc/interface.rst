@@ -489,15 +489,18 @@ Capture
    0x3000  CAPTURE_CTRL        RW      bits 8 to 0 class mask of port A (bit =
                                        class code), bits 24 to 16 of port B,
                                        bit 31 overwrite when full (else stop)
-   0x3004  RATE_A              RW      port A limit, records per second
-   0x3008  RATE_B              RW      port B limit, records per second
+   0x3004  RATE_A              RW      port A limit, records per second; the
+                                       whole written word is compared
+   0x3008  RATE_B              RW      port B limit, records per second; the
+                                       whole written word is compared
    0x3010  RING_COUNT          R       records in the ring
    0x3014  RING_DROPS          R       records dropped because the ring was
                                        full
    0x3018  RING_OVERWRITES     R       records overwritten
    0x301C  CAPTURE_RELEASE     W       write 1: consume the head record
    0x3040  MEMTEST_ROWS        RW      rows of each bank that the SDRAM test
-                                       covers, 1 to 4,096, bits 12 to 0
+                                       covers, 1 to 4,096, bits 12 to 0; the
+                                       whole written word is compared
    0x3044  MEMTEST_FIRST_FAIL  R       byte address of the first failing word
                                        of the last test, valid when
                                        MEMTEST_ERRORS is not 0
