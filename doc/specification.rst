@@ -928,7 +928,8 @@ the empty-ring response, because the ring is empty.
                                            once; the SDRAM side stops at the end
                                            of its current burst and returns to
                                            capture with the ring empty; bit 4
-                                           stays set until it has
+                                           stays set until it has; done and
+                                           aborted are never set together
    reset of the SDRAM domain               the SDRAM side leaves test mode;
                                            running clears and aborted sets in
                                            the register-bus domain when it sees
