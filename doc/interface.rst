@@ -78,7 +78,8 @@ discarded.
    0     ready: the register-bus domain is out of reset
    ===== ==================================================================
 
-Reading the status clears bits 3 and 1 at the end of the transaction.
+Reading the status clears bits 3 and 1 at the end of a transaction that sent at
+least one whole status byte.
 
 Wait clocks
 ~~~~~~~~~~~
