@@ -60,9 +60,10 @@ state, so the next transaction always starts with a command.
    ====== ================ ===================================================
 
 Addresses are 32-bit byte addresses and must be multiples of four. A burst adds
-four to the address after every word. A register write takes effect when the
-word's last clock arrives, and a partial word at the end of a transaction is
-discarded.
+four to the address after every word. A burst address wraps from FFFFFFFC to 0.
+Words after the 40th of a capture read are 00000000. A register write takes
+effect when the word's last clock arrives, and a partial word at the end of a
+transaction is discarded.
 
 .. table:: Status byte
 
