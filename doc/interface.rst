@@ -175,7 +175,10 @@ cover the enable, a clock later than the current RTL needs it.
    ===================================== =========================================
    Rule                                  Value
    ===================================== =========================================
-   SCK frequency                         at most 62.5 MHz, high time 45% to 55%
+   SCK                                   each clock is judged alone: its period
+                                         at least 16 ns and its high time 45% to
+                                         55% of that period, with no lowest
+                                         frequency
    IO0 to IO3, when you drive them       change within 1.0 ns before to 2.0 ns
                                          after your falling edge of SCK
    CS_N falling                          at least 8 ns before the first rising
@@ -187,6 +190,10 @@ cover the enable, a clock later than the current RTL needs it.
    CS_N rising                           after the last falling edge of SCK and
                                          your own hold time
    ===================================== =========================================
+
+SCK has no lowest frequency, because the SCK side holds its state in
+flip-flops between edges and nothing on the register-bus side waits for SCK
+within a time.
 
 The read window assumes 1.0 ns of board trace in each direction and a primary
 clock network of 0.5 ns to 3.0 ns from the SCK input buffer to the target's
