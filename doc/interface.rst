@@ -60,9 +60,10 @@ state, so the next transaction always starts with a command.
    ====== ================ ===================================================
 
 Addresses are 32-bit byte addresses and must be multiples of four. A burst adds
-four to the address after every word. A register write takes effect when the
-word's last clock arrives, and a partial word at the end of a transaction is
-discarded.
+four to the address after every word. A burst address wraps from FFFFFFFC to 0.
+Words after the 40th of a capture read are 00000000. A register write takes
+effect when the word's last clock arrives, and a partial word at the end of a
+transaction is discarded.
 
 .. table:: Status byte
 
@@ -78,7 +79,8 @@ discarded.
    0     ready: the register-bus domain is out of reset
    ===== ==================================================================
 
-Reading the status clears bits 3 and 1 at the end of the transaction.
+Reading the status clears bits 3 and 1 at the end of a transaction that sent at
+least one whole status byte.
 
 Wait clocks
 ~~~~~~~~~~~
@@ -173,7 +175,10 @@ cover the enable, a clock later than the current RTL needs it.
    ===================================== =========================================
    Rule                                  Value
    ===================================== =========================================
-   SCK frequency                         at most 62.5 MHz, high time 45% to 55%
+   SCK                                   each clock is judged alone: its period
+                                         at least 16 ns and its high time 45% to
+                                         55% of that period, with no lowest
+                                         frequency
    IO0 to IO3, when you drive them       change within 1.0 ns before to 2.0 ns
                                          after your falling edge of SCK
    CS_N falling                          at least 8 ns before the first rising
@@ -185,6 +190,10 @@ cover the enable, a clock later than the current RTL needs it.
    CS_N rising                           after the last falling edge of SCK and
                                          your own hold time
    ===================================== =========================================
+
+SCK has no lowest frequency, because the SCK side holds its state in
+flip-flops between edges and nothing on the register-bus side waits for SCK
+within a time.
 
 The read window assumes 1.0 ns of board trace in each direction and a primary
 clock network of 0.5 ns to 3.0 ns from the SCK input buffer to the target's
@@ -286,8 +295,11 @@ General
                                    system PLL lock, bit 3 memory PLL lock, bit
                                    6 core, bit 5 tracker and bit 4 SDRAM domain
                                    in reset, bit 8 clear-all sweep busy
-   0x0018  IRQ_STATUS      RW1C    bit 0 capture available, bits 1 and 2 link A
-                                   and B changed state
+   0x0018  IRQ_STATUS      RW1C    bit 0 capture available (set when a record
+                                   becomes available while none was), bits 1
+                                   and 2 link A and B changed state. To take
+                                   every record, write 1 to bit 0 first, then
+                                   read until status bit 2 clears.
    0x001C  IRQ_ENABLE      RW      same bits; IRQ_N is low while any enabled
                                    bit is set
    0x0020  SNAPSHOT        W       write 1: copy both ports' counters to their
@@ -324,11 +336,14 @@ Link A at 0x0100, link B at 0x0140.
                                    eye scan, 3 block lock, 4 deskew, 5 up, 6
                                    eye measurement), bits 31 to 16 link epoch
    0x04    LANE_LOCK       R       bit per lane: block lock held
-   0x08    RETRAINS        R       retrain count
+   0x08    RETRAINS        R       training attempts after the first, one for
+                                   each trigger, each restart of a failed
+                                   attempt and each return of the clock
    0x0C    LOST_FRAMES     R       frames lost on the link
    0x10    CRC_ERRORS      R       blocks with a CRC error
    0x14    FRAMING_ERRORS  R       framing errors
-   0x18    RETRAIN_TIME    R       last retrain duration in word clocks
+   0x18    RETRAIN_TIME    R       word clocks of the last attempt, from its
+                                   start to the up state
    0x1C    CORE_DROPS      R       frames dropped because the core domain was
                                    in reset
    0x20    LANE_TAP        R       five words (0x20 to 0x30): lane tap values,
@@ -389,9 +404,9 @@ from both ports in the same core clock cycle.
 
 .. table:: Port counters
 
-   ====== ==================
+   ====== =====================================================================
    Index  Counter
-   ====== ==================
+   ====== =====================================================================
    0      frames
    1      bytes
    2      good
@@ -407,8 +422,9 @@ from both ports in the same core clock cycle.
    12     capture_requests
    13     capture_rate_drops
    14     capture_fifo_drops
-   15     link_lost_frames
-   ====== ==================
+   15     link_lost_frames, the increase of the link's LOST_FRAMES since the
+          last core reset
+   ====== =====================================================================
 
 .. regmap end
 
@@ -424,10 +440,13 @@ Stream records
    ======= ============== ======= =============================================
    0x2000  STREAM_CMD     W       bits 31 to 28 operation (1 snapshot, 2
                                   read-and-clear, 3 clear-all), bit 16 port,
-                                  bits 10 to 0 stream ID
+                                  bits 10 to 0 stream ID; other operation codes
+                                  and other bits are ignored
    0x2004  STREAM_STATUS  R       bit 0 busy, bit 1 done, bit 2 error (tracker
-                                  in reset or timeout)
-   0x2100  RECORD         R       32 words of the record last read
+                                  in reset or timeout); a failed operation sets
+                                  done and error together
+   0x2100  RECORD         R       32 words of the record that the last snapshot
+                                  or read-and-clear returned
    ======= ============== ======= =============================================
 
 .. regmap end
@@ -479,15 +498,18 @@ Capture
    0x3000  CAPTURE_CTRL        RW      bits 8 to 0 class mask of port A (bit =
                                        class code), bits 24 to 16 of port B,
                                        bit 31 overwrite when full (else stop)
-   0x3004  RATE_A              RW      port A limit, records per second
-   0x3008  RATE_B              RW      port B limit, records per second
+   0x3004  RATE_A              RW      port A limit, records per second; the
+                                       whole written word is compared
+   0x3008  RATE_B              RW      port B limit, records per second; the
+                                       whole written word is compared
    0x3010  RING_COUNT          R       records in the ring
    0x3014  RING_DROPS          R       records dropped because the ring was
                                        full
    0x3018  RING_OVERWRITES     R       records overwritten
    0x301C  CAPTURE_RELEASE     W       write 1: consume the head record
    0x3040  MEMTEST_ROWS        RW      rows of each bank that the SDRAM test
-                                       covers, 1 to 4,096, bits 12 to 0
+                                       covers, 1 to 4,096, bits 12 to 0; the
+                                       whole written word is compared
    0x3044  MEMTEST_FIRST_FAIL  R       byte address of the first failing word
                                        of the last test, valid when
                                        MEMTEST_ERRORS is not 0

@@ -92,7 +92,9 @@ block sequence number increments by one per block and wraps.
 
 The CRC is the Ethernet polynomial 0x04C11DB7, computed over payload bits 0 to
 1,947 in serial order with the register preset to all ones, no reflection, and
-the result inverted. The receiver checks it after descrambling.
+the result inverted. The receiver checks it after descrambling. A block whose
+CRC is good is used whatever its sync headers. Invalid headers count only
+toward lost lock.
 
 Scrambling
 ~~~~~~~~~~
@@ -198,7 +200,8 @@ device under test.
 
 A block with a CRC error is dropped. An open frame is ended with a link error
 at the last byte before the bad block, and the receiver resumes at the next good
-block's frame pointer.
+block's frame pointer. A frame is open from its first byte, so a frame whose
+header ends where the bad block begins is lost and counted in LOST_FRAMES.
 
 Link epoch and lost frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,9 +585,10 @@ Host operations
 ~~~~~~~~~~~~~~~
 
 Snapshot reads, read-and-clear and clear-all enter the tracker pipeline in order
-with events. One host operation is in flight at a time. An operation code other
-than read-and-clear (2) or clear-all (3) acts as a snapshot, and a clear-all
-replies with an empty record. A snapshot returns the record as the events before it left it. A
+with events. One host operation is in flight at a time. A STREAM_CMD write with
+operation code 0 or 4 to 15 is ignored, and STREAM_STATUS and RECORD keep their
+values. A clear-all leaves RECORD unchanged. A snapshot returns the record as
+the events before it left it. A
 read-and-clear returns the same and leaves the record empty. Clear-all advances
 the port's 4-bit clear generation in one pipeline slot, so every record reads as
 empty from the next slot on. A background sweep then rewrites every record of an
@@ -623,8 +627,10 @@ models guide fixed these rules:
 * A command written while the tracker side is not ready ends at once with the
   error bit.
 
-A tracker reset loses the events and the operation in flight. A read-and-clear
-whose reply is lost to a reset of either domain loses its counts.
+A tracker reset loses the events and the operation in flight. A register-bus
+reset drops an operation that the tracker has not taken yet, such as a
+clear-all waiting for a sweep. A read-and-clear whose reply is lost to a reset
+of either domain loses its counts.
 
 Capture
 -------
@@ -653,7 +659,8 @@ frame, zero-filled after the frame's end.
    22, 23    signature offset in the frame, FFFF when none
    24 to 27  signature sequence number, zero when none
    28 to 31  capture sequence number: the number of earlier capture
-             requests of the port, so dropped records leave gaps
+             requests of the port since the last core reset, so
+             dropped records leave gaps
    ========= ==================================================
 
 Capture path
@@ -921,7 +928,8 @@ the empty-ring response, because the ring is empty.
                                            once; the SDRAM side stops at the end
                                            of its current burst and returns to
                                            capture with the ring empty; bit 4
-                                           stays set until it has
+                                           stays set until it has; done and
+                                           aborted are never set together
    reset of the SDRAM domain               the SDRAM side leaves test mode;
                                            running clears and aborted sets in
                                            the register-bus domain when it sees
