@@ -133,6 +133,20 @@ SUPPORTED_SKEW_UI = 19.1
 RANDOM_SKEW_BITS = 18
 DIVIDER_EDGES = 7
 
+# The front end drives random values for random_edge_ps on either side of
+# every data edge, and a port item can step every lane's delay. The forwarded
+# clock's edges lie in the middle of each bit, and the IDDR71B model reads a
+# random bit when D changes within its setup before or its hold after the
+# sampling edge. A transition lags that edge by the lane's delay, plus its tap,
+# less half a bit, and the lane reads clean while the lag, modulo one bit, lies
+# between HOLD + r and one bit less SETUP + r for r of random level.
+RANDOM_EDGE_PS = 200
+MAX_RANDOM_EDGE_PS = 500
+IDDR_SETUP_PS = 365
+IDDR_HOLD_PS = 55
+TOP_KEYS |= {"random_edge_ps", "one_attempt"}
+EVENT_KEYS |= {"delay_step_ps"}
+
 
 class CaseError(Exception):
     pass
@@ -187,6 +201,8 @@ class PortBuilder:
         self.rates = []
         self.held = 0
         self.eyes = []
+        self.delay_steps = []
+        self.one_attempt = False
 
     def position_ns(self, position):
         return position * link.BLOCK_PS / 1000.0 / link.BLOCK_BYTES
@@ -345,6 +361,14 @@ class PortBuilder:
                 self.pending["framing_error"] = item["framing_error"]
             if "clock_stop" in item:
                 self.pending["clock_stop"] = item["clock_stop"]
+            if "delay_step_ps" in item:
+                # Every lane's delay moves from the next block on, later for a positive step
+                step = item["delay_step_ps"]
+                if not isinstance(step, int) or step == 0 or abs(step) >= UI_PS:
+                    raise CaseError("delay_step_ps takes a whole number of ps, not 0, below one bit")
+                self.writer.idle_to(self.writer.block_end())
+                self.delay_steps.append({"block": self.writer.position // link.BLOCK_BYTES, "ps": step})
+                line_position = float(self.writer.position)
             if "eye" in item:
                 try:
                     eyes.check(item["eye"])
@@ -505,6 +529,14 @@ def down_ports(case):
     return {PORT_NAMES.index(name) for name in names}
 
 
+def one_attempt_ports(case):
+    """Ports whose every training must come up at its first attempt."""
+    names = case.get("one_attempt") or []
+    if not isinstance(names, list) or set(names) - set(PORT_NAMES):
+        raise CaseError("one_attempt must be a list of ports")
+    return {PORT_NAMES.index(name) for name in names}
+
+
 def class_mask(names):
     mask = 0
     for name in names or []:
@@ -528,6 +560,8 @@ def build(case):
     origin = case.get("rx_origin_ns", ORIGIN_NS)
     ports = [PortBuilder(k, first_seq.get(name, 0), rng, clock_ppm[k], line_ppm[k], origin)
              for k, name in enumerate(PORT_NAMES)]
+    for index in one_attempt_ports(case):
+        ports[index].one_attempt = True
 
     # Training prefix
     train = us_to_blocks(case.get("train_us", 400))
@@ -693,6 +727,10 @@ def training_outcome(port):
     sure = len(port.retrains) + bursts
     possible = sure + len(port.stops)
     outcome["retrains"] = {"min": sure, "max": 2 * possible + 1}
+
+    # A link named in one_attempt counts its triggers and no restart
+    if port.one_attempt:
+        outcome["retrains"] = {"min": sure, "max": possible}
     return outcome
 
 
@@ -1267,6 +1305,7 @@ def generate(path, outdir, versions=(1, 2)):
     sub_bits = per_port(case, "sub_bit_skew_ps", 300)
     divider_starts = per_port(case, "divider_start", 0)
     jitters = per_port(case, "jitter_ps", None)
+    random_edges = per_port(case, "random_edge_ps", RANDOM_EDGE_PS)
     for index, port in enumerate(built["ports"]):
         name = PORT_NAMES[index]
         skew = skews.get(name, "random")
@@ -1299,19 +1338,33 @@ def generate(path, outdir, versions=(1, 2)):
         start = divider_starts[index]
         if not isinstance(start, int) or not 0 <= start < DIVIDER_EDGES:
             raise CaseError("divider_start of port %s: 0 to %d needed" % (name, DIVIDER_EDGES - 1))
+        random_ps = random_edges[index]
+        if not isinstance(random_ps, int) or not 0 <= random_ps <= MAX_RANDOM_EDGE_PS:
+            raise CaseError("random_edge_ps of port %s: 0 to %d ps" % (name, MAX_RANDOM_EDGE_PS))
+        if any(abs(step["ps"]) + 2 * random_ps >= UI_PS for step in port.delay_steps):
+            raise CaseError("delay_step_ps of port %s: the step and twice random_edge_ps must stay below "
+                            "one bit, so that edges keep their order" % name)
         events = {"port": name, "words": int(words.shape[0]), "skew_bits": skew,
                   "drift_ppm": drift.get(name, 0), "clock_ppm": built["clock_ppm"][index],
                   "sub_bit_skew_ps": lane_ps, "divider_start": start,
                   "jitter_ps": lane_jitter(jitters[index], name), "jitter_seed": case.get("jitter_seed", 1),
+                  "random_edge_ps": random_ps,
+                  "delay_steps": [{"word": step["block"] * link.BLOCK_WORDS, "ps": step["ps"]}
+                                  for step in port.delay_steps],
                   "clock_stops": [{"word": stop["block"] * link.BLOCK_WORDS + 8, "words": stop["words"]}
                                   for stop in port.stops]}
+        if index not in built["down"]:
+            for line in eye_report(name, lane_ps, random_ps, events["delay_steps"]):
+                print("tpa: %s" % line)
         with open(os.path.join(outdir, "link_%s.json" % name.lower()), "w") as handle:
             handle.write(events_json(events))
 
         # Trained taps follow each lane's own delay, up to one offset for the link
         end = expected["links"].get("end", {}).get(name)
         if end is not None and index not in built["down"] and not port.eyes and not any(events["jitter_ps"]):
-            end["lane_tap"] = {"lane_phase": {"lane_ps": lane_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS, "taps": TAPS,
+            moved = sum(step["ps"] for step in port.delay_steps)
+            trained_ps = [int(round((value + moved) % UI_PS)) for value in lane_ps] if moved else lane_ps
+            end["lane_tap"] = {"lane_phase": {"lane_ps": trained_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS, "taps": TAPS,
                                               "tolerance_taps": LANE_TAP_TOLERANCE, "eye_taps": EYE_TAPS}}
 
     for port in built["ports"]:
@@ -1336,6 +1389,41 @@ def lane_jitter(value, name):
     return [value.get(lane, 0) for lane in range(link.LANES)]
 
 
+def clean_taps(delay_ps, random_ps):
+    """First and last tap of the lowest eye in which a lane reads clean, as real numbers."""
+    low = IDDR_HOLD_PS + random_ps
+    high = UI_PS - IDDR_SETUP_PS - random_ps
+    first = ((low - delay_ps + UI_PS / 2) % UI_PS) / TAP_PS
+    return first, first + (high - low) / TAP_PS
+
+
+def clean_at(delay_ps, random_ps, tap):
+    first, last = clean_taps(delay_ps, random_ps)
+    ui_taps = UI_PS / TAP_PS
+    return any(first + k * ui_taps < tap < last + k * ui_taps for k in (-1, 0, 1, 2))
+
+
+def eye_report(name, lane_ps, random_ps, steps):
+    """Where each lane's eye lies at the IDDR71B, before and after every delay step."""
+    width = UI_PS - IDDR_SETUP_PS - IDDR_HOLD_PS - 2 * random_ps
+    lines = ["port %s eye %.1f ps (%.1f taps) at the IDDR71B, %d ps of random level at each edge" % (
+        name, width, width / TAP_PS, random_ps)]
+    moved = 0
+    for step in [None] + steps:
+        if step is not None:
+            moved += step["ps"]
+        delays = [value + moved for value in lane_ps]
+        centres = sorted({round(sum(clean_taps(d, random_ps)) / 2 % (UI_PS / TAP_PS), 1) for d in delays})
+        at_64 = sum(clean_at(d, random_ps, 64) for d in delays)
+        at_32 = sum(clean_at(d, random_ps, 32) for d in delays)
+        neither = sum(not clean_at(d, random_ps, 64) and not clean_at(d, random_ps, 32) for d in delays)
+        lines.append("port %s %s: eye centres at taps %s (and %.1f taps higher), lanes clean at tap 64: %d, "
+                     "at tap 32: %d, at neither: %d" % (
+                         name, "from word 0" if step is None else "from word %d" % step["word"],
+                         ", ".join("%.1f" % c for c in centres), UI_PS / TAP_PS, at_64, at_32, neither))
+    return lines
+
+
 def pin_skew_ui(skew_bits, lane_ps):
     delays = [bits * UI_PS + extra for bits, extra in zip(skew_bits, lane_ps)]
     return (max(delays) - min(delays)) / UI_PS
@@ -1354,6 +1442,11 @@ def events_json(events):
     if any(events.get("jitter_ps", [])):
         lines.append(' "jitter_ps": [%s],' % ", ".join(str(v) for v in events["jitter_ps"]))
         lines.append(' "jitter_seed": %d,' % events["jitter_seed"])
+    if events.get("random_edge_ps", RANDOM_EDGE_PS) != RANDOM_EDGE_PS:
+        lines.append(' "random_edge_ps": %d,' % events["random_edge_ps"])
+    if events.get("delay_steps"):
+        steps = ['  {"step_word": %d, "ps": %d}' % (s["word"], s["ps"]) for s in events["delay_steps"]]
+        lines.append(' "delay_steps": [\n' + ",\n".join(steps) + "\n ],")
     stops = ['  {"word": %d, "words": %d}' % (s["word"], s["words"]) for s in events["clock_stops"]]
     lines.append(' "clock_stops": [' + ("\n" + ",\n".join(stops) + "\n " if stops else "") + "]")
     lines.append("}")

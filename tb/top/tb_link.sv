@@ -13,7 +13,6 @@ module tb_link #(
 );
 
   localparam real BIT_NS      = 1.0e3 / 600.0;
-  localparam real CLOSURE_NS  = 0.2;
   localparam real START_NS    = 200.0;
   localparam int  DRIFT_WORDS = 42_857;
 
@@ -27,6 +26,9 @@ module tb_link #(
   int           jitter_seed;
   int           stop_word [$];
   int           stop_words [$];
+  int           step_word [$];
+  real          step_ns [$];
+  real          closure_ns;
   int           clock_hold;
 
   // Collect every integer on a line
@@ -77,6 +79,14 @@ module tb_link #(
     return 0;
   endfunction
 
+  // Sum the delay steps made up to a word
+  function automatic real moved(input int word);
+    real total;
+    total = 0.0;
+    foreach (step_word[i]) if (step_word[i] <= word) total += step_ns[i];
+    return total;
+  endfunction
+
   task automatic wait_until(input real when);
     if (when > $realtime) #(when - $realtime);
   endtask
@@ -107,6 +117,11 @@ module tb_link #(
       else if (key == "jitter_ps" && values.size() == 18)
         foreach (values[i]) jitter_ps[i] = values[i];
       else if (key == "jitter_seed" && values.size() == 1) jitter_seed = values[0];
+      else if (key == "random_edge_ps" && values.size() == 1) closure_ns = values[0] / 1000.0;
+      else if (key == "step_word" && values.size() == 2) begin
+        step_word.push_back(values[0]);
+        step_ns.push_back(values[1] / 1000.0);
+      end
       else if (key == "word" && values.size() == 2) begin
         stop_word.push_back(values[0]);
         stop_words.push_back(values[1]);
@@ -141,6 +156,9 @@ module tb_link #(
              NAME, word_count, drift_ppm, clock_ppm, bit_ns, stop_word.size(), clock_hold);
     foreach (jitter_ps[i])
       if (jitter_ps[i] != 0) $display("tb_link %s: lane %0d edge jitter %0d ps rms, seed %0d", NAME, i, jitter_ps[i], jitter_seed);
+    if (closure_ns != 0.2) $display("tb_link %s: random level %0.0f ps on either side of each data edge", NAME, closure_ns * 1000.0);
+    foreach (step_word[i])
+      $display("tb_link %s: every lane's delay steps by %0.0f ps at word %0d", NAME, step_ns[i] * 1000.0, step_word[i]);
   endtask
 
   // Random timing error of one data edge, Gaussian with the lane's sigma and
@@ -168,14 +186,14 @@ module tb_link #(
       for (int b = 0; b < 7; b++) begin
         real edge_time;
         next = words[word][7 * lane + b];
-        edge_time = t + lane_skew[lane];
+        edge_time = t + lane_skew[lane] + moved(word);
         if (next != value) begin
           edge_time += edge_jitter(lane, seed);
-          wait_until(edge_time - CLOSURE_NS);
+          wait_until(edge_time - closure_ns);
           data_p[lane] = 1'($urandom);
           wait_until(edge_time);
           data_p[lane] = 1'($urandom);
-          wait_until(edge_time + CLOSURE_NS);
+          wait_until(edge_time + closure_ns);
           data_p[lane] = next;
           value = next;
         end
@@ -213,6 +231,7 @@ module tb_link #(
     drift_ppm = 0;
     clock_ppm = 0;
     clock_hold = 0;
+    closure_ns = 0.2;
     bit_ns = BIT_NS;
     foreach (lane_skew[i]) lane_skew[i] = 0.0;
     foreach (jitter_ps[i]) jitter_ps[i] = 0;
