@@ -301,6 +301,15 @@ in full.
        with the link clocks drifting by 200 ppm
    * - ``lane_skew_beyond``
      - 30 UI on link B, which must fail to train while link A carries traffic
+   * - ``train_phase_split``, ``train_phase_split_upgrade``
+     - link A's lanes in two groups 805 to 865 ps apart in sub-bit phase, so
+       that no one tap lies in every lane's eye, up within 1 ms of power-up,
+       then traffic on both ports
+   * - ``retrain_phase_step``, ``retrain_phase_step_upgrade``
+     - link B's lanes at one phase with a 746.7 ps eye, moved 215 ps after
+       the first training so that the eye's centre lies at tap 14.5, then
+       retrained by the host, up at the first attempt and within 1 ms of the
+       request
    * - ``line_rate_64``
      - release run, 5,000 64-byte frames a port at 14.88 Mpps
    * - ``line_rate_jumbo``

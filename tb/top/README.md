@@ -82,7 +82,7 @@ on a missing or unreadable file.
 | File | Contents |
 | --- | --- |
 | `link_a.txt`, `link_b.txt` | one line per 85.714 MHz word, 18 lane words in hex, lane 0 first, bit 0 sent first |
-| `link_a.json`, `link_b.json` | word count, drift in ppm, constant clock offset in ppm, whole-bit skew per lane, sub-bit skew of every lane in ps, clock stops (`word`, `words`) |
+| `link_a.json`, `link_b.json` | word count, drift in ppm, constant clock offset in ppm, whole-bit skew per lane, sub-bit skew of every lane in ps, the random level at each data edge (`random_edge_ps`) and the delay steps (`step_word`, `ps`) when the case gives them, clock stops (`word`, `words`) |
 | `script.txt` | host commands in order, with the link A word at which each step starts |
 | `expected.json` | reads, counters, link registers, records as the 32 record buffer words, captures as 160-byte hex strings, ring registers and capture configuration |
 
@@ -145,7 +145,9 @@ that any frame or operation touched, and every capture.
 | `ref_ppm` | offset of the 25 MHz oscillator in whole ppm (−1000 to 1000), which moves the core, tracker, SDRAM and register-bus clocks with it; passed to the simulation as `+ref_ppm` |
 | `skew_bits` | per port, 18 whole-bit lane delays from 0 to 20, or `random` (default) |
 | `sub_bit_skew_ps` | per port, the largest random extra delay of a lane (300 ps unless given), or a list of 18 lane delays below one bit |
+| `random_edge_ps` | per port, how long the front end drives random values on either side of every data edge, 200 ps unless given (0 to 500, see Lane phase) |
 | `link_down` | list of ports whose link must fail to train (see Links that must not train) |
+| `one_attempt` | list of ports whose every training must come up at its first attempt, so that RETRAINS must equal the host's retrains and CRC bursts exactly |
 | `link_seq` | per port, link frame sequence number of the first frame |
 | `capture` | `mask` per port (class names), `rate` per port (records per second), `overwrite` |
 | `edges` | per port, the seven histogram edges in ns |
@@ -176,6 +178,7 @@ Link events are port items that act on the next frame.
 | `{clock_stop: {at: K, words: M, retrain_us: R, dropped: D}}` | the clock stops for M words in the block that holds byte K of the next frame, the line stays idle for R µs after it, and the front end drops the next D frames |
 | `{retrain: {idle_us: T}}` | the host retrains the link (CONTROL bit 3 or 4) while the line is idle for T µs |
 | `{retrain: {idle_us: T, first_word: S}}` | the same, but for T µs the front end sends two frames of stream S in every block, of 31 bytes from payload byte 0 and of 177 bytes from byte 47 |
+| `{delay_step_ps: P}` | every lane's delay moves by P ps, later for a positive P, from the start of the next block; P and twice `random_edge_ps` must stay below one bit |
 
 Host operations are `snapshot` and `read_clear` (with `port` and `stream`),
 `clear_all` (with `port`), `counters`, `links`, `captures`, `config` (reads
@@ -432,6 +435,39 @@ their ends, each return is timed from its own end, and the other link is not
 required to stay up. One item's registers, counts included, take about 250 µs
 of host reads after the return, so a host step that follows needs `us` to
 cover the measurement, the return and those reads.
+
+### Lane phase
+
+The forwarded clock has its edges in the middle of each bit, and the IDDR71B
+model reads a random bit when D changes less than 365 ps before or 55 ps after
+a sampling edge. With a lane delay d at the pins, tap t of the DELAYF and r of
+random level on either side of every data edge, a transition lags the sampling
+edge by d + 25 t − 833.3 ps, modulo 1,666.7 ps. The lane reads clean while that
+lag lies between 55 + r and 1,301.7 − r ps, so the eye is 1,246.7 − 2r ps wide
+(846.7 ps at 200 ps, 746.7 ps at 250 ps). Its centre lies at tap
+(1,511.7 − d) / 25, modulo 66.7 taps, whatever r, so a delay 25 ps later moves
+it one tap lower. The model prints the eye in `gen.log` for every port that
+trains, with the centres of the lanes' eyes and the number of lanes clean at
+tap 64, at tap 32 and at neither, once from word 0 and again from every delay
+step:
+
+```
+tpa: port B eye 746.7 ps (29.9 taps) at the IDDR71B, 250 ps of random level at each edge
+tpa: port B from word 0: eye centres at taps 5.9 (and 66.7 taps higher), lanes clean at tap 64: 18, at tap 32: 0, at neither: 0
+tpa: port B from word 22064: eye centres at taps 14.5 (and 66.7 taps higher), lanes clean at tap 64: 0, at tap 32: 0, at neither: 18
+```
+
+Two cases, each also on the upgrade image (`_upgrade`), check that a link
+trains at every phase within the 1 ms of the requirements.
+
+| Case | Link | Lanes | Bound |
+| --- | --- | --- | --- |
+| `train_phase_split` | A | two groups of 9 lanes whose sub-bit delays lie 805 to 865 ps apart (eye centres at taps 30.3 to 31.5 and 63.5 to 64.7), 0 to 17 whole bits, 17.01 UI at the pins, 200 ps of random level | `train_us` of 999.8 puts the first frame at link A word 85,696, 999.99 µs after power-up, so the `training` section reads `down` unless the link is up within 1 ms |
+| `retrain_phase_step` | B | every lane at 1,364 ps, 250 ps of random level, so that the first training sees the eye's centre at tap 72.6, then a step of −215 ps that moves it to tap 14.5 while the link stays up at its trained tap, and a host retrain 20 µs later | LINK_STATE read about 994 µs after the CONTROL write must be up with epoch 2, and `one_attempt` requires RETRAINS of 1 at the end |
+
+Link B of `train_phase_split` and link A of `retrain_phase_step` keep the
+default lanes. Each case carries frames on both ports after the training or
+the retrain, which the model counts as usual.
 
 ### Links that must not train
 
