@@ -577,8 +577,10 @@ set.
 | readahead_reset, readahead_reset_upgrade | FAILED, two counts from before the reset in the burst from 0x102C | 472, 439 | `runs/readahead-cases.md` |
 | readahead_windows, readahead_windows_upgrade | passed | 340, 301 | `runs/readahead-cases.md` |
 | retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 | `runs/tb-first-access.md` |
+| retrain_phase_step, retrain_phase_step_upgrade | FAILED on the RTL of bb6dab7: link B not up 1.2 ms after the request, RETRAINS 3 | 187, 167 | `runs/align-phase-cases.md` |
 | ring_end_overwrite | passed, RING_COUNT 196,610 and 4 overwrites | 170 | `runs/tb-ring-end.md` |
 | ring_end_stop | passed, RING_COUNT 196,610 and 4 drops | 183 | `runs/tb-ring-end.md` |
+| train_phase_split, train_phase_split_upgrade | FAILED on the RTL of bb6dab7: link A not up 1 ms after power-up, RETRAINS 2 | 225, 191 | `runs/align-phase-cases.md` |
 
 The ring, lane skew and line-rate cases took `rtl/` and `sim/` of commit
 4072fed. `capture_burst` and the first-access cases ran on the working tree of
