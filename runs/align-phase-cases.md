@@ -109,6 +109,23 @@ bin_7 mismatches on the port that kept its link. The histogram edges have no
 power-up value, so both upgrade cases now write them, as every other upgrade
 case with traffic does. The table above gives the second run.
 
+## Control runs
+
+To show that the cases pass on a link that trains, two copies under
+`build/control/` (not committed) moved the lanes to phases that suit tap 64
+and ran on the same RTL. `control_phase_split` is `train_phase_split` with
+every lane of link A between 1,560 and 1,590 ps. `control_phase_step` is
+`retrain_phase_step` with a step of −100 ps, which leaves the eye's centre at
+tap 76.6 and tap 64 inside it.
+
+| Case | Result | Time (s) | Link under test |
+| --- | --- | --- | --- |
+| `control_phase_split` | passed | 217 | up at 190.8 us, RETRAINS 0, LANE_TAP 64 to 66 and one lane at 122 in an eye that tap 127 cuts |
+| `control_phase_step` | passed | 188 | retrain request at 279.2 us, up again by 432.8 us, RETRAIN_TIME 12,821, RETRAINS 1, LINK_STATE 0x00020005 at 993.6 us, LANE_TAP 77 to 79 |
+
+So the bound checks, the exact RETRAINS, the LINK_STATE read and the LANE_TAP
+rule with a delay step pass when ALIGN finds the lanes' eyes.
+
 ## Generator and existing cases
 
 The new keys are written to the link events file only when a case gives
