@@ -468,7 +468,7 @@ def load(path):
     if unknown:
         raise CaseError("%s: unknown keys %s" % (path, sorted(unknown)))
     for step in case.get("steps") or []:
-        if not isinstance(step, dict) or set(step) - {"traffic", "host", "resets", "label", "us"}:
+        if not isinstance(step, dict) or set(step) - {"traffic", "host", "resets", "label", "us", "at_clock_stop"}:
             raise CaseError("%s: bad step %r" % (path, step))
     if "steps" not in case:
         raise CaseError("%s: no steps" % path)
@@ -538,10 +538,12 @@ def build(case):
     host_steps = []
     resets = []
     reset_steps = set()
+    traffic_start = None
     uncertain = []
     for number, step in enumerate(case["steps"]):
         if "traffic" in step:
             step_start = max(port.writer.block_end() for port in ports) // link.BLOCK_BYTES
+            traffic_start = step_start
             for reset in step.get("resets", []) or []:
                 if reset.get("domain") not in DOMAINS:
                     raise CaseError("step %d: unknown reset domain %r" % (number, reset.get("domain")))
@@ -573,6 +575,9 @@ def build(case):
                                   blocks_to_ps(end // link.BLOCK_BYTES + 1, ports[0].clock_scale)))
         elif "host" in step:
             operations = step["host"] or []
+            unknown = set(step) - {"host", "us", "label", "at_clock_stop"}
+            if unknown:
+                raise CaseError("step %d: unknown host step keys %s" % (number, sorted(unknown)))
             for place, operation in enumerate(operations):
                 if operation.get("op") not in OPERATIONS:
                     raise CaseError("step %d: unknown host op %r" % (number, operation.get("op")))
@@ -587,7 +592,11 @@ def build(case):
             start = max(port.writer.block_end() for port in ports) // link.BLOCK_BYTES
             us = step.get("us", SETTLE_US + 10 + sum(OPERATION_US[o["op"]] for o in operations)
                           + sum(register_us(upgrade) for o in operations if o["op"] == "register_map")
-                          + sum(readahead.burst_us(o) for o in operations if o["op"] == "burst"))
+                          + sum(readahead.burst_us(o) for o in operations if o["op"] == "burst")
+                          + sum(readahead.transactions_us(o) for o in operations if o["op"] == "transactions"))
+            if step.get("at_clock_stop"):
+                host_steps.append(stopped_step(number, step, operations, ports, traffic_start))
+                continue
             end = start + us_to_blocks(us)
             for port in ports:
                 port.writer.idle_to(end * link.BLOCK_BYTES)
@@ -634,6 +643,29 @@ def build(case):
             "config_block": us_to_blocks(CONFIG_US), "down": down_ports(case),
             "clock_ppm": clock_ppm,
             "upgrade": upgrade, "resets": resets, "reset_steps": reset_steps, "uncertain": uncertain}
+
+
+def stopped_step(number, step, operations, ports, traffic_start):
+    """A host step run while the clocks of both links are stopped.
+
+    The step starts at the word at which the clock_stop of the traffic step
+    before it holds both link clocks, and must end before either returns.
+    """
+    stops = [port.stops[-1] if port.stops else None for port in ports]
+    if traffic_start is None or None in stops or stops[0] != stops[1] or stops[0]["block"] < traffic_start:
+        raise CaseError("step %d: at_clock_stop needs one clock_stop at the same block on both ports in the "
+                        "traffic step before it" % number)
+    if any(o["op"] not in readahead.OPERATION_US and o["op"] != "pause" for o in operations):
+        raise CaseError("step %d: a step at a clock stop takes register bursts and pauses only" % number)
+    us = sum(o.get("us", 0) for o in operations if o["op"] == "pause") + 2 + sum(
+        readahead.burst_us(o) if o["op"] == "burst" else readahead.transactions_us(o) if o["op"] == "transactions"
+        else readahead.OPERATION_US[o["op"]] for o in operations if o["op"] != "pause")
+    stop_us = stops[0]["words"] * link.WORD_PS / 1e6
+    if us > stop_us - 5:
+        raise CaseError("step %d: %.1f us of operations do not fit the %.1f us clock stop" % (number, us, stop_us))
+    word = stops[0]["block"] * link.BLOCK_WORDS + 8
+    return {"label": step.get("label", "step%d" % number), "start": stops[0]["block"], "end": stops[0]["block"],
+            "ops": operations, "first_word": word, "end_word": word, "stopped": True}
 
 
 def receive(port, train, trains=True, placing=None):
@@ -952,6 +984,7 @@ def run_placed(built, versions=(1, 2), placing=None):
                     quiet = not any(port.down or port.stops or port.writer.bad_blocks or port.eyes
                                     for port in built["ports"]) and not any(r.framing_errors for r in receivers)
                     host = readahead.Host(analyzer, receivers, expected["image"], quiet)
+                host.stopped = {0, 1} if item.get("stopped") else set()
                 try:
                     if kind_name == "counter_snapshot":
                         analyzer.snapshot_counters()
@@ -961,6 +994,8 @@ def run_placed(built, versions=(1, 2), placing=None):
                     elif kind_name == "reset_release":
                         host.release(operation["domain"])
                         expected.setdefault("resets", {})[label] = "ok"
+                    elif kind_name == "transactions":
+                        host.transactions(operation, label, expected, time_ps + int(SETTLE_US * 1e6))
                     else:
                         host.burst(operation, label, expected)
                 except readahead.BurstError as error:
@@ -1174,8 +1209,8 @@ def script(built, masks, rates, overwrite):
                 continue
             lines.append("reset %s %d %d" % (reset["domain"], reset["block"] * link.BLOCK_WORDS + settle // 4,
                                              int(reset["hold_us"] * 1000)))
-        lines.append("step %s %d %d" % (step["label"], step["start"] * link.BLOCK_WORDS + settle,
-                                        step["end"] * link.BLOCK_WORDS))
+        first = step.get("first_word", step["start"] * link.BLOCK_WORDS + settle)
+        lines.append("step %s %d %d" % (step["label"], first, step.get("end_word", step["end"] * link.BLOCK_WORDS)))
         for number, operation in enumerate(step["ops"]):
             label = operation.get("label", "%s.%d" % (step["label"], number))
             kind = operation["op"]
@@ -1194,6 +1229,18 @@ def script(built, masks, rates, overwrite):
             elif kind == "burst":
                 lines.append("burst %s %08x %d %d" % (label, operation["address"], operation.get("words", 1),
                                                       int(bool(operation.get("singles")))))
+            elif kind == "transactions":
+                parts = []
+                for item in operation["items"]:
+                    if "write" in item:
+                        parts.append("w %08x %d %s" % (item["write"], len(item["values"]),
+                                                       " ".join("%08x" % value for value in item["values"])))
+                    elif "read" in item:
+                        parts.append("r %08x %d" % (item["read"], item.get("words", 1)))
+                    else:
+                        parts.append("s")
+                lines.append("transactions %s %d %d %s" % (label, operation.get("gap_ns", readahead.GAP_NS[0]),
+                                                           int(bool(operation.get("check"))), " ".join(parts)))
             elif kind in ("reset_hold", "reset_release"):
                 lines.append("%s %s %d" % (kind, label, readahead.CONTROL_BIT[operation["domain"]]))
             elif kind == "ring_load":
