@@ -157,10 +157,27 @@ module tb_top;
     #(4.0);
   endtask
 
+  realtime cs_high_time;
+
   task automatic deselect();
     host_drive = 0;
     #(4.0) qspi_cs_n = 1;
+    cs_high_time = $realtime;
     #(24.0);
+  endtask
+
+  // Start a transaction gap_ns after CS_N rose, and end one with no wait after it
+  task automatic select_after(input real gap_ns);
+    qspi_sck = 0;
+    if (cs_high_time + gap_ns > $realtime) #(cs_high_time + gap_ns - $realtime);
+    qspi_cs_n = 0;
+    #(4.0);
+  endtask
+
+  task automatic deselect_now();
+    host_drive = 0;
+    #(4.0) qspi_cs_n = 1;
+    cs_high_time = $realtime;
   endtask
 
   task automatic read_status(output logic [7:0] status);
@@ -451,6 +468,137 @@ module tb_top;
       read_status(status);
       read_entries.push_back($sformatf("\"%s.single_status\": {\"underrun\": %0d, \"error\": %0d}", label,
                                        status[3], status[1]));
+    end
+    underruns = saved_underruns;
+    access_errors = saved_errors;
+  endtask
+
+  function automatic void split_words(input string line, ref string words [$]);
+    string word;
+    words = {};
+    word = "";
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c;
+      c = (i < line.len()) ? line.getc(i) : 8'h20;
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+  endfunction
+
+  // Back-to-back transactions with CS_N high for gap_ns between them. The
+  // line holds "w ADDRESS COUNT VALUES", "r ADDRESS COUNT" and "s" items. Read
+  // words go to the reads as "label.N@0xADDR" and status bytes as
+  // "label.N.status", N counting the transactions. With check, every word
+  // written is read back singly after 10 us, when no write can still be queued.
+  task automatic transactions(input string line);
+    string       words [$];
+    string       label;
+    string       kind;
+    real         gap_ns;
+    bit          check;
+    int          position;
+    int          number;
+    int          count;
+    int          saved_underruns;
+    int          saved_errors;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [31:0] data [$];
+    logic [31:0] written [$];
+    logic [7:0]  status;
+    string       failures;
+    split_words(line, words);
+    label = words[1];
+    gap_ns = real'(words[2].atoi());
+    check = words[3].atoi() != 0;
+
+    // Clear the sticky bits of earlier steps
+    read_status(status);
+    saved_underruns = underruns;
+    saved_errors = access_errors;
+    failures = "";
+    position = 4;
+    number = 0;
+    while (position < words.size()) begin
+      kind = words[position];
+      if (kind == "w" && position + 2 < words.size()) begin
+        address = words[position + 1].atohex();
+        count = words[position + 2].atoi();
+        data = {};
+        for (int i = 0; i < count; i++) data.push_back(words[position + 3 + i].atohex());
+        position += 3 + count;
+        select_after(gap_ns);
+        send(32'h02, 2);
+        send(address, 8);
+        foreach (data[i]) send(data[i], 8);
+        request_time = $realtime;
+        deselect_now();
+        for (int i = 0; i < count; i++) begin
+          bit seen;
+          seen = 0;
+          foreach (written[j]) if (written[j] == address + 32'(4 * i)) seen = 1;
+          if (!seen) written.push_back(address + 32'(4 * i));
+        end
+      end else if (kind == "r" && position + 2 < words.size()) begin
+        address = words[position + 1].atohex();
+        count = words[position + 2].atoi();
+        position += 3;
+        select_after(gap_ns);
+        send(32'h0C, 2);
+        send(address, 8);
+        request_time = $realtime;
+        for (int i = 0; i < 24; i++) nibble_in(value[3:0]);
+        data_time = $realtime;
+        data = {};
+        for (int i = 0; i < count; i++) begin
+          receive(value, 8);
+          data.push_back(value);
+        end
+        deselect_now();
+        foreach (data[i]) begin
+          read_entries.push_back($sformatf("\"%s.%0d@0x%04h\": {\"address\": %0d, \"value\": %0d}", label, number,
+                                           16'(address + 32'(4 * i)), address + 32'(4 * i), data[i]));
+          if (data[i] == 32'hFFFF_FFFF) failures = {failures, $sformatf(" %08h", address + 32'(4 * i))};
+        end
+      end else if (kind == "s") begin
+        position += 1;
+        select_after(gap_ns);
+        send(32'h05, 2);
+        receive(value, 2);
+        receive(value, 2);
+        deselect_now();
+        status = value[7:0];
+        read_entries.push_back($sformatf("\"%s.%0d.status\": {\"underrun\": %0d, \"error\": %0d}", label, number,
+                                         status[3], status[1]));
+        $display("tb_top: transactions %s: status %02h after transaction %0d", label, status, number);
+      end else begin
+        $display("tb_top: transactions %s: unreadable item %0d: %s", label, position, kind);
+        read_entries.push_back($sformatf("\"%s.unreadable\": %0d", label, position));
+        break;
+      end
+      number++;
+    end
+    #(24.0);
+    $display("tb_top: transactions %s: %0d transactions, CS_N high %0.0f ns between them, FFFFFFFF read at%s",
+             label, number, gap_ns, failures == "" ? " no word" : failures);
+
+    // Read back every word written
+    if (check) begin
+      #(10_000.0);
+      read_status(status);
+      foreach (written[i]) begin
+        read_register(written[i], value);
+        read_entries.push_back($sformatf("\"%s.check@0x%04h\": {\"address\": %0d, \"value\": %0d}", label,
+                                         16'(written[i]), written[i], value));
+      end
+      read_status(status);
+      read_entries.push_back($sformatf("\"%s.check.status\": {\"underrun\": %0d, \"error\": %0d}", label,
+                                       status[3], status[1]));
+      $display("tb_top: transactions %s: %0d words read back, status %02h", label, written.size(), status);
     end
     underruns = saved_underruns;
     access_errors = saved_errors;
@@ -1619,6 +1767,8 @@ module tb_top;
       end else if (command == "burst") begin
         void'($sscanf(line, "%s %s %h %d %d", command, label, first, second, third));
         burst_read(label, first, second, third != 0);
+      end else if (command == "transactions") begin
+        transactions(line);
       end else if (command == "reset_hold" || command == "reset_release") begin
         void'($sscanf(line, "%s %s %d", command, label, first));
         hold_domain(label, first, command == "reset_hold");
