@@ -269,6 +269,11 @@ in full.
    * - ``capture_rate``
      - capture bursts far above the configured rates, then rate writes that
        the total clamps and that empty the buckets
+   * - ``capture_rate_write``, ``capture_rate_write_upgrade``
+     - RATE_A written with 25,439 and then with 0 over a full bucket, each
+       write emptying the bucket, so four checksum-error frames within 8 µs of
+       the first write are dropped, a fifth 48 µs after it is captured, and none
+       is captured after the second
    * - ``capture_burst``
      - two bursts of 8 errored 64-byte frames at 14.88 Mpps on both ports at
        once, every record through to the ring with no FIFO drop
@@ -292,6 +297,20 @@ in full.
        carries traffic
    * - ``retrain``
      - link B retrained by the host while link A carries traffic
+   * - ``host_write_read``, ``host_write_read_upgrade``
+     - SCK at 62.5 MHz with CS_N high for 50 to 60 ns, writes of 2 to 8 words
+       into the eye and capture windows and, in the upgrade image, the
+       histogram edges, each followed at once by a read with 24 wait clocks of
+       a register of every window and a status read
+   * - ``host_write_queue``, ``host_write_queue_upgrade``
+     - one write of 18 words from EYE_LANE A to EYE_DWELL B, four 8-word
+       writes 50 ns apart, 8-word writes into the eye and capture windows and
+       general-register words behind them, with no error bit and every word
+       read back as written
+   * - ``readahead_stopped_clocks``, ``readahead_stopped_clocks_upgrade``
+     - with both link clocks stopped, 3-word bursts from the last word of
+       link A, link B and eye A, each word equal to its single read and no
+       underrun
    * - ``retrain_first_word``
      - link B retrained with a frame header in the receiver's first word, the
        next block's first frame whole and the partial block's frames counted,

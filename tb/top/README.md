@@ -470,6 +470,42 @@ not added to the `host` totals. Those seen before a release are only logged,
 because a read-ahead into the held window can still time out after its burst
 has ended.
 
+### Back-to-back transactions
+
+The `host_write_*` cases follow a register write at once with a read or a
+status read, as a host at the full SCK rate can. A host step operation
+`transactions` (`label`, `gap_ns`, `items`, `check`) runs its items as
+transactions in order, each begun `gap_ns` after CS_N rose at the end of the
+one before (50 by default, at least 50, as the interface document requires).
+The testbench first reads the status byte to clear the sticky bits, so the
+status items judge only the operation's own transactions.
+
+| Item | Transaction | Model |
+| --- | --- | --- |
+| `{write: ADDRESS, values: [...]}` | register write (02) of every value in one transaction | applies each word, and refuses a word whose effect it does not know |
+| `{read: ADDRESS, words: N}` | register read (0C) with 24 wait clocks | each word as `label.K@0xADDR`, K counting the items from 0 |
+| `{status: true}` | status read (05) | neither underrun nor error, as `label.K.status` |
+
+With `check: true` the testbench waits 10 µs, so that no write can still be
+queued, reads the status byte, then reads every word that the items wrote
+singly (`label.check@0xADDR`) and the status byte again (`label.check.status`).
+The model keeps a written word of EYE_LANE, EYE_DWELL, EYE_INDEX, IRQ_ENABLE,
+MEMTEST_ROWS and the histogram edges, takes CAPTURE_CTRL, RATE_A, RATE_B and
+SNAPSHOT as the host operations of the same name do, and ignores a word written
+to a read-only or undefined offset. It accepts EYE_CMD, MEMTEST_CTRL and
+IRQ_STATUS written with 0 only, CONTROL with its current value only and
+CAPTURE_RELEASE only while the ring is empty, and refuses STREAM_CMD.
+
+A host step with `at_clock_stop: true` runs while the clocks of both links are
+stopped. The traffic step before it must end with a `clock_stop` at the same
+block on both ports, and the step begins at the stop's word, which the link
+drivers hold while the clocks are stopped. Its operations must end 5 µs before
+the clocks return (`overrun` otherwise), and it takes only register bursts,
+`transactions` and `pause`. The model expects LINK_STATE of a stopped link to
+read state 0, with any epoch. The `readahead_stopped_clocks` cases use it to
+read bursts from the last word of link A, link B and eye A with both clocks
+stopped, after a pause of 10 µs in which the clock monitors see the stop.
+
 ## Buffer monitors
 
 `tb/top/tb_monitors.sv` is bound into every `async_fifo`, `capture_fifo` and
