@@ -568,14 +568,18 @@ set.
 | Case | Result | Time (s) | Run record |
 | --- | --- | --- | --- |
 | capture_burst | passed, 16 of 16 records a port, 0 FIFO drops | 287 | `runs/capture-burst.md` |
+| capture_rate_write, capture_rate_write_upgrade | FAILED on bb6dab7, 10 records taken after the rate writes, 1 expected | 101, 96 | `runs/host-timing-cases.md` |
 | first_access | passed: first core word on the edge that its write gives, first events on tracker edge 2,049, first record on SDRAM edge 20,071 | 266 | `runs/tb-first-access.md` |
+| host_write_queue, host_write_queue_upgrade | FAILED on bb6dab7, error bit, EYE_DWELL B and EYE_INDEX A keep old values | 92, 96 | `runs/host-timing-cases.md` |
+| host_write_read, host_write_read_upgrade | FAILED on bb6dab7, 15 of 17 and 16 of 20 reads FFFFFFFF with the underrun bit | 75, 72 | `runs/host-timing-cases.md` |
 | lane_skew (now 19.1 UI) | passed, skew seen 3 and 2 words | 164 | `runs/lane-skew-limit.md` |
 | lane_skew_beyond | passed, link B refused at 4 words and left down | 140 | `runs/lane-skew-limit.md` |
 | line_rate_64_slow_clocks | passed, 14.8824 Mpps a port, core-clock FIFO 6 of 16 as the writer sees it | 306 | `runs/line-rate-slow-clocks.md` |
 | line_rate_jumbo_slow_clocks | passed, 1,247.5 MB/s of frames a port, core-clock FIFO 6 of 16 | 508 | `runs/line-rate-slow-clocks.md` |
-| readahead_snapshot, readahead_snapshot_upgrade | FAILED, two words of the older snapshot in the burst from 0x102C | 404, 399 | `runs/readahead-cases.md` |
-| readahead_reset, readahead_reset_upgrade | FAILED, two counts from before the reset in the burst from 0x102C | 472, 439 | `runs/readahead-cases.md` |
-| readahead_windows, readahead_windows_upgrade | passed | 340, 301 | `runs/readahead-cases.md` |
+| readahead_snapshot, readahead_snapshot_upgrade | passed on bb6dab7 | 121, 118 | `runs/host-timing-cases.md` |
+| readahead_reset, readahead_reset_upgrade | passed on bb6dab7 | 146, 131 | `runs/host-timing-cases.md` |
+| readahead_stopped_clocks, readahead_stopped_clocks_upgrade | FAILED on bb6dab7, word 2 of the bursts from 0x013C, 0x017C and 0x01BC FFFFFFFF, status A9 | 145, 137 | `runs/host-timing-cases.md` |
+| readahead_windows, readahead_windows_upgrade | passed on bb6dab7 | 110, 101 | `runs/host-timing-cases.md` |
 | retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 | `runs/tb-first-access.md` |
 | ring_end_overwrite | passed, RING_COUNT 196,610 and 4 overwrites | 170 | `runs/tb-ring-end.md` |
 | ring_end_stop | passed, RING_COUNT 196,610 and 4 drops | 183 | `runs/tb-ring-end.md` |
