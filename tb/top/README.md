@@ -506,6 +506,42 @@ not added to the `host` totals. Those seen before a release are only logged,
 because a read-ahead into the held window can still time out after its burst
 has ended.
 
+### Back-to-back transactions
+
+The `host_write_*` cases follow a register write at once with a read or a
+status read, as a host at the full SCK rate can. A host step operation
+`transactions` (`label`, `gap_ns`, `items`, `check`) runs its items as
+transactions in order, each begun `gap_ns` after CS_N rose at the end of the
+one before (50 by default, at least 50, as the interface document requires).
+The testbench first reads the status byte to clear the sticky bits, so the
+status items judge only the operation's own transactions.
+
+| Item | Transaction | Model |
+| --- | --- | --- |
+| `{write: ADDRESS, values: [...]}` | register write (02) of every value in one transaction | applies each word, and refuses a word whose effect it does not know |
+| `{read: ADDRESS, words: N}` | register read (0C) with 24 wait clocks | each word as `label.K@0xADDR`, K counting the items from 0 |
+| `{status: true}` | status read (05) | neither underrun nor error, as `label.K.status` |
+
+With `check: true` the testbench waits 10 µs, so that no write can still be
+queued, reads the status byte, then reads every word that the items wrote
+singly (`label.check@0xADDR`) and the status byte again (`label.check.status`).
+The model keeps a written word of EYE_LANE, EYE_DWELL, EYE_INDEX, IRQ_ENABLE,
+MEMTEST_ROWS and the histogram edges, takes CAPTURE_CTRL, RATE_A, RATE_B and
+SNAPSHOT as the host operations of the same name do, and ignores a word written
+to a read-only or undefined offset. It accepts EYE_CMD, MEMTEST_CTRL and
+IRQ_STATUS written with 0 only, CONTROL with its current value only and
+CAPTURE_RELEASE only while the ring is empty, and refuses STREAM_CMD.
+
+A host step with `at_clock_stop: true` runs while the clocks of both links are
+stopped. The traffic step before it must end with a `clock_stop` at the same
+block on both ports, and the step begins at the stop's word, which the link
+drivers hold while the clocks are stopped. Its operations must end 5 µs before
+the clocks return (`overrun` otherwise), and it takes only register bursts,
+`transactions` and `pause`. The model expects LINK_STATE of a stopped link to
+read state 0, with any epoch. The `readahead_stopped_clocks` cases use it to
+read bursts from the last word of link A, link B and eye A with both clocks
+stopped, after a pause of 10 µs in which the clock monitors see the stop.
+
 ## Buffer monitors
 
 `tb/top/tb_monitors.sv` is bound into every `async_fifo`, `capture_fifo` and
@@ -568,14 +604,18 @@ set.
 | Case | Result | Time (s) | Run record |
 | --- | --- | --- | --- |
 | capture_burst | passed, 16 of 16 records a port, 0 FIFO drops | 287 | `runs/capture-burst.md` |
+| capture_rate_write, capture_rate_write_upgrade | FAILED on bb6dab7, 10 records taken after the rate writes, 1 expected | 101, 96 | `runs/host-timing-cases.md` |
 | first_access | passed: first core word on the edge that its write gives, first events on tracker edge 2,049, first record on SDRAM edge 20,071 | 266 | `runs/tb-first-access.md` |
+| host_write_queue, host_write_queue_upgrade | FAILED on bb6dab7, error bit, EYE_DWELL B and EYE_INDEX A keep old values | 92, 96 | `runs/host-timing-cases.md` |
+| host_write_read, host_write_read_upgrade | FAILED on bb6dab7, 15 of 17 and 16 of 20 reads FFFFFFFF with the underrun bit | 75, 72 | `runs/host-timing-cases.md` |
 | lane_skew (now 19.1 UI) | passed, skew seen 3 and 2 words | 164 | `runs/lane-skew-limit.md` |
 | lane_skew_beyond | passed, link B refused at 4 words and left down | 140 | `runs/lane-skew-limit.md` |
 | line_rate_64_slow_clocks | passed, 14.8824 Mpps a port, core-clock FIFO 6 of 16 as the writer sees it | 306 | `runs/line-rate-slow-clocks.md` |
 | line_rate_jumbo_slow_clocks | passed, 1,247.5 MB/s of frames a port, core-clock FIFO 6 of 16 | 508 | `runs/line-rate-slow-clocks.md` |
-| readahead_snapshot, readahead_snapshot_upgrade | FAILED, two words of the older snapshot in the burst from 0x102C | 404, 399 | `runs/readahead-cases.md` |
-| readahead_reset, readahead_reset_upgrade | FAILED, two counts from before the reset in the burst from 0x102C | 472, 439 | `runs/readahead-cases.md` |
-| readahead_windows, readahead_windows_upgrade | passed | 340, 301 | `runs/readahead-cases.md` |
+| readahead_snapshot, readahead_snapshot_upgrade | passed on bb6dab7 | 121, 118 | `runs/host-timing-cases.md` |
+| readahead_reset, readahead_reset_upgrade | passed on bb6dab7 | 146, 131 | `runs/host-timing-cases.md` |
+| readahead_stopped_clocks, readahead_stopped_clocks_upgrade | FAILED on bb6dab7, word 2 of the bursts from 0x013C, 0x017C and 0x01BC FFFFFFFF, status A9 | 145, 137 | `runs/host-timing-cases.md` |
+| readahead_windows, readahead_windows_upgrade | passed on bb6dab7 | 110, 101 | `runs/host-timing-cases.md` |
 | retrain_first_word | passed: the frame from word 0 of the next block first and whole, 1 frame lost in the partial block | 357 | `runs/tb-first-access.md` |
 | retrain_phase_step, retrain_phase_step_upgrade | FAILED on the RTL of bb6dab7: link B not up 1.2 ms after the request, RETRAINS 3 | 187, 167 | `runs/align-phase-cases.md` |
 | ring_end_overwrite | passed, RING_COUNT 196,610 and 4 overwrites | 170 | `runs/tb-ring-end.md` |
