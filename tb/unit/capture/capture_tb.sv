@@ -665,6 +665,102 @@ module capture_tb #(
     check_conservation();
   endtask
 
+  // Requests of port A with their limiter decision, and the SDRAM edge that
+  // took the last write of RATE_A
+  real request_time [$];
+  bit  request_passed [$];
+  real rate_a_write_time = 0.0;
+
+  always @(posedge clk_core) begin
+    if (capture_request[0]) begin
+      request_time.push_back($realtime);
+      request_passed.push_back(!capture_rate_drop[0]);
+    end
+  end
+
+  always @(posedge clk_sdram) begin
+    if (csr_req && csr_we && csr_addr == 8'h04) rate_a_write_time = $realtime;
+  end
+
+  task automatic send_spaced(int frames, real spacing_ns);
+    for (int f = 0; f < frames; f++) begin
+      #(spacing_ns);
+      queue_frame(0, 100, 7);
+    end
+    wait_stream_idle();
+  endtask
+
+  // A write of RATE_A empties port A's full bucket, whatever the value: the
+  // limiter drops every request until one record interval after the write.
+  task automatic test_rate_write();
+    int  fill [3]  = '{1_000_000, 1_000_000, 200_000};
+    int  value [3] = '{25_439, 0, 200_000};
+    int  frames [3] = '{21, 21, 4};
+    int  mark, requested, passed, early_passed, first;
+    real interval, elapsed, first_ns;
+
+    // checksum errors on port A only
+    csr_write(8'h08, 0);
+    csr_write(8'h00, 32'h0000_0080);
+    clear_tallies();
+
+    for (int step = 0; step < 3; step++) begin
+      $display("rate_write: RATE_A %0d, idle 45 us, then RATE_A %0d and %0d frames 2 us apart",
+               fill[step], value[step], frames[step]);
+      csr_write(8'h04, fill[step]);
+      #(45_000.0);
+      mark = request_time.size();
+      csr_write(8'h04, value[step]);
+      send_spaced(frames[step], 2000.0);
+
+      // judge each request against the interval from the write
+      interval = value[step] == 0 ? 1.0e12 : 1.0e9 / real'(value[step]);
+      requested = request_time.size() - mark;
+      passed = 0; early_passed = 0; first = -1; first_ns = 0.0;
+      for (int i = mark; i < request_time.size(); i++) begin
+        elapsed = request_time[i] - rate_a_write_time;
+        if (request_passed[i]) begin
+          passed++;
+          if (elapsed < interval) early_passed++;
+          if (first < 0) begin
+            first = i - mark;
+            first_ns = elapsed;
+          end
+        end
+      end
+      $display("rate_write: %0d requests, %0d passed, %0d of them within %s of the write; first taken %s",
+               requested, passed, early_passed,
+               value[step] == 0 ? "any time" : $sformatf("the interval of %.2f us", interval / 1000.0),
+               first < 0 ? "never" : $sformatf("%.2f us after the write (request %0d)", first_ns / 1000.0, first + 1));
+      check(requested == frames[step], $sformatf("%0d requests for %0d frames", requested, frames[step]));
+      check(early_passed == 0, $sformatf("%0d records taken within one interval of the write of %0d",
+                                         early_passed, value[step]));
+      if (value[step] == 0) begin
+        check(passed == 0, $sformatf("%0d records taken at rate 0", passed));
+      end else begin
+        check(first >= 0 && first_ns < interval + 2200.0,
+              $sformatf("no record taken within 2.2 us after one interval of the write of %0d", value[step]));
+      end
+    end
+
+    // writes of CAPTURE_CTRL and of the other port's rate keep the bucket
+    $display("rate_write: RATE_A 200000, idle 45 us, then RATE_B and CAPTURE_CTRL and 4 frames 0.5 us apart");
+    csr_write(8'h04, 200_000);
+    #(45_000.0);
+    mark = request_time.size();
+    csr_write(8'h08, 0);
+    csr_write(8'h00, 32'h0000_0080);
+    send_spaced(4, 500.0);
+    passed = 0;
+    for (int i = mark; i < request_time.size(); i++) passed += int'(request_passed[i]);
+    $display("rate_write: %0d requests, %0d passed", request_time.size() - mark, passed);
+    check(request_time.size() - mark == 4 && passed == 4,
+          $sformatf("%0d of %0d requests passed from a full bucket", passed, request_time.size() - mark));
+
+    drain();
+    check_conservation();
+  endtask
+
   task automatic test_fifo_full();
     $display("fifo_full: ring manager stalled on port A");
     clear_tallies();
@@ -1888,6 +1984,7 @@ module capture_tb #(
       case (test)
         "masks":          test_masks();
         "limiter":        test_limiter();
+        "rate_write":     test_rate_write();
         "fifo_full":      test_fifo_full();
         "ring_stop":      test_ring(0);
         "ring_overwrite": test_ring(1);

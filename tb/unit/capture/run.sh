@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 rtl=("$root/rtl/pkg/tpa_pkg.sv" "$root/rtl/lib/sync_bit.sv" "$root"/rtl/capture/*.sv
      "$root/sim/ecp5/ODDRX1F.v" "$root/sim/ecp5/IDDRX1F.v" "$root/sim/ecp5/OFS1P3BX.v" "$root/sim/ecp5/BB.v")
-tests="masks limiter fifo_full ring_stop ring_overwrite partial refresh_load contend
+tests="masks limiter rate_write fifo_full ring_stop ring_overwrite partial refresh_load contend
   reset_sdram reset_core tiny_frames burst_128 burst_64 burst_64_long store_overrun refresh_reset
   refresh_lost memtest_run memtest_fault memtest_abort memtest_drops memtest_flush memtest_consume
   memtest_reset memtest_first_cycle memtest_saturate"
