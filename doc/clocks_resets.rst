@@ -425,7 +425,8 @@ ns (core), 13.33 ns (tracker), 20 ns (register bus), 10 ns (SDRAM), 16 ns
    Event FIFO clear flags                         ``core_*.event_queue.*_req_sync``, ``*_ack_sync``                       core and tracker, both ways                          bit       13.33 into tracker, 10.67 into core
    Capture record FIFO pointers                   ``capture_*.fifo.*_gray_sync``                                          core and SDRAM, both ways                            gray      10
    Capture record FIFO clear flags                ``capture_*.fifo.*_req_sync``, ``*_ack_sync``                           core and SDRAM, both ways                            bit       10 into SDRAM, 10.67 into core
-   Capture configuration toggle                   ``capture_*.cfg_sync``                                                  SDRAM to core                                        bit       10.67
+   Capture mask toggle                            ``capture_*.cfg_sync``                                                  SDRAM to core                                        bit       10.67
+   Capture rate toggles                           ``capture_*.rate_sync``                                                 SDRAM to core                                        bit       10.67
    Capture mask and rate                          ``capture_*`` configuration load                                        SDRAM to core                                        word      21.33
    Register bridge request toggle                 ``host.*_bridge.req_sync``                                              register bus to core and SDRAM                       bit       10.67, 10
    Register bridge request word                   ``host.*_bridge`` unit side                                             register bus to core and SDRAM                       word      21.33, 20

@@ -16,6 +16,8 @@ module capture_memctl #(
   output logic [19:0] cfg_rate_a,
   output logic [19:0] cfg_rate_b,
   output logic        cfg_toggle,
+  output logic        cfg_rate_toggle_a,
+  output logic        cfg_rate_toggle_b,
 
   // record FIFOs of ports A and B
   input  logic        rec_ready_a,
@@ -109,6 +111,8 @@ module capture_memctl #(
   logic [19:0] rate_a     = '0;
   logic [19:0] rate_b     = '0;
   logic        config_toggle = 1'b0;
+  logic        rate_toggle_a = 1'b0;
+  logic        rate_toggle_b = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic [31:0] ring_drops, ring_overwrites;
@@ -861,11 +865,11 @@ module capture_memctl #(
         end
         8'h04: begin
           rate_a        <= csr_wdata > rate_limit_a ? rate_limit_a[19:0] : csr_wdata[19:0];
-          config_toggle <= !config_toggle;
+          rate_toggle_a <= !rate_toggle_a;
         end
         8'h08: begin
           rate_b        <= csr_wdata > rate_limit_b ? rate_limit_b[19:0] : csr_wdata[19:0];
-          config_toggle <= !config_toggle;
+          rate_toggle_b <= !rate_toggle_b;
         end
         default: ;
       endcase
@@ -947,6 +951,8 @@ module capture_memctl #(
   end
 
   assign cfg_toggle = config_toggle;
+  assign cfg_rate_toggle_a = rate_toggle_a;
+  assign cfg_rate_toggle_b = rate_toggle_b;
   assign cfg_mask_a = mask_a;
   assign cfg_mask_b = mask_b;
   assign cfg_rate_a = rate_a;

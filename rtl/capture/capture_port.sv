@@ -17,6 +17,7 @@ module capture_port #(
   input  logic [8:0]             cfg_mask,
   input  logic [19:0]            cfg_rate,
   input  logic                   cfg_toggle,
+  input  logic                   cfg_rate_toggle,
 
   // port counter increments
   output logic                   capture_request,
@@ -40,13 +41,16 @@ module capture_port #(
 
   // Load the configuration a few cycles after each change, and also in the
   // first cycle after a reset, so that a core reset keeps it whichever way
-  // the toggle stands. A write that meets that first load is loaded again at
-  // its own toggle.
+  // the toggles stand. A write that meets that first load is loaded again at
+  // its own toggle. CAPTURE_CTRL and the port's rate have a toggle each,
+  // because only a rate write empties the token bucket, whatever its value.
   logic        cfg_toggle_seen, cfg_toggle_last, cfg_loaded;
+  logic        rate_toggle_seen, rate_toggle_last, rate_written;
   logic [8:0]  mask;
   logic [19:0] rate;
 
   sync_bit cfg_sync (.clk(clk_core), .rst(rst_core), .d(cfg_toggle), .q(cfg_toggle_seen));
+  sync_bit rate_sync (.clk(clk_core), .rst(rst_core), .d(cfg_rate_toggle), .q(rate_toggle_seen));
 
   // Keep both flags. Synthesis would otherwise merge them with the other
   // port's, and the floorplan would hold the one copy in one port half.
@@ -60,16 +64,28 @@ module capture_port #(
     end
   end
 
+  // Register the rate write, so that the token loop below sees it from a
+  // flip-flop. The bridge hands the SDRAM side its writes at least three
+  // SDRAM cycles apart, longer than a core period, so a toggle never flips
+  // back before the synchronizer has taken it.
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      rate_toggle_last <= 1'b0;
+      rate_written     <= 1'b0;
+    end else begin
+      rate_toggle_last <= rate_toggle_seen;
+      rate_written     <= rate_toggle_seen != rate_toggle_last;
+    end
+  end
+
   // load the configuration
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       mask <= '0;
       rate <= '0;
     end else begin
-      if (!cfg_loaded || cfg_toggle_seen != cfg_toggle_last) begin
-        mask <= cfg_mask;
-        rate <= cfg_rate;
-      end
+      if (!cfg_loaded || cfg_toggle_seen != cfg_toggle_last) mask <= cfg_mask;
+      if (!cfg_loaded || rate_written) rate <= cfg_rate;
     end
   end
 
@@ -194,8 +210,10 @@ module capture_port #(
 
   always_ff @(posedge clk_core) res <= result;
 
-  // Token bucket. Every threshold is set from the static rate a cycle ahead,
-  // so the loop through take is one compare and one add in parallel.
+  // Token bucket, emptied by a reset and by every rate write. Every
+  // threshold is set from the static rate a cycle ahead, so the loop through
+  // take is one compare and one add in parallel. A request in the cycle of a
+  // rate write is still judged by the old bucket.
   logic [30:0] tokens;
   logic [30:0] full_level, full_level_take, ready_level, ready_level_take;
   logic        token_ready, requested, take;
@@ -220,6 +238,9 @@ module capture_port #(
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
+      tokens      <= '0;
+      token_ready <= 1'b0;
+    end else if (rate_written) begin
       tokens      <= '0;
       token_ready <= 1'b0;
     end else if (take) begin

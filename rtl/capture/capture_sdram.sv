@@ -16,6 +16,8 @@ module capture_sdram #(
   output logic [19:0] cfg_rate_a,
   output logic [19:0] cfg_rate_b,
   output logic        cfg_toggle,
+  output logic        cfg_rate_toggle_a,
+  output logic        cfg_rate_toggle_b,
 
   // record FIFOs of ports A and B
   input  logic        rec_ready_a,

@@ -190,7 +190,7 @@ module tpa_top #(
   // capture engines
   logic [8:0] cfg_mask_a, cfg_mask_b;
   logic [19:0] cfg_rate_a, cfg_rate_b;
-  logic cfg_toggle;
+  logic cfg_toggle, cfg_rate_toggle_a, cfg_rate_toggle_b;
   logic rec_ready_a, rec_clear_a, rec_pop_a;
   logic rec_ready_b, rec_clear_b, rec_pop_b;
   logic [5:0] rec_index_a, rec_index_b;
@@ -205,6 +205,7 @@ module tpa_top #(
     .cfg_mask(cfg_mask_a),
     .cfg_rate(cfg_rate_a),
     .cfg_toggle(cfg_toggle),
+    .cfg_rate_toggle(cfg_rate_toggle_a),
     .capture_request(capture_request_a),
     .capture_rate_drop(capture_rate_drop_a),
     .capture_fifo_drop(capture_fifo_drop_a),
@@ -226,6 +227,7 @@ module tpa_top #(
     .cfg_mask(cfg_mask_b),
     .cfg_rate(cfg_rate_b),
     .cfg_toggle(cfg_toggle),
+    .cfg_rate_toggle(cfg_rate_toggle_b),
     .capture_request(capture_request_b),
     .capture_rate_drop(capture_rate_drop_b),
     .capture_fifo_drop(capture_fifo_drop_b),
@@ -257,6 +259,8 @@ module tpa_top #(
     .cfg_rate_a(cfg_rate_a),
     .cfg_rate_b(cfg_rate_b),
     .cfg_toggle(cfg_toggle),
+    .cfg_rate_toggle_a(cfg_rate_toggle_a),
+    .cfg_rate_toggle_b(cfg_rate_toggle_b),
     .rec_ready_a(rec_ready_a),
     .rec_clear_a(rec_clear_a),
     .rec_index_a(rec_index_a),

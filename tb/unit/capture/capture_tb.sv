@@ -37,7 +37,7 @@ module capture_tb #(
   logic          capture_request [2], capture_rate_drop [2], capture_fifo_drop [2];
   logic [8:0]    cfg_mask_a, cfg_mask_b;
   logic [19:0]   cfg_rate_a, cfg_rate_b;
-  logic          cfg_toggle;
+  logic          cfg_toggle, cfg_rate_toggle_a, cfg_rate_toggle_b;
   logic          rec_ready [2], rec_clear [2], rec_pop [2];
   logic [5:0]    rec_index [2];
   logic [31:0]   rec_data [2];
@@ -51,6 +51,7 @@ module capture_tb #(
       .cfg_mask          (p == 0 ? cfg_mask_a : cfg_mask_b),
       .cfg_rate          (p == 0 ? cfg_rate_a : cfg_rate_b),
       .cfg_toggle,
+      .cfg_rate_toggle   (p == 0 ? cfg_rate_toggle_a : cfg_rate_toggle_b),
       .capture_request   (capture_request[p]),
       .capture_rate_drop (capture_rate_drop[p]),
       .capture_fifo_drop (capture_fifo_drop[p]),
@@ -91,7 +92,7 @@ module capture_tb #(
     .RING_SLOTS  (RING_SLOTS)
   ) dut_sdram (
     .clk_sdram, .rst_sdram,
-    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle,
+    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle, .cfg_rate_toggle_a, .cfg_rate_toggle_b,
     .rec_ready_a (rec_ready[0] && !stall_a),
     .rec_clear_a (rec_clear[0]),
     .rec_index_a (rec_index[0]),
@@ -730,7 +731,7 @@ module capture_tb #(
       end
       $display("rate_write: %0d requests, %0d passed, %0d of them within %s of the write; first taken %s",
                requested, passed, early_passed,
-               value[step] == 0 ? "any time" : $sformatf("the interval of %.2f us", interval / 1000.0),
+               value[step] == 0 ? "any time" : $sformatf("%.2f us", interval / 1000.0),
                first < 0 ? "never" : $sformatf("%.2f us after the write (request %0d)", first_ns / 1000.0, first + 1));
       check(requested == frames[step], $sformatf("%0d requests for %0d frames", requested, frames[step]));
       check(early_passed == 0, $sformatf("%0d records taken within one interval of the write of %0d",
@@ -966,12 +967,14 @@ module capture_tb #(
     bit traffic_stop;
     traffic_stop = 0;
     $display("reset_core: core domain reset under traffic");
-    // Four writes leave the configuration toggle low, where a reset of the
-    // synchronizer also puts it, so a reload needs more than a toggle edge.
-    csr_write(8'h00, 32'h01FF_01FF);
-    csr_write(8'h00, 32'h01FF_01FF);
-    csr_write(8'h04, 500_000);
-    csr_write(8'h08, 500_000);
+    // Two writes of each register leave every configuration toggle low,
+    // where a reset of the synchronizers also puts them, so a reload needs
+    // more than a toggle edge.
+    for (int i = 0; i < 2; i++) begin
+      csr_write(8'h00, 32'h01FF_01FF);
+      csr_write(8'h04, 500_000);
+      csr_write(8'h08, 500_000);
+    end
     fill_buckets();
     clear_tallies();
     fork

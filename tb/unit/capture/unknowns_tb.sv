@@ -25,7 +25,7 @@ module unknowns_tb;
   logic          result_valid = 0;
   logic [8:0]    cfg_mask_a, cfg_mask_b;
   logic [19:0]   cfg_rate_a, cfg_rate_b;
-  logic          cfg_toggle;
+  logic          cfg_toggle, cfg_rate_toggle_a, cfg_rate_toggle_b;
   logic          capture_request [2], capture_rate_drop [2], capture_fifo_drop [2];
   logic          rec_ready [2], rec_clear [2], rec_pop [2];
   logic [5:0]    rec_index [2];
@@ -33,7 +33,7 @@ module unknowns_tb;
 
   capture_port #(.PORT(1'b0)) port_a (
     .clk_core, .rst_core, .in_word(word), .result_valid, .result,
-    .cfg_mask(cfg_mask_a), .cfg_rate(cfg_rate_a), .cfg_toggle,
+    .cfg_mask(cfg_mask_a), .cfg_rate(cfg_rate_a), .cfg_toggle, .cfg_rate_toggle(cfg_rate_toggle_a),
     .capture_request(capture_request[0]), .capture_rate_drop(capture_rate_drop[0]),
     .capture_fifo_drop(capture_fifo_drop[0]), .clk_sdram, .rst_sdram,
     .rec_ready(rec_ready[0]), .rec_clear(rec_clear[0]), .rec_index(rec_index[0]),
@@ -41,7 +41,7 @@ module unknowns_tb;
 
   capture_port #(.PORT(1'b1)) port_b (
     .clk_core, .rst_core, .in_word(word), .result_valid, .result,
-    .cfg_mask(cfg_mask_b), .cfg_rate(cfg_rate_b), .cfg_toggle,
+    .cfg_mask(cfg_mask_b), .cfg_rate(cfg_rate_b), .cfg_toggle, .cfg_rate_toggle(cfg_rate_toggle_b),
     .capture_request(capture_request[1]), .capture_rate_drop(capture_rate_drop[1]),
     .capture_fifo_drop(capture_fifo_drop[1]), .clk_sdram, .rst_sdram,
     .rec_ready(rec_ready[1]), .rec_clear(rec_clear[1]), .rec_index(rec_index[1]),
@@ -62,7 +62,7 @@ module unknowns_tb;
 
   capture_sdram #(.INIT_CYCLES(150), .RING_SLOTS(2)) sdram_side (
     .clk_sdram, .rst_sdram,
-    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle,
+    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle, .cfg_rate_toggle_a, .cfg_rate_toggle_b,
     .rec_ready_a(rec_ready[0]), .rec_clear_a(rec_clear[0]), .rec_index_a(rec_index[0]),
     .rec_data_a(rec_data[0]), .rec_pop_a(rec_pop[0]),
     .rec_ready_b(rec_ready[1]), .rec_clear_b(rec_clear[1]), .rec_index_b(rec_index[1]),
@@ -85,7 +85,7 @@ module unknowns_tb;
                     capture_fifo_drop[0], capture_fifo_drop[1]})) begin
       failures++; $display("FAIL unknowns: port counter pulses unknown %s", when);
     end
-    if (unknown({cfg_mask_a, cfg_mask_b, cfg_rate_a, cfg_rate_b, cfg_toggle})) begin
+    if (unknown({cfg_mask_a, cfg_mask_b, cfg_rate_a, cfg_rate_b, cfg_toggle, cfg_rate_toggle_a, cfg_rate_toggle_b})) begin
       failures++; $display("FAIL unknowns: configuration unknown %s", when);
     end
     if (unknown({csr_ack, capture_available, host_available, host_data})) begin
