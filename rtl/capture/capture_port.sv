@@ -286,8 +286,10 @@ module capture_port #(
 
   // A refused request and an aborted copy can fall in one cycle, so drops
   // are owed and paid one pulse a cycle. A burst of stale jobs meeting
-  // refused requests can owe up to about 18.
+  // refused requests can owe up to about 18. Both are registered before the
+  // sum, which keeps the job queue's accept decision off the adder.
   logic [4:0]  drops_owed;
+  logic        drop_refused, drop_aborted;
 
   assign queue_empty = queue_write == queue_read;
   assign queue_full  = queue_write == {~queue_read[QUEUE_BITS], queue_read[QUEUE_BITS-1:0]};
@@ -323,11 +325,15 @@ module capture_port #(
       capture_rate_drop <= 1'b0;
       capture_fifo_drop <= 1'b0;
       drops_owed        <= '0;
+      drop_refused      <= 1'b0;
+      drop_aborted      <= 1'b0;
     end else begin
       capture_request   <= requested;
       capture_rate_drop <= requested && !take;
       capture_fifo_drop <= drops_owed != 5'd0;
-      drops_owed        <= drops_owed + 5'(take && !accept) + 5'(copy_abort) - 5'(drops_owed != 5'd0);
+      drop_refused      <= take && !accept;
+      drop_aborted      <= copy_abort;
+      drops_owed        <= drops_owed + 5'(drop_refused) + 5'(drop_aborted) - 5'(drops_owed != 5'd0);
 
       if (res_valid) result_count <= result_count + 1'b1;
       if (requested) capture_seq  <= capture_seq + 1'b1;
