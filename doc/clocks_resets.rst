@@ -395,6 +395,21 @@ tighter than the destination period for the event FIFO's write pointer into
 the tracker (10.67 against 13.33 ns) and for every pointer into the register
 bus.
 
+A Gray count must also leave from a flip-flop of its own domain. Logic
+between that flip-flop and the first synchronizer stage, such as an encoder
+from a binary count, can pulse when two of its inputs change on one source
+edge, and the first stage can then take a code that the source never held.
+``flow/crossings.py`` traces the data input of the first stage of every
+``sync_bit`` back through the synthesized netlist, and fails every gray
+synchronizer that is fed through a LUT, carry, multiplexer or RAM cell. It
+names the synchronizer, the cells and the flip-flops behind them. Logic in
+front of a bit synchronizer is listed but not failed, because the domain
+resets into the STATUS synchronizers and the link-up hold of ``link_core``
+pass through OR gates on purpose. This part of the check needs only the
+netlist, so ``make crossings`` runs it after synthesis on both images
+(``flow/crossings.py --netlist build/<image>/tpa_top.json --structure-only``),
+and ``flow/pnr.sh`` runs it beside the routed bounds.
+
 A word (``handshake_sync``'s held word, a bridge request, a queue entry, a
 configuration) leaves on the same source edge as its request, toggle or write
 pointer. The histogram edge copies have no held word and take the edge
@@ -468,5 +483,5 @@ reset of either side is replaced by the next transfer. Before this, the edges
 crossed with no synchronizer, and ``flow/crossings.py`` failed on the four
 routed upgrade runs of 1555578 (``runs/crossing-bounds.md``).
 
-Run ``python3 flow/crossings.py --self-check`` to see the check fail on planted
-reports. The routed bounds of each run are in its record under ``runs/``.
+Run ``python3 flow/crossings.py --self-check tests/cases/crossings`` to see the
+check fail on planted reports and on the planted netlists of that folder. The routed bounds of each run are in its record under ``runs/``.

@@ -49,6 +49,10 @@ outside CI.
    * - ``pack``
      - ``flow/pack.sh`` for both images
      - nextpnr packs each netlist with ``constraints/tpa.lpf``
+   * - ``crossings``
+     - ``flow/crossings.py --self-check`` on its planted inputs, then
+       ``--structure-only`` on both synthesized netlists
+     - no Gray synchronizer is fed through logic
    * - ``pins``
      - ``flow/pinplan.py --check``
      - the LPF follows the pin rules

@@ -120,6 +120,119 @@ def kind_of(cell, port, files):
     return None
 
 
+# Cells that compute rather than hold a value. The walk back from a
+# synchronizer goes on through the first four and stops at a RAM read.
+LOGIC_CELLS = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_DPR16X4"}
+WALKED_CELLS = LOGIC_CELLS - {"TRELLIS_DPR16X4"}
+
+
+def first_stages(netlist_path):
+    """First stage of every sync_bit bit, with the logic cells and registers behind it."""
+    netlist = json.load(open(netlist_path))
+    top = netlist["modules"]["tpa_top"]
+    cells = top["cells"]
+    driver = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    driver[bit] = name
+    names = {}
+    for name, net in top.get("netnames", {}).items():
+        for bit in net["bits"]:
+            names.setdefault(bit, name)
+
+    def clock_name(cell):
+        bits = cells[cell].get("connections", {}).get("CLK", [])
+        return names.get(bits[0], "?").split(".")[-1] if bits else "?"
+
+    # walk back from a bit to the registers, pins or constants that feed it
+    def cone(bit, logic, sources, depth=0):
+        if depth > 200:
+            raise RecursionError(f"combinational path into {bit} is too deep")
+        if isinstance(bit, str):
+            if depth == 0:
+                sources.add(f"constant {bit}")
+            return
+        name = driver.get(bit)
+        if name is None:
+            sources.add(f"port {names.get(bit, bit)}")
+            return
+        kind = cells[name]["type"]
+        if kind not in LOGIC_CELLS:
+            sources.add(f"{name} ({clock_name(name)})" if kind == "TRELLIS_FF" else f"{name} ({kind})")
+            return
+        if name in logic:
+            return
+        logic.add(name)
+        if kind not in WALKED_CELLS:
+            return
+        for port, bits in cells[name].get("connections", {}).items():
+            if cells[name].get("port_directions", {}).get(port) == "input":
+                for source_bit in bits:
+                    cone(source_bit, logic, sources, depth + 1)
+
+    stages = []
+    for name, cell in sorted(cells.items()):
+        source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+        if cell["type"] != "TRELLIS_FF" or source != "rtl/lib/sync_bit.sv":
+            continue
+        data = cell.get("connections", {}).get("DI", [])
+        if len(data) != 1:
+            raise KeyError(f"sync_bit flip-flop {name} has no data input")
+        # a stage fed by another stage is not the first; synthesis names some
+        # last stages after their output net
+        feeder = driver.get(data[0]) if not isinstance(data[0], str) else None
+        if feeder is not None and cells[feeder]["type"] == "TRELLIS_FF" and \
+                cells[feeder].get("attributes", {}).get("src", "").startswith("rtl/lib/sync_bit.sv"):
+            continue
+        instance = re.match(r"^(.*)\.chain(_|$)", name)
+        if instance is None:
+            raise KeyError(f"sync_bit first stage {name} has no chain name")
+        logic, sources = set(), set()
+        cone(data[0], logic, sources)
+        stages.append({"instance": instance.group(1), "cell": name, "clock": clock_name(name),
+                       "logic": sorted(logic), "sources": sorted(sources)})
+    return stages
+
+
+def check_structure(netlist_path):
+    """Fail every Gray synchronizer whose first stage is fed through logic."""
+    try:
+        stages = first_stages(netlist_path)
+    except (OSError, ValueError, KeyError, RecursionError) as error:
+        print(f"crossings: FAIL: cannot trace the synchronizer inputs ({type(error).__name__}: {error})")
+        return 1
+    if not stages:
+        print("crossings: FAIL: the netlist holds no sync_bit first stage")
+        return 1
+
+    # group the bits of one synchronizer
+    bundles = defaultdict(list)
+    for stage in stages:
+        bundles[stage["instance"]].append(stage)
+    failed = 0
+    gray = 0
+    for instance, bits in sorted(bundles.items()):
+        is_gray = any(re.search(pattern, instance) for pattern in GRAY_SYNCS)
+        gray += is_gray
+        logic = sorted({cell for stage in bits for cell in stage["logic"]})
+        if not logic:
+            continue
+        sources = sorted({source for stage in bits if stage["logic"] for source in stage["sources"]})
+        fed = sum(1 for stage in bits if stage["logic"])
+        if is_gray:
+            print(f"crossings: FAIL: gray {instance}: {fed} of {len(bits)} bits pass through logic before the"
+                  f" first stage: {', '.join(logic)}; from {', '.join(sources)}")
+            failed += 1
+        else:
+            print(f"crossings: bit {instance}: {fed} of {len(bits)} bits pass through logic, not judged:"
+                  f" {', '.join(logic)}; from {', '.join(sources)}")
+    print(f"crossings: {len(stages)} first stages in {len(bundles)} synchronizers, {gray} of them gray,"
+          f" {failed} gray fed through logic")
+    return 1 if failed else 0
+
+
 def check(report_path, netlist_path, out_path=None):
     try:
         report = json.load(open(report_path))
@@ -419,15 +532,62 @@ def self_check():
     return 1 if bad else 0
 
 
+def self_check_netlists(folder):
+    """Judge the planted netlists of FOLDER/cases.tsv, each with its verdict."""
+    try:
+        rows = [line.split("\t") for line in open(os.path.join(folder, "cases.tsv")).read().splitlines()
+                if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        print(f"crossings: self-check: FAIL: cannot read the planted netlists ({error})")
+        return 1
+    if not rows:
+        print("crossings: self-check: FAIL: no planted netlist")
+        return 1
+    bad = 0
+    for row in rows:
+        if len(row) != 3 or row[1] not in ("pass", "FAIL"):
+            print(f"crossings: self-check: FAIL: unparsed case line {row}")
+            bad += 1
+            continue
+        netlist, want, label = row
+        with open(os.devnull, "w") as quiet:
+            stdout, sys.stdout = sys.stdout, quiet
+            try:
+                got = "FAIL" if check_structure(os.path.join(folder, netlist)) else "pass"
+            finally:
+                sys.stdout = stdout
+        if got == want:
+            print(f"crossings: self-check: {label}: {got}, as planted")
+        else:
+            print(f"crossings: self-check: FAIL: {label} gave {got}, planted {want}")
+            bad += 1
+    print(f"crossings: self-check of {len(rows)} planted netlists passed" if bad == 0
+          else f"crossings: self-check: {bad} of {len(rows)} planted netlists wrong")
+    return 1 if bad else 0
+
+
 def main():
-    if sys.argv[1:] == ["--self-check"]:
-        return self_check()
+    if sys.argv[1:2] == ["--self-check"]:
+        if len(sys.argv) != 3:
+            print("crossings: FAIL: usage: crossings.py --self-check FOLDER")
+            return 1
+        return 1 if self_check() | self_check_netlists(sys.argv[2]) else 0
     parser = argparse.ArgumentParser(description="bound every clock crossing from a nextpnr report")
-    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("report", nargs="?", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the RTL of every register")
+    parser.add_argument("--structure-only", action="store_true",
+                        help="judge only what feeds each synchronizer, from the netlist, with no report")
     parser.add_argument("--out", help="write the full bundle list here")
     args = parser.parse_args()
-    return check(args.report, args.netlist, args.out)
+    if args.structure_only == (args.report is not None):
+        parser.error("give either a report or --structure-only")
+    if args.structure_only:
+        print("crossings: synthesized netlist only, so no routed path is bounded")
+        status = check_structure(args.netlist)
+        print("crossings: structure passed" if status == 0 else "crossings: structure failed")
+        return status
+    status = check(args.report, args.netlist, args.out)
+    return 1 if status | check_structure(args.netlist) else 0
 
 
 if __name__ == "__main__":
