@@ -242,7 +242,7 @@ belong to (``runs/release-four-state.md``).
                   each      each      history records, analysis register, histogram words
    capture A, B   1,309     1,309     tap, window, store and job words, capture FIFO data,
                   each      each      token-bucket levels derived from the rate
-   SDRAM side     220       220       DQ output data and enables, DQ input registers, capture
+   SDRAM side     222       222       DQ output data and enables, DQ input registers, capture
                                       configuration
    host           2,972     3,852     synchronizer stages (155), quad-SPI and bridge crossing
                                       state, stream-operation buffer and replies, histogram

@@ -84,3 +84,10 @@ run). Both images synthesize, and `flow/port_split.py` passes both netlists
 with no listed exception. In them `capture_a.rate_sync` and
 `capture_b.rate_sync` are fed straight from the SDRAM side's toggle registers.
 No full-device place and route has been run on this tree.
+
+The two rate toggles of the SDRAM side have power-up values and no reset, like
+the other capture configuration. `capture_memctl` elaborated alone with
+`read_slang`, `proc`, `opt_expr` and `opt_dff` holds 877 bits of `$dff` and
+`$dffe` against 875 at bb6dab7, so the SDRAM side's count in the clocks and
+resets document goes from 220 to 222 in both images. The whole-design count of
+that document was not run again.
