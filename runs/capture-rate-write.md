@@ -83,7 +83,10 @@ the queue's read pointer, 7.20 ns.
 run). Both images synthesize, and `flow/port_split.py` passes both netlists
 with no listed exception. In them `capture_a.rate_sync` and
 `capture_b.rate_sync` are fed straight from the SDRAM side's toggle registers.
-No full-device place and route has been run on this tree.
+`flow/pnr.sh shipping 1` on this tree's netlist meets every clock (core
+102.72 MHz against 93.756, no hold violation) and fails only on the crossing
+check's two Gray write-queue pointers of the host (see the crossing run
+record). The upgrade image and seeds 2 to 4 were not placed and routed.
 
 The two rate toggles of the SDRAM side have power-up values and no reset, like
 the other capture configuration. `capture_memctl` elaborated alone with

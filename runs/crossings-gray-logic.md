@@ -92,5 +92,8 @@ synchronizers (200 and 204 first stages, 27 gray). It passes once
 this change. The trace's first run on the bb6dab7 netlists stopped on a last
 stage that synthesis names after its output net (`cap_available_TRELLIS_FF_Q`).
 A stage fed by another `sync_bit` flip-flop is now skipped as a later stage
-before its name is read. The routed mode was run on one image and one seed
-only.
+before its name is read. `flow/pnr.sh shipping 1` on this branch
+(commit 8f760e5) meets every clock and bounds every routed crossing (31 clock
+pairs, 1,621 bundles, 0 problems), then fails on the same two synchronizers
+and ends with `pnr: FAIL: shipping-s1`. The routed mode was run on the
+shipping image and seed 1 only, at bb6dab7 and on this branch.
