@@ -37,7 +37,7 @@ module capture_tb #(
   logic          capture_request [2], capture_rate_drop [2], capture_fifo_drop [2];
   logic [8:0]    cfg_mask_a, cfg_mask_b;
   logic [19:0]   cfg_rate_a, cfg_rate_b;
-  logic          cfg_toggle;
+  logic          cfg_toggle, cfg_rate_toggle_a, cfg_rate_toggle_b;
   logic          rec_ready [2], rec_clear [2], rec_pop [2];
   logic [5:0]    rec_index [2];
   logic [31:0]   rec_data [2];
@@ -51,6 +51,7 @@ module capture_tb #(
       .cfg_mask          (p == 0 ? cfg_mask_a : cfg_mask_b),
       .cfg_rate          (p == 0 ? cfg_rate_a : cfg_rate_b),
       .cfg_toggle,
+      .cfg_rate_toggle   (p == 0 ? cfg_rate_toggle_a : cfg_rate_toggle_b),
       .capture_request   (capture_request[p]),
       .capture_rate_drop (capture_rate_drop[p]),
       .capture_fifo_drop (capture_fifo_drop[p]),
@@ -91,7 +92,7 @@ module capture_tb #(
     .RING_SLOTS  (RING_SLOTS)
   ) dut_sdram (
     .clk_sdram, .rst_sdram,
-    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle,
+    .cfg_mask_a, .cfg_mask_b, .cfg_rate_a, .cfg_rate_b, .cfg_toggle, .cfg_rate_toggle_a, .cfg_rate_toggle_b,
     .rec_ready_a (rec_ready[0] && !stall_a),
     .rec_clear_a (rec_clear[0]),
     .rec_index_a (rec_index[0]),
@@ -665,6 +666,102 @@ module capture_tb #(
     check_conservation();
   endtask
 
+  // Requests of port A with their limiter decision, and the SDRAM edge that
+  // took the last write of RATE_A
+  real request_time [$];
+  bit  request_passed [$];
+  real rate_a_write_time = 0.0;
+
+  always @(posedge clk_core) begin
+    if (capture_request[0]) begin
+      request_time.push_back($realtime);
+      request_passed.push_back(!capture_rate_drop[0]);
+    end
+  end
+
+  always @(posedge clk_sdram) begin
+    if (csr_req && csr_we && csr_addr == 8'h04) rate_a_write_time = $realtime;
+  end
+
+  task automatic send_spaced(int frames, real spacing_ns);
+    for (int f = 0; f < frames; f++) begin
+      #(spacing_ns);
+      queue_frame(0, 100, 7);
+    end
+    wait_stream_idle();
+  endtask
+
+  // A write of RATE_A empties port A's full bucket, whatever the value: the
+  // limiter drops every request until one record interval after the write.
+  task automatic test_rate_write();
+    int  fill [3]  = '{1_000_000, 1_000_000, 200_000};
+    int  value [3] = '{25_439, 0, 200_000};
+    int  frames [3] = '{21, 21, 4};
+    int  mark, requested, passed, early_passed, first;
+    real interval, elapsed, first_ns;
+
+    // checksum errors on port A only
+    csr_write(8'h08, 0);
+    csr_write(8'h00, 32'h0000_0080);
+    clear_tallies();
+
+    for (int step = 0; step < 3; step++) begin
+      $display("rate_write: RATE_A %0d, idle 45 us, then RATE_A %0d and %0d frames 2 us apart",
+               fill[step], value[step], frames[step]);
+      csr_write(8'h04, fill[step]);
+      #(45_000.0);
+      mark = request_time.size();
+      csr_write(8'h04, value[step]);
+      send_spaced(frames[step], 2000.0);
+
+      // judge each request against the interval from the write
+      interval = value[step] == 0 ? 1.0e12 : 1.0e9 / real'(value[step]);
+      requested = request_time.size() - mark;
+      passed = 0; early_passed = 0; first = -1; first_ns = 0.0;
+      for (int i = mark; i < request_time.size(); i++) begin
+        elapsed = request_time[i] - rate_a_write_time;
+        if (request_passed[i]) begin
+          passed++;
+          if (elapsed < interval) early_passed++;
+          if (first < 0) begin
+            first = i - mark;
+            first_ns = elapsed;
+          end
+        end
+      end
+      $display("rate_write: %0d requests, %0d passed, %0d of them within %s of the write; first taken %s",
+               requested, passed, early_passed,
+               value[step] == 0 ? "any time" : $sformatf("%.2f us", interval / 1000.0),
+               first < 0 ? "never" : $sformatf("%.2f us after the write (request %0d)", first_ns / 1000.0, first + 1));
+      check(requested == frames[step], $sformatf("%0d requests for %0d frames", requested, frames[step]));
+      check(early_passed == 0, $sformatf("%0d records taken within one interval of the write of %0d",
+                                         early_passed, value[step]));
+      if (value[step] == 0) begin
+        check(passed == 0, $sformatf("%0d records taken at rate 0", passed));
+      end else begin
+        check(first >= 0 && first_ns < interval + 2200.0,
+              $sformatf("no record taken within 2.2 us after one interval of the write of %0d", value[step]));
+      end
+    end
+
+    // writes of CAPTURE_CTRL and of the other port's rate keep the bucket
+    $display("rate_write: RATE_A 200000, idle 45 us, then RATE_B and CAPTURE_CTRL and 4 frames 0.5 us apart");
+    csr_write(8'h04, 200_000);
+    #(45_000.0);
+    mark = request_time.size();
+    csr_write(8'h08, 0);
+    csr_write(8'h00, 32'h0000_0080);
+    send_spaced(4, 500.0);
+    passed = 0;
+    for (int i = mark; i < request_time.size(); i++) passed += int'(request_passed[i]);
+    $display("rate_write: %0d requests, %0d passed", request_time.size() - mark, passed);
+    check(request_time.size() - mark == 4 && passed == 4,
+          $sformatf("%0d of %0d requests passed from a full bucket", passed, request_time.size() - mark));
+
+    drain();
+    check_conservation();
+  endtask
+
   task automatic test_fifo_full();
     $display("fifo_full: ring manager stalled on port A");
     clear_tallies();
@@ -870,12 +967,14 @@ module capture_tb #(
     bit traffic_stop;
     traffic_stop = 0;
     $display("reset_core: core domain reset under traffic");
-    // Four writes leave the configuration toggle low, where a reset of the
-    // synchronizer also puts it, so a reload needs more than a toggle edge.
-    csr_write(8'h00, 32'h01FF_01FF);
-    csr_write(8'h00, 32'h01FF_01FF);
-    csr_write(8'h04, 500_000);
-    csr_write(8'h08, 500_000);
+    // Two writes of each register leave every configuration toggle low,
+    // where a reset of the synchronizers also puts them, so a reload needs
+    // more than a toggle edge.
+    for (int i = 0; i < 2; i++) begin
+      csr_write(8'h00, 32'h01FF_01FF);
+      csr_write(8'h04, 500_000);
+      csr_write(8'h08, 500_000);
+    end
     fill_buckets();
     clear_tallies();
     fork
@@ -1888,6 +1987,7 @@ module capture_tb #(
       case (test)
         "masks":          test_masks();
         "limiter":        test_limiter();
+        "rate_write":     test_rate_write();
         "fifo_full":      test_fifo_full();
         "ring_stop":      test_ring(0);
         "ring_overwrite": test_ring(1);
