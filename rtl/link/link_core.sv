@@ -249,15 +249,21 @@ module link_core (
 
   // Hold link_up for a few clocks after the receiver leaves the up state, so
   // that the core side sees the unpacker's last word before the link drops.
-  logic [5:0] up_history;
+  logic [4:0] up_history;
   logic       up_link;
 
+  // Register the OR of the next history, so that the synchronizer sees a
+  // flip-flop. A lone up clock moving along the history would make the OR
+  // of two changing bits pulse low.
   always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) up_history <= '0;
-    else          up_history <= {up_history[4:0], state == 3'd5};
+    if (rst_link) begin
+      up_history <= '0;
+      up_link    <= 1'b0;
+    end else begin
+      up_history <= {up_history[3:0], state == 3'd5};
+      up_link    <= |{up_history[4:0], state == 3'd5};
+    end
   end
-
-  assign up_link = |up_history;
 
   // core side
   logic       link_up_core;
