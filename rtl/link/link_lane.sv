@@ -52,7 +52,7 @@ module link_lane (
 
   // word count and header history
   logic [2:0] bit_position;
-  logic [2:0] good_run;
+  logic [3:0] good_run;
   logic       word_slip;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -80,10 +80,14 @@ module link_lane (
 
       // Slip one bit on every bad header, and one word after every seventh
       // slip, because seven slips bring the IDDR71B back to its first boundary.
+      // Ask for 16 good headers in a row. One bit off the boundary, bit 0 is
+      // the header's second bit, which alternates as well, so a header there
+      // passes with a chance of 1/2, and 8 in a row would let one lane in 256
+      // train on the eye one UI away, which the delay line's end can cut short.
       if (phase == ALIGN && !aligned && at_header) begin
         if (header_good) begin
           good_run <= good_run + 1'b1;
-          if (good_run == 3'd7) aligned <= 1'b1;
+          if (good_run == 4'd15) aligned <= 1'b1;
         end else begin
           good_run      <= '0;
           have_previous <= 1'b0;

@@ -55,7 +55,7 @@ module link_rx (
   // Training gives up and starts again after this many word clocks, which
   // keeps a failed attempt and a good one together inside 1 ms.
   localparam int TRAIN_LIMIT  = 40000;
-  localparam int ALIGN_LIMIT  = 8191;
+  localparam int ALIGN_LIMIT  = 6143;
   localparam int DWELL        = 80;
   localparam int MIN_EYE      = 8;
   localparam int CRC_BURST    = 32;
@@ -70,7 +70,7 @@ module link_rx (
 
   logic restart;
   logic restart_due;
-  logic align_reset;
+  logic [17:0] align_reset;
   logic scan_check;
   logic scan_judge;
   logic centering;
@@ -85,6 +85,8 @@ module link_rx (
   logic [6:0]  lane_word  [LANES];
   logic [3:0]  lane_index [LANES];
   logic [17:0] eye_moves;
+  logic [17:0] retry;
+  logic [1:0]  candidate;
 
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : lanes
@@ -94,8 +96,8 @@ module link_rx (
     link_lane lane (
       .clk, .rst, .restart, .phase(state),
       .word_in(lane_words[7*l +: 7]),
-      .align_reset, .alignwd(alignwd[l]), .aligned(aligned[l]),
-      .loadn, .move(move_all), .direction, .scan_check, .scan_judge, .scan_tap,
+      .align_reset(align_reset[l]), .alignwd(alignwd[l]), .aligned(aligned[l]),
+      .loadn, .move(move_all && retry[l]), .direction, .scan_check, .scan_judge, .scan_tap,
       .centering, .eye_move(eye_moves[l]), .move_out(move[l]), .centred(centred[l]), .tap, .eye_width,
       .locked(locked[l]), .lock_lost(lock_lost[l]),
       .word(lane_word[l]), .word_index(lane_index[l])
@@ -209,7 +211,9 @@ module link_rx (
       loadn         <= 1'b1;
       move_all      <= 1'b0;
       direction     <= 1'b0;
-      align_reset   <= 1'b0;
+      align_reset   <= '0;
+      retry         <= '1;
+      candidate     <= '0;
       scan_check    <= 1'b0;
       scan_judge    <= 1'b0;
       deskew_blocks <= '0;
@@ -249,7 +253,7 @@ module link_rx (
       eye_moves     <= '0;
       loadn         <= 1'b1;
       move_all      <= 1'b0;
-      align_reset   <= 1'b0;
+      align_reset   <= '0;
       scan_judge    <= 1'b0;
       retrain_start <= 1'b0;
       resume        <= 1'b0;
@@ -289,6 +293,7 @@ module link_rx (
           deskew_set    <= 1'b0;
         scan_check    <= 1'b0;
         bump          <= '0;
+        retry         <= '1;
         eye_select    <= '0;
         eye_sweep     <= 1'b0;
         eye_finish    <= 1'b0;
@@ -308,21 +313,24 @@ module link_rx (
               bump        <= 7'd64;
               direction   <= 1'b0;
               move_phase  <= 1'b0;
-              align_reset <= 1'b1;
+              candidate   <= '0;
+              align_reset <= '1;
             end
           end
 
-          // Align at tap 64, and switch between taps 64 and 32 when alignment
-          // takes too long, because a lane sampled on a data edge never aligns.
-          // Both taps leave at least 32 taps of the aligned eye inside the
-          // scan range.
+          // Try taps 64, 48, 80 and 32 in turn, then 64 again. Their phases
+          // modulo one UI (66.7 taps) leave no gap above 18.7 taps, so every
+          // eye of the budget holds one of them well inside its edges. A lane
+          // that aligns keeps its tap and boundary, and only the others move
+          // on at the end of each window. Those have failed every window so
+          // far, so one candidate index serves all of them.
           //
-          // Hold every lane in align reset while the taps move. On the way the
-          // taps cross the eye edges, and one misread header there would slip
-          // a lane off a boundary it had already found.
+          // Hold the moving lanes in align reset until their taps arrive. On
+          // the way the taps cross the eye edges, where one misread header
+          // would slip a lane off a boundary it had already found.
           ALIGN: begin
             if (bump != '0) begin
-              align_reset <= 1'b1;
+              align_reset <= retry;
               move_phase  <= !move_phase;
               move_all    <= !move_phase;
               if (move_phase) bump <= bump - 1'b1;
@@ -334,11 +342,18 @@ module link_rx (
               scan_tap    <= '0;
               direction   <= 1'b0;
               loadn       <= 1'b0;
+              retry       <= '1;
             end else if (timer == 14'(ALIGN_LIMIT)) begin
               timer      <= '0;
               move_phase <= 1'b0;
-              bump       <= 7'd32;
-              direction  <= lane_taps[6:0] >= 7'd64;
+              retry      <= ~aligned;
+              candidate  <= candidate + 1'b1;
+              case (candidate)
+                2'd0:    begin bump <= 7'd16; direction <= 1'b1; end
+                2'd1:    begin bump <= 7'd32; direction <= 1'b0; end
+                2'd2:    begin bump <= 7'd48; direction <= 1'b1; end
+                default: begin bump <= 7'd32; direction <= 1'b0; end
+              endcase
             end
           end
 
