@@ -69,8 +69,10 @@ def build(seed):
     rng = stream.rng
     events = {}
 
-    # training on idle blocks
-    train_blocks = 1800
+    # Training on idle blocks. Every part that holds a training leaves room
+    # for a good attempt that runs almost to the receiver's limit of 40,000
+    # word clocks (2,500 blocks).
+    train_blocks = 2600
     stream.pad_to_block(train_blocks)
 
     # mixed sizes and idle gaps, every lane offset
@@ -95,7 +97,7 @@ def build(seed):
 
     # traffic through the clock stop and the retraining after it
     events["stop_block"] = len(stream.bytes) // PAYLOAD_BYTES + 20
-    while len(stream.bytes) < (events["stop_block"] + 1900) * PAYLOAD_BYTES:
+    while len(stream.bytes) < (events["stop_block"] + 2700) * PAYLOAD_BYTES:
         stream.frame(rng.randrange(40, 1500), tag="retrain")
         stream.idle(rng.randrange(0, 30))
 
@@ -118,7 +120,7 @@ def build(seed):
         events["single_bad"].append(bad)
     events["burst_start"] = len(stream.bytes) // PAYLOAD_BYTES + 5
     events["burst_length"] = 40
-    while len(stream.bytes) < (events["burst_start"] + 1900) * PAYLOAD_BYTES:
+    while len(stream.bytes) < (events["burst_start"] + 2700) * PAYLOAD_BYTES:
         stream.frame(rng.randrange(40, 1500), tag="burst")
         stream.idle(rng.randrange(0, 30))
 
@@ -126,7 +128,7 @@ def build(seed):
     events["lock_block"] = len(stream.bytes) // PAYLOAD_BYTES + 5
     events["lock_lane"] = 5
     events["lock_length"] = 32
-    while len(stream.bytes) < (events["lock_block"] + 1300) * PAYLOAD_BYTES:
+    while len(stream.bytes) < (events["lock_block"] + 2700) * PAYLOAD_BYTES:
         stream.frame(rng.randrange(40, 1500), tag="lock")
         stream.idle(rng.randrange(0, 30))
 

@@ -30,6 +30,8 @@ scenarios=(
   "other_lane_lock +scenario=lock"
   "regbus_reset +scenario=regbus +after_us=60"
   "start_abort +scenario=start_abort"
+  "phase_groups +scenario=train +lane_ps=745 +odd_ps=832 +skew_bits"
+  "phase_low +scenario=train +lane_ps=1149 +closure_ps=250"
 )
 
 # Trained taps across the range by the lane's delay, and other tap sizes

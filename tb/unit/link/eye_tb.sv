@@ -5,7 +5,6 @@
 module eye_tb;
 
   localparam real BIT        = 1.0 / 0.6;
-  localparam real CLOSURE    = 0.2;
   localparam int  MAX_WORDS  = 120000;
   localparam int  MAX_DWELL  = 1 << 20;
 
@@ -56,6 +55,7 @@ module eye_tb;
   bit           stream_ended = 0;
   real          lane_delay [18];
   int           jitter_ps [18];
+  real          closure = 0.2;
 
   function automatic real edge_jitter(input int lane, inout int seed);
     int draw;
@@ -86,11 +86,11 @@ module eye_tb;
         next = stream[word][7 * lane + b];
         if (next != value) begin
           edge_time = t + lane_delay[lane] + edge_jitter(lane, seed);
-          wait_until(edge_time - CLOSURE);
+          wait_until(edge_time - closure);
           lvds_data[lane] = 1'($urandom);
           wait_until(edge_time);
           lvds_data[lane] = 1'($urandom);
-          wait_until(edge_time + CLOSURE);
+          wait_until(edge_time + closure);
           lvds_data[lane] = next;
           value = next;
         end
@@ -243,6 +243,11 @@ module eye_tb;
   real         stop_read_us;
   real         tap_ps;
   real         delay_ps;
+  real         lane_ps;
+  real         odd_ps;
+  int          spread_ps;
+  real         closure_ps;
+  real         link_up_at;
   int          tap_size;
   real         ui_taps;
   real         started;
@@ -306,14 +311,23 @@ module eye_tb;
     stream_file = scenario == "lock" ? "eye_stream_lock.hex" : "eye_stream.hex";
 
     // Lane delays of 100 to 400 ps, and a delay of every lane from
-    // eye_delay_ps that moves the trained taps together. Word alignment tries
-    // taps 64 and 32 for every lane at once, so a delay of one lane alone could
-    // leave no common tap at which all lanes align.
+    // eye_delay_ps that moves the trained taps together
     if (!$value$plusargs("eye_delay_ps=%f", delay_ps)) delay_ps = 0.0;
     for (int l = 0; l < 18; l++) begin
       lane_delay[l] = (($urandom % 300) + 100 + delay_ps) / 1000.0;
       jitter_ps[l] = 0;
     end
+
+    // or every lane at lane_ps, odd lanes odd_ps later, up to spread_ps more
+    // at random, and whole-bit skews of 0 to 17 bits
+    if ($value$plusargs("lane_ps=%f", lane_ps)) begin
+      if (!$value$plusargs("odd_ps=%f", odd_ps)) odd_ps = 0.0;
+      if (!$value$plusargs("spread_ps=%d", spread_ps)) spread_ps = 0;
+      for (int l = 0; l < 18; l++)
+        lane_delay[l] = (lane_ps + (l % 2) * odd_ps + $urandom % (spread_ps + 1)) / 1000.0 +
+                        ($test$plusargs("skew_bits") ? (7 * l) % 18 : 0) * BIT;
+    end
+    if ($value$plusargs("closure_ps=%f", closure_ps)) closure = closure_ps / 1000.0;
     void'($value$plusargs("jitter_ps=%d", jitter_ps[lane]));
     $display("eye_tb: scenario %s, lane %0d, dwell %0d, lane delay %0.3f ns, jitter %0d ps, tap %0.1f ps",
              scenario, lane, dwell, lane_delay[lane], jitter_ps[lane], tap_ps);
@@ -349,6 +363,7 @@ module eye_tb;
       $finish;
     end
     $display("eye_tb: link up at %0t", $time);
+    link_up_at = $realtime;
     for (int i = 0; i < 5; i++) begin
       csr_read(LANE_TAP + 8'(4 * i), trained_taps[i]);
       csr_read(TRAIN_WIDTH + 8'(4 * i), train_widths[i]);
@@ -357,6 +372,35 @@ module eye_tb;
     $display("eye_tb: lane %0d trained at tap %0d, training width %0d", lane, trained_tap, lane_byte(train_widths, lane));
     check(lane_byte(train_widths, lane) >= 8, $sformatf("TRAIN_WIDTH of lane %0d reads %0d, at least the 8 taps training accepts",
                                                        lane, lane_byte(train_widths, lane)));
+
+    // Training alone: up within 1 ms on the first attempt, and every lane
+    // centred in its own eye. A lane reads clean while the last change of its
+    // data lies outside the model's 365 ps of setup and 55 ps of hold, so the
+    // eye's centre lies (1,666.7 - 310) / 2 ps after a transition.
+    if (scenario == "train") begin
+      real ui_ps, low_ps, high_ps, phase_ps, off_ps;
+      int  tap, off_centre;
+      ui_ps = 1000.0 * BIT;
+      low_ps = 55.0 + 1000.0 * closure;
+      high_ps = ui_ps - 365.0 - 1000.0 * closure;
+      check(link_up_at <= 1_000_000.0, $sformatf("link up %0.1f us after power-up", link_up_at / 1000.0));
+      csr_read(RETRAINS, value);
+      check(value == 0, $sformatf("up on the first attempt, RETRAINS %0d", value));
+      off_centre = 0;
+      for (int l = 0; l < 18; l++) begin
+        tap = lane_byte(trained_taps, l);
+        phase_ps = 1000.0 * lane_delay[l] + tap * tap_ps - ui_ps / 2.0;
+        phase_ps = phase_ps - ui_ps * $floor(phase_ps / ui_ps);
+        off_ps = phase_ps - (low_ps + high_ps) / 2.0;
+        $display("eye_tb: lane %0d delay %0.0f ps trained tap %0d width %0d, %0.0f ps from its eye's centre", l,
+                 1000.0 * lane_delay[l], tap, lane_byte(train_widths, l), off_ps);
+        if (off_ps > 4 * tap_ps || off_ps < -4 * tap_ps) off_centre++;
+      end
+      check(off_centre == 0, $sformatf("every lane within 4 taps of its own eye's centre (%0.0f to %0.0f ps), %0d lanes are not",
+                                       low_ps, high_ps, off_centre));
+      $display("eye_tb: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // out-of-range starts
     if (scenario == "sweep") begin

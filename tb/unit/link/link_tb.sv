@@ -5,7 +5,7 @@
 module link_tb;
 
   localparam real BIT = 1.0 / 0.6;
-  localparam int  MAX_WORDS = 200000;
+  localparam int  MAX_WORDS = 300000;
 
   // clocks
   logic clk_ref = 0, clk_core = 0, clk_reg = 0;

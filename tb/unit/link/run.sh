@@ -44,7 +44,7 @@ rm -f "$work/link_tb.log"
   wait $stream || exit 3
 
   # two trainings at set skews and divider starts, beside the main run
-  for point in "19.1 6 1000" "29.9 0 200"; do
+  for point in "19.1 6 1000" "29.9 0 600"; do
     read -r skew start limit <<< "$point"
     rm -rf "$work/skew_$skew"
     mkdir -p "$work/skew_$skew"
