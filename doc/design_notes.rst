@@ -79,6 +79,16 @@ samples on both clock edges. Static skew between a lane and the clock does not
 count, because each lane is centred on its own eye. The window of 29.5 taps is
 3.7 times the 8-tap minimum that training accepts.
 
+Word alignment looks for each lane's boundary at taps 64, 48, 80 and 32 in
+turn. Modulo one UI (66.7 taps) these lie at 64, 48, 13.3 and 32, at most 18.7
+taps (467 ps) apart, so every eye wider than 467 ps holds one of them, and the
+738 ps window holds one at least 135 ps inside its edges. A lane moves on to
+tap 32 only when its eye holds none of taps 48, 64 and 80, which puts that eye
+between about taps 14 and 48. Every candidate therefore leaves an eye of the
+budget or of the simulations (30 to 50 taps) whole inside the scan, and SCAN,
+which judges the headers against the boundary that the lane found, centres the
+lane on that eye.
+
 The IDDR71B simulation model (``sim/ecp5/IDDR71B.v``) uses the same 365 ps of
 setup and 55 ps of hold. The top-level testbench drives random values for
 200 ps on either side of every data edge and has no jitter, duty-cycle or board
@@ -182,62 +192,79 @@ changes of a heartbeat that toggles every 8 word clocks.
 
 .. table:: Training phases in word clocks of 11.667 ns (``rtl/link/link_rx.sv``, ``rtl/link/link_core.sv``)
 
-   ================= ================================== ========= =========== ====================
-   Phase             Rule                               Shortest  µs          Measured, µs
-   ================= ================================== ========= =========== ====================
-   clock return      16 heartbeat changes, reset sync   130       1.5         1.8
-   DOWN              load the taps, wait                128       1.5         1.5
-   ALIGN             move to tap 64, 8 good headers     256       3.0         16.2, 22.9, 2.9 
-   SCAN              128 taps × 80 clocks, centring     10,245    119.6       121.6, 121.7, 121.7
-   LOCK              65 blocks of good headers          1,040     12.1        12.1, 12.0, 12.1
-   DESKEW            20 clocks, 65 agreeing blocks      1,060     12.4        12.3, 12.3, 12.3
-   Total                                                12,859    150.0
-   ================= ================================== ========= =========== ====================
+   ================= ===================================== ========= ======= ==============
+   Phase             Rule                                  Shortest  µs      Measured, µs
+   ================= ===================================== ========= ======= ==============
+   clock return      16 heartbeat changes, reset sync      130       1.5     1.8
+   DOWN              load the taps, wait                   127       1.5     1.5
+   ALIGN             move to tap 64, 16 good headers       371       4.3     4.3
+   SCAN              128 taps × 80 clocks, walk to centre  10,307    120.3   120.9
+   LOCK              65 blocks of good headers             1,037     12.1    12.1
+   DESKEW            22 clocks, 65 agreeing blocks         1,059     12.4    12.4
+   Attempt           DOWN to up, as RETRAIN_TIME counts    12,901    150.5   151.1
+   ================= ===================================== ========= ======= ==============
 
-The measured column comes from the link unit testbench (``tb/unit/link/run.sh``).
-The ALIGN figures are those of commit 35b8f06, the others of commits b37a80c,
-4a62fb4 and bc540f0, which that commit leaves unchanged. It trains once from
-random lane delays, once after the link clock was stopped for 20 µs, and once
-after a burst of 32 bad blocks. The clock return is the time from the restored
-clock to the link up, less RETRAIN_TIME, and includes the core side's view of
-the link state. DOWN is measured after the burst, where no clock return
-precedes it.
+RETRAIN_TIME counts from the clock after the restart, so DOWN counts 127 of its
+128 clocks there, and the clock return comes before the attempt. ALIGN moves the
+taps from 0 to 64, one move every other clock (128 clocks). A lane that is
+already on its boundary, as after a retrain at an unchanged phase, then needs
+16 good headers (241 clocks), and the lane's flag and the sequence take a clock
+each. SCAN dwells 10,240 clocks and then walks every lane down from tap 127 to
+the middle of its eye, two clocks a tap and 7 more. A lane that aligned at tap
+64 has an eye narrower than one UI around tap 64, so its middle lies at tap 97
+or below and the walk takes at least 30 taps (67 clocks). LOCK counts 65
+headers from the first block start after it begins, and the block starts lie
+where ALIGN left them, so SCAN and LOCK together end at a block start plus
+1,024 clocks, 11,344 clocks after ALIGN for walks of 29 to 35 taps. DESKEW
+sweeps the lanes in 22 clocks and ends with the 65th agreeing block, 1,059
+clocks after LOCK. Lane skew can only lengthen LOCK and DESKEW.
 
-.. table:: Retraining measured by the link unit testbench (commit 35b8f06)
+The measured column is the training after the retrain request of the link unit
+testbench's eye test (``tb/unit/link/eye_tb.sv``, ``+scenario=retrain
++lane_ps=1400``), whose lanes all sit at one phase with tap 64 inside the
+eye. Its walk took 56 taps, and RETRAIN_TIME read 12,950. The clock
+return keeps its earlier measurement, because the monitor in ``link_core`` is
+unchanged.
+
+.. table:: Retraining measured by the link unit testbench (``tb/unit/link/link_tb.sv``)
 
    ========================= ===================== =========
    Event                     Trigger to link up    Limit
    ========================= ===================== =========
-   first training            165.6 µs
-   clock stopped, restored   172.2 µs after return 1,000 µs
-   burst of CRC errors       150.6 µs              1,000 µs
-   32 bad headers on a lane  150.6 µs              1,000 µs
-   retrain request           150.5 µs              1,000 µs
+   first training            262.4 µs
+   clock stopped, restored   235.6 µs after return 1,000 µs
+   burst of CRC errors       247.7 µs              1,000 µs
+   32 bad headers on a lane  247.6 µs              1,000 µs
+   retrain request           250.9 µs              1,000 µs
    ========================= ===================== =========
 
-RETRAIN_TIME read 12,901 word clocks (150.5 µs) after the last of them.
+The lanes of this testbench spread over the whole UI, so some eye holds no tap
+64, and every training aligns its last lanes at tap 48. RETRAIN_TIME read
+21,510 word clocks (250.9 µs) after the last of them.
 
-Every lane is held in align reset while ALIGN moves the taps to 64 or between
-64 and 32. On the way the taps cross the eye edges, and before commit 35b8f06 a
-lane that had already found its word boundary could lose it to one misread
-header there. It then needed a full turn of the 112 boundary positions (7 bits
-× 16 words, about 3,000 clocks) to find it again, which made 8 of 32 trainings
-of the top-level ``smoke`` case take about 35 µs longer
-(``runs/netlist-training-time.md``).
+Word alignment is the only phase without a fixed length. A lane slips one bit
+at every bad header until 16 good ones follow, and every seventh slip also
+skips a word, so it walks through all 112 positions of a block. A wrong
+position passes one header with a chance of about 1/4, so a clean lane that
+starts just past its boundary spends 5/3 headers on average at each of 111
+wrong positions and 16 at the right one, 111 × 5/3 × 16 + 256 = 3,216 clocks
+with a standard deviation of about 140 clocks. ``ALIGN_LIMIT`` ends each
+window after 6,144 clocks (71.7 µs), and the lanes that have not aligned move
+on to the next tap, 16, 32, 48 and 32 taps away (32 to 96 clocks). Only they
+are held in align reset while the taps move. On the way the taps cross the eye
+edges, where one misread header would slip a lane off a boundary it had
+already found, and a lane that has aligned does not move.
 
-Centring walks every lane down from tap 127 to the middle of its eye, two
-clocks a tap, so it adds up to 254 clocks to the 5 counted above. Word alignment
-is the only phase without a fixed length, because a lane slips one bit per bad
-header until 8 good ones follow. ``ALIGN_LIMIT`` moves every lane to another
-tap after 8,191 clocks, and ``TRAIN_LIMIT`` restarts any attempt
-that has not reached the up state after 40,000 clocks (466.7 µs). 1 ms is 85,714
-clocks, so the limit holds for one timed-out attempt followed by a good one
-(40,000 clocks and 172.2 µs, 639 µs with the slowest measured attempt), even when
-the good attempt runs almost to the limit itself (80,000 clocks, 933.3 µs). Two
-timed-out attempts take more than 1 ms. An attempt that ends early, on a lane
-whose eye is below 8 taps, restarts at the end of its scan, 10,624 to 12,336
-clocks in with the measured alignment times, so five such restarts fit before
-the slowest measured good attempt.
+Four whole windows with their moves, DOWN, the move to tap 64 and the longest
+SCAN, LOCK and DESKEW (10,501, 1,041 and 1,062 clocks) take 37,630 clocks, so a
+lane that aligns anywhere in the fourth window still ends the attempt before
+``TRAIN_LIMIT`` restarts it after 40,000 clocks (466.7 µs). Lanes that align
+at tap 48, 80 and 32 bring the link up about 62, 124 and 214 µs later than at
+tap 64 (run record ``runs/align-per-lane.md``). 1 ms is 85,714 clocks, so one
+timed-out attempt and a good one end within it (80,000 clocks, 933.3 µs), and
+two timed-out attempts and the shortest good one (92,901 clocks) do not. An
+attempt that ends early, on a lane whose eye is below 8 taps, restarts a few
+clocks after its scan, about 10,740 clocks in at the earliest.
 
 Link capacity and the core-clock FIFO
 -------------------------------------

@@ -48,7 +48,8 @@ The skew between any two data lanes at the receiver's pins must stay within
 three words (21 UI) of each other, and the delay taps that centre each lane on
 its own eye can move two lanes up to 1.90 UI further apart, which leaves 19.1 UI
 at the pins (design notes, section Lane skew). Within that limit the link
-trains at every phase of the word clock. The word clock is divided from the
+trains at every phase of the word clock and at every sub-bit phase of each
+lane. The word clock is divided from the
 forwarded clock by a CLKDIVF, and its phase against that clock depends on the
 edge at which the divider starts, which nothing in the design sets.
 
@@ -168,13 +169,19 @@ and deskews the lanes by up to three words against each other. Lock needs 64
 consecutive blocks with valid headers on every lane and equal headers across the
 lanes.
 
-The receiver starts alignment at tap 64, and while the lanes do not align it
-switches between taps 64 and 32 every 8,191 word clocks. The eye scan dwells 80
-word clocks on each tap and accepts an eye of at least 8 taps. A training
-attempt that has not reached the up state (lock and deskew) after 40,000 word
-clocks (467 us) starts again. One attempt lasts at least 12,859 word clocks
-(150 us), so one timed-out attempt and a good one end within the 1 ms limit, and
-two timed-out attempts do not.
+Each lane looks for its word boundary at DELAYF taps 64, 48, 80 and 32 in turn,
+6,144 word clocks at each, and then at 64 again. A lane has found its boundary
+after 16 good sync headers in a row, and it keeps that tap while the other
+lanes move on to the next one. Modulo one UI the four taps lie at most 18.7
+taps (467 ps) apart, so every eye wider than that holds one of them, and the
+link trains at every sub-bit phase of every lane. The eye scan dwells 80 word
+clocks on each tap and accepts an eye of at least 8 taps.
+
+A training attempt that has not reached the up state (lock and deskew) after
+40,000 word clocks (467 us) starts again, so one timed-out attempt and a good
+one end within the 1 ms limit. One attempt lasts at least 12,901 word clocks
+(150.5 us) as RETRAIN_TIME counts it, so a good attempt after two timed-out
+ones ends beyond the limit.
 
 Retraining starts when the word clock stops (seen by a monitor in the 25 MHz
 domain), when any lane loses lock (16 invalid headers within a fixed window of 64
