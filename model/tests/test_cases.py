@@ -210,7 +210,7 @@ def test_quiet_line():
     assert expected["records"] == {}
     for port in "AB":
         links = expected["links"]["end"][port]
-        assert links.pop("retrain_time") == {"min": 11_264, "max": 40_000}
+        assert links.pop("retrain_time") == {"min": 12_901, "max": 40_000}
         assert links.pop("retrains") == {"min": 0, "max": 1}
         assert links.pop("epoch") == 1 and all(value == 0 for value in links.values())
 
@@ -275,20 +275,21 @@ def test_first_word_retrain_follows_training():
     frames = {"counters": {"after_retrain": {"B": {"frames": expected["counters"]["after_retrain"]["B"]["frames"]}}}}
     assert "after_training" in lost["links"]["end"]["B"]["lost_frames"]
 
-    # Place the come-up from RETRAIN_TIME: 12,867 word clocks lose 1,612 frames
-    def observed(lost_frames, count, time=12_867, retrains=1):
+    # Place the come-up from RETRAIN_TIME: 12,915 word clocks lose 1,618 frames
+    def observed(lost_frames, count, time=12_915, retrains=1):
         end = {"A": {"epoch": 1, "lost_frames": 0, "crc_errors": 0, "framing_errors": 0, "core_drops": 0,
                      "retrains": 0, "retrain_time": 13_000},
                "B": {"epoch": 2, "lost_frames": lost_frames, "crc_errors": 0, "framing_errors": 0,
                      "core_drops": 0, "retrains": retrains, "retrain_time": time}}
         return {"links": {"end": end}, "counters": {"after_retrain": {"B": {"frames": count}}}}
 
-    assert compare(json.loads(json.dumps(lost)), observed(1612, 3834)) == []
-    assert compare(json.loads(json.dumps(frames)), observed(1612, 3834)) == []
-    assert compare(json.loads(json.dumps(lost)), observed(1611, 3835, time=12_858)) == []
-    assert compare(json.loads(json.dumps(lost)), observed(1992, 3834))
-    assert compare(json.loads(json.dumps(frames)), observed(1612, 3454))
-    assert compare(json.loads(json.dumps(lost)), observed(1612, 3834, retrains=2))
+    assert compare(json.loads(json.dumps(lost)), observed(1618, 3828)) == []
+    assert compare(json.loads(json.dumps(frames)), observed(1618, 3828)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1617, 3829, time=12_906)) == []
+    assert compare(json.loads(json.dumps(lost)), observed(1998, 3828))
+    assert compare(json.loads(json.dumps(frames)), observed(1618, 3448))
+    assert compare(json.loads(json.dumps(lost)), observed(1618, 3828, retrains=2))
+    assert compare(json.loads(json.dumps(lost)), observed(1612, 3834, time=12_867))
 
 
 def test_lane_taps_follow_lane_delays():

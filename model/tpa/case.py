@@ -60,13 +60,14 @@ TRACKER_MHZ = 75.0
 # either way.
 WIPE_GUARD_PS = 1_000_000
 
-# Training outcomes that the model checks at the end. An attempt dwells 80
-# word clocks at each of the 128 taps and then waits for 64 agreeing blocks of
-# 16 words, so it lasts at least 11,264 word clocks, and it is restarted after
-# 40,000. The walk to the eye's middle and the alignment vary with the lanes
-# (12,793 with trained taps near 88). Every training may time out once within
-# the 1 ms limit.
-ATTEMPT_WORDS = (11_264, 40_000)
+# Training outcomes that the model checks at the end. RETRAIN_TIME of a good
+# attempt is at least 12,901 word clocks: DOWN as counted (127), the move to
+# tap 64 and 16 good headers (371), the scan of 128 taps and a walk of at least
+# 30 taps down to the middle of an eye around tap 64, with LOCK's 65 headers
+# from the next block start (11,344 together), and DESKEW (1,059). An attempt is
+# restarted after 40,000. Every training may time out once within the 1 ms
+# limit.
+ATTEMPT_WORDS = (12_901, 40_000)
 CRC_BURST = 32
 OPERATIONS = {"snapshot", "read_clear", "clear_all", "counters", "links", "captures", "read",
               "rate", "config", "ring", "release", "irq", "irq_enable", "irq_clear",
