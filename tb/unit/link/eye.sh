@@ -30,6 +30,7 @@ scenarios=(
   "other_lane_lock +scenario=lock"
   "regbus_reset +scenario=regbus +after_us=60"
   "start_abort +scenario=start_abort"
+  # training alone, lane groups half a UI apart and an eye that holds neither tap 32 nor 64
   "phase_groups +scenario=train +lane_ps=745 +odd_ps=832 +skew_bits"
   "phase_low +scenario=train +lane_ps=1149 +closure_ps=250"
 )
