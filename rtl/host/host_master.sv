@@ -71,6 +71,7 @@ module host_master (
   // reset of this domain never moves it while the SCK side samples it.
   /* verilator lint_off PROCASSINIT */
   logic [3:0] rptr_bin     = 4'h0;
+  logic [3:0] rptr_gray    = 4'h0;
   logic       rd_served    = 1'b0;
   logic [4:0] count_bin    = 5'h0;
   logic [4:0] count_gray   = 5'h0;
@@ -101,7 +102,7 @@ module host_master (
   logic [4:0] ahead;
   logic read_slot;
 
-  assign queued      = wptr_seen != (rptr_bin ^ (rptr_bin >> 1));
+  assign queued      = wptr_seen != rptr_gray;
   assign new_request = rd_seen != rd_served;
   assign new_report  = report_seen != report_done;
   assign ahead       = count_bin - gray_to_bin5(taken_seen);
@@ -113,7 +114,7 @@ module host_master (
                        (next_bridged ? (ahead <= 5'd3 || ahead >= 5'd17) : ahead < 5'd14);
   assign next_addr   = burst_addr;
 
-  assign wq_rptr         = rptr_bin ^ (rptr_bin >> 1);
+  assign wq_rptr         = rptr_gray;
   assign wq_raddr        = rptr_bin[2:0];
   assign ring_count      = count_gray;
   assign access_error     = werr;
@@ -238,9 +239,12 @@ module host_master (
       end
     end
 
-    // drop queued writes while in reset
-    if (!primed && queued) rptr_bin <= rptr_bin + 1'b1;
-    if (busy && !busy_read && bus_ack) rptr_bin <= rptr_bin + 1'b1;
+    // Step past a served write, or drop it while in reset. The SCK side
+    // samples the Gray count, so it comes from a register of its own.
+    if ((!primed && queued) || (busy && !busy_read && bus_ack)) begin
+      rptr_bin  <= rptr_bin + 1'b1;
+      rptr_gray <= (rptr_bin + 1'b1) ^ ((rptr_bin + 1'b1) >> 1);
+    end
 
     // clear the write error that a status read reported, at the end of its
     // transaction, unless a later error has arrived

@@ -138,6 +138,7 @@ module host_qspi (
   logic        sent_werr    = 1'b0;
   logic [3:0]  sent_gen     = 4'h0;
   logic [3:0]  wptr_bin     = 4'h0;
+  logic [3:0]  wptr_gray    = 4'h0;
   logic        report_q     = 1'b0;
   logic        report_werr  = 1'b0;
   logic [3:0]  report_g     = 4'h0;
@@ -210,7 +211,7 @@ module host_qspi (
 
   assign wq_full = (wptr_bin - rptr_bin) >= 4'd8;
   assign push    = commit_write && !wq_full;
-  assign wq_wptr = wptr_bin ^ (wptr_bin >> 1);
+  assign wq_wptr = wptr_gray;
 
   always_ff @(posedge sck) begin
     if (push) wq_mem[wptr_bin[2:0]] <= {waddr[29:14] == 16'h0, waddr[13:0], shift_in};
@@ -314,9 +315,15 @@ module host_qspi (
     if (loaded_unwritten) underrun <= 1'b1;
     if (loaded_failed) sck_error <= 1'b1;
 
+    // The register bus samples the Gray count, so it comes from a register
+    // of its own.
     if (commit_write) begin
-      if (wq_full) sck_error <= 1'b1;
-      else wptr_bin <= wptr_bin + 1'b1;
+      if (wq_full) begin
+        sck_error <= 1'b1;
+      end else begin
+        wptr_bin  <= wptr_bin + 1'b1;
+        wptr_gray <= (wptr_bin + 1'b1) ^ ((wptr_bin + 1'b1) >> 1);
+      end
     end
 
     // A register-bus reset requested by a CONTROL write has not started when
