@@ -9,6 +9,8 @@ module host_bridge #(
   input  logic        bus_cancel,
   input  logic        bus_flush,
   input  logic        bus_park,
+  input  logic        bus_prefetch,
+  input  logic [7:0]  prefetch_addr,
   input  logic        bus_req,
   input  logic        bus_we,
   input  logic [7:0]  bus_addr,
@@ -16,6 +18,7 @@ module host_bridge #(
   output logic        bus_ack,
   output logic        bus_err,
   output logic [31:0] bus_rdata,
+  output logic        write_error,
 
   // unit register port
   input  logic        clk_unit,
@@ -28,24 +31,32 @@ module host_bridge #(
   input  logic [31:0] csr_rdata
 );
 
-  // A request is a toggle of req with the held request and its serial
-  // beside it. The unit side answers through a four-entry result ring with a
-  // Gray count, one entry per write and one per read word, each tagged with
-  // the serial. After a read it goes on reading the following offsets into
-  // the ring until the ring is full or a new request comes, so a burst costs
-  // one crossing for its first word only. Entries of an older serial are
-  // dropped by the bus side. Toggles, serials and counts have no reset, so a
-  // reset of one side neither replays a request nor fakes an answer. A unit
-  // side in reset answers every request, and every word read ahead, with an
-  // error entry.
+  // Requests go to the unit side through a four-entry queue, each with a
+  // serial, and the unit side answers through a four-entry result ring, one
+  // entry per write and one per read word, tagged with the request's serial.
+  // A write is answered on the bus as soon as it is queued. Its result comes
+  // back later and raises write_error if the unit side refused it. After a
+  // read the unit side goes on reading the following offsets into the ring
+  // until the ring is full or the next request is queued, so a burst costs
+  // one crossing for its first word only.
   //
-  // A flush ends the stream, so the next read sends a new request with a
-  // new serial, and every entry still in the ring or still to come for the
-  // old serial is dropped. Read-ahead words thus never outlive the host
-  // transaction that fetched them. At the end of a transaction an open
-  // stream is also parked: an empty request stops the unit side's
-  // read-ahead, so that side is idle when the next transaction's first
-  // read arrives, instead of finishing a read-ahead access first.
+  // The bus side expects the first entry of its oldest request still
+  // unanswered, keeps the words of its open read stream for the reads that
+  // follow, and drops everything else. At most nine requests can have
+  // entries on their way (four queued, one in the unit, four in the ring),
+  // so the 4-bit serials never alias. When nothing arrives for the timeout,
+  // every request still on its way is given up, a read in hand ends with an
+  // error, and a posted write among them raises write_error.
+  //
+  // A flush closes the stream. A prefetch opens one at a given offset
+  // without a bus request, so that the first read of a burst's next window
+  // finds its word ready. At the end of a transaction an open stream is
+  // parked: a park entry stops the unit side's read-ahead, so that side is
+  // idle when the next transaction's first request arrives.
+  //
+  // Counts, serials and the queue have no reset, so a reset of one side
+  // neither replays a request nor fakes an answer. A unit side in reset
+  // answers every request, and every word read ahead, with an error entry.
 
   function automatic logic [2:0] to_gray(input logic [2:0] bin);
     return bin ^ (bin >> 1);
@@ -57,123 +68,151 @@ module host_bridge #(
 
   // crossing state, with power-up values only
   /* verilator lint_off PROCASSINIT */
-  logic        req        = 1'b0;
-  logic [2:0]  serial     = 3'd0;
-  logic        taken      = 1'b1;
+  logic [2:0]  put_bin    = 3'd0;
+  logic [2:0]  put_gray   = 3'd0;
+  logic [2:0]  take_bin   = 3'd0;
+  logic [2:0]  take_gray  = 3'd0;
   logic [2:0]  read_bin   = 3'd0;
   logic [2:0]  read_gray  = 3'd0;
-  logic        served     = 1'b0;
   logic [2:0]  write_bin  = 3'd0;
   logic [2:0]  write_gray = 3'd0;
+  logic [3:0]  issue      = 4'd0;
+  logic [3:0]  answered   = 4'd15;
+  logic [3:0]  writes_out = 4'd0;
   /* verilator lint_on PROCASSINIT */
-  logic        hold_we;
-  logic        hold_park;
-  logic [7:0]  hold_addr;
-  logic [31:0] hold_wdata;
-  logic [2:0]  hold_serial;
 
-  // result ring, written by the unit side
-  logic [35:0] ring [4];
-  logic [35:0] entry;
+  // request queue {park, we, serial, addr, wdata}, written by the bus side
+  logic [45:0] queue [4];
 
-  assign entry = ring[read_bin[1:0]];
+  // result ring {serial, we, err, data}, written by the unit side
+  logic [37:0] ring [4];
+
+  // Each side's two counts cross in one synchronizer, each count a Gray code
+  // of its own.
+  logic [2:0] write_seen, taken_seen, read_seen, put_seen;
+
+  sync_bit #(.WIDTH(6)) write_sync (.clk(clk_reg), .rst(1'b0), .d({write_gray, take_gray}),
+                                    .q({write_seen, taken_seen}));
+  sync_bit #(.WIDTH(6)) read_sync (.clk(clk_unit), .rst(1'b0), .d({read_gray, put_gray}),
+                                   .q({read_seen, put_seen}));
 
   // bus side
-  logic [2:0]  write_seen;
   logic        pending;
-  logic        issued;
   logic        stream;
+  logic [3:0]  stream_serial;
   logic [7:0]  expect_addr;
   logic [6:0]  timer;
-  logic        arrived;
-  logic        start;
-  logic        follow;
   logic        park_wanted;
-  logic        park;
 
-  sync_bit #(.WIDTH(3)) write_sync (.clk(clk_reg), .rst(1'b0), .d(write_gray), .q(write_seen));
+  logic [37:0] entry;
+  logic        entry_ready, outstanding, first, again, word_ready;
+  logic        want, follow, answer, expire, space;
+  logic        push_write, push_read, push_prefetch, push_park, push;
+
+  assign entry       = ring[read_bin[1:0]];
+  assign entry_ready = to_bin(write_seen) != read_bin;
+  assign outstanding = issue != answered + 1'b1;
+  assign first       = entry_ready && outstanding && entry[37:34] == answered + 1'b1;
+  assign again       = entry_ready && entry[37:34] == answered;
+  assign word_ready  = (first || again) && stream && !entry[33] && entry[37:34] == stream_serial;
+  assign space       = put_bin - to_bin(taken_seen) != 3'd4;
 
   // The bus holds we, addr and wdata from bus_req until bus_ack. A read of
-  // the offset after the last word takes the next ring entry, and anything
-  // else sends a new request, once the previous one has been taken.
-  assign arrived = issued && to_bin(write_seen) != read_bin;
-  assign follow  = (bus_req || (pending && !issued)) && !bus_we && stream && !bus_flush &&
-                   bus_addr == expect_addr;
-  assign start   = (bus_req || (pending && !issued)) && !follow && taken;
-  assign park    = park_wanted && taken && !bus_req && !pending;
+  // the stream's next offset takes the stream's next word, and any other
+  // access is queued. A flush that comes with a request is older than it,
+  // and one that comes while a read is in hand ends the stream after it.
+  assign want          = bus_req || (pending && !bus_cancel);
+  assign follow        = want && !bus_we && stream && !(bus_req && bus_flush) && bus_addr == expect_addr;
+  assign answer        = follow && word_ready;
+  assign expire        = (want || outstanding) && timer == 7'(TIMEOUT - 1);
+  assign push_write    = want && bus_we && space && !expire;
+  assign push_read     = want && !bus_we && !follow && space && !expire;
+  assign push_prefetch = bus_prefetch && !want && space && !expire;
+  assign push_park     = park_wanted && !want && !bus_prefetch && space && !expire;
+  assign push          = push_write || push_read || push_prefetch || push_park;
 
   always_ff @(posedge clk_reg or posedge rst_reg) begin
     if (rst_reg) begin
-      pending     <= 1'b0;
-      issued      <= 1'b0;
-      stream      <= 1'b0;
-      park_wanted <= 1'b0;
-      expect_addr <= '0;
-      timer       <= '0;
+      pending       <= 1'b0;
+      stream        <= 1'b0;
+      stream_serial <= '0;
+      park_wanted   <= 1'b0;
+      expect_addr   <= '0;
+      timer         <= '0;
+      bus_ack       <= 1'b0;
+      bus_err       <= 1'b0;
+      bus_rdata     <= '0;
+      write_error   <= 1'b0;
+    end else begin
       bus_ack     <= 1'b0;
       bus_err     <= 1'b0;
       bus_rdata   <= '0;
-    end else begin
-      bus_ack   <= 1'b0;
-      bus_err   <= 1'b0;
-      bus_rdata <= '0;
+      write_error <= 1'b0;
 
-      if (bus_req) begin
-        pending <= 1'b1;
-        timer   <= '0;
-      end else if (pending) begin
-        timer <= timer + 1'b1;
-      end
+      // Time out after TIMEOUT cycles in which something was due and nothing
+      // arrived. A request that finds the bridge busy does not restart the
+      // count, so a unit whose clock has stopped is found out once for all
+      // the requests waiting for it.
+      if (first || answer || expire || !(want || outstanding)) timer <= '0;
+      else timer <= timer + 1'b1;
 
-      if (follow || start) issued <= 1'b1;
-      if (start) stream <= 1'b0;
+      if (bus_req) pending <= 1'b1;
 
-      if (bus_cancel) begin
-        pending <= 1'b0;
-        issued  <= 1'b0;
-      end else if (arrived && entry[35:33] == serial && pending) begin
+      if (expire) begin
         pending     <= 1'b0;
-        issued      <= 1'b0;
+        stream      <= 1'b0;
+        bus_ack     <= want;
+        bus_err     <= want;
+        write_error <= writes_out != 4'd0;
+      end else if (bus_cancel) begin
+        pending <= 1'b0;
+      end else if (push_write) begin
+        pending <= 1'b0;
+        stream  <= 1'b0;
+        bus_ack <= 1'b1;
+      end else if (answer) begin
+        pending     <= 1'b0;
         bus_ack     <= 1'b1;
         bus_err     <= entry[32];
         bus_rdata   <= entry[32] ? 32'h0 : entry[31:0];
-        stream      <= !bus_we;
-        expect_addr <= bus_addr + 8'd4;
-      end else if (pending && timer == 7'(TIMEOUT - 2)) begin
-        pending <= 1'b0;
-        issued  <= 1'b0;
-        stream  <= 1'b0;
-        bus_ack <= 1'b1;
-        bus_err <= 1'b1;
+        expect_addr <= expect_addr + 8'd4;
       end
 
-      // drop the read-ahead, and park the unit side once
-      if (bus_flush) stream <= 1'b0;
+      if (first && entry[33] && entry[32] && !expire) write_error <= 1'b1;
+
+      // open a stream at a queued read, after a flush in the same cycle
+      if (bus_flush && !(want && !bus_we)) stream <= 1'b0;
+      if (push_read || push_prefetch) begin
+        stream        <= 1'b1;
+        stream_serial <= issue;
+        expect_addr   <= push_read ? bus_addr : prefetch_addr;
+      end
+
+      // park the unit side once
       if (bus_park && stream) park_wanted <= 1'b1;
-      else if (start || park) park_wanted <= 1'b0;
+      else if (push) park_wanted <= 1'b0;
     end
   end
 
-  // Take ring entries, dropping those of older requests, and note when the
-  // current request has been taken by the unit side. An entry of the current
-  // request that arrives after a timeout or a cancel stays for a following
-  // read.
+  // Queue requests, count the posted writes, and take ring entries. A
+  // stream word stays in the ring until its read comes or the stream ends.
   always_ff @(posedge clk_reg) begin
-    if (start || park) begin
-      req         <= ~req;
-      serial      <= serial + 1'b1;
-      taken       <= 1'b0;
-      hold_park   <= park;
-      hold_we     <= bus_we;
-      hold_addr   <= bus_addr;
-      hold_wdata  <= bus_wdata;
-      hold_serial <= serial + 1'b1;
+    if (push) begin
+      queue[put_bin[1:0]] <= {push_park, push_write, issue, push_prefetch ? prefetch_addr : bus_addr, bus_wdata};
+      put_bin             <= put_bin + 1'b1;
+      put_gray            <= to_gray(put_bin + 1'b1);
+    end
+    if (push_write || push_read || push_prefetch) issue <= issue + 1'b1;
+
+    if (expire) begin
+      answered   <= issue - 1'b1;
+      writes_out <= '0;
+    end else begin
+      if (first) answered <= answered + 1'b1;
+      writes_out <= writes_out + 4'(push_write) - 4'(first && entry[33]);
     end
 
-    if (to_bin(write_seen) != read_bin && entry[35:33] == serial && !start && !park) taken <= 1'b1;
-
-    if (to_bin(write_seen) != read_bin &&
-        (entry[35:33] != serial || (arrived && pending && !bus_cancel))) begin
+    if (entry_ready && (answer || !word_ready)) begin
       read_bin  <= read_bin + 1'b1;
       read_gray <= to_gray(read_bin + 1'b1);
     end
@@ -182,20 +221,26 @@ module host_bridge #(
   // unit side
   typedef enum logic [1:0] {IDLE, WAIT, RESULT} unit_state_t;
 
-  logic        req_seen;
-  logic [2:0]  read_seen;
   logic        primed;
-  logic        space;
+  logic        ring_space;
+  logic        request_ready;
+  logic        take;
+  logic [45:0] request;
   unit_state_t state;
+  logic        spare;
   logic [2:0]  wait_count;
   logic        cur_we;
-  logic [2:0]  cur_serial;
-  logic [35:0] result;
+  logic [3:0]  cur_serial;
+  logic [37:0] result;
 
-  sync_bit req_sync (.clk(clk_unit), .rst(1'b0), .d(req), .q(req_seen));
-  sync_bit #(.WIDTH(3)) read_sync (.clk(clk_unit), .rst(1'b0), .d(read_gray), .q(read_seen));
+  assign request       = queue[take_bin[1:0]];
+  assign request_ready = to_bin(put_seen) != take_bin;
+  assign ring_space    = write_bin - to_bin(read_seen) != 3'd4;
 
-  assign space = (write_bin - to_bin(read_seen)) < 3'd4;
+  // A word read ahead gives way to the next request, and any other answer
+  // goes to the ring first.
+  assign take = request_ready &&
+                (state == IDLE || (spare && (state == RESULT || (state == WAIT && csr_ack))));
 
   (* keep *) always_ff @(posedge clk_unit or posedge rst_unit) begin  // one flag per bridge, never merged
     if (rst_unit) primed <= 1'b0;
@@ -209,23 +254,22 @@ module host_bridge #(
   always_ff @(posedge clk_unit) begin
     csr_req <= 1'b0;
 
-    // Take a new request at once from RESULT too, since a read-ahead
-    // waiting there for ring space is no longer wanted.
-    if (state != WAIT && req_seen != served) begin
-      served     <= req_seen;
-      cur_we     <= hold_we || hold_park;
-      cur_serial <= hold_serial;
-      if (hold_park) begin
-        result <= {hold_serial, 1'b0, 32'h0};
-        state  <= RESULT;
+    if (take) begin
+      take_bin   <= take_bin + 1'b1;
+      take_gray  <= to_gray(take_bin + 1'b1);
+      cur_we     <= request[44];
+      cur_serial <= request[43:40];
+      spare      <= 1'b0;
+      if (request[45]) begin
+        state <= IDLE;
       end else if (!primed) begin
-        result <= {hold_serial, 1'b1, 32'h0};
+        result <= {request[43:40], request[44], 1'b1, 32'h0};
         state  <= RESULT;
       end else begin
         csr_req    <= 1'b1;
-        csr_we     <= hold_we;
-        csr_addr   <= hold_addr;
-        csr_wdata  <= hold_wdata;
+        csr_we     <= request[44];
+        csr_addr   <= request[39:32];
+        csr_wdata  <= request[31:0];
         wait_count <= '0;
         state      <= WAIT;
       end
@@ -237,33 +281,35 @@ module host_bridge #(
         WAIT: begin
           wait_count <= wait_count + 1'b1;
           if (!primed) begin
-            result <= {cur_serial, 1'b1, 32'h0};
+            result <= {cur_serial, cur_we, 1'b1, 32'h0};
             state  <= RESULT;
-          end else if (csr_ack && space && req_seen == served) begin
-            ring[write_bin[1:0]] <= {cur_serial, 1'b0, csr_rdata};
+          end else if (csr_ack && ring_space) begin
+            ring[write_bin[1:0]] <= {cur_serial, cur_we, 1'b0, csr_rdata};
             write_bin            <= write_bin + 1'b1;
             write_gray           <= to_gray(write_bin + 1'b1);
-            if (!cur_we) begin
+            if (!cur_we && !request_ready) begin
               csr_req    <= 1'b1;
               csr_addr   <= csr_addr + 8'd4;
               wait_count <= '0;
+              spare      <= 1'b1;
             end else begin
               state <= IDLE;
             end
           end else if (csr_ack || wait_count == 3'd6) begin
-            result <= {cur_serial, !csr_ack, csr_rdata};
+            result <= {cur_serial, cur_we, !csr_ack, csr_rdata};
             state  <= RESULT;
           end
         end
 
         default: begin
-          if (space) begin
+          if (ring_space) begin
             ring[write_bin[1:0]] <= result;
             write_bin            <= write_bin + 1'b1;
             write_gray           <= to_gray(write_bin + 1'b1);
+            spare                <= 1'b1;
 
             // go on past a refused word too, as single reads would
-            if (cur_we) begin
+            if (cur_we || request_ready) begin
               state <= IDLE;
             end else if (primed) begin
               csr_req    <= 1'b1;
@@ -272,7 +318,7 @@ module host_bridge #(
               state      <= WAIT;
             end else begin
               csr_addr <= csr_addr + 8'd4;
-              result   <= {cur_serial, 1'b1, 32'h0};
+              result   <= {cur_serial, 1'b0, 1'b1, 32'h0};
             end
           end
         end
@@ -283,6 +329,7 @@ module host_bridge #(
   initial begin
     csr_req = 1'b0;
     state   = IDLE;
+    spare   = 1'b0;
   end
 
 endmodule

@@ -29,13 +29,16 @@ module host_master (
   output logic        bus_cancel,
   output logic        bus_flush,
   output logic        bus_park,
+  output logic        bus_prefetch,
+  output logic [31:6] prefetch_addr,
   output logic        bus_req,
   output logic        bus_we,
   output logic [31:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_ack,
   input  logic        bus_err,
-  input  logic [31:0] bus_rdata
+  input  logic [31:0] bus_rdata,
+  input  logic        write_error
 );
 
   function automatic logic [4:0] gray_to_bin5(input logic [4:0] gray);
@@ -120,9 +123,9 @@ module host_master (
   assign access_error     = werr;
   assign access_error_gen = werr_gray;
 
-  // An access error is flagged for a failed write, and for a failed read
-  // word once the SCK side has taken it. A failed word taken on time is also
-  // flagged by the SCK side from the ring, which is harmless.
+  // An access error is flagged for a failed write, posted or not, and for a
+  // failed read word once the SCK side has taken it. A failed word taken on
+  // time is also flagged by the SCK side from the ring, which is harmless.
   logic [4:0] taken_bin;
   logic [4:0] taken_written;
   logic [4:0] late;
@@ -137,7 +140,7 @@ module host_master (
   assign read_failed_taken = !cs_seen && taken_bin == taken_last + 1'b1 &&
                              taken_written != 5'd0 && taken_written <= 5'd16 &&
                              word_failed[taken_last[3:0]];
-  assign access_failed     = write_failed || read_failed_late || read_failed_taken;
+  assign access_failed     = write_failed || write_error || read_failed_late || read_failed_taken;
 
   // access sequencer
   always_ff @(posedge clk_reg or posedge rst_reg) begin
@@ -149,6 +152,8 @@ module host_master (
       bus_cancel <= 1'b0;
       bus_flush  <= 1'b1;
       bus_park   <= 1'b0;
+      bus_prefetch  <= 1'b0;
+      prefetch_addr <= '0;
       discard    <= 1'b0;
       burst      <= 1'b0;
       burst_addr <= '0;
@@ -166,6 +171,13 @@ module host_master (
       // the synchronizer to see.
       bus_flush  <= cs_seen || (primed && new_request);
       bus_park   <= cs_seen;
+
+      // Open the next window's stream along with the first word when a
+      // burst starts in the last four words before a 64-byte boundary, since
+      // a bridged window's first word leaves too little time for a second
+      // crossing. The decode ignores boundaries that are no window's base.
+      bus_prefetch  <= primed && new_request && rd_addr[5:4] == 2'b11;
+      prefetch_addr <= rd_addr[31:6] + 1'b1;
 
       // A new read request restarts the burst at once. A bridged read still
       // outstanding is cancelled, and the answer of a local one dropped.

@@ -362,9 +362,11 @@ module host_qspi (
   // back, answer), and publishing takes 20 ns. That is at most 180 ns for a
   // local word and 345 ns for a link register at 85.7 MHz, 305 ns without a
   // read in flight. Later words of a bridged burst come from the bridge's
-  // own read-ahead. A write still queued ahead of the read adds its own
-  // time. A word not written in time is sent as FFFFFFFF with the underrun
-  // bit.
+  // own read-ahead, and the first word of the next window from a prefetch
+  // that the burst's first word starts. Writes are posted in the bridges and
+  // leave the register bus within 100 ns of their last clock, before a read
+  // of the next transaction can arrive. A word not written in time is sent
+  // as FFFFFFFF with the underrun bit.
   (* ram_style = "block" *) logic [32:0] ring [16];
 
   always_ff @(posedge clk_reg) begin

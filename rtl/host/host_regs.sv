@@ -47,11 +47,14 @@ module host_regs #(
   input  logic             memtest_report_valid,
   input  logic             memtest_report_pass,
 
-  // histogram edges E1 to E7, and their copies' idle flags
+  // histogram edges E1 to E7, their copies' idle flags, and a hold on the
+  // copies while written edges wait
   output logic [6:0][31:0] hist_edges_a,
   input  logic             edges_idle_a,
   input  logic             edges_idle_b,
-  output logic [6:0][31:0] hist_edges_b
+  output logic [6:0][31:0] hist_edges_b,
+  output logic             edges_hold_a,
+  output logic             edges_hold_b
 );
 
   localparam logic [31:0] VERSION    = 32'h0000_0100;
@@ -165,53 +168,69 @@ module host_regs #(
   // are read back from a LUT RAM copy, which costs far less than a
   // multiplexer over the fourteen registers.
   //
-  // The copies into the tracker clock sample these registers directly, so an
-  // edge write waits, with its bus answer, for a cycle in which its port's
-  // copy is idle. It goes ahead without waiting while the tracker is seen in
-  // reset, or after 63 cycles with the tracker clock stopped, since the copy
-  // samples nothing then.
+  // The copies into the tracker clock sample the edge registers directly, so
+  // a write goes to the LUT RAM at once, is answered at once, and marks its
+  // edge. Marked edges stop their port's copy, and move into the edge
+  // registers one a cycle once the copy is idle, borrowing the LUT RAM's read
+  // port from the bus. They move without waiting while the tracker is seen
+  // in reset, or after 63 cycles with the tracker clock stopped, since the
+  // copy samples nothing then.
   logic [31:0] edge_read;
-  logic        hist_stall;
-  logic        hist_late;
 
   generate
     if (UPGRADE) begin : g_edges
       logic [6:0][31:0] edges_a;
       logic [6:0][31:0] edges_b;
       logic [31:0]      edge_copy [16];
-      logic             hist_write;
-      logic             hist_idle;
-      logic             hist_held;
-      logic [5:0]       hist_wait;
+      logic [15:0]      marked;
+      logic [15:0]      ready;
+      logic             reading;
+      logic             move;
+      logic [3:0]       move_index;
+      logic [3:0]       read_index;
+      logic [5:0]       move_wait;
+      logic             go_a, go_b;
 
-      assign hist_idle  = (bus_addr[6] ? edges_idle_b : edges_idle_a) || status_seen[5] || hist_wait == 6'd63;
-      assign hist_write = ((write && histogram) || hist_held) && hist_idle;
-      assign hist_stall = write && histogram && !hist_idle;
-      assign hist_late  = hist_held && hist_idle;
+      assign go_a    = edges_idle_a || status_seen[5] || move_wait == 6'd63;
+      assign go_b    = edges_idle_b || status_seen[5] || move_wait == 6'd63;
+      assign ready   = marked & {{8{go_b}}, {8{go_a}}};
+      assign reading = bus_req && !bus_we && histogram;
+      assign move    = ready != 16'h0 && !reading;
 
-      // hold a waiting edge write, the bus keeping its address and data
-      always_ff @(posedge clk_reg or posedge rst_reg) begin
-        if (rst_reg) begin
-          hist_held <= 1'b0;
-          hist_wait <= '0;
-        end else begin
-          if (hist_stall) hist_held <= 1'b1;
-          else if (hist_late) hist_held <= 1'b0;
-          hist_wait <= hist_held && !hist_late ? hist_wait + 1'b1 : 6'd0;
-        end
+      // lowest marked edge that may move
+      always_comb begin
+        move_index = 4'd0;
+        for (int i = 15; i >= 0; i--) if (ready[i]) move_index = 4'(i);
       end
 
+      assign read_index = reading ? {bus_addr[6], bus_addr[4:2]} : move_index;
+      assign edge_read  = edge_copy[read_index];
+
       always_ff @(posedge clk_reg) begin
-        if (hist_write) begin
-          edge_copy[{bus_addr[6], bus_addr[4:2]}] <= bus_wdata;
+        if (write && histogram) edge_copy[{bus_addr[6], bus_addr[4:2]}] <= bus_wdata;
+        if (move) begin
           for (int k = 1; k < 8; k++) begin
-            if (bus_addr[4:2] == 3'(k) && !bus_addr[6]) edges_a[k-1] <= bus_wdata;
-            if (bus_addr[4:2] == 3'(k) && bus_addr[6]) edges_b[k-1] <= bus_wdata;
+            if (move_index == 4'(k)) edges_a[k-1] <= edge_read;
+            if (move_index == 4'(8 + k)) edges_b[k-1] <= edge_read;
           end
         end
       end
 
-      assign edge_read    = edge_copy[{bus_addr[6], bus_addr[4:2]}];
+      // a new write marks its edge again even as the old value moves
+      always_ff @(posedge clk_reg or posedge rst_reg) begin
+        if (rst_reg) begin
+          marked    <= '0;
+          move_wait <= '0;
+        end else begin
+          marked <= (marked & ~(16'(move) << move_index)) |
+                    (16'(write && histogram) << {bus_addr[6], bus_addr[4:2]});
+          if (marked == 16'h0) move_wait <= '0;
+          else if (move_wait != 6'd63) move_wait <= move_wait + 1'b1;
+        end
+      end
+
+      assign edges_hold_a = marked[7:0] != 8'h0;
+      assign edges_hold_b = marked[15:8] != 8'h0;
       assign hist_edges_a = edges_a;
       assign hist_edges_b = edges_b;
     end else begin : g_no_edges
@@ -219,9 +238,9 @@ module host_regs #(
       logic unused_idle;
       /* verilator lint_on UNUSEDSIGNAL */
       assign unused_idle  = edges_idle_a ^ edges_idle_b;
-      assign hist_stall   = 1'b0;
-      assign hist_late    = 1'b0;
       assign edge_read    = 32'h0;
+      assign edges_hold_a = 1'b0;
+      assign edges_hold_b = 1'b0;
       assign hist_edges_a = '0;
       assign hist_edges_b = '0;
     end
@@ -305,7 +324,7 @@ module host_regs #(
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= (bus_req && !hist_stall) || hist_late;
+      bus_ack   <= bus_req;
       bus_rdata <= '0;
       if (bus_req && !bus_we && general) begin
         case (offset)

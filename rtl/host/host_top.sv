@@ -190,6 +190,9 @@ module host_top #(
   logic        bus_cancel;
   logic        bus_flush;
   logic        bus_park;
+  logic        bus_prefetch;
+  logic [31:6] prefetch_addr;
+  logic        write_error;
   // only the window bits of the next read address are decoded
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] next_addr;
@@ -210,8 +213,9 @@ module host_top #(
     .report_toggle(report_toggle), .report_access_error(report_access_error), .report_gen(report_gen),
     .access_error(access_error), .access_error_gen(access_error_gen),
     .next_addr(next_addr), .next_bridged(next_bridged), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park),
+    .bus_prefetch(bus_prefetch), .prefetch_addr(prefetch_addr),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata));
+    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata), .write_error(write_error));
 
   // decode the windows
   logic sel_link_a, sel_link_b, sel_cnt_a, sel_cnt_b, sel_stream, sel_cap, sel_regs;
@@ -237,13 +241,23 @@ module host_top #(
                         next_addr[31:9] == 23'h8 ||
                         next_addr[31:8] == 24'h30;
 
+  // prefetch into the window that starts at prefetch_addr, if it is bridged
+  logic pf_link_a, pf_link_b, pf_cnt_a, pf_cnt_b, pf_cap;
+
+  assign pf_link_a = bus_prefetch && (prefetch_addr[31:6] == 26'h4 || prefetch_addr[31:6] == 26'h6);
+  assign pf_link_b = bus_prefetch && (prefetch_addr[31:6] == 26'h5 || prefetch_addr[31:6] == 26'h7);
+  assign pf_cnt_a  = bus_prefetch && prefetch_addr[31:6] == 26'h40;
+  assign pf_cnt_b  = bus_prefetch && prefetch_addr[31:6] == 26'h44;
+  assign pf_cap    = bus_prefetch && prefetch_addr[31:6] == 26'hC0;
+
   logic        regs_ack, stream_ack;
   logic [31:0] regs_rdata, stream_rdata;
-  logic [4:0]  bridge_ack, bridge_err;
+  logic [4:0]  bridge_ack, bridge_err, bridge_write_error;
   logic [31:0] bridge_rdata [5];
 
-  assign bus_ack   = regs_ack || stream_ack || |bridge_ack;
-  assign bus_err   = |bridge_err;
+  assign bus_ack     = regs_ack || stream_ack || |bridge_ack;
+  assign bus_err     = |bridge_err;
+  assign write_error = |bridge_write_error;
   assign bus_rdata = regs_rdata | stream_rdata | bridge_rdata[0] | bridge_rdata[1] |
                      bridge_rdata[2] | bridge_rdata[3] | bridge_rdata[4];
 
@@ -251,7 +265,7 @@ module host_top #(
   logic snapshot_toggle;
   logic bus_memtest_valid, bus_memtest_abort, bus_memtest_ready, bus_report_valid, bus_report_pass;
   logic [6:0][31:0] bus_edges_a, bus_edges_b;
-  logic edges_idle_a, edges_idle_b;
+  logic edges_idle_a, edges_idle_b, edges_hold_a, edges_hold_b;
 
   host_regs #(.UPGRADE(UPGRADE)) regs (
     .clk_reg(clk_reg), .rst_reg(rst_bus),
@@ -269,23 +283,23 @@ module host_top #(
     .memtest_command_abort(bus_memtest_abort), .memtest_command_ready(bus_memtest_ready),
     .memtest_report_valid(bus_report_valid), .memtest_report_pass(bus_report_pass),
     .hist_edges_a(bus_edges_a), .hist_edges_b(bus_edges_b), .edges_idle_a(edges_idle_a),
-    .edges_idle_b(edges_idle_b));
+    .edges_idle_b(edges_idle_b), .edges_hold_a(edges_hold_a), .edges_hold_b(edges_hold_b));
 
   // Copy the histogram edges into the tracker clock as one word per port, and
   // copy them again as soon as each transfer ends. A copy lost to a reset of
   // either side is then replaced within a few register-bus cycles, while the
   // tracker still wipes its records. The copies take the edge registers
-  // without a held word of their own, and an edge write waits for its copy
-  // to be idle.
+  // without a held word of their own, and pause while written edges wait to
+  // move into those registers.
   generate
     if (UPGRADE) begin : g_edge_copy
       /* verilator lint_off PINCONNECTEMPTY */
       handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_a (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_a), .src_ready(edges_idle_a),
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(!edges_hold_a), .src_data(bus_edges_a), .src_ready(edges_idle_a),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_a));
 
       handshake_sync #(.WIDTH(224), .HOLD(1'b0)) edge_copy_b (
-        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(1'b1), .src_data(bus_edges_b), .src_ready(edges_idle_b),
+        .src_clk(clk_reg), .src_rst(rst_bus), .src_valid(!edges_hold_b), .src_data(bus_edges_b), .src_ready(edges_idle_b),
         .dst_clk(clk_track), .dst_rst(rst_track), .dst_valid(), .dst_data(hist_edges_b));
       /* verilator lint_on PINCONNECTEMPTY */
     end else begin : g_no_edge_copy
@@ -294,7 +308,7 @@ module host_top #(
       /* verilator lint_off UNUSEDSIGNAL */
       logic unused_edges;
       /* verilator lint_on UNUSEDSIGNAL */
-      assign unused_edges = ^{bus_edges_a, bus_edges_b};
+      assign unused_edges = ^{bus_edges_a, bus_edges_b, edges_hold_a, edges_hold_b};
       assign hist_edges_a = '0;
       assign hist_edges_b = '0;
     end
@@ -320,6 +334,7 @@ module host_top #(
     .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_a), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[0]),
     .bus_err(bridge_err[0]), .bus_rdata(bridge_rdata[0]),
+    .bus_prefetch(pf_link_a), .prefetch_addr({prefetch_addr[7], 7'h0}), .write_error(bridge_write_error[0]),
     .clk_unit(clk_link_a), .rst_unit(rst_link_a), .csr_req(link_a_csr_req),
     .csr_we(link_a_csr_we), .csr_addr(link_a_csr_addr), .csr_wdata(link_a_csr_wdata),
     .csr_ack(link_a_csr_ack), .csr_rdata(link_a_csr_rdata));
@@ -328,6 +343,7 @@ module host_top #(
     .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_link_b), .bus_we(bus_we),
     .bus_addr({bus_addr[7], 1'b0, bus_addr[5:0]}), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[1]),
     .bus_err(bridge_err[1]), .bus_rdata(bridge_rdata[1]),
+    .bus_prefetch(pf_link_b), .prefetch_addr({prefetch_addr[7], 7'h0}), .write_error(bridge_write_error[1]),
     .clk_unit(clk_link_b), .rst_unit(rst_link_b), .csr_req(link_b_csr_req),
     .csr_we(link_b_csr_we), .csr_addr(link_b_csr_addr), .csr_wdata(link_b_csr_wdata),
     .csr_ack(link_b_csr_ack), .csr_rdata(link_b_csr_rdata));
@@ -336,6 +352,7 @@ module host_top #(
     .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_a), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[2]),
     .bus_err(bridge_err[2]), .bus_rdata(bridge_rdata[2]),
+    .bus_prefetch(pf_cnt_a), .prefetch_addr(8'h0), .write_error(bridge_write_error[2]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_a_csr_req),
     .csr_we(cnt_a_csr_we), .csr_addr(cnt_a_csr_addr), .csr_wdata(cnt_a_csr_wdata),
     .csr_ack(cnt_a_csr_ack), .csr_rdata(cnt_a_csr_rdata));
@@ -344,6 +361,7 @@ module host_top #(
     .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cnt_b), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[3]),
     .bus_err(bridge_err[3]), .bus_rdata(bridge_rdata[3]),
+    .bus_prefetch(pf_cnt_b), .prefetch_addr(8'h0), .write_error(bridge_write_error[3]),
     .clk_unit(clk_core), .rst_unit(rst_core), .csr_req(cnt_b_csr_req),
     .csr_we(cnt_b_csr_we), .csr_addr(cnt_b_csr_addr), .csr_wdata(cnt_b_csr_wdata),
     .csr_ack(cnt_b_csr_ack), .csr_rdata(cnt_b_csr_rdata));
@@ -352,6 +370,7 @@ module host_top #(
     .clk_reg(clk_reg), .rst_reg(rst_bus), .bus_cancel(bus_cancel), .bus_flush(bus_flush), .bus_park(bus_park), .bus_req(bus_req && sel_cap), .bus_we(bus_we),
     .bus_addr(bus_addr[7:0]), .bus_wdata(bus_wdata), .bus_ack(bridge_ack[4]),
     .bus_err(bridge_err[4]), .bus_rdata(bridge_rdata[4]),
+    .bus_prefetch(pf_cap), .prefetch_addr(8'h0), .write_error(bridge_write_error[4]),
     .clk_unit(clk_sdram), .rst_unit(rst_sdram), .csr_req(cap_csr_req),
     .csr_we(cap_csr_we), .csr_addr(cap_csr_addr), .csr_wdata(cap_csr_wdata),
     .csr_ack(cap_csr_ack), .csr_rdata(cap_csr_rdata));

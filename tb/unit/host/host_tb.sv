@@ -455,6 +455,51 @@ module host_tb #(
     endcase
   endtask
 
+  // time of the last write commit and of the last rise of the error level
+  realtime commit_time = 0;
+  realtime error_rise = 0;
+
+  always @(posedge sck) if (dut.qspi.commit_write) commit_time = $realtime;
+  always @(posedge dut.access_error) error_rise = $realtime;
+
+  // unit register behind a bridged offset
+  function automatic logic [31:0] unit_word(input logic [31:0] addr);
+    int index;
+    index = int'(addr[7:2]);
+    if (addr[31:8] == 24'h01) begin
+      index = 32 * int'(addr[7]) + int'(addr[5:2]);
+      return addr[6] ? link_b_unit.regs[index] : link_a_unit.regs[index];
+    end
+    if (addr[31:8] == 24'h10) return cnt_a_unit.regs[index];
+    if (addr[31:8] == 24'h11) return cnt_b_unit.regs[index];
+    return cap_unit.regs[index];
+  endfunction
+
+  // keep the unit registers across tests that write them
+  logic [31:0] saved_regs [5][64];
+
+  task automatic save_units();
+    for (int i = 0; i < 64; i++) begin
+      saved_regs[0][i] = link_a_unit.regs[i];
+      saved_regs[1][i] = link_b_unit.regs[i];
+      saved_regs[2][i] = cnt_a_unit.regs[i];
+      saved_regs[3][i] = cnt_b_unit.regs[i];
+      saved_regs[4][i] = cap_unit.regs[i];
+    end
+  endtask
+
+  task automatic restore_units();
+    for (int i = 0; i < 64; i++) for (int u = 0; u < 5; u++) set_unit_word(u, i, saved_regs[u][i]);
+  endtask
+
+  // write a burst of distinct words and return them
+  task automatic write_burst(input logic [31:0] addr, input int words, input logic [31:0] seed,
+                             output logic [31:0] sent [$]);
+    sent = {};
+    for (int k = 0; k < words; k++) sent.push_back(seed + 32'h0101_0000 * 32'(k) + addr + 32'(4 * k));
+    reg_write(addr, sent, -1);
+  endtask
+
   // tests
   logic [31:0] value;
   logic [31:0] data [$];
@@ -746,6 +791,139 @@ module host_tb #(
     clear_status();
     end_test();
 
+    begin_test("back-to-back bridged writes at 62.5 MHz");
+    save_units();
+    clear_status();
+    unit_delay = 4;
+    cs_high = 50.0;
+    begin
+      logic [31:0] sent [$];
+      logic [31:0] starts [4] = '{32'h0184, 32'h1000, 32'h3000, 32'h0100};
+      int          lengths [4] = '{18, 64, 40, 32};
+
+      // long bursts, one window or several
+      foreach (starts[j]) begin
+        write_burst(starts[j], lengths[j], 32'h5000_0000 * 32'(j + 1), sent);
+        #600;
+        foreach (sent[k])
+          check(unit_word(starts[j] + 32'(4 * k)) == sent[k],
+                $sformatf("burst from %08h: %08h holds %08h, written %08h", starts[j],
+                          starts[j] + 32'(4 * k), unit_word(starts[j] + 32'(4 * k)), sent[k]));
+        status1(st);
+        check(!st[1], $sformatf("status %02h after %0d words from %08h", st, lengths[j], starts[j]));
+      end
+
+      // eight-word transactions back to back, 50 ns apart
+      for (int t = 0; t < 4; t++) write_burst(32'h0184, 8, 32'h6000_0000 * 32'(t + 1), sent);
+      write_burst(32'h01C0, 8, 32'h7100_0000, sent);
+      write_burst(32'h01C0, 8, 32'h7200_0000, sent);
+      write_burst(32'h3000, 8, 32'h7300_0000, sent);
+      write_burst(32'h3000, 8, 32'h7400_0000, sent);
+      reg_write(32'h0018, '{32'h0, 32'h5}, -1);
+      #600;
+      for (int k = 0; k < 8; k++) begin
+        check(unit_word(32'h0184 + 32'(4 * k)) == 32'h6000_0000 * 4 + 32'h0101_0000 * 32'(k) + 32'h0184 + 32'(4 * k),
+              $sformatf("%08h after four transactions: %08h", 32'h0184 + 32'(4 * k), unit_word(32'h0184 + 32'(4 * k))));
+        check(unit_word(32'h3000 + 32'(4 * k)) == sent[k],
+              $sformatf("%08h after the capture bursts: %08h", 32'h3000 + 32'(4 * k), unit_word(32'h3000 + 32'(4 * k))));
+      end
+      read1(32'h001C, value);
+      check(value == 32'h5, $sformatf("IRQ_ENABLE %08h after the bridged bursts", value));
+      write1(32'h001C, 32'h0);
+      status1(st);
+      check(!st[1], $sformatf("status %02h after the transactions", st));
+    end
+    cs_high = 20.0;
+    restore_units();
+    clear_status();
+    end_test();
+
+    begin_test("read right after a write burst within its first-word time");
+    save_units();
+    clear_status();
+    unit_delay = 4;
+    cs_high = 50.0;
+    first_latency_max = 0;
+    underruns_before = underruns_seen;
+    begin
+      logic [31:0] sent [$];
+      logic [31:0] reads [7] = '{32'h0000, 32'h0100, 32'h0140, 32'h1000, 32'h1100, 32'h3000, 32'h2004};
+      logic [31:0] expected;
+      logic [31:0] stream_status;
+
+      read1(32'h2004, stream_status);
+
+      // two words into eye A, then LINK_STATE A
+      write_burst(32'h0184, 2, 32'h1100_0000, sent);
+      read1(32'h0100, value);
+      check(value == unit_word(32'h0100), $sformatf("LINK_STATE A %08h after two eye words", value));
+
+      // a write burst into the capture window, then a read of the window
+      // just written, of a counter and of a link
+      foreach (reads[r]) if (reads[r] != 32'h0000) begin
+        write_burst(32'h3000, 8, 32'h2200_0000 + 32'(r), sent);
+        read1(32'h3000, value);
+        check(value == sent[0], $sformatf("CAPTURE_CTRL %08h, written %08h", value, sent[0]));
+        write_burst(32'h3000, 8, 32'h2300_0000 + 32'(r), sent);
+        read1(reads[r], value);
+        expected = reads[r] == 32'h2004 ? stream_status : unit_word(reads[r]);
+        check(value == expected, $sformatf("%08h after the capture burst: %08h, expected %08h", reads[r], value, expected));
+      end
+
+      // three to eight words into the eye windows, then every window
+      for (int words = 3; words <= 8; words++) foreach (reads[r]) begin
+        write_burst(words[0] ? 32'h0184 : 32'h01C4, words, 32'h3300_0000 + 32'(16 * words + r), sent);
+        read1(reads[r], value);
+        expected = reads[r] == 32'h0000 ? ID : reads[r] == 32'h2004 ? stream_status : unit_word(reads[r]);
+        check(value == expected, $sformatf("%08h after %0d eye words: %08h, expected %08h", reads[r], words, value, expected));
+      end
+
+      // histogram edges, which the shipping image ignores
+      foreach (reads[r]) begin
+        write_burst(32'h4004, 7, 32'h4400_0000 + 32'(r), sent);
+        read1(reads[r], value);
+        expected = reads[r] == 32'h0000 ? ID : reads[r] == 32'h2004 ? stream_status : unit_word(reads[r]);
+        check(value == expected, $sformatf("%08h after seven edge words: %08h, expected %08h", reads[r], value, expected));
+      end
+      read1(32'h4008, value);
+      check(value == (UPGRADE ? sent[1] : 32'h0), $sformatf("E2 of port A %08h", value));
+      #2000;
+      check(hist_edges_a[6] == (UPGRADE ? sent[6] : 32'h0), "edge output A after a burst");
+    end
+    check(underruns_seen == underruns_before, $sformatf("%0d underruns", underruns_seen - underruns_before));
+    status1(st);
+    check(!st[3] && !st[1], $sformatf("status %02h", st));
+    $display("  longest time from a read request to its first good ring write: %0.1f ns", first_latency_max);
+    cs_high = 20.0;
+    for (int k = 1; k < 8; k++) write1(32'h4000 + 32'(4 * k), 32'h0);
+    restore_units();
+    clear_status();
+    end_test();
+
+    begin_test("bursts from the last words of every window read as single reads");
+    unit_delay = 4;
+    foreach (boundary[j]) for (int back = 1; back <= 4; back++) begin
+      logic [31:0] single [$];
+      logic [31:0] start;
+      start  = boundary[j] - 32'(4 * back);
+      single = {};
+      for (int k = 0; k < back + 2; k++) begin
+        read1(start + 32'(4 * k), value);
+        single.push_back(value);
+      end
+      underruns_before = underruns_seen;
+      reg_read(8'h0C, start, back + 2, -1, data);
+      foreach (data[k])
+        check(data[k] == single[k], $sformatf("burst from %08h, word %0d (%08h): %08h, single read %08h",
+              start, k, start + 32'(4 * k), data[k], single[k]));
+      check(underruns_seen == underruns_before, $sformatf("%0d underruns in the burst from %08h",
+            underruns_seen - underruns_before, start));
+    end
+    status1(st);
+    check(!st[3] && !st[1], $sformatf("status %02h", st));
+    clear_status();
+    end_test();
+
     begin_test("register read of a unit in reset times out with the error bit");
     clear_status();
     link_a_reset_in = 1;
@@ -795,6 +973,32 @@ module host_tb #(
     read1(32'h0148, value);
     $display("  a write that timed out with the clock stopped %s after the clock returned",
              value == 32'h0BAD_0BAD ? "took effect" : "was dropped");
+    clear_status();
+    end_test();
+
+    begin_test("a write refused by a domain in reset sets the error bit in time");
+    clear_status();
+    link_a_reset_in = 1;
+    #200;
+    error_rise = 0;
+    write1(32'h0108, 32'h0BAD_0001);
+    #2000;
+    $display("  error level %0.1f ns after the word's last clock, unit clock running", error_rise - commit_time);
+    check(error_rise > commit_time && error_rise - commit_time <= 250.0,
+          $sformatf("error level %0.1f ns after the word, more than 250 ns", error_rise - commit_time));
+    link_a_reset_in = 0;
+    #500;
+    clear_status();
+    link_b_running = 0;
+    #100;
+    error_rise = 0;
+    write1(32'h014C, 32'h0BAD_0002);
+    #3000;
+    $display("  error level %0.1f ns after the word's last clock, unit clock stopped", error_rise - commit_time);
+    check(error_rise > commit_time && error_rise - commit_time <= 1400.0,
+          $sformatf("error level %0.1f ns after the word, more than 1400 ns", error_rise - commit_time));
+    link_b_running = 1;
+    #1000;
     clear_status();
     end_test();
 
