@@ -203,9 +203,10 @@ results are lost. A reset of the core or tracker domain reaches neither.
 While a reset lasts, no port of the domain accepts a transfer. Every
 asynchronous FIFO clears both pointers only through its two-sided handshake, so
 its writer sees the FIFO not ready while the reader is in reset, and the
-reverse. Every register bridge ends an access to a domain in reset with its
-timeout error, and the quad-SPI target reports the register-bus domain's reset
-in the ready bit.
+reverse. Every register bridge answers a read of a domain in reset with an
+error and reports each write that the domain refuses, or, when the domain's
+clock has stopped, ends its requests with its timeout. The quad-SPI target
+reports the register-bus domain's reset in the ready bit.
 
 Power-up values
 ~~~~~~~~~~~~~~~
@@ -244,7 +245,7 @@ belong to (``runs/release-four-state.md``).
                   each      each      token-bucket levels derived from the rate
    SDRAM side     220       220       DQ output data and enables, DQ input registers, capture
                                       configuration
-   host           2,972     3,852     synchronizer stages (155), quad-SPI and bridge crossing
+   host           2,865     3,745     synchronizer stages (205), quad-SPI and bridge crossing
                                       state, stream-operation buffer and replies, histogram
                                       edges of the upgrade image (448)
    clocks         5         5         power-up counter of rst_ref
@@ -258,7 +259,7 @@ The groups are safe for the following reasons:
   value is never used.
 * The token-bucket levels are computed from the rate register on every core
   clock, so they are correct one cycle after the clock starts.
-* Synchronizer stages whose ``rst`` is tied low (155 flip-flops, all in the
+* Synchronizer stages whose ``rst`` is tied low (205 flip-flops, all in the
   host unit) and the state that they feed on the other side of a crossing have
   no reset on purpose, so that a reset of one domain never moves a toggle, a
   Gray count or a sticky flag while the other domain samples it. Each one is
@@ -398,8 +399,9 @@ bus.
 A word (``handshake_sync``'s held word, a bridge request, a queue entry, a
 configuration) leaves on the same source edge as its request, toggle or write
 pointer. The histogram edge copies have no held word and take the edge
-registers themselves, so an edge write waits for a cycle in which its copy is
-idle and then leaves with the copy's next request. The first stage of the request's ``sync_bit`` can take it at a
+registers themselves, so a written edge moves into them only in a cycle in
+which its copy is idle, the copy is held idle until every written edge has
+moved, and the edges then leave with the copy's next request. The first stage of the request's ``sync_bit`` can take it at a
 destination edge e1 at the earliest, the second stage at e1 + T, and the word
 is loaded at the edge after that, e1 + 2T. Because e1 can fall just after the
 request arrives, the word has two destination periods from its own launch. The
@@ -427,9 +429,10 @@ ns (core), 13.33 ns (tracker), 20 ns (register bus), 10 ns (SDRAM), 16 ns
    Capture record FIFO clear flags                ``capture_*.fifo.*_req_sync``, ``*_ack_sync``                           core and SDRAM, both ways                            bit       10 into SDRAM, 10.67 into core
    Capture configuration toggle                   ``capture_*.cfg_sync``                                                  SDRAM to core                                        bit       10.67
    Capture mask and rate                          ``capture_*`` configuration load                                        SDRAM to core                                        word      21.33
-   Register bridge request toggle                 ``host.*_bridge.req_sync``                                              register bus to core and SDRAM                       bit       10.67, 10
-   Register bridge request word                   ``host.*_bridge`` unit side                                             register bus to core and SDRAM                       word      21.33, 20
-   Register bridge ring counts                    ``host.*_bridge.write_sync``, ``read_sync``                             core and SDRAM to register bus and back              gray      10.67, 10
+   Register bridge queue write, ring read counts  ``host.*_bridge.read_sync``                                             register bus to link word, core and SDRAM            gray      11.67, 10.67, 10
+   Register bridge queue entry                    ``host.*_bridge`` unit side                                             register bus to link word, core and SDRAM            word      23.33, 21.33, 20
+   Register bridge ring write, queue read counts  ``host.*_bridge.write_sync``                                            link word, core and SDRAM to register bus            gray      11.67, 10.67, 10
+   Register bridge ring entry                     ``host.*_bridge`` bus side                                              link word, core and SDRAM to register bus            word      40
    Stream operation request                       ``host.stream.req_sync``                                                register bus to tracker                              bit       13.33
    Stream operation word                          ``host.stream`` tracker side                                            register bus to tracker                              word      26.67
    Stream operation answer                        ``host.stream.ack_sync_*``, ``ready_sync``                              tracker to register bus                              bit       20
@@ -462,7 +465,8 @@ The bin edges of the latency histogram are written in the register-bus domain
 (``host.edge_copy_a`` and ``edge_copy_b``), which carries all seven edges at
 once and starts again as soon as each transfer ends. An event is therefore
 binned by the old or the new set of edges, never by a mix, and a new edge is
-in use within about ten register-bus cycles of its write. A copy lost to a
+in use within about 25 register-bus cycles of its write, the rest of a copy
+in flight included. A copy lost to a
 reset of either side is replaced by the next transfer. Before this, the edges
 crossed with no synchronizer, and ``flow/crossings.py`` failed on the four
 routed upgrade runs of 1555578 (``runs/crossing-bounds.md``).

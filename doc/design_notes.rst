@@ -544,6 +544,36 @@ customer's 25 MB/s of host reads needs one record every 6.400 µs, so
 own work. The SDRAM side refills the second record buffer during the next
 read, which lasts ten times longer than the 44 cycles of one SDRAM record read.
 
+Quad-SPI writes and bridges
+---------------------------
+
+At 62.5 MHz a write word arrives every 8 clocks, 128 ns. The register-bus
+side serves a queued word in three cycles (the request, the bridge's answer and
+the step of the read pointer), 60 ns, so the SCK side's queue of eight words
+holds at most the word being served, whatever the length of the burst. The
+bridges answer a write as soon as it is in their request queue, which is what
+keeps the three cycles. A unit side takes a queued request two or three of its
+cycles after the queue's write count changes and performs a write in one to
+three more, so a bridge's queue of four requests empties more than twice as
+fast as words arrive.
+
+Every request but a park is answered through the result ring, and at most
+nine requests can have answers on their way: four in the request queue, one
+in the unit side and four in the ring. The serial that tags each answer has
+4 bits, so no two of them share a serial. The bridge's timeout of 64
+register-bus cycles (1.28 µs) is far above the longest answer of a running
+unit, about 0.3 µs including the unit side's own wait of six cycles for an
+acknowledge.
+
+A bridged burst's first word takes up to 340 ns, and its following words come
+from the read-ahead at about 40 ns each. Without a prefetch the first word of
+the next window, j words into the burst, would be requested at about
+340 + 40 (j − 1) ns and be ready 320 ns later (one crossing and publishing),
+against its deadline of 352 + 128 j ns. That holds from j = 4 with 84 ns to
+spare and misses for j of 3 or less, so a burst that starts in the last four
+words before a window also starts the next window's read-ahead at once, and
+its first word there is ready with the burst's first word.
+
 Resources
 ---------
 

@@ -91,8 +91,8 @@ address nibble and looks for the first word 22 clocks later, 352 ns at
 two register-bus cycles. Publishing the word to the SCK side takes 20 ns. A
 local register answers in 20 to 40 ns. A bridged window answers in its own
 unit cycles (two synchronizer stages, the request, the unit's read and the
-result ring) plus 100 ns in the register-bus domain (toggle, synchronizer
-back, answer).
+result ring) plus 100 ns in the register-bus domain (queue pointer,
+synchronizer back, answer).
 
 .. table:: First-word time of a register read, at most
 
@@ -116,6 +116,14 @@ no tolerance, so these figures hold at the slowest clocks that it allows. A
 slower SCK only lengthens the 22 clocks. Later words arrive every 8 clocks,
 128 ns, and a bridged burst takes them from the bridge's read-ahead.
 
+These times hold after writes too, in every window, the one just written
+included. A write word leaves the register-bus domain within 100 ns of its
+last clock, and its unit performs it within another 80 ns, while the
+read request of the next transaction comes at least 210 ns after that clock
+(half a clock, 50 ns of CS_N high, the 8 ns lead of CS_N and 9 clocks at
+62.5 MHz). A read of a window therefore finds the writes before it done, and
+returns the values that they wrote.
+
 When a word is not ready at its first clock, the target sends FFFFFFFF and sets
 the underrun bit. A read that a unit refuses or that times out returns 00000000
 and sets the error bit when the failure is known in time, and FFFFFFFF with the
@@ -132,6 +140,34 @@ The sticky status bits of the SCK side clear at the first clock of the next
 transaction. Keep CS_N high for at least 50 ns (two register-bus cycles)
 between transactions, so that the register-bus side sees the end of each one.
 A STREAM_CMD written while STREAM_STATUS is busy is discarded.
+
+Writes
+~~~~~~
+
+The target queues each write word at its last clock, in a queue of eight
+words, and the register-bus domain serves the queue in order, one word in at
+most 60 ns. A bridged window (links, eye windows, counters, capture) takes a
+word into a queue of four requests in its bridge and answers at once, and its
+unit performs the requests of its queue in the order written. Words come every
+128 ns at 62.5 MHz, so neither queue fills, however long the burst and however
+many transactions follow one another with CS_N high for 50 ns. The histogram
+edges of the upgrade image are written at once as well, and reach the tracker
+with the next copy of their port's edges.
+
+A word is refused only while the register-bus domain or the domain of its
+window is in reset. The ready bit shows the first, and the error bit the
+second. A unit's refusal comes back after the word has left the target, so a
+status read right after the write can still show the bit clear. The bit is
+set in a status read whose CS_N falls 0.25 µs or more after the word's last
+clock, or 1.4 µs or more when the unit's clock has stopped (a link that has
+lost its clock). Such a unit never answers, and its bridge gives up after 64
+register-bus cycles (1.28 µs) in which nothing arrived, ending every request
+that it holds. The requests stay in the bridge's queue until the clock
+returns, so once four are there, every later word into that bridge waits
+1.28 µs for room and then fails on its own, and a word that finds the
+target's queue of eight full is refused at once. A word behind seven such
+words fails up to 8 × 1.28 µs + 0.1 µs = 10.3 µs after its last clock, but
+the first of them has set the bit long before.
 
 Read-ahead
 ~~~~~~~~~~
@@ -151,7 +187,11 @@ returns the reset response, never words fetched before the reset.
 
 Within one transaction the read-ahead continues across a window boundary. A
 burst may start in any window and run through any number of boundaries, and
-every word reads as a single read of its offset would. A window whose clock
+every word reads as a single read of its offset would. When a burst starts in
+the last four words before a 64-byte boundary that begins a bridged window,
+that window's bridge starts its read-ahead at the boundary together with the
+burst's first word, because one crossing for its first word would come too
+late. A window whose clock
 domain is in reset returns the reset response (00000000 with the error bit, or
 FFFFFFFF with the underrun bit when the refusal comes too late) for its own
 words only, and the words of the windows before and after it in the same burst
