@@ -977,9 +977,11 @@ module host_tb #(
     end_test();
 
     begin_test("a write refused by a domain in reset sets the error bit in time");
+    cs_high = 50.0;
     clear_status();
     link_a_reset_in = 1;
     #200;
+    check(!dut.access_error, "error level set before the write into link A");
     error_rise = 0;
     write1(32'h0108, 32'h0BAD_0001);
     #2000;
@@ -991,6 +993,7 @@ module host_tb #(
     clear_status();
     link_b_running = 0;
     #100;
+    check(!dut.access_error, "error level set before the write into link B");
     error_rise = 0;
     write1(32'h014C, 32'h0BAD_0002);
     #3000;
@@ -1000,6 +1003,7 @@ module host_tb #(
     link_b_running = 1;
     #1000;
     clear_status();
+    cs_high = 20.0;
     end_test();
 
     begin_test("read in the first transaction after a register-bus reset");
