@@ -58,7 +58,8 @@ retired, and row 17 was drawn from `host_bridge.sv` (e8baf0e).
 ## Unit results
 
 `host_tb` with the four new tests, run on each tree (`tb/unit/host/host_tb.sv`
-of d4aec8b, built as `tb/unit/host/run.sh` builds it):
+of c3c5bcf, built as `tb/unit/host/run.sh` builds it; the 57c253d row was
+run with that of d4aec8b):
 
 | RTL | UPGRADE=0 | UPGRADE=1 |
 | --- | --- | --- |
@@ -70,18 +71,27 @@ The three failures are the write burst (62 errors), the read after writes (53
 and 55 errors) and the bursts from a window's last words (7 errors). With the
 posted writes the longest time from a read request to its first ring word is
 268.9 ns in that test and 278.9 ns over the whole run.
-`bash tb/unit/host/run.sh` on d4aec8b: 97 passed, 0 failed.
+`bash tb/unit/host/run.sh` on d4aec8b and again on c3c5bcf: 97 passed, 0
+failed. The three new tests also pass with the unit answer delay at 1, 2 and 3
+cycles and CS_N high 53.3, 56.6 and 59.9 ns (probe copies of the testbench,
+not committed).
 `tools/mutants.py run --only 14 17`: both caught (17 in 160 s with 63 passed
 and 34 failed, 14 in 163 s).
 
 The fourth test times the error level from a refused word's last clock: 194.9 ns
-with link A in reset and its clock running (bound 250 ns), 1346.9 ns with link
+with link A in reset and its clock running (bound 250 ns), 1356.9 ns with link
 B's clock stopped (bound 1,400 ns). bb6dab7 gives the same times. The bounds
 were seen to fail on a planted tree with a bridge timeout of 96 cycles and a
 six-stage write-pointer synchronizer (`host_tb UPGRADE=0: 34 passed, 6 failed`):
 
-    error at 785664.4 ns in a write refused by a domain in reset sets the error bit in time: error level 261.6 ns after the word, more than 250 ns
-    error at 789852.4 ns in a write refused by a domain in reset sets the error bit in time: error level 2073.6 ns after the word, more than 1400 ns
+    error at 785754.4 ns in a write refused by a domain in reset sets the error bit in time: error level 261.6 ns after the word, more than 250 ns
+    error at 790032.4 ns in a write refused by a domain in reset sets the error bit in time: error level 2063.6 ns after the word, more than 1400 ns
+
+In its first form the test ran its status reads 20 ns apart, below the
+interface's 50 ns, and with the answer delay at 1 the register bus saw the two
+as one. The error of the link A write was never cleared and the link B write
+was timed from a level already set (a negative time). The test now keeps CS_N
+high 50 ns and checks that the level is clear before each write (c3c5bcf).
 
 A fence that held writes to the general registers until every posted write had
 reached its unit was tried and dropped. Its test passed without the fence,
