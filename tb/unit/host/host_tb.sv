@@ -475,6 +475,19 @@ module host_tb #(
     return cap_unit.regs[index];
   endfunction
 
+  // unit and register index behind an offset, -1 where the offset reads zero
+  function automatic int unit_of(input logic [31:0] addr);
+    if (addr[31:9] == 23'h0 && addr[8]) return addr[6] ? 1 : 0;
+    if (addr[31:8] == 24'h10) return 2;
+    if (addr[31:8] == 24'h11) return 3;
+    if (addr[31:8] == 24'h30) return 4;
+    return -1;
+  endfunction
+
+  function automatic int index_of(input logic [31:0] addr);
+    return addr[31:9] == 23'h0 ? 32 * int'(addr[7]) + int'(addr[5:2]) : int'(addr[7:2]);
+  endfunction
+
   // keep the unit registers across tests that write them
   logic [31:0] saved_regs [5][64];
 
@@ -973,6 +986,61 @@ module host_tb #(
     read1(32'h0148, value);
     $display("  a write that timed out with the clock stopped %s after the clock returned",
              value == 32'h0BAD_0BAD ? "took effect" : "was dropped");
+    clear_status();
+    end_test();
+
+    begin_test("random reads and writes across the bridged windows at 62.5 MHz");
+    save_units();
+    clear_status();
+    underruns_before = underruns_seen;
+    begin
+      logic [31:0] shadow [5][64];
+      logic [31:0] sent [$];
+      logic [31:0] bases [7] = '{32'h0100, 32'h0140, 32'h0180, 32'h01C0, 32'h1000, 32'h1100, 32'h3000};
+      int          sizes [7] = '{16, 16, 16, 16, 64, 64, 64};
+      int          reads = 0;
+      int          writes = 0;
+
+      shadow = saved_regs;
+      void'($urandom(24));
+      for (int t = 0; t < 400; t++) begin
+        int          window, words, unit;
+        logic [31:0] start, address, expected;
+        window     = $urandom_range(0, 6);
+        start      = bases[window] + 32'(4 * $urandom_range(0, sizes[window] - 1));
+        words      = $urandom_range(1, 12);
+        unit_delay = $urandom_range(1, 4);
+        cs_high    = 50.0 + real'($urandom_range(0, 30));
+        if ($urandom_range(0, 1) == 1) begin
+          sent = {};
+          for (int k = 0; k < words; k++) sent.push_back($urandom());
+          reg_write(start, sent, -1);
+          foreach (sent[k]) begin
+            address = start + 32'(4 * k);
+            unit    = unit_of(address);
+            if (unit >= 0) shadow[unit][index_of(address)] = sent[k];
+          end
+          writes++;
+        end else begin
+          reg_read(8'h0C, start, words, -1, data);
+          foreach (data[k]) begin
+            address  = start + 32'(4 * k);
+            unit     = unit_of(address);
+            expected = unit >= 0 ? shadow[unit][index_of(address)] : 32'h0;
+            check(data[k] == expected, $sformatf("transaction %0d, burst from %08h, word %0d (%08h): %08h, expected %08h",
+                  t, start, k, address, data[k], expected));
+          end
+          reads++;
+        end
+      end
+      $display("  %0d write and %0d read transactions", writes, reads);
+    end
+    check(underruns_seen == underruns_before, $sformatf("%0d underruns", underruns_seen - underruns_before));
+    status1(st);
+    check(!st[3] && !st[1], $sformatf("status %02h", st));
+    unit_delay = 4;
+    cs_high = 20.0;
+    restore_units();
     clear_status();
     end_test();
 
