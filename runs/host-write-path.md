@@ -57,7 +57,7 @@ retired, and row 17 was drawn from `host_bridge.sv` (e8baf0e).
 
 ## Unit results
 
-`host_tb` with the four new tests, run on each tree (`tb/unit/host/host_tb.sv`
+`host_tb` with the first four new tests, run on each tree (`tb/unit/host/host_tb.sv`
 of c3c5bcf, built as `tb/unit/host/run.sh` builds it; the 57c253d row was
 run with that of d4aec8b):
 
@@ -87,7 +87,15 @@ six-stage write-pointer synchronizer (`host_tb UPGRADE=0: 34 passed, 6 failed`):
     error at 785754.4 ns in a write refused by a domain in reset sets the error bit in time: error level 261.6 ns after the word, more than 250 ns
     error at 790032.4 ns in a write refused by a domain in reset sets the error bit in time: error level 2063.6 ns after the word, more than 1400 ns
 
-In its first form the test ran its status reads 20 ns apart, below the
+A fifth test (e672f4d) makes 400 random read and write transactions of 1 to
+12 words from any offset of the seven bridged windows, with the unit answer
+delay at 1 to 4 and CS_N high 50 to 80 ns, and compares every read word with a
+shadow of the unit registers. bb6dab7 fails it with 378 errors, the first
+FFFFFFFF word in transaction 4; the current RTL passes it, and so do probe
+copies with seeds 25 and 26 and 1,200 transactions. `bash tb/unit/host/run.sh`
+with it: 99 passed, 0 failed.
+
+In its first form the error-bit test ran its status reads 20 ns apart, below the
 interface's 50 ns, and with the answer delay at 1 the register bus saw the two
 as one. The error of the link A write was never cleared and the link B write
 was timed from a level already set (a negative time). The test now keeps CS_N
