@@ -119,6 +119,11 @@ access errors.
     tb: register_map_upgrade passed in 84 s
     8 passed, 0 failed
 
+`bash tb/release/four_state.sh` on 61f6af2 (Icarus on the elaborated RTL of
+both images, 5 us after the resets): 14 passed, 0 failed, no control output
+or data bus bit unknown. `flow/port_split.py` on the upgrade netlist of
+d4aec8b passes with no net between the port halves.
+
 ## Out of context
 
 `flow/ooc.sh host_top 83 <out> <seed> rtl/lib/*.sv rtl/host/*.sv`, every clock
