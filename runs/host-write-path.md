@@ -52,7 +52,7 @@ because the flush ended the stream that the read in hand was following
 (`read-ahead words dropped when CS_N rises`, 14 errors, FFFFFFFF words). A
 flush now ends the stream only once no read is in hand.
 
-The bridge rewrite left planted-fault row 16 with its line on two lines. It is
+The bridge rewrite put the line of planted-fault row 16 on two lines. It is
 retired, and row 17 was drawn from `host_bridge.sv` (e8baf0e).
 
 ## Unit results
