@@ -52,7 +52,7 @@ because the flush ended the stream that the read in hand was following
 (`read-ahead words dropped when CS_N rises`, 14 errors, FFFFFFFF words). A
 flush now ends the stream only once no read is in hand.
 
-The bridge rewrite left planted-fault row 16 with its line on two lines. It is
+The bridge rewrite put the line of planted-fault row 16 on two lines. It is
 retired, and row 17 was drawn from `host_bridge.sv` (e8baf0e).
 
 ## Unit results
@@ -118,6 +118,11 @@ access errors.
     tb: clock_stop passed in 172 s
     tb: register_map_upgrade passed in 84 s
     8 passed, 0 failed
+
+`bash tb/release/four_state.sh` on 61f6af2 (Icarus on the elaborated RTL of
+both images, 5 us after the resets): 14 passed, 0 failed, no control output
+or data bus bit unknown. `flow/port_split.py` on the upgrade netlist of
+d4aec8b passes with no net between the port halves.
 
 ## Out of context
 
