@@ -122,9 +122,57 @@ enable (2.46 ns logic, 5.49 ns routing), the scan's width logic, not the new
 retry or candidate registers. `link_core`, whose seed 1 gave 112.84 MHz in
 release 1.3, was not run out of context.
 
+## Top level
+
+`OUT=build/tb JOBS=3 bash tb/top/run.sh --ci`: 8 passed, 0 failed. Links came
+up 158 to 194 us into each case, and RETRAIN_TIME read 13,013 to 16,261 word
+clocks, above the new floor.
+
+`bash tb/top/run.sh tests/cases/eye_*.yaml tests/cases/retrain_first_word.yaml`
+(JOBS=3): 10 passed, 3 failed.
+
+    MISMATCH /eye/tap_high: trained tap 82, the case needs 83 to 93
+    MISMATCH /eye/tap_low: trained tap 90, the case needs 24 to 34
+    MISMATCH /links/end/A/crc_errors: 99 (0x63), expected 0 (0x0)        (eye_jitter)
+
+- `eye_tap_high` trains 6 taps lower than the case allows, as at bb6dab7,
+  because the setup and hold check moved the eye's centre
+  (runs/train-width-coverage.md). The case's range needs the 34-tap eye.
+- `eye_tap_low` puts every lane at 975 ps, whose eye holds tap 32 in its lower
+  copy (taps 4.5 to 38.4) and tap 80 in its upper copy (71.2 to 105.1). Tap 80
+  comes first, so the lanes train at 90 in the upper copy, and the second sweep
+  goes one UI down. Each of its trainings aligns in the third window, so the
+  return after the measurement took 318 us, and the case's 40 frames after
+  the measurement were sent while the link was still down (frames 30 of 70,
+  LOST_FRAMES 0 of 40, and 20 record fields). At bb6dab7 the same case trained
+  at tap 23 and missed only the range (`trained tap 23, the case needs 24 to
+  34`). The case's tap range and its timing after the measurement need the
+  new candidate order.
+- `eye_jitter` ends with lane 7 (100 ps rms of edge jitter) at tap 65 after
+  the measurement's retrain, the last tap of its CRC-clean window 52 to 65, and
+  link A counts 99 CRC errors. Its first training put it at 59, as at bb6dab7,
+  where the case passed with the retrain at 59 as well. SCAN judges four sync
+  headers at each tap, which pass at taps where most blocks of a jittered lane
+  fail their CRC, so the retrain's centre follows the jitter draw, and the
+  draw changed with the training's timing. Copies of the case with
+  `jitter_seed` 4 and 5 in a scratch folder gave a pass (seed 5, tap 59) and a
+  miss (seed 4, tap 57 inside the clean window 52 to 68, 2 CRC errors). ALIGN
+  does not choose the tap; the case stays a listed miss.
+
+`retrain_first_word` passed with the model's new floor.
+`line_rate_64_slow_clocks_capture` and its upgrade version, which missed the
+model's LANE_TAP rule under line coverage with the check (`tap 50 with 240 ps
+of lane delay lies -53 ps from the link's trained phase`), both passed, so the
+rule and its eye widths were left as they are.
+
+`make unit-link-taps` (EYE_JOBS=3): 19 passed, 0 failed. A lane delay of 750
+ps trains at tap 91 in the upper copy of its eye, the other delays at taps 35
+to 81.
+
 ## Not run or not checked
 
-The skew sweep (`tb/unit/link/skew_sweep.sh`), the receiver lockstep
+The other top-level cases, line coverage, the skew sweep
+(`tb/unit/link/skew_sweep.sh`), the receiver lockstep
 (`tb/unit/link/lockstep.sh`, against a base whose ALIGN differs) and the
 netlist builds were not run. The 8-header column of the sweep comes from a
 scratch copy of the RTL. Lane groups whose phases differ by other amounts than
