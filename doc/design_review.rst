@@ -365,5 +365,63 @@ the plan of release 1.3 and in the release 1.2 runs, and row X6 in the release
    * - X6
      - Found in the release 1.3 runs. The IDDR71B simulation model's setup and hold check ran only in the line-coverage build, because Verilator drops an ``always @(D)`` block that reads no variable. Every other simulation trained the lanes on an eye of 50 taps where the design notes derive 34. With the check in every build, the link unit test's lanes of spread phase never leave ALIGN, which holds every lane at tap 64 and then 32.
      - high
-     - Open. The model names both edges of D, and ALIGN in ``link_rx`` must bring up lanes of any phase within 1 ms. Neither is in release 1.3, because the model alone fails the link unit test.
-     - run record "Training width under --coverage-line"
+     - The model names both edges of D in every build, and ALIGN finds each lane's boundary at a tap inside its own eye (row Y1).
+     - run record "Training width under --coverage-line", link unit test
+
+Defects at the ports of release 1.3
+-----------------------------------
+
+Rows Y1 to Y6 are defects of release 1.3 seen at the device's ports, and Y7
+and Y8 were found while they were mended. Each fixed row has a test that
+fails on the RTL of release 1.3 and passes after the fix.
+
+.. list-table:: Defects of release 1.3
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A link whose lanes fall in two groups half a UI apart, or whose eye centre lies near tap 14.5, never trains: ALIGN held every lane at one common tap, 64 and then 32, and left only when all 18 lanes had aligned there.
+     - high
+     - Each lane looks for its boundary at taps 64, 48, 80 and 32 in turn and keeps the first at which it aligns, after 16 good headers, while the others move on.
+     - top cases ``train_phase_split`` and ``retrain_phase_step`` on both images; link unit test scenarios ``phase_groups`` and ``phase_low``
+   * - Y2
+     - A register read right after a write burst into a bridged window returned FFFFFFFF with the underrun bit, because the master served every queued write first and each bridged write took a whole round trip.
+     - high
+     - Every bridge queues up to four requests and answers a write once it is queued. A read of a window stays behind the writes into it.
+     - top cases ``host_write_read`` on both images; host unit test
+   * - Y3
+     - Words of a bridged write burst at 62.5 MHz were refused with the error bit once the SCK side's queue of eight words filled.
+     - high
+     - The posted writes of row Y2 keep up with one word every 128 ns into every window. A write refused by a domain in reset comes back through the bridge's result ring and sets the error bit.
+     - top cases ``host_write_queue`` on both images; host unit test
+   * - Y4
+     - A burst from the last word of link A, link B or eye A returned FFFFFFFF for the next window's first word, which needed a second crossing 128 ns after the first word.
+     - medium
+     - A burst that starts in the last four words before a 64-byte boundary opens the next window's stream at once.
+     - top cases ``readahead_stopped_clocks`` on both images; host unit test
+   * - Y5
+     - A write of a port's rate kept the tokens of its bucket, so up to 8 records passed right after a write of a lower rate or of 0.
+     - medium
+     - Each rate register has a toggle of its own, and the port empties its bucket when it sees the toggle.
+     - top cases ``capture_rate_write`` on both images; capture unit test ``rate_write``
+   * - Y6
+     - Both write-queue pointers were Gray-coded in a LUT ahead of the other domain's synchronizer, which can pulse when the binary count carries, and the crossing check did not look there.
+     - medium
+     - Each pointer comes from a register of its own domain. The crossing check traces the first stage of every synchronizer back through the netlist and fails a Gray synchronizer fed through logic.
+     - ``flow/crossings.py --structure-only`` in ``make test`` and in every place and route, seen to fail on the netlists of release 1.3
+   * - Y7
+     - The link's up level reached the core clock's synchronizer as the OR of a history of six flip-flops, which a single up clock moving along the history can pulse low.
+     - low
+     - The OR is registered in the link clock with the same timing.
+     - crossing check listing of bit synchronizers fed through logic
+   * - Y8
+     - The register-bus status synchronizer takes three reset levels through OR gates of flip-flops in several clocks, so a read while one reset rises and another falls may see one wrong level.
+     - low
+     - Open. A status read only, listed in the README.
+     - crossing check listing of bit synchronizers fed through logic
+
