@@ -297,13 +297,16 @@ def test_lane_taps_follow_lane_delays():
     taps = [56, 67, 59, 58, 56, 68, 64, 58, 58, 62, 65, 67, 57, 58, 61, 66, 63, 60]
     words = [sum(taps[lane] << 8 * (lane % 4) for lane in range(word * 4, min(18, word * 4 + 4)))
              for word in range(5)]
-    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "taps": 128, "tolerance_taps": 2,
-                           "eye_taps": [36, 60]}}
+    rule = {"lane_phase": {"lane_ps": delays, "tap_ps": 25, "ui_ps": 1e6 / 600, "taps": 128,
+                           "tolerance_taps": cases.LANE_TAP_TOLERANCE, "eye_taps": cases.scan_eye_taps(200)}}
     expected = {"links": {"end": {"A": {"lane_tap": rule}}}}
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": words}}}}) == []
-    moved = list(words)
-    moved[1] += 3
-    assert compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})
+
+    # A lane 4 taps off its link is SCAN's chance, 5 taps is a miss
+    for step, missed in ((4, False), (-4, False), (5, True), (-5, True)):
+        moved = list(words)
+        moved[0] += step << 8
+        assert bool(compare(expected, {"links": {"end": {"A": {"lane_tap": moved}}}})) == missed
     assert compare(expected, {"links": {"end": {"A": {"lane_tap": [0] * 5}}}})
 
     # Lane 1 may sit in the middle of the eye that tap 127 cuts short
@@ -321,3 +324,14 @@ def test_gen_prints_ruled_counts(name, tmp_path, capsys):
     expected = json.load(open(tmp_path / "expected.json"))
     assert "lane_phase" in expected["links"]["end"]["A"]["lane_tap"]
     assert "tpa: end port A" in capsys.readouterr().out
+
+
+def test_lane_tap_rule_follows_the_scan_chance():
+    from tpa import scan
+    budget = scan.FALSE_MISS / scan.FULL_RUN_LANES
+    assert abs(scan.headers_pass(1 / 8, 1 / 4) - 0.1797) < 1e-4
+    assert scan.lane_miss_chance(cases.LANE_TAP_TOLERANCE, cases.RANDOM_EDGE_PS) <= budget
+    assert scan.lane_miss_chance(cases.LANE_TAP_TOLERANCE - 0.5, cases.RANDOM_EDGE_PS) > budget
+    assert scan.run_growth_chance(cases.SCAN_CHANCE_TAPS, cases.RANDOM_EDGE_PS) <= budget
+    assert scan.run_growth_chance(cases.SCAN_CHANCE_TAPS - 1, cases.RANDOM_EDGE_PS) > budget
+    assert cases.scan_eye_taps(cases.RANDOM_EDGE_PS) == [33, 42]

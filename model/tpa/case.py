@@ -120,13 +120,20 @@ OPERATION_US.update(readahead.OPERATION_US)
 
 # Every lane is trained to the middle of its eye, so its tap times the
 # delay line's 25 ps plus the lane's own sub-bit delay is the same for all
-# lanes of a link, modulo one bit, to within a tap or so. A lane may settle in
-# the middle of an eye that tap 0 or tap 127 cuts short instead, and the eye is
-# taken to be 36 to 60 taps wide (47 measured in retrain_first_word).
+# lanes of a link, modulo one bit, up to SCAN's chance (tpa.scan). In the 200 ps
+# (8 taps) of random level next to each edge of the clean eye, header bit 0 is
+# misread with chance 1/8 and bit 1 with 1/4, so a tap there passes the four
+# headers with chance 0.18. The widest run thus grows by k taps at each edge
+# with chance 0.18^k, and the trained tap moves by half the difference, plus
+# half a tap when the run is even. Over every lane phase a lane then lies more
+# than 4 taps from its link's mean with chance 2.1e-6, within 1% of the 3,330
+# lane checks of a full run, where 3.5 taps would give 8e-6. At that chance a
+# whole eye measures its clean taps plus up to 8. A lane may instead settle in
+# the middle of an eye that tap 0 or tap 127 cuts short.
 TAP_PS = 25
 TAPS = 128
-LANE_TAP_TOLERANCE = 2
-EYE_TAPS = (36, 60)
+LANE_TAP_TOLERANCE = 4
+SCAN_CHANCE_TAPS = 8
 
 # A case that names no skew stays inside the specification's 19.1 UI at the
 # pins: 18 whole bits and up to 300 ps give at most 18.18 UI.
@@ -1413,7 +1420,8 @@ def generate(path, outdir, versions=(1, 2)):
             moved = sum(step["ps"] for step in port.delay_steps)
             trained_ps = [int(round((value + moved) % UI_PS)) for value in lane_ps] if moved else lane_ps
             end["lane_tap"] = {"lane_phase": {"lane_ps": trained_ps, "tap_ps": TAP_PS, "ui_ps": UI_PS, "taps": TAPS,
-                                              "tolerance_taps": LANE_TAP_TOLERANCE, "eye_taps": EYE_TAPS}}
+                                              "tolerance_taps": LANE_TAP_TOLERANCE,
+                                              "eye_taps": scan_eye_taps(random_ps)}}
 
     for port in built["ports"]:
         for line in port.rates:
@@ -1443,6 +1451,12 @@ def clean_taps(delay_ps, random_ps):
     high = UI_PS - IDDR_SETUP_PS - random_ps
     first = ((low - delay_ps + UI_PS / 2) % UI_PS) / TAP_PS
     return first, first + (high - low) / TAP_PS
+
+
+def scan_eye_taps(random_ps):
+    """Narrowest and widest run that SCAN measures on a whole eye."""
+    clean = (UI_PS - IDDR_SETUP_PS - IDDR_HOLD_PS - 2 * random_ps) / TAP_PS
+    return [int(clean), int(clean) + 1 + SCAN_CHANCE_TAPS]
 
 
 def clean_at(delay_ps, random_ps, tap):
