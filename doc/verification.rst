@@ -333,6 +333,22 @@ in full.
        the first training so that the eye's centre lies at tap 14.5, then
        retrained by the host, up at the first attempt and within 1 ms of the
        request
+   * - ``eye_tap_high``, ``eye_tap_low``
+     - a full measurement at each end of the taps that training reaches with
+       certainty: link B's lanes at 945 ps, aligned at tap 80 and trained at
+       86 to 93 with the second sweep one UI down, and link A's lanes at
+       710 ps, aligned at tap 48 and trained at 29 to 36 with the second sweep
+       one UI up, the port out of service for 1,300 µs so that the traffic
+       after it waits for the 1 ms return
+   * - ``eye_jitter``
+     - lane 7 of link A with 100 ps rms of edge jitter, 800 ps from end to end
+       at the testbench's four-sigma cut, beyond the 250 ps of the design
+       notes' eye budget. A listed miss: four headers a tap cannot find the
+       lane's 14-tap error-free window, and after the return the lane can
+       train at its edge
+   * - ``eye_jitter_budget``
+     - the same measurement with 31 ps rms (248 ps from end to end), lane 7
+       trained inside its 24-tap clean eye after the return and no CRC error
    * - ``line_rate_64``
      - release run, 5,000 64-byte frames a port at 14.88 Mpps
    * - ``line_rate_jumbo``
@@ -515,9 +531,12 @@ snapshot is skipped only where the model checks that field too.
    * - LANE_TAP
      - every case, for each link that trains, unless a lane has edge jitter
      - for every lane, the tap times 25 ps plus the lane's own sub-bit delay
-       lies within 2 taps of the link's phase modulo one bit, or the tap is
-       the middle of an eye of 36 to 60 taps that tap 0 or tap 127 cuts
-       short, and no bit outside the 7-bit taps is set
+       lies within 4 taps of the link's phase modulo one bit, or the tap is
+       the middle of an eye that tap 0 or tap 127 cuts short, and no bit
+       outside the 7-bit taps is set. SCAN passes a tap in the 200 ps of
+       random level beside the clean eye with a chance of 0.18, so a lane
+       lies beyond 4 taps with a chance of 2.1e-6 and a whole eye measures
+       33 to 42 taps (``python3 -m tpa.scan`` in ``model``)
    * - EVENT_DROPS of both ports
      - ``resets``
      - good frames from the start of the tracker reset to the end of its

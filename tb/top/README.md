@@ -436,6 +436,30 @@ required to stay up. One item's registers, counts included, take about 250 µs
 of host reads after the return, so a host step that follows needs `us` to
 cover the measurement, the return and those reads.
 
+Frames that follow an item meet the link up only when `us` covers the
+measurement and the 1 ms that the specification allows for the return. The
+measurement takes 296 µs at a dwell of 2 and 582 µs at a dwell of 8, and the
+return takes longer when a lane aligns at a later candidate tap (318 µs at tap
+80 against 151 µs at tap 64).
+
+Four cases measure a lane whose trained tap or jitter decides the outcome.
+A lane aligns at the first of taps 64, 48, 80 and 32 that its eye holds, so
+trained taps reach from about tap 30 to tap 97. Near both ends a candidate
+can instead fall in the 8 taps of random level beside a copy of the eye,
+where ALIGN finds that copy's boundary by chance in about 3% of trainings (16
+headers that pass with a chance of 0.66 each, over the window's few hundred
+headers). The two tap cases therefore put every candidate clean inside the
+eye or more than 8 taps outside it. The trained tap then lies within the
+eye's centre less 3.7 and plus 4.3 taps, which is SCAN's spread at a chance
+of 2e-6 (see Lane phase for where the centre lies).
+
+| Case | Lane | Lanes' eye | Outcome |
+| --- | --- | --- | --- |
+| `eye_tap_high` | 13 of link B | every lane at 945 ps, clean from tap 5.7 to 39.6 and 72.4 to 106.3, taps 64 and 48 8.4 taps outside, the highest centre (89.3) at which that holds | aligned at tap 80, trained at 86 to 93, second sweep one UI down |
+| `eye_tap_low` | 9 of link A | every lane at 710 ps, clean from tap 15.1 to 49.0 and 81.8 to 115.7, tap 48 one tap inside | aligned at tap 48, trained at 29 to 36, second sweep one UI up |
+| `eye_jitter` | 7 of link A | random delays, 100 ps rms of jitter, 800 ps from end to end | a listed miss: the error-free window at a dwell of 8 is 14 taps, and after the return the lane can train at its edge |
+| `eye_jitter_budget` | 7 of link A | random delays, 31 ps rms of jitter, 248 ps from end to end, inside the design notes' 250 ps | trained inside the 24-tap clean eye after the return, no CRC error |
+
 ### Lane phase
 
 The forwarded clock has its edges in the middle of each bit, and the IDDR71B
