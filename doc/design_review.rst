@@ -283,7 +283,7 @@ requirements and the change plan alone.
      - One UI is about 67 of the 128 taps, so a fixed slip direction put the second window outside the range for about half of the trained taps, and a window cut by tap 0 calibrated the tap 17% wrong.
      - high
      - The slip direction is chosen from the trained tap, whichever edge has its copy in range is used, and an edge counts only when the tap beyond it had errors.
-     - link eye test ``make unit-link-taps`` (lane delays 0 to 1,650 ps, taps of 20 and 30 ps), top-level cases ``eye_tap_low`` and ``eye_tap_high`` (trained taps near 29 and 88)
+     - link eye test ``make unit-link-taps`` (lane delays 0 to 1,650 ps, taps of 20 and 30 ps), top-level cases ``eye_tap_low`` and ``eye_tap_high`` (trained taps near 33 and 91)
    * - W8
      - A dwell of 2^23 blocks or more makes a measurement longer than the 288.6 s wrap of the link frame sequence at 14.88 Mpps, so LOST_FRAMES came out short.
      - medium

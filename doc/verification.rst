@@ -1144,9 +1144,36 @@ exists in ``tests/cases/``.
    * - X6
      - ``tb/unit/link/models_tb.sv`` with a check of the sampling window, and
        the link unit test, on the corrected model
-     - open: off the main line, the corrected model fails the link unit test
-       (13 of 46 pass), and ALIGN is unchanged (run record "Training width
-       under --coverage-line")
+     - the model names both edges of D in every build since bb6dab7, and
+       the link unit test passes 48 of 48 with the per-lane ALIGN of row Y1
+       (run record "ALIGN lane by lane, at four candidate taps")
+   * - Y1
+     - top cases ``train_phase_split`` and ``retrain_phase_step``, both
+       images; link unit test scenarios ``phase_groups`` and ``phase_low``
+     - pass at e0c25bc, fail on the RTL of release 1.3 (run records "ALIGN
+       lane by lane, at four candidate taps" and the lane-phase cases)
+   * - Y2, Y3
+     - top cases ``host_write_read`` and ``host_write_queue``, both images;
+       host unit test
+     - pass at e0c25bc, fail on the RTL of release 1.3 (run records of the
+       host write path and the host timing cases)
+   * - Y4
+     - top cases ``readahead_stopped_clocks``, both images; host unit test
+     - pass at e0c25bc, fail on the RTL of release 1.3
+   * - Y5
+     - top cases ``capture_rate_write``, both images; capture unit test
+       ``rate_write``
+     - pass at e0c25bc, fail on the RTL of release 1.3 (run record of the
+       capture rate write)
+   * - Y6
+     - ``flow/crossings.py --structure-only`` (``make crossings``) and the
+       crossing check of every place and route
+     - passes both netlists and all eight routed runs of e0c25bc, fails both
+       netlists of release 1.3 on the two write-queue pointers and six planted
+       netlists
+   * - Y7, Y8
+     - the crossing check's list of bit synchronizers fed through logic
+     - Y7 no longer listed at e0c25bc; Y8 listed and open
 
 The top-level states of rows R1 to W5 are those of the run record "Release
 1.2: full-size runs at commit 9e99df9" (73 of 73 at that commit), and every
