@@ -578,24 +578,17 @@ routing and the assignment of its outputs.
      - Result
      - Run
    * - ``coverage.sh``
-     - 93 passed, 0 failed, 97.5% of 3,181 lines over the 89 cases of both
-       images, ``host_identity.sv`` waived. 85 cases match the model, and
-       ``eye_tap_high``, ``eye_tap_low`` and
-       ``line_rate_64_slow_clocks_capture`` in both images do not, because
-       this build alone ran the IDDR71B setup and hold check. The script
-       passed with them listed, and fails on them since e750fc6
-     - run record "Release 1.3: full-size runs at commit 42961db" (``make
-       full`` on a clean clone of 42961db)
+     - 105 passed, 1 failed, 97.4% of 3,235 lines over the 101 cases of both
+       images, ``host_identity.sv`` waived. 90 cases matched the model. Eight
+       failed on one LANE_TAP word each under the rule fitted to the 50-tap
+       eye and match under the rule derived for the 34-tap eye, ``eye_tap_high``
+       and ``eye_tap_low`` were reworked, and ``eye_jitter`` is a listed miss
+     - run record "Release 1.4: full-size runs at commit e0c25bc" (``make
+       full`` on a clean clone of e0c25bc)
    * - ``netlist_smoke.sh``
-     - 17 passed, 2 failed at 42961db, both images matching the model on the
-       netlist and on the RTL, the byte comparison failing on link B's
-       training words. With the word comparison of
-       ``tb/release/observed_diff.py`` on a clean clone of 824761a, 19
-       passed, 0 failed, link B's RETRAIN_TIME (13,091 on the netlist, 13,043
-       on the RTL) and one LANE_TAP word exempted as checked by the model.
-       The RTL reads 13,091 too when its undeclared flip-flops start at 0;
-       the one-tap LANE_TAP difference was not traced
-     - same record, and a clean clone of 824761a
+     - 19 passed, 0 failed, both netlists matching the model and reading as
+       their RTL
+     - same record
    * - ``four_state.sh``
      - 14 passed, 0 failed, both images, on the RTL and on its Yosys
        elaboration, no control output unknown and no data bus bit driven
@@ -605,10 +598,12 @@ routing and the assignment of its outputs.
      - 5 passed, 0 failed
      - same record
    * - ``compat.sh --all-v1 e1ea3f0``, with and without ``--swap-images``
-     - 33 passed, 1 failed in each run (``lane_skew_beyond``: link B's
-       LANE_TAP after its failed training, 0x53 where release 1.0 reads
-       0x40, a volatile word that the model does not check); every case
-       passed against the model on both sides
+     - 26 passed, 8 failed in each run. ``lane_skew_beyond`` (link B's
+       LANE_TAP 0x4E after its failed training, 0x40 in release 1.0) and
+       ``first_access`` (EVENT_DROPS 450 against 449) differ from release
+       1.0. Five cases failed the model on one LANE_TAP word and match under
+       the derived rule, and the old side of ``smoke`` fails the present
+       receiver's RETRAIN_TIME floor
      - same record
 
 The first coverage run fell short by the lines that only ``resets`` reaches.

@@ -11,7 +11,10 @@ Release 1.2 added a configuration flash image with a golden fallback, identity
 registers, an SDRAM test, a link eye measurement, a pin list for the schematic
 and a C header of the register map. Release 1.3 closes both images on seeds 1
 to 4 and mends the host's read-ahead, with the same function, pins and
-register map.
+register map. Release 1.4 trains each link lane by lane at every sub-bit phase
+and mends the quad-SPI write path, the first word of the next window in a
+burst, the capture token bucket and two crossings, again with the same pins
+and register map.
 
 ## Test command
 
@@ -35,6 +38,8 @@ stages are:
 | `unit` | the self-checking testbench of each unit (`tb/unit/<unit>/run.sh`) |
 | `tb` | the top-level testbench, eight CI cases (`tb/top/run.sh --ci`) |
 | `synth`, `pack` | Yosys synthesis of both images and nextpnr packing for the device |
+| `split` | no net between the two port halves in either netlist (`flow/port_split.py`), and its planted netlists |
+| `crossings` | no Gray synchronizer fed through logic in either netlist (`flow/crossings.py --structure-only`), and its planted reports and netlists |
 | `pins` | the pin plan against its rules, and the pin list equal to what `flow/pinplan.py` writes |
 | `mutants` | every planted fault of `tests/mutants/table.tsv` must be caught |
 
@@ -80,203 +85,180 @@ No release is a tag. Each is named by its commit.
 | 1.1 | ccef53e (placed and routed at 78c942c) | the second signature version in both images, on the same pins, clocks and register offsets | `runs/pnr-release-1.1.md`, `runs/release-1.1-checks.md` |
 | 1.2 | 9e99df9 | configuration flash image with golden fallback, identity registers, SDRAM test, link eye measurement, pin list, C header, registered SDRAM write decision, quad-SPI power-up values; no pin, I/O standard, clock, PLL setting or register offset changed | `runs/release-1.2.md` and the records it names |
 | 1.3 | 42961db (RTL of 6ea92d7) | read-ahead that serves only its own transaction and continues across register windows, per-port copies of the flip-flops that synthesis merged across the ports and a check before placement, a floorplan whose upgrade port halves hold only the links and cores, a limit on strict legalisation, a registered SDRAM register-read select, one slip for the measured lane, a locator rule against the version 2 chance match, and `make full` as one command; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.3.md` and the records it names |
+| 1.4 | e0c25bc | ALIGN lane by lane at taps 64, 48, 80 and 32, posted bridge writes through a request queue, a prefetch into the next window, a rate write that empties the token bucket, Gray write-queue pointers and the link's up level from registers, a crossing check that fails a Gray synchronizer fed through logic, and the IDDR71B model's setup and hold in every simulation; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.4.md` and the records it names |
 
-Commits after 42961db change no file under `rtl/`, `sim/` or `constraints/`:
-3dd0fc6 (record of the units out of context), 1b97660 (`flow/pnr.sh` and
-`flow/place_stats.py` print a strict legalisation step that ends within one
-5 s poll; no placement or routing option changed), 824761a (the netlist smoke
-test compares the training words under the model's checks), 965c00c (`make
-release-compat` runs the swapped run even after a failure), e750fc6 (line
-coverage fails when a case does not match the model) and the records and
-documents after them.
+Commits after e0c25bc change no file under `rtl/`, `sim/`, `constraints/` or
+`flow/`. They add the model's LANE_TAP rule derived for the 34-tap eye, the
+reworked eye tap cases and `eye_jitter_budget` (`runs/lane-tap-rule.md`), and
+the records and documents of the release. The RELEASE register still reads
+0x0102 (known issue 33).
 
 ## Status
 
-Release 1.3 (commit 42961db) meets every clock, hold, crossing, PLL-input and
-pin-budget check on seeds 1 to 4 of both images. Its release run found that
-the simulations had sampled the link lanes without the setup and hold check
-of the IDDR71B model, and that with the check the links' ALIGN step trains
-only lanes whose phases one of its two taps reads clean, so the links may not
-train on the board (known issue 1). That needs an RTL change, which release
-1.3 does not make. `make -k -j4 full FULL_JOBS=8 JOBS=3` ran as one command
-from a clean clone of 42961db with an empty HOME. Every place and route, the
-top-level cases and the four-state, power-up and flash checks passed in it,
-and the netlist smoke test, register compatibility and line coverage are in
-the Not met table. `.ci/run` passed on a clean clone of 42961db with an empty
-HOME beside that run (`make test` in 1,374 s, the retrain case in 551 s, the
-whole script in 23 min at a load average of 25 to 36), and again on a clean
-clone of 41bd700 beside the coverage and compatibility runs (`make test` in
-968 s, the retrain case in 256 s, the whole script in 16 min 15 s), and on a
-clean clone of 8acd7df beside a few simulations (`make test` in 460 s, the
-retrain case in 136 s, the whole script in 7 min 43 s). Every row names its
-record and the commit its figures come from.
+Release 1.4 (commit e0c25bc) meets every clock, hold, crossing, PLL-input and
+pin-budget check on seeds 1 to 4 of both images. It mends the links' ALIGN
+step, which release 1.3's runs found to train only lanes that one common tap
+read clean, and five defects of release 1.3 at the quad-SPI and capture ports,
+each with a top-level case that fails on the RTL of release 1.3 and passes on
+e0c25bc. Every simulation now applies the IDDR71B model's setup and hold.
+`make -k -j4 full FULL_JOBS=8 JOBS=3` ran as one command from a clean clone of
+e0c25bc with an empty HOME. Every place and route, the netlist smoke test and
+the four-state, power-up and flash checks passed in it. `tb-full` failed 11 of
+101 cases: eight on the model's LANE_TAP rule, which had been fitted to the
+50-tap eye of the earlier simulations and was then derived for the 34-tap eye,
+after which those cases' observed results match the model, two eye tap cases
+whose ranges came from release 1.3's training and were reworked and passed on
+the same RTL, and `eye_jitter` (known issue 1). Line coverage (97.4%) failed
+its model check on the same cases. Register compatibility with release 1.0
+differs in `lane_skew_beyond` and `first_access` (known issue 7). `.ci/run`
+passed on a clean clone of 844aa37 with an empty HOME beside the release runs
+in 9 min 40 s. No ECO script or patch exists in this design, so every layout
+comes from the RTL by `make full-pnr`. Every row names its record and the
+commit its figures come from.
 
 ### Met
 
 | Item | Figure | Commit | Record |
 | --- | --- | --- | --- |
-| Specification, interface, register source, clocks and resets, pins, pin list, floorplan, SDRAM timing, design notes, models, verification | written, with the read-ahead rules, the locator rule and the floorplan of release 1.3 ahead of their RTL | 42961db | `doc/` |
-| Review of the release 1.3 plan | X1 to X5, each with its fix and its test or run, and X6 from the release runs, left open (known issue 1), beside U1 to U7 and W1 to W14 of release 1.2 | 42961db | `doc/design_review.rst` |
+| Specification, interface, register source, clocks and resets, pins, pin list, floorplan, SDRAM timing, design notes, models, verification | per-lane training, posted writes, the prefetch, the rate toggles and the crossing check's Gray rule written with their RTL; the refresh bound, stream operation codes, clear-all reply, shortest training attempt and the open rules of release 1.3 corrected | e0c25bc, and the release records and documents after it | `doc/` |
+| Design review | Y1 to Y6 (the defects of release 1.3 at the ports) and Y7 each with its fix and test; Y8 left open (known issue 34); X6 closed by Y1 | e0c25bc | `doc/design_review.rst` |
 | Protocol models | stream operations 20.5 M, capture ring 1.6 M, tracker pipeline 6.55 M states, and the capture ring's SDRAM test variant 7.86 M states, all pass; the variant finds its two planted faults | earlier releases, not rerun | `runs/models-*.md`, `runs/models-sdram-test.md`, `doc/models.rst` |
-| Full device, both images, seeds 1 to 4 | every clock met on all eight runs, no hold violation printed, 8 of 8 globals routed, system PLL reference from A2, 14 of 14 pin budgets, 0 crossing problems | 42961db | `runs/release-1.3.md`, table below |
-| Strict legalisation | every run legalised its logic within 191 s (upgrade) or one 5 s poll (shipping), under the 1,800 s limit that now ends a stall as a failed run; entry overlap 9.6% to 10.0% recorded for every run | 42961db | `runs/release-1.3.md`, `runs/legalise-trials.md` |
-| Unmerged per-port logic | the check before placement (`make split`, part of `make test` and `full-pnr`) passes both release netlists with no listed exception and fails both release 1.2 netlists on nets from merged per-port flip-flops; seen to fail on its planted netlists | 42961db | `runs/port-split.md` |
-| SDRAM clock after the registered select | least margin 1.991 ns (upgrade seed 3), where release 1.2 had 0.498 ns (upgrade seed 4); no worst path runs through the per-DQ count multiplexer or the bridge's address | 42961db | `runs/release-1.3.md`, `runs/sdram-register-select.md` |
-| Area without loss of function | upgrade image 45,114 to 44,557 LUT4 and 53,823 to 53,573 flip-flops (Yosys), 64,898 to 64,361 TRELLIS_COMB placed; the link receiver 415 LUT4 smaller a port with one slip for the measured lane, cycle-exact against release 1.2 in a lockstep check; the host's edge copies 429 flip-flops smaller | 6ea92d7 | `doc/design_notes.rst` (section Resources), `runs/link-area.md`, `runs/host-read-ahead.md` |
-| Read-ahead serves only its own transaction | every bridge flushed when CS_N rises and on every write; six read-ahead cases, both images, pass against the model; the snapshot and reset cases fail on the release 1.2 RTL | 42961db | `runs/readahead-cases.md`, `runs/host-read-ahead.md` |
-| Bursts across windows | 20 bursts across every window boundary and a 72-word burst through every link and eye window read what single reads return, with the SDRAM domain held in one run; EYE_CMD is served by its link bridge again | 42961db | `runs/readahead-cases.md` |
-| Version 2 chance match | a locator rule that keeps the frame format; `v2_chance_long` failed before (50 mismatches) and passes, and `v2_chance_matches` passes with both IPv4 destinations | 42961db | `runs/v2-chance-match.md` |
-| Come-up word from the training | the model takes the receiver's come-up word from its training; `retrain_first_word` passes against the model on both images | 42961db | `runs/compat-exemptions.md` |
-| Eye measurement at resets, on both links and near the tap ends | core and tracker resets in mid-measurement, both links at once, an abort in the next transaction, trained taps 29 to 30 and 87 to 88 without the IDDR71B setup and hold check, 22 to 24 and 81 to 82 with it (known issue 1); `make unit-link-taps` 17 passed | 42961db | `runs/eye-cases.md` |
-| Cases left out of release 1.2 | `stalls` within 19.1 UI (18.99 and 19.05 UI); line rate at every size on both images with 16 frames a size; capture at the slowest core, tracker and SDRAM clocks on the upgrade image; a stall from an event FIFO that holds entries (`event_fifo_full_held`); the event FIFO monitor's power-up write traced to the reset edges and left out of its count | 42961db | `runs/left-out-cases.md`, `runs/event-fifo-monitor.md` |
-| Units out of context at 4/3 of their clocks | release 1.3: capture port 139.35 and 138.03 MHz (125), link word clock 117.95 and 120.00 on seeds 3 and 4 (114), core 174.76 and 164.69 (125), host SCK 108.55 and 107.25 (83), SDRAM side 157.78 and 155.91 (133); earlier units in their records | 42961db, the SDRAM side at the tree of its record | `runs/ooc-release-1.3.md`, `runs/sdram-register-select.md`, `runs/ooc-*.md` |
-| CI time | the retrain case 551 s (897 s in release 1.2 beside the release runs), after a testbench build at -O2 and a shorter training step | 42961db | `runs/ci-retrain-time.md`, `runs/release-1.3.md` |
-| Top-level testbench, every case at full length (89) | 89 passed, 0 failed, each compared with the reference model; simulated without the IDDR71B setup and hold check (known issue 1) | 42961db | `runs/release-1.3.md` |
-| Top-level testbench, CI cases (8) | 8 passed, `retrain` in 551 s | 42961db | `runs/release-1.3.md` |
-| Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL except link B's training words, which the model checks (known issue 1); the byte comparison of 42961db failed on those words (17 of 19) | 824761a (RTL of 42961db) | `runs/release-1.3.md` |
-| Four-state run, both images | 14 passed, 0 failed | 42961db | `runs/release-1.3.md` |
-| Power-up | `smoke` passes with undeclared flip-flops at 0, at 1 and at random on three seeds (5 of 5) | 42961db | `runs/release-1.3.md` |
-| Flash image and bundle | upgrade as primary (quad read, 38.8 MHz) and shipping as golden (fast read, 2.4 MHz), read-back check passed, a shifted, a corrupted and a quad-packed golden image each fail, bundle with SHA-256 sums | 42961db | `runs/release-1.3.md`, `runs/flash-image.md` |
-| Line coverage | 97.5% of 3,181 RTL lines over the 89 cases of both images, the 90% target met; `host_identity.sv`, which has only a continuous assignment, named as not measured with its reason (known issue 26) | 42961db | `runs/release-1.3.md` |
-| Register map from one source | 66 registers, tables and header generated by `tools/regmap.py`; both images keep the maps of releases 1.0 and 1.1; four planted source faults caught | 42961db (`make test`) | `runs/regmap-compat.md` |
-| Planted faults | 13 active rows, at least one in every unit, the constraints and the pin-plan generator; all caught; row 2 retired and row 16 drawn from the bridge's timeout | 42961db (`make test`) | `runs/mutants-units.md`, `runs/host-read-ahead.md`, `tests/mutants/table.tsv` |
-| Configuration flash image, identity registers, SDRAM test, pin list | as in release 1.2; 42961db6 in every release 1.3 bitstream's identity RAM | 42961db | `runs/release-1.2.md`, `runs/release-1.3.md` |
+| Full device, both images, seeds 1 to 4 | every clock met on all eight runs, no hold violation printed, 8 of 8 globals routed, system PLL reference from A2, 14 of 14 pin budgets, 0 crossing problems, 0 Gray synchronizers fed through logic | e0c25bc | `runs/release-1.4.md`, table below |
+| Strict legalisation | every run legalised its logic within 101 s (upgrade) or 16 s (shipping), under the 1,800 s limit; entry overlap 9.8% to 10.0% | e0c25bc | `runs/release-1.4.md` |
+| Unmerged per-port logic | `make split` passes both netlists with no listed exception | e0c25bc | `runs/release-1.4.md`, `runs/port-split.md` |
+| Link training at every lane phase | lanes in two groups half a UI apart and a retrain with the eye centre at tap 14.5 train within 1 ms on both images (`train_phase_split`, `retrain_phase_step`), and both fail on the RTL of release 1.3; link unit test 48 of 48 with the IDDR71B setup and hold check (14 of 48 on release 1.3's receiver); 64 train-only runs over every common phase and spreads over the whole UI all centred within 4 taps | e0c25bc | `runs/align-per-lane.md`, `runs/align-phase-cases.md` |
+| Quad-SPI writes at 62.5 MHz | 18-word bursts and back-to-back 8-word transactions into every bridged window with CS_N high 50 ns, every word written and no error bit (`host_write_queue`); a read after a write burst within its first-word time, 268.9 ns from the request in the unit test (`host_write_read`); both fail on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
+| Bursts from a window's last word | bursts from 0x013C, 0x017C and 0x01BC with both link clocks stopped read every word as its single read (`readahead_stopped_clocks`, both images), failing on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
+| Token bucket after a rate write | a write of 25,439 or 0 into a full bucket drops the next four records (`capture_rate_write`, both images; capture unit test `rate_write`), failing on the RTL of release 1.3 | e0c25bc | `runs/capture-rate-write.md` |
+| Gray pointers from registers | the crossing check fails both write-queue pointers on the release 1.3 netlists and passes both release 1.4 netlists and every routed run; seen to fail on 6 planted netlists | e0c25bc | `runs/crossings-gray-logic.md` |
+| Units out of context at 4/3 of their clocks | release 1.4: capture port 138.85 and 140.88 MHz (125), host SCK 109.16 and 111.09 (83) with the register bus at 99.86 and 99.58, link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | e0c25bc and the trees of their records | `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/host-write-path.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
+| Top-level testbench at full length, 100 of the 101 cases | 98 of the release run's cases match the model under the LANE_TAP rule of the 34-tap eye; the reworked `eye_tap_high` and `eye_tap_low` and the new `eye_jitter_budget` pass on the same RTL; `eye_jitter` fails (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md`, `runs/lane-tap-rule.md` |
+| Top-level testbench, CI cases (8) | 8 passed, `retrain` in 206 s | 844aa37 (RTL of e0c25bc) | `runs/release-1.4.md` |
+| CI time | `.ci/run` on a clean clone with an empty HOME in 9 min 40 s (`make test` 576 s) beside the line coverage and compatibility runs; not measured beside a place and route (known issue 27) | 844aa37 (RTL of e0c25bc) | `runs/release-1.4.md` |
+| Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | e0c25bc | `runs/release-1.4.md` |
+| Four-state run, both images | 14 passed, 0 failed | e0c25bc | `runs/release-1.4.md` |
+| Power-up | `smoke` passes with undeclared flip-flops at 0, at 1 and at random on three seeds (5 of 5) | e0c25bc | `runs/release-1.4.md` |
+| Flash image and bundle | upgrade as primary (quad read, 38.8 MHz) and shipping as golden (fast read, 2.4 MHz), read-back check passed with e0c25bce in both identity RAMs, a shifted, a corrupted and a quad-packed golden image each fail, bundle with SHA-256 sums | e0c25bc | `runs/release-1.4.md`, `runs/flash-image.md` |
+| Line coverage | 97.4% of 3,235 RTL lines over the 101 cases of both images, the 90% target met; `host_identity.sv`, which has only a continuous assignment, named as not measured with its reason (known issue 26) | e0c25bc | `runs/release-1.4.md` |
+| Register map from one source | 66 registers, tables and header generated by `tools/regmap.py`; both images keep the maps of releases 1.0 and 1.1 | e0c25bc (`make test`) | `runs/regmap-compat.md` |
+| Planted faults | every active row of `tests/mutants/table.tsv` caught, row 16 retired and row 17 drawn from the rewritten bridge | e0c25bc (`make test`) | `runs/host-write-path.md`, `tests/mutants/table.tsv` |
 
 ### Not met
 
 | Item | Figure | Commit | Record |
 | --- | --- | --- | --- |
-| Link word clock out of context at 114 MHz | seed 1 reaches 112.84 MHz, 1.0% short, as the receiver of release 1.2 was (113.56); seeds 2 to 4 pass (known issue 28) | 80699ab, 42961db | `runs/link-area.md`, `runs/ooc-release-1.3.md` |
-| CI inside twenty minutes beside the release runs | 23 min beside the place and route at a load average of 25 to 36; 16 min 15 s at 41bd700 beside lighter runs, 7 min 43 s at 8acd7df beside a few simulations (known issue 27) | 42961db, 41bd700, 8acd7df | `runs/release-1.3.md` |
-| Simulation with the sampling model's setup and hold check | only the line-coverage build ran the IDDR71B check; with it ALIGN trains only lanes that one of its two taps reads clean, and the link unit test passes 13 of 46 (known issue 1) | 42961db | `runs/train-width-coverage.md`, `runs/align-setup-hold.md` |
-| Register compatibility with release 1.0 | 33 of 34 version 1 cases on the image each names; `lane_skew_beyond` reads link B's LANE_TAP as 0x53 after its failed training where release 1.0 reads 0x40 (known issue 7); the same on the other image; every case passed against the model on both sides | 42961db | `runs/release-1.3.md` |
-| `make full` as one command | ran from a clean clone of 42961db; every place and route, `tb-full`, four-state, power-up and flash target passed; the netlist smoke test failed on its byte comparison (fixed at 824761a, 19 of 19), register compatibility failed on `lane_skew_beyond`, and make did not start the swapped run after that failure (fixed at 965c00c, run by hand), and line coverage passed with four cases not matching the model (fails since e750fc6) | 42961db | `runs/release-1.3.md` |
-| Every case matching the model under line coverage | 85 of 89; `eye_tap_high`, `eye_tap_low` and `line_rate_64_slow_clocks_capture` on both images trained on the narrower eye of the only build with the IDDR71B setup and hold check (known issue 1); the script passed with them listed and fails on them since e750fc6 | 42961db | `runs/release-1.3.md` |
+| Eye measurement with 100 ps rms of jitter on one lane (`eye_jitter`) | lane 7 retrained at the top of its clean window, 99 CRC errors and about 100 retrains, 28 mismatches; 100 ps rms cut at four sigma spans 800 ps against the 250 ps of the eye budget, and `eye_jitter_budget` (31 ps rms) passes (known issue 1) | e0c25bc | `runs/lane-tap-rule.md` |
+| Link unit out of context at 114 MHz | seed 3 reaches 105.86 MHz, 7.1% short, on a path of the unchanged unpacker with 7.74 ns of routing; seeds 1, 2 and 4 pass (known issue 28) | e0c25bc | `runs/release-1.4.md` |
+| Register compatibility with release 1.0 | 32 of 34 version 1 cases read every register as release 1.0 on the image each names, and 32 of 34 on the other image; `lane_skew_beyond` (link B's LANE_TAP 0x4E after its failed training, 0x40 in release 1.0) and `first_access` (EVENT_DROPS 450 against 449) differ (known issue 7). Against the model, compared again under the LANE_TAP rule of the 34-tap eye, every new-side case matches, and the old side's `smoke` fails the present receiver's RETRAIN_TIME floor | e0c25bc | `runs/release-1.4.md` |
+| Every case matching the model under line coverage | the script failed at e0c25bc on the eleven cases of `tb-full`; under the derived LANE_TAP rule 98 of the 101 observed results match, the reworked `eye_tap_high` and `eye_tap_low` match under coverage on the same RTL, and so does `eye_jitter_budget`, and `eye_jitter` does not (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md` |
+| `make full` as one command | ran from a clean clone of e0c25bc; every place and route, the netlist smoke test, four-state, power-up and flash targets passed; `tb-full` failed 11 of 101 cases, 8 of them on the LANE_TAP rule of the 50-tap eye, which was corrected after e0c25bc, and register compatibility and line coverage failed as in the rows above; `make full` took 140 min 36 s | e0c25bc | `runs/release-1.4.md` |
 
-### Full-device place and route, release 1.3
+### Full-device place and route, release 1.4
 
 Both images were placed and routed on seeds 1 to 4 from a clean clone of
-commit 42961db by `make full`, all eight runs side by side, without
+commit e0c25bc by `make full`, all eight runs side by side, without
 `--allow-fabric-eclk`, `--timing-allow-fail` or `--lpf-allow-unconstrained`,
 and ecppack packs every bitstream. Hold is judged from the absence of
 nextpnr's hold-violation lines. Figures are nextpnr's achieved MHz
-(`runs/release-1.3.md`, with a placement picture per run).
+(`runs/release-1.4.md`, with a placement picture per run).
 
 | Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- | --- |
-| core | 93.76 | 116.66 / 105.24 / 121.11 / 107.20 | 116.62 / 102.30 / 115.55 / 115.51 |
-| tracker | 75.00 | 90.59 / 87.72 / 83.99 / 101.94 | 91.04 / 81.54 / 92.02 / 96.48 |
-| link A word | 85.73 | 109.33 / 112.02 / 110.40 / 109.97 | 105.81 / 103.40 / 112.31 / 107.64 |
-| link B word | 85.73 | 114.84 / 116.80 / 107.27 / 110.75 | 111.04 / 103.19 / 110.12 / 109.52 |
-| SDRAM | 100.00 | 143.84 / 143.41 / 133.87 / 142.67 | 131.80 / 128.60 / 124.86 / 132.19 |
-| quad-SPI SCK | 62.50 | 120.73 / 112.33 / 120.34 / 107.64 | 106.54 / 109.78 / 105.41 / 97.16 |
-| register bus | 50.00 | 90.14 / 91.66 / 90.01 / 92.20 | 76.52 / 78.52 / 82.84 / 80.69 |
-| 25 MHz reference | 25.00 | 249.07 / 234.96 / 223.61 / 242.31 | 214.32 / 185.01 / 207.04 / 181.06 |
+| core | 93.76 | 112.70 / 117.21 / 116.36 / 109.17 | 112.44 / 103.43 / 108.05 / 106.37 |
+| tracker | 75.00 | 90.56 / 94.87 / 98.24 / 101.39 | 97.23 / 93.90 / 84.98 / 90.39 |
+| link A word | 85.73 | 106.06 / 110.17 / 101.17 / 110.17 | 108.67 / 102.27 / 106.39 / 101.12 |
+| link B word | 85.73 | 107.32 / 108.23 / 113.08 / 110.64 | 112.44 / 98.48 / 112.73 / 112.25 |
+| SDRAM | 100.00 | 129.63 / 136.67 / 130.99 / 128.16 | 137.46 / 120.79 / 120.74 / 135.52 |
+| quad-SPI SCK | 62.50 | 118.44 / 107.48 / 112.46 / 113.93 | 92.59 / 100.78 / 102.50 / 111.98 |
+| register bus | 50.00 | 91.12 / 92.19 / 86.74 / 91.34 | 84.50 / 79.48 / 91.43 / 90.97 |
+| 25 MHz reference | 25.00 | 174.83 / 206.74 / 203.87 / 182.92 | 217.53 / 205.63 / 182.42 / 217.86 |
 
 | Per run | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- |
-| COMB overlap entering strict legalisation | 9.8% / 9.9% / 9.9% / 9.9% | 10.0% / 10.0% / 9.6% / 10.0% |
-| logic legalisation | each within one 5 s poll | 110 / 191 / 177 / 176 s |
-| placement | 1,610 / 1,756 / 1,755 / 1,665 s | 2,077 / 2,138 / 1,977 / 2,113 s |
-| SDRAM margin | 3.048 / 3.027 / 2.530 / 2.991 ns | 2.413 / 2.224 / 1.991 / 2.435 ns |
-| least reset-crossing margin | 2.197 / 2.670 / 3.447 / 2.739 ns | 2.671 / 0.156 / 1.091 / 1.186 ns |
+| COMB overlap entering strict legalisation | 9.8% / 9.9% / 9.8% / 10.0% | 9.9% / 9.8% / 9.9% / 9.9% |
+| logic legalisation | 11 / 5 / 16 / 10 s | 101 / 91 / 30 / 61 s |
+| placement | 1,151 / 1,020 / 1,041 / 1,141 s | 1,297 / 1,297 / 1,075 / 1,271 s |
+| SDRAM margin | 2.286 / 2.683 / 2.366 / 2.197 ns | 2.725 / 1.721 / 1.718 / 2.621 ns |
+| least reset-crossing margin | 2.222 / 2.458 / 2.085 / 1.822 ns | 1.662 / 2.124 / 1.860 / 2.215 ns |
 
 | Resource (seed 1) | Shipping | Upgrade | Device |
 | --- | --- | --- | --- |
-| TRELLIS_COMB (LUT4 and carry halves) | 60,467 | 64,361 | 83,640 |
-| TRELLIS_FF | 48,827 | 53,541 | 83,640 |
+| TRELLIS_COMB (LUT4 and carry halves) | 61,459 | 65,461 | 83,640 |
+| TRELLIS_FF | 49,021 | 53,750 | 83,640 |
 | DP16KD | 136 | 184 | 208 |
 | EHXPLLL | 2 | 2 | 4 |
 | global clocks (DCCA), all routed | 8 | 8 | 16 |
 | I/O | 102 ports | 102 ports | |
 
-Release 1.2's figures are in `runs/release-1.2.md`, release 1.1's in
-`runs/pnr-release-1.1.md` and release 1.0's in `runs/pnr-release-1.0.md`.
-Every full-device figure in records before release 1.0
-(`runs/pnr-final-*.md`, `runs/pnr-shipping-committed-floorplan.md`) came
-from bitstreams in which nextpnr left the core clock's global network
-unrouted without a warning (`runs/pll-reference.md`). Those records are
-marked, and only the release runs count.
+Release 1.3's figures are in `runs/release-1.3.md`, release 1.2's in
+`runs/release-1.2.md`, release 1.1's in `runs/pnr-release-1.1.md` and release
+1.0's in `runs/pnr-release-1.0.md`. Every full-device figure in records
+before release 1.0 (`runs/pnr-final-*.md`,
+`runs/pnr-shipping-committed-floorplan.md`) came from bitstreams in which
+nextpnr left the core clock's global network unrouted without a warning
+(`runs/pll-reference.md`). Those records are marked, and only the release
+runs count.
 
-### Fixed in release 1.3
+### Fixed in release 1.4
 
-- Upgrade seeds 2 and 3 of release 1.2 stalled in the static placer's strict
-  legalisation. The upgrade image's port halves now hold only the links and
-  cores (`flow/floorplan.py`), every upgrade seed legalises in 110 to 191 s,
-  and `flow/pnr.sh` ends a legalisation that runs past 1,800 s as a failed
-  run (`runs/legalise-trials.md`, `runs/release-1.3.md`).
-- Synthesis merged flip-flops of the same input, clock and reset in the two
-  ports, and the floorplan held the surviving cell in one half, which made the
-  core path of release 1.2's HeAP seed 2 cross the device. Each port keeps
-  its own copy (`keep`), and `flow/port_split.py` fails a netlist with a net
-  between the halves before placement (`runs/port-split.md`).
-- A bridge kept its read-ahead after CS_N rose, so a later read could return
-  words fetched before a new SNAPSHOT or during a reset. Every bridge is
-  flushed when CS_N rises and on every write, and within one transaction the
-  read-ahead continues across window boundaries, which also ends the burst
-  that returned FFFFFFFF at a window crossing (`runs/host-read-ahead.md`,
-  `runs/readahead-cases.md`).
-- The SDRAM clock's least margin, 0.498 ns in release 1.2 through the per-DQ
-  count read, is 1.991 ns with the registered select
-  (`runs/sdram-register-select.md`, `runs/release-1.3.md`).
-- A header field that held a version 2 magic 12 bytes ahead of the signature
-  (the IPv4 destinations 122.92.30.1 and .2) made every version 2 frame of
-  7,734 bytes or more a fill error. The locator now passes over a candidate
-  when another magic begins 4 to 12 bytes after it (`runs/v2-chance-match.md`).
-- The event FIFO monitor counted a write while full at power-up in every
-  case; it came from the reset edges, which the monitor now leaves out
-  (`runs/event-fifo-monitor.md`).
-- `stalls` named 20 whole bits of lane skew, above the 19.1 UI limit; it now
-  names 18.99 and 19.05 UI (`runs/left-out-cases.md`).
-- The model took the receiver's come-up word from a fixed constant; it now
-  takes it from the training, and the register compatibility check exempts a
-  training word only where the model checks its absolute value
-  (`runs/compat-exemptions.md`).
-- `make full` runs every full-size check of a release, the flash image and
-  the bundle as one command.
+- A link trained only when all 18 lanes read clean at one common tap (64,
+  then 32), so lanes half a UI apart, or a link whose eye centre lies near tap
+  14.5, never came up. Each lane now looks for its boundary at taps 64, 48,
+  80 and 32 in turn and keeps the first at which 16 good headers arrive, so a
+  link trains at every sub-bit phase of every lane (`runs/align-per-lane.md`,
+  `runs/align-phase-cases.md`).
+- The IDDR71B simulation model applied its setup and hold only under line
+  coverage, because Verilator never ran its `always @(D)` block. It now names
+  both edges of D, and every simulation samples the eye that the design notes
+  derive (`runs/train-width-coverage.md`).
+- A bridged write held the register bus for a whole round trip, so words of a
+  burst at 62.5 MHz were refused with the error bit once eight were queued,
+  and a read after a write burst returned FFFFFFFF. Every bridge now queues up
+  to four requests and answers a write once it is queued
+  (`runs/host-write-path.md`, `runs/host-timing-cases.md`).
+- Release 1.3 said that its read-ahead across windows ended the FFFFFFFF at a
+  window crossing. A burst from the last word of link A, link B or eye A still
+  returned FFFFFFFF for the next window's first word, which needs a second
+  crossing. A burst that starts in the last four words before a 64-byte
+  boundary now opens the next window's stream at once
+  (`runs/host-write-path.md`).
+- A write of a port's rate kept the tokens of its bucket, so up to 8 records
+  passed after a write of a lower rate or of 0. Each rate register has a
+  toggle of its own, and the port empties its bucket when it sees it
+  (`runs/capture-rate-write.md`).
+- Both write-queue pointers were Gray-coded in a LUT ahead of the other
+  domain's synchronizer, and the link's up level reached its synchronizer
+  through an OR of six flip-flops. Each now comes from a register, and the
+  crossing check fails a Gray synchronizer fed through logic
+  (`runs/crossings-gray-logic.md`).
 
 ### Known issues
 
 Each entry says why it is open.
 
-1. The links may not train in the device, because ALIGN brings a link up only
-   when the lanes' sub-bit phases fit where one of its two taps reads them all
-   clean, and simulation hid this. The IDDR71B simulation model's setup and
-   hold check runs only in the line-coverage build, because Verilator takes
-   its `always @(D)` block, which reads no variable, for logic without inputs
-   and never runs it. Every other simulation of release 1.3 (CI, `make
-   tb-full`, the unit tests, the netlist smoke test) samples the lanes with an
-   eye of 50 taps where the design notes derive 34. With the check, ALIGN in
-   `link_rx` trains only when all 18 lanes read clean at the same one of its
-   two taps (64, then 32): lanes of 0 to 300 ps trained in 8 of 8 runs, lanes
-   spread by 300 ps trained at 4 of 8 common phases, and lanes spread by 400
-   ps or more trained in none of 32 within 1 ms, and by the arithmetic lanes
-   spread by more than 846.7 ps never train. The top-level cases draw 0 to 300
-   ps, which train at tap 64. With the check the link unit test passes 13 of
-   its 46 checks, so the corrected model is not on the main line; a fix needs
-   a tap of its own for each lane in ALIGN, which release 1.3 does not make.
-   Under line coverage, the only build with the check, 85 of the 89 cases
-   match the model, and `eye_tap_high`, `eye_tap_low` and
-   `line_rate_64_slow_clocks_capture` on both images train 6 or 7 taps lower
-   and do not. The netlist smoke test reads link B's RETRAIN_TIME as 13,091 on
-   the netlist against 13,043 on the RTL, which this cause does not explain.
-   The RTL reads 13,091 too when its undeclared flip-flops start at 0, as the
-   netlist's do, so the difference follows the power-up value (known issue
-   21). One LANE_TAP lane of link B reads tap 62 on the netlist and 63 on the
-   RTL at either power-up, and that was not traced
-   (`runs/train-width-coverage.md`, `runs/align-setup-hold.md`,
-   `runs/release-1.3.md`).
-2. Upgrade seed 2 of release 1.3 meets every clock with the least margins of
-   the eight runs: core 102.30 MHz (9.1% over its target), tracker 81.54 MHz
-   (8.7%) and a reset crossing bundle with 0.156 ns of its 10.666 ns bound
-   left, and its router took 3,240 s against 1,611 to 1,893 s for the other
-   upgrade seeds. The upgrade image fills 77.0% of the TRELLIS_COMB sites. The
-   static placer's strict legalisation is entered at 9.6% to 10.0% COMB
-   overlap on every seed, so the entry overlap does not tell a seed that
-   legalises in minutes from one that stalls, as release 1.2's seeds 2 and 3
-   did; the cause inside the legaliser was not traced. The 1,800 s limit of
-   `flow/pnr.sh` ends such a stall as a failed run (`runs/release-1.3.md`,
-   `runs/legalise-trials.md`).
+1. `eye_jitter` fails: lane 7 of link A carries 100 ps rms of edge jitter,
+   which the testbench cuts at four sigma, so it spans 800 ps against the 250
+   ps of front-end jitter in the eye budget (design notes, section Eye at the
+   IDDR71B sampling point) and leaves about 47 ps of error-free eye. SCAN
+   judges each tap on four sync headers, so on that eye its widest run follows
+   the random draw, and after the measurement's return lane 7 sat at the top
+   of its clean window with 99 CRC errors and about 100 retrains. The case
+   stays in as a listed miss. `eye_jitter_budget`, the same measurement at 31
+   ps rms, passes on three jitter seeds. On the simulated 34-tap eye SCAN
+   centres a lane within 4 taps (with a chance of 2.1e-6 of more), where the
+   budget allows one tap of centring error; the budget leaves 29.5 taps, so
+   the margin holds, but the budget's line was not revised
+   (`runs/lane-tap-rule.md`).
+2. The thinnest runs of release 1.4 are upgrade seed 2 (core 103.43 MHz,
+   10.3% over its target, link B 98.48 MHz) and upgrade seed 3 (tracker 84.98
+   MHz, 13.3%, SDRAM margin 1.718 ns). The upgrade image fills 78.3% of the
+   TRELLIS_COMB sites, 1.3 points more than release 1.3, mostly from the
+   bridges' request queues. The static placer's strict legalisation is entered
+   at 9.8% to 10.0% COMB overlap on every seed, and the entry overlap does not
+   tell a seed that legalises in minutes from one that stalls, as release
+   1.2's seeds 2 and 3 did; the cause inside the legaliser was not traced. The
+   1,800 s limit of `flow/pnr.sh` ends such a stall as a failed run
+   (`runs/release-1.4.md`, `runs/legalise-trials.md`).
 3. Hold is judged from the absence of violation lines in nextpnr's log. The
    check was seen to fail on a planted log (`flow/full.sh --self-check`),
    never on a real run, and nextpnr reports no hold margin.
@@ -300,12 +282,19 @@ Each entry says why it is open.
    the links' training outcomes (RETRAINS, RETRAIN_TIME and LANE_TAP), which
    follow the training that changed after release 1.1 and are exempted only in
    a case in which the model checks their absolute value. On the image each
-   case names and again on the other image, 33 of the 34 version 1 cases pass.
-   In `lane_skew_beyond` link B, which must fail to train, reads LANE_TAP 0x53
-   on every lane where release 1.0 reads 0x40. The register map gives LANE_TAP
-   no value while a link is down, and the model does not check it there, so
-   the word is not exempted and the case fails. Every case passed against the
-   model on both sides (`runs/release-1.3.md`, `runs/compat-exemptions.md`).
+   case names and again on the other image, 32 of the 34 version 1 cases pass.
+   In `lane_skew_beyond` link B, which must fail to train, reads LANE_TAP 0x4E
+   on every lane where release 1.0 reads 0x40 (0x53 in release 1.3). The
+   register map gives LANE_TAP no value while a link is down, and the model
+   does not check it there, so the word is not exempted and the case fails. In
+   `first_access` both ports' EVENT_DROPS read 450 where release 1.0 reads
+   449, which the model accepts. The host's CONTROL write that resets the
+   tracker there now reaches the register bus through the registered Gray
+   write pointer, one SCK clock later, which by this reasoning drops one more
+   event; it was not traced in a waveform. Release 1.0's own receiver comes up
+   in 12,883 word clocks in `smoke`, below the 12,901 that the model now
+   checks for the present receiver, so the old side of `smoke` fails the model
+   (`runs/release-1.4.md`, `runs/compat-exemptions.md`).
 8. After a retrain, frames whose header lies in the block in which the
    receiver comes up are lost and counted in LOST_FRAMES, as the specification
    rules, because the receiver passes words on from the next block.
@@ -320,7 +309,8 @@ Each entry says why it is open.
     lanes' taps agree, and one link of `lane_skew_21` was refused on its first
     attempt, so the specification keeps 19.1 UI (`runs/lane-skew-phase.md`).
     Drift, clock offsets and bad blocks were never combined with a set divider
-    phase.
+    phase. These runs used the ALIGN of release 1.3 and were not made again
+    with the per-lane ALIGN.
 11. The ring-end cases reach the end of the 196,608-slot ring by loading the
     ring pointers from the testbench, not by 196,608 real writes.
 12. Planted fault 8 (the SDRAM side's write-or-copy preference stuck) is
@@ -335,14 +325,14 @@ Each entry says why it is open.
     size, read modes and master clock limits. The Trellis I/O buffer delays
     ignore drive strength and slew.
 14. The SDRAM test is a connectivity and function test at the design's own
-    timing, not a timing margin. Training takes the lowest of the widest
-    windows, so with the nominal 25 ps tap a trained tap lies between about 25
-    and 91; the eye cases reached 29 to 30 and 87 to 88, and taps nearer the
-    ends cannot be trained at this tap size. The longest dwell (2^20 blocks,
-    50 s) was not simulated. A start and an abort one register-bus cycle apart
-    are made in the link unit test only, because a quad-SPI write takes about
-    14 register-bus cycles; the same spacing for the SDRAM test was not tested
-    (`runs/eye-tests.md`, `runs/eye-cases.md`).
+    timing, not a timing margin. A lane trains on the eye that holds the first
+    of taps 64, 48, 80 and 32 at which it aligns, so with the nominal 25 ps tap
+    a trained tap lies between about 30 and 97; the eye cases reached 33 and
+    91. The longest dwell (2^20 blocks, 50 s) was not simulated. A start and an
+    abort one register-bus cycle apart are made in the link unit test only,
+    because a quad-SPI write takes about 14 register-bus cycles; the same
+    spacing for the SDRAM test was not tested (`runs/eye-tests.md`,
+    `runs/lane-tap-rule.md`).
 15. In the stream-bridge harness an `ack` that rises after the timeout edge is
     ruled out only by the timeout's length (65,536 cycles against at most
     4,096 for a running tracker), and the point "may take the request" of
@@ -350,7 +340,7 @@ Each entry says why it is open.
 16. A tracker reset wipes its 2,048 records in 27.3 us, and at line rate about
     388 events per port are dropped and counted meanwhile.
 17. The design is larger than the customer's estimates, which are estimates
-    and were neither padded nor cut to. The shipping image places 60,467
+    and were neither padded nor cut to. The shipping image places 61,459
     TRELLIS_COMB against the customer's 42,800 LUTs and uses 136 block RAMs
     against 90, and the upgrade uses 184 against 138. The link receiver holds
     an answer for each of the 16 possible header lanes to close its word
@@ -368,11 +358,13 @@ Each entry says why it is open.
     delays. A held word read through logic inside a slice is traced through
     the synthesized netlist and bounded by nextpnr's longest path of the clock
     pair, not by its own path.
-21. Link training takes about 155 to 190 us, by lane skew; cases with large
-    lane skew take about 16,070 word clocks (187 us) because their lanes start
-    far from the boundary. The 1 ms limit holds. `alignwd` in `link_lane` has
-    no declared power-up value, so the RTL simulation starts it at random
-    where the device starts it at 0.
+21. Link training from power-up takes about 191 us when every lane's eye holds
+    tap 64, and about 62, 124 and 214 us more when the last lanes align at
+    taps 48, 80 and 32, up to about 405 us; cases with large lane skew take
+    longer because their lanes start far from the boundary. One attempt lasts
+    at least 12,901 word clocks (150.5 us). The 1 ms limit holds. `alignwd` in
+    `link_lane` has no declared power-up value, so the RTL simulation starts it
+    at random where the device starts it at 0 (`runs/align-per-lane.md`).
 22. The locator passes over a candidate when another magic begins 4 to 12
     bytes after it (specification, section Locating the signature), which ends
     the version 2 chance match ahead of a signature. A true signature whose
@@ -405,22 +397,19 @@ Each entry says why it is open.
     each case's SDRAM faults (commits 4999b8b and cea0d9b), the release 1.2
     coverage run at 202d1f2 failed its check on that file and ran four SDRAM
     test cases without their faults.
-27. CI took 23 min beside the release runs of 42961db (load average 25 to 36
-    on 15 cores), with `make test` in 1,374 s and the retrain case in 551 s of
-    its 900 s limit, against the twenty minutes that CI aims at. On a quieter
-    machine release 1.2's CI took 18 min 12 s, and at 41bd700, beside the
-    coverage and compatibility runs, CI took 16 min 15 s with the retrain case
-    in 256 s, and at 8acd7df beside a few simulations 7 min 43 s with the
-    retrain case in 136 s. `make model-test` grew by about a minute with the cases of
-    release 1.3, and that was not cut (`runs/release-1.3.md`,
-    `runs/ci-retrain-time.md`).
-28. Out of context at 114 MHz (4/3 of the word clock), the link unit misses on
-    seed 1 (112.84 MHz) and passes on seeds 2 to 4 (118.22, 117.95 and
-    120.00). The receiver of release 1.2 missed on seed 1 too (113.56). The
-    seed 1 path is the training sequence's clock enable from the lanes'
-    alignment flags, 1.92 ns of logic and 6.95 ns of routing. In the full
-    device the word clocks reach 103.19 MHz or more against 85.73
-    (`runs/link-area.md`, `runs/ooc-release-1.3.md`).
+27. CI passed in 9 min 40 s on a clean clone of 844aa37 beside the release's
+    line coverage and compatibility runs (load average about 15), with `make
+    test` in 576 s and the retrain case in 206 s. It was not timed beside a
+    place and route, where release 1.3's CI took 23 min at a load average of
+    25 to 36, three over the twenty minutes that CI aims at
+    (`runs/release-1.4.md`, `runs/release-1.3.md`).
+28. Out of context at 114 MHz (4/3 of the word clock), the link unit of
+    release 1.4 misses on seed 3 (105.86 MHz) and passes on seeds 1, 2 and 4
+    (116.93, 120.69 and 120.02). The seed 3 path runs through the unpacker,
+    which did not change, with 7.74 ns of its 9.45 ns in routing; release
+    1.3's missed on seed 1 (112.84). The receiver alone reaches 125.90 and
+    130.21 MHz. In the full device the word clocks reach 98.48 MHz or more
+    against 85.73 (`runs/release-1.4.md`, `runs/align-per-lane.md`).
 29. After a burst into a bridged window whose domain is held in reset, the
     next status read shows the error bit once more, from read-ahead words that
     timed out after the burst ended. The testbench logs it and does not judge
@@ -434,12 +423,32 @@ Each entry says why it is open.
     undefined edges as 0. An upgrade case with traffic must name its edges, as
     every such case now does; a case without them fails in the histogram bins
     alone (`runs/left-out-cases.md`).
-31. The model's LANE_TAP rule (a lane's tap within 2 taps of the link's
-    trained phase, or in an eye cut by the delay line's end) and its RETRAINS
-    bound (up to twice a link's triggers and one) are fitted to the front-end
-    model's 25 ps taps and to the eye widths of these simulations, not to
-    silicon (`runs/compat-exemptions.md`).
+31. The model's LANE_TAP rule (a lane within 4 taps of the link's trained
+    phase, or in an eye of 33 to 42 taps cut by the delay line's end) is
+    derived from SCAN's chance on the simulated 34-tap eye and the front-end
+    model's 25 ps taps, not from silicon. It lets a lane beyond 4 taps through
+    with a chance of 2.1e-6, about one full run in a hundred. Its RETRAINS
+    bound (up to twice a link's triggers and one) is fitted to these
+    simulations (`runs/lane-tap-rule.md`, `runs/compat-exemptions.md`).
 32. Cells that carry a port unit's name although their logic belongs to the
     host or the SDRAM controller are held in that port's half of the
     floorplan. The port split check sees such a cell only when one of its
     loads lies in the other half (`runs/port-split.md`).
+33. The RELEASE register reads 0x0102 in releases 1.3 and 1.4, because its
+    reset value is part of the register map, which neither release changed.
+    Host software must take the release from COMMIT.
+34. The register-bus status synchronizer takes the core, tracker and SDRAM
+    reset levels through OR gates of flip-flops in several clocks, so a status
+    read while one reset rises and another falls may see one wrong level for a
+    cycle. The crossing check lists it with the ready synchronizer's inverter
+    and does not fail bit synchronizers fed through logic (design review row
+    Y8, `runs/crossings-gray-logic.md`).
+35. Two figures of the posted write path are derived, not simulated or proved:
+    a refused write reaches the status byte up to 10.3 us after its last clock
+    when it is queued behind seven others to a link whose clock has stopped,
+    and the bridges' 4-bit serials never alias with nine requests on their way
+    (`runs/host-write-path.md`).
+36. The top-level testbench's `deselect` followed by `select` holds CS_N high
+    for 28 ns, below the interface's 50 ns. The operations that the new host
+    cases use hold it 50 to 60 ns, and the older operations keep their timing
+    (`runs/host-timing-cases.md`).

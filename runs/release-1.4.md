@@ -82,3 +82,155 @@ The upgrade image fills 78.3% of the TRELLIS_COMB sites (77.0% in release
 1.3). The bridges' request queues and posted writes account for most of the
 growth (`runs/host-write-path.md`). The placement pictures are
 `runs/pnr-release-1.4-<image>-s<seed>.png`.
+
+## Simulation
+
+`make full` ran `tb-full` (every case at full length, three at a time), the
+netlist smoke test, the four-state run, power-up, line coverage, register
+compatibility on both images and swapped, and the flash image with its check
+and the bundle, beside the place and route.
+
+| Check | Result at e0c25bc |
+| --- | --- |
+| `tb-full`, 101 cases | 90 passed, 11 failed |
+| netlist smoke test | 19 passed, 0 failed; both netlists match the model and read as their RTL |
+| four-state run | 14 passed, 0 failed |
+| power-up (`smoke` at 0, at 1, and random on seeds 3, 5 and 7) | 5 passed, 0 failed |
+| flash image, read-back check with three bad images, bundle | every check passed, `e0c25bce` in both identity RAMs |
+
+Eight of the eleven `tb-full` failures were one LANE_TAP word each, a lane 50
+to 58 ps from its link's trained phase against the model's rule of 2 taps
+(50 ps), which had been fitted to the 50-tap eye that the simulations sampled
+before the IDDR71B check ran in every build:
+
+    MISMATCH /links/end/A/lane_tap/17: tap 64 with 10 ps of lane delay lies 58 ps from the link's trained phase, and in no eye cut short by the delay line's end
+    tb: bad_signature FAILED in 225 s (tpa: 1 mismatches)
+
+The cases were `bad_signature`, `jumbo`, `lane_skew`, `line_rate_64`,
+`memtest_ring`, `memtest_rows`, `offsets` and `readahead_windows`. The rule
+was then derived from SCAN's chance on the 34-tap eye (4 taps, eyes of 33 to
+42 taps, `runs/lane-tap-rule.md`). Each case's expected results were generated
+again with that model and compared with the observed results of this run,
+without simulating again: 98 of the 101 cases match, every one of the eight
+included. The other three:
+
+- `eye_tap_high` (trained tap 82, the case needed 83 to 93) and `eye_tap_low`
+  (trained at tap 90 in the upper copy of its eye, the case needed 24 to 34,
+  and its frames after the measurement went out before the link's return)
+  had ranges and timing from release 1.3's training. Both were reworked for
+  the per-lane candidates (`runs/lane-tap-rule.md`) and passed on the RTL of
+  e0c25bc, with `eye_jitter_budget` beside them, from a checkout of 844aa37
+  (`git diff e0c25bc 844aa37 -- rtl sim constraints flow` is empty):
+
+      tb: eye_tap_low passed in 352 s
+      tb: eye_tap_high passed in 357 s
+      tb: eye_jitter_budget passed in 540 s
+
+- `eye_jitter` (100 ps rms on one lane, beyond the eye budget) failed with 28
+  mismatches and stays in as a listed miss (README known issue 1).
+
+## CI
+
+`.ci/run` ran on a clean clone of 844aa37 with an empty `HOME`, beside the
+line coverage and swapped compatibility runs of `make full` (load average
+about 15):
+
+    tb: retrain passed in 206 s
+    ci: make test took 576 s
+    real	9m39.569s
+
+## Register compatibility with release 1.0
+
+`compat.sh --all-v1 e1ea3f0` ran on the image each case names and again with
+`--swap-images`. Each run reported 26 passed and 8 failed:
+
+    compat: failed: bad_signature first_access jumbo lane_skew lane_skew_beyond line_rate_64 offsets smoke
+
+| Case | Registers against release 1.0 | Against the model, this run | Against the model, LANE_TAP rule of the 34-tap eye |
+| --- | --- | --- | --- |
+| `bad_signature`, `jumbo`, `lane_skew`, `line_rate_64`, `offsets` | equal, exempted words aside | new side: 1 LANE_TAP mismatch | match |
+| `smoke` | equal | old side: RETRAIN_TIME 12,883, below 12,901 | old side still fails |
+| `first_access` | EVENT_DROPS 450 where release 1.0 reads 449, both ports (port B only when swapped) | match | match |
+| `lane_skew_beyond` | link B's LANE_TAP 0x4E on every lane, 0x40 in release 1.0 | match | match |
+
+The LANE_TAP mismatches were compared again with the derived rule on the
+observed results of both runs, without simulating again. The old side's
+`smoke` runs release 1.0's receiver, which comes up in 12,883 word clocks, and
+the model's floor of 12,901 is that of the present receiver, so that failure
+is of the model's check applied to the old design. The extra event drop in
+`first_access` is put down, by reasoning and not by a waveform, to the CONTROL
+write that resets the tracker reaching the register bus one SCK clock later
+through the registered Gray write pointer. `lane_skew_beyond` differed in
+release 1.3 too (0x53). Both stay in the README's known issue 7.
+
+## Line coverage
+
+`coverage.sh` ran the 101 cases of e0c25bc under `--coverage-line` on both
+images and merged 101 data files:
+
+    coverage: 97.4% of 3235 RTL lines hit, meets the 90% target
+    coverage: FAIL every case matches the model, these do not: bad_signature eye_jitter eye_tap_high eye_tap_low jumbo lane_skew line_rate_64 memtest_ring memtest_rows offsets readahead_windows
+    105 passed, 1 failed
+
+| Unit | Lines | Hit | Percent |
+| --- | --- | --- | --- |
+| capture | 663 | 660 | 99.5% |
+| core | 414 | 384 | 92.8% |
+| host | 696 | 670 | 96.3% |
+| lib | 91 | 91 | 100.0% |
+| link | 1,025 | 1,002 | 97.8% |
+| top | 12 | 12 | 100.0% |
+| tracker | 334 | 331 | 99.1% |
+| total | 3,235 | 3,150 | 97.4% |
+
+The eleven cases are those of `tb-full`, for the same reasons. Compared again
+with the derived LANE_TAP rule, 98 of the 101 observed results match the
+model; `eye_tap_high` and `eye_tap_low` were reworked and `eye_jitter` stays a
+miss. `host_identity.sv` is waived as before. The largest unhit blocks are
+functions evaluated at elaboration and the bridge's timeout branch
+(`host_bridge.sv` 161 to 168). `make full` took 140 min 36 s and ended with
+status 2, from `tb-full`, `release-coverage` and `release-compat`.
+
+The reworked eye tap cases and `eye_jitter_budget` then ran under coverage
+alone from the checkout of 844aa37 (same RTL). All three match the model; the
+script's 90% check fails on three cases alone, as it must:
+
+    coverage: eye_tap_high ran in 364 s, exit status 0, model: match
+    coverage: eye_tap_low ran in 378 s, exit status 0, model: match
+    coverage: eye_jitter_budget ran in 683 s, exit status 0, model: match
+    coverage: FAIL line coverage of the RTL at least 90%
+
+## Link unit out of context
+
+The link unit changed in its receiver and in the register that carries its up
+level, so `link_core` ran out of context at 114 MHz (4/3 of the word clock) on
+seeds 1 to 4 from the tree of e0c25bc, four side by side, beside the place and
+route:
+
+    flow/ooc.sh link_core 114 <out> <seed> rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/pulse_sync.sv \
+      rtl/lib/handshake_sync.sv rtl/lib/async_fifo.sv rtl/link/link_lane.sv rtl/link/link_rx.sv \
+      rtl/link/link_unpack.sv rtl/link/link_core.sv
+
+| Seed | Word clock | Core | Register bus (66.7 target) |
+| --- | --- | --- | --- |
+| 1 | 116.93 | 168.83 | 104.64 |
+| 2 | 120.69 | 152.32 | 104.46 |
+| 3 | 105.86 | 123.82 | 101.55 |
+| 4 | 120.02 | 167.76 | 99.63 |
+
+Seed 3 misses by 7.1%. Its path runs from the unpacker's `word_flush` through
+the take-carry logic back to an output register of the unpacker, 1.71 ns of
+logic and 7.74 ns of routing, and the unpacker did not change in this release.
+Release 1.3's unit missed on seed 1 instead (112.84 MHz). In the full device
+the word clocks reached 98.48 MHz or more against 85.73. The receiver alone
+reached 125.90 and 130.21 MHz (`runs/align-per-lane.md`).
+
+## Figures stated before
+
+| Figure | Before | Release 1.4 |
+| --- | --- | --- |
+| training time at phases where every lane is clean at tap 64 | about 155 to 190 us | RETRAIN_TIME 13,013 to 16,261 word clocks (151.8 to 189.7 us) in the CI cases |
+| training time at other phases | only where tap 32 read every lane clean, about 96 us more; never otherwise | about 62, 124 or 214 us more when the last lanes align at taps 48, 80 or 32, up to about 405 us; inside 1 ms |
+| shortest attempt | 12,859 word clocks in the specification | 12,901, derived from the receiver's sequence |
+| first word of a read | within the interface's first-word times | 268.9 ns from the request after a write burst in the host unit test, within the links' 340 ns |
+| line rate | every line-rate case | every line-rate case matches the model |
