@@ -134,7 +134,7 @@ commit its figures come from.
 | Units out of context at 4/3 of their clocks | release 1.4: capture port 138.85 and 140.88 MHz (125), host SCK 109.16 and 111.09 (83) with the register bus at 99.86 and 99.58, link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | e0c25bc and the trees of their records | `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/host-write-path.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
 | Top-level testbench at full length, 100 of the 101 cases | 98 of the release run's cases match the model under the LANE_TAP rule of the 34-tap eye; the reworked `eye_tap_high` and `eye_tap_low` and the new `eye_jitter_budget` pass on the same RTL; `eye_jitter` fails (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md`, `runs/lane-tap-rule.md` |
 | Top-level testbench, CI cases (8) | 8 passed, `retrain` in 206 s | 844aa37 (RTL of e0c25bc) | `runs/release-1.4.md` |
-| CI time | `.ci/run` on a clean clone with an empty HOME in 9 min 40 s (`make test` 576 s) beside the line coverage and compatibility runs; not measured beside a place and route (known issue 27) | 844aa37 (RTL of e0c25bc) | `runs/release-1.4.md` |
+| CI time | `.ci/run` on a clean clone with an empty HOME in 9 min 40 s (`make test` 576 s) beside the line coverage and compatibility runs, and in 10 min 37 s (`make test` 634 s, `retrain` 177 s) alone at 1db9c4b; not measured beside a place and route (known issue 27) | 844aa37 and 1db9c4b (RTL of e0c25bc) | `runs/release-1.4.md` |
 | Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | e0c25bc | `runs/release-1.4.md` |
 | Four-state run, both images | 14 passed, 0 failed | e0c25bc | `runs/release-1.4.md` |
 | Power-up | `smoke` passes with undeclared flip-flops at 0, at 1 and at random on three seeds (5 of 5) | e0c25bc | `runs/release-1.4.md` |

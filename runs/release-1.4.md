@@ -234,3 +234,9 @@ reached 125.90 and 130.21 MHz (`runs/align-per-lane.md`).
 | shortest attempt | 12,859 word clocks in the specification | 12,901, derived from the receiver's sequence |
 | first word of a read | within the interface's first-word times | 268.9 ns from the request after a write burst in the host unit test, within the links' 340 ns |
 | line rate | every line-rate case | every line-rate case matches the model |
+
+`.ci/run` ran again, alone, on a clean clone of 1db9c4b with an empty `HOME`:
+
+    tb: retrain passed in 177 s
+    ci: make test took 634 s
+    real	10m36.881s
