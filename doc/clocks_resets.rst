@@ -446,10 +446,10 @@ ns (core), 13.33 ns (tracker), 20 ns (register bus), 10 ns (SDRAM), 16 ns
    Capture mask toggle                            ``capture_*.cfg_sync``                                                  SDRAM to core                                        bit       10.67
    Capture rate toggles                           ``capture_*.rate_sync``                                                 SDRAM to core                                        bit       10.67
    Capture mask and rate                          ``capture_*`` configuration load                                        SDRAM to core                                        word      21.33
-   Register bridge queue write, ring read counts  ``host.*_bridge.read_sync``                                             register bus to link word, core and SDRAM            gray      11.67, 10.67, 10
-   Register bridge queue entry                    ``host.*_bridge`` unit side                                             register bus to link word, core and SDRAM            word      23.33, 21.33, 20
-   Register bridge ring write, queue read counts  ``host.*_bridge.write_sync``                                            link word, core and SDRAM to register bus            gray      11.67, 10.67, 10
-   Register bridge ring entry                     ``host.*_bridge`` bus side                                              link word, core and SDRAM to register bus            word      40
+   Register bridge queue write, ring read counts  ``host.cnt_*_bridge.read_sync``, ``host.cap_bridge.read_sync``          register bus to core and SDRAM                       gray      10.67, 10
+   Register bridge queue entry                    ``host.cnt_*_bridge``, ``host.cap_bridge`` unit side                    register bus to core and SDRAM                       word      21.33, 20
+   Register bridge ring write, queue read counts  ``host.cnt_*_bridge.write_sync``, ``host.cap_bridge.write_sync``        core and SDRAM to register bus                       gray      10.67, 10
+   Register bridge ring entry                     ``host.cnt_*_bridge``, ``host.cap_bridge`` bus side                     core and SDRAM to register bus                       word      40
    Stream operation request                       ``host.stream.req_sync``                                                register bus to tracker                              bit       13.33
    Stream operation word                          ``host.stream`` tracker side                                            register bus to tracker                              word      26.67
    Stream operation answer                        ``host.stream.ack_sync_*``, ``ready_sync``                              tracker to register bus                              bit       20
@@ -476,6 +476,11 @@ ns (core), 13.33 ns (tracker), 20 ns (register bus), 10 ns (SDRAM), 16 ns
    Domain resets                                  ``reset_sync`` and every flip-flop's asynchronous reset                 reference and register bus to every domain           reset     period of the domain
    Histogram bin edges (upgrade)                  ``host.edge_copy_*``                                                    register bus to tracker                              word      26.67
    ============================================== ======================================================================= ==================================================== ========= =======================================
+
+The bridges of the link and eye windows (``host.link_*_bridge``) run on
+clk_reg on both sides, because the links' register ports are in the
+register-bus domain. Their synchronizers therefore join flip-flops of one
+clock, and nextpnr times them as ordinary paths.
 
 The bin edges of the latency histogram are written in the register-bus domain
 (``host.regs``) and reach the tracker through one word handshake per port

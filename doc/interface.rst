@@ -159,16 +159,18 @@ with the next copy of their port's edges.
 A word is refused only while the register-bus domain or the domain of its
 window is in reset. The ready bit shows the first, and the error bit the
 second. A unit's refusal comes back after the word has left the target, so a
-status read right after the write can still show the bit clear. The bit is
-set in a status read whose CS_N falls 0.25 µs or more after the word's last
-clock, or 1.4 µs or more when the unit's clock has stopped (a link that has
-lost its clock). Such a unit never answers, and its bridge gives up after 64
-register-bus cycles (1.28 µs) in which nothing arrived, ending every request
-that it holds. The requests stay in the bridge's queue until the clock
-returns, so once four are there, every later word into that bridge waits
-1.28 µs for room and then fails on its own, and a word that finds the
-target's queue of eight full is refused at once. A word behind seven such
-words fails up to 8 × 1.28 µs + 0.1 µs = 10.3 µs after its last clock, but
+status read right after the write can still show the bit clear. The bit is set
+in a status read whose CS_N falls 0.25 µs or more after the word's last clock,
+or 1.4 µs or more if the unit's clock has stopped. The link and eye windows are
+served on the register-bus clock, and the counters on the system PLL that also
+makes it, so only the capture window, on the memory PLL, has a unit clock that
+could stop while the register bus runs. A unit without a clock never answers,
+and its bridge gives up after 64 register-bus cycles (1.28 µs) in which nothing
+arrived, ending every request that it holds. The requests stay in the bridge's
+queue until the clock returns, so once four are there, every later word into
+that bridge waits 1.28 µs for room and then fails on its own, and a word that
+finds the target's queue of eight full is refused at once. A word behind seven
+such words fails up to 8 × 1.28 µs + 0.1 µs = 10.3 µs after its last clock, but
 the first of them has set the bit long before.
 
 Read-ahead

@@ -445,9 +445,11 @@ Each entry says why it is open.
     Y8, `runs/crossings-gray-logic.md`).
 35. Two figures of the posted write path are derived, not simulated or proved:
     a refused write reaches the status byte up to 10.3 us after its last clock
-    when it is queued behind seven others to a link whose clock has stopped,
-    and the bridges' 4-bit serials never alias with nine requests on their way
-    (`runs/host-write-path.md`).
+    when it is queued behind seven others to a window whose unit clock has
+    stopped, which only the capture window's memory PLL clock could do while
+    the register bus runs (the link and eye windows are served on the
+    register-bus clock), and the bridges' 4-bit serials never alias with nine
+    requests on their way (`runs/host-write-path.md`).
 36. The top-level testbench's `deselect` followed by `select` holds CS_N high
     for 28 ns, below the interface's 50 ns. The operations that the new host
     cases use hold it 50 to 60 ns, and the older operations keep their timing
