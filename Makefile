@@ -11,11 +11,11 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 
 
-.PHONY: test docs regmap lint model-test unit tb synth pack split crossings pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat unit-link-taps release-flash
+.PHONY: test docs regmap lint model-test unit tb synth pack split crossings start-values pins mutants model full full-pnr tb-full release clean setup check-tools release-coverage release-netlist release-four-state release-power-up release-compat unit-link-taps release-flash
 UNITS := link core tracker host capture
 
 # CI entry point; runs its stages side by side under make -j
-test: docs regmap lint model-test unit tb pack split crossings pins mutants
+test: docs regmap lint model-test unit tb pack split crossings start-values pins mutants
 	@echo "make test: every stage finished"
 
 # register tables and C header as the register source gives them, and both
@@ -73,6 +73,11 @@ crossings-self-check:
 	$(PYTHON) flow/crossings.py --self-check tests/cases/crossings
 crossings-%: synth-%
 	$(PYTHON) flow/crossings.py --netlist $(BUILD)/$*/tpa_top.json --structure-only
+
+# no reset flip-flop without a declared start value feeds declared state, at the RTL
+start-values: start-values-shipping start-values-upgrade
+start-values-%:
+	$(PYTHON) flow/start_values.py --image $* --out $(BUILD)/start_values
 
 # pin plan against its rules, with the pin document and the pin list
 pins:

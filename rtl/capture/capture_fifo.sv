@@ -25,10 +25,18 @@ module capture_fifo #(
 
   logic [31:0] mem [WORDS];
 
-  logic [RECORD_BITS:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [RECORD_BITS:0] wr_bin, rd_bin;
   logic [RECORD_BITS:0] rd_gray_at_wr, wr_gray_at_rd;
 
-  logic wr_req, wr_ack, rd_req, rd_ack;
+  // start what the other side samples at its reset value, as the device does
+  /* verilator lint_off PROCASSINIT */
+  logic [RECORD_BITS:0] wr_gray = '0;
+  logic [RECORD_BITS:0] rd_gray = '0;
+  logic wr_req = 1'b1;
+  logic wr_ack = 1'b0;
+  logic rd_req = 1'b1;
+  logic rd_ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic rd_req_at_wr, rd_ack_at_wr, wr_req_at_rd, wr_ack_at_rd;
 
   function automatic logic [RECORD_BITS:0] to_gray(input logic [RECORD_BITS:0] value);

@@ -349,6 +349,9 @@ module capture_memctl #(
     phy_dq_oe = 1'b0;
   end
 
+  // the status synchronizer samples the test mode from the start
+  initial memtest_mode = 1'b0;
+
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin
       phy_cke    <= 1'b0;
@@ -730,8 +733,11 @@ module capture_memctl #(
   // generation change only while availability is published low, and each
   // change waits four cycles, so the SCK side never sees a new availability
   // with a stale head or generation.
-  logic       publish_available, publish_head;
-  logic [1:0] publish_generation;
+  /* verilator lint_off PROCASSINIT */
+  logic       publish_available  = 1'b0;
+  logic       publish_head       = 1'b0;
+  logic [1:0] publish_generation = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [2:0] publish_wait;
   logic       consume_taken;
 
@@ -783,7 +789,10 @@ module capture_memctl #(
   // quad-SPI target decides on (two flops here and two in the target). Taken
   // earlier, a read could load a flushed record under the new generation.
   logic       held_available, held_head, held_half;
-  logic [1:0] generation_meta, generation_seen, held_generation;
+  logic [1:0] generation_meta, generation_seen;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] held_generation = '0;
+  /* verilator lint_on PROCASSINIT */
   logic       read_available, read_head, read_half;
 
   assign read_available = host_index == '0 ? sck_available_q : held_available;
@@ -901,6 +910,9 @@ module capture_memctl #(
     count_word = '0;
     for (int i = 0; i < 32; i++) count_word |= dq_errors[i] & {16{count_select[i]}};
   end
+
+  // the bridge's unit side, which has no reset, samples the answer from the start
+  initial csr_ack = 1'b0;
 
   always_ff @(posedge clk_sdram or posedge rst_sdram) begin
     if (rst_sdram) begin

@@ -77,6 +77,9 @@ module core_counters (
   logic        read_high, read_defined;
   logic [63:0] read_word;
 
+  // the bridge's unit side, which has no reset, samples the answer from the start
+  initial csr_ack = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_pending <= 1'b0;

@@ -96,13 +96,17 @@ module host_bridge #(
   sync_bit #(.WIDTH(6)) read_sync (.clk(clk_unit), .rst(1'b0), .d({read_gray, put_gray}),
                                    .q({read_seen, put_seen}));
 
-  // bus side
-  logic        pending;
-  logic        stream;
-  logic [3:0]  stream_serial;
-  logic [7:0]  expect_addr;
-  logic [6:0]  timer;
-  logic        park_wanted;
+  // The bus side has a reset but also starts at its reset values. At the
+  // first clock the queue, which has no reset, acts on this state whether or
+  // not the reset has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic        pending       = 1'b0;
+  logic        stream        = 1'b0;
+  logic [3:0]  stream_serial = '0;
+  logic [7:0]  expect_addr   = '0;
+  logic [6:0]  timer         = '0;
+  logic        park_wanted   = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   logic [37:0] entry;
   logic        entry_ready, outstanding, first, again, word_ready;
@@ -221,7 +225,9 @@ module host_bridge #(
   // unit side
   typedef enum logic [1:0] {IDLE, WAIT, RESULT} unit_state_t;
 
-  logic        primed;
+  /* verilator lint_off PROCASSINIT */
+  logic        primed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        ring_space;
   logic        request_ready;
   logic        take;
@@ -289,6 +295,7 @@ module host_bridge #(
             write_gray           <= to_gray(write_bin + 1'b1);
             if (!cur_we && !request_ready) begin
               csr_req    <= 1'b1;
+              csr_we     <= 1'b0;
               csr_addr   <= csr_addr + 8'd4;
               wait_count <= '0;
               spare      <= 1'b1;
@@ -313,6 +320,7 @@ module host_bridge #(
               state <= IDLE;
             end else if (primed) begin
               csr_req    <= 1'b1;
+              csr_we     <= 1'b0;
               csr_addr   <= csr_addr + 8'd4;
               wait_count <= '0;
               state      <= WAIT;
@@ -327,9 +335,13 @@ module host_bridge #(
   end
 
   initial begin
-    csr_req = 1'b0;
-    state   = IDLE;
-    spare   = 1'b0;
+    csr_req     = 1'b0;
+    state       = IDLE;
+    spare       = 1'b0;
+    bus_ack     = 1'b0;
+    bus_err     = 1'b0;
+    bus_rdata   = '0;
+    write_error = 1'b0;
   end
 
 endmodule

@@ -101,6 +101,18 @@ module host_master (
   logic [31:0] burst_addr   = '0;
   /* verilator lint_on PROCASSINIT */
 
+  initial begin
+    bus_cancel    = 1'b0;
+    bus_flush     = 1'b1;
+    bus_park      = 1'b0;
+    bus_prefetch  = 1'b0;
+    prefetch_addr = '0;
+    bus_req       = 1'b0;
+    bus_we        = 1'b0;
+    bus_addr      = '0;
+    bus_wdata     = '0;
+  end
+
   logic queued, new_request, new_report;
   logic [4:0] ahead;
   logic read_slot;

@@ -93,8 +93,12 @@ module host_regs #(
   assign offset     = bus_addr[7:0];
   assign write      = bus_req && bus_we;
 
-  // control, interrupts and pulses
-  logic [2:0] control;
+  // Control, interrupts and pulses. The domain resets that control drives
+  // are sampled in other clocks from the start, so it starts at its reset
+  // value.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] control = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [2:0] irq_status;
   logic [2:0] irq_enable;
   logic [2:0] retrain_a_count;
@@ -317,6 +321,9 @@ module host_regs #(
       end
     end
   end
+
+  // start the answer at its reset value for the sequencer's first clock
+  initial bus_ack = 1'b0;
 
   // read, answered one cycle after the request
   always_ff @(posedge clk_reg or posedge rst_reg) begin

@@ -46,13 +46,17 @@ module host_stream #(
   // with the command held beside it, and ack rises once the reply is in the
   // record buffer. The tracker half is reset by either domain's reset and
   // then waits to see req low before it takes a request.
-  logic        req;
   logic [3:0]  hold_op;
   logic        hold_port;
   logic [10:0] hold_stream;
-  logic        ack;
-  logic        half_ready;
   logic        rst_half;
+
+  // start the levels that cross at their reset values, as the device does
+  /* verilator lint_off PROCASSINIT */
+  logic req        = 1'b0;
+  logic ack        = 1'b0;
+  logic half_ready = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // bus side
   typedef enum logic [1:0] {BUS_IDLE, BUS_BUSY, BUS_CLOSING} bus_state_t;
@@ -136,6 +140,9 @@ module host_stream #(
   (* ram_style = "block" *) logic [31:0] record_buffer [32];
 
   always_ff @(posedge clk_reg) record_q <= record_buffer[bus_addr[6:2]];
+
+  // start the answer at its reset value for the sequencer's first clock
+  initial bus_ack = 1'b0;
 
   always_ff @(posedge clk_reg or posedge rst_reg) begin
     if (rst_reg) begin

@@ -127,7 +127,9 @@ module host_top #(
   // register-bus reset, with the CONTROL self-reset
   logic       rst_bus;
   logic       bus_reset_request;
-  logic [4:0] bus_reset_count;
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] bus_reset_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_reg or posedge rst_reg) begin
     if (rst_reg) bus_reset_count <= '0;
@@ -140,8 +142,8 @@ module host_top #(
   assign bus_reset = rst_bus;
 
   // flip an epoch at every release of the register-bus reset, for the SCK side
-  logic bus_primed;
   /* verilator lint_off PROCASSINIT */
+  logic bus_primed      = 1'b0;
   logic bus_primed_last = 1'b0;
   logic reset_epoch     = 1'b0;
   /* verilator lint_on PROCASSINIT */

@@ -26,16 +26,20 @@ module async_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
 
   logic [ADDR_BITS:0] wr_bin;
-  logic [ADDR_BITS:0] wr_gray;
   logic [ADDR_BITS:0] rd_bin;
-  logic [ADDR_BITS:0] rd_gray;
   logic [ADDR_BITS:0] rd_gray_at_wr;
   logic [ADDR_BITS:0] wr_gray_at_rd;
 
-  logic wr_req;
-  logic wr_ack;
-  logic rd_req;
-  logic rd_ack;
+  // Start what the other side samples at its reset value, as the device
+  // does. A side whose clock has not started never sees its reset edge.
+  /* verilator lint_off PROCASSINIT */
+  logic [ADDR_BITS:0] wr_gray = '0;
+  logic [ADDR_BITS:0] rd_gray = '0;
+  logic wr_req = 1'b1;
+  logic wr_ack = 1'b0;
+  logic rd_req = 1'b1;
+  logic rd_ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic rd_req_at_wr;
   logic rd_ack_at_wr;
   logic wr_req_at_rd;

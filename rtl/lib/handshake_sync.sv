@@ -17,11 +17,15 @@ module handshake_sync #(
 );
 
   logic [WIDTH-1:0] hold;
-  logic             req;
-  logic             ack;
   logic             ack_seen;
   logic             req_seen;
   logic             armed;
+
+  // start the toggles that cross at their reset values, as the device does
+  /* verilator lint_off PROCASSINIT */
+  logic req = 1'b0;
+  logic ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // request side
   sync_bit #(.RESET_VALUE(1'b1)) ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
@@ -53,6 +57,11 @@ module handshake_sync #(
   assign src_ready = !req && !ack_seen;
 
   // answer side
+  initial begin
+    dst_valid = 1'b0;
+    dst_data  = '0;
+  end
+
   sync_bit req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   always_ff @(posedge dst_clk or posedge dst_rst) begin

@@ -12,11 +12,15 @@ module pulse_sync (
 );
 
   logic pending;
-  logic req;
-  logic ack;
   logic ack_seen;
   logic req_seen;
   logic armed;
+
+  // start the toggles that cross at their reset values, as the device does
+  /* verilator lint_off PROCASSINIT */
+  logic req = 1'b0;
+  logic ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // Reset the acknowledge copy to 1 so that a request side leaving reset
   // waits until it has seen the answer side idle.

@@ -8,7 +8,12 @@ module reset_sync #(
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+  // Start in reset, as the device loads the chain's set value at
+  // configuration. A simulation whose rst_in is high from the start sees no
+  // edge on it.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   // assert at once, release after STAGES clean edges
   always_ff @(posedge clk or posedge rst_in) begin

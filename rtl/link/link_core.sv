@@ -36,15 +36,21 @@ module link_core (
   localparam int WORD_BITS = $bits(tpa_pkg::core_word_t);
 
   // link resets
-  logic clock_lost;
+  /* verilator lint_off PROCASSINIT */
+  logic clock_lost = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic rst_link_por;
   logic rst_link;
 
   reset_sync por_sync   (.clk(clk_link), .rst_in(rst_ref), .rst(rst_link_por));
   reset_sync train_sync (.clk(clk_link), .rst_in(rst_ref || clock_lost), .rst(rst_link));
 
-  // clock monitor in the reference domain
-  logic [3:0] heartbeat;
+  // Clock monitor in the reference domain. The heartbeat starts at its reset
+  // value, as on the device, because a link clock that never runs gives its
+  // reset no edge.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] heartbeat = '0;
+  /* verilator lint_on PROCASSINIT */
   logic       beat;
   logic       beat_last;
   logic [6:0] quiet;
@@ -250,7 +256,9 @@ module link_core (
   // Hold link_up for a few clocks after the receiver leaves the up state, so
   // that the core side sees the unpacker's last word before the link drops.
   logic [4:0] up_history;
-  logic       up_link;
+  /* verilator lint_off PROCASSINIT */
+  logic       up_link = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // Register the OR of the next history, so that the synchronizer sees a
   // flip-flop. A lone up clock moving along the history would make the OR
@@ -380,10 +388,14 @@ module link_core (
   localparam logic [1:0] NOTE_FLOOR = 2'd1;
   localparam logic [1:0] NOTE_COUNT = 2'd2;
 
-  logic [4:0]  eye_lane;
-  logic [20:0] eye_dwell;
   logic [7:0]  eye_index;
-  logic        eye_running;
+
+  // the eye serial, which has no reset, samples these at the first clock
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0]  eye_lane    = '0;
+  logic [20:0] eye_dwell   = 21'h01_0000;
+  logic        eye_running = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        eye_done;
   logic        eye_aborted;
   logic        eye_found;
@@ -596,6 +608,9 @@ module link_core (
       end
     end
   end
+
+  // the bridge's unit side, which has no reset, samples the answer from the start
+  initial csr_ack = 1'b0;
 
   always_ff @(posedge clk_reg or posedge rst_reg) begin
     if (rst_reg) begin

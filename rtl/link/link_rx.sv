@@ -198,6 +198,9 @@ module link_rx (
     else     restart <= restart_due && !restart;
   end
 
+  // the core side samples the clear from the start
+  initial fifo_clear = 1'b0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= DOWN;

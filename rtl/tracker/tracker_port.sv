@@ -124,6 +124,10 @@ module tracker_port
     end
   end
 
+  // The register bus samples the sweep flag from the start, so it starts at
+  // its reset value, as on the device.
+  initial sweep_busy = 1'b1;
+
   // sweep, clear generation and host state
   always_ff @(posedge clk_track or posedge rst_track) begin
     if (rst_track) begin
