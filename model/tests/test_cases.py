@@ -335,3 +335,43 @@ def test_lane_tap_rule_follows_the_scan_chance():
     assert scan.run_growth_chance(cases.SCAN_CHANCE_TAPS, cases.RANDOM_EDGE_PS) <= budget
     assert scan.run_growth_chance(cases.SCAN_CHANCE_TAPS - 1, cases.RANDOM_EDGE_PS) > budget
     assert cases.scan_eye_taps(cases.RANDOM_EDGE_PS) == [33, 42]
+
+
+POWER_UP = ("seed: 3\nsim_seed: 41\nstart_csr_we: 1\nready_reads: [CAPTURE_CTRL, MEMTEST_ROWS]\n"
+            "capture: {write: false}\nsteps:\n  - traffic:\n      A:\n        - {frames: 4, size: 64}\n")
+
+
+def write_power_up(tmp_path, text):
+    path = tmp_path / "case.yaml"
+    path.write_text(text)
+    return str(path)
+
+
+def test_power_up_case_names_its_seed_and_reads_before_the_configuration(tmp_path):
+    expected = cases.generate(write_power_up(tmp_path, POWER_UP), str(tmp_path / "out"))
+    assert (tmp_path / "out" / "sim_args").read_text().split() == ["+verilator+seed+41", "+start_csr_we=1"]
+    script = (tmp_path / "out" / "script.txt").read_text().split("\n")
+    assert script[:2] == ["read CAPTURE_CTRL@0x3000.power_up 00003000 00000000",
+                          "read MEMTEST_ROWS@0x3040.power_up 00003040 00000000"]
+    assert not any(line.startswith("config ") for line in script)
+    assert expected["reads"]["CAPTURE_CTRL@0x3000.power_up"] == {"address": 0x3000, "value": 0}
+    assert expected["reads"]["MEMTEST_ROWS@0x3040.power_up"] == {"address": 0x3040, "value": 0x1000}
+    assert "config" not in expected["steps"]
+    assert expected["counters"]["end"]["A"]["capture_requests"] == 0
+
+
+@pytest.mark.parametrize("extra", ["sim_seed: 0\n", "sim_seed: 1.5\n", "start_csr_we: 2\n",
+                                   "ready_reads: [NO_SUCH_REGISTER]\n", "ready_reads: [HIST_EDGES_A]\n",
+                                   "capture: {write: false, mask: {A: [good]}}\n", "capture: {wrte: false}\n"])
+def test_power_up_case_refuses_bad_keys(tmp_path, extra):
+    text = "seed: 3\nsteps:\n  - traffic:\n      A:\n        - {frames: 4, size: 64}\n" + extra
+    if extra.startswith("start_csr_we"):
+        text += "sim_seed: 41\n"
+    with pytest.raises(cases.CaseError):
+        cases.generate(write_power_up(tmp_path, text), str(tmp_path / "out"))
+
+
+def test_start_csr_we_needs_a_seed(tmp_path):
+    text = "seed: 3\nstart_csr_we: 1\nsteps:\n  - traffic:\n      A:\n        - {frames: 4, size: 64}\n"
+    with pytest.raises(cases.CaseError):
+        cases.generate(write_power_up(tmp_path, text), str(tmp_path / "out"))

@@ -155,6 +155,13 @@ IDDR_HOLD_PS = 55
 TOP_KEYS |= {"random_edge_ps", "one_attempt"}
 EVENT_KEYS |= {"delay_step_ps"}
 
+# Power-up cases: the simulator's seed for every undeclared power-up value,
+# the start that the capture bridge's csr_we must have under it, and registers
+# read once the ready bit is set, before the capture configuration. A case
+# with capture write false never writes that configuration.
+TOP_KEYS |= {"sim_seed", "start_csr_we", "ready_reads"}
+CAPTURE_KEYS = {"mask", "rate", "overwrite", "write"}
+
 
 class CaseError(Exception):
     pass
@@ -545,6 +552,50 @@ def one_attempt_ports(case):
     return {PORT_NAMES.index(name) for name in names}
 
 
+def capture_of(case):
+    capture = case.get("capture", {}) or {}
+    unknown = set(capture) - CAPTURE_KEYS
+    if unknown:
+        raise CaseError("capture: unknown keys %s" % sorted(unknown))
+    if capture.get("write", True) is False and set(capture) - {"write"}:
+        raise CaseError("capture: write false leaves the configuration at its reset value and takes no other key")
+    return capture
+
+
+def ready_reads(case, upgrade):
+    """Reads made as soon as the ready bit is set: (label, address, reset value)."""
+    names = case.get("ready_reads") or []
+    if not isinstance(names, list):
+        raise CaseError("ready_reads must be a list of register names")
+    try:
+        words = registers.read_header()["upgrade" if upgrade else "shipping"]
+    except registers.RegisterError as error:
+        raise CaseError("ready_reads: %s" % error)
+    reads = []
+    for name in names:
+        word = next((w for w in words if w["name"] == name and w["words"] == 1), None)
+        if word is None or not isinstance(word["reset"], int):
+            raise CaseError("ready_reads: %r is not a one-word register with a reset value" % name)
+        reads.append((registers.label(word, ".power_up"), word["address"], word["reset"]))
+    return reads
+
+
+def sim_plusargs(case):
+    """Plusargs of the simulator's power-up values."""
+    plusargs = []
+    seed = case.get("sim_seed")
+    if seed is not None:
+        if not isinstance(seed, int) or not 1 <= seed < 2**31:
+            raise CaseError("sim_seed takes a whole value from 1 to 2147483647")
+        plusargs.append("+verilator+seed+%d" % seed)
+    start = case.get("start_csr_we")
+    if start is not None:
+        if start not in (0, 1) or seed is None:
+            raise CaseError("start_csr_we takes 0 or 1, and needs sim_seed")
+        plusargs.append("+start_csr_we=%d" % start)
+    return plusargs
+
+
 def class_mask(names):
     mask = 0
     for name in names or []:
@@ -847,7 +898,7 @@ def run_placed(built, versions=(1, 2), placing=None):
         memtest = Memtest(case.get("sdram_fault"))
     except MemtestError as error:
         raise CaseError(str(error))
-    capture = case.get("capture", {}) or {}
+    capture = capture_of(case)
     masks = [class_mask((capture.get("mask") or {}).get(name)) for name in PORT_NAMES]
     rates = [int((capture.get("rate") or {}).get(name, 0)) for name in PORT_NAMES]
     for name, edges in (case.get("edges") or {}).items():
@@ -865,7 +916,8 @@ def run_placed(built, versions=(1, 2), placing=None):
     # Host steps, resets and the configuration write are timed by link A words
     host_scale = built["ports"][0].clock_scale
     config_ps = blocks_to_ps(built["config_block"], host_scale) + int(CONFIG_WRITE_US * 1e6)
-    timeline.append((config_ps, 1, 0, {"kind": "config"}))
+    if capture.get("write", True):
+        timeline.append((config_ps, 1, 0, {"kind": "config"}))
     for order, reset in enumerate(built["resets"]):
         if reset["domain"] in DOMAINS:
             timeline.append((reset_release_ps(reset, host_scale), 1, order + 1, {"kind": "reset", "reset": reset}))
@@ -881,7 +933,10 @@ def run_placed(built, versions=(1, 2), placing=None):
                 "counters": {}, "links": {}, "records": {}, "captures": {}, "ring": {}, "config": {},
                 "reads": {"first_status": 0xA, "id": analyzer.register(0x0000),
                           "version": analyzer.register(0x0008), "features": analyzer.register(0x0004)}}
-    expected["steps"]["config"] = "ok"
+    if capture.get("write", True):
+        expected["steps"]["config"] = "ok"
+    for label, address, value in ready_reads(case, built["upgrade"]):
+        expected["reads"][label] = {"address": address, "value": value}
     expected["memtest"] = {}
 
     for index in built["down"]:
@@ -1209,9 +1264,12 @@ def stream_at(port, time_ps):
 
 def script(built, masks, rates, overwrite):
     """Plain command list for the testbench."""
-    lines = ["config %d %08x %d %d" % (built["config_block"] * link.BLOCK_WORDS,
-                                       masks[0] | masks[1] << 16 | int(overwrite) << 31,
-                                       rates[0], rates[1])]
+    lines = ["read %s %08x 00000000" % (label, address)
+             for label, address, _ in ready_reads(built["case"], built["upgrade"])]
+    if capture_of(built["case"]).get("write", True):
+        lines.append("config %d %08x %d %d" % (built["config_block"] * link.BLOCK_WORDS,
+                                               masks[0] | masks[1] << 16 | int(overwrite) << 31,
+                                               rates[0], rates[1]))
     fault = built["case"].get("sdram_fault")
     if fault:
         lines.insert(0, "sdram_fault %08x %08x %04x %04x %04x %04x %d" % tuple(
@@ -1334,7 +1392,7 @@ def generate(path, outdir, versions=(1, 2)):
         if label == "end":
             record_lines.append("snapshot end %d %s" % (PORT_NAMES.index(port), stream))
 
-    capture = case.get("capture", {}) or {}
+    capture = capture_of(case)
     masks = [class_mask((capture.get("mask") or {}).get(name)) for name in PORT_NAMES]
     rates = [int((capture.get("rate") or {}).get(name, 0)) for name in PORT_NAMES]
     text = script(built, masks, rates, capture.get("overwrite", False))
@@ -1349,6 +1407,7 @@ def generate(path, outdir, versions=(1, 2)):
                 for key, value in sorted(fault.items())]
     if ref_ppm(case):
         plusargs.append("+ref_ppm=%d" % ref_ppm(case))
+    plusargs += sim_plusargs(case)
     if plusargs:
         with open(os.path.join(outdir, "sim_args"), "w") as handle:
             handle.write(" ".join(plusargs) + "\n")
