@@ -61,6 +61,22 @@ module tb_top;
 
   tpa_top #(.UPGRADE(UPGRADE)) dut (.*);
 
+  // Report the power-up state of the host's request flip-flops
+  //
+  // Each undeclared power-up value is drawn from the seed, the scope and the
+  // name, so a case that names its seed gets these values on any RTL that
+  // keeps the names. +start_csr_we=N fails the run when the capture
+  // bridge's csr_we, which no declaration fixes, does not start at N.
+  initial begin
+    int wanted;
+    $display("tb_top: start cap_bridge pending %0d csr_we %0d, master bus_req %0d bus_we %0d",
+             dut.host.cap_bridge.pending, dut.host.cap_bridge.csr_we, dut.host.master.bus_req,
+             dut.host.master.bus_we);
+    if ($value$plusargs("start_csr_we=%d", wanted) && dut.host.cap_bridge.csr_we !== 1'(wanted))
+      $display("%%Error: tb_top: cap_bridge csr_we started at %0d, not %0d, so the case does not start as it must",
+               dut.host.cap_bridge.csr_we, wanted);
+  end
+
   // Board between the FPGA and the SDRAM. The delays are the assumed pad and
   // trace figures of the SDRAM interface timing budget, which the design's read
   // phase and read delay are derived from, so a board without them reads the
