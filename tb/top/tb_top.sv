@@ -61,6 +61,7 @@ module tb_top;
 
   tpa_top #(.UPGRADE(UPGRADE)) dut (.*);
 
+`ifndef NETLIST
   // Report the power-up state of the host's request flip-flops
   //
   // Each undeclared power-up value is drawn from the seed, the scope and the
@@ -76,6 +77,7 @@ module tb_top;
       $display("%%Error: tb_top: cap_bridge csr_we started at %0d, not %0d, so the case does not start as it must",
                dut.host.cap_bridge.csr_we, wanted);
   end
+`endif
 
   // Board between the FPGA and the SDRAM. The delays are the assumed pad and
   // trace figures of the SDRAM interface timing budget, which the design's read
