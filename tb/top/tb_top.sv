@@ -70,6 +70,9 @@ module tb_top;
   // bridge's csr_we, which no declaration fixes, does not start at N.
   initial begin
     int wanted;
+
+    // read after the design's own initial statements
+    #0;
     $display("tb_top: start cap_bridge pending %0d csr_we %0d, master bus_req %0d bus_we %0d",
              dut.host.cap_bridge.pending, dut.host.cap_bridge.csr_we, dut.host.master.bus_req,
              dut.host.master.bus_we);
@@ -87,12 +90,17 @@ module tb_top;
   localparam real WRITE_DQ_NS  = 4.0 + 1.0;
   localparam real READ_DQ_NS   = 1.0;
 
+  // The SDRAM sees the pins as they leave configuration, every command cell
+  // at 0 with CKE low, and drives no data until the first change has crossed
+  // the board.
   logic [23:0] command_pins;
-  logic [23:0] chip_command;
+  /* verilator lint_off PROCASSINIT */
+  logic [23:0] chip_command = '0;
+  logic        chip_drives  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   wire  [31:0] chip_dq;
   logic [31:0] dq_to_chip;
   logic [31:0] dq_to_fpga;
-  logic        chip_drives;
 
   assign command_pins = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                          sdram_ba, sdram_a, sdram_dqm};
