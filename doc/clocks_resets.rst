@@ -218,12 +218,33 @@ flip-flop's initial value to the REGSET setting of its TRELLIS_FF (SET for 1,
 RESET otherwise), and the cell starts from that value when the bitstream
 loads. The design instantiates no GSR or SGSR primitive, so Yosys sets GSR to
 DISABLED on every flip-flop and nothing resets them after configuration. A
-flip-flop without an initial value in the RTL therefore starts at 0 on the
-device but unknown in simulation. Every flip-flop whose power-up value matters
-is given it in the RTL, at its declaration or in an ``initial`` statement, so
-that simulation and the device agree. This rests on the TRELLIS_FF model and
-flip-flop mapping of the Yosys ECP5 library, and it has not been checked
-against a Lattice document or on a board.
+flip-flop without a reset or an initial value in the RTL therefore starts at 0
+on the device but unknown in simulation. A flip-flop with a reset takes REGSET
+from its reset value, so on the device it starts at that value, whether or not
+the RTL declares one. In simulation it is unknown until its reset is seen,
+which never happens at the first clock when the reset is already high at time
+0 and never happens at all while its domain's clock has not started. Every
+flip-flop whose power-up value matters is given it in the RTL, at its
+declaration or in an ``initial`` statement, so that simulation and the device
+agree. This rests on the TRELLIS_FF model and flip-flop mapping of the Yosys
+ECP5 library, and it has not been checked against a Lattice document or on a
+board.
+
+A flip-flop with a declared start relies on it, so nothing with an unknown
+start may reach it. ``flow/start_values.py`` elaborates ``tpa_top`` with
+``read_slang``, ``proc`` and ``flatten`` and follows back through logic, to
+the flip-flops that drive them, the data of every declared flip-flop without a
+reset, the reset of every declared flip-flop, and the data of every declared
+flip-flop that samples another clock. It fails on any flip-flop with a reset
+and no declared start that it finds there, and on a declared start that
+differs from its flip-flop's reset value, because synthesis would then add
+logic to give both. ``make start-values`` runs it on both images in
+``make test``. The flip-flops that it asks for are declared at their reset
+values: the bus side of every register bridge and its answer outputs,
+``host_master``'s bus outputs, the answers of the register ports, every
+``reset_sync`` chain, the request, acknowledge and Gray registers of the FIFOs
+and handshakes, and the link, capture, tracker and CONTROL levels that other
+clocks sample.
 
 The counts below come from elaborating ``tpa_top`` with ``read_slang`` and
 ``proc``, removing resets that are tied inactive with ``opt_dff``, and
@@ -270,17 +291,22 @@ The groups are safe for the following reasons:
   two sides therefore agree from configuration. The capture configuration in
   ``capture_memctl`` has no reset for the same reason, so that the capture
   engines keep capturing while the SDRAM domain is in reset.
-* The sequencer of ``host_master`` has a reset but also starts at its reset
-  values. Its reset is already high when a simulation starts and so gives no
-  edge, and the state without reset next to it would otherwise sample
-  unknowns at the first clock. On the device the two are the same.
+* The sequencer of ``host_master`` and the bus side of every register bridge
+  have resets but also start at their reset values. Their reset is already
+  high when a simulation starts and so gives no edge, and the state without
+  reset next to them (the bridge queue and its counts) would otherwise act on
+  unknowns at the first clock. On the device the two are the same. The
+  unit side of a bridge reads ahead only with reads, whatever the last request
+  was.
 * The command state of ``host_qspi``, which CS_N high resets, and the SDRAM
   command registers of ``capture_memctl`` have resets and also start at their
   reset values. A simulation that starts with CS_N high or with rst_sdram
   already high sees no reset edge, and the SDRAM command registers would hand
   the pin cells a LOAD MODE at the first clock if they started at 0. The
-  release check ``tb/release/power_up.sh`` runs ``smoke`` with every flip-flop
-  without a declared value at 0, at 1 and at random on three seeds.
+  release check ``tb/release/power_up.sh`` runs ``smoke`` and the register
+  map cases of both images, which read every register at its reset value,
+  with every flip-flop without a declared value at 0, at 1 and at random on
+  three seeds.
 * The DQ tristate registers in ``capture_phy`` have no reset and reload on
   every clk_sdram edge from ``phy_dq_oe``, which rst_sdram clears. Before the
   memory PLL runs there is no edge, and the registers keep their configuration

@@ -53,6 +53,11 @@ outside CI.
      - ``flow/crossings.py --self-check`` on its planted inputs, then
        ``--structure-only`` on both synthesized netlists
      - no Gray synchronizer is fed through logic
+   * - ``start-values``
+     - ``flow/start_values.py`` on the elaborated RTL of both images
+     - no reset flip-flop without a declared start feeds a declared
+       flip-flop at the first clock, in its reset or from another clock, and
+       every declared start of a reset flip-flop equals its reset value
    * - ``pins``
      - ``flow/pinplan.py --check``
      - the LPF follows the pin rules
@@ -483,9 +488,10 @@ release-coverage``, ``make release-netlist``, ``make release-four-state``,
        Yosys elaborates it, for both images
      - no X or Z on a control output after the resets
    * - ``power_up.sh``
-     - ``smoke`` with every flip-flop that has no declared power-up value
-       starting at 0, at 1 and at random on three seeds
-     - the case matches the model in all five settings
+     - ``smoke``, ``register_map`` and ``register_map_upgrade`` with every
+       flip-flop that has no declared power-up value starting at 0, at 1 and
+       at random on three seeds
+     - every case matches the model in all five settings
    * - ``tb/top/compat.sh --all-v1 e1ea3f0``, and again with
        ``--swap-images``
      - every case of release 1.0 that sends version 1 signatures only, on the
@@ -1169,6 +1175,12 @@ exists in ``tests/cases/``.
    * - Y7, Y8
      - the crossing check's list of bit synchronizers fed through logic
      - Y7 no longer listed at e0c25bc; Y8 listed and open
+   * - Z1
+     - top cases ``power_up_capture`` and ``power_up_capture_upgrade``;
+       ``flow/start_values.py`` (``make start-values``)
+     - both cases pass on the RTL of 22245f9 and fail on the RTL of release
+       1.4; the check passes both images of 22245f9 and fails both of
+       release 1.4 (run record "Power-up starts of reset flip-flops")
 
 The top-level states of rows R1 to W5 are those of the run record "Release
 1.2: full-size runs at commit 9e99df9" (73 of 73 at that commit), and every

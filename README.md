@@ -40,6 +40,7 @@ stages are:
 | `synth`, `pack` | Yosys synthesis of both images and nextpnr packing for the device |
 | `split` | no net between the two port halves in either netlist (`flow/port_split.py`), and its planted netlists |
 | `crossings` | no Gray synchronizer fed through logic in either netlist (`flow/crossings.py --structure-only`), and its planted reports and netlists |
+| `start-values` | no reset flip-flop without a declared start value reaches state that relies on a declared start, in either image's elaborated RTL (`flow/start_values.py`) |
 | `pins` | the pin plan against its rules, and the pin list equal to what `flow/pinplan.py` writes |
 | `mutants` | every planted fault of `tests/mutants/table.tsv` must be caught |
 
@@ -51,7 +52,7 @@ Outside CI:
 | `make full` | every full-size run of a release as one command: `full-pnr`, `tb-full`, `release` and `release-flash` (the flash image, its check with three bad images and the bundle) |
 | `make full-pnr` | synthesis, place and route of both images on seeds 1 to 4, bitstreams, identity RAM, clock, hold, global-clock, PLL-input, crossing and pin-budget checks (`flow/full.sh`) |
 | `make tb-full` | every top-level case at full length (`tb/top/run.sh --full`) |
-| `make release` | line coverage, netlist smoke test, four-state run, `smoke` under five power-up settings, register compatibility with release 1.0 on every version 1 case on both images (`tb/release/*.sh`, `tb/top/compat.sh`) |
+| `make release` | line coverage, netlist smoke test, four-state run, `smoke` and the register map cases of both images under five power-up settings, register compatibility with release 1.0 on every version 1 case on both images (`tb/release/*.sh`, `tb/top/compat.sh`) |
 | `make flash`, `make flash-check`, `make bundle` | the configuration flash image from the committed seed's bitstreams, its read-back check (`SELF_CHECK=1` adds three bad images that must fail), and the release bundle with its SHA-256 sums |
 
 Make `build/` a link to a folder outside the checkout if you want results kept

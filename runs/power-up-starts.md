@@ -1,0 +1,127 @@
+# Power-up starts of reset flip-flops
+
+On the device every flip-flop with a reset starts at its reset value, because
+Yosys sets its REGSET from that value. In Verilator a flip-flop without a
+declared start starts at a random value and keeps it until its reset is seen.
+A reset that is already high at time 0 gives no edge, so at the first clock
+the domain's flip-flops act on their random starts, and a domain whose clock
+has not started never takes its reset at all.
+
+In release 1.4 this let the capture bridge write the capture registers at
+power-up in simulation. `pending` in `host_bridge` started at 1, so the bus
+side pushed a read into its queue, which has no reset, at the first clk_reg
+edge. The unit side took it while the SDRAM domain was in reset, answered
+with an error entry and read ahead. The read-ahead reused `csr_we` from the
+last request that had been performed, and none had, so once the SDRAM domain
+left reset it wrote the random `csr_wdata` into offsets 0x48, 0x4C, ... and
+on round to 0x00 (CAPTURE_CTRL) and 0x04 (RATE_A).
+
+## Fix
+
+Every reset flip-flop whose start can reach state that relies on a declared
+start now starts at its reset value in the RTL: the bus side of every
+bridge and its answer outputs, `host_master`'s bus outputs, the register
+ports' answers, every `reset_sync` chain, the toggles and Gray registers of
+`async_fifo`, `capture_fifo`, `handshake_sync` and `pulse_sync`, and the
+levels that other clocks sample (link up, clock lost, heartbeat, eye
+command, CONTROL, the tracker's sweep flag, the SDRAM test mode and the
+capture head publication). The bridge's read-ahead clears `csr_we` with every
+request it issues. Synthesis maps the declared starts to the REGSET that the
+flip-flops had before, so only the read-ahead adds logic.
+
+## The check
+
+`flow/start_values.py --image <image>` elaborates `tpa_top` with `read_slang`,
+`proc` and `flatten`, and follows through logic, back to the flip-flops that
+drive them, the data of every declared flip-flop without a reset, the reset
+of every declared flip-flop and the data of every declared flip-flop that
+samples another clock. A reset flip-flop without a declared start found
+there fails the check, and so does a declared start that differs from its
+flip-flop's reset value. `make start-values` runs it on both images in
+`make test`, in about 6 s each.
+
+On the RTL of e0c25bc (`--rtl-from e0c25bc`) it fails:
+
+    start_values: shipping: host.cap_bridge.pending (reset 0) has no declared start and feeds host.cap_bridge.answered, host.cap_bridge.issue, host.cap_bridge.put_bin and 4 more
+    start_values: shipping: bus_reset (reset 1) has no declared start and feeds host.master.burst, host.master.burst_addr, host.master.busy and 33 more
+    start_values: shipping: 156 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
+    start_values: upgrade: 160 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
+
+At 22245f9 both images pass with 0 and 0. `bus_reset` is the chain of
+`host_top`'s `bus_reset_sync`, so the register-bus master's reset itself could
+start low at the first clock.
+
+## Top-level cases
+
+`power_up_capture` and `power_up_capture_upgrade` run on simulator seed 2596
+(`sim_seed`). Verilator 5.046 draws each undeclared start from the seed, the
+scope and the name, so the seed gives the same starts on any RTL that keeps
+these names. At that seed the capture bridge's `pending` and `csr_we` start at
+1 and the master's `bus_req` and `bus_we` at 0 on the RTL of release 1.4. The
+cases read CAPTURE_CTRL, RATE_A, RATE_B and MEMTEST_ROWS once the ready bit is
+set, never write the capture configuration and send 20 good frames on port
+A. `+start_csr_we=1` fails the run if `csr_we`, which keeps no declared start,
+does not start at 1, so the case cannot pass by losing its premise.
+
+The fault needs `bus_cancel` at 0 and the master's reset chain still high at
+the first clock as well, so it is rare: 2 of the seeds 1 to 600 showed it,
+and 8 of the 317 seeds from 601 to 6000 that start the four flip-flops as
+above.
+
+| Case | Release 1.4 RTL (e0c25bc) | 22245f9 |
+| --- | --- | --- |
+| `power_up_capture` | failed, 6 mismatches: CAPTURE_CTRL 811F0117, RATE_A 000F4240, port A capture_requests 20 and capture_rate_drops 11 where 0 are expected, 9 records in the ring | passed in 66 s, `pending 0 csr_we 1, master bus_req 0 bus_we 0` |
+| `power_up_capture_upgrade` | failed, the same 6 mismatches | passed in 66 s |
+
+The upgrade case writes the histogram edges after the four reads, because the
+edges have no start value and an unwritten edge gives the model a different
+bin.
+
+## Random power-up runs
+
+`tb/release/power_up.sh` now runs `smoke`, `register_map` and
+`register_map_upgrade` under each of its five settings (undeclared
+flip-flops at 0, at 1, and at random on seeds 3, 5 and 7) and judges every
+case of every setting. On the RTL of release 1.4 it passed 15 of 15, because
+none of its seeds reaches the fault. Its run on the release RTL is in the
+release record.
+
+## The testbench's SDRAM wires
+
+A scan of seeds 1 to 600 (the `smoke` case stopped at 3 us) showed the SDRAM
+model failing at time 0 on 49 seeds, with the RTL of release 1.4 and with that
+of 22245f9 alike:
+
+    [0] %Error: sdram_model.sv:188: Assertion failed in tb_top.sdram.fail: sdram_model: tRFC between refreshes at 0
+
+The cause was the testbench's board model, not the design: the delayed copy
+of the command pins (`chip_command`) and the SDRAM's drive flag had no start
+value, so the SDRAM model saw a random clock edge and command at time 0. They
+now start as the pins leave configuration (8491515), and the same scan gives
+0 of 600.
+
+## Synthesis
+
+| Image | LUT4 | TRELLIS_FF |
+| --- | --- | --- |
+| shipping, e0c25bc | 42,411 | 49,053 |
+| shipping, 22245f9 | 42,426 | 49,064 |
+| upgrade, e0c25bc | 45,327 | 53,782 |
+| upgrade, 22245f9 | 45,638 | 53,793 |
+
+Both commits were synthesized on the same machine with Yosys 0.69. The 11
+extra flip-flops of each image are Gray-count bits that synthesis merged with
+the binary count's top bit while neither had a start value. The upgrade
+image's 311 LUT4 were not traced to one unit; the per-instance counts move by
+tens in both directions between units that did not change. The flip-flops
+without reset, counted with `proc`, `flatten`, `opt_expr` and `opt_dff`, are
+the same at both commits (34,833 and 38,749 in that count), because a start
+value adds no reset, so the counts of the clocks and resets document stand.
+
+## Not checked
+
+No unit was run out of context for this change. The start report of the
+testbench is a print, and the premise check covers `csr_we` only. The cases
+show the fault on one seed; the other starts that the check asks for were
+declared from the check's list and the clocks and resets rules, not each
+shown by a case of its own.
