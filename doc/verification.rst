@@ -45,7 +45,7 @@ outside CI.
      - each unit against its own checker
    * - ``tb``
      - ``tb/top/run.sh --ci``
-     - the whole design against the model, on the six CI cases
+     - the whole design against the model, on the ten CI cases
    * - ``pack``
      - ``flow/pack.sh`` for both images
      - nextpnr packs each netlist with ``constraints/tpa.lpf``
@@ -109,10 +109,11 @@ progress and ends with a line of the form ``N passed, M failed`` or a
   of ``tests/cases/capture/`` on the ring size it names, then a four-state run
   of the capture path in Icarus that looks for unknown outputs after reset.
 * ``bash tb/top/run.sh --ci`` builds the shipping testbench, and the upgrade
-  one when a case asks for it, and runs the six CI cases (``clock_stop``,
-  ``retrain``, ``resets``, ``bad_blocks``, ``frame_errors``, ``stalls``), six
-  at a time with 900 s for each. ``--full``, or no option, runs every
-  ``tests/cases/*.yaml`` (42 cases), four at a time with 7,200 s for each. You
+  one when a case asks for it, and runs the ten CI cases (``clock_stop``,
+  ``retrain``, ``resets``, ``bad_blocks``, ``frame_errors``, ``stalls``, the
+  register map cases and the power-up capture cases of both images), six at a
+  time with 900 s for each. ``--full``, or no option, runs every
+  ``tests/cases/*.yaml`` (104 cases), four at a time with 7,200 s for each. You
   can also name the cases. ``JOBS`` and ``CASE_TIMEOUT`` change these
   settings, ``OUT`` moves the output folder and ``RTL_FROM`` takes ``rtl/`` and
   ``sim/`` from a commit. Each case's model output, simulation log and

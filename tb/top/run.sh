@@ -9,7 +9,8 @@ export PATH=/usr/local/bin:/usr/bin:$PATH
 export PYTHONPATH=$root/model
 
 # Cases of the CI run, longest first, so that six slots finish together
-ci_cases=(clock_stop retrain resets bad_blocks frame_errors stalls register_map register_map_upgrade)
+ci_cases=(clock_stop retrain resets bad_blocks frame_errors stalls register_map register_map_upgrade
+          power_up_capture power_up_capture_upgrade)
 
 mode=list
 cases=()

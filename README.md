@@ -36,7 +36,7 @@ stages are:
 | `lint` | `verilator --lint-only -Wall` on the whole design |
 | `model-test` | pytest unit tests of the Python reference and front-end models |
 | `unit` | the self-checking testbench of each unit (`tb/unit/<unit>/run.sh`) |
-| `tb` | the top-level testbench, eight CI cases (`tb/top/run.sh --ci`) |
+| `tb` | the top-level testbench, ten CI cases (`tb/top/run.sh --ci`) |
 | `synth`, `pack` | Yosys synthesis of both images and nextpnr packing for the device |
 | `split` | no net between the two port halves in either netlist (`flow/port_split.py`), and its planted netlists |
 | `crossings` | no Gray synchronizer fed through logic in either netlist (`flow/crossings.py --structure-only`), and its planted reports and netlists |
