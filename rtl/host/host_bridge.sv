@@ -248,6 +248,10 @@ module host_bridge #(
   assign take = request_ready &&
                 (state == IDLE || (spare && (state == RESULT || (state == WAIT && csr_ack))));
 
+  // A unit reads csr_we only with csr_req. The read-ahead runs only after a
+  // read, so it always reads, also after a request taken in reset.
+  assign csr_we = cur_we;
+
   (* keep *) always_ff @(posedge clk_unit or posedge rst_unit) begin  // one flag per bridge, never merged
     if (rst_unit) primed <= 1'b0;
     else          primed <= 1'b1;
@@ -273,7 +277,6 @@ module host_bridge #(
         state  <= RESULT;
       end else begin
         csr_req    <= 1'b1;
-        csr_we     <= request[44];
         csr_addr   <= request[39:32];
         csr_wdata  <= request[31:0];
         wait_count <= '0;
@@ -295,7 +298,6 @@ module host_bridge #(
             write_gray           <= to_gray(write_bin + 1'b1);
             if (!cur_we && !request_ready) begin
               csr_req    <= 1'b1;
-              csr_we     <= 1'b0;
               csr_addr   <= csr_addr + 8'd4;
               wait_count <= '0;
               spare      <= 1'b1;
@@ -320,7 +322,6 @@ module host_bridge #(
               state <= IDLE;
             end else if (primed) begin
               csr_req    <= 1'b1;
-              csr_we     <= 1'b0;
               csr_addr   <= csr_addr + 8'd4;
               wait_count <= '0;
               state      <= WAIT;
