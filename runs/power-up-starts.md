@@ -25,9 +25,16 @@ ports' answers, every `reset_sync` chain, the toggles and Gray registers of
 `async_fifo`, `capture_fifo`, `handshake_sync` and `pulse_sync`, and the
 levels that other clocks sample (link up, clock lost, heartbeat, eye
 command, CONTROL, the tracker's sweep flag, the SDRAM test mode and the
-capture head publication). The bridge's read-ahead clears `csr_we` with every
-request it issues. Synthesis maps the declared starts to the REGSET that the
-flip-flops had before, so only the read-ahead adds logic.
+capture head publication). Synthesis maps the declared starts to the REGSET
+that the flip-flops had before, so they add no logic.
+
+The unit side's `csr_we` is now the taken request's write flag (`cur_we`),
+which every take loads, in reset or not. A read-ahead follows only a read, so
+it always reads. The first form of this fix (22245f9) kept `csr_we` as a
+register of its own and cleared it with every read-ahead. That register's
+enable then lay on the unit side's longest path in both clocks, which the
+full-device runs and `host_top` out of context showed (below), and 24f90a8
+replaced it.
 
 ## The check
 
@@ -53,27 +60,40 @@ start low at the first clock.
 
 ## Top-level cases
 
-`power_up_capture` and `power_up_capture_upgrade` run on simulator seed 2596
+`power_up_capture` and `power_up_capture_upgrade` name a simulator seed
 (`sim_seed`). Verilator 5.046 draws each undeclared start from the seed, the
 scope and the name, so the seed gives the same starts on any RTL that keeps
-these names. At that seed the capture bridge's `pending` and `csr_we` start at
-1 and the master's `bus_req` and `bus_we` at 0 on the RTL of release 1.4. The
-cases read CAPTURE_CTRL, RATE_A, RATE_B and MEMTEST_ROWS once the ready bit is
-set, never write the capture configuration and send 20 good frames on port
-A. `+start_csr_we=1` fails the run if `csr_we`, which keeps no declared start,
-does not start at 1, so the case cannot pass by losing its premise.
+these names. The cases read CAPTURE_CTRL, RATE_A, RATE_B and MEMTEST_ROWS once
+the ready bit is set, never write the capture configuration and send 20 good
+frames on port A. `+start_csr_we=1` fails the run if the capture bridge's
+`csr_we`, which has no declared start, does not start at 1, so a case cannot
+pass by losing its premise.
 
 The fault needs `bus_cancel` at 0 and the master's reset chain still high at
-the first clock as well, so it is rare: 2 of the seeds 1 to 600 showed it,
-and 8 of the 317 seeds from 601 to 6000 that start the four flip-flops as
-above.
+the first clock as well, so it is rare: 2 of the seeds 1 to 600 showed it on
+the RTL of release 1.4, and 8 of the 317 seeds from 601 to 6000 that start
+`pending` and `csr_we` at 1 and `bus_req` and `bus_we` at 0.
 
-| Case | Release 1.4 RTL (e0c25bc) | 22245f9 |
+The cases first ran on seed 2596. They failed on the RTL of release 1.4 with
+CAPTURE_CTRL 811F0117 and RATE_A 000F4240 and passed at 22245f9 in 66 s each.
+At 24f90a8 `csr_we` follows `cur_we`, which starts at 0 on that seed, and the
+premise check failed both cases as it must:
+
+    %Error: tb_top: cap_bridge csr_we started at 0, not 1, so the case does not start as it must
+
+Of the seeds that showed the fault, 1492, 1957, 2268, 2714 and 5666 also start
+`cur_we` at 1. The cases now use 5666, at which the fault changes every
+figure the cases read back on release 1.4:
+
+| Case, seed 5666 | Release 1.4 RTL (e0c25bc) | 24f90a8 |
 | --- | --- | --- |
-| `power_up_capture` | failed, 6 mismatches: CAPTURE_CTRL 811F0117, RATE_A 000F4240, port A capture_requests 20 and capture_rate_drops 11 where 0 are expected, 9 records in the ring | passed in 66 s, `pending 0 csr_we 1, master bus_req 0 bus_we 0` |
-| `power_up_capture_upgrade` | failed, the same 6 mismatches | passed in 66 s |
+| `power_up_capture` | 6 mismatches: CAPTURE_CTRL 008800A9, RATE_A 000F4240, port A capture_requests 20 and capture_rate_drops 11 where 0 are expected, 9 records in the ring | 0 mismatches, `pending 0 csr_we 1, master bus_req 0 bus_we 0` |
+| `power_up_capture_upgrade` | the same 6 mismatches | 0 mismatches |
 
-The upgrade case writes the histogram edges after the four reads, because the
+These runs called each image's testbench directly with the case's plusargs,
+the release 1.4 ones on testbenches built from e0c25bc. The runs of the cases
+through `tb/top/run.sh` on the release RTL are in the release record. The
+upgrade case writes the histogram edges after the four reads, because the
 edges have no start value and an unwritten edge gives the model a different
 bin.
 
@@ -118,9 +138,54 @@ without reset, counted with `proc`, `flatten`, `opt_expr` and `opt_dff`, are
 the same at both commits (34,833 and 38,749 in that count), because a start
 value adds no reset, so the counts of the clocks and resets document stand.
 
+## First layout, at 22245f9
+
+`make -k -j4 full FULL_JOBS=8 JOBS=3` ran from a clean clone of 22245f9 with
+an empty `HOME`. All eight place and route runs met every clock, printed no
+hold violation, routed 8 of 8 globals, took the PLL reference from A2, passed
+14 of 14 pin budgets and had 0 crossing problems:
+
+| Clock (MHz) | Target | Shipping s1 | s2 | s3 | s4 | Upgrade s1 | s2 | s3 | s4 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core | 93.76 | 106.12 | 112.88 | 107.00 | 104.37 | 98.02 | 104.87 | 100.93 | 100.58 |
+| tracker | 75.00 | 94.29 | 89.13 | 87.13 | 89.08 | 96.37 | 92.71 | 94.39 | 95.17 |
+| register bus | 50.00 | 83.90 | 79.53 | 84.20 | 86.27 | 77.63 | 89.55 | 83.44 | 83.48 |
+
+The core clock fell from 103.43 MHz at least in release 1.4 to 98.02 MHz
+(upgrade seed 1). In seven of the eight runs its critical path ran through a
+counters bridge's unit side, from the ring or queue counts through `take` and
+the enable of `csr_we` to the LSR of the `result` register, for example:
+
+    Info:   clk-to-q  0.46  0.46 Source host.cnt_b_bridge.read_sync.chain_TRELLIS_FF_Q_3.Q
+    Info:    routing  1.06  9.85 Net host.cnt_b_bridge.spare_TRELLIS_FF_Q_CE_LUT4_Z_C_LUT4_Z_D_LUT4_C_Z_LUT4_C_Z (72,13) -> (75,24)
+    Info:      setup  0.36  10.20 Source host.cnt_b_bridge.result_TRELLIS_FF_Q_1.LSR
+    Info: 2.90 ns logic, 7.31 ns routing
+
+`host_top` alone (`flow/ooc.sh host_top 125 <out> <seed> rtl/lib/*.sv
+rtl/host/*.sv`, every clock at 125 MHz, 4/3 of the core clock) showed the same
+on both unit clocks of the bridges:
+
+| Tree, seed | core | SDRAM | register bus | SCK |
+| --- | --- | --- | --- | --- |
+| e0c25bc, 1 | 119.69 | 147.08 | 99.86 | 109.16 |
+| e0c25bc, 2 | 122.07 | 132.26 | 99.58 | 111.09 |
+| 22245f9, 1 | 111.51 | 118.06 | 100.85 | 111.37 |
+| 22245f9, 2 | 108.18 | 114.43 | 94.81 | 106.79 |
+| 24f90a8, 1 | 122.04 | 131.35 | 103.44 | 114.74 |
+| 24f90a8, 2 | 120.06 | 132.82 | 97.36 | 110.60 |
+
+The SDRAM side's critical path at 22245f9 ran from `put_seen` through `take`
+and `csr_we`'s enable to the `result` LSR in 13 LUTs. With `csr_we` taken from
+`cur_we` (24f90a8) both unit clocks are back at the figures of e0c25bc. The
+core clock of the unit is short of 125 MHz at every one of these commits,
+release 1.4's included. The simulations of that run were stopped when 24f90a8
+replaced its RTL. By then its netlist smoke test (19 of 19), four-state run
+(14 of 14), power-up check (5 of 5) and flash checks had passed, and `tb-full`
+had passed 77 cases and failed `eye_jitter` (README known issue 1).
+
 ## Not checked
 
-No unit was run out of context for this change. The start report of the
+The start report of the
 testbench is a print, and the premise check covers `csr_we` only. The cases
 show the fault on one seed; the other starts that the check asks for were
 declared from the check's list and the clocks and resets rules, not each
