@@ -81,7 +81,7 @@ premise check failed both cases as it must:
 
     %Error: tb_top: cap_bridge csr_we started at 0, not 1, so the case does not start as it must
 
-Of the seeds that showed the fault, 1492, 1957, 2268, 2714 and 5666 also start
+Of the eight seeds from 601 to 6000 that showed it, 1492, 1957, 2268, 2714 and 5666 also start
 `cur_we` at 1. The cases now use 5666, at which the fault changes every
 figure the cases read back on release 1.4:
 
