@@ -13,6 +13,9 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+STATELESS_CELLS = {"DP16KD", "BB", "TRELLIS_IO", "DCCA"}
+
+
 def elaborate(image, tree, netlist):
     """Elaborate tpa_top from the RTL under tree, flattened, without mapping."""
     cells_lib = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
@@ -150,6 +153,20 @@ def check(netlist):
             for reset in checked:
                 for source in sources(reset):
                     findings[source].add(names[bit])
+
+    # The device cells with state of their own (delay lines, gearboxes,
+    # output registers, clock dividers, PLLs) start from configuration, so
+    # their inputs count as declared state too. Block RAM contents and pads
+    # have no start that the design relies on.
+    for name, cell in cells.items():
+        if cell["type"].startswith("$") or cell["type"] in STATELESS_CELLS:
+            continue
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction != "input":
+                continue
+            for bit in cell["connections"][port]:
+                for source in sources(bit):
+                    findings[source].add("%s.%s" % (name, port))
     return findings, mismatched, names, reset_value, aliases
 
 

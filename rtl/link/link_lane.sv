@@ -109,6 +109,13 @@ module link_lane (
 
   assign centred = tap <= target;
 
+  // The delay line and the gearbox take these at the first clock, so they
+  // start at their reset values, as on the device.
+  initial begin
+    move_out = 1'b0;
+    alignwd  = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       move_out   <= 1'b0;

@@ -198,8 +198,13 @@ module link_rx (
     else     restart <= restart_due && !restart;
   end
 
-  // the core side samples the clear from the start
-  initial fifo_clear = 1'b0;
+  // The core side samples the clear from the start, and the delay lines take
+  // their controls at the first clock, so these start at their reset values.
+  initial begin
+    fifo_clear = 1'b0;
+    loadn      = 1'b1;
+    direction  = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
