@@ -234,17 +234,20 @@ A flip-flop with a declared start relies on it, so nothing with an unknown
 start may reach it. ``flow/start_values.py`` elaborates ``tpa_top`` with
 ``read_slang``, ``proc`` and ``flatten`` and follows back through logic, to
 the flip-flops that drive them, the data of every declared flip-flop without a
-reset, the reset of every declared flip-flop, and the data of every declared
-flip-flop that samples another clock. It fails on any flip-flop with a reset
-and no declared start that it finds there, and on a declared start that
-differs from its flip-flop's reset value, because synthesis would then add
-logic to give both. ``make start-values`` runs it on both images in
+reset, the reset of every declared flip-flop, the data of every declared
+flip-flop that samples another clock, and every input of a device cell that
+has state of its own (delay lines, gearboxes, I/O registers, clock dividers
+and PLLs, but not block RAM, pads or clock buffers). It fails on any
+flip-flop with a reset and no declared start that it finds there, and on a
+declared start that differs from its flip-flop's reset value, because
+synthesis would then add logic to give both. ``make start-values`` runs it on both images in
 ``make test``. The flip-flops that it asks for are declared at their reset
 values: the bus side of every register bridge and its answer outputs,
 ``host_master``'s bus outputs, the answers of the register ports, every
 ``reset_sync`` chain, the request, acknowledge and Gray registers of the FIFOs
-and handshakes, and the link, capture, tracker and CONTROL levels that other
-clocks sample.
+and handshakes, the link, capture, tracker and CONTROL levels that other
+clocks sample, and the controls of the link lanes' delay lines and
+gearboxes.
 
 The counts below come from elaborating ``tpa_top`` with ``read_slang`` and
 ``proc``, removing resets that are tied inactive with ``opt_dff``, and

@@ -444,6 +444,6 @@ release 1.4 and passes after the fix.
    * - Z1
      - With the flip-flops that have no declared start at random, the capture bridge's bus side starts with a request pending and queues a read at the first clock, while the SDRAM domain is still in reset. Its read-ahead then carries on with the random csr_we and writes random words into the capture registers, so CAPTURE_CTRL, RATE_A and the capture mask are no longer at their reset values when the ready bit is set. The device starts these flip-flops at their reset values and shows none of it.
      - high
-     - Every reset flip-flop whose start reaches declared state, at the first clock or from another clock, starts at its reset value in the RTL, and the read-ahead always reads. ``flow/start_values.py`` fails on any such flip-flop left without a start.
+     - Every reset flip-flop whose start reaches declared state, at the first clock, from another clock or at a device cell with state, starts at its reset value in the RTL, and the read-ahead takes the request's write flag, so it always reads. ``flow/start_values.py`` fails on any such flip-flop left without a start.
      - top cases ``power_up_capture`` and ``power_up_capture_upgrade``; ``make start-values``; the register map cases under every setting of the power-up check
 

@@ -56,8 +56,9 @@ outside CI.
    * - ``start-values``
      - ``flow/start_values.py`` on the elaborated RTL of both images
      - no reset flip-flop without a declared start feeds a declared
-       flip-flop at the first clock, in its reset or from another clock, and
-       every declared start of a reset flip-flop equals its reset value
+       flip-flop at the first clock, in its reset or from another clock, or
+       a device cell with state, and every declared start of a reset
+       flip-flop equals its reset value
    * - ``pins``
      - ``flow/pinplan.py --check``
      - the LPF follows the pin rules
@@ -1179,9 +1180,10 @@ exists in ``tests/cases/``.
    * - Z1
      - top cases ``power_up_capture`` and ``power_up_capture_upgrade``;
        ``flow/start_values.py`` (``make start-values``)
-     - both cases pass on the RTL of 22245f9 and fail on the RTL of release
-       1.4; the check passes both images of 22245f9 and fails both of
-       release 1.4 (run record "Power-up starts of reset flip-flops")
+     - both cases fail on the RTL of release 1.4; the check passes both
+       images of 0980364 and fails both of release 1.4 (run record
+       "Power-up starts of reset flip-flops", the release record for the
+       cases on the release RTL)
 
 The top-level states of rows R1 to W5 are those of the run record "Release
 1.2: full-size runs at commit 9e99df9" (73 of 73 at that commit), and every

@@ -363,9 +363,8 @@ Each entry says why it is open.
     tap 64, and about 62, 124 and 214 us more when the last lanes align at
     taps 48, 80 and 32, up to about 405 us; cases with large lane skew take
     longer because their lanes start far from the boundary. One attempt lasts
-    at least 12,901 word clocks (150.5 us). The 1 ms limit holds. `alignwd` in
-    `link_lane` has no declared power-up value, so the RTL simulation starts it
-    at random where the device starts it at 0 (`runs/align-per-lane.md`).
+    at least 12,901 word clocks (150.5 us). The 1 ms limit holds
+    (`runs/align-per-lane.md`).
 22. The locator passes over a candidate when another magic begins 4 to 12
     bytes after it (specification, section Locating the signature), which ends
     the version 2 chance match ahead of a signature. A true signature whose

@@ -25,7 +25,8 @@ ports' answers, every `reset_sync` chain, the toggles and Gray registers of
 `async_fifo`, `capture_fifo`, `handshake_sync` and `pulse_sync`, and the
 levels that other clocks sample (link up, clock lost, heartbeat, eye
 command, CONTROL, the tracker's sweep flag, the SDRAM test mode and the
-capture head publication). Synthesis maps the declared starts to the REGSET
+capture head publication), and the controls of the link lanes' delay lines
+and gearboxes (LOADN, DIRECTION, MOVE and ALIGNWD). Synthesis maps the declared starts to the REGSET
 that the flip-flops had before, so they add no logic.
 
 The unit side's `csr_we` is now the taken request's write flag (`cur_we`),
@@ -41,22 +42,31 @@ replaced it.
 `flow/start_values.py --image <image>` elaborates `tpa_top` with `read_slang`,
 `proc` and `flatten`, and follows through logic, back to the flip-flops that
 drive them, the data of every declared flip-flop without a reset, the reset
-of every declared flip-flop and the data of every declared flip-flop that
-samples another clock. A reset flip-flop without a declared start found
-there fails the check, and so does a declared start that differs from its
-flip-flop's reset value. `make start-values` runs it on both images in
-`make test`, in about 6 s each.
+of every declared flip-flop, the data of every declared flip-flop that
+samples another clock, and every input of a device cell that has state of its
+own (all but block RAM, pads and clock buffers). A reset flip-flop without a
+declared start found there fails the check, and so does a declared start that
+differs from its flip-flop's reset value. `make start-values` runs it on both
+images in `make test`, in about 6 s each.
 
 On the RTL of e0c25bc (`--rtl-from e0c25bc`) it fails:
 
     start_values: shipping: host.cap_bridge.pending (reset 0) has no declared start and feeds host.cap_bridge.answered, host.cap_bridge.issue, host.cap_bridge.put_bin and 4 more
     start_values: shipping: bus_reset (reset 1) has no declared start and feeds host.master.burst, host.master.burst_addr, host.master.busy and 33 more
-    start_values: shipping: 156 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
-    start_values: upgrade: 160 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
+    start_values: shipping: link_a.alignwd (reset 0) has no declared start and feeds link_a.lanes[0].gearing.ALIGNWD, link_a.lanes[10].gearing.ALIGNWD, link_a.lanes[11].gearing.ALIGNWD and 15 more
+    start_values: shipping: 164 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
+    start_values: upgrade: 168 reset flip-flops without a declared start feed declared state, 0 declared starts differ from their reset
 
-At 22245f9 both images pass with 0 and 0. `bus_reset` is the chain of
-`host_top`'s `bus_reset_sync`, so the register-bus master's reset itself could
-start low at the first clock.
+`bus_reset` is the chain of `host_top`'s `bus_reset_sync`, so the register-bus
+master's reset itself could start low at the first clock. The check first
+looked at flip-flops only. In that form it passed 22245f9 and 24f90a8 and
+failed e0c25bc on 156 and 160 groups. Taking in the device cells' inputs (at
+0980364) added the lanes' ALIGNWD and MOVE and the delay lines' LOADN and
+DIRECTION, 8 groups, on which it failed 24f90a8. A random ALIGNWD at the first
+clock slips a gearbox by one bit, which README known issue 21 had seen as a
+RETRAIN_TIME of link B differing between the netlist (13,091) and the RTL
+(13,043) in release 1.3's netlist smoke test. At 0980364 both images pass with
+0 and 0.
 
 ## Top-level cases
 
