@@ -91,18 +91,20 @@ premise check failed both cases as it must:
 
     %Error: tb_top: cap_bridge csr_we started at 0, not 1, so the case does not start as it must
 
-Of the eight seeds from 601 to 6000 that showed it, 1492, 1957, 2268, 2714 and 5666 also start
-`cur_we` at 1. The cases now use 5666, at which the fault changes every
-figure the cases read back on release 1.4:
+Of the eight seeds from 601 to 6000 that showed it, 1492, 1957, 2268, 2714
+and 5666 also start `cur_we` at 1. The cases now use 5666, at which the fault
+shows on both images in the capture registers, the capture counters and the
+ring:
 
-| Case, seed 5666 | Release 1.4 RTL (e0c25bc) | 24f90a8 |
+| Case, seed 5666 | Release 1.4 RTL (e0c25bc) | 0980364 |
 | --- | --- | --- |
-| `power_up_capture` | 6 mismatches: CAPTURE_CTRL 008800A9, RATE_A 000F4240, port A capture_requests 20 and capture_rate_drops 11 where 0 are expected, 9 records in the ring | 0 mismatches, `pending 0 csr_we 1, master bus_req 0 bus_we 0` |
-| `power_up_capture_upgrade` | the same 6 mismatches | 0 mismatches |
+| `power_up_capture` | 6 mismatches: CAPTURE_CTRL 008800A9, RATE_A 000F4240, port A capture_requests 20 and capture_rate_drops 11 where 0 are expected, 9 records in the ring | passed in 89 s, `pending 0 csr_we 1, master bus_req 0 bus_we 0` |
+| `power_up_capture_upgrade` | the same 6 mismatches | passed in 72 s |
 
-These runs called each image's testbench directly with the case's plusargs,
-the release 1.4 ones on testbenches built from e0c25bc. The runs of the cases
-through `tb/top/run.sh` on the release RTL are in the release record. The
+The release 1.4 runs called testbenches built from e0c25bc directly with the
+case's plusargs, as did a run of both cases at 24f90a8, which passed. The
+runs at 0980364 went through `tb/top/run.sh` on a clean clone with an empty
+`HOME`. The
 upgrade case writes the histogram edges after the four reads, because the
 edges have no start value and an unwritten edge gives the model a different
 bin.
@@ -113,8 +115,8 @@ bin.
 `register_map_upgrade` under each of its five settings (undeclared
 flip-flops at 0, at 1, and at random on seeds 3, 5 and 7) and judges every
 case of every setting. On the RTL of release 1.4 it passed 15 of 15, because
-none of its seeds reaches the fault. Its run on the release RTL is in the
-release record.
+none of its seeds reaches the fault. On a clean clone of 0980364 with an empty
+`HOME` it passed 15 of 15 in 13 min 47 s.
 
 ## The testbench's SDRAM wires
 
