@@ -212,7 +212,7 @@ reports the register-bus domain's reset in the ready bit.
 Power-up values
 ~~~~~~~~~~~~~~~
 
-33,301 flip-flops of the shipping image and 37,217 of the upgrade image have
+33,298 flip-flops of the shipping image and 37,214 of the upgrade image have
 no reset. They take their value from configuration instead. Yosys maps a
 flip-flop's initial value to the REGSET setting of its TRELLIS_FF (SET for 1,
 RESET otherwise), and the cell starts from that value when the bitstream
@@ -270,7 +270,7 @@ belong to (``runs/release-four-state.md``).
                   each      each      token-bucket levels derived from the rate
    SDRAM side     222       222       DQ output data and enables, DQ input registers, capture
                                       configuration
-   host           2,865     3,745     synchronizer stages (205), quad-SPI and bridge crossing
+   host           2,862     3,742     synchronizer stages (205), quad-SPI and bridge crossing
                                       state, stream-operation buffer and replies, histogram
                                       edges of the upgrade image (448)
    clocks         5         5         power-up counter of rst_ref

@@ -140,15 +140,24 @@ now start as the pins leave configuration (8491515), and the same scan gives
 | shipping, 22245f9 | 42,426 | 49,064 |
 | upgrade, e0c25bc | 45,327 | 53,782 |
 | upgrade, 22245f9 | 45,638 | 53,793 |
+| shipping, 0980364 | 42,433 | 49,061 |
+| upgrade, 0980364 | 45,319 | 53,790 |
 
-Both commits were synthesized on the same machine with Yosys 0.69. The 11
-extra flip-flops of each image are Gray-count bits that synthesis merged with
-the binary count's top bit while neither had a start value. The upgrade
-image's 311 LUT4 were not traced to one unit; the per-instance counts move by
-tens in both directions between units that did not change. The flip-flops
-without reset, counted with `proc`, `flatten`, `opt_expr` and `opt_dff`, are
-the same at both commits (34,833 and 38,749 in that count), because a start
-value adds no reset, so the counts of the clocks and resets document stand.
+All were synthesized on the same machine with Yosys 0.69. The extra
+flip-flops are mostly Gray-count bits that synthesis merged with the binary
+count's top bit while neither had a start value. The upgrade image's 311 more
+LUT4 at 22245f9 were not traced to one unit (the per-instance counts moved by
+tens in both directions between units that did not change), and at 0980364,
+with `csr_we` taken from `cur_we`, the image is 8 LUT4 smaller than at e0c25bc.
+The flip-flops without reset, counted with `proc`, `flatten`, `opt_expr` and
+`opt_dff`, are the same at e0c25bc and 22245f9 (34,833 and 38,749 in that
+count), because a start value adds no reset. 24f90a8 removes `csr_we`, a
+register without reset, from the three bridges whose units read it (the
+counters ignore it, so synthesis had already dropped theirs), and the same
+count gives 34,830 and 38,746 at 0980364. The host row and the totals of the
+clocks and resets document were lowered by those 3 bits; their own method
+counts 1,532 bits fewer in both images at every commit here, which was not
+traced.
 
 ## First layout, at 22245f9
 
