@@ -14,7 +14,10 @@ to 4 and mends the host's read-ahead, with the same function, pins and
 register map. Release 1.4 trains each link lane by lane at every sub-bit phase
 and mends the quad-SPI write path, the first word of the next window in a
 burst, the capture token bucket and two crossings, again with the same pins
-and register map.
+and register map. Release 1.5 starts every reset flip-flop whose start the
+simulation relies on at its reset value, as the device does, so that the
+capture registers hold their reset values after power-up in simulation too,
+and checks that rule in CI.
 
 ## Test command
 
@@ -87,62 +90,59 @@ No release is a tag. Each is named by its commit.
 | 1.2 | 9e99df9 | configuration flash image with golden fallback, identity registers, SDRAM test, link eye measurement, pin list, C header, registered SDRAM write decision, quad-SPI power-up values; no pin, I/O standard, clock, PLL setting or register offset changed | `runs/release-1.2.md` and the records it names |
 | 1.3 | 42961db (RTL of 6ea92d7) | read-ahead that serves only its own transaction and continues across register windows, per-port copies of the flip-flops that synthesis merged across the ports and a check before placement, a floorplan whose upgrade port halves hold only the links and cores, a limit on strict legalisation, a registered SDRAM register-read select, one slip for the measured lane, a locator rule against the version 2 chance match, and `make full` as one command; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.3.md` and the records it names |
 | 1.4 | e0c25bc | ALIGN lane by lane at taps 64, 48, 80 and 32, posted bridge writes through a request queue, a prefetch into the next window, a rate write that empties the token bucket, Gray write-queue pointers and the link's up level from registers, a crossing check that fails a Gray synchronizer fed through logic, and the IDDR71B model's setup and hold in every simulation; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.4.md` and the records it names |
+| 1.5 | 0980364 | every reset flip-flop whose start reaches declared state at the first clock, from another clock or at a device cell starts at its reset value, the bridges' read-ahead takes the request's write flag, `make start-values` checks the rule, power-up capture cases and the register map cases under every power-up setting; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.5.md`, `runs/power-up-starts.md` |
 
-Commits after e0c25bc change no file under `rtl/`, `sim/`, `constraints/` or
-`flow/`. They add the model's LANE_TAP rule derived for the 34-tap eye, the
-reworked eye tap cases and `eye_jitter_budget` (`runs/lane-tap-rule.md`), and
-the records and documents of the release. The RELEASE register still reads
-0x0102 (known issue 33).
+Commits after 0980364 change no file under `rtl/`, `sim/`, `constraints/`,
+`flow/`, `tb/` or `tests/`. They add the records and documents of the release.
+The RELEASE register still reads 0x0102 (known issue 33).
 
 ## Status
 
-Release 1.4 (commit e0c25bc) meets every clock, hold, crossing, PLL-input and
-pin-budget check on seeds 1 to 4 of both images. It mends the links' ALIGN
-step, which release 1.3's runs found to train only lanes that one common tap
-read clean, and five defects of release 1.3 at the quad-SPI and capture ports,
-each with a top-level case that fails on the RTL of release 1.3 and passes on
-e0c25bc. Every simulation now applies the IDDR71B model's setup and hold.
-`make -k -j4 full FULL_JOBS=8 JOBS=3` ran as one command from a clean clone of
-e0c25bc with an empty HOME. Every place and route, the netlist smoke test and
-the four-state, power-up and flash checks passed in it. `tb-full` failed 11 of
-101 cases: eight on the model's LANE_TAP rule, which had been fitted to the
-50-tap eye of the earlier simulations and was then derived for the 34-tap eye,
-after which those cases' observed results match the model, two eye tap cases
-whose ranges came from release 1.3's training and were reworked and passed on
-the same RTL, and `eye_jitter` (known issue 1). Line coverage (97.4%) failed
-its model check on the same cases. Register compatibility with release 1.0
-differs in `lane_skew_beyond` and `first_access` (known issue 7). `.ci/run`
-passed on a clean clone of 844aa37 with an empty HOME beside the release runs
-in 9 min 40 s. No ECO script or patch exists in this design, so every layout
-comes from the RTL by `make full-pnr`. Every row names its record and the
-commit its figures come from.
+Release 1.5 (commit 0980364) meets every clock, hold, crossing, PLL-input and
+pin-budget check on seeds 1 to 4 of both images. It mends a power-up
+disagreement between simulation and the device: reset flip-flops without a
+declared start acted on random values at the first clock in simulation, and
+the capture bridge's read-ahead then wrote the capture registers. The top-level
+cases `power_up_capture` and `power_up_capture_upgrade` fail on the RTL of
+release 1.4 and pass on 0980364, and `make start-values` fails release 1.4's
+RTL on 164 and 168 flip-flop groups and passes both images of 0980364. A first
+form of the fix (22245f9) met every clock too but put the bridge's write flag
+on the core clock's longest path, and was replaced before the release runs
+(`runs/power-up-starts.md`). `make -k -j4 full FULL_JOBS=8 JOBS=3` ran as one
+command from a clean clone of 0980364 with an empty HOME. STATUS_RESULTS The
+interface's refused-write figures and the crossing table's bridge rows were
+corrected for the link and eye windows, which are served on the register-bus
+clock. No ECO script or patch exists in this design, so every layout comes
+from the RTL by `make full-pnr`. Every row names its record and the commit its
+figures come from.
 
 ### Met
 
 | Item | Figure | Commit | Record |
 | --- | --- | --- | --- |
-| Specification, interface, register source, clocks and resets, pins, pin list, floorplan, SDRAM timing, design notes, models, verification | per-lane training, posted writes, the prefetch, the rate toggles and the crossing check's Gray rule written with their RTL; the refresh bound, stream operation codes, clear-all reply, shortest training attempt and the open rules of release 1.3 corrected | e0c25bc, and the release records and documents after it | `doc/` |
-| Design review | Y1 to Y6 (the defects of release 1.3 at the ports) and Y7 each with its fix and test; Y8 left open (known issue 34); X6 closed by Y1 | e0c25bc | `doc/design_review.rst` |
+| Specification, interface, register source, clocks and resets, pins, pin list, floorplan, SDRAM timing, design notes, models, verification | the power-up start rule, its check and the flip-flop counts in the clocks and resets document; the refused-write figures and the crossing table's bridge rows corrected for the link and eye windows, which are served on the register-bus clock | 0980364, and the release records and documents after it | `doc/` |
+| Design review | Z1 (the defect of release 1.4 at the ports) with its fix and tests; Y1 to Y7 as in release 1.4; Y8 left open (known issue 34) | 0980364 | `doc/design_review.rst` |
 | Protocol models | stream operations 20.5 M, capture ring 1.6 M, tracker pipeline 6.55 M states, and the capture ring's SDRAM test variant 7.86 M states, all pass; the variant finds its two planted faults | earlier releases, not rerun | `runs/models-*.md`, `runs/models-sdram-test.md`, `doc/models.rst` |
-| Full device, both images, seeds 1 to 4 | every clock met on all eight runs, no hold violation printed, 8 of 8 globals routed, system PLL reference from A2, 14 of 14 pin budgets, 0 crossing problems, 0 Gray synchronizers fed through logic | e0c25bc | `runs/release-1.4.md`, table below |
-| Strict legalisation | every run legalised its logic within 101 s (upgrade) or 16 s (shipping), under the 1,800 s limit; entry overlap 9.8% to 10.0% | e0c25bc | `runs/release-1.4.md` |
-| Unmerged per-port logic | `make split` passes both netlists with no listed exception | e0c25bc | `runs/release-1.4.md`, `runs/port-split.md` |
+| Full device, both images, seeds 1 to 4 | every clock met on all eight runs, no hold violation printed, 8 of 8 globals routed, system PLL reference from A2, 14 of 14 pin budgets, 0 crossing problems, 0 Gray synchronizers fed through logic | 0980364 | `runs/release-1.5.md`, table below |
+| Strict legalisation | every run legalised its logic within 192 s (upgrade) or 20 s (shipping), under the 1,800 s limit; entry overlap 9.9% to 10.0% | 0980364 | `runs/release-1.5.md` |
+| Unmerged per-port logic | `make split` passes both netlists with no listed exception | 0980364 | `runs/release-1.5.md`, `runs/port-split.md` |
+| Power-up starts | `make start-values` passes both images and fails the RTL of release 1.4 on 164 and 168 flip-flop groups; `power_up_capture` and `power_up_capture_upgrade` read CAPTURE_CTRL, RATE_A, RATE_B and MEMTEST_ROWS at their reset values and count no capture, and fail on the RTL of release 1.4 (CAPTURE_CTRL 008800A9, RATE_A 000F4240, 20 capture requests) | 0980364 | `runs/power-up-starts.md` |
 | Link training at every lane phase | lanes in two groups half a UI apart and a retrain with the eye centre at tap 14.5 train within 1 ms on both images (`train_phase_split`, `retrain_phase_step`), and both fail on the RTL of release 1.3; link unit test 48 of 48 with the IDDR71B setup and hold check (14 of 48 on release 1.3's receiver); 64 train-only runs over every common phase and spreads over the whole UI all centred within 4 taps | e0c25bc | `runs/align-per-lane.md`, `runs/align-phase-cases.md` |
 | Quad-SPI writes at 62.5 MHz | 18-word bursts and back-to-back 8-word transactions into every bridged window with CS_N high 50 ns, every word written and no error bit (`host_write_queue`); a read after a write burst within its first-word time, 268.9 ns from the request in the unit test (`host_write_read`); both fail on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
 | Bursts from a window's last word | bursts from 0x013C, 0x017C and 0x01BC with both link clocks stopped read every word as its single read (`readahead_stopped_clocks`, both images), failing on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
 | Token bucket after a rate write | a write of 25,439 or 0 into a full bucket drops the next four records (`capture_rate_write`, both images; capture unit test `rate_write`), failing on the RTL of release 1.3 | e0c25bc | `runs/capture-rate-write.md` |
 | Gray pointers from registers | the crossing check fails both write-queue pointers on the release 1.3 netlists and passes both release 1.4 netlists and every routed run; seen to fail on 6 planted netlists | e0c25bc | `runs/crossings-gray-logic.md` |
-| Units out of context at 4/3 of their clocks | release 1.4: capture port 138.85 and 140.88 MHz (125), host SCK 109.16 and 111.09 (83) with the register bus at 99.86 and 99.58, link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | e0c25bc and the trees of their records | `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/host-write-path.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
+| Units out of context at 4/3 of their clocks | release 1.5: host unit SCK 114.74 and 110.60 MHz (83) and register bus 103.44 and 97.36 (66.7) with every clock at 125; release 1.4: capture port 138.85 and 140.88 MHz (125), link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | 24f90a8 (host files of 0980364), e0c25bc and the trees of their records | `runs/release-1.5.md`, `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
 | Top-level testbench at full length, 100 of the 101 cases | 98 of the release run's cases match the model under the LANE_TAP rule of the 34-tap eye; the reworked `eye_tap_high` and `eye_tap_low` and the new `eye_jitter_budget` pass on the same RTL; `eye_jitter` fails (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md`, `runs/lane-tap-rule.md` |
-| Top-level testbench, CI cases (8) | 8 passed, `retrain` in 206 s | 844aa37 (RTL of e0c25bc) | `runs/release-1.4.md` |
-| CI time | `.ci/run` on a clean clone with an empty HOME in 9 min 40 s (`make test` 576 s) beside the line coverage and compatibility runs, and in 10 min 37 s (`make test` 634 s, `retrain` 177 s) alone at 1db9c4b; not measured beside a place and route (known issue 27) | 844aa37 and 1db9c4b (RTL of e0c25bc) | `runs/release-1.4.md` |
-| Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | e0c25bc | `runs/release-1.4.md` |
-| Four-state run, both images | 14 passed, 0 failed | e0c25bc | `runs/release-1.4.md` |
-| Power-up | `smoke` passes with undeclared flip-flops at 0, at 1 and at random on three seeds (5 of 5) | e0c25bc | `runs/release-1.4.md` |
-| Flash image and bundle | upgrade as primary (quad read, 38.8 MHz) and shipping as golden (fast read, 2.4 MHz), read-back check passed with e0c25bce in both identity RAMs, a shifted, a corrupted and a quad-packed golden image each fail, bundle with SHA-256 sums | e0c25bc | `runs/release-1.4.md`, `runs/flash-image.md` |
+| Top-level testbench, CI cases (10) | 10 passed, `retrain` in 263 s, the power-up capture cases in 62 and 53 s | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
+| CI time | `.ci/run` on a clean clone with an empty HOME in 10 min 51 s (`make test` 648 s) beside the last upgrade place and route and the simulations of `make full`; not measured beside all eight place and route runs (known issue 27) | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
+| Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | 0980364 | `runs/release-1.5.md` |
+| Four-state run, both images | 14 passed, 0 failed | 0980364 | `runs/release-1.5.md` |
+| Power-up | `smoke`, `register_map` and `register_map_upgrade` each match the model with undeclared flip-flops at 0, at 1 and at random on three seeds (15 of 15) | 0980364 | `runs/release-1.5.md`, `runs/power-up-starts.md` |
+| Flash image and bundle | upgrade as primary (quad read, 38.8 MHz) and shipping as golden (fast read, 2.4 MHz), read-back check passed with 09803646 in both identity RAMs, a shifted, a corrupted and a quad-packed golden image each fail, bundle with SHA-256 sums | 0980364 | `runs/release-1.5.md`, `runs/flash-image.md` |
 | Line coverage | 97.4% of 3,235 RTL lines over the 101 cases of both images, the 90% target met; `host_identity.sv`, which has only a continuous assignment, named as not measured with its reason (known issue 26) | e0c25bc | `runs/release-1.4.md` |
-| Register map from one source | 66 registers, tables and header generated by `tools/regmap.py`; both images keep the maps of releases 1.0 and 1.1 | e0c25bc (`make test`) | `runs/regmap-compat.md` |
-| Planted faults | every active row of `tests/mutants/table.tsv` caught, row 16 retired and row 17 drawn from the rewritten bridge | e0c25bc (`make test`) | `runs/host-write-path.md`, `tests/mutants/table.tsv` |
+| Register map from one source | 66 registers, tables and header generated by `tools/regmap.py`; both images keep the maps of releases 1.0 and 1.1 | ac2b351 (`make test`) | `runs/regmap-compat.md` |
+| Planted faults | every active row of `tests/mutants/table.tsv` caught | ac2b351 (`make test`) | `runs/host-write-path.md`, `tests/mutants/table.tsv` |
 
 ### Not met
 
@@ -150,48 +150,50 @@ commit its figures come from.
 | --- | --- | --- | --- |
 | Eye measurement with 100 ps rms of jitter on one lane (`eye_jitter`) | lane 7 retrained at the top of its clean window, 99 CRC errors and about 100 retrains, 28 mismatches; 100 ps rms cut at four sigma spans 800 ps against the 250 ps of the eye budget, and `eye_jitter_budget` (31 ps rms) passes (known issue 1) | e0c25bc | `runs/lane-tap-rule.md` |
 | Link unit out of context at 114 MHz | seed 3 reaches 105.86 MHz, 7.1% short, on a path of the unchanged unpacker with 7.74 ns of routing; seeds 1, 2 and 4 pass (known issue 28) | e0c25bc | `runs/release-1.4.md` |
+| Host unit out of context at 4/3 of the core and SDRAM clocks | core 122.04 and 120.06 MHz against 125, SDRAM 131.35 and 132.82 against 133.3, on the bridges' unit side, seeds 1 and 2; release 1.4's host unit reached 119.69 and 122.07 on the core clock (known issue 37) | 24f90a8 (host files of 0980364) | `runs/release-1.5.md` |
 | Register compatibility with release 1.0 | 32 of 34 version 1 cases read every register as release 1.0 on the image each names, and 32 of 34 on the other image; `lane_skew_beyond` (link B's LANE_TAP 0x4E after its failed training, 0x40 in release 1.0) and `first_access` (EVENT_DROPS 450 against 449) differ (known issue 7). Against the model, compared again under the LANE_TAP rule of the 34-tap eye, every new-side case matches, and the old side's `smoke` fails the present receiver's RETRAIN_TIME floor | e0c25bc | `runs/release-1.4.md` |
 | Every case matching the model under line coverage | the script failed at e0c25bc on the eleven cases of `tb-full`; under the derived LANE_TAP rule 98 of the 101 observed results match, the reworked `eye_tap_high` and `eye_tap_low` match under coverage on the same RTL, and so does `eye_jitter_budget`, and `eye_jitter` does not (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md` |
 | `make full` as one command | ran from a clean clone of e0c25bc; every place and route, the netlist smoke test, four-state, power-up and flash targets passed; `tb-full` failed 11 of 101 cases, 8 of them on the LANE_TAP rule of the 50-tap eye, which was corrected after e0c25bc, and register compatibility and line coverage failed as in the rows above; `make full` took 140 min 36 s | e0c25bc | `runs/release-1.4.md` |
 
-### Full-device place and route, release 1.4
+### Full-device place and route, release 1.5
 
 Both images were placed and routed on seeds 1 to 4 from a clean clone of
-commit e0c25bc by `make full`, all eight runs side by side, without
+commit 0980364 by `make full`, all eight runs side by side, without
 `--allow-fabric-eclk`, `--timing-allow-fail` or `--lpf-allow-unconstrained`,
 and ecppack packs every bitstream. Hold is judged from the absence of
 nextpnr's hold-violation lines. Figures are nextpnr's achieved MHz
-(`runs/release-1.4.md`, with a placement picture per run).
+(`runs/release-1.5.md`, with a placement picture per run).
 
 | Clock | Target MHz | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- | --- |
-| core | 93.76 | 112.70 / 117.21 / 116.36 / 109.17 | 112.44 / 103.43 / 108.05 / 106.37 |
-| tracker | 75.00 | 90.56 / 94.87 / 98.24 / 101.39 | 97.23 / 93.90 / 84.98 / 90.39 |
-| link A word | 85.73 | 106.06 / 110.17 / 101.17 / 110.17 | 108.67 / 102.27 / 106.39 / 101.12 |
-| link B word | 85.73 | 107.32 / 108.23 / 113.08 / 110.64 | 112.44 / 98.48 / 112.73 / 112.25 |
-| SDRAM | 100.00 | 129.63 / 136.67 / 130.99 / 128.16 | 137.46 / 120.79 / 120.74 / 135.52 |
-| quad-SPI SCK | 62.50 | 118.44 / 107.48 / 112.46 / 113.93 | 92.59 / 100.78 / 102.50 / 111.98 |
-| register bus | 50.00 | 91.12 / 92.19 / 86.74 / 91.34 | 84.50 / 79.48 / 91.43 / 90.97 |
-| 25 MHz reference | 25.00 | 174.83 / 206.74 / 203.87 / 182.92 | 217.53 / 205.63 / 182.42 / 217.86 |
+| core | 93.76 | 110.38 / 109.61 / 101.70 / 99.54 | 115.49 / 113.02 / 116.67 / 107.43 |
+| tracker | 75.00 | 95.90 / 92.31 / 93.13 / 94.16 | 87.94 / 85.28 / 85.26 / 86.99 |
+| link A word | 85.73 | 107.43 / 108.77 / 105.97 / 107.42 | 105.29 / 107.69 / 107.24 / 106.92 |
+| link B word | 85.73 | 108.93 / 113.42 / 105.34 / 111.35 | 109.28 / 105.25 / 108.20 / 106.80 |
+| SDRAM | 100.00 | 114.96 / 117.43 / 119.22 / 111.00 | 138.87 / 136.99 / 133.87 / 132.35 |
+| quad-SPI SCK | 62.50 | 103.42 / 106.47 / 107.16 / 115.34 | 109.27 / 117.19 / 111.17 / 103.83 |
+| register bus | 50.00 | 84.22 / 89.49 / 92.49 / 88.76 | 92.03 / 90.60 / 83.87 / 83.54 |
+| 25 MHz reference | 25.00 | 192.94 / 205.13 / 209.86 / 176.83 | 258.93 / 223.31 / 263.23 / 238.32 |
 
 | Per run | Shipping seeds 1 / 2 / 3 / 4 | Upgrade seeds 1 / 2 / 3 / 4 |
 | --- | --- | --- |
-| COMB overlap entering strict legalisation | 9.8% / 9.9% / 9.8% / 10.0% | 9.9% / 9.8% / 9.9% / 9.9% |
-| logic legalisation | 11 / 5 / 16 / 10 s | 101 / 91 / 30 / 61 s |
-| placement | 1,151 / 1,020 / 1,041 / 1,141 s | 1,297 / 1,297 / 1,075 / 1,271 s |
-| SDRAM margin | 2.286 / 2.683 / 2.366 / 2.197 ns | 2.725 / 1.721 / 1.718 / 2.621 ns |
-| least reset-crossing margin | 2.222 / 2.458 / 2.085 / 1.822 ns | 1.662 / 2.124 / 1.860 / 2.215 ns |
+| COMB overlap entering strict legalisation | 9.9% / 9.9% / 9.9% / 9.9% | 10.0% / 10.0% / 9.9% / 9.9% |
+| logic legalisation | 20 / 15 / 10 / 16 s | 50 / 56 / 91 / 192 s |
+| placement | 1,191 / 1,367 / 1,206 / 1,362 s | 1,428 / 1,333 / 1,483 / 1,504 s |
+| least SDRAM pin-budget margin | 1.894 ns in every run | 1.894 ns in every run |
+| least reset-crossing margin | 2.338 / 2.365 / 2.103 / 1.538 ns | 1.738 / 1.531 / 2.069 / 1.095 ns |
 
 | Resource (seed 1) | Shipping | Upgrade | Device |
 | --- | --- | --- | --- |
-| TRELLIS_COMB (LUT4 and carry halves) | 61,459 | 65,461 | 83,640 |
-| TRELLIS_FF | 49,021 | 53,750 | 83,640 |
+| TRELLIS_COMB (LUT4 and carry halves) | 61,483 | 65,451 | 83,640 |
+| TRELLIS_FF | 49,029 | 53,758 | 83,640 |
 | DP16KD | 136 | 184 | 208 |
 | EHXPLLL | 2 | 2 | 4 |
 | global clocks (DCCA), all routed | 8 | 8 | 16 |
 | I/O | 102 ports | 102 ports | |
 
-Release 1.3's figures are in `runs/release-1.3.md`, release 1.2's in
+Release 1.4's figures are in `runs/release-1.4.md`, release 1.3's in
+`runs/release-1.3.md`, release 1.2's in
 `runs/release-1.2.md`, release 1.1's in `runs/pnr-release-1.1.md` and release
 1.0's in `runs/pnr-release-1.0.md`. Every full-device figure in records
 before release 1.0 (`runs/pnr-final-*.md`,
@@ -200,38 +202,27 @@ nextpnr left the core clock's global network unrouted without a warning
 (`runs/pll-reference.md`). Those records are marked, and only the release
 runs count.
 
-### Fixed in release 1.4
+### Fixed in release 1.5
 
-- A link trained only when all 18 lanes read clean at one common tap (64,
-  then 32), so lanes half a UI apart, or a link whose eye centre lies near tap
-  14.5, never came up. Each lane now looks for its boundary at taps 64, 48,
-  80 and 32 in turn and keeps the first at which 16 good headers arrive, so a
-  link trains at every sub-bit phase of every lane (`runs/align-per-lane.md`,
-  `runs/align-phase-cases.md`).
-- The IDDR71B simulation model applied its setup and hold only under line
-  coverage, because Verilator never ran its `always @(D)` block. It now names
-  both edges of D, and every simulation samples the eye that the design notes
-  derive (`runs/train-width-coverage.md`).
-- A bridged write held the register bus for a whole round trip, so words of a
-  burst at 62.5 MHz were refused with the error bit once eight were queued,
-  and a read after a write burst returned FFFFFFFF. Every bridge now queues up
-  to four requests and answers a write once it is queued
-  (`runs/host-write-path.md`, `runs/host-timing-cases.md`).
-- Release 1.3 said that its read-ahead across windows ended the FFFFFFFF at a
-  window crossing. A burst from the last word of link A, link B or eye A still
-  returned FFFFFFFF for the next window's first word, which needs a second
-  crossing. A burst that starts in the last four words before a 64-byte
-  boundary now opens the next window's stream at once
-  (`runs/host-write-path.md`).
-- A write of a port's rate kept the tokens of its bucket, so up to 8 records
-  passed after a write of a lower rate or of 0. Each rate register has a
-  toggle of its own, and the port empties its bucket when it sees it
-  (`runs/capture-rate-write.md`).
-- Both write-queue pointers were Gray-coded in a LUT ahead of the other
-  domain's synchronizer, and the link's up level reached its synchronizer
-  through an OR of six flip-flops. Each now comes from a register, and the
-  crossing check fails a Gray synchronizer fed through logic
-  (`runs/crossings-gray-logic.md`).
+- Flip-flops with a reset but no declared start acted on random values at the
+  first clock in simulation, and a domain whose clock had not started never
+  reset them, where the device starts each at its reset value. With the
+  capture bridge's `pending` at 1 the bridge queued a read during reset, and
+  its read-ahead, which reused the write flag of no request, wrote random
+  words into CAPTURE_CTRL, RATE_A and the capture mask. Every reset
+  flip-flop whose start reaches declared state at the first clock, from
+  another clock or at a device cell now starts at its reset value, the
+  read-ahead takes the request's write flag, and `make start-values` fails on
+  any such flip-flop left without a start (`runs/power-up-starts.md`).
+- The testbench's board wires to the SDRAM model had no start value, so on 49
+  of the seeds 1 to 600 the SDRAM model saw a random command at time 0 and
+  stopped. They start as the pins leave configuration, and 0 of 600 stop.
+- The interface said that a link whose clock has stopped refuses register
+  writes after 1.4 us. The link and eye windows are served on the register-bus
+  clock and never refuse for a stopped link clock; only the capture window's
+  unit clock can stop while the register bus runs.
+
+The fixes of release 1.4 are listed in `runs/release-1.4.md`.
 
 ### Known issues
 
@@ -250,16 +241,16 @@ Each entry says why it is open.
    budget allows one tap of centring error; the budget leaves 29.5 taps, so
    the margin holds, but the budget's line was not revised
    (`runs/lane-tap-rule.md`).
-2. The thinnest runs of release 1.4 are upgrade seed 2 (core 103.43 MHz,
-   10.3% over its target, link B 98.48 MHz) and upgrade seed 3 (tracker 84.98
-   MHz, 13.3%, SDRAM margin 1.718 ns). The upgrade image fills 78.3% of the
-   TRELLIS_COMB sites, 1.3 points more than release 1.3, mostly from the
-   bridges' request queues. The static placer's strict legalisation is entered
-   at 9.8% to 10.0% COMB overlap on every seed, and the entry overlap does not
-   tell a seed that legalises in minutes from one that stalls, as release
-   1.2's seeds 2 and 3 did; the cause inside the legaliser was not traced. The
-   1,800 s limit of `flow/pnr.sh` ends such a stall as a failed run
-   (`runs/release-1.4.md`, `runs/legalise-trials.md`).
+2. The thinnest runs of release 1.5 are shipping seed 4 (core 99.54 MHz, 6.2%
+   over its target) and upgrade seed 3 (tracker 85.26 MHz, 13.7%). In six of
+   the eight runs the core clock's longest path is a counters bridge's unit
+   side, mostly routing, as in `host_top` alone (known issue 37). The upgrade
+   image fills 78.3% of the TRELLIS_COMB sites. The static placer's strict
+   legalisation is entered at 9.9% to 10.0% COMB overlap on every seed, and
+   the entry overlap does not tell a seed that legalises in minutes from one
+   that stalls, as release 1.2's seeds 2 and 3 did; the cause inside the
+   legaliser was not traced. The 1,800 s limit of `flow/pnr.sh` ends such a
+   stall as a failed run (`runs/release-1.5.md`, `runs/legalise-trials.md`).
 3. Hold is judged from the absence of violation lines in nextpnr's log. The
    check was seen to fail on a planted log (`flow/full.sh --self-check`),
    never on a real run, and nextpnr reports no hold margin.
@@ -341,7 +332,7 @@ Each entry says why it is open.
 16. A tracker reset wipes its 2,048 records in 27.3 us, and at line rate about
     388 events per port are dropped and counted meanwhile.
 17. The design is larger than the customer's estimates, which are estimates
-    and were neither padded nor cut to. The shipping image places 61,459
+    and were neither padded nor cut to. The shipping image places 61,483
     TRELLIS_COMB against the customer's 42,800 LUTs and uses 136 block RAMs
     against 90, and the upgrade uses 184 against 138. The link receiver holds
     an answer for each of the 16 possible header lanes to close its word
@@ -397,12 +388,12 @@ Each entry says why it is open.
     each case's SDRAM faults (commits 4999b8b and cea0d9b), the release 1.2
     coverage run at 202d1f2 failed its check on that file and ran four SDRAM
     test cases without their faults.
-27. CI passed in 9 min 40 s on a clean clone of 844aa37 beside the release's
-    line coverage and compatibility runs (load average about 15), with `make
-    test` in 576 s and the retrain case in 206 s. It was not timed beside a
-    place and route, where release 1.3's CI took 23 min at a load average of
-    25 to 36, three over the twenty minutes that CI aims at
-    (`runs/release-1.4.md`, `runs/release-1.3.md`).
+27. CI passed in 10 min 51 s on a clean clone of ac2b351 (RTL of 0980364)
+    beside the last upgrade place and route and the simulations of `make
+    full`, with `make test` in 648 s and the retrain case in 263 s. It was not
+    timed beside all eight place and route runs, where release 1.3's CI took
+    23 min at a load average of 25 to 36, three over the twenty minutes that CI
+    aims at (`runs/release-1.5.md`, `runs/release-1.3.md`).
 28. Out of context at 114 MHz (4/3 of the word clock), the link unit of
     release 1.4 misses on seed 3 (105.86 MHz) and passes on seeds 1, 2 and 4
     (116.93, 120.69 and 120.02). The seed 3 path runs through the unpacker,
@@ -434,8 +425,8 @@ Each entry says why it is open.
     host or the SDRAM controller are held in that port's half of the
     floorplan. The port split check sees such a cell only when one of its
     loads lies in the other half (`runs/port-split.md`).
-33. The RELEASE register reads 0x0102 in releases 1.3 and 1.4, because its
-    reset value is part of the register map, which neither release changed.
+33. The RELEASE register reads 0x0102 in releases 1.3, 1.4 and 1.5, because
+    its reset value is part of the register map, which none of them changed.
     Host software must take the release from COMMIT.
 34. The register-bus status synchronizer takes the core, tracker and SDRAM
     reset levels through OR gates of flip-flops in several clocks, so a status
@@ -454,3 +445,23 @@ Each entry says why it is open.
     for 28 ns, below the interface's 50 ns. The operations that the new host
     cases use hold it 50 to 60 ns, and the older operations keep their timing
     (`runs/host-timing-cases.md`).
+37. Out of context with every clock at 4/3 of its own (`flow/ooc.sh host_top
+    125`), the host unit's core clock reaches 122.04 and 120.06 MHz on seeds
+    1 and 2 against 125, and its SDRAM clock 131.35 and 132.82 MHz against
+    133.3, both on the bridges' unit side; release 1.4's host unit reached
+    119.69 and 122.07 MHz on the core clock as well. Earlier records timed the
+    host unit at 83 MHz, 4/3 of SCK, only. In the full device the core clock
+    reaches 99.54 MHz or more against 93.76 (`runs/release-1.5.md`).
+38. The power-up capture cases show the defect of release 1.4 on one
+    simulator seed (5666) each, because it needs five undeclared starts to
+    line up and appeared on 10 of the 6,000 seeds scanned. Their premise check
+    covers the capture bridge's write flag only; the other starts rest on the
+    seed's draw. `flow/start_values.py` judges flip-flops with a reset; a flip-flop
+    without a reset whose start matters is not found by it and rests on the
+    groups of the clocks and resets document, read in the RTL by name. Device
+    cells other than block RAM, pads and clock buffers count as state whose
+    start matters, by the check's own rule (`runs/power-up-starts.md`).
+39. The testbench's start report of the capture bridge and the master prints
+    after the design's initial statements by a zero delay; the order of
+    initial statements at time 0 is not fixed by the language, so the line is
+    a report, and only its `+start_csr_we` check judges a case.

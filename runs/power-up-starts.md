@@ -202,7 +202,11 @@ core clock of the unit is short of 125 MHz at every one of these commits,
 release 1.4's included. The simulations of that run were stopped when 24f90a8
 replaced its RTL. By then its netlist smoke test (19 of 19), four-state run
 (14 of 14), power-up check (5 of 5) and flash checks had passed, and `tb-full`
-had passed 77 cases and failed `eye_jitter` (README known issue 1).
+had passed 77 cases and failed `eye_jitter` (README known issue 1). The
+placement pictures of that run are
+`runs/pnr-start-values-22245f9-<image>-s<seed>.png`. A run of 24f90a8 was
+stopped 18 minutes in, during placement, when 0980364 changed the RTL again,
+and the release runs are those of 0980364 (`runs/release-1.5.md`).
 
 ## Not checked
 
