@@ -109,7 +109,10 @@ RTL on 164 and 168 flip-flop groups and passes both images of 0980364. A first
 form of the fix (22245f9) met every clock too but put the bridge's write flag
 on the core clock's longest path, and was replaced before the release runs
 (`runs/power-up-starts.md`). `make -k -j4 full FULL_JOBS=8 JOBS=3` ran as one
-command from a clean clone of 0980364 with an empty HOME. STATUS_RESULTS The
+command from a clean clone of 0980364 with an empty HOME. Every place and
+route, the netlist smoke test and the four-state, power-up and flash checks
+passed in it; its full-length cases, line coverage and register compatibility
+runs are reported in `runs/release-1.5.md`. The
 interface's refused-write figures and the crossing table's bridge rows were
 corrected for the link and eye windows, which are served on the register-bus
 clock. No ECO script or patch exists in this design, so every layout comes

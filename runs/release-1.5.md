@@ -113,7 +113,12 @@ link unit changed only in start values and was not run alone again.
 
 ## Simulation
 
-RESULTS_SIMULATION
+| Check | Result at 0980364 |
+| --- | --- |
+| netlist smoke test | 19 passed, 0 failed; both netlists match the model and read as their RTL |
+| four-state run | 14 passed, 0 failed |
+| power-up (`smoke`, `register_map`, `register_map_upgrade` at 0, at 1, and random on seeds 3, 5 and 7) | 15 passed, 0 failed |
+| flash image, read-back check with three bad images, bundle | every check passed, `09803646` in both identity RAMs |
 
 ## CI
 
@@ -127,6 +132,3 @@ RESULTS_SIMULATION
     ci: make test took 648 s
     real	10m50.563s
 
-## Figures stated before
-
-RESULTS_FIGURES
