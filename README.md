@@ -130,13 +130,13 @@ figures come from.
 | Strict legalisation | every run legalised its logic within 192 s (upgrade) or 20 s (shipping), under the 1,800 s limit; entry overlap 9.9% to 10.0% | 0980364 | `runs/release-1.5.md` |
 | Unmerged per-port logic | `make split` passes both netlists with no listed exception | 0980364 | `runs/release-1.5.md`, `runs/port-split.md` |
 | Power-up starts | `make start-values` passes both images and fails the RTL of release 1.4 on 164 and 168 flip-flop groups; `power_up_capture` and `power_up_capture_upgrade` read CAPTURE_CTRL, RATE_A, RATE_B and MEMTEST_ROWS at their reset values and count no capture, and fail on the RTL of release 1.4 (CAPTURE_CTRL 008800A9, RATE_A 000F4240, 20 capture requests) | 0980364 | `runs/power-up-starts.md` |
-| Link training at every lane phase | lanes in two groups half a UI apart and a retrain with the eye centre at tap 14.5 train within 1 ms on both images (`train_phase_split`, `retrain_phase_step`), and both fail on the RTL of release 1.3; link unit test 48 of 48 with the IDDR71B setup and hold check (14 of 48 on release 1.3's receiver); 64 train-only runs over every common phase and spreads over the whole UI all centred within 4 taps | e0c25bc | `runs/align-per-lane.md`, `runs/align-phase-cases.md` |
-| Quad-SPI writes at 62.5 MHz | 18-word bursts and back-to-back 8-word transactions into every bridged window with CS_N high 50 ns, every word written and no error bit (`host_write_queue`); a read after a write burst within its first-word time, 268.9 ns from the request in the unit test (`host_write_read`); both fail on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
-| Bursts from a window's last word | bursts from 0x013C, 0x017C and 0x01BC with both link clocks stopped read every word as its single read (`readahead_stopped_clocks`, both images), failing on the RTL of release 1.3 | e0c25bc | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
-| Token bucket after a rate write | a write of 25,439 or 0 into a full bucket drops the next four records (`capture_rate_write`, both images; capture unit test `rate_write`), failing on the RTL of release 1.3 | e0c25bc | `runs/capture-rate-write.md` |
-| Gray pointers from registers | the crossing check fails both write-queue pointers on the release 1.3 netlists and passes both release 1.4 netlists and every routed run; seen to fail on 6 planted netlists | e0c25bc | `runs/crossings-gray-logic.md` |
+| Link training at every lane phase | lanes in two groups half a UI apart and a retrain with the eye centre at tap 14.5 train within 1 ms on both images (`train_phase_split`, `retrain_phase_step`), and both fail on the RTL of release 1.3; link unit test 48 of 48 with the IDDR71B setup and hold check (14 of 48 on release 1.3's receiver); 64 train-only runs over every common phase and spreads over the whole UI all centred within 4 taps; both top cases and the link unit test (48 of 48) pass again at 0980364 | e0c25bc and 0980364 | `runs/align-per-lane.md`, `runs/align-phase-cases.md`, `runs/release-1.5.md` |
+| Quad-SPI writes at 62.5 MHz | 18-word bursts and back-to-back 8-word transactions into every bridged window with CS_N high 50 ns, every word written and no error bit (`host_write_queue`); a read after a write burst within its first-word time, 268.9 ns from the request in the unit test (`host_write_read`); both fail on the RTL of release 1.3; both pass again at 0980364, and the longest first word in the host unit test is 276.9 ns | e0c25bc and 0980364 | `runs/host-write-path.md`, `runs/host-timing-cases.md`, `runs/release-1.5.md` |
+| Bursts from a window's last word | bursts from 0x013C, 0x017C and 0x01BC with both link clocks stopped read every word as its single read (`readahead_stopped_clocks`, both images), failing on the RTL of release 1.3, and passing again at 0980364 | e0c25bc and 0980364 | `runs/host-write-path.md`, `runs/host-timing-cases.md` |
+| Token bucket after a rate write | a write of 25,439 or 0 into a full bucket drops the next four records (`capture_rate_write`, both images; capture unit test `rate_write`), failing on the RTL of release 1.3, and passing again at 0980364 | e0c25bc and 0980364 | `runs/capture-rate-write.md` |
+| Gray pointers from registers | the crossing check fails both write-queue pointers on the release 1.3 netlists and passes both netlists and every routed run of releases 1.4 and 1.5; seen to fail on 6 planted netlists | e0c25bc and 0980364 | `runs/crossings-gray-logic.md`, `runs/release-1.5.md` |
 | Units out of context at 4/3 of their clocks | release 1.5: host unit SCK 114.74 and 110.60 MHz (83) and register bus 103.44 and 97.36 (66.7) with every clock at 125; release 1.4: capture port 138.85 and 140.88 MHz (125), link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | 24f90a8 (host files of 0980364), e0c25bc and the trees of their records | `runs/release-1.5.md`, `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
-| Top-level testbench at full length, 100 of the 101 cases | 98 of the release run's cases match the model under the LANE_TAP rule of the 34-tap eye; the reworked `eye_tap_high` and `eye_tap_low` and the new `eye_jitter_budget` pass on the same RTL; `eye_jitter` fails (known issue 1) | e0c25bc, cases of 844aa37 | `runs/release-1.4.md`, `runs/lane-tap-rule.md` |
+| Top-level testbench at full length, 103 of the 104 cases | 103 passed in the release run, the power-up capture cases included; `eye_jitter` fails (known issue 1) | 0980364 | `runs/release-1.5.md` |
 | Top-level testbench, CI cases (10) | 10 passed, `retrain` in 263 s, the power-up capture cases in 62 and 53 s | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
 | CI time | `.ci/run` on a clean clone with an empty HOME in 10 min 51 s (`make test` 648 s) beside the last upgrade place and route and the simulations of `make full`; not measured beside all eight place and route runs (known issue 27) | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
 | Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | 0980364 | `runs/release-1.5.md` |
@@ -151,7 +151,7 @@ figures come from.
 
 | Item | Figure | Commit | Record |
 | --- | --- | --- | --- |
-| Eye measurement with 100 ps rms of jitter on one lane (`eye_jitter`) | lane 7 retrained at the top of its clean window, 99 CRC errors and about 100 retrains, 28 mismatches; 100 ps rms cut at four sigma spans 800 ps against the 250 ps of the eye budget, and `eye_jitter_budget` (31 ps rms) passes (known issue 1) | e0c25bc | `runs/lane-tap-rule.md` |
+| Eye measurement with 100 ps rms of jitter on one lane (`eye_jitter`) | 28 mismatches at e0c25bc and again at 0980364; at e0c25bc lane 7 retrained at the top of its clean window with 99 CRC errors and about 100 retrains; 100 ps rms cut at four sigma spans 800 ps against the 250 ps of the eye budget, and `eye_jitter_budget` (31 ps rms) passes (known issue 1) | e0c25bc and 0980364 | `runs/lane-tap-rule.md`, `runs/release-1.5.md` |
 | Link unit out of context at 114 MHz | seed 3 reaches 105.86 MHz, 7.1% short, on a path of the unchanged unpacker with 7.74 ns of routing; seeds 1, 2 and 4 pass (known issue 28) | e0c25bc | `runs/release-1.4.md` |
 | Host unit out of context at 4/3 of the core and SDRAM clocks | core 122.04 and 120.06 MHz against 125, SDRAM 131.35 and 132.82 against 133.3, on the bridges' unit side, seeds 1 and 2; release 1.4's host unit reached 119.69 and 122.07 on the core clock (known issue 37) | 24f90a8 (host files of 0980364) | `runs/release-1.5.md` |
 | Register compatibility with release 1.0 | 32 of 34 version 1 cases read every register as release 1.0 on the image each names, and 32 of 34 on the other image; `lane_skew_beyond` (link B's LANE_TAP 0x4E after its failed training, 0x40 in release 1.0) and `first_access` (EVENT_DROPS 450 against 449) differ (known issue 7). Against the model, compared again under the LANE_TAP rule of the 34-tap eye, every new-side case matches, and the old side's `smoke` fails the present receiver's RETRAIN_TIME floor | e0c25bc | `runs/release-1.4.md` |
