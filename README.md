@@ -225,7 +225,7 @@ runs count.
   clock and never refuse for a stopped link clock; only the capture window's
   unit clock can stop while the register bus runs.
 
-The fixes of release 1.4 are listed in `runs/release-1.4.md`.
+The fixes of release 1.4 are described in `runs/release-1.4.md` and the records it names.
 
 ### Known issues
 
