@@ -375,3 +375,17 @@ def test_start_csr_we_needs_a_seed(tmp_path):
     text = "seed: 3\nstart_csr_we: 1\nsteps:\n  - traffic:\n      A:\n        - {frames: 4, size: 64}\n"
     with pytest.raises(cases.CaseError):
         cases.generate(write_power_up(tmp_path, text), str(tmp_path / "out"))
+
+
+def test_case_without_ready_reads_needs_no_register_header(tmp_path, monkeypatch):
+    # a tree of release 1.0, as the compatibility run builds it, has no header
+    from tpa import registers
+
+    def no_header(path=None):
+        raise registers.RegisterError("cannot read the register header: no file")
+
+    monkeypatch.setattr(registers, "read_header", no_header)
+    text = "seed: 3\nsteps:\n  - traffic:\n      A:\n        - {frames: 4, size: 64}\n"
+    cases.generate(write_power_up(tmp_path, text), str(tmp_path / "out"))
+    with pytest.raises(cases.CaseError):
+        cases.generate(write_power_up(tmp_path, POWER_UP), str(tmp_path / "out2"))

@@ -567,6 +567,10 @@ def ready_reads(case, upgrade):
     names = case.get("ready_reads") or []
     if not isinstance(names, list):
         raise CaseError("ready_reads must be a list of register names")
+
+    # read the header only when a case asks, since older trees have none
+    if not names:
+        return []
     try:
         words = registers.read_header()["upgrade" if upgrade else "shipping"]
     except registers.RegisterError as error:
