@@ -118,7 +118,24 @@ link unit changed only in start values and was not run alone again.
 | netlist smoke test | 19 passed, 0 failed; both netlists match the model and read as their RTL |
 | four-state run | 14 passed, 0 failed |
 | power-up (`smoke`, `register_map`, `register_map_upgrade` at 0, at 1, and random on seeds 3, 5 and 7) | 15 passed, 0 failed |
+| `tb-full`, 104 cases | 103 passed, 1 failed (`eye_jitter`, 28 mismatches, README known issue 1) |
+| line coverage | 97.4% of 3,305 RTL lines, 90% target met; 108 passed, 1 failed: every case matches the model but `eye_jitter` |
 | flash image, read-back check with three bad images, bundle | every check passed, `09803646` in both identity RAMs |
+| register compatibility, both runs | 0 passed, 34 failed each: the old side's cases did not generate |
+
+The compatibility failure is of the model, not of the design:
+
+    tpa: ready_reads: cannot read the register header: [Errno 2] No such file or directory: '.../compat/old-tree/include/tpa_regs.h'
+
+The model read the header for every case, and release 1.0's tree has none.
+91eb955 reads it only for a case with `ready_reads`, with a model test that
+fails without the fix. The comparison was not run again, so no compatibility
+figure exists for release 1.5 (README known issue 40). `make full` took 145
+min 48 s and ended with status 2, from `tb-full`, `release-coverage` and
+`release-compat`. The power-up capture cases passed in `tb-full` (52 and
+50 s), and RETRAIN_TIME in the CI cases read 13,013 to 16,229 word clocks,
+inside the stated 155 to 190 us; the host unit test's longest first word is
+276.9 ns, inside the links' 340 ns.
 
 ## CI
 
