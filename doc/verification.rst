@@ -586,13 +586,11 @@ routing and the assignment of its outputs.
      - Result
      - Run
    * - ``coverage.sh``
-     - 105 passed, 1 failed, 97.4% of 3,235 lines over the 101 cases of both
-       images, ``host_identity.sv`` waived. 90 cases matched the model. Eight
-       failed on one LANE_TAP word each under the rule fitted to the 50-tap
-       eye and match under the rule derived for the 34-tap eye, ``eye_tap_high``
-       and ``eye_tap_low`` were reworked, and ``eye_jitter`` is a listed miss
-     - run record "Release 1.4: full-size runs at commit e0c25bc" (``make
-       full`` on a clean clone of e0c25bc)
+     - 108 passed, 1 failed, 97.4% of 3,305 lines over the 104 cases of both
+       images, ``host_identity.sv`` waived; every case but ``eye_jitter``
+       matched the model
+     - run record "Release 1.5: full-size runs at commit 0980364" (``make
+       full`` on a clean clone of 0980364)
    * - ``netlist_smoke.sh``
      - 19 passed, 0 failed, both netlists matching the model and reading as
        their RTL
@@ -603,16 +601,14 @@ routing and the assignment of its outputs.
        unknown for 5 µs after the resets
      - same record
    * - ``power_up.sh``
-     - 5 passed, 0 failed
+     - 15 passed, 0 failed
      - same record
    * - ``compat.sh --all-v1 e1ea3f0``, with and without ``--swap-images``
-     - 26 passed, 8 failed in each run. ``lane_skew_beyond`` (link B's
-       LANE_TAP 0x4E after its failed training, 0x40 in release 1.0) and
-       ``first_access`` (EVENT_DROPS 450 against 449) differ from release
-       1.0. Five cases failed the model on one LANE_TAP word and match under
-       the derived rule, and the old side of ``smoke`` fails the present
-       receiver's RETRAIN_TIME floor
-     - same record
+     - 0 passed, 34 failed in each run at 0980364: the old side's cases did
+       not generate, because the model read the register header for every
+       case. Mended in the model at 91eb955 and not run again; at e0c25bc 32
+       of 34 passed each way
+     - same record, and "Release 1.4: full-size runs at commit e0c25bc"
 
 The first coverage run fell short by the lines that only ``resets`` reaches.
 Three files were below 90% (``core_verifier.sv`` 81.5%, ``host_master.sv``

@@ -93,7 +93,9 @@ No release is a tag. Each is named by its commit.
 | 1.5 | 0980364 | every reset flip-flop whose start reaches declared state at the first clock, from another clock or at a device cell starts at its reset value, the bridges' read-ahead takes the request's write flag, `make start-values` checks the rule, power-up capture cases and the register map cases under every power-up setting; no pin, I/O standard, clock, PLL setting, register offset or frame format changed | `runs/release-1.5.md`, `runs/power-up-starts.md` |
 
 Commits after 0980364 change no file under `rtl/`, `sim/`, `constraints/`,
-`flow/`, `tb/` or `tests/`. They add the records and documents of the release.
+`flow/`, `tb/` or `tests/`. They add the records and documents of the release,
+and 91eb955 mends the model's register-header read for the compatibility run
+(known issue 40).
 The RELEASE register still reads 0x0102 (known issue 33).
 
 ## Status
