@@ -144,7 +144,7 @@ figures come from.
 | Units out of context at 4/3 of their clocks | release 1.5: host unit SCK 114.74 and 110.60 MHz (83) and register bus 103.44 and 97.36 (66.7) with every clock at 125; release 1.4: capture port 138.85 and 140.88 MHz (125), link receiver alone 125.90 and 130.21 (114), link unit 116.93, 120.69 and 120.02 on seeds 1, 2 and 4 (114); earlier units in their records | 24f90a8 (host files of 0980364), e0c25bc and the trees of their records | `runs/release-1.5.md`, `runs/release-1.4.md`, `runs/capture-rate-write.md`, `runs/align-per-lane.md`, `runs/ooc-*.md` |
 | Top-level testbench at full length, 103 of the 104 cases | 103 passed in the release run, the power-up capture cases included; `eye_jitter` fails (known issue 1) | 0980364 | `runs/release-1.5.md` |
 | Top-level testbench, CI cases (10) | 10 passed, `retrain` in 263 s, the power-up capture cases in 62 and 53 s | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
-| CI time | `.ci/run` on a clean clone with an empty HOME in 10 min 51 s (`make test` 648 s) beside the last upgrade place and route and the simulations of `make full`; not measured beside all eight place and route runs (known issue 27) | ac2b351 (RTL of 0980364) | `runs/release-1.5.md` |
+| CI time | `.ci/run` on a clean clone with an empty HOME in 10 min 51 s (`make test` 648 s) beside the last upgrade place and route and the simulations of `make full`, and in 9 min 11 s (`make test` 548 s) alone at 75bdb53; not measured beside all eight place and route runs (known issue 27) | ac2b351 and 75bdb53 (RTL of 0980364) | `runs/release-1.5.md` |
 | Netlist smoke test, both images | 19 passed, 0 failed: each netlist matches the model and reads as its RTL | 0980364 | `runs/release-1.5.md` |
 | Four-state run, both images | 14 passed, 0 failed | 0980364 | `runs/release-1.5.md` |
 | Power-up | `smoke`, `register_map` and `register_map_upgrade` each match the model with undeclared flip-flops at 0, at 1 and at random on three seeds (15 of 15) | 0980364 | `runs/release-1.5.md`, `runs/power-up-starts.md` |

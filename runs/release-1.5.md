@@ -149,3 +149,7 @@ inside the stated 155 to 190 us; the host unit test's longest first word is
     ci: make test took 648 s
     real	10m50.563s
 
+`.ci/run` ran again, alone, on a clean clone of 75bdb53 with an empty `HOME`:
+
+    ci: make test took 548 s
+    real	9m10.512s
